@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. The first table keeps the findings of that
+review. The second keeps the cases of a second reading of the plan, with the
+decision taken for each. Every fix is in the block specification, and each row
+names the bench run (``make bench``, runs listed in the verification notes) or
+the flow step that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 1 us pulse falls and the watermark jumps to the current time, so a
+       track's deadline passes while its descriptor is still in the front
+       end. A false missing-pulse trigger fires and the track is lost.
+     - serious
+     - The front-end watermark is the leading edge of the oldest pulse whose
+       descriptor is not yet written, kept in a FIFO beside the pipeline.
+     - bench ``test=missing``: long pulses ending just inside a window, no
+       false trigger
+   * - 2
+     - Stagger of 10, 12 and 14 us acquired on a mid-pattern pulse gives
+       miss, miss, match forever and never four misses in a row.
+     - serious
+     - Acquisition by candidate mask until one pattern position is left;
+       return to ACQUIRE after four misses among the last eight.
+     - bench ``test=acquire``: every start position of a three-interval
+       stagger
+   * - 3
+     - ``dsc_ready`` low for 20 cycles holds an anomalous head, and its
+       trigger leaves about 23 cycles late.
+     - serious
+     - The matcher and triggers never wait for the stream; 8-entry stream
+       FIFO that drops, counts and flags when full.
+     - bench ``test=anomaly``: anomaly with ``dsc_ready`` low;
+       FIGURE ``pri_latency_cycles``
+   * - 4
+     - Lanes 125, 95, 125, 125 against thresholds 120 and 100 give a
+       one-sample pulse, and the real pulse loses its leading edge.
+     - serious
+     - The hold-off is part of the pulse state machine and a rise inside it
+       bridges the dip; the two confirming cycles count in the 16-cycle
+       latency.
+     - bench ``test=frontend``: one-sample dips mid-pulse and at the
+       threshold; FIGURE ``env_latency_cycles``
+   * - 5
+     - Interval and half-width in separate slots need two stagger reads per
+       match, and same-track descriptors drain at one per four cycles.
+     - serious
+     - Slots 8 to 15 of a track are a second bank and the half-width is a
+       track register, so a match needs one read.
+     - bench ``test=workload``: 256 queued same-track descriptors;
+       FIGURE ``pri_cycles_per_descriptor``
+   * - 6
+     - A ``clk_pri`` stage built to 7.2 ns has -0.33 ns of slack with a
+       perfect tree, because the budgets left out the flop, derate and skew.
+     - serious
+     - Stage budgets of 5.6 ns (``clk_env``) and 6.6 ns (``clk_pri``) with
+       0.3 ns of local skew.
+     - placed timing at the slow corner with scan flops (runs record)
+   * - 7
+     - A 0 shifted through a reset synchronizer's second stage resets the
+       whole domain and the chain flush fails.
+     - serious
+     - In ``test_mode`` each synchronizer is bypassed from its pin, and
+       synchronizer flops stay off the chains.
+     - floorplan and scan check (chain membership); scan shift simulation
+   * - 8
+     - With the controller gate's test enable on ``scan_en``, a mux switch can
+       pass a runt edge before the two capture pulses.
+     - serious
+     - The controller gate has no test enable; its enable is
+       ``~test_mode`` or the pulse window.
+     - controller pulse simulation on the scan-inserted netlist
+   * - 9
+     - A 20 us pulse holds the watermark, then twelve deadlines pass at once
+       while the bus carries one trigger per cycle.
+     - serious
+     - One missing-pulse strobe per step with the earliest deadline;
+       per-track miss counters.
+     - bench ``test=missing``: twelve deadlines in one step
+   * - 10
+     - A two-flop synchronizer on ``hresetn`` holds the slave in reset for
+       two edges, and a write in the first cycle is lost with OKAY.
+     - moderate
+     - ``hresetn`` reaches the ``hclk`` registers directly.
+     - bench ``test=resets``: AHB write in the first cycle after
+       ``hresetn`` rises, read back
+   * - 11
+     - SRAM data hold is 1.0 ns at the slow corner, so one delay cell on a
+       write-data bit misses hold by 0.1 ns.
+     - moderate
+     - Hold repair at both corners inserts the delay cells at SRAM inputs.
+     - hold at the slow and fast corners in every mode
+   * - 12
+     - The port tables give 425 west-edge pins, not 428.
+     - moderate
+     - Corrected to 425.
+     - floorplan check of pin sides and order
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - #
+     - Case
+     - Decision
+     - Covered by
+   * - 1
+     - A carrier that never falls holds the watermark at its leading edge,
+       so no missing-pulse trigger fires. After a long pulse, tracks owe
+       several advances, each needing a stagger read, before the next pulse
+       is compared.
+     - A pulse open for 8192 cycles is closed with the width saturated. The
+       open pulse holds back only the tracks that it could still match (its
+       leading edge in their window and its width so far within their
+       ``WMAX``); the others judge their deadlines against the current time.
+       Advances use the prefetched interval, so all tracks advance in one
+       cycle. A track whose ``WMAX`` reaches past its interval can still owe
+       two advances, and that bound is an open item.
+     - bench ``test=missing``: carrier above threshold, missing trigger of a
+       later window
+   * - 2
+     - A ``dsc_ready`` registered at its pin makes a ready receiver take a
+       descriptor twice; a registered ``HREADYOUT`` derived from the
+       registered address falls one cycle late.
+     - ``dsc_ready`` advances the output registers directly from its pin.
+       ``hsel``, ``htrans`` and ``hready`` feed the next state of
+       ``HREADYOUT``, so it is low from the first data-phase cycle.
+     - bench ``test=stream`` and ``test=ahb``
+   * - 3
+     - A ``clk_env`` reset alone restarts time at 0 while locked tracks keep
+       deadlines in the old time base.
+     - Every enabled track returns to ACQUIRE with its deadline, candidates
+       and hit history cleared, and no deadline is judged until a new
+       watermark arrives. Configuration is kept.
+     - bench ``test=resets``
+   * - 4
+     - Pulses at 0, 100 and 200 us on the pattern 100, 100, 100, 130 fit two
+       slot positions, and locking on the third pulse picks one at random.
+     - A track stays in ACQUIRE until one candidate position is left.
+       Patterns are programmed at their shortest period.
+     - bench ``test=acquire``
+   * - 5
+     - A pulse of one healthy track inside another track's window, outside
+       that track's limits, fires an anomaly.
+     - An anomaly needs a pulse in at least one locked window that fails the
+       limits of every such track and matches no track. A mismatching pulse
+       leaves the window open.
+     - bench ``test=anomaly``
+   * - 6
+     - A bank flip on a track in ACQUIRE waits for a pattern wrap that never
+       comes.
+     - A flip takes effect at once on a track in ACQUIRE or DISABLED and
+       restarts acquisition; a LOCKED track switches at its next read of
+       slot 0.
+     - bench ``test=acquire``

@@ -1,0 +1,633 @@
+Zibaldone-PDW specification
+===========================
+
+Zibaldone-PDW is the pulse descriptor and PRI trigger block of the signal
+analyzer's acquisition ASIC. It takes the down-converter's envelope samples,
+four per ``clk_env`` cycle, finds pulses, writes one 128-bit descriptor per
+pulse into a queue, and matches each descriptor against programmed pulse
+trains on ``clk_pri``. It fires a missing-pulse trigger when an expected pulse
+does not come and an anomaly trigger when a pulse arrives at an expected time
+with the wrong width or frequency. An AHB-Lite slave on ``hclk`` holds the
+thresholds and the track table and reads back the history memories.
+
+The block is one flat IHP SG13G2 macro of about 32,000 cells and eight SRAMs.
+The top module and the sign-off level are both named ``pdw``. Ports and
+registers are listed in the interface specification (``doc/interface.rst``).
+This document says what the block does. Where the two overlap, the interface
+specification gives the bit positions and this document gives the behaviour.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Content
+   * - Envelope front end
+     - clk_env
+     - 4-tap smoothing per lane, noise-floor tracker, two thresholds with
+       hysteresis, four-lane crossing chain, pulse state machine
+   * - Edge interpolator
+     - clk_env
+     - crossing fraction to 1/32 sample by a pipelined 5-bit divider, time of
+       arrival, width, peak
+   * - Frequency unit
+     - clk_env
+     - phase-difference and magnitude sums over 16-sample windows, mean
+       magnitude, frequency, chirp
+   * - Descriptor queue
+     - clk_env / clk_pri
+     - 256 x 128 asynchronous FIFO on four 2P 256x32 SRAMs, Gray pointers,
+       overflow counter
+   * - PRI matcher
+     - clk_pri
+     - ``TRACKS`` track slices, compare and select, stagger prefetch,
+       acquisition, deadline scan, triggers, stream FIFO, history writer
+   * - AHB-Lite slave
+     - hclk
+     - address decode, request and acknowledge crossings into both domains
+   * - Clock, reset and test
+     - all
+     - two on-chip clock controllers, hclk clock mux, reset synchronizers
+
+``TRACKS`` is a parameter of the top with a legal range of 8 to 16. Its value
+is set after the first synthesis (see the runs record) and is readable at
+``ID_TRACKS``.
+
+Time base
+---------
+
+Time is counted in units of 1/32 sample. One sample is 1/550 MHz, so a unit is
+56.8 ps and one ``clk_env`` cycle is 128 units. Times are 40 bits wide and
+wrap after about 62 s. Every comparison of two times in the design is a
+modular difference: ``a`` is later than ``b`` when ``(a - b) mod 2^40`` lies in
+``1 .. 2^39 - 1``.
+
+Samples are numbered from the release of the ``clk_env`` reset. The samples on
+``smp_data`` at the third rising edge of ``clk_env`` after ``rst_env_n`` rises
+are samples 0 to 3 (lane k is sample ``4c + k`` of cycle ``c``). Sample ``n``
+has the time ``32 n`` plus the time offset, which is 0 after reset and can be
+changed by loading the time counter through ``FE_TIME_LO`` and ``FE_TIME_HI``.
+A load takes effect at a ``clk_env`` cycle boundary a few cycles after the
+AHB write completes. After it, the first sample of that cycle has the loaded
+time and later samples count on from it.
+
+Samples before sample 0 are taken as magnitude 0 and phase 0. A cycle with
+``smp_valid`` low is processed as four samples of magnitude 0 and phase 0, so
+time keeps running and an open pulse falls.
+
+Envelope front end
+------------------
+
+Lane k of ``smp_data`` carries the magnitude ``m`` in bits ``32k+15:32k``
+(unsigned) and the phase ``p`` in bits ``32k+31:32k+16`` (unsigned, 65,536 per
+turn). The front end processes every cycle and never stalls.
+
+Smoothing
+~~~~~~~~~
+
+The smoothed magnitude of sample n is
+``s(n) = (m(n) + m(n-1) + m(n-2) + m(n-3)) >> 2`` (floor, 16 bits).
+
+Noise floor and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The noise floor ``F`` is a 24-bit register in 16.8 fixed point, reset to 0 and
+loadable through ``FE_FLOOR``. ``F_c`` is its value after cycle ``c``. With
+``q_c`` the smallest ``s`` of the four samples of cycle ``c``:
+
+* ``F_c = F_(c-1) + (((q_c << 8) - F_(c-1)) >>> FLOOR_SHIFT)`` when the pulse
+  state at the end of cycle ``c-1`` is IDLE, ``FE_CTRL.ENABLE`` is 1 and
+  ``FE_CTRL.FLOOR_HOLD`` is 0. The difference is a signed 25-bit value and the
+  shift is arithmetic (rounds toward minus infinity).
+* ``F_c = F_(c-1)`` otherwise.
+
+Cycle ``c`` is compared against thresholds computed from ``F_(c-3)``:
+
+* ``high(c) = min(0xFFFF, F_(c-3)[23:8] + HIGH_OFFSET)``
+* ``low(c) = min(0xFFFF, F_(c-3)[23:8] + LOW_OFFSET)``
+
+Software keeps ``HIGH_OFFSET`` at or above ``LOW_OFFSET``. The three-cycle
+distance is the pipeline depth between the floor register and the compare
+stage, and is part of the function.
+
+Hysteresis chain
+~~~~~~~~~~~~~~~~
+
+Each sample has a state bit ``r(n)``:
+
+* ``r(n) = s(n) > low(c)`` if ``r(n-1)`` is 1,
+* ``r(n) = s(n) > high(c)`` if ``r(n-1)`` is 0,
+
+where ``c`` is the cycle of sample n. ``r(-1)`` is 0. With
+``FE_CTRL.ENABLE`` at 0 every ``r(n)`` is 0. The four lanes of a cycle form a
+chain of four 2:1 selects, each lane's select driven by the previous lane,
+with lane 0 driven by lane 3 of the previous cycle. Both compares are
+registered one stage ahead of the chain.
+
+A rise is at sample n when ``r(n-1) = 0`` and ``r(n) = 1``. A fall is at sample
+n when ``r(n-1) = 1`` and ``r(n) = 0``.
+
+Pulse state machine
+~~~~~~~~~~~~~~~~~~~
+
+A pulse state machine runs once per cycle on the four state bits. Its states
+are IDLE, ACTIVE and HOLD, together with a flag SAT. For cycle ``c``:
+
+* ``end0`` is true when ``r(4c+3) = 0``.
+* ``any1`` is true when some ``r(4c+k) = 1``.
+* the first rise and the last fall are the lowest and the highest lane of the
+  cycle with a rise or a fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Condition in cycle c
+     - Action
+     - Next state
+   * - IDLE
+     - no rise
+     - none
+     - IDLE
+   * - IDLE
+     - a rise, ``end0``
+     - leading edge at the first rise, candidate trailing edge at the last fall
+     - HOLD
+   * - IDLE
+     - a rise, not ``end0``
+     - leading edge at the first rise
+     - ACTIVE
+   * - ACTIVE
+     - not ``end0``
+     - none (dips inside the cycle are bridged)
+     - ACTIVE
+   * - ACTIVE
+     - ``end0``
+     - candidate trailing edge at the last fall
+     - HOLD
+   * - HOLD
+     - not ``any1``
+     - the candidate becomes the trailing edge, the pulse closes
+     - IDLE
+   * - HOLD
+     - ``any1``, ``end0``
+     - dip bridged, new candidate at the last fall of this cycle
+     - HOLD
+   * - HOLD
+     - ``any1``, not ``end0``
+     - dip bridged
+     - ACTIVE
+
+A fall therefore becomes a trailing edge only when no rise follows in the
+rest of its cycle and in the whole next cycle (the hold-off). A rise inside
+the hold-off bridges the dip and the pulse keeps its first leading edge. At
+most one leading edge and one trailing edge are accepted per cycle, and two
+pulses are at least four samples apart.
+
+A pulse that is still open at the end of cycle ``c_L + 8191``, where ``c_L`` is
+the cycle of its leading edge, is closed there: its descriptor is written with
+the width saturated and its trailing window taken from the last 16 samples of
+that cycle and the three before it. The state machine keeps its state and sets
+SAT. While SAT is set no leading edge is taken and a closing pulse writes no
+descriptor, so a carrier that stays above the threshold gives one descriptor
+and then nothing until it falls. SAT clears when the state returns to IDLE.
+
+The floor tracks only in IDLE, so it never follows a pulse.
+
+Edge interpolator
+-----------------
+
+The leading edge lies between the rise sample n and the sample before it. With
+the thresholds of the cycle of sample n:
+
+* leading edge: ``num = high - s(n-1)``, ``den = s(n) - s(n-1)``
+* trailing edge (fall at sample n): ``num = s(n-1) - low``,
+  ``den = s(n-1) - s(n)``
+
+The fraction is ``f = 0`` when ``num <= 0``, ``f = 31`` when ``num >= den``, and
+``floor(32 num / den)`` otherwise. It is computed by a pipelined restoring
+divider, one quotient bit per stage. The edge time is ``32 (n-1) + f`` plus the
+time offset, modulo 2^40.
+
+.. list-table:: Descriptor fields from the front end
+   :header-rows: 1
+
+   * - Field
+     - Definition
+   * - time of arrival
+     - the leading-edge time ``t_L``
+   * - width
+     - ``t_T - t_L`` (modular, unsigned), saturated at 0xFFFFF; a forced
+       close gives 0xFFFFF
+   * - peak
+     - the largest ``s(n)`` with ``r(n) = 1`` from the leading edge up to the
+       close
+   * - short flag
+     - ``n_T - n_L < 16``, where ``n_L`` and ``n_T`` are the rise and fall samples
+   * - width saturated flag
+     - the width field is 0xFFFFF
+
+Frequency unit
+--------------
+
+The phase step of sample n is ``d(n) = p(n) - p(n-1)`` taken modulo 2^16 as a
+signed 16-bit value. A window is 16 consecutive samples. For each window the
+unit forms ``SD``, the sum of ``d`` over the window (signed), and ``SS``, the
+sum of ``s`` over the window (unsigned).
+
+* The leading window holds samples ``n_L .. n_L + 15``.
+* The trailing window holds samples ``n_T - 16 .. n_T - 1``. After a forced
+  close it holds the last 16 samples of the closing cycle and the three
+  cycles before it.
+* A short pulse uses the leading window for both, so its chirp is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Definition
+   * - mean magnitude
+     - ``(SS_L + SS_T) >> 5``
+   * - frequency
+     - ``(SD_L + SD_T) >>> 5``, signed, the mean phase step per sample
+   * - chirp
+     - ``(SD_T - SD_L) >>> 4``, signed, saturated to -32768 .. 32767
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:0
+     - time of arrival (leading edge), 1/32 sample
+   * - 59:40
+     - width, 1/32 sample, saturating
+   * - 75:60
+     - peak magnitude
+   * - 91:76
+     - mean magnitude over both windows
+   * - 107:92
+     - frequency, mean phase step per sample
+   * - 123:108
+     - chirp, trailing window minus leading window
+   * - 124
+     - short pulse
+   * - 125
+     - width saturated
+   * - 126
+     - the queue lost at least one descriptor before this one
+   * - 127
+     - the stream lost at least one descriptor before this one
+
+Descriptors leave the front end in order of their time of arrival.
+
+Descriptor queue
+----------------
+
+The queue holds 256 descriptors in four two-port 256x32 SRAMs, one 32-bit
+slice each. Port A writes on ``clk_env`` and port B reads on ``clk_pri``. The
+9-bit pointers cross as Gray codes through two-flop synchronizers. A
+descriptor is written into the queue exactly 14 ``clk_env`` cycles after the
+edge at which the pin register captures the cycle that holds its trailing
+sample (for a forced close, the closing cycle). This is within the 16-cycle
+latency limit and includes the two cycles of the hold-off.
+
+A descriptor that finds the queue full is dropped and counted in
+``FE_QUEUE_LOST``, and the next stored descriptor has bit 126 set. The read
+side is show-ahead: the head descriptor waits in a register, so the SRAM
+access is never in series with matching logic.
+
+PRI matcher
+-----------
+
+Tracks
+~~~~~~
+
+Each of the ``TRACKS`` tracks has a configuration (enable, active bank
+request, pattern length of each bank, window half-width, width limits and
+frequency limits) and a state (DISABLED, ACQUIRE or LOCKED). A pattern is a
+list of one to eight intervals, stored in the stagger SRAM at track, bank and
+slot. An interval is a 32-bit time difference in 1/32 sample.
+
+A locked track holds its slot ``j``, its window ``[L, L + 2h]`` with ``h`` the
+half-width, the time of its last match, the prefetched next interval
+``I[(j+1) mod N]`` with a valid bit, and an 8-bit hit history. The window
+end ``D = L + 2h`` is the track's deadline.
+
+A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
+
+* is inside track i's window when ``(t - L_i) mod 2^40 <= 2 h_i``,
+* meets track i's limits when ``WMIN_i <= w <= WMAX_i`` and
+  ``FMIN_i <= f <= FMAX_i`` (signed),
+* matches track i when the track is LOCKED and both hold.
+
+Compare and select
+~~~~~~~~~~~~~~~~~~
+
+The matcher takes one descriptor every two ``clk_pri`` cycles:
+
+* Cycle 1 compares the head descriptor against every track in parallel and
+  registers the match, window and limit vectors.
+* Cycle 2 selects the lowest-index matching track, writes its new window from
+  the time of arrival plus the prefetched interval, and issues the stagger
+  SRAM read for the interval after that.
+
+The stagger SRAM is outside the compare, select and update loop, which closes
+in two cycles. A match on a track whose prefetch has not returned holds the
+head for one more cycle pair.
+
+A match sets ``L = t + I_prefetched - h``, advances the slot, shifts a 1 into
+the hit history, counts in ``TRK_MATCHES`` and writes the interval
+``t - t_last`` (saturated at 0xFFFFFFFF) into the interval history. When no
+locked track matches, the descriptor goes to the lowest-index track in
+ACQUIRE whose limits it meets, if any.
+
+Acquisition
+~~~~~~~~~~~
+
+A track in ACQUIRE keeps the time of its last candidate pulse and an 8-bit
+candidate mask over the slots of its active bank (bit j set: the next
+interval may be ``I[j]``). For a new candidate pulse at time ``t``:
+
+* With no earlier candidate, the pulse becomes the first, and the mask has
+  bits ``0 .. N-1`` set.
+* Otherwise, with spacing ``s = t - t_last``, the new mask has bit
+  ``(j+1) mod N`` set for every set bit j with ``|s - I[j]| <= h``.
+* An empty new mask restarts acquisition with this pulse as the first.
+* A new mask with exactly one bit k locks the track: ``L = t + I[k] - h``,
+  slot k, hit history all ones, and the prefetch of ``I[(k+1) mod N]`` is
+  issued.
+* Otherwise the mask is kept and the pulse becomes the last candidate.
+
+A track therefore stays in ACQUIRE until the spacings it has seen fit one
+pattern position only. A pattern must be programmed at its shortest period,
+because a pattern that repeats itself (for example 100, 100) leaves several
+candidates forever and never locks. The candidate scan reads the set slots
+from the stagger SRAM one per free cycle in the background. While it runs,
+the head descriptor waits only if it is a candidate for the same track.
+
+Watermark and missing pulses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A deadline is judged against a watermark ``W``, a time before which no further
+descriptor can arrive:
+
+* While the queue holds a descriptor, ``W`` is the head's time of arrival.
+* Otherwise ``W`` comes from the front end. The front end keeps the leading
+  edges of its pulses in flight in a small FIFO beside its pipeline. Its
+  watermark is the leading edge of the oldest pulse whose descriptor has not
+  been written, or ``now``, the time of the oldest sample not yet seen by the
+  hysteresis chain less one sample, when no pulse is in flight.
+* When the only pulse in flight is open (leading edge ``t_open``, state
+  ACTIVE and SAT clear), a track whose window does not contain ``t_open``, or
+  whose ``WMAX`` is below ``now - t_open``, uses ``now`` in place of
+  ``t_open``. The open pulse can't match such a track, so a long pulse holds
+  back only the tracks that it could still match. A pulse in HOLD does not
+  count as open here, because its trailing edge may already lie before
+  ``now``.
+
+The front end's watermark crosses into ``clk_pri`` through a request and
+acknowledge handshake whose request passes three synchronizer stages, one
+more than the write pointer, so the watermark is never seen ahead of a
+descriptor written before it.
+
+A locked track's deadline has passed when ``W`` is later than ``D``. The track
+then advances by one interval using its prefetched interval
+(``L = L + I_prefetched``), advances the slot, shifts a 0 into the hit
+history, counts in ``TRK_MISSES``, and issues the read for the next interval.
+All tracks whose deadlines pass in one cycle advance together. A second
+advance of the same track waits for its prefetch. A track whose hit history
+holds four or more zeros returns to ACQUIRE. A descriptor is compared only
+after every advance up to its time of arrival is done.
+
+Triggers
+~~~~~~~~
+
+An anomaly is a pulse that is inside the window of at least one locked track,
+fails the limits of every such track, and matches no track. It leaves on
+``trg_anomaly`` with its time of arrival on ``trg_time``. A pulse that matches
+one track and lies in another track's window is not an anomaly. A pulse that
+fails a track's limits leaves that track's window open, so a later pulse can
+still match, and otherwise the deadline passes and counts as a miss.
+
+When one or more deadlines pass in a cycle, one missing-pulse strobe leaves
+on ``trg_missing`` with the earliest of those deadlines on ``trg_time``. The
+per-track miss counters record each miss. The two strobes share the time bus,
+so at most one trigger leaves per cycle. An anomaly wins, and a pending
+missing-pulse strobe leaves in the next cycle. A pending strobe that has not
+left yet is merged with a newer one, keeping the earlier deadline. The number
+of missing-pulse strobes therefore depends on how the watermark steps, while
+the miss counters do not.
+
+With no deadline advance pending, an anomaly leaves at the pins exactly three
+``clk_pri`` cycles after its descriptor becomes the head (at most eight in all
+cases the specification covers, see Limits).
+
+Stream and history
+~~~~~~~~~~~~~~~~~~
+
+Every descriptor that the matcher retires is copied to the descriptor stream
+with an 8-bit track tag, to the descriptor history and, on a match, to the
+interval history.
+
+* The matcher and the triggers never wait for the stream. An 8-entry stream
+  FIFO buffers short stalls. When it is full the stream copy is dropped and
+  counted in ``PRI_STREAM_LOST``, and the next streamed descriptor has bit 127
+  set.
+* The stream's output registers sit at the pins. ``dsc_ready`` is used
+  directly from its pin to advance them, so a transfer happens in every cycle
+  in which ``dsc_valid`` and ``dsc_ready`` are both high.
+* The descriptor history holds the last 512 retired descriptors (bits 126:0
+  as taken from the queue, bit 127 as 0) in two 512x64 SRAMs.
+* The interval history holds the last 32 measured intervals of each track in a
+  512x32 SRAM at ``{track, index}``.
+
+Stagger SRAM
+~~~~~~~~~~~~
+
+The 256x32 stagger SRAM is addressed by track (4 bits), bank (1 bit) and slot
+(3 bits). Each bank holds up to eight intervals, and a match needs exactly one
+read. Software writes the inactive bank and then flips the track's bank bit.
+
+* On a LOCKED track the flip takes effect at the next pattern wrap: the read of
+  slot 0 that follows the flip uses the new bank and its length.
+* On a track in ACQUIRE or DISABLED the flip takes effect at once and restarts
+  acquisition, so a track that has lost its emitter can acquire a new one.
+
+Matcher reads come first, then background acquisition reads, then AHB
+accesses, which wait with ``HREADYOUT`` low.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``HADDR[15:0]``. Configuration registers live in the domain
+that uses them. Every transfer to them crosses through a request and
+acknowledge handshake and waits with ``HREADYOUT`` low. ``hsel``, ``htrans``
+and ``hready`` go straight from the pins into the next-state logic of the
+``HREADYOUT`` register, so ``HREADYOUT`` is low from the first data-phase cycle.
+Only word transfers are supported. Reading word 0 of a descriptor history
+entry takes a snapshot of all 128 bits, which words 1 to 3 then return.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Root
+     - Domain
+   * - clk_env
+     - 7.273 ns
+     - clock controller ``occ_env``
+     - front end, interpolator, frequency unit, queue write side
+   * - clk_pri
+     - 8.333 ns
+     - clock controller ``occ_pri``
+     - queue read side, matcher, history
+   * - hclk
+     - 16.667 ns
+     - clock mux (hclk or tck)
+     - AHB slave
+   * - tck
+     - 40 ns
+     - test controller
+     - every register in shift, hclk registers in capture
+
+Each controller holds a clock mux (functional clock or ``tck``), a clock gate
+on the functional clock, and a pulse generator clocked by the raw functional
+clock. The mux selects ``tck`` when ``test_mode`` and ``scan_en`` are both 1.
+The gate has no test enable. Its enable is high when ``test_mode`` is 0 or
+the capture pulse window is open, so the functional side stays closed
+through shift and across every ``scan_en`` edge. In capture (``test_mode`` 1,
+``scan_en`` 0) a rising edge on ``occ_env_fire`` or ``occ_pri_fire``,
+synchronized into that clock, opens the gate for exactly two functional
+pulses. The test protocol keeps ``tck`` low while ``scan_en`` changes. The
+controllers' own registers are not scanned. The ``hclk`` mux selects ``tck``
+when ``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks timed
+   * - func
+     - 0
+     - 0
+     - clk_env, clk_pri, hclk, all asynchronous
+   * - shift
+     - 1
+     - 1
+     - tck on every register
+   * - capture
+     - 1
+     - 0
+     - clk_env and clk_pri at their periods, tck on hclk registers, every
+       crossing bounded
+
+Scan uses eight chains, each inside one domain. Synchronizer flops and the
+controllers' registers are not on a chain. Clock gates are the kit's
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``. SRAM
+enables are forced off while ``scan_en`` is high.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset. ``rst_env_n`` and ``rst_pri_n`` are
+asserted asynchronously and released through a two-flop synchronizer.
+``hresetn`` is released on an ``hclk`` edge by the AHB rule, so it reaches the
+``hclk`` registers directly, and only its copies in the other domains are
+synchronized. In ``test_mode`` each synchronizer is bypassed by a mux from its
+reset pin, which the tester holds inactive.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - Effect
+   * - rst_env_n
+     - Front end, interpolator, frequency unit and their registers return to
+       their reset values. Samples are ignored. The queue is emptied and the
+       pulses in flight are lost. In ``clk_pri`` every enabled track returns
+       to ACQUIRE with its deadline, candidates and hit history cleared, and
+       no deadline is judged until a new watermark arrives. The track
+       configuration, the stagger patterns and the histories are kept. Time
+       restarts at 0 when the reset ends. AHB transfers to the ``clk_env``
+       registers get an ERROR response.
+   * - rst_pri_n
+     - Matcher, track table, stream and trigger registers return to their
+       reset values, ``dsc_valid`` and both trigger strobes are low, and the
+       queue is emptied. The front end keeps running and its descriptors are
+       discarded, without counting, until the reset ends. AHB transfers to
+       the ``clk_pri`` registers and memories get an ERROR response.
+   * - hresetn
+     - The AHB slave returns to idle with ``HREADYOUT`` high and ``HRESP``
+       OKAY. A transfer that was crossing may or may not take effect in its
+       target domain, and the next transfer waits until that crossing has
+       settled. The configuration in the other domains is kept.
+
+The first AHB transfer whose address phase follows the rise of ``hresetn`` is
+served normally.
+
+Limits and known bounds
+-----------------------
+
+* Front-end latency: a descriptor is written 14 ``clk_env`` cycles after its
+  trailing sample reaches the pin register (limit 16).
+* Matcher latency: three ``clk_pri`` cycles from the head to a trigger at the
+  pins when no advance is pending. Each track that must advance twice before
+  the head can be compared adds the time for its prefetch to return, up to
+  one cycle per pending read. This stays within the 8-cycle limit when no
+  track has more than one deadline to pass at the moment its pulse becomes
+  the head and at most four reads are queued, which holds when each track's
+  ``WMAX`` is below its shortest interval. A track whose width limit reaches
+  past its interval can exceed it after a long pulse, and this is listed as
+  an open item.
+* Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
+  not empty and no locked match waits for a prefetch.
+
+RTL structure
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Content
+   * - pdw
+     - top
+     - unit instances; each unit registers its own pins
+   * - pdw_clock_reset
+     - u_clk
+     - clock controllers, hclk mux, reset synchronizers
+   * - pdw_frontend
+     - u_frontend
+     - envelope front end, edge interpolator, frequency unit, watermark
+       source, ``clk_env`` register block
+   * - pdw_queue
+     - u_queue
+     - queue write and read sides, four ``u_queue_ram0..3``
+   * - pdw_matcher
+     - u_matcher
+     - track slices, select, acquisition, triggers, stream, histories,
+       ``u_stag_ram``, ``u_ival_ram``, ``u_hist_ram0..1``
+   * - pdw_ahb_slave
+     - u_ahb
+     - AHB-Lite slave and the request side of both crossings
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrapper modules
+(``pdw_sram_*``, ``pdw_clock_gate``, ``pdw_clock_mux``, ``pdw_synchronizer``).
+Each SRAM wrapper ties ``DLY`` to 1, the BIST inputs off and the bit masks on,
+and holds the memory enable off while ``scan_en`` is high.
