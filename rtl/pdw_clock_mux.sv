@@ -1,0 +1,16 @@
+// Clock multiplexer built from one kit mux cell.
+module pdw_clock_mux (
+  input  logic clk_0,
+  input  logic clk_1,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk_0),
+    .A1 (clk_1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
