@@ -1,0 +1,187 @@
+// Two-cycle compare and select of the head descriptor against every track.
+module pdw_track_select #(
+  parameter int TRACKS = 12
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     env_in_reset,
+
+  // HEAD
+  input  logic                     head_valid,
+  input  logic [39:0]              head_time,
+  output logic                     head_take,
+
+  // TRACK VECTORS
+  input  logic [TRACKS-1:0]        in_window,
+  input  logic [TRACKS-1:0]        limits_met,
+  input  logic [TRACKS-1:0]        locked,
+  input  logic [TRACKS-1:0]        acquiring,
+  input  logic [TRACKS-1:0]        deadline_passed,
+  input  logic [TRACKS-1:0]        passed,
+  input  logic [TRACKS-1:0]        pending,
+  input  logic [TRACKS-1:0]        prefetch_valid,
+  input  logic [TRACKS-1:0][31:0]  prefetch,
+  input  logic [TRACKS-1:0][4:0]   interval_index,
+  input  logic [TRACKS-1:0][3:0]   read_location,
+  output logic [TRACKS-1:0]        match_first,
+  input  logic [23:0]              selected_tolerance,
+  input  logic [39:0]              selected_last_time,
+
+  // ACQUISITION RESULT
+  input  logic                     engine_done,
+  input  logic [39:0]              engine_time,
+  input  logic [39:0]              engine_window,
+
+  // UPDATE
+  output logic                     select_phase,
+  output logic [TRACKS-1:0]        match_take,
+  output logic [TRACKS-1:0]        candidate_take,
+  output logic [39:0]              window_bus,
+  output logic [39:0]              time_bus,
+  output logic                     match_read,
+  output logic [7:0]               match_address,
+
+  // RETIRE
+  output logic                     retire,
+  output logic [7:0]               retire_track,
+  output logic                     anomaly,
+  output logic [39:0]              anomaly_time,
+  output logic                     interval_write,
+  output logic [8:0]               interval_address,
+  output logic [31:0]              interval_data
+);
+
+  // COMPARE STAGE
+  logic              compare_ok;
+  logic [TRACKS-1:0] match_vector;
+  logic [TRACKS-1:0] window_vector;
+  logic [TRACKS-1:0] candidate_vector;
+
+  assign compare_ok = !select_phase && head_valid && !env_in_reset && !engine_done
+                   && deadline_passed == '0 && passed == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_phase <= 1'b0;
+      match_vector <= '0;
+      window_vector <= '0;
+      candidate_vector <= '0;
+    end else begin
+      select_phase <= compare_ok;
+      match_vector <= in_window & limits_met & locked;
+      window_vector <= in_window & locked;
+      candidate_vector <= limits_met & acquiring;
+    end
+  end
+
+  // SELECT STAGE
+  logic [TRACKS-1:0] match_now;
+  logic [TRACKS-1:0] candidate_now;
+  logic [TRACKS-1:0] candidate_first;
+  logic [3:0]        match_index;
+  logic [3:0]        candidate_index;
+  logic              any_match;
+  logic              any_candidate;
+
+  assign match_now = match_vector & locked;
+  assign candidate_now = candidate_vector & acquiring;
+  assign any_match = match_now != '0;
+  assign any_candidate = candidate_now != '0;
+
+  always_comb begin
+    match_first = '0;
+    candidate_first = '0;
+    match_index = 4'd0;
+    candidate_index = 4'd0;
+    for (int track = TRACKS - 1; track >= 0; track--) begin
+      if (match_now[track]) begin
+        match_first = '0;
+        match_first[track] = 1'b1;
+        match_index = 4'(track);
+      end
+      if (candidate_now[track]) begin
+        candidate_first = '0;
+        candidate_first[track] = 1'b1;
+        candidate_index = 4'(track);
+      end
+    end
+  end
+
+  // SELECTED TRACK FIELDS
+  logic [31:0] selected_prefetch;
+  logic [4:0]  selected_interval_index;
+  logic [3:0]  selected_location;
+
+  always_comb begin
+    selected_prefetch = 32'd0;
+    selected_interval_index = 5'd0;
+    selected_location = 4'd0;
+    for (int track = 0; track < TRACKS; track++) begin
+      if (match_first[track]) begin
+        selected_prefetch = selected_prefetch | prefetch[track];
+        selected_interval_index = selected_interval_index | interval_index[track];
+        selected_location = selected_location | read_location[track];
+      end
+    end
+  end
+
+  // RETIRE DECISION
+  logic prefetch_ready;
+  logic candidate_busy;
+  logic hold;
+  logic retire_match;
+
+  assign prefetch_ready = (match_first & prefetch_valid) != '0;
+  assign candidate_busy = (candidate_first & pending) != '0;
+  assign hold = any_match ? !prefetch_ready : (any_candidate && candidate_busy);
+  assign retire = select_phase && head_valid && !env_in_reset && !hold;
+  assign retire_match = retire && any_match;
+  assign head_take = retire;
+
+  assign match_take = retire_match ? match_first : '0;
+  assign candidate_take = (retire && !any_match) ? candidate_first : '0;
+  // The matcher and the acquisition engine share one bus into the tracks, and the engine never finishes in a retire cycle
+  logic [39:0] match_window;
+
+  assign match_window = head_time + {8'd0, selected_prefetch} + {16'd0, selected_tolerance};
+  assign window_bus = !retire ? engine_window : any_match ? match_window : head_time;
+  assign time_bus = retire ? head_time : engine_time;
+  assign match_read = retire_match;
+  assign match_address = {match_index, selected_location};
+
+  always_comb begin
+    if (any_match) begin
+      retire_track = {4'b0000, match_index};
+    end else if (any_candidate) begin
+      retire_track = {4'b0100, candidate_index};
+    end else begin
+      retire_track = 8'hFF;
+    end
+  end
+
+  // ANOMALY AND INTERVAL HISTORY
+  logic [39:0] interval;
+
+  assign interval = head_time - selected_last_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anomaly <= 1'b0;
+      interval_write <= 1'b0;
+    end else begin
+      anomaly <= retire && !any_match && (window_vector & locked) != '0;
+      interval_write <= retire_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      anomaly_time <= head_time;
+    end
+    if (retire_match) begin
+      interval_address <= {match_index, selected_interval_index};
+      interval_data <= (interval[39:32] != 8'd0) ? 32'hFFFF_FFFF : interval[31:0];
+    end
+  end
+
+endmodule
