@@ -1,6 +1,6 @@
 // Zibaldone-PDW pulse descriptor and PRI trigger block.
 module pdw #(
-  parameter int TRACKS = 12
+  parameter int TRACKS = 8
 ) (
   // WEST EDGE, SOUTH TO NORTH
   input  logic         clk_env,
