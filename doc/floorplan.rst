@@ -1,0 +1,218 @@
+Floorplan
+=========
+
+The block is a rectangle half as tall again as it is wide, with its long west
+edge carrying the four wide interfaces. The eight SRAMs stand in one column on
+the east edge, in facing pairs around routing channels, and the logic field
+fills the west side and the full width above the column. The power grid drops
+from vertical TopMetal1 straps, which are the block's supply pins, to the
+Metal1 rails, and horizontal Metal5 straps tie the TopMetal1 straps together
+and pick up the SRAM supplies.
+
+All sizes below come from the first synthesis of the full RTL with
+``TRACKS`` = 12. The outline script repeats the derivation on every run, so the
+figures move with the netlist until the outline is frozen.
+
+Outline
+-------
+
+We size the core for a starting utilization of 53%, counting standard cells
+and SRAMs over the core area. The cell area is taken from the synthesized
+netlist with the synthesis buffers left out, since the floorplan stage removes
+them, and with every register at the size of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, scan included
+     - 909,300 um2
+   * - SRAMs (four 2P 256x32, two 512x64, one 512x32, one 256x32)
+     - 814,490 um2
+   * - Core area at 53%
+     - 3,252,400 um2
+   * - Core, 0.48 um sites by 3.78 um rows
+     - 1,472.64 x 2,211.30 um
+   * - Die, with 10.08 um (21 sites) and 11.34 um (3 rows) margins
+     - 1,492.80 x 2,233.98 um
+   * - Utilization after the floorplan stage
+     - 53.8%
+
+The core is 0.4 mm2 larger than the 2.85 mm2 of the architecture plan, because
+the netlist holds 1.3 times the 0.70 mm2 of standard cells that the plan
+assumed after scan.
+
+Macro column
+------------
+
+Every SRAM has all its signal pins on one long edge, at the bottom of the LEF
+view. The lower macro of each pair is mirrored about the x axis (MX), so that
+its pins face north, and the upper one stays in R0 with its pins facing south.
+The script reads the pin edge from the LEF and picks the orientation from it.
+Every macro is flush with the east core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, south to north
+     - Macros
+     - Height (um)
+     - Channel (um)
+   * - 1
+     - u_queue_ram0 (MX), u_queue_ram1 (R0)
+     - 137.0 + 137.0
+     - 82.3
+   * - 2
+     - u_queue_ram2 (MX), u_queue_ram3 (R0)
+     - 137.0 + 137.0
+     - 82.3
+   * - 3
+     - u_stag_ram (MX), u_ival_ram (R0)
+     - 118.8 + 191.3
+     - 81.6
+   * - 4
+     - u_hist_ram0 (MX), u_hist_ram1 (R0)
+     - 191.3 + 191.3
+     - 80.8
+
+The channels are 80 um, rounded up so that the upper macro of each pair sits
+on a row boundary. The backs of neighbouring pairs are 10 um apart, again
+rounded up to a row. The column starts on the south core edge and ends at
+1,612.6 um, which leaves 610 um of full-width logic above it.
+
+The logic field is 760 um wide beside the queue SRAMs, 678 um beside the
+history SRAMs and 1,046 um beside the stagger and interval SRAMs, each after a
+10 um halo.
+
+Keep-outs
+---------
+
+* A hard placement blockage 10 um wide runs along the west side of every
+  macro and fills the 10 um gap between the backs of neighbouring pairs.
+* During global placement each channel carries a partial blockage of 30%, so
+  that it takes the tie cells and registers at the SRAM pins but no general
+  logic. The detailed placer treats any blockage as hard, so these are removed
+  after global placement and before legalization.
+
+After placement the four channels hold 8% to 9% of their area in cells.
+
+Pins
+----
+
+The west edge carries 425 signal pins on Metal3 in four groups, south to
+north, with bus bits in ascending order. A gap of four pin slots separates
+the groups. Spreading 425 pins and 12 gap slots over the 2,211.3 um core
+height gives a pitch of 5.06 um, each pin on a Metal3 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Span (um from the die's south edge)
+     - Logic beside it
+   * - Samples
+     - 130
+     - 14 to 667
+     - front end and interpolator
+   * - Descriptor stream
+     - 138
+     - 692 to 1,385
+     - frequency unit, queue read side, matcher
+   * - Triggers
+     - 42
+     - 1,410 to 1,618
+     - matcher
+   * - AHB-Lite
+     - 115
+     - 1,643 to 2,220
+     - AHB slave
+
+The south edge carries the 25 pins for clocks, resets, test controls and scan
+on Metal2, at a pitch of 14.4 um from 60 um east of the core corner, under the
+logic field.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Connects to
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 7.56 (cell rails)
+     - TopMetal1 by via stacks
+   * - Metal5, core
+     - horizontal
+     - 0.8
+     - 52.92 (14 rows), along the middle of a row
+     - TopMetal1
+   * - Metal5, over each SRAM
+     - horizontal
+     - 2.0
+     - 20.0
+     - SRAM Metal4 pins, TopMetal1
+   * - TopMetal1
+     - vertical
+     - 4.0
+     - 75.6
+     - block supply pins
+
+Nothing is drawn on TopMetal2, which belongs to the chip.
+
+* Core Metal5 straps of 1.2 um or more, or straps laid over a rail, left the
+  rails beside them without a via stack to TopMetal1 (pdngen PDN-0178), so the
+  core straps are 0.8 um and sit between rails.
+* Each SRAM has a band of VDD! pins only 39 um deep along its pin edge, and
+  VDDARRAY! pins over the rest. The 20 um pitch of the SRAM straps crosses
+  both in either orientation. VDDARRAY! joins VDD.
+
+We estimate the static drop from a power of 150 mW, twice the 77 mW that
+placement gives at a uniform activity of 0.1 before the clock tree, so
+125 mA from 1.2 V. The block pins run along every TopMetal1 strap, so the
+drop is what lies below them. A Metal1 rail section between two straps
+(75.6 um, 0.31 ohm/um, fed at both ends) carries about 16 uA and drops under
+0.1 mV, and its via stack adds about 0.5 mV. This is well inside 3% (36 mV)
+per rail and leaves most of the limit to the chip. The figure is an estimate
+until the workload gives the real activity.
+
+Scan chains
+-----------
+
+Registers become scan flops at the floorplan stage, before the grid exists.
+Synchronizer stages and the clock controllers' registers stay plain. After
+global placement the flops of each domain are counted and the eight chains
+are shared out so that the longest chain is as short as possible. Each domain
+is then cut west to east into strips of equal count, one chain per strip,
+which climbs the west half of its strip and returns down the east half, so
+both of its ends lie near the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Chains
+     - Length
+   * - clk_env
+     - 3,511
+     - 3 (chains 0 to 2)
+     - 1,170 to 1,171
+   * - clk_pri
+     - 4,843
+     - 4 (chains 3 to 6)
+     - 1,210 to 1,211
+   * - hclk
+     - 111
+     - 1 (chain 7)
+     - 111
+
+The chain lists are written beside the flow results for the scan shift
+simulation.
