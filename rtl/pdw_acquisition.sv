@@ -65,14 +65,12 @@ module pdw_acquisition #(
   logic [3:0]        pending_index;
 
   always_comb begin
-    pending_first = '0;
     pending_index = 4'd0;
-    for (int index = TRACKS - 1; index >= 0; index--) begin
-      if (pending[index]) begin
-        pending_first = '0;
-        pending_first[index] = 1'b1;
-        pending_index = 4'(index);
-      end
+    for (int index = 0; index < TRACKS; index++) begin
+      pending_first[index] = pending[index] && (pending & TRACKS'((1 << index) - 1)) == '0;
+    end
+    for (int index = 0; index < TRACKS; index++) begin
+      pending_index = pending_index | (pending_first[index] ? 4'(index) : 4'd0);
     end
   end
 

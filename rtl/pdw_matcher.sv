@@ -61,6 +61,7 @@ module pdw_matcher #(
   logic [39:0] watermark_now;
   logic        open_mode;
   logic        open_check;
+  logic        probe_open;
   logic [39:0] probe_time;
   logic [39:0] open_span;
   logic        judge;
@@ -89,6 +90,9 @@ module pdw_matcher #(
     end
   end
 
+  // The open pulse is probed without the queue's empty flag, which is late. Without a head a
+  // non-empty queue clears judge, so the probe chosen then never reaches a register that is used.
+  assign probe_open = !head_valid && watermark_open && !open_check;
   assign probe_time = head_valid ? head_time : watermark_time;
   assign open_span = watermark_now - watermark_time;
   assign judge = watermark_valid && !env_in_reset && (head_valid || (empty && !(open_mode && open_check)));
@@ -148,7 +152,7 @@ module pdw_matcher #(
       .read_data       (track_read_data[track]),
       .probe_time      (probe_time),
       .probe_now       (watermark_now),
-      .probe_may_use_now (open_mode && !open_check),
+      .probe_may_use_now (probe_open),
       .open_check      (open_mode && open_check),
       .probe_width     (head_width),
       .probe_frequency (head_frequency),

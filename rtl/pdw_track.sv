@@ -150,7 +150,8 @@ module pdw_track (
   logic open_pulse_fits;
 
   assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
-  assign deadline_passed = judge && locked && window_offset[39] && window_offset[38:0] != 39'd0;
+  // The low bits of the difference are zero exactly when those of the operands are equal
+  assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
 
   assign advance = passed && locked && prefetch_valid;
 

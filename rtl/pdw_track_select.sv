@@ -88,22 +88,17 @@ module pdw_track_select #(
   assign any_match = match_now != '0;
   assign any_candidate = candidate_now != '0;
 
+  // Each bit checks all lower bits at once, so the choice is not a chain through the tracks
   always_comb begin
-    match_first = '0;
-    candidate_first = '0;
     match_index = 4'd0;
     candidate_index = 4'd0;
-    for (int track = TRACKS - 1; track >= 0; track--) begin
-      if (match_now[track]) begin
-        match_first = '0;
-        match_first[track] = 1'b1;
-        match_index = 4'(track);
-      end
-      if (candidate_now[track]) begin
-        candidate_first = '0;
-        candidate_first[track] = 1'b1;
-        candidate_index = 4'(track);
-      end
+    for (int track = 0; track < TRACKS; track++) begin
+      match_first[track] = match_now[track] && (match_now & TRACKS'((1 << track) - 1)) == '0;
+      candidate_first[track] = candidate_now[track] && (candidate_now & TRACKS'((1 << track) - 1)) == '0;
+    end
+    for (int track = 0; track < TRACKS; track++) begin
+      match_index = match_index | (match_first[track] ? 4'(track) : 4'd0);
+      candidate_index = candidate_index | (candidate_first[track] ? 4'(track) : 4'd0);
     end
   end
 
