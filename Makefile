@@ -2,13 +2,14 @@
 
 SIGNOFF = signoff run signoff/pdw.toml
 SIGNOFF_CORES = 8
-PLACED_DB = $(FLOW_RESULTS)/3_place.odb
+PLACED_DB = build/flow/results/ihp-sg13g2/pdw/base/3_place.odb
 
-.PHONY: all test ci bench mutants coverage early check-floorplan check-floorplan-fault signoff lock
+.PHONY: all test ci bench mutants coverage early lock signoff picture
 
 all: place
 
 include flow/flow.mk
+include tests/tests.mk
 
 # FUNCTION
 lock:
@@ -27,8 +28,11 @@ coverage:
 early: place
 	$(SIGNOFF) --early $(PLACED_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-check-floorplan: place
-	openroad -exit -no_init scripts/check_floorplan.tcl
+# LAYOUT PICTURE
+PDW_IMAGE_DB ?= $(PLACED_DB)
+
+picture:
+	QT_QPA_PLATFORM=offscreen PDW_IMAGE_DB=$(PDW_IMAGE_DB) openroad -no_init -exit scripts/layout_image.tcl
 
 # CONTINUOUS INTEGRATION
 test: ci

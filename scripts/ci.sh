@@ -1,0 +1,36 @@
+#!/bin/bash
+# Continuous integration: function checks beside the flow through placement.
+set -uo pipefail
+
+mkdir -p build/ci
+status=0
+
+make --no-print-directory mutants > build/ci/function.log 2>&1 &
+function_job=$!
+
+make --no-print-directory place check-floorplan check-floorplan-cases early > build/ci/flow.log 2>&1
+flow_status=$?
+
+wait $function_job
+function_status=$?
+
+echo "== function checks (lock, design, bench, mutants)"
+tail -n 40 build/ci/function.log
+echo "== flow through placement, floorplan check, early sign-off"
+tail -n 40 build/ci/flow.log
+
+if [ $function_status -ne 0 ]; then
+  echo "FAIL: function checks (exit $function_status)"
+  status=1
+fi
+if [ $flow_status -ne 0 ]; then
+  echo "FAIL: flow, floorplan check or early sign-off (exit $flow_status)"
+  status=1
+fi
+
+if [ $status -eq 0 ]; then
+  echo "2 passed, 0 failed"
+else
+  echo "$(( 2 - status )) passed, $status failed"
+fi
+exit $status

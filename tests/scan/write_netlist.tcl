@@ -1,0 +1,2 @@
+read_db $::env(PDW_PLACED_DB)
+write_verilog $::env(PDW_NETLIST)
