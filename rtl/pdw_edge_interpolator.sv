@@ -14,6 +14,7 @@ module pdw_edge_interpolator (
 
   // Stage 10
   input  logic [39:0]      cycle_base,       // time of lane 0 less one sample
+  input  logic [39:7]      base_upper_next,  // cycle_base[39:7] + 1
   output logic             lead_ready,       // leading edge of this cycle, time on lead_time_next
   output logic [1:0]       lead_ready_lane,
   output logic [39:0]      lead_time_next,
@@ -61,7 +62,6 @@ module pdw_edge_interpolator (
   logic [4:0]       trail_fraction;
   logic [7:0]       lead_low;
   logic [7:0]       trail_low;
-  logic [32:0]      base_upper_next;
   logic [39:0]      trail_time_next;
 
   // CROSSING SAMPLES
@@ -157,7 +157,6 @@ module pdw_edge_interpolator (
                           trail_clamp_delay[DIVIDER_STAGES-1][0] ? 5'd31 : trail_quotient;
   assign lead_low = {1'b0, cycle_base[6:0]} + {1'b0, lead_lane_delay[DIVIDER_STAGES-1], lead_fraction};
   assign trail_low = {1'b0, cycle_base[6:0]} + {1'b0, trail_lane_delay[DIVIDER_STAGES-1], trail_fraction};
-  assign base_upper_next = cycle_base[39:7] + 33'd1;
   assign lead_time_next = {lead_low[7] ? base_upper_next : cycle_base[39:7], lead_low[6:0]};
   assign trail_time_next = {trail_low[7] ? base_upper_next : cycle_base[39:7], trail_low[6:0]};
 

@@ -57,8 +57,19 @@ module pdw_envelope (
 
   // Floor and thresholds
   logic [23:0]      floor_value;
-  logic [24:0]      floor_difference;
-  logic [24:0]      floor_step;
+  logic [23:0]      floor_target;
+  logic [14:0]      fraction_mask;
+  logic             fraction_borrow;
+  logic [23:0]      floor_down;
+  logic [23:0]      target_down;
+  logic [23:0]      floor_sum;
+  logic [23:0]      floor_carry;
+  logic [8:0]       floor_low;
+  logic [8:0]       floor_middle;
+  logic [8:0]       floor_middle_carry;
+  logic [7:0]       floor_high;
+  logic [7:0]       floor_high_carry;
+  logic             middle_carry;
   logic [23:0]      floor_next;
   logic [16:0]      high_sum;
   logic [16:0]      low_sum;
@@ -151,9 +162,26 @@ module pdw_envelope (
   // NOISE FLOOR
   // The floor register, the threshold register and the compare register put three cycles between a
   // floor value and the cycle compared against it, which is part of the function.
-  assign floor_difference = {1'b0, minimum, 8'h00} - {1'b0, floor_value};
-  assign floor_step = $signed(floor_difference) >>> floor_shift;
-  assign floor_next = floor_value + floor_step[23:0];
+  // The update F + ((Q - F) >>> s) is formed as F - (F >> s) + (Q >> s) - b, where b is the borrow
+  // between the bits that both shifts drop. A carry-save row folds the three words, and the final
+  // addition is a carry select over three bytes, so the loop holds one short carry chain instead of
+  // a subtraction, a shift and an addition in series.
+  assign floor_target = {minimum, 8'h00};
+  assign fraction_mask = ~(15'h7FFF << floor_shift);
+  assign fraction_borrow = (floor_target[14:0] & fraction_mask) < (floor_value[14:0] & fraction_mask);
+  assign floor_down = ~(floor_value >> floor_shift);
+  assign target_down = floor_target >> floor_shift;
+  assign floor_sum = floor_value ^ floor_down ^ target_down;
+  assign floor_carry = {(floor_value[22:0] & floor_down[22:0]) | (floor_value[22:0] & target_down[22:0]) |
+                        (floor_down[22:0] & target_down[22:0]), ~fraction_borrow};
+  assign floor_low = {1'b0, floor_sum[7:0]} + {1'b0, floor_carry[7:0]};
+  assign floor_middle = {1'b0, floor_sum[15:8]} + {1'b0, floor_carry[15:8]};
+  assign floor_middle_carry = {1'b0, floor_sum[15:8]} + {1'b0, floor_carry[15:8]} + 9'd1;
+  assign floor_high = floor_sum[23:16] + floor_carry[23:16];
+  assign floor_high_carry = floor_sum[23:16] + floor_carry[23:16] + 8'd1;
+  assign middle_carry = floor_low[8] ? floor_middle_carry[8] : floor_middle[8];
+  assign floor_next = {middle_carry ? floor_high_carry : floor_high,
+                       floor_low[8] ? floor_middle_carry[7:0] : floor_middle[7:0], floor_low[7:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

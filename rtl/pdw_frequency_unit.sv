@@ -51,8 +51,6 @@ module pdw_frequency_unit (
   logic [19:0]      lead_smooth;             // from stage 12
 
   // Results
-  logic [19:0]      used_step;
-  logic [19:0]      used_smooth;
   logic [20:0]      smooth_total;
   logic [20:0]      step_total;
   logic [20:0]      step_change;
@@ -139,15 +137,17 @@ module pdw_frequency_unit (
   end
 
   // MEAN, FREQUENCY AND CHIRP
-  assign used_step = short_pulse ? lead_step : trail_step_12;
-  assign used_smooth = short_pulse ? lead_smooth : trail_smooth[CARRY_STAGES-1];
-  assign smooth_total = {1'b0, lead_smooth} + {1'b0, used_smooth};
-  assign step_total = {lead_step[19], lead_step} + {used_step[19], used_step};
-  assign step_change = {used_step[19], used_step} - {lead_step[19], lead_step};
+  // A short pulse uses the leading window twice, which halves to the window itself and gives no
+  // chirp. The sums are formed for the trailing window alone and the short case is selected last,
+  // to keep the select out of the carry chains.
+  assign smooth_total = {1'b0, lead_smooth} + {1'b0, trail_smooth[CARRY_STAGES-1]};
+  assign step_total = {lead_step[19], lead_step} + {trail_step_12[19], trail_step_12};
+  assign step_change = {trail_step_12[19], trail_step_12} - {lead_step[19], lead_step};
 
-  assign mean = smooth_total[20:5];
-  assign frequency = step_total[20:5];
-  assign chirp = (step_change[20] == step_change[19]) ? step_change[19:4] :
+  assign mean = short_pulse ? lead_smooth[19:4] : smooth_total[20:5];
+  assign frequency = short_pulse ? lead_step[19:4] : step_total[20:5];
+  assign chirp = short_pulse ? 16'h0000 :
+                 (step_change[20] == step_change[19]) ? step_change[19:4] :
                  step_change[20] ? 16'h8000 : 16'h7FFF;
 
 endmodule

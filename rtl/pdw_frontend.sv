@@ -30,8 +30,7 @@ module pdw_frontend (
   // The time base runs with stage 10 and holds the time of lane 0 less one sample. Its reset value
   // puts time 0 on sample 0 there, eleven edges after the pin register takes cycle 0.
   localparam logic [39:0] BASE_AT_RESET = 40'hFF_FFFF_FA60;
-  localparam logic [39:0] CYCLE_TIME = 40'd128;
-  localparam logic [39:0] SAMPLE_TIME = 40'd32;
+  localparam logic [39:7] UPPER_AT_RESET = BASE_AT_RESET[39:7] + 33'd1;
   localparam logic [19:0] WIDTH_LIMIT = 20'hFFFFF;
   localparam int CARRY_STAGES = 5;
 
@@ -51,7 +50,8 @@ module pdw_frontend (
   logic [23:0]      floor_load_value;
   logic [23:0]      floor_level;
   logic             time_load;
-  logic [39:0]      time_load_value;
+  logic [39:0]      time_load_base;
+  logic [39:7]      time_load_upper;
 
   // Envelope
   logic [3:0][15:0] smooth_early;
@@ -72,6 +72,8 @@ module pdw_frontend (
 
   // Edge times
   logic [39:0]      cycle_base;
+  logic [39:7]      base_upper_next;     // cycle_base[39:7] + 1
+  logic             upper_carry;         // base_upper_next[22:7] is all ones
   logic             lead_ready;
   logic [1:0]       lead_ready_lane;
   logic [39:0]      lead_time_next;
@@ -144,7 +146,8 @@ module pdw_frontend (
     .floor_load       (floor_load),
     .floor_load_value (floor_load_value),
     .time_load        (time_load),
-    .time_load_value  (time_load_value),
+    .time_load_base   (time_load_base),
+    .time_load_upper  (time_load_upper),
     .floor_level      (floor_level),
     .pulse_open       (pulse_open),
     .queue_drop       (queue_drop)
@@ -181,13 +184,23 @@ module pdw_frontend (
   );
 
   // TIME BASE
+  // The increment of the upper bits is kept in its own register, so the counter and the edge times
+  // select a stored value instead of waiting for a 33-bit carry. That register counts in two halves,
+  // and the carry between them is registered one cycle ahead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_base <= BASE_AT_RESET;
+      base_upper_next <= UPPER_AT_RESET;
+      upper_carry <= &UPPER_AT_RESET[22:7];
     end else if (time_load) begin
-      cycle_base <= time_load_value - SAMPLE_TIME;
+      cycle_base <= time_load_base;
+      base_upper_next <= time_load_upper;
+      upper_carry <= &time_load_upper[22:7];
     end else begin
-      cycle_base <= cycle_base + CYCLE_TIME;
+      cycle_base <= {base_upper_next, cycle_base[6:0]};
+      base_upper_next[22:7] <= base_upper_next[22:7] + 16'd1;
+      base_upper_next[39:23] <= base_upper_next[39:23] + {16'd0, upper_carry};
+      upper_carry <= base_upper_next[22:7] == 16'hFFFE;
     end
   end
 
@@ -203,6 +216,7 @@ module pdw_frontend (
     .lead_lane        (lead_lane),
     .trail_lane       (trail_lane),
     .cycle_base       (cycle_base),
+    .base_upper_next  (base_upper_next),
     .lead_ready       (lead_ready),
     .lead_ready_lane  (lead_ready_lane),
     .lead_time_next   (lead_time_next),

@@ -21,7 +21,8 @@ module pdw_frontend_registers (
   output logic        floor_load,
   output logic [23:0] floor_load_value,
   output logic        time_load,
-  output logic [39:0] time_load_value,
+  output logic [39:0] time_load_base,     // loaded time less one sample
+  output logic [39:7] time_load_upper,    // time_load_base[39:7] + 1
 
   // Status
   input  logic [23:0] floor_level,
@@ -42,6 +43,8 @@ module pdw_frontend_registers (
   logic        mapped;
   logic [31:0] read_value;
   logic [31:0] time_low;
+  logic [32:5] time_low_base;              // time_low less one sample, borrow on top
+  logic [32:7] time_low_upper;             // upper bits of time_low plus three samples, carry on top
   logic [7:0]  time_high;
   logic [15:0] queue_lost;
 
@@ -108,12 +111,28 @@ module pdw_frontend_registers (
     end
   end
 
+  // TIME LOAD WORDS
+  // Both low words follow time_low one cycle late, which is safe because the local bus never issues
+  // two accesses on consecutive cycles. They keep the carry chains of the load away from the bus
+  // registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_low_base <= 28'hFFFFFFF;
+      time_low_upper <= '0;
+    end else begin
+      time_low_base <= {1'b0, time_low[31:5]} - 28'd1;
+      time_low_upper <= {1'b0, time_low[31:7]} + {25'd0, time_low[6:5] != 2'b00};
+    end
+  end
+
   // LOADS
   // The floor and the time counter load at the edge that takes the write.
   assign floor_load = write_strobe & (bus_address == FE_FLOOR);
   assign floor_load_value = bus_write_data[23:0];
   assign time_load = write_strobe & (bus_address == FE_TIME_HI);
-  assign time_load_value = {bus_write_data[7:0], time_low};
+  // The counter loads the time less one sample, together with its upper bits plus one cycle.
+  assign time_load_base = {bus_write_data[7:0] - {7'b0000000, time_low_base[32]}, time_low_base[31:5], time_low[4:0]};
+  assign time_load_upper = {bus_write_data[7:0] + {7'b0000000, time_low_upper[32]}, time_low_upper[31:7]};
 
   // QUEUE LOSSES
   // A clearing write wins over a drop in the same cycle.
