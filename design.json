@@ -75,7 +75,28 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pdw_tb",
+    "files": [
+      "tb/pdw_model.sv",
+      "tb/pdw_stimulus.sv",
+      "tb/pdw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=frontend",
+      "+test=missing",
+      "+test=acquire",
+      "+test=anomaly",
+      "+test=stream",
+      "+test=ahb",
+      "+test=resets",
+      "+test=time_wrap"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/pdw_model.sv",
   "macros": [

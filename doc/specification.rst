@@ -70,9 +70,12 @@ Samples are numbered from the release of the ``clk_env`` reset. The samples on
 are samples 0 to 3 (lane k is sample ``4c + k`` of cycle ``c``). Sample ``n``
 has the time ``32 n`` plus the time offset, which is 0 after reset and can be
 changed by loading the time counter through ``FE_TIME_LO`` and ``FE_TIME_HI``.
-A load takes effect at a ``clk_env`` cycle boundary a few cycles after the
-AHB write completes. After it, the first sample of that cycle has the loaded
-time and later samples count on from it.
+The load is applied inside the pipeline, at the cycle that the front end's
+time stage holds when the write reaches the ``clk_env`` domain. That cycle's
+samples were captured at the pins about ten cycles earlier, so the loaded time
+belongs to samples that arrived before the AHB write completed. The first
+sample of that cycle has the loaded time and later samples count on from it.
+The exact cycle depends on the crossing and is not fixed.
 
 Samples before sample 0 are taken as magnitude 0 and phase 0. A cycle with
 ``smp_valid`` low is processed as four samples of magnitude 0 and phase 0, so

@@ -1,0 +1,217 @@
+Zibaldone-PDW verification
+==========================
+
+The top-level testbench ``pdw_tb`` drives ``pdw`` through its ports only and
+checks every output against an untimed reference model. Both were written
+from the block specification and the interface specification, not from the
+RTL. The bench builds with Verilator (``--binary --timing``) together with the
+kit's SRAM and standard-cell models, and each run is selected by a
+``+test=NAME`` plusarg. Every run ends with ``BENCH PASS`` or lists each
+failure as a ``BENCH FAIL`` line with the expected and the seen value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/pdw_model.sv``
+     - reference model: front end, interpolator, frequency unit, descriptor
+       packing, queue flags, matcher, triggers and histories
+   * - ``tb/pdw_stimulus.sv``
+     - sample builder, error reporting, AHB request queue
+   * - ``tb/pdw_tb.sv``
+     - clocks, resets, sample driver, stream receiver, trigger monitor, AHB
+       master, the runs
+
+How the bench checks
+--------------------
+
+All four clocks run at their periods (``clk_env`` from ``+period_ns``). The
+sample driver hands each ``clk_env`` cycle to the front-end model as it
+drives it, so the model sees exactly the samples at the pins, noise
+included. A descriptor from the model is taken as written to the queue 14
+``clk_env`` edges after the edge that captured its trailing sample, as the
+specification states, and only then enters the matcher model. This is also
+where the bench drops descriptors while ``rst_pri_n`` is low and where it
+counts a full queue while ``clk_pri`` is stopped.
+
+* Stream. Every transfer (``dsc_valid`` and ``dsc_ready`` high at an edge) is
+  compared with the next retired descriptor of the model, all 128 bits and
+  the track tag. A copy that the stream FIFO dropped is allowed only as a
+  gap in that order, the next copy must carry bit 127, and
+  ``PRI_STREAM_LOST`` must equal the number of gaps. ``dsc_valid``, data and
+  tag must hold while a copy waits, and ``dsc_valid`` must be low while
+  ``clk_pri`` is in reset.
+* Anomaly triggers are compared with the model in order, time included.
+* Missing-pulse triggers are checked by rule, because their number depends on
+  how the watermark steps. Every strobe must carry a deadline that the model
+  passed, each deadline is used at most once, at least one strobe follows
+  any miss, and ``TRK_MISSES`` must equal the model's count. Where one step
+  is certain (twelve deadlines behind one long pulse) the bench asks for
+  exactly one strobe with the earliest deadline.
+* ``trg_time`` must be 0 without a strobe, and never do both strobes fire in
+  one cycle.
+* Every AHB transfer must show ``HREADYOUT`` low in its first data-phase
+  cycle, and an ERROR must take its two cycles.
+* Counters, track status, window registers, both histories and
+  ``PRI_HIST_COUNT`` are read back and compared with the model.
+
+Where the model cannot know the exact cycle
+-------------------------------------------
+
+Some outcomes depend on when a crossing completes. The bench keeps its
+stimulus clear of them, or checks the rule instead of the value.
+
+* Configuration writes take effect a few cycles after they are issued. Front
+  end registers are written while the samples make the exact cycle
+  irrelevant (zero input with the floor at 0, or a constant level that
+  outlasts the write), and track registers are written away from the track's
+  deadlines. The bench reports a stimulus that breaks this.
+* A time load through ``FE_TIME_HI`` takes effect at an unknown cycle. The
+  model holds back every descriptor after the load until the first one
+  appears on the stream, finds the load cycle from its time of arrival
+  (within a window from the cycle in which the write was issued) and then
+  continues exactly.
+* The watermark reaches ``clk_pri`` through a handshake, so it lags the pins
+  by a few tens of cycles. The model advances deadlines when a descriptor is
+  compared, and to the current time less 128 ``clk_env`` cycles before any
+  counter is read. Counters are read only when no deadline of that track
+  lies within that lag or within the time the reads take.
+* An open pulse releases a track early once it exceeds the track's
+  ``WMAX``. When that release would come less than 8,192 units (64
+  ``clk_env`` cycles) before the pulse closes, the outcome depends on the
+  handshake, and the model flags the stimulus as undetermined.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Run
+     - What it covers
+     - Answers
+   * - ``workload``
+     - 256 same-track descriptors queued while ``clk_pri`` is stopped and
+       then drained, a 256-pulse burst at the highest pulse rate, four
+       emitters (stagger, repeated-interval and plain patterns, misfits and
+       random pulses) over a tracked noise floor with random ``dsc_ready``,
+       front-end latency by stopping ``clk_env``. Prints all four figures and
+       gives the activity for power.
+     - first review, findings 3, 4 and 5
+   * - ``frontend``
+     - thresholds from ``F_(c-3)`` (a floor step one to six cycles ahead of
+       a pulse), floor readback, 32 pulses of every length, lane and
+       amplitude over noise, chirp saturation, ``smp_valid`` low inside a
+       pulse, ``FE_STATUS``, one-sample dips mid-pulse, at the low
+       threshold, just above it and at the leading edge (thresholds 120 and
+       100), each giving one descriptor, the front end disabled
+     - first review, finding 4
+   * - ``missing``
+     - 1 us pulses starting just inside each end of a window with no false
+       missing-pulse trigger, a carrier held past the width limit (forced
+       close, one descriptor, then nothing until it falls) while a later
+       window's deadlines fire within 48 ``clk_pri`` cycles of reaching the
+       pins, twelve tracks (all tracks when ``TRACKS`` is below 12) whose
+       deadlines pass in one watermark step behind a long pulse
+     - first review, findings 1 and 9; second review, case 1
+   * - ``acquire``
+     - a three-interval stagger acquired from every start position, the
+       100, 100, 100, 130 pattern from each of its four positions locking at
+       the true slot only, a bank flip taking effect at once in ACQUIRE and
+       at the pattern wrap when LOCKED
+     - first review, finding 2; second review, cases 4 and 6
+   * - ``anomaly``
+     - a pulse of one track inside another track's window (no anomaly), a
+       misfit that leaves the window open for a later match, an anomaly
+       while ``dsc_ready`` is held low and the stream FIFO overflows
+       (trigger within 8 ``clk_pri`` cycles, lost copies counted and flagged)
+     - first review, finding 3; second review, case 5
+   * - ``stream``
+     - full queue with ``clk_pri`` stopped (four descriptors dropped,
+       ``FE_QUEUE_LOST``, bit 126 on the next one), draining with random
+       ``dsc_ready``, a stalled stream dropping copies, write-clear of both
+       lost counters
+     - second review, case 2
+   * - ``ahb``
+     - reset values, read and write with unlisted bits, read-only registers,
+       zero-wait IDLE and BUSY, ERROR for size, alignment, unmapped
+       addresses, tracks at or above ``TRACKS`` and writes to the histories,
+       stagger SRAM, interval history, descriptor history with the word 0
+       snapshot across an overwrite of the entry
+     - second review, case 2
+   * - ``resets``
+     - each reset alone in mid-traffic: ``rst_env_n`` with one pulse open
+       and one waiting for its queue write (tracks back to ACQUIRE, no false
+       trigger, time restarting at 0, ``clk_env`` registers at reset and
+       answering ERROR, configuration kept), ``rst_pri_n`` with copies
+       waiting in the stream FIFO (``dsc_valid`` and strobes low, descriptors
+       discarded without counting, track table at reset, SRAMs and front end
+       kept), ``hresetn`` during a crossing write and with an address phase
+       while in reset. An access on each port in the first cycle after each
+       reset ends.
+     - first review, finding 10; second review, case 3
+   * - ``time_wrap``
+     - time counter loaded 300,000 units before the wrap, a track locked
+       across it, deadlines and window registers across it, a later front-end
+       write that must not reload the time
+     - modular time comparisons
+
+The front end is reset with ``FE_CTRL.ENABLE`` at 0, so the samples of the
+first cycle after ``rst_env_n`` cannot open a pulse. That cycle is checked
+through its numbering: the later pulses carry times counted from it.
+
+Figures
+-------
+
+The workload run prints four figures. The bench sees only the pins, so each
+is either measured there or bounded from pin events and the latencies that
+the specification states.
+
+``pri_cycles_per_descriptor``
+   With ``clk_pri`` stopped, 256 pulses at the highest rate fill the queue
+   for one locked track. ``clk_pri`` then restarts with ``dsc_ready`` high,
+   and the figure is the number of ``clk_pri`` edges between the first and
+   the 256th stream transfer, divided by 255. The queue is never empty
+   during that stretch, and with ``dsc_ready`` high the stream passes one
+   copy per retired descriptor, so this is the matcher's rate.
+
+``burst_lost``
+   ``FE_QUEUE_LOST`` read after a 256-pulse burst at the highest pulse rate
+   (one pulse every two ``clk_env`` cycles) with ``clk_pri`` running. It is
+   a register value, and the stream must show the same loss.
+
+``env_latency_cycles``
+   A measurement at the pins. For a pulse whose trailing sample lies in each
+   of the four lanes, ``clk_env`` is stopped 10 edges after the edge that
+   captures the trailing sample, ``clk_pri`` runs on for 32 cycles, and
+   ``clk_env`` is given one more edge at a time until the descriptor leaves
+   on the stream. The figure is the worst number of edges. The read side can
+   only see a written entry, so the write happens no later than this edge,
+   and the figure bounds the latency to the queue from above. A figure below
+   14 fails, because the specification states exactly 14.
+
+``pri_latency_cycles``
+   An upper bound. The read side can see a queue write at the earliest two
+   ``clk_pri`` edges after it (the two-flop pointer synchronizer), and the
+   matcher takes at most one descriptor every two cycles. The earliest head
+   cycle of each descriptor is therefore the later of the second ``clk_pri``
+   edge after its write and two cycles after the previous descriptor's
+   earliest head cycle, with the write placed at the stated 14 ``clk_env``
+   cycles. The figure is the worst number of ``clk_pri`` edges from that
+   cycle to the anomaly strobe at the pins, over all anomalies of the run.
+   The true latency is smaller by the unknown read and head-register cycles.
+   The ``anomaly`` and ``missing`` runs fail any anomaly whose bound exceeds
+   8.
+
+Open points
+-----------
+
+* With ``TRACKS`` at 8, the twelve-deadline case runs with eight tracks.
+* The carrier case holds missing-pulse triggers to 48 ``clk_pri`` cycles
+  after the deadline's sample reaches the pins. This is the bench's limit,
+  since the specification gives no number, and it covers the watermark
+  handshake with margin.
+* The order of an AHB write to the active stagger bank against a matcher
+  read is free, and the bench does not exercise it.

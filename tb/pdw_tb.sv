@@ -1,0 +1,1915 @@
+// Self-checking top-level testbench of pdw, checked against the reference model.
+`timescale 1ns / 1ps
+
+module pdw_tb;
+
+  import pdw_model_pkg::*;
+  import pdw_bench_pkg::*;
+
+  // CLOCKS
+  localparam realtime PRI_PERIOD = 8.333;
+  localparam realtime HCLK_PERIOD = 16.667;
+  localparam realtime TCK_PERIOD = 40.0;
+  localparam longint NO_LIMIT = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  realtime env_period = 7.273;
+
+  logic clk_env = 1'b0;
+  logic clk_pri = 1'b0;
+  logic hclk = 1'b0;
+  logic tck = 1'b0;
+
+  longint env_edges = 0;
+  longint pri_edges = 0;
+  longint env_edge_limit = NO_LIMIT;      // clk_env stops low after this edge
+  longint pri_edge_limit = NO_LIMIT;
+
+  initial begin
+    forever begin
+      #(env_period / 2.0);
+      wait (env_edges < env_edge_limit);
+      clk_env = 1'b1;
+      env_edges++;
+      #(env_period / 2.0);
+      clk_env = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #(PRI_PERIOD / 2.0);
+      wait (pri_edges < pri_edge_limit);
+      clk_pri = 1'b1;
+      pri_edges++;
+      #(PRI_PERIOD / 2.0);
+      clk_pri = 1'b0;
+    end
+  end
+
+  always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  always #(TCK_PERIOD / 2.0) tck = ~tck;
+
+  // DUT
+  logic         rst_env_n = 1'b0;
+  logic         rst_pri_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         occ_env_fire = 1'b0;
+  logic         occ_pri_fire = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         smp_valid = 1'b0;
+  logic [127:0] smp_data = '0;
+  logic         dsc_valid;
+  logic         dsc_ready = 1'b0;
+  logic [127:0] dsc_data;
+  logic [7:0]   dsc_track;
+  logic         trg_missing;
+  logic         trg_anomaly;
+  logic [39:0]  trg_time;
+  logic         hsel = 1'b0;
+  logic [31:0]  haddr = '0;
+  logic [1:0]   htrans = '0;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [2:0]   hburst = '0;
+  logic [3:0]   hprot = 4'b0011;
+  logic         hmastlock = 1'b0;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+
+  // single slave on the fabric
+  assign hready = hreadyout;
+
+  pdw dut (
+    .clk_env      (clk_env),
+    .clk_pri      (clk_pri),
+    .hclk         (hclk),
+    .tck          (tck),
+    .rst_env_n    (rst_env_n),
+    .rst_pri_n    (rst_pri_n),
+    .hresetn      (hresetn),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .occ_env_fire (occ_env_fire),
+    .occ_pri_fire (occ_pri_fire),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .smp_valid    (smp_valid),
+    .smp_data     (smp_data),
+    .dsc_valid    (dsc_valid),
+    .dsc_ready    (dsc_ready),
+    .dsc_data     (dsc_data),
+    .dsc_track    (dsc_track),
+    .trg_missing  (trg_missing),
+    .trg_anomaly  (trg_anomaly),
+    .trg_time     (trg_time),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hmastlock    (hmastlock),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata)
+  );
+
+  // MODELS
+  pdw_frontend_model fe = new();
+  pdw_matcher_model  mm = new(16);
+  int tracks = 8;
+  string test_name = "";
+
+  // REPORTING
+  bit checks_on = 0;
+
+  function automatic void fail(string message);
+    pdw_report::fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    pdw_report::note(message);
+  endfunction
+
+  // SAMPLE DRIVER
+  pdw_stimulus  stim = new(fe);
+  longint       env_release_edge = 0;
+  bit           env_in_reset = 1;
+  realtime      cycle_capture_time [longint];
+
+  // queue writes waiting for their clk_env edge
+  typedef struct {
+    fe_descriptor_t d;
+    longint         write_edge;
+  } commit_t;
+
+  commit_t        commit_queue [$];
+  fe_descriptor_t blocked [$];          // written before the time offset was known
+  bit             pri_paused = 0;
+  int             paused_occupancy = 0;
+  bit             queue_lost_flag = 0;
+  int unsigned    queue_lost_model = 0;
+  longint         committed_count = 0;
+  longint         discarded_count = 0;
+  longint         last_head_bound = -100;
+  longint         head_bound [longint unsigned];
+
+  always @(negedge clk_env) begin
+    if (!env_in_reset && env_edges - env_release_edge >= 2) begin
+      env_cycle_t item;
+      item = stim.next_cycle();
+      smp_valid <= item.valid;
+      smp_data <= item.data;
+      fe.step(item.valid, item.data);
+      while (fe.emitted.size() > 0) begin
+        commit_t entry;
+        entry.d = fe.emitted.pop_front();
+        entry.write_edge = env_release_edge + 3 + entry.d.trailing_cycle + 14;
+        commit_queue.push_back(entry);
+      end
+    end else begin
+      // pulses while in reset or before sample 0 must be ignored
+      smp_valid <= 1'b1;
+      for (int k = 0; k < 4; k++) smp_data[32*k +: 32] <= (env_edges[1]) ? 32'h1234_6000 : 32'h0;
+    end
+  end
+
+  always @(posedge clk_env) begin
+    longint captured;
+    captured = env_edges - env_release_edge - 3;
+    if (!env_in_reset && captured >= 0) cycle_capture_time[captured] = $realtime;
+    while (commit_queue.size() > 0 && commit_queue[0].write_edge <= env_edges) begin
+      commit_t entry;
+      entry = commit_queue.pop_front();
+      queue_write(entry.d);
+    end
+  end
+
+  // QUEUE WRITES
+  function automatic void queue_write(fe_descriptor_t d);
+    if (!rst_pri_n) begin
+      discarded_count++;
+      return;
+    end
+    if (pri_paused) begin
+      if (paused_occupancy >= QUEUE_DEPTH) begin
+        queue_lost_flag = 1;
+        if (queue_lost_model < 'hFFFF) queue_lost_model++;
+        return;
+      end
+      paused_occupancy++;
+    end
+    d.queue_lost = queue_lost_flag;
+    queue_lost_flag = 0;
+    committed_count++;
+    last_commit_edge = pri_edges;
+    last_head_bound = (pri_edges + 2 > last_head_bound + 2) ? pri_edges + 2 : last_head_bound + 2;
+    if (!fe.offset_known || blocked.size() > 0) begin
+      blocked.push_back(d);
+      return;
+    end
+    fe.finish_times(d);
+    head_bound[d.toa] = last_head_bound;
+    mm.process(d);
+    if (mm.undetermined != "") begin
+      fail({"stimulus in the undetermined band: ", mm.undetermined});
+      mm.undetermined = "";
+    end
+  endfunction
+
+  function automatic void release_blocked();
+    while (blocked.size() > 0) begin
+      fe_descriptor_t d;
+      d = blocked.pop_front();
+      fe.finish_times(d);
+      head_bound[d.toa] = last_head_bound;
+      mm.process(d);
+    end
+  endfunction
+
+  // STREAM RECEIVER AND TRIGGER MONITOR
+  int          ready_mode = 0;               // 0 high, 1 random, 2 low
+  int          ready_percent = 70;
+  bit          stream_strict = 1;
+  longint      stream_pointer = 0;           // next expected entry of mm.retired
+  longint      stream_received = 0;
+  longint      stream_skipped = 0;
+  bit          stream_lost_pending = 0;      // copies lost at the tail, flagged on the next one
+  longint      last_transfer_edge = 0;
+  longint      last_commit_edge = 0;
+  bit          last_rst_pri_n = 0;
+  bit          last_valid = 0;
+  bit          last_transfer = 0;
+  logic [127:0] last_data = '0;
+  logic [7:0]  last_track = '0;
+  longint      transfer_edge [$];            // clk_pri edge of every transfer, for throughput
+  bit          record_transfers = 0;
+
+  typedef struct {
+    longint unsigned time_value;
+    longint          edge_index;
+    realtime         at;
+  } strobe_t;
+
+  strobe_t     missing_seen [$];
+  strobe_t     anomaly_seen [$];
+  longint      anomaly_checked = 0;
+  longint      pri_latency_worst = -1;
+  bit          latency_strict = 0;
+
+  function automatic string describe(logic [127:0] bits, logic [7:0] tag);
+    return $sformatf("toa=%010h width=%05h peak=%04h mean=%04h freq=%04h chirp=%04h flags=%b tag=%02h",
+                     bits[39:0], bits[59:40], bits[75:60], bits[91:76], bits[107:92], bits[123:108], bits[127:124], tag);
+  endfunction
+
+  function automatic void stream_receive(logic [127:0] bits, logic [7:0] tag);
+    longint found;
+    stream_received++;
+    if (record_transfers) transfer_edge.push_back(pri_edges + 1);
+    last_transfer_edge = pri_edges + 1;
+
+    // the first descriptor after a time load fixes the load cycle
+    if (blocked.size() > 0) begin
+      if (!fe.resolve_offset(blocked[0].toa_raw, bits[39:0]))
+        fail($sformatf("time of arrival %010h after the time load fits no load cycle", bits[39:0]));
+      release_blocked();
+    end
+
+    found = -1;
+    for (longint j = stream_pointer; j < mm.retired.size(); j++) begin
+      if (mm.retired[j].data[126:0] === bits[126:0] && mm.retired[j].tag === tag) begin
+        found = j;
+        break;
+      end
+      if (stream_strict) break;
+    end
+    if (found < 0) begin
+      if (stream_pointer < mm.retired.size()) begin
+        fail($sformatf("stream got %s, expected %s", describe(bits, tag),
+                       describe(mm.retired[stream_pointer].data, mm.retired[stream_pointer].tag)));
+        note($sformatf("model: %s", fe.explain(mm.source[stream_pointer])));
+        stream_pointer++;
+      end else begin
+        fail($sformatf("stream got %s, expected nothing", describe(bits, tag)));
+      end
+      return;
+    end
+    if (bits[127] !== (found > stream_pointer || stream_lost_pending))
+      fail($sformatf("stream-lost flag %b after %0d dropped copies", bits[127], found - stream_pointer));
+    stream_lost_pending = 0;
+    stream_skipped += found - stream_pointer;
+    stream_pointer = found + 1;
+  endfunction
+
+  always @(negedge clk_pri) begin
+    bit transfer;
+    if (checks_on) begin
+      if (!rst_pri_n && !last_rst_pri_n) begin
+        if (dsc_valid !== 1'b0) fail("dsc_valid high while clk_pri is in reset");
+        if (trg_missing !== 1'b0 || trg_anomaly !== 1'b0) fail("trigger strobe while clk_pri is in reset");
+      end else begin
+        if (last_valid && !last_transfer) begin
+          if (dsc_valid !== 1'b1) fail("dsc_valid withdrawn without a transfer");
+          else if (dsc_data !== last_data || dsc_track !== last_track) fail("stream data changed without a transfer");
+        end
+      end
+    end
+
+    case (ready_mode)
+      0: dsc_ready = 1'b1;
+      1: dsc_ready = ($urandom_range(99, 0) < ready_percent);
+      default: dsc_ready = 1'b0;
+    endcase
+
+    transfer = checks_on && rst_pri_n && dsc_valid === 1'b1 && dsc_ready;
+    if (transfer) stream_receive(dsc_data, dsc_track);
+    last_valid = checks_on && rst_pri_n && dsc_valid === 1'b1;
+    last_rst_pri_n = rst_pri_n;
+    last_transfer = transfer;
+    last_data = dsc_data;
+    last_track = dsc_track;
+
+    // triggers
+    if (checks_on && rst_pri_n && last_rst_pri_n) begin
+      if (trg_missing === 1'b1 && trg_anomaly === 1'b1) fail("both trigger strobes in one cycle");
+      if (trg_missing !== 1'b1 && trg_anomaly !== 1'b1 && trg_time !== 40'd0) fail("trg_time not 0 without a strobe");
+      if (trg_missing === 1'b1) missing_seen.push_back('{time_value: trg_time, edge_index: pri_edges, at: $realtime});
+      if (trg_anomaly === 1'b1) begin
+        anomaly_seen.push_back('{time_value: trg_time, edge_index: pri_edges, at: $realtime});
+        if (head_bound.exists(trg_time)) begin
+          longint bound;
+          bound = pri_edges - head_bound[trg_time];
+          if (bound > pri_latency_worst) pri_latency_worst = bound;
+          if (latency_strict && bound > 8) fail($sformatf("anomaly %010h left %0d clk_pri cycles after its earliest head cycle", trg_time, bound));
+        end
+      end
+    end
+    check_anomalies();
+  end
+
+  function automatic void check_anomalies();
+    while (anomaly_checked < anomaly_seen.size() && anomaly_checked < mm.anomalies.size()) begin
+      if (anomaly_seen[anomaly_checked].time_value !== mm.anomalies[anomaly_checked]) begin
+        fail($sformatf("anomaly trigger at %010h, expected %010h", anomaly_seen[anomaly_checked].time_value,
+                       mm.anomalies[anomaly_checked]));
+        foreach (mm.retired[k])
+          if (mm.retired[k].data[39:0] == anomaly_seen[anomaly_checked].time_value)
+            note($sformatf("model took that descriptor as %s", describe(mm.retired[k].data, mm.retired[k].tag)));
+      end
+      anomaly_checked++;
+    end
+  endfunction
+
+  // AHB MASTER
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  logic [31:0] time_lo_shadow = 0;
+  logic [7:0]  time_hi_shadow = 0;
+
+  // One engine process performs every transfer, so the transfer code exists once.
+  pdw_ahb_queue ahbq = new();
+  longint       ahb_issue_cycle = 0;
+  longint       ahb_done = 0;
+  logic [31:0]  ahb_result_data;
+  bit           ahb_result_error;
+
+  initial begin
+    forever begin
+      ahb_request_t request;
+      int waits;
+      bit error;
+      bit write;
+      wait (ahbq.issued > ahb_done);
+      request = ahbq.requests.pop_front();
+      write = request.kind == AHB_WRITE || request.kind == AHB_WRITE_ANY || request.kind == AHB_ERROR_WRITE;
+      ahb_issue_cycle = fe.cycle;
+      if (!request.address_driven) begin
+        @(negedge hclk);
+        hsel = 1'b1;
+        htrans = NONSEQ;
+        haddr = request.address;
+        hwrite = write;
+        hsize = request.size;
+      end
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = IDLE;
+      haddr = 32'h0;
+      hwrite = 1'b0;
+      hwdata = write ? request.data : 32'h0;
+      waits = 0;
+      error = 0;
+      if (hreadyout === 1'b1) fail($sformatf("AHB %h: HREADYOUT high in the first data-phase cycle", request.address));
+      while (hreadyout !== 1'b1) begin
+        if (hresp === 1'b1) error = 1;
+        @(negedge hclk);
+        waits++;
+        if (waits > 4000) begin
+          fail($sformatf("AHB %h: no response", request.address));
+          break;
+        end
+      end
+      if (hresp === 1'b1 && !error) fail($sformatf("AHB %h: ERROR without its first cycle", request.address));
+      if (error && hresp !== 1'b1) fail($sformatf("AHB %h: ERROR withdrawn in its second cycle", request.address));
+      ahb_result_data = hrdata;
+      ahb_result_error = error;
+      case (request.kind)
+        AHB_ERROR_READ, AHB_ERROR_WRITE:
+          if (!error) fail($sformatf("AHB %s %h size %0d: OKAY where ERROR was due",
+                                     write ? "write" : "read", request.address, request.size));
+        AHB_WRITE_ANY: ;
+        default:
+          if (error) fail($sformatf("AHB %s %h got ERROR", write ? "write" : "read", request.address));
+      endcase
+      if (request.kind == AHB_CHECK && !error && (hrdata & request.mask) !== (request.data & request.mask))
+        fail($sformatf("AHB read %h = %h, expected %h (mask %h)", request.address, hrdata, request.data, request.mask));
+      if (!error && write) model_write(request.address, request.data);
+      ahb_done++;
+    end
+  end
+
+  task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
+    longint ticket;
+    ticket = ahbq.issue(AHB_WRITE, address, data);
+    wait (ahb_done >= ticket);
+  endtask
+
+  task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+    longint ticket;
+    ticket = ahbq.issue(AHB_READ, address);
+    wait (ahb_done >= ticket);
+    data = ahb_result_data;
+  endtask
+
+  task automatic ahb_check(input logic [31:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+    longint ticket;
+    ticket = ahbq.issue(AHB_CHECK, address, expected, mask);
+    wait (ahb_done >= ticket);
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [31:0] address, input logic [2:0] size = 3'd2);
+    longint ticket;
+    ticket = ahbq.issue(write ? AHB_ERROR_WRITE : AHB_ERROR_READ, address, 32'hA5A5_5A5A, 32'hFFFF_FFFF, size);
+    wait (ahb_done >= ticket);
+  endtask
+
+  // a write whose address phase the caller has just driven, either response allowed
+  task automatic ahb_write_driven(input logic [31:0] address, input logic [31:0] data, output bit error);
+    longint ticket;
+    ticket = ahbq.issue(AHB_WRITE_ANY, address, data, 32'hFFFF_FFFF, 3'd2, 1);
+    wait (ahb_done >= ticket);
+    error = ahb_result_error;
+  endtask
+
+  function automatic void model_write(logic [31:0] address, logic [31:0] data);
+    int a;
+    a = int'(address[15:0]);
+    if (a == 'h1000) fe.write_ctrl(data);
+    else if (a == 'h1004) fe.high_offset = data[15:0];
+    else if (a == 'h1008) fe.low_offset = data[15:0];
+    else if (a == 'h100C) fe.load_floor(data[23:0]);
+    else if (a == 'h1010) time_lo_shadow = data;
+    else if (a == 'h1014) begin
+      time_hi_shadow = data[7:0];
+      fe.load_time({time_hi_shadow, time_lo_shadow}, ahb_issue_cycle);
+    end
+    else if (a == 'h1018) queue_lost_model = 0;
+    else if (a == 'h2000) stream_skipped = 0;
+    else if (a >= 'h2400 && a < 'h2800) begin
+      int i;
+      i = (a - 'h2400) >> 6;
+      // deadlines already passed count before an enable or bank change
+      if ((a & 'h3F) == 0 && !fe.pulse_open() && commit_queue.size() == 0) begin
+        longint unsigned now;
+        now = now_time();
+        mm.advance_track(i, time_wrap(now - 16384));
+        if (deadline_near_track(i, time_wrap(now - 16384), time_wrap(now + 8192)))
+          fail($sformatf("stimulus: TRK_CTRL of track %0d written next to its deadline", i));
+      end
+      mm.write_register(i, a & 'h3F, data);
+    end
+    else if (a >= 'h4000 && a < 'h4400) mm.stagger[(a - 'h4000) >> 2] = data;
+  endfunction
+
+  // STIMULUS
+  function automatic longint next_sample();
+    return stim.next_sample();
+  endfunction
+
+  function automatic longint unsigned now_time();
+    return stim.now_time();
+  endfunction
+
+  function automatic void pulse_at(longint start, int length, int unsigned amplitude, int step, int slope = 0);
+    stim.pulse_at(start, length, amplitude, step, slope);
+  endfunction
+
+  function automatic void pulse_at_time(longint unsigned toa, int length, int step);
+    stim.pulse_at_time(toa, length, step);
+  endfunction
+
+  function automatic longint sample_for_time(longint unsigned toa);
+    return stim.sample_for_time(toa);
+  endfunction
+
+  function automatic void idle_cycles(int cycles);
+    stim.idle_cycles(cycles);
+  endfunction
+
+  task automatic wait_env(int cycles);
+    repeat (cycles) @(posedge clk_env);
+  endtask
+
+  task automatic wait_pri(int cycles);
+    repeat (cycles) @(posedge clk_pri);
+  endtask
+
+  // Copies that never came out were dropped at the tail of a stall.
+  function automatic void settle_stream();
+    if (stream_pointer < mm.retired.size()) begin
+      stream_skipped += mm.retired.size() - stream_pointer;
+      stream_pointer = mm.retired.size();
+      stream_lost_pending = 1;
+    end
+  endfunction
+
+  // all built cycles driven, written and streamed out
+  task automatic drain(int extra = 40);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(extra);
+    while (commit_queue.size() > 0) @(posedge clk_env);
+    if (ready_mode == 0) begin
+      while (stream_pointer < mm.retired.size() &&
+             (pri_edges - last_transfer_edge < 64 || pri_edges - last_commit_edge < 64)) @(posedge clk_pri);
+      if (stream_pointer < mm.retired.size()) begin
+        if (stream_strict) fail($sformatf("%0d descriptors never reached the stream", mm.retired.size() - stream_pointer));
+        settle_stream();
+      end
+    end
+  endtask
+
+  task automatic wait_sample(longint sample);
+    while (4 * fe.cycle < sample) @(posedge clk_env);
+  endtask
+
+  // RESETS
+  task automatic env_reset_assert();
+    @(negedge clk_env);
+    rst_env_n = 1'b0;
+    env_in_reset = 1;
+    commit_queue.delete();
+    queue_lost_flag = 0;
+    queue_lost_model = 0;
+    fe.domain_reset();
+    mm.env_reset();
+    stim.clear();
+    cycle_capture_time.delete();
+  endtask
+
+  task automatic env_reset_release();
+    @(negedge clk_env);
+    rst_env_n = 1'b1;
+    env_in_reset = 0;
+    env_release_edge = env_edges;
+  endtask
+
+  task automatic pri_reset_assert();
+    @(negedge clk_pri);
+    rst_pri_n = 1'b0;
+    mm.domain_reset();
+    stream_pointer = mm.retired.size();
+    stream_skipped = 0;
+    last_valid = 0;
+  endtask
+
+  task automatic pri_reset_release();
+    @(negedge clk_pri);
+    rst_pri_n = 1'b1;
+  endtask
+
+  task automatic pri_pause();
+    paused_occupancy = 0;
+    pri_paused = 1;
+    pri_edge_limit = pri_edges;
+    #(PRI_PERIOD);
+  endtask
+
+  task automatic pri_resume();
+    pri_edge_limit = NO_LIMIT;
+    pri_paused = 0;
+  endtask
+
+  // CONFIGURATION
+  function automatic logic [31:0] track_address(int i, int offset_address);
+    return 32'h2400 + 32'h40 * i + offset_address;
+  endfunction
+
+  task automatic write_pattern(int i, bit bank, longint unsigned intervals [$]);
+    for (int j = 0; j < intervals.size(); j++)
+      ahb_write(32'h4000 + 4 * ((i << 4) | (int'(bank) << 3) | j), 32'(intervals[j]));
+  endtask
+
+  task automatic setup_track(int i, longint unsigned intervals [$], int unsigned tolerance,
+                             int unsigned width_min = 0, int unsigned width_max = 'hFFFFF,
+                             int frequency_min = -32768, int frequency_max = 32767);
+    write_pattern(i, 0, intervals);
+    ahb_write(track_address(i, 'h04), tolerance);
+    ahb_write(track_address(i, 'h08), width_min);
+    ahb_write(track_address(i, 'h0C), width_max);
+    ahb_write(track_address(i, 'h10), {16'(frequency_max), 16'(frequency_min)});
+    ahb_write(track_address(i, 'h00), 32'h1 | ((intervals.size() - 1) << 4));
+  endtask
+
+  task automatic setup_frontend(int unsigned control = 32'h0000_0803, int unsigned high = 'h800, int unsigned low = 'h400);
+    ahb_write(32'h1004, high);
+    ahb_write(32'h1008, low);
+    ahb_write(32'h1000, control);
+  endtask
+
+  // A sample whose time lies at least 'margin' from the next deadlines of every locked track.
+  function automatic longint quiet_sample(longint start, longint margin);
+    longint candidate;
+    candidate = start;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      bit clash;
+      longint unsigned t;
+      clash = 0;
+      t = fe.sample_time(candidate);
+      for (int i = 0; i < tracks; i++) begin
+        if (mm.state[i] != 2) continue;
+        for (int k = 0; k < 4; k++) begin
+          longint unsigned d;
+          longint unsigned distance;
+          d = time_wrap(mm.deadline(i) + k * mm.prefetch[i]);
+          distance = (t - d) & TIME_MASK;
+          if (distance >= TIME_HALF) distance = (d - t) & TIME_MASK;
+          if (distance < margin) clash = 1;
+        end
+      end
+      if (!clash) return candidate;
+      candidate += 64;
+    end
+    fail("no quiet time found");
+    return candidate;
+  endfunction
+
+  // CHECKS
+  function automatic bit deadline_near_track(int i, longint unsigned window_start, longint unsigned window_end);
+    longint unsigned d;
+    if (mm.state[i] != 2) return 0;
+    d = mm.deadline(i);
+    return !time_later(window_start, d) && !time_later(d, window_end);
+  endfunction
+
+  // Counters are compared at a moment when no deadline of the track lies near the watermark.
+  task automatic check_track_counters(bit with_status = 1);
+    for (int i = 0; i < tracks; i++) begin
+      int attempts;
+      if (mm.state[i] == 0 && mm.miss_count[i] == 0 && mm.match_count[i] == 0) continue;
+      attempts = 0;
+      while (attempts < 16) begin
+        longint unsigned now;
+        now = now_time();
+        if (!fe.pulse_open() && commit_queue.size() == 0) begin
+          mm.advance_to(time_wrap(now - 16384));
+          if (!deadline_near_track(i, time_wrap(now - 16384), time_wrap(now + 65536))) break;
+        end
+        wait_env(128);
+        attempts++;
+      end
+      if (attempts >= 16) begin
+        note($sformatf("track %0d counters not compared: a deadline stayed near the watermark", i));
+        continue;
+      end
+      mm.advance_to(time_wrap(now_time() - 16384));
+      ahb_check(track_address(i, 'h18), mm.miss_count[i]);
+      ahb_check(track_address(i, 'h1C), mm.match_count[i]);
+      if (with_status) ahb_check(track_address(i, 'h14), mm.status_value(i), (mm.state[i] == 2) ? 32'h00FF_0077 : 32'h3);
+      if (with_status && mm.state[i] == 2) begin
+        ahb_check(track_address(i, 'h20), mm.low_edge[i][31:0]);
+        ahb_check(track_address(i, 'h24), mm.low_edge[i][39:32]);
+      end
+    end
+  endtask
+
+  task automatic check_history(int entries = 4);
+    logic [31:0] count;
+    ahb_read(32'h2004, count);
+    if (count !== 32'(mm.history_count)) fail($sformatf("PRI_HIST_COUNT %0d, expected %0d", count, mm.history_count));
+    for (int back = 1; back <= entries && back <= mm.history_count; back++) begin
+      int entry;
+      logic [127:0] bits;
+      entry = int'((mm.history_count - back) % 512);
+      for (int k = 0; k < 4; k++) ahb_read(32'hC000 + 16 * entry + 4 * k, bits[32*k +: 32]);
+      if (bits !== mm.history[entry])
+        fail($sformatf("history entry %0d: %s, expected %s", entry, describe(bits, 0), describe(mm.history[entry], 0)));
+    end
+  endtask
+
+  task automatic check_interval_history(int i, int entries = 4);
+    for (int back = 1; back <= entries && back <= mm.match_count[i]; back++) begin
+      int index;
+      index = (mm.interval_index[i] - back) & 31;
+      ahb_check(32'h8000 + 4 * ((i << 5) | index), mm.interval_history[(i << 5) | index]);
+    end
+  endtask
+
+  // Each strobe carries a deadline that the model passed, at most one strobe per miss.
+  function automatic void check_missing(longint first = 0);
+    miss_t pool [$];
+    pool = mm.missed;
+    for (longint k = first; k < missing_seen.size(); k++) begin
+      int found;
+      found = -1;
+      foreach (pool[j]) if (pool[j].deadline == missing_seen[k].time_value) begin
+        found = j;
+        break;
+      end
+      if (found < 0) fail($sformatf("missing-pulse trigger at %010h (at %0t) matches no passed deadline",
+                                    missing_seen[k].time_value, missing_seen[k].at));
+      else pool.delete(found);
+    end
+    if (mm.missed.size() > 0 && missing_seen.size() == 0) fail($sformatf("%0d deadlines passed without a missing-pulse trigger", mm.missed.size()));
+  endfunction
+
+  task automatic finish_test();
+    logic [31:0] value;
+    ready_mode = 0;
+    drain(60);
+    check_anomalies();
+    if (anomaly_seen.size() != mm.anomalies.size())
+      fail($sformatf("%0d anomaly triggers, expected %0d", anomaly_seen.size(), mm.anomalies.size()));
+    check_track_counters();
+    mm.advance_to(now_time());
+    check_missing();
+    ahb_read(32'h2000, value);
+    if (value !== 32'(stream_skipped + (mm.retired.size() - stream_pointer)))
+      fail($sformatf("PRI_STREAM_LOST %0d, expected %0d", value, stream_skipped + (mm.retired.size() - stream_pointer)));
+    if (stream_strict && stream_pointer != mm.retired.size())
+      fail($sformatf("%0d retired descriptors missing from the stream", mm.retired.size() - stream_pointer));
+    ahb_check(32'h1018, queue_lost_model);
+    note($sformatf("%0d descriptors written, %0d streamed, %0d anomalies, %0d misses, %0d missing strobes, worst anomaly bound %0d clk_pri cycles",
+                   committed_count, stream_received, anomaly_seen.size(), mm.missed.size(), missing_seen.size(), pri_latency_worst));
+    if (pdw_report::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", pdw_report::errors);
+    $finish;
+  endtask
+
+  // TESTS
+  typedef struct {
+    longint start;
+    int     length;
+    int     step;
+  } planned_t;
+
+  // follow a locked track: one pulse at the centre of its window
+  function automatic void pulse_for_track(int i, int length, int step);
+    pulse_at_time(time_wrap(mm.low_edge[i] + mm.half_width[i]), length, step);
+  endfunction
+
+  task automatic expect_state(int i, int state, int slot = -1);
+    if (mm.state[i] != state) fail($sformatf("model: track %0d in state %0d, the stimulus expected %0d", i, mm.state[i], state));
+    if (slot >= 0 && mm.slot[i] != slot) fail($sformatf("model: track %0d at slot %0d, the stimulus expected %0d", i, mm.slot[i], slot));
+    ahb_check(track_address(i, 'h14), state | ((slot < 0 ? 0 : slot) << 4), slot < 0 ? 32'h3 : 32'h73);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] value;
+    real per_descriptor;
+    longint env_latency_worst;
+    planned_t plan [$];
+    longint horizon;
+    longint position;
+
+    // throughput with 256 queued descriptors of one locked track
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{256}, 'h40000);
+    idle_cycles(8);
+    stim.burst_pulses(2, 1000);
+    drain();
+    expect_state(0, 2);
+    pri_pause();
+    stim.burst_pulses(256, 1000);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(30);
+    if (paused_occupancy != 256 || queue_lost_model != 0) fail($sformatf("queue holds %0d descriptors before the drain", paused_occupancy));
+    transfer_edge.delete();
+    record_transfers = 1;
+    pri_resume();
+    drain();
+    record_transfers = 0;
+    if (transfer_edge.size() < 256) begin
+      fail($sformatf("only %0d of 256 queued descriptors streamed", transfer_edge.size()));
+      per_descriptor = 99.0;
+    end else begin
+      per_descriptor = real'(transfer_edge[255] - transfer_edge[0]) / 255.0;
+    end
+    $display("FIGURE pri_cycles_per_descriptor %0.3f", per_descriptor);
+    if (per_descriptor > 2.0) fail($sformatf("%0.3f clk_pri cycles per descriptor", per_descriptor));
+
+    // 256-pulse burst at the highest pulse rate
+    ahb_write(32'h1018, 32'h0);
+    stim.burst_pulses(256, 1500);
+    drain();
+    ahb_read(32'h1018, value);
+    $display("FIGURE burst_lost %0d", value[15:0]);
+    ahb_write(track_address(0, 'h00), 32'h0);
+
+    // mixed emitters over a tracked noise floor, with random stream stalls
+    setup_frontend(32'h0000_0401);
+    setup_track(0, '{280 * 32, 344 * 32, 408 * 32}, 256, 0, 'hFFFFF, 1600, 2400);
+    setup_track(1, '{470 * 32}, 256, 1000, 2000, -3400, -2600);
+    setup_track(2, '{375 * 32, 375 * 32, 530 * 32}, 256, 0, 'hFFFFF, 5600, 6400);
+    setup_track(3, '{12345}, 50, 0, 'hFFFFF, 9600, 10400);
+    stim.noise_level = 'h100;
+    ready_mode = 1;
+    ready_percent = 75;
+    idle_cycles(20);
+    position = next_sample() + 64;
+    horizon = position + 12000;
+    begin
+      longint at;
+      int pattern0 [3] = '{280, 344, 408};
+      int pattern2 [3] = '{375, 375, 530};
+      int count;
+      at = position;
+      count = 0;
+      while (at < horizon) begin
+        plan.push_back('{start: at, length: 20, step: 2000});
+        at += pattern0[count % 3];
+        count++;
+      end
+      at = position + 97;
+      count = 0;
+      while (at < horizon) begin
+        plan.push_back('{start: at, length: 40, step: (count % 5 == 4) ? -1000 : -3000});
+        at += 470;
+        count++;
+      end
+      at = position + 211;
+      count = 0;
+      while (at < horizon) begin
+        plan.push_back('{start: at, length: 12, step: 6000});
+        at += pattern2[count % 3];
+        count++;
+      end
+      at = position + 150;
+      while (at < horizon) begin
+        plan.push_back('{start: at, length: 8, step: 10000});
+        at += $urandom_range(900, 300);
+      end
+      for (int a = 1; a < plan.size(); a++) begin
+        planned_t item;
+        int b;
+        item = plan[a];
+        b = a - 1;
+        while (b >= 0 && plan[b].start > item.start) begin
+          plan[b + 1] = plan[b];
+          b--;
+        end
+        plan[b + 1] = item;
+      end
+      at = 0;
+      foreach (plan[k]) begin
+        if (plan[k].start < at) continue;
+        pulse_at(plan[k].start, plan[k].length, 'h4000 + 16'($urandom_range('h1000, 0)), plan[k].step);
+        at = plan[k].start + plan[k].length + 24;
+      end
+    end
+    drain();
+    ready_mode = 0;
+    stim.noise_level = 0;
+    idle_cycles(800);
+    drain();
+
+    // latency to the queue, measured by stopping clk_env one edge at a time
+    env_latency_worst = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      longint start;
+      longint trailing;
+      longint capture_edge;
+      longint seen;
+      int extra;
+      start = ((next_sample() + 64) & ~longint'(3)) + lane;
+      pulse_at(start, 24, 'h4000, 20000);
+      trailing = (start + 24 + 3) / 4;
+      capture_edge = env_release_edge + 3 + trailing;
+      env_edge_limit = capture_edge + 10;
+      wait (env_edges == env_edge_limit);
+      seen = stream_received;
+      extra = 10;
+      forever begin
+        wait_pri(32);
+        if (stream_received > seen) break;
+        if (extra >= 24) begin
+          fail("descriptor not seen within 24 clk_env edges of its trailing sample");
+          break;
+        end
+        extra++;
+        env_edge_limit = capture_edge + extra;
+        wait (env_edges == env_edge_limit);
+      end
+      env_edge_limit = NO_LIMIT;
+      if (extra < 14) fail($sformatf("descriptor reached the read side %0d clk_env edges after its trailing sample, before its queue write", extra));
+      if (extra > env_latency_worst) env_latency_worst = extra;
+      drain();
+    end
+    $display("FIGURE env_latency_cycles %0d", env_latency_worst);
+    $display("FIGURE pri_latency_cycles %0d", pri_latency_worst);
+    if (env_latency_worst > 16) fail("front-end latency above 16 clk_env cycles");
+    if (pri_latency_worst > 8) fail("queue head to trigger above 8 clk_pri cycles");
+    if (pri_latency_worst < 0) fail("no anomaly in the workload to time");
+  endtask
+
+  // one stimulus that the model turns into exactly one descriptor
+  task automatic single_pulse(int unsigned magnitudes [$], int offset_lane);
+    longint count_before;
+    longint start;
+    count_before = fe.descriptor_count;
+    start = ((next_sample() + 48) & ~longint'(3)) + offset_lane;
+    stim.pad_to(start);
+    foreach (magnitudes[k]) stim.push_sample(magnitudes[k]);
+    stim.flush_wave();
+    idle_cycles(12);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    if (fe.descriptor_count != count_before + 1)
+      fail($sformatf("model gave %0d descriptors for one dipped pulse", fe.descriptor_count - count_before));
+  endtask
+
+  task automatic test_frontend();
+    int unsigned shape [$];
+    logic [31:0] value;
+
+    // thresholds follow F_(c-3): a floor step 1 to 6 cycles ahead of a pulse
+    setup_frontend(32'h0000_0001);
+    for (int distance = 1; distance <= 6; distance++) begin
+      longint step_cycle;
+      stim.idle_cycles(2);
+      step_cycle = next_sample() / 4;
+      repeat (4 * 40) stim.push_sample('h100);
+      repeat (4 * distance) stim.push_sample('h600);
+      repeat (24) stim.push_sample('h4000);
+      repeat (4 * 12) stim.push_sample('h600);
+      repeat (4 * 20) stim.push_sample('h100);
+      stim.flush_wave();
+    end
+    idle_cycles(20);
+    drain();
+
+    // floor readback after it settles on a constant level
+    ahb_write(32'h1000, 32'h0000_0201);
+    repeat (4 * 80) stim.push_sample('h0155);
+    stim.flush_wave();
+    // the level outlasts the write, whose exact cycle is not known
+    while (stim.cycle_queue.size() > 40) @(posedge clk_env);
+    ahb_write(32'h1000, 32'h0000_0203);
+    drain();
+    ahb_read(32'h100C, value);
+    if (value !== 32'(fe.floor_value)) fail($sformatf("FE_FLOOR %h after a constant level, model %h", value, fe.floor_value));
+    ahb_write(32'h100C, 32'h0);
+
+    // varied pulses over a tracked floor
+    setup_frontend(32'h0000_0301);
+    idle_cycles(4);
+    stim.noise_level = 'h60;
+    idle_cycles(40);
+    for (int p = 0; p < 32; p++) begin
+      int length;
+      int slope;
+      length = (p < 10) ? p + 1 : $urandom_range(70, 11);
+      slope = (p % 3 == 0) ? int'($urandom_range(200, 0)) - 100 : 0;
+      pulse_at(next_sample() + $urandom_range(90, 28), length, $urandom_range('h9000, 'h0A00),
+               int'($urandom_range(24000, 0)) - 12000, slope);
+    end
+
+    // chirp saturation and a pulse whose smp_valid drops for one cycle
+    stim.pad_to((next_sample() + 64) & ~longint'(3));
+    stim.phase_step = -32768;
+    repeat (20) stim.push_sample('h5000);
+    stim.phase_step = 32767;
+    repeat (20) stim.push_sample('h5000);
+    stim.flush_wave();
+    stim.pad_to((next_sample() + 64) & ~longint'(3));
+    stim.phase_step = 700;
+    repeat (24) stim.push_sample('h6000);
+    repeat (4) stim.push_sample('h6000, 0);
+    repeat (24) stim.push_sample('h6000);
+    stim.flush_wave();
+    stim.pad_to((next_sample() + 64) & ~longint'(3));
+    repeat (24) stim.push_sample('h6000);
+    repeat (8) stim.push_sample('h6000, 0);
+    repeat (24) stim.push_sample('h6000);
+    stim.flush_wave();
+    idle_cycles(40);
+    drain();
+
+    // FE_STATUS during a long pulse
+    pulse_at(next_sample() + 40, 1600, 'h5000, 1234);
+    wait_sample(next_sample() - 800);
+    ahb_check(32'h101C, 32'h1, 32'h1);
+    drain();
+    ahb_check(32'h101C, 32'h0, 32'h1);
+
+    // one-sample dips against thresholds 120 and 100
+    stim.noise_level = 0;
+    idle_cycles(20);
+    ahb_write(32'h1000, 32'h0000_0303);
+    ahb_write(32'h100C, 32'h0);
+    ahb_write(32'h1004, 120);
+    ahb_write(32'h1008, 100);
+    idle_cycles(20);
+    ahb_check(32'h100C, 32'h0);
+    for (int lane = 0; lane < 4; lane++) begin
+      shape.delete();
+      repeat (12) shape.push_back(125);
+      shape.push_back(5);
+      shape.push_back(245);
+      repeat (12) shape.push_back(125);
+      single_pulse(shape, lane);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      shape.delete();
+      repeat (12) shape.push_back(125);
+      shape.push_back(25);
+      shape.push_back(225);
+      repeat (12) shape.push_back(125);
+      single_pulse(shape, lane);
+    end
+    shape.delete();
+    repeat (12) shape.push_back(125);
+    shape.push_back(29);
+    shape.push_back(221);
+    repeat (12) shape.push_back(125);
+    single_pulse(shape, 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      shape.delete();
+      repeat (8) shape.push_back(96);
+      shape.push_back(196);
+      shape.push_back(0);
+      shape.push_back(300);
+      repeat (12) shape.push_back(125);
+      single_pulse(shape, lane);
+    end
+    drain();
+
+    // disabled front end ignores pulses, floor readback while held
+    ahb_write(32'h1000, 32'h0000_0302);
+    pulse_at(next_sample() + 40, 30, 'h4000, 100);
+    idle_cycles(30);
+    drain();
+    ahb_write(32'h100C, 32'h0012_3456);
+    idle_cycles(8);
+    ahb_check(32'h100C, 32'h0012_3456);
+    ahb_write(32'h1004, 32'h0000_0300);
+    ahb_write(32'h1008, 32'h0000_0100);
+    ahb_write(32'h1000, 32'h0000_0303);
+    idle_cycles(8);
+    for (int p = 0; p < 6; p++) pulse_at(next_sample() + 40 + p, 20 + 3 * p, 'h3000 + 'h800 * p, 500 * p);
+    drain();
+    ahb_write(32'h100C, 32'h0);
+    ahb_write(32'h1000, 32'h0000_0501);
+    stim.noise_level = 'h200;
+    idle_cycles(60);
+    for (int p = 0; p < 6; p++) pulse_at(next_sample() + 40 + p, 17 + 5 * p, 'h4000, -900 * p);
+    drain();
+  endtask
+
+  task automatic test_missing_long();
+    longint unsigned t4;
+    longint carrier_start;
+    longint first_missing;
+
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{60000}, 1024, 0, 'hFFFFF, 500, 1500);
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 16, 'h4000, 1000);
+      pulse_at(base + 1875, 16, 'h4000, 1000);
+    end
+    drain();
+    expect_state(0, 2);
+
+    // 1 us pulses starting just inside each end of the window
+    pulse_at_time(time_wrap(mm.low_edge[0] + 96), 550, 1000);
+    drain();
+    pulse_at_time(time_wrap(mm.deadline(0) - 96), 550, 1000);
+    drain();
+    t4 = mm.last_match[0];
+    ahb_write(track_address(0, 'h00), 32'h0);
+    if (missing_seen.size() != 0) fail("missing-pulse trigger during a long pulse inside its window");
+    if (mm.match_count[0] != 2) fail($sformatf("model: %0d matches of the long pulses", mm.match_count[0]));
+    ahb_check(track_address(0, 'h1C), 2);
+    ahb_check(track_address(0, 'h18), 0);
+
+    // a carrier past the width limit while another track's windows pass
+    setup_track(1, '{48000}, 1024, 0, 'hFFFFF, 2500, 3500);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 16, 'h4000, 3000);
+      pulse_at(base + 1500, 16, 'h4000, 3000);
+    end
+    drain();
+    expect_state(1, 2);
+    ahb_write(track_address(0, 'h00), 32'h0);
+    first_missing = missing_seen.size();
+    carrier_start = sample_for_time(time_wrap(mm.last_match[1] + 16000));
+    pulse_at(carrier_start, 4 * 8300, 'h4000, 6000);
+    wait_sample(carrier_start + 4000);
+    ahb_check(32'h101C, 32'h1, 32'h1);
+    pulse_at(next_sample() + 400, 30, 'h4000, 6000);
+    drain();
+    mm.advance_to(time_wrap(now_time() - 16384));
+    if (missing_seen.size() - first_missing != 4) fail($sformatf("%0d missing-pulse triggers during the carrier, expected 4", missing_seen.size() - first_missing));
+    for (longint k = first_missing; k < missing_seen.size(); k++) begin
+      longint cycle;
+      real latency;
+      cycle = longint'(((missing_seen[k].time_value - fe.offset) & TIME_MASK) / 128) + 1;
+      if (!cycle_capture_time.exists(cycle)) continue;
+      latency = (missing_seen[k].at - cycle_capture_time[cycle]) / PRI_PERIOD;
+      note($sformatf("missing-pulse trigger %0.1f clk_pri cycles after its deadline reached the pins", latency));
+      if (latency > 48.0 || latency < 0.0) fail($sformatf("missing-pulse trigger %0.1f clk_pri cycles after its deadline", latency));
+    end
+    ahb_write(track_address(1, 'h00), 32'h0);
+  endtask
+
+  task automatic test_acquire();
+    longint unsigned pattern3 [$] = '{40000, 48000, 56000};
+    longint unsigned pattern4 [$] = '{20000, 20000, 20000, 26016};
+
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+
+    // three-interval stagger from every start position
+    for (int start = 0; start < 3; start++) begin
+      longint at;
+      int step;
+      step = 1000 + 2000 * start;
+      setup_track(start, pattern3, 1000, 0, 'hFFFFF, step - 500, step + 500);
+      at = next_sample() + 64;
+      for (int p = 0; p < 7; p++) begin
+        pulse_at(at, 16, 'h4000, step);
+        at += longint'(pattern3[(start + p) % 3] / 32);
+      end
+      drain();
+      expect_state(start, 2, (start + 6) % 3);
+      ahb_write(track_address(start, 'h00), 32'h20);
+      ahb_check(track_address(start, 'h1C), 5);
+      ahb_check(track_address(start, 'h18), 0);
+    end
+
+    // 100, 100, 100, 130 locks only at its true slot
+    for (int start = 0; start < 4; start++) begin
+      longint at;
+      int step;
+      int track;
+      track = 3 + start;
+      step = 7000 + 2000 * start;
+      setup_track(track, pattern4, 500, 0, 'hFFFFF, step - 500, step + 500);
+      at = next_sample() + 64;
+      for (int p = 0; p < 9; p++) begin
+        pulse_at(at, 16, 'h4000, step);
+        at += longint'(pattern4[(start + p) % 4] / 32);
+      end
+      drain();
+      expect_state(track, 2, (start + 8) % 4);
+      ahb_write(track_address(track, 'h00), 32'h30);
+      ahb_check(track_address(track, 'h18), 0);
+    end
+
+    // bank flip: at once in ACQUIRE, at the pattern wrap when LOCKED
+    write_pattern(7, 0, '{30016});
+    write_pattern(7, 1, '{36000, 38016});
+    write_pattern(7, 0, '{30016, 42016, 46016});
+    ahb_write(track_address(7, 'h04), 500);
+    ahb_write(track_address(7, 'h10), {16'(16500), 16'(15500)});
+    ahb_write(track_address(7, 'h00), 32'h0000_0121);
+    ahb_write(track_address(7, 'h00), 32'h0000_0123);
+    begin
+      longint at;
+      at = next_sample() + 64;
+      pulse_at(at, 16, 'h4000, 16000);
+      pulse_at(at + 36000 / 32, 16, 'h4000, 16000);
+    end
+    drain();
+    expect_state(7, 2);
+    for (int p = 0; p < 9; p++) begin
+      if (p == 2) ahb_write(track_address(7, 'h00), 32'h0000_0121);
+      pulse_for_track(7, 16, 16000);
+      drain();
+    end
+    if (mm.bank[7] != 0) fail("model: bank flip of a locked track never took effect");
+    expect_state(7, 2);
+    ahb_check(track_address(7, 'h14), 32'h0, 32'h4);
+    ahb_check(track_address(7, 'h18), 0);
+    ahb_write(track_address(7, 'h00), 32'h0);
+  endtask
+
+  task automatic test_anomaly();
+    longint unsigned centre;
+    longint base;
+
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{64000}, 4096, 200, 700, 500, 1500);
+    setup_track(1, '{64000}, 4096, 200, 700, 2500, 3500);
+    idle_cycles(8);
+    latency_strict = 1;
+    base = next_sample() + 64;
+    pulse_at(base, 10, 'h4000, 1000);
+    pulse_at(base + 40, 10, 'h4000, 3000);
+    pulse_at(base + 2000, 10, 'h4000, 1000);
+    pulse_at(base + 2040, 10, 'h4000, 3000);
+    drain();
+    expect_state(0, 2);
+    expect_state(1, 2);
+
+    // a pulse of track 1 inside track 0's window, then a misfit that leaves the window open
+    centre = time_wrap(mm.low_edge[0] + mm.half_width[0]);
+    pulse_at_time(time_wrap(centre - 1500), 10, 3000);
+    pulse_at_time(centre, 24, 1000);
+    pulse_at_time(time_wrap(centre + 2500), 10, 1000);
+    drain();
+    if (mm.anomalies.size() != 1) fail($sformatf("model: %0d anomalies, the stimulus expected 1", mm.anomalies.size()));
+    if (mm.match_count[0] != 1 || mm.match_count[1] != 1) fail("model: window tests did not match both tracks");
+
+    // anomaly while the stream is stalled and its FIFO overflows
+    stream_strict = 0;
+    ready_mode = 2;
+    centre = time_wrap(mm.low_edge[0] + mm.half_width[0]);
+    begin
+      longint at;
+      at = sample_for_time(centre) - 14 * 24;
+      for (int p = 0; p < 12; p++) pulse_at(at + 24 * p, 8, 'h4000, 20000);
+    end
+    pulse_at_time(centre, 10, 9000);
+    pulse_at_time(time_wrap(centre + 2500), 10, 1000);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(80);
+    ready_mode = 0;
+    drain();
+    ahb_write(track_address(0, 'h00), 32'h0);
+    ahb_write(track_address(1, 'h00), 32'h0);
+    if (stream_skipped == 0) fail("the stalled stream lost nothing");
+  endtask
+
+  // twelve deadlines passing in one watermark step
+  task automatic test_twelve_deadlines();
+    longint strobes_before;
+    int unsigned misses_before [16];
+    int used;
+    longint base;
+    longint unsigned earliest;
+
+    latency_strict = 1;
+    used = (tracks < 12) ? tracks : 12;
+    for (int i = 0; i < used; i++)
+      setup_track(i, '{8000 * 32}, 768 * 32, 0, 'hFFFFF, 1000 + 1500 * i - 500, 1000 + 1500 * i + 500);
+    base = next_sample() + 64;
+    for (int i = 0; i < used; i++) pulse_at(base + 128 * i, 8, 'h4000, 1000 + 1500 * i);
+    for (int i = 0; i < used; i++) pulse_at(base + 8000 + 128 * i, 8, 'h4000, 1000 + 1500 * i);
+    drain();
+    earliest = mm.deadline(0);
+    for (int i = 0; i < used; i++) begin
+      if (mm.state[i] != 2) fail($sformatf("model: track %0d not locked", i));
+      if (time_later(earliest, mm.deadline(i))) earliest = mm.deadline(i);
+    end
+    strobes_before = missing_seen.size();
+    for (int i = 0; i < used; i++) misses_before[i] = mm.miss_count[i];
+    pulse_at(base + 16000 + 704, 4000, 'h4000, -20000);
+    drain();
+    wait_env(60);
+    mm.advance_to(time_wrap(now_time() - 16384));
+    if (missing_seen.size() != strobes_before + 1)
+      fail($sformatf("%0d missing-pulse triggers for one watermark step", missing_seen.size() - strobes_before));
+    else if (missing_seen[strobes_before].time_value != earliest)
+      fail($sformatf("missing-pulse trigger at %010h, earliest deadline %010h", missing_seen[strobes_before].time_value, earliest));
+    for (int i = 0; i < used; i++) begin
+      if (mm.miss_count[i] != misses_before[i] + 1) fail($sformatf("model: track %0d missed %0d times", i, mm.miss_count[i] - misses_before[i]));
+      ahb_check(track_address(i, 'h18), mm.miss_count[i]);
+    end
+    for (int i = 0; i < used; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    int last;
+    last = tracks - 1;
+
+    // reset values
+    ahb_check(32'h0000, 32'h5044_5701);
+    ahb_check(32'h0004, 32'h0);
+    ahb_check(32'h1000, 32'h0000_0800);
+    ahb_check(32'h1004, 32'h0000_0800);
+    ahb_check(32'h1008, 32'h0000_0400);
+    ahb_check(32'h100C, 32'h0);
+    ahb_check(32'h1010, 32'h0);
+    ahb_check(32'h1014, 32'h0);
+    ahb_check(32'h1018, 32'h0);
+    ahb_check(32'h101C, 32'h0);
+    ahb_check(32'h2000, 32'h0);
+    ahb_check(32'h2004, 32'h0);
+    for (int i = 0; i < tracks; i++) begin
+      ahb_check(track_address(i, 'h00), 32'h0);
+      if (i != 0 && i != last) continue;
+      ahb_check(track_address(i, 'h04), 32'h0);
+      ahb_check(track_address(i, 'h08), 32'h0);
+      ahb_check(track_address(i, 'h0C), 32'h000F_FFFF);
+      ahb_check(track_address(i, 'h10), 32'h7FFF_8000);
+      ahb_check(track_address(i, 'h14), 32'h0);
+      ahb_check(track_address(i, 'h18), 32'h0);
+      ahb_check(track_address(i, 'h1C), 32'h0);
+      ahb_check(track_address(i, 'h20), 32'h0);
+      ahb_check(track_address(i, 'h24), 32'h0);
+    end
+
+    // zero-wait IDLE and BUSY
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = IDLE;
+    haddr = 32'h1000;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("IDLE transfer not answered with a zero-wait OKAY");
+    htrans = BUSY;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("BUSY transfer not answered with a zero-wait OKAY");
+    hsel = 1'b0;
+    htrans = IDLE;
+
+    // read and write, unlisted bits read 0
+    ahb_write(32'h1004, 32'hFFFF_FFFF);
+    ahb_check(32'h1004, 32'h0000_FFFF);
+    ahb_write(32'h1008, 32'h1234_5678);
+    ahb_check(32'h1008, 32'h0000_5678);
+    ahb_write(32'h100C, 32'hFFFF_FFFF);
+    ahb_check(32'h100C, 32'h00FF_FFFF);
+    ahb_write(32'h1000, 32'hFFFF_FFFE);
+    ahb_check(32'h1000, 32'h0000_0F02);
+    ahb_write(32'h1000, 32'h0000_0800);
+    ahb_write(32'h100C, 32'h0);
+    ahb_write(32'h1004, 32'h800);
+    ahb_write(32'h1008, 32'h400);
+    ahb_write(32'h1010, 32'hDEAD_BEEF);
+    ahb_check(32'h1010, 32'hDEAD_BEEF);
+    ahb_write(32'h1014, 32'hFFFF_FF00);
+    ahb_check(32'h1014, 32'h0000_0000);
+    for (int i = 0; i < tracks; i += (i == 0) ? last : 1) begin
+      ahb_write(track_address(i, 'h04), 32'hFFFF_FFFF);
+      ahb_check(track_address(i, 'h04), 32'h00FF_FFFF);
+      ahb_write(track_address(i, 'h08), 32'hFFFF_FFFF);
+      ahb_check(track_address(i, 'h08), 32'h000F_FFFF);
+      ahb_write(track_address(i, 'h0C), 32'h0000_1234);
+      ahb_check(track_address(i, 'h0C), 32'h0000_1234);
+      ahb_write(track_address(i, 'h10), 32'h1234_8765);
+      ahb_check(track_address(i, 'h10), 32'h1234_8765);
+      ahb_write(track_address(i, 'h00), 32'hFFFF_FFF4);
+      ahb_check(track_address(i, 'h00), 32'h0000_0770);
+      ahb_write(track_address(i, 'h00), 32'h0);
+      if (i == last) break;
+    end
+
+    // read-only registers ignore writes
+    ahb_write(32'h0000, 32'h0);
+    ahb_check(32'h0000, 32'h5044_5701);
+    ahb_write(32'h0008, 32'h0);
+    ahb_check(32'h0008, 32'(tracks));
+    ahb_write(32'h101C, 32'hFFFF_FFFF);
+    ahb_check(32'h101C, 32'h0);
+    ahb_write(32'h2004, 32'hFFFF_FFFF);
+    ahb_check(32'h2004, 32'h0);
+    ahb_write(track_address(0, 'h14), 32'hFFFF_FFFF);
+    ahb_check(track_address(0, 'h14), 32'h0);
+    ahb_read(track_address(0, 'h20), value);
+    ahb_write(track_address(0, 'h20), ~value);
+    ahb_check(track_address(0, 'h20), value);
+
+    // ERROR responses
+    ahb_expect_error(0, 32'h1004, 3'd0);
+    ahb_expect_error(1, 32'h1004, 3'd1);
+    ahb_expect_error(0, 32'h2400, 3'd3);
+    ahb_expect_error(1, 32'h1006);
+    ahb_expect_error(0, 32'h1001);
+    ahb_expect_error(0, 32'h000C);
+    ahb_expect_error(1, 32'h1020);
+    ahb_expect_error(0, 32'h2008);
+    ahb_expect_error(0, 32'h2428);
+    ahb_expect_error(0, 32'h3000);
+    ahb_expect_error(1, 32'h6000);
+    ahb_expect_error(0, 32'h9000);
+    ahb_expect_error(0, 32'hE000);
+    ahb_expect_error(1, 32'h8000);
+    ahb_expect_error(1, 32'hC004);
+    if (tracks < 16) begin
+      ahb_expect_error(0, track_address(tracks, 'h00));
+      ahb_expect_error(1, track_address(tracks, 'h04));
+      ahb_expect_error(1, 32'h4000 + 4 * (tracks << 4));
+      ahb_expect_error(0, 32'h8000 + 4 * (tracks << 5));
+    end
+    ahb_check(32'h1004, 32'h800);
+
+    // stagger SRAM
+    for (int w = 0; w < 16; w++) begin
+      ahb_write(32'h4000 + 4 * w, 32'h1000_0001 * (w + 1));
+      ahb_write(32'h4000 + 4 * ((last << 4) | w), ~(32'h0101_0101 * (w + 3)));
+    end
+    for (int i = 1; i < last; i++) ahb_write(32'h4000 + 4 * ((i << 4) | (i & 15)), 32'hC0DE_0000 + i);
+    for (int w = 0; w < 16; w++) begin
+      ahb_check(32'h4000 + 4 * w, 32'h1000_0001 * (w + 1));
+      ahb_check(32'h4000 + 4 * ((last << 4) | w), ~(32'h0101_0101 * (w + 3)));
+    end
+    for (int i = 1; i < last; i++) ahb_check(32'h4000 + 4 * ((i << 4) | (i & 15)), 32'hC0DE_0000 + i);
+
+    // interval and descriptor history after match_count, write-clear counters
+    setup_frontend(32'h0000_0803);
+    setup_track(1, '{20000}, 500, 0, 'hFFFFF, 500, 1500);
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 16, 'h4000, 1000);
+      pulse_at(base + 625, 16, 'h4000, 1000);
+    end
+    for (int p = 0; p < 6; p++) begin
+      drain(20);
+      pulse_for_track(1, 16, 1000);
+    end
+    drain();
+    check_interval_history(1, 6);
+    check_history(8);
+    ahb_write(track_address(1, 'h00), 32'h0);
+    ahb_check(track_address(1, 'h1C), 6);
+    ahb_write(track_address(1, 'h1C), 32'h0);
+    ahb_check(track_address(1, 'h1C), 32'h0);
+
+    // snapshot: word 0 of the oldest entry, then the entry is overwritten before words 1 to 3
+    stim.burst_pulses(520, 4000);
+    drain();
+    check_history(2);
+    begin
+      int entry;
+      logic [127:0] old_bits;
+      logic [127:0] bits;
+      entry = int'(mm.history_count % 512);
+      old_bits = mm.history[entry];
+      ahb_read(32'hC000 + 16 * entry, bits[31:0]);
+      pulse_at(next_sample() + 32, 20, 'h4000, 4000);
+      drain();
+      for (int k = 1; k < 4; k++) ahb_read(32'hC000 + 16 * entry + 4 * k, bits[32*k +: 32]);
+      if (bits !== old_bits) fail($sformatf("history snapshot %s, expected %s", describe(bits, 0), describe(old_bits, 0)));
+      for (int k = 0; k < 4; k++) ahb_read(32'hC000 + 16 * entry + 4 * k, bits[32*k +: 32]);
+      if (bits !== mm.history[entry]) fail($sformatf("history entry %s, expected %s", describe(bits, 0), describe(mm.history[entry], 0)));
+    end
+  endtask
+
+  task automatic test_reset_env();
+    longint reset_sample;
+    logic [31:0] rdata;
+    bit error;
+
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{64000}, 2048, 0, 'hFFFFF, 500, 1500);
+    setup_track(1, '{80000}, 2048, 0, 'hFFFFF, 2500, 3500);
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 100, 12, 'h4000, 3000);
+      pulse_at(base + 2000, 12, 'h4000, 1000);
+      pulse_at(base + 2600, 12, 'h4000, 3000);
+    end
+    drain();
+    pulse_for_track(0, 12, 1000);
+    pulse_for_track(1, 12, 3000);
+    drain();
+    expect_state(0, 2);
+    expect_state(1, 2);
+
+    // reset with one pulse open and one waiting for its queue write
+    reset_sample = quiet_sample(next_sample() + 100, 24000);
+    pulse_at(reset_sample - 48, 8, 'h4000, 20000);
+    pulse_at(reset_sample - 16, 400, 'h4000, 20000);
+    wait_sample(reset_sample);
+    mm.advance_to(time_wrap(now_time() - 4096));
+    env_reset_assert();
+    pulse_at(0, 16, 'h4000, 1000);
+    repeat (4) @(negedge hclk);
+    ahb_check(32'h0004, 32'h1, 32'h1);
+    ahb_expect_error(1, 32'h1004);
+    ahb_expect_error(0, 32'h101C);
+    ahb_check(track_address(0, 'h04), 2048);
+    wait_env(20);
+    env_reset_release();
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = 32'h1004;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    ahb_write_driven(32'h1004, 32'h0000_0900, error);
+    note($sformatf("write in the first hclk cycle after rst_env_n: %s", error ? "ERROR" : "OKAY"));
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        ahb_read(32'h0004, rdata);
+        polls++;
+      end while (rdata[0] && polls < 50);
+      if (rdata[0]) fail("clk_env domain still in reset");
+    end
+    ahb_write(32'h1008, 32'h0000_0420);
+    ahb_check(32'h1008, 32'h0000_0420);
+    ahb_check(32'h1004, error ? 32'h800 : 32'h900);
+    ahb_check(32'h1000, 32'h0000_0800);
+    ahb_check(32'h100C, 32'h0);
+    ahb_check(32'h1018, 32'h0);
+    ahb_check(track_address(0, 'h04), 2048);
+    ahb_check(track_address(1, 'h0C), 32'h000F_FFFF);
+    ahb_check(track_address(0, 'h14), 32'h1, 32'h00FF_0003);
+    ahb_check(track_address(1, 'h14), 32'h1, 32'h00FF_0003);
+    ahb_check(32'h4000, 32'(64000));
+
+    // acquire again on the restarted time base
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 2000, 12, 'h4000, 1000);
+    end
+    drain();
+    expect_state(0, 2);
+    for (int p = 0; p < 3; p++) begin
+      pulse_for_track(0, 12, 1000);
+      drain(20);
+    end
+    ahb_write(track_address(0, 'h00), 32'h0);
+    ahb_write(track_address(1, 'h00), 32'h0);
+  endtask
+
+  task automatic test_reset_pri();
+    logic [31:0] value;
+    longint unsigned hist_before;
+
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{64000}, 2048, 0, 'hFFFFF, 500, 1500);
+    write_pattern(5, 1, '{32'h5555_0000, 32'h5555_0001});
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 2000, 12, 'h4000, 1000);
+    end
+    drain();
+    pulse_for_track(0, 12, 1000);
+    drain();
+    expect_state(0, 2);
+
+    // stream FIFO holding descriptors when rst_pri_n falls
+    ready_mode = 2;
+    for (int p = 0; p < 5; p++) pulse_at(next_sample() + 24, 8, 'h4000, 20000);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(40);
+    wait_sample(quiet_sample(next_sample(), 24000));
+    mm.advance_to(time_wrap(now_time() - 4096));
+    pri_reset_assert();
+    ready_mode = 0;
+    for (int p = 0; p < 4; p++) pulse_at(next_sample() + 24, 8, 'h4000, 20000);
+    repeat (4) @(negedge hclk);
+    ahb_check(32'h0004, 32'h2, 32'h2);
+    ahb_expect_error(0, track_address(0, 'h04));
+    ahb_expect_error(1, 32'h4000);
+    ahb_expect_error(0, 32'h2004);
+    ahb_check(32'h1004, 32'h800);
+    drain(40);
+    wait_pri(10);
+    pri_reset_release();
+
+    // first cycles after the release: stream ready, registers at reset values
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        ahb_read(32'h0004, value);
+        polls++;
+      end while (value[1] && polls < 50);
+      if (value[1]) fail("clk_pri domain still in reset");
+    end
+    ahb_check(track_address(0, 'h00), 32'h0);
+    ahb_check(track_address(0, 'h04), 32'h0);
+    ahb_check(track_address(0, 'h14), 32'h0);
+    ahb_check(32'h2004, 32'h0);
+    ahb_check(32'h2000, 32'h0);
+    ahb_check(32'h4000 + 4 * ((5 << 4) | 8), 32'h5555_0000);
+    ahb_check(32'h1018, 32'h0);
+    ahb_check(32'h1000, 32'h0000_0803);
+    for (int p = 0; p < 4; p++) pulse_at(next_sample() + 24, 8, 'h4000, 20000);
+    drain();
+    setup_track(0, '{64000}, 2048, 0, 'hFFFFF, 500, 1500);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 2000, 12, 'h4000, 1000);
+    end
+    drain();
+    for (int p = 0; p < 2; p++) begin
+      pulse_for_track(0, 12, 1000);
+      drain(20);
+    end
+    expect_state(0, 2);
+    check_history(3);
+    ahb_write(track_address(0, 'h00), 32'h0);
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] rdata;
+    bit error;
+
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{40000}, 2048, 0, 'hFFFFF, 500, 1500);
+    ahb_write(32'h1008, 32'h0000_0410);
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 1250, 12, 'h4000, 1000);
+    end
+    drain();
+    pulse_for_track(0, 12, 1000);
+
+    // hresetn during a crossing write, and an address phase while in reset
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = track_address(2, 'h04);
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwdata = 32'h0000_0111;
+    if (hreadyout !== 1'b0) fail("HREADYOUT high in the first data-phase cycle");
+    @(negedge hclk);
+    hresetn = 1'b0;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB slave not idle in reset");
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = track_address(3, 'h04);
+    hwrite = 1'b1;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwdata = 32'h0000_0333;
+    repeat (4) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB slave not idle in reset");
+    end
+    hresetn = 1'b1;
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = track_address(4, 'h04);
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    ahb_write_driven(track_address(4, 'h04), 32'h0000_0444, error);
+    if (error) fail("first write after hresetn got ERROR");
+    ahb_check(track_address(4, 'h04), 32'h0000_0444);
+    ahb_read(track_address(2, 'h04), rdata);
+    if (rdata !== 32'h0 && rdata !== 32'h111) fail($sformatf("interrupted write left TRK_TOL %h", rdata));
+    mm.half_width[2] = rdata;
+    ahb_check(track_address(3, 'h04), 32'h0);
+    ahb_check(32'h1008, 32'h0000_0410);
+    ahb_check(track_address(0, 'h04), 2048);
+    drain();
+    for (int p = 0; p < 3; p++) begin
+      pulse_for_track(0, 12, 1000);
+      drain(20);
+    end
+    expect_state(0, 2);
+    ahb_write(track_address(0, 'h00), 32'h0);
+  endtask
+
+  task automatic test_time_wrap();
+    longint unsigned load;
+    longint start;
+    load = TIME_MASK + 1 - 300000;
+
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{30016}, 1000, 0, 'hFFFFF, 500, 1500);
+    ahb_write(32'h1010, 32'(load));
+    ahb_check(32'h1010, 32'(load));
+    ahb_write(32'h1014, 32'(load >> 32));
+    ahb_check(32'h1014, 32'(load >> 32));
+    idle_cycles(60);
+    start = next_sample() + 64;
+    for (int p = 0; p < 6; p++) pulse_at(start + 938 * p, 12, 'h4000, 1000);
+    drain();
+
+    // another front-end write must leave the time base alone
+    ahb_write(32'h1008, 32'h0000_0400);
+    for (int p = 6; p < 14; p++) pulse_at(start + 938 * p, 12, 'h4000, 1000);
+    drain();
+    if (!fe.offset_known) fail("time offset never resolved");
+    note($sformatf("time load took effect %0d cycles after the write", ((load - fe.offset) & TIME_MASK) / 128 - fe.load_earliest));
+    expect_state(0, 2);
+    if (mm.match_count[0] != 12) fail($sformatf("model: %0d matches across the wrap", mm.match_count[0]));
+    check_track_counters();
+    check_interval_history(0, 8);
+  endtask
+
+  task automatic test_stream();
+    logic [31:0] value;
+
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+
+    // full queue with clk_pri stopped
+    pri_pause();
+    stim.burst_pulses(260, 500);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(30);
+    if (queue_lost_model != 4) fail($sformatf("model: %0d descriptors lost", queue_lost_model));
+    ahb_check(32'h1018, 32'd4);
+    ready_mode = 1;
+    ready_percent = 40;
+    stream_strict = 0;
+    pri_resume();
+    drain();
+    ready_mode = 0;
+    drain();
+    pulse_at(next_sample() + 32, 12, 'h4000, 700);
+    drain();
+    ahb_check(32'h1018, 32'd4);
+    ahb_write(32'h1018, 32'h0);
+    ahb_check(32'h1018, 32'h0);
+
+    // stalled stream overflows its FIFO
+    ready_mode = 2;
+    for (int p = 0; p < 20; p++) pulse_at(next_sample() + 24, 8, 'h4000, 900);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(60);
+    ready_mode = 0;
+    drain();
+    ahb_read(32'h2000, value);
+    if (value !== 32'(stream_skipped)) fail($sformatf("PRI_STREAM_LOST %0d, expected %0d", value, stream_skipped));
+    if (stream_skipped == 0) fail("stalled stream lost nothing");
+    pulse_at(next_sample() + 32, 12, 'h4000, 900);
+    drain();
+    ahb_write(32'h2000, 32'h0);
+    ahb_check(32'h2000, 32'h0);
+    check_history(4);
+  endtask
+
+  // MAIN
+  initial begin
+    realtime period;
+    int watchdog_us;
+    if ($value$plusargs("period_ns=%f", period)) env_period = period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    watchdog_us = 600;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog expired");
+        $finish;
+      end
+    join_none
+
+    // all domains in reset, then released one by one
+    rst_env_n = 1'b0;
+    rst_pri_n = 1'b0;
+    hresetn = 1'b0;
+    env_in_reset = 1;
+    repeat (8) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    pri_reset_release();
+    env_reset_release();
+    checks_on = 1;
+    begin
+      logic [31:0] value;
+      ahb_read(32'h0008, value);
+      tracks = int'(value[4:0]);
+      if (tracks < 8 || tracks > 16) begin
+        fail($sformatf("ID_TRACKS %0d outside 8 to 16", tracks));
+        tracks = 8;
+      end
+      mm.tracks = tracks;
+    end
+    note($sformatf("test %s, TRACKS %0d", test_name, tracks));
+    bench_ready = 1;
+  end
+
+  // Each run is its own process, which keeps the compiled bench small.
+  bit bench_ready = 0;
+  bit test_done = 0;
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "frontend") begin
+      test_frontend();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "missing") begin
+      test_missing_long();
+      test_twelve_deadlines();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "acquire") begin
+      test_acquire();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "anomaly") begin
+      test_anomaly();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "stream") begin
+      test_stream();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "ahb") begin
+      test_ahb();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      test_reset_env();
+      test_reset_pri();
+      test_reset_ahb();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "time_wrap") begin
+      test_time_wrap();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    case (test_name)
+      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_done = 1;
+      end
+    endcase
+  end
+
+  initial begin
+    wait (test_done);
+    finish_test();
+  end
+
+endmodule
