@@ -50,6 +50,7 @@ module pdw_acquisition #(
 
   logic [3:0]  track;
   logic [39:0] spacing;
+  logic [39:0] last_held;
   logic [23:0] tolerance_held;
   logic [7:0]  remaining;
   logic [7:0]  new_mask;
@@ -178,7 +179,7 @@ module pdw_acquisition #(
     end else begin
       issued <= read_request && read_grant;
       issued_slot <= read_address[2:0];
-      captured <= issued;
+      captured <= issued && !start;
       captured_slot <= issued_slot;
 
       if (state != IDLE && (cancel || finish)) begin
@@ -205,7 +206,11 @@ module pdw_acquisition #(
             end
           end
           DECIDE: begin
-            state <= (new_count == 4'd1) ? LOCK_READ : DONE;
+            if (new_count == 4'd1) begin
+              state <= LOCK_READ;
+            end else begin
+              state <= DONE;
+            end
             lock <= 1'b0;
             lock_slot <= single_slot;
           end
@@ -227,11 +232,14 @@ module pdw_acquisition #(
     end
   end
 
-  // Operands are copied when a scan starts, so later writes to the track do not disturb it
+  // Operands are copied when a scan starts, so later writes to the track do not disturb it. The
+  // spacing is subtracted in the cycle after, well before the first read data can arrive, and a
+  // read left in flight by a cancelled scan is dropped at the start.
   always_ff @(posedge clk) begin
+    spacing <= result_time - last_held;
     if (start) begin
       result_time <= chosen_time;
-      spacing <= chosen_time - selected_last_time;
+      last_held <= selected_last_time;
       tolerance_held <= selected_tolerance;
       length_held <= chosen_length;
       bank_held <= chosen_bank;

@@ -120,7 +120,7 @@ module pdw_envelope (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      smooth_2[lane] = magnitude_sum[lane][17:2];
+      smooth_2[lane] = 16'(magnitude_sum[lane] >> 2);
     end
   end
 

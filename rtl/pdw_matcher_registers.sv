@@ -103,11 +103,13 @@ module pdw_matcher_registers #(
   end
 
   // WINDOW READBACK
-  // Tracks hold the window end D, and the low edge D - 2h is formed here over three reads
+  // Tracks hold the window end D, and the low edge D - 2h is formed here from three reads held in
+  // registers, so the subtract is not in series with the track read mux
   logic        window_read;
   logic [1:0]  window_step;
   logic [23:0] window_tolerance;
   logic [7:0]  window_high;
+  logic [31:0] window_end;
   logic [39:0] window_low;
 
   // REGISTER ACCESS
@@ -123,7 +125,7 @@ module pdw_matcher_registers #(
                             || (region == REGION_DESCRIPTOR && bus_address[3:2] != 2'd0));
   assign memory_access = state == ACCESS && !error && !register_access;
   assign window_read = region == REGION_TRACK && !bus_write && (track_offset == 4'd8 || track_offset == 4'd9);
-  assign register_finish = register_access && (!window_read || window_step == 2'd2);
+  assign register_finish = register_access && (!window_read || window_step == 2'd3);
 
   always_comb begin
     if (!window_read) begin
@@ -137,20 +139,24 @@ module pdw_matcher_registers #(
     end
   end
 
-  assign window_low = {window_high, track_word} - {15'd0, window_tolerance, 1'b0};
+  assign window_low = {window_high, window_end} - {15'd0, window_tolerance, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_step <= 2'd0;
       window_tolerance <= 24'd0;
       window_high <= 8'd0;
+      window_end <= 32'd0;
     end else if (register_access && window_read) begin
-      window_step <= (window_step == 2'd2) ? 2'd0 : window_step + 2'd1;
+      window_step <= window_step + 2'd1;
       if (window_step == 2'd0) begin
         window_tolerance <= track_word[23:0];
       end
       if (window_step == 2'd1) begin
         window_high <= track_word[7:0];
+      end
+      if (window_step == 2'd2) begin
+        window_end <= track_word;
       end
     end
   end

@@ -126,6 +126,9 @@ module pdw_queue (
   logic [2:0]   slots_used;
   logic         fetch;
   logic         read_arriving;
+  logic         capture_valid;
+  logic [127:0] capture_data;
+  logic         capture_move;
   logic         stage_valid;
   logic [127:0] stage_data;
   logic         head_free;
@@ -144,11 +147,12 @@ module pdw_queue (
   assign empty = pop_gray == write_gray_pri;
   assign pop = head_take & head_valid;
 
-  // Reads are issued ahead into two slots (head and stage) counting those in flight. The
-  // pop of this cycle frees a slot at once, so a take every second cycle keeps head_valid.
-  assign slots_used = 3'(head_valid) + 3'(stage_valid) + 3'(read) + 3'(read_arriving);
-  assign fetch = available & (slots_used - 3'(pop) < 3'd2);
+  // Reads are issued ahead into three slots (head, stage and capture) counting those in flight.
+  // The pop of this cycle frees a slot at once, so a take every second cycle keeps head_valid.
+  assign slots_used = 3'(head_valid) + 3'(stage_valid) + 3'(capture_valid) + 3'(read) + 3'(read_arriving);
+  assign fetch = available & (slots_used - 3'(pop) < 3'd3);
   assign head_free = ~head_valid | pop;
+  assign capture_move = capture_valid & (head_free | ~stage_valid);
 
   always_ff @(posedge clk_pri or negedge pri_rst_n) begin
     if (!pri_rst_n) begin
@@ -174,8 +178,23 @@ module pdw_queue (
     end
   end
 
+  // CAPTURE
+  // The SRAM output goes into this register alone, placed at the macro pins, because the 2P access
+  // leaves too little of the cycle for the wire to the head. The slot count keeps it free for
+  // every arriving read.
+  always_ff @(posedge clk_pri or negedge pri_rst_n) begin
+    if (!pri_rst_n) begin
+      capture_valid <= 1'b0;
+      capture_data <= '0;
+    end else begin
+      capture_valid <= read_arriving | (capture_valid & ~capture_move);
+      if (read_arriving) begin
+        capture_data <= read_data;
+      end
+    end
+  end
+
   // HEAD AND STAGE
-  // Both capture the SRAM output directly and sit beside the macros.
   always_ff @(posedge clk_pri or negedge pri_rst_n) begin
     if (!pri_rst_n) begin
       head_valid <= 1'b0;
@@ -186,19 +205,19 @@ module pdw_queue (
       if (stage_valid) begin
         head_valid <= 1'b1;
         head_data <= stage_data;
-        stage_valid <= read_arriving;
-        if (read_arriving) begin
-          stage_data <= read_data;
+        stage_valid <= capture_valid;
+        if (capture_valid) begin
+          stage_data <= capture_data;
         end
       end else begin
-        head_valid <= read_arriving;
-        if (read_arriving) begin
-          head_data <= read_data;
+        head_valid <= capture_valid;
+        if (capture_valid) begin
+          head_data <= capture_data;
         end
       end
-    end else if (read_arriving) begin
+    end else if (capture_valid & ~stage_valid) begin
       stage_valid <= 1'b1;
-      stage_data <= read_data;
+      stage_data <= capture_data;
     end
   end
 

@@ -87,7 +87,10 @@ module pdw_stream_fifo (
     assign entry[index] = word;
   end
 
-  assign head_data = entry[read_pointer][127:0];
-  assign head_track = entry[read_pointer][135:128];
+  logic [135:0] head_entry;
+
+  assign head_entry = entry[read_pointer];
+  assign head_data = head_entry[127:0];
+  assign head_track = head_entry[135:128];
 
 endmodule

@@ -15,6 +15,7 @@ module pdw_trigger #(
   output logic [39:0]              trg_time
 );
 
+  localparam int PAIRS = (TRACKS + 1) / 2;
   localparam int GROUPS = (TRACKS + 3) / 4;
 
   // Modular order of two times
@@ -22,29 +23,75 @@ module pdw_trigger #(
     return 1'((first - second) >> 39);
   endfunction
 
-  // Earliest of four times, invalid entries lose
-  function automatic logic [40:0] earliest_of_four(input logic [3:0] valid, input logic [3:0][39:0] times);
-    logic [40:0] low;
-    logic [40:0] high;
-    low = (valid[0] && (!valid[1] || earlier(times[0], times[1]))) ? {valid[0], times[0]} : {valid[1], times[1]};
-    high = (valid[2] && (!valid[3] || earlier(times[2], times[3]))) ? {valid[2], times[2]} : {valid[3], times[3]};
-    return (low[40] && (!high[40] || earlier(low[39:0], high[39:0]))) ? low : high;
+  // Earlier of two times, an invalid entry loses
+  function automatic logic [40:0] earliest_of_two(input logic first_valid, input logic [39:0] first_time,
+                                                  input logic second_valid, input logic [39:0] second_time);
+    return (first_valid && (!second_valid || earlier(first_time, second_time))) ? {first_valid, first_time}
+                                                                              : {second_valid, second_time};
   endfunction
 
-  // GROUPS OF FOUR TRACKS
-  logic [4*GROUPS-1:0]       padded_valid;
-  logic [4*GROUPS-1:0][39:0] padded_deadline;
-  logic [GROUPS-1:0]         group_valid;
-  logic [GROUPS-1:0][39:0]   group_time;
-  logic [GROUPS-1:0][40:0]   group_earliest;
+  // PAIRS OF TRACKS
+  // One modular compare per stage, so the earliest deadline takes three cycles
+  logic [2*PAIRS-1:0]       padded_valid;
+  logic [2*PAIRS-1:0][39:0] padded_deadline;
+  logic [40:0]              pair_pick;
+  logic [PAIRS-1:0]         pair_earliest_valid;
+  logic [PAIRS-1:0][39:0]   pair_earliest_time;
+  logic [PAIRS-1:0]         pair_valid;
+  logic [PAIRS-1:0][39:0]   pair_time;
 
   always_comb begin
     padded_valid = '0;
     padded_deadline = '0;
-    padded_valid[TRACKS-1:0] = advance;
-    padded_deadline[TRACKS-1:0] = deadline;
+    for (int track = 0; track < TRACKS; track++) begin
+      padded_valid[track] = advance[track];
+      padded_deadline[track] = deadline[track];
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_pick = earliest_of_two(padded_valid[2*pair], padded_deadline[2*pair],
+                                  padded_valid[2*pair+1], padded_deadline[2*pair+1]);
+      pair_earliest_valid[pair] = pair_pick[40];
+      pair_earliest_time[pair] = pair_pick[39:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= '0;
+    end else begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_valid[pair] <= pair_earliest_valid[pair];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_time[pair] <= pair_earliest_time[pair];
+    end
+  end
+
+  // GROUPS OF FOUR TRACKS
+  logic [2*GROUPS-1:0]       pair_padded_valid;
+  logic [2*GROUPS-1:0][39:0] pair_padded_time;
+  logic [40:0]               group_pick;
+  logic [GROUPS-1:0]         group_earliest_valid;
+  logic [GROUPS-1:0][39:0]   group_earliest_time;
+  logic [GROUPS-1:0]         group_valid;
+  logic [GROUPS-1:0][39:0]   group_time;
+
+  always_comb begin
+    pair_padded_valid = '0;
+    pair_padded_time = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_padded_valid[pair] = pair_valid[pair];
+      pair_padded_time[pair] = pair_time[pair];
+    end
     for (int group = 0; group < GROUPS; group++) begin
-      group_earliest[group] = earliest_of_four(padded_valid[4*group +: 4], padded_deadline[4*group +: 4]);
+      group_pick = earliest_of_two(pair_padded_valid[2*group], pair_padded_time[2*group],
+                                   pair_padded_valid[2*group+1], pair_padded_time[2*group+1]);
+      group_earliest_valid[group] = group_pick[40];
+      group_earliest_time[group] = group_pick[39:0];
     end
   end
 
@@ -53,14 +100,14 @@ module pdw_trigger #(
       group_valid <= '0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
-        group_valid[group] <= group_earliest[group][40];
+        group_valid[group] <= group_earliest_valid[group];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_time[group] <= group_earliest[group][39:0];
+      group_time[group] <= group_earliest_time[group];
     end
   end
 
@@ -71,12 +118,19 @@ module pdw_trigger #(
   logic             missing_new;
   logic [39:0]      missing_new_time;
 
+  logic [40:0] all_low;
+  logic [40:0] all_high;
+
   always_comb begin
     all_valid = '0;
     all_time = '0;
-    all_valid[GROUPS-1:0] = group_valid;
-    all_time[GROUPS-1:0] = group_time;
-    all_earliest = earliest_of_four(all_valid, all_time);
+    for (int group = 0; group < GROUPS; group++) begin
+      all_valid[group] = group_valid[group];
+      all_time[group] = group_time[group];
+    end
+    all_low = earliest_of_two(all_valid[0], all_time[0], all_valid[1], all_time[1]);
+    all_high = earliest_of_two(all_valid[2], all_time[2], all_valid[3], all_time[3]);
+    all_earliest = earliest_of_two(all_low[40], all_low[39:0], all_high[40], all_high[39:0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

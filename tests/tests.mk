@@ -103,10 +103,7 @@ occ-pulses-fault: $(OCC_SOURCES) tests/occ/test_enable_gate.tcl
 	  else echo "OCC PULSES FAULT FAIL: the extra clk_env edge was not found"; exit 1; fi
 
 # FOUR-STATE CHECK
-# XCHECK_RTL_DIR may name a patched copy of rtl/ while Icarus cannot read the
-# sources as they stand.
-XCHECK_RTL_DIR ?= rtl
-XCHECK_RTL = $(addprefix $(XCHECK_RTL_DIR)/,$(notdir $(shell cat rtl/files.f)))
+XCHECK_RTL = $(shell cat rtl/files.f)
 
 xcheck: tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(TEST_MODELS)
 	@mkdir -p $(TESTS_WORK)
@@ -125,7 +122,7 @@ xcheck-fault: tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(TEST_MODELS)
 	mkdir -p $(TESTS_WORK)/fault/rtl
 	cp $(XCHECK_RTL) $(TESTS_WORK)/fault/rtl/
 	sed -i '/^ *dsc_valid <= 1.b0;$$/d' $(TESTS_WORK)/fault/rtl/pdw_stream_output.sv
-	! cmp -s $(XCHECK_RTL_DIR)/pdw_stream_output.sv $(TESTS_WORK)/fault/rtl/pdw_stream_output.sv
+	! cmp -s rtl/pdw_stream_output.sv $(TESTS_WORK)/fault/rtl/pdw_stream_output.sv
 	$(IVERILOG) -s xcheck_tb -o $(TESTS_WORK)/fault/xcheck.vvp tests/xcheck/xcheck_tb.sv \
 	  $(addprefix $(TESTS_WORK)/fault/rtl/,$(notdir $(XCHECK_RTL))) $(TEST_MODELS)
 	vvp -n $(TESTS_WORK)/fault/xcheck.vvp > $(TESTS_WORK)/fault/xcheck.log
