@@ -1,0 +1,82 @@
+Placed timing: RTL and synthesis fixes
+=====================================
+
+All figures are setup slack at the slow corner (1.08 V, 125 C) on the placed
+database, with scan flops, 5% derates, the specification's uncertainty and
+placement parasitics, read with ``constraints/func.sdc``. ``TRACKS`` is 8. The
+target for this stage is 5% of the period: clk_env no worse than -0.36 ns and
+clk_pri no worse than -0.42 ns.
+
+First placed run
+----------------
+
+The first run of the whole RTL (commit ``4bc9c55``) missed in both fast
+domains::
+
+  u_matcher.u_select.select_phase$_DFF_PN0_/D   7.72   10.29   -2.57 (VIOLATED)
+  u_matcher.g_track[7].u_track.deadline[32]/D   7.71   10.23   -2.51 (VIOLATED)
+  u_frontend.u_envelope.floor_level[20]/D       6.69    7.15   -0.46 (VIOLATED)
+  u_frontend.cycle_base[39]$_DFF_PN1_/D         6.70    7.05   -0.35 (VIOLATED)
+
+The clk_pri path ran from the queue's read pointer through the empty flag,
+a 480-load watermark mux, a 40-bit modular subtract and the deadline test to
+the compare enable, about 60 levels. The clk_env paths were the noise-floor
+recurrence (subtract, shift and add in series) and the 40-bit time counter.
+
+Fixes
+-----
+
+* Front end (commit ``63b9fae``): the floor update was rewritten as one carry
+  chain with a carry-save row, proved equal to the specification's formula
+  with a Yosys SAT proof; the time load and the time counter use stored
+  increments. clk_env went to +0.26 ns.
+* Matcher, first round (commit ``2b4933b``): the open-pulse probe comes from
+  registers, the deadline test is a compare, the lowest-index choices are
+  parallel. clk_pri went to -2.02 ns.
+* Matcher, second round: per-track precomputed windows made it worse
+  (-5.99 ns, 14,000 more cells), because a prefetch arriving from the SRAM
+  fed the adder directly and every 40-bit adder was a ripple chain of about
+  35 gates. Those changes were taken out; the pipelining of the trigger, the
+  acquisition spacing and the queue capture register stayed (commit
+  ``a0496c4``).
+
+Synthesis settings
+------------------
+
+The ripple adders came from synthesis. Two other settings were placed on the
+same RTL (working tree after the second round, directories
+``build/exp_speed`` and ``build/exp_noabc``). The first row is from the runs
+above, on slightly older RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Synthesized cells
+     - clk_env WNS
+     - clk_pri WNS
+     - clk_pri TNS
+     - Placed utilization
+   * - ``ABC_AREA = 1`` (before)
+     - 104,596
+     - +0.26
+     - -2.02
+     - -992
+     - 58%
+   * - ``ABC_AREA = 0``
+     - 94,911
+     - -0.41
+     - -3.68
+     - -1,157
+     - 58%
+   * - ``ABC_AREA = 1``, ``SYNTH_ARGS = -noabc``
+     - 119,829
+     - +0.51
+     - -1.21
+     - -532
+     - 57%
+
+Cell counts include the synthesis buffers, which the floorplan stage removes.
+We keep ``-noabc``. The remaining clk_pri paths are control fanout: the
+select-stage decision reaches every track's time and window registers through
+long buffer chains across the matcher.
