@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/pdw.toml
 SIGNOFF_CORES = 8
 PLACED_DB = build/flow/results/ihp-sg13g2/pdw/base/3_place.odb
 
-.PHONY: all test ci bench mutants coverage early lock signoff picture
+.PHONY: all test ci bench mutants coverage early lock signoff picture chain-timing chain-timing-fault
 
 all: place
 
@@ -27,6 +27,19 @@ coverage:
 # PLACED DESIGN
 early: place
 	$(SIGNOFF) --early $(PLACED_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# FRONT-END CHAIN
+ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=build/flow NUM_CORES=4 PDW_FILE_LIST=rtl/files.f run
+
+chain-timing: place
+	$(ORFS_RUN) RUN_SCRIPT=scripts/chain_timing.tcl RUN_LOG_NAME_STEM=3_chain PDW_CHAIN_DB=$(PLACED_DB)
+
+# A heavy load on the chain must make the check fail
+chain-timing-fault: place
+	! $(ORFS_RUN) RUN_SCRIPT=scripts/chain_timing.tcl RUN_LOG_NAME_STEM=3_chain_fault \
+	  PDW_CHAIN_DB=$(PLACED_DB) PDW_CHAIN_PATCH=tests/cases/chain_slow.tcl
+	grep -q "CHAIN FAIL" build/flow/logs/ihp-sg13g2/pdw/base/3_chain_fault.log
 
 # LAYOUT PICTURE
 PDW_IMAGE_DB ?= $(PLACED_DB)

@@ -8,7 +8,8 @@ status=0
 make --no-print-directory mutants > build/ci/function.log 2>&1 &
 function_job=$!
 
-make --no-print-directory place check-floorplan check-floorplan-cases early > build/ci/flow.log 2>&1
+make --no-print-directory place check-floorplan check-floorplan-cases chain-timing chain-timing-fault \
+  early scan-shift occ-pulses xcheck > build/ci/flow.log 2>&1
 flow_status=$?
 
 wait $function_job
@@ -16,7 +17,7 @@ function_status=$?
 
 echo "== function checks (lock, design, bench, mutants)"
 tail -n 40 build/ci/function.log
-echo "== flow through placement, floorplan check, early sign-off"
+echo "== flow through placement, floorplan and chain checks, early sign-off, own checks"
 tail -n 40 build/ci/flow.log
 
 if [ $function_status -ne 0 ]; then
