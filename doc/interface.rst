@@ -194,6 +194,10 @@ protocol requires. A transfer gets ERROR when:
 A write to a read-only register in a writable region is ignored with OKAY,
 except where the register says that a write clears it.
 
+``hrdata`` is valid in the last data-phase cycle of a read. After a write it
+is 0 for a transfer to the ``clk_env`` or ``clk_pri`` regions, and it keeps the
+last read data for a transfer to the ``hclk`` registers.
+
 Register map
 ------------
 
@@ -392,7 +396,9 @@ Memories (clk_pri)
    * - 0xC000 + 16 e + 4 k
      - descriptor history
      - RO
-     - entry e (0 to 511), word k holds bits ``32k+31:32k``
+     - entry e (0 to 511), word k holds bits ``32k+31:32k``; a read of word 0
+       takes a snapshot of the entry, and a read of word 1 to 3 of any entry
+       returns that word of the last snapshot
 
 The SRAMs power up with unknown contents. Software writes every slot of a
 pattern before it enables the track or flips its bank.

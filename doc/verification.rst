@@ -54,7 +54,12 @@ counts a full queue while ``clk_pri`` is stopped.
 * Every AHB transfer must show ``HREADYOUT`` low in its first data-phase
   cycle, and an ERROR must take its two cycles.
 * Counters, track status, window registers, both histories and
-  ``PRI_HIST_COUNT`` are read back and compared with the model.
+  ``PRI_HIST_COUNT`` are read back and compared with the model. Wherever a
+  run checks a track's state, the whole ``TRK_STATUS`` word is compared
+  (state, bank, slot, hit history and interval history index when LOCKED,
+  the candidate mask in ACQUIRE), unless a deadline of that track lies near
+  the watermark. The check is then skipped, not delayed, so the stimulus
+  keeps its timing.
 
 Where the model cannot know the exact cycle
 -------------------------------------------
@@ -114,13 +119,19 @@ Runs
        close, one descriptor, then nothing until it falls) while a later
        window's deadlines fire within 48 ``clk_pri`` cycles of reaching the
        pins, twelve tracks (all tracks when ``TRACKS`` is below 12) whose
-       deadlines pass in one watermark step behind a long pulse
+       deadlines pass in one watermark step behind a long pulse, the same
+       with deadlines one to ten units apart (one strobe with the earliest,
+       which is on track 5), 1 us pulses whose leading edge falls on the
+       first and on the last unit of a window, hit history and slot after
+       the misses
      - first review, findings 1 and 9; second review, case 1
    * - ``acquire``
      - a three-interval stagger acquired from every start position, the
        100, 100, 100, 130 pattern from each of its four positions locking at
        the true slot only, a bank flip taking effect at once in ACQUIRE and
-       at the pattern wrap when LOCKED
+       at the pattern wrap when LOCKED, spacings that fit the tolerance
+       exactly at either end or miss it by one unit, measured from a leading
+       edge whose nine low time bits are set
      - first review, finding 2; second review, cases 4 and 6
    * - ``anomaly``
      - a pulse of one track inside another track's window (no anomaly), a
@@ -132,14 +143,18 @@ Runs
      - full queue with ``clk_pri`` stopped (four descriptors dropped,
        ``FE_QUEUE_LOST``, bit 126 on the next one), draining with random
        ``dsc_ready``, a stalled stream dropping copies, write-clear of both
-       lost counters
+       lost counters, pulses queued 48 units before their tracks' deadlines
+       while ``clk_pri`` is stopped and the front end runs far past them
+       (each track still takes its pulse), 48 pulses on the last units of
+       their windows with ``clk_pri`` running
      - second review, case 2
    * - ``ahb``
      - reset values, read and write with unlisted bits, read-only registers,
        zero-wait IDLE and BUSY, ERROR for size, alignment, unmapped
        addresses, tracks at or above ``TRACKS`` and writes to the histories,
        stagger SRAM, interval history, descriptor history with the word 0
-       snapshot across an overwrite of the entry
+       snapshot across an overwrite of the entry and words 1 to 3 read
+       through another entry's address
      - second review, case 2
    * - ``resets``
      - each reset alone in mid-traffic: ``rst_env_n`` with one pulse open
@@ -150,7 +165,8 @@ Runs
        discarded without counting, track table at reset, SRAMs and front end
        kept), ``hresetn`` during a crossing write and with an address phase
        while in reset. An access on each port in the first cycle after each
-       reset ends.
+       reset ends. Capture mode with AHB transfers on ``tck`` and one capture
+       request to each clock controller (see below).
      - first review, finding 10; second review, case 3
    * - ``time_wrap``
      - time counter loaded 300,000 units before the wrap, a track locked
@@ -161,6 +177,31 @@ Runs
 The front end is reset with ``FE_CTRL.ENABLE`` at 0, so the samples of the
 first cycle after ``rst_env_n`` cannot open a pulse. That cycle is checked
 through its numbering: the later pulses carry times counted from it.
+
+Capture mode
+------------
+
+The ``resets`` run ends in capture mode (``test_mode`` 1, ``scan_en`` 0) with
+all four clocks running. Before the switch, six copies wait on the stalled
+stream, and the queue and the front end are idle. Both raw clocks are stopped
+low and ``test_mode`` changes while ``hclk`` and ``tck`` are low, so no
+domain sees a clipped pulse.
+
+* The AHB master moves to ``tck``. ``ID`` and ``ID_TRACKS`` read back and an
+  unmapped ``hclk`` address answers ERROR, which needs the ``hclk`` registers
+  to run on ``tck``.
+* With ``dsc_ready`` high, a rising ``occ_pri_fire`` must give exactly two
+  ``clk_pri`` pulses. Every pulse changes the stream outputs, either as a
+  transfer (``dsc_valid`` was high) or as a load, so the bench asks for two
+  changes. One change is accepted only when ``dsc_valid`` is low after it,
+  because the specification does not say that the output refills in the
+  cycle of a transfer. The copies taken are checked in stream order.
+* The sample pins hold the last driven cycle. A rising ``occ_env_fire``
+  captures it twice, and the first functional edge after capture mode
+  captures it once more. The model therefore steps that cycle twice more,
+  and the times of arrival of the later pulses show whether the controller
+  gave exactly two pulses.
+* No other output may move while the functional clocks are gated.
 
 Figures
 -------
@@ -215,3 +256,8 @@ Open points
   handshake with margin.
 * The order of an AHB write to the active stagger bank against a matcher
   read is free, and the bench does not exercise it.
+* ``hrdata`` after a write is not specified, so the bench does not check it.
+* A read of word 1, 2 or 3 of the descriptor history is taken to return the
+  snapshot of the last word 0 read, whatever entry its address names, as the
+  block specification states for the snapshot.
+* Scan shift (``scan_en`` 1) is not run, because the RTL has no chains.

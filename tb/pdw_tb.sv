@@ -86,6 +86,10 @@ module pdw_tb;
   // single slave on the fabric
   assign hready = hreadyout;
 
+  // the hclk registers run on tck in test mode
+  logic bus_clock;
+  assign bus_clock = test_mode ? tck : hclk;
+
   pdw dut (
     .clk_env      (clk_env),
     .clk_pri      (clk_pri),
@@ -164,30 +168,36 @@ module pdw_tb;
   longint         last_head_bound = -100;
   longint         head_bound [longint unsigned];
 
+  bit           env_frozen = 0;            // test mode: the pins hold the last cycle
+  env_cycle_t   last_env_item;
+
   always @(negedge clk_env) begin
-    if (!env_in_reset && env_edges - env_release_edge >= 2) begin
-      env_cycle_t item;
-      item = stim.next_cycle();
-      smp_valid <= item.valid;
-      smp_data <= item.data;
-      fe.step(item.valid, item.data);
-      while (fe.emitted.size() > 0) begin
-        commit_t entry;
-        entry.d = fe.emitted.pop_front();
-        entry.write_edge = env_release_edge + 3 + entry.d.trailing_cycle + 14;
-        commit_queue.push_back(entry);
+    if (!env_frozen) begin
+      if (!env_in_reset && env_edges - env_release_edge >= 2) begin
+        env_cycle_t item;
+        item = stim.next_cycle();
+        smp_valid <= item.valid;
+        smp_data <= item.data;
+        last_env_item = item;
+        fe.step(item.valid, item.data);
+        while (fe.emitted.size() > 0) begin
+          commit_t entry;
+          entry.d = fe.emitted.pop_front();
+          entry.write_edge = env_release_edge + 3 + entry.d.trailing_cycle + 14;
+          commit_queue.push_back(entry);
+        end
+      end else begin
+        // pulses while in reset or before sample 0 must be ignored
+        smp_valid <= 1'b1;
+        for (int k = 0; k < 4; k++) smp_data[32*k +: 32] <= (env_edges[1]) ? 32'h1234_6000 : 32'h0;
       end
-    end else begin
-      // pulses while in reset or before sample 0 must be ignored
-      smp_valid <= 1'b1;
-      for (int k = 0; k < 4; k++) smp_data[32*k +: 32] <= (env_edges[1]) ? 32'h1234_6000 : 32'h0;
     end
   end
 
   always @(posedge clk_env) begin
     longint captured;
     captured = env_edges - env_release_edge - 3;
-    if (!env_in_reset && captured >= 0) cycle_capture_time[captured] = $realtime;
+    if (!env_in_reset && !env_frozen && captured >= 0) cycle_capture_time[captured] = $realtime;
     while (commit_queue.size() > 0 && commit_queue[0].write_edge <= env_edges) begin
       commit_t entry;
       entry = commit_queue.pop_front();
@@ -311,50 +321,79 @@ module pdw_tb;
     stream_pointer = found + 1;
   endfunction
 
+  // Under a capture request the pins change only on the controller's pulses, so each
+  // change of the stream outputs marks one clk_pri pulse.
+  bit           capture_watch = 0;
+  int           capture_changes = 0;
+  bit           capture_valid;
+  logic [127:0] capture_data;
+  logic [7:0]   capture_track;
+
+  function automatic void capture_start();
+    capture_watch = 1;
+    capture_changes = 0;
+    capture_valid = dsc_valid;
+    capture_data = dsc_data;
+    capture_track = dsc_track;
+  endfunction
+
+  function automatic void capture_observe();
+    if (trg_missing !== 1'b0 || trg_anomaly !== 1'b0 || trg_time !== 40'd0) fail("trigger outputs moved during a capture");
+    if (dsc_valid === capture_valid && dsc_data === capture_data && dsc_track === capture_track) return;
+    if (capture_valid === 1'b1 && dsc_ready) stream_receive(capture_data, capture_track);
+    capture_changes++;
+    capture_valid = dsc_valid;
+    capture_data = dsc_data;
+    capture_track = dsc_track;
+  endfunction
+
   always @(negedge clk_pri) begin
     bit transfer;
-    if (checks_on) begin
-      if (!rst_pri_n && !last_rst_pri_n) begin
-        if (dsc_valid !== 1'b0) fail("dsc_valid high while clk_pri is in reset");
-        if (trg_missing !== 1'b0 || trg_anomaly !== 1'b0) fail("trigger strobe while clk_pri is in reset");
-      end else begin
-        if (last_valid && !last_transfer) begin
-          if (dsc_valid !== 1'b1) fail("dsc_valid withdrawn without a transfer");
-          else if (dsc_data !== last_data || dsc_track !== last_track) fail("stream data changed without a transfer");
+    if (capture_watch) capture_observe();
+    else begin
+      if (checks_on) begin
+        if (!rst_pri_n && !last_rst_pri_n) begin
+          if (dsc_valid !== 1'b0) fail("dsc_valid high while clk_pri is in reset");
+          if (trg_missing !== 1'b0 || trg_anomaly !== 1'b0) fail("trigger strobe while clk_pri is in reset");
+        end else begin
+          if (last_valid && !last_transfer) begin
+            if (dsc_valid !== 1'b1) fail("dsc_valid withdrawn without a transfer");
+            else if (dsc_data !== last_data || dsc_track !== last_track) fail("stream data changed without a transfer");
+          end
         end
       end
-    end
 
-    case (ready_mode)
-      0: dsc_ready = 1'b1;
-      1: dsc_ready = ($urandom_range(99, 0) < ready_percent);
-      default: dsc_ready = 1'b0;
-    endcase
+      case (ready_mode)
+        0: dsc_ready = 1'b1;
+        1: dsc_ready = ($urandom_range(99, 0) < ready_percent);
+        default: dsc_ready = 1'b0;
+      endcase
 
-    transfer = checks_on && rst_pri_n && dsc_valid === 1'b1 && dsc_ready;
-    if (transfer) stream_receive(dsc_data, dsc_track);
-    last_valid = checks_on && rst_pri_n && dsc_valid === 1'b1;
-    last_rst_pri_n = rst_pri_n;
-    last_transfer = transfer;
-    last_data = dsc_data;
-    last_track = dsc_track;
+      transfer = checks_on && rst_pri_n && dsc_valid === 1'b1 && dsc_ready;
+      if (transfer) stream_receive(dsc_data, dsc_track);
+      last_valid = checks_on && rst_pri_n && dsc_valid === 1'b1;
+      last_rst_pri_n = rst_pri_n;
+      last_transfer = transfer;
+      last_data = dsc_data;
+      last_track = dsc_track;
 
-    // triggers
-    if (checks_on && rst_pri_n && last_rst_pri_n) begin
-      if (trg_missing === 1'b1 && trg_anomaly === 1'b1) fail("both trigger strobes in one cycle");
-      if (trg_missing !== 1'b1 && trg_anomaly !== 1'b1 && trg_time !== 40'd0) fail("trg_time not 0 without a strobe");
-      if (trg_missing === 1'b1) missing_seen.push_back('{time_value: trg_time, edge_index: pri_edges, at: $realtime});
-      if (trg_anomaly === 1'b1) begin
-        anomaly_seen.push_back('{time_value: trg_time, edge_index: pri_edges, at: $realtime});
-        if (head_bound.exists(trg_time)) begin
-          longint bound;
-          bound = pri_edges - head_bound[trg_time];
-          if (bound > pri_latency_worst) pri_latency_worst = bound;
-          if (latency_strict && bound > 8) fail($sformatf("anomaly %010h left %0d clk_pri cycles after its earliest head cycle", trg_time, bound));
+      // triggers
+      if (checks_on && rst_pri_n && last_rst_pri_n) begin
+        if (trg_missing === 1'b1 && trg_anomaly === 1'b1) fail("both trigger strobes in one cycle");
+        if (trg_missing !== 1'b1 && trg_anomaly !== 1'b1 && trg_time !== 40'd0) fail("trg_time not 0 without a strobe");
+        if (trg_missing === 1'b1) missing_seen.push_back('{time_value: trg_time, edge_index: pri_edges, at: $realtime});
+        if (trg_anomaly === 1'b1) begin
+          anomaly_seen.push_back('{time_value: trg_time, edge_index: pri_edges, at: $realtime});
+          if (head_bound.exists(trg_time)) begin
+            longint bound;
+            bound = pri_edges - head_bound[trg_time];
+            if (bound > pri_latency_worst) pri_latency_worst = bound;
+            if (latency_strict && bound > 8) fail($sformatf("anomaly %010h left %0d clk_pri cycles after its earliest head cycle", trg_time, bound));
+          end
         end
       end
+      check_anomalies();
     end
-    check_anomalies();
   end
 
   function automatic void check_anomalies();
@@ -396,14 +435,14 @@ module pdw_tb;
       write = request.kind == AHB_WRITE || request.kind == AHB_WRITE_ANY || request.kind == AHB_ERROR_WRITE;
       ahb_issue_cycle = fe.cycle;
       if (!request.address_driven) begin
-        @(negedge hclk);
+        @(negedge bus_clock);
         hsel = 1'b1;
         htrans = NONSEQ;
         haddr = request.address;
         hwrite = write;
         hsize = request.size;
       end
-      @(negedge hclk);
+      @(negedge bus_clock);
       hsel = 1'b0;
       htrans = IDLE;
       haddr = 32'h0;
@@ -414,7 +453,7 @@ module pdw_tb;
       if (hreadyout === 1'b1) fail($sformatf("AHB %h: HREADYOUT high in the first data-phase cycle", request.address));
       while (hreadyout !== 1'b1) begin
         if (hresp === 1'b1) error = 1;
-        @(negedge hclk);
+        @(negedge bus_clock);
         waits++;
         if (waits > 4000) begin
           fail($sformatf("AHB %h: no response", request.address));
@@ -673,27 +712,57 @@ module pdw_tb;
     return !time_later(window_start, d) && !time_later(d, window_end);
   endfunction
 
-  // Counters are compared at a moment when no deadline of the track lies near the watermark.
+  // Track registers are compared at a moment when no deadline of the track lies near the watermark.
+  task automatic settle_track(int i, output bit settled);
+    int attempts;
+    attempts = 0;
+    while (attempts < 16) begin
+      longint unsigned now;
+      now = now_time();
+      if (!fe.pulse_open() && commit_queue.size() == 0) begin
+        mm.advance_to(time_wrap(now - 16384));
+        if (!deadline_near_track(i, time_wrap(now - 16384), time_wrap(now + 65536))) break;
+      end
+      wait_env(128);
+      attempts++;
+    end
+    settled = attempts < 16;
+    if (settled) mm.advance_to(time_wrap(now_time() - 16384));
+  endtask
+
+  // The model's status holds at the pins when nothing is in flight and no deadline of the
+  // track lies within the watermark lag or the read.
+  function automatic bit status_known(int i);
+    longint unsigned now;
+    now = now_time();
+    if (fe.pulse_open() || commit_queue.size() != 0) return 0;
+    mm.advance_to(time_wrap(now - 16384));
+    return !deadline_near_track(i, time_wrap(now - 16384), time_wrap(now + 8192));
+  endfunction
+
+  // State, bank, slot, hit history and interval index of a locked track, the candidate mask
+  // otherwise. The check is skipped, not delayed, so the stimulus keeps its timing.
+  task automatic check_status(int i);
+    if (!status_known(i)) begin
+      note($sformatf("track %0d status not compared: a deadline near the watermark", i));
+      return;
+    end
+    case (mm.state[i])
+      2: ahb_check(track_address(i, 'h14), mm.status_value(i), 32'h1FFF_0077);
+      1: ahb_check(track_address(i, 'h14), mm.status_value(i), 32'h1F00_FF07);
+      default: ahb_check(track_address(i, 'h14), mm.status_value(i), 32'h1F00_0007);
+    endcase
+  endtask
+
   task automatic check_track_counters(bit with_status = 1);
     for (int i = 0; i < tracks; i++) begin
-      int attempts;
+      bit settled;
       if (mm.state[i] == 0 && mm.miss_count[i] == 0 && mm.match_count[i] == 0) continue;
-      attempts = 0;
-      while (attempts < 16) begin
-        longint unsigned now;
-        now = now_time();
-        if (!fe.pulse_open() && commit_queue.size() == 0) begin
-          mm.advance_to(time_wrap(now - 16384));
-          if (!deadline_near_track(i, time_wrap(now - 16384), time_wrap(now + 65536))) break;
-        end
-        wait_env(128);
-        attempts++;
-      end
-      if (attempts >= 16) begin
+      settle_track(i, settled);
+      if (!settled) begin
         note($sformatf("track %0d counters not compared: a deadline stayed near the watermark", i));
         continue;
       end
-      mm.advance_to(time_wrap(now_time() - 16384));
       ahb_check(track_address(i, 'h18), mm.miss_count[i]);
       ahb_check(track_address(i, 'h1C), mm.match_count[i]);
       if (with_status) ahb_check(track_address(i, 'h14), mm.status_value(i), (mm.state[i] == 2) ? 32'h00FF_0077 : 32'h3);
@@ -782,7 +851,8 @@ module pdw_tb;
   task automatic expect_state(int i, int state, int slot = -1);
     if (mm.state[i] != state) fail($sformatf("model: track %0d in state %0d, the stimulus expected %0d", i, mm.state[i], state));
     if (slot >= 0 && mm.slot[i] != slot) fail($sformatf("model: track %0d at slot %0d, the stimulus expected %0d", i, mm.slot[i], slot));
-    ahb_check(track_address(i, 'h14), state | ((slot < 0 ? 0 : slot) << 4), slot < 0 ? 32'h3 : 32'h73);
+    if (status_known(i)) check_status(i);
+    else ahb_check(track_address(i, 'h14), state | ((slot < 0 ? 0 : slot) << 4), slot < 0 ? 32'h3 : 32'h73);
   endtask
 
   task automatic test_workload();
@@ -1108,11 +1178,25 @@ module pdw_tb;
     drain();
     pulse_at_time(time_wrap(mm.deadline(0) - 96), 550, 1000);
     drain();
+
+    // the same on the first and the last unit of the window
+    if (((mm.low_edge[0] + 16) & 31) != 0) fail("stimulus: window edge between pulse times");
+    begin
+      longint unsigned window_edge;
+      window_edge = mm.low_edge[0];
+      pulse_at_time(window_edge, 550, 1000);
+      drain();
+      if (mm.last_match[0] != window_edge) fail("model: pulse on the window's first unit did not match");
+      window_edge = mm.deadline(0);
+      pulse_at_time(window_edge, 550, 1000);
+      drain();
+      if (mm.last_match[0] != window_edge) fail("model: pulse on the window's last unit did not match");
+    end
     t4 = mm.last_match[0];
     ahb_write(track_address(0, 'h00), 32'h0);
     if (missing_seen.size() != 0) fail("missing-pulse trigger during a long pulse inside its window");
-    if (mm.match_count[0] != 2) fail($sformatf("model: %0d matches of the long pulses", mm.match_count[0]));
-    ahb_check(track_address(0, 'h1C), 2);
+    if (mm.match_count[0] != 4) fail($sformatf("model: %0d matches of the long pulses", mm.match_count[0]));
+    ahb_check(track_address(0, 'h1C), 4);
     ahb_check(track_address(0, 'h18), 0);
 
     // a carrier past the width limit while another track's windows pass
@@ -1213,10 +1297,41 @@ module pdw_tb;
       drain();
     end
     if (mm.bank[7] != 0) fail("model: bank flip of a locked track never took effect");
-    expect_state(7, 2);
+    expect_state(7, 2, mm.slot[7]);
     ahb_check(track_address(7, 'h14), 32'h0, 32'h4);
     ahb_check(track_address(7, 'h18), 0);
     ahb_write(track_address(7, 'h00), 32'h0);
+
+    // Spacings that fit the tolerance exactly, or miss it by one unit. A rise of 2100 over
+    // the 2048 threshold gives a fraction of 31, so every time of arrival has its five low
+    // bits set. The second interval is long, so no deadline follows the lock.
+    begin
+      longint first;
+      longint unsigned spacing;
+      int adjust [3] = '{100, -101, 101};
+      spacing = 32 * 1000;
+      for (int i = 0; i < tracks; i++)
+        setup_track(i, '{spacing - 100, 32'h4000_0000}, 100, 0, 'hFFFFF, 1000 + 2000 * i - 500, 1000 + 2000 * i + 500);
+      first = (next_sample() + 64 + 15) & ~longint'(15);
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < tracks; i++) pulse_at(first + 1000 * p + 40 * i, 20, 8400, 1000 + 2000 * i);
+      drain();
+      if ((time_wrap(mm.last_match[0] - spacing) & 511) != 511) fail("stimulus: first edge without its low bits set");
+      for (int i = 0; i < tracks; i++) expect_state(i, 2, 1);
+      for (int i = 0; i < tracks; i++) ahb_write(track_address(i, 'h00), 32'h0);
+
+      // the other end of the tolerance, and one unit outside either end
+      for (int i = 0; i < 3; i++)
+        setup_track(i, '{spacing + adjust[i], 32'h4000_0000}, 100, 0, 'hFFFFF, 1000 + 2000 * i - 500, 1000 + 2000 * i + 500);
+      first = (next_sample() + 64 + 15) & ~longint'(15);
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 3; i++) pulse_at(first + 1000 * p + 40 * i, 20, 8400, 1000 + 2000 * i);
+      drain();
+      expect_state(0, 2, 1);
+      expect_state(1, 1);
+      expect_state(2, 1);
+      for (int i = 0; i < 3; i++) ahb_write(track_address(i, 'h00), 32'h0);
+    end
   endtask
 
   task automatic test_anomaly();
@@ -1300,6 +1415,50 @@ module pdw_tb;
     for (int i = 0; i < used; i++) begin
       if (mm.miss_count[i] != misses_before[i] + 1) fail($sformatf("model: track %0d missed %0d times", i, mm.miss_count[i] - misses_before[i]));
       ahb_check(track_address(i, 'h18), mm.miss_count[i]);
+    end
+    for (int i = 0; i < used; i++) check_status(i);
+    for (int i = 0; i < used; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
+  // Deadlines one to ten units apart pass in one watermark step. The earliest is on track 5,
+  // its time has bit 2 set, and track 1's deadline is one unit later.
+  task automatic test_close_deadlines();
+    int offsets [12] = '{7, 5, 9, 6, 8, 4, 10, 11, 12, 6, 13, 14};
+    int unsigned misses_before [16];
+    int used;
+    longint base;
+    longint strobes_before;
+    longint unsigned earliest;
+
+    latency_strict = 1;
+    used = (tracks < 12) ? tracks : 12;
+    for (int i = 0; i < used; i++)
+      setup_track(i, '{256000 - 768 * i + offsets[i]}, 768 * 32, 0, 'hFFFFF, 1000 + 1500 * i - 500, 1000 + 1500 * i + 500);
+    base = next_sample() + 64;
+    for (int i = 0; i < used; i++) pulse_at(base + 24 * i, 8, 'h4000, 1000 + 1500 * i);
+    for (int i = 0; i < used; i++) pulse_at(base + 8000 + 24 * i, 8, 'h4000, 1000 + 1500 * i);
+    drain();
+    earliest = mm.deadline(5);
+    for (int i = 0; i < used; i++) begin
+      if (mm.state[i] != 2) fail($sformatf("model: track %0d not locked", i));
+      if (time_later(earliest, mm.deadline(i))) earliest = mm.deadline(i);
+    end
+    if (earliest != mm.deadline(5) || (earliest & 7) != 4 || mm.deadline(1) != time_wrap(earliest + 1))
+      fail("stimulus: deadlines not in the planned order");
+    strobes_before = missing_seen.size();
+    for (int i = 0; i < used; i++) misses_before[i] = mm.miss_count[i];
+    pulse_at(base + 16736, 4000, 'h4000, -20000);
+    drain();
+    wait_env(60);
+    mm.advance_to(time_wrap(now_time() - 16384));
+    if (missing_seen.size() != strobes_before + 1)
+      fail($sformatf("%0d missing-pulse triggers for one watermark step", missing_seen.size() - strobes_before));
+    else if (missing_seen[strobes_before].time_value != earliest)
+      fail($sformatf("missing-pulse trigger at %010h, earliest deadline %010h", missing_seen[strobes_before].time_value, earliest));
+    for (int i = 0; i < used; i++) begin
+      if (mm.miss_count[i] != misses_before[i] + 1) fail($sformatf("model: track %0d missed %0d times", i, mm.miss_count[i] - misses_before[i]));
+      ahb_check(track_address(i, 'h18), mm.miss_count[i]);
+      check_status(i);
     end
     for (int i = 0; i < used; i++) ahb_write(track_address(i, 'h00), 32'h0);
   endtask
@@ -1471,6 +1630,22 @@ module pdw_tb;
       if (bits !== old_bits) fail($sformatf("history snapshot %s, expected %s", describe(bits, 0), describe(old_bits, 0)));
       for (int k = 0; k < 4; k++) ahb_read(32'hC000 + 16 * entry + 4 * k, bits[32*k +: 32]);
       if (bits !== mm.history[entry]) fail($sformatf("history entry %s, expected %s", describe(bits, 0), describe(mm.history[entry], 0)));
+    end
+
+    // words 1 to 3 of another entry return the snapshot of the last word 0
+    begin
+      int newest;
+      int older;
+      logic [127:0] bits;
+      newest = int'((mm.history_count - 1) % 512);
+      older = int'((mm.history_count - 2) % 512);
+      if (mm.history[newest][127:32] === mm.history[older][127:32]) fail("stimulus: history entries alike");
+      ahb_read(32'hC000 + 16 * newest, bits[31:0]);
+      for (int k = 1; k < 4; k++) ahb_read(32'hC000 + 16 * older + 4 * k, bits[32*k +: 32]);
+      if (bits !== mm.history[newest]) fail($sformatf("history snapshot %s, expected %s", describe(bits, 0), describe(mm.history[newest], 0)));
+      ahb_read(32'hC000 + 16 * older, bits[31:0]);
+      for (int k = 3; k > 0; k--) ahb_read(32'hC000 + 16 * newest + 4 * k, bits[32*k +: 32]);
+      if (bits !== mm.history[older]) fail($sformatf("history snapshot %s, expected %s", describe(bits, 0), describe(mm.history[older], 0)));
     end
   endtask
 
@@ -1706,6 +1881,76 @@ module pdw_tb;
     ahb_write(track_address(0, 'h00), 32'h0);
   endtask
 
+  // Both raw clocks stop low and test_mode changes while hclk and tck are low, so no
+  // domain sees a clipped pulse.
+  task automatic set_test_mode(bit value);
+    env_edge_limit = env_edges;
+    pri_edge_limit = pri_edges;
+    #(2 * PRI_PERIOD);
+    do @(negedge hclk); while (tck !== 1'b0);
+    test_mode = value;
+    #1;
+  endtask
+
+  task automatic test_capture();
+    longint frozen_edges;
+
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+
+    // copies waiting on the stream, the queue empty and the front end idle
+    ready_mode = 2;
+    for (int p = 0; p < 6; p++) pulse_at(next_sample() + 24, 8, 'h4000, 900 + 1100 * p);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(40);
+    while (commit_queue.size() > 0) @(posedge clk_env);
+    wait_pri(40);
+    if (dsc_valid !== 1'b1) fail("no copy waiting on the stream before the capture");
+
+    // capture mode with every clock running: only the hclk registers move, on tck
+    set_test_mode(1);
+    env_frozen = 1;
+    frozen_edges = env_edges;
+    env_edge_limit = NO_LIMIT;
+    pri_edge_limit = NO_LIMIT;
+    ahb_check(32'h0000, 32'h5044_5701);
+    ahb_check(32'h0008, 32'(tracks));
+    ahb_expect_error(0, 32'h000C);
+
+    // a clk_pri capture request gives two pulses, each visible as one stream transfer or load
+    @(negedge clk_pri);
+    capture_start();
+    dsc_ready = 1'b1;
+    occ_pri_fire = 1'b1;
+    wait_pri(16);
+    occ_pri_fire = 1'b0;
+    wait_pri(8);
+    capture_watch = 0;
+    last_valid = 0;
+    note($sformatf("clk_pri capture: stream outputs changed %0d times, dsc_valid %b after", capture_changes, capture_valid));
+    if (capture_changes != 2 && !(capture_changes == 1 && capture_valid !== 1'b1))
+      fail($sformatf("stream moved %0d times under one clk_pri capture request", capture_changes));
+
+    // A clk_env request captures the held pins twice, and the first functional edge once more.
+    // Later times of arrival show the two extra cycles.
+    occ_env_fire = 1'b1;
+    wait_env(16);
+    occ_env_fire = 1'b0;
+    wait_env(8);
+    ahb_check(32'h0000, 32'h5044_5701);
+    set_test_mode(0);
+    env_release_edge += env_edges - frozen_edges - 2;
+    repeat (2) fe.step(last_env_item.valid, last_env_item.data);
+    env_frozen = 0;
+    ready_mode = 0;
+    env_edge_limit = NO_LIMIT;
+    pri_edge_limit = NO_LIMIT;
+    for (int p = 0; p < 4; p++) pulse_at(next_sample() + 24 + p, 12, 'h4000, 700);
+    drain();
+    ahb_check(32'h1000, 32'h0000_0803);
+    check_history(4);
+  endtask
+
   task automatic test_time_wrap();
     longint unsigned load;
     longint start;
@@ -1777,6 +2022,55 @@ module pdw_tb;
     check_history(4);
   endtask
 
+  // Pulses queued near the ends of their windows while clk_pri is stopped. When it restarts
+  // the front end is far past every deadline, so each track waits for its own pulse.
+  task automatic test_backlog();
+    longint base;
+
+    setup_frontend(32'h0000_0803);
+    for (int i = 0; i < 4; i++) setup_track(i, '{256000}, 2048, 0, 'hFFFFF, 1000 + 2000 * i - 500, 1000 + 2000 * i + 500);
+    idle_cycles(8);
+    base = next_sample() + 64;
+    for (int i = 0; i < 4; i++) pulse_at(base + 40 * i, 12, 'h4000, 1000 + 2000 * i);
+    for (int i = 0; i < 4; i++) pulse_at(base + 8000 + 40 * i, 12, 'h4000, 1000 + 2000 * i);
+    drain();
+    for (int i = 0; i < 4; i++) if (mm.state[i] != 2) fail($sformatf("model: track %0d not locked", i));
+    pri_pause();
+    for (int p = 0; p < 3; p++) pulse_at(next_sample() + 24, 8, 'h4000, 20000);
+    for (int i = 0; i < 4; i++) pulse_at_time(time_wrap(mm.deadline(i) - 48), 12, 1000 + 2000 * i);
+    idle_cycles(200);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(30);
+    pri_resume();
+    drain();
+    for (int i = 0; i < 4; i++) begin
+      if (mm.match_count[i] != 1 || mm.miss_count[i] != 0) fail($sformatf("model: track %0d did not take its queued pulse", i));
+      ahb_check(track_address(i, 'h1C), 1);
+      ahb_check(track_address(i, 'h18), 0);
+      check_status(i);
+    end
+    for (int i = 0; i < 4; i++) ahb_write(track_address(i, 'h00), 32'h0);
+
+    // Pulses on the last units of their windows with clk_pri running. Each one is written
+    // while the front end's watermark has just passed the deadline, and their positions
+    // vary so the watermark crossing meets the queue write at different phases.
+    setup_track(0, '{19200}, 256, 0, 'hFFFFF, 500, 1500);
+    ahb_write(track_address(0, 'h18), 32'h0);
+    ahb_write(track_address(0, 'h1C), 32'h0);
+    base = next_sample() + 64;
+    pulse_at(base, 12, 'h4000, 1000);
+    pulse_at(base + 600, 12, 'h4000, 1000);
+    drain(20);
+    for (int p = 0; p < 48; p++) begin
+      pulse_at_time(time_wrap(mm.deadline(0) - 16 - 32 * (p % 7)), 12, 1000);
+      drain(20);
+    end
+    if (mm.match_count[0] != 48 || mm.miss_count[0] != 0) fail("model: pulses at the window ends did not all match");
+    ahb_write(track_address(0, 'h00), 32'h0);
+    ahb_check(track_address(0, 'h1C), 48);
+    ahb_check(track_address(0, 'h18), 0);
+  endtask
+
   // MAIN
   initial begin
     realtime period;
@@ -1842,6 +2136,7 @@ module pdw_tb;
     if (test_name == "missing") begin
       test_missing_long();
       test_twelve_deadlines();
+      test_close_deadlines();
       test_done = 1;
     end
   end
@@ -1866,6 +2161,7 @@ module pdw_tb;
     wait (bench_ready);
     if (test_name == "stream") begin
       test_stream();
+      test_backlog();
       test_done = 1;
     end
   end
@@ -1884,6 +2180,7 @@ module pdw_tb;
       test_reset_env();
       test_reset_pri();
       test_reset_ahb();
+      test_capture();
       test_done = 1;
     end
   end
