@@ -68,21 +68,23 @@ First review
      - serious
      - Stage budgets of 5.6 ns (``clk_env``) and 6.6 ns (``clk_pri``) with
        0.3 ns of local skew.
-     - placed timing at the slow corner with scan flops (runs record)
+     - placed timing at the slow corner with scan flops (runs record, placed
+       timing)
    * - 7
      - A 0 shifted through a reset synchronizer's second stage resets the
        whole domain and the chain flush fails.
      - serious
      - In ``test_mode`` each synchronizer is bypassed from its pin, and
        synchronizer flops stay off the chains.
-     - floorplan and scan check (chain membership); scan shift simulation
+     - ``make check-floorplan`` (chain membership) and ``make scan-shift``
    * - 8
      - With the controller gate's test enable on ``scan_en``, a mux switch can
        pass a runt edge before the two capture pulses.
      - serious
      - The controller gate has no test enable; its enable is
        ``~test_mode`` or the pulse window.
-     - controller pulse simulation on the scan-inserted netlist
+     - ``make occ-pulses`` on the scan-inserted netlist, whose fault target
+       puts the test enable back and fails
    * - 9
      - A 20 us pulse holds the watermark, then twelve deadlines pass at once
        while the bus carries one trigger per cycle.
@@ -102,12 +104,13 @@ First review
        write-data bit misses hold by 0.1 ns.
      - moderate
      - Hold repair at both corners inserts the delay cells at SRAM inputs.
-     - hold at the slow and fast corners in every mode
+     - hold at the slow and fast corners in every mode (after routing, not
+       run yet)
    * - 12
      - The port tables give 425 west-edge pins, not 428.
      - moderate
      - Corrected to 425.
-     - floorplan check of pin sides and order
+     - ``make check-floorplan`` (pin sides and order)
 
 Second review
 -------------
