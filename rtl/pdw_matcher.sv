@@ -111,8 +111,6 @@ module pdw_matcher #(
   logic [TRACKS-1:0][39:0] deadline;
   logic [TRACKS-1:0]       match_take;
   logic [TRACKS-1:0]       candidate_take;
-  logic [39:0]             window_bus;
-  logic [39:0]             time_bus;
   logic [TRACKS-1:0]       engine_done;
   logic                    engine_done_any;
   logic                    engine_lock;
@@ -131,7 +129,6 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       restart;
   logic [TRACKS-1:0]       pending;
   logic [TRACKS-1:0]       prefetch_valid;
-  logic [TRACKS-1:0][31:0] prefetch;
   logic [TRACKS-1:0][23:0] tolerance;
   logic [TRACKS-1:0][39:0] last_time;
   logic [TRACKS-1:0][7:0]  candidate_mask;
@@ -170,11 +167,12 @@ module pdw_matcher #(
       .engine_lock     (engine_lock),
       .engine_mask     (engine_mask),
       .engine_slot     (engine_slot),
-      .window_bus      (window_bus),
-      .time_bus        (time_bus),
+      .head_time       (head_time),
+      .engine_time     (engine_time),
+      .engine_window   (engine_window),
       .read_issue      (read_issue[track]),
       .prefetch_load   (prefetch_load[track]),
-      .stagger_data    (stagger_read_data),
+      .stagger_data    (stagger_data),
       .need_read       (need_read[track]),
       .read_location   (read_location[track]),
       .locked          (locked[track]),
@@ -182,7 +180,6 @@ module pdw_matcher #(
       .restart         (restart[track]),
       .pending         (pending[track]),
       .prefetch_valid  (prefetch_valid[track]),
-      .prefetch        (prefetch[track]),
       .tolerance       (tolerance[track]),
       .last_time       (last_time[track]),
       .candidate_mask  (candidate_mask[track]),
@@ -218,6 +215,7 @@ module pdw_matcher #(
   logic         match_read;
   logic [7:0]   match_address;
   logic         retire;
+  logic         engine_retire;
   logic [7:0]   retire_track;
   logic         anomaly;
   logic [39:0]  anomaly_time;
@@ -242,23 +240,18 @@ module pdw_matcher #(
     .passed           (passed),
     .pending          (pending),
     .prefetch_valid   (prefetch_valid),
-    .prefetch           (prefetch),
     .interval_index     (interval_index),
     .read_location      (read_location),
     .match_first        (match_first),
-    .selected_tolerance (selected_tolerance),
     .selected_last_time (selected_last_time),
     .engine_done        (engine_done_any),
-    .engine_time        (engine_time),
-    .engine_window      (engine_window),
     .select_phase       (select_phase),
     .match_take         (match_take),
     .candidate_take     (candidate_take),
-    .window_bus         (window_bus),
-    .time_bus           (time_bus),
     .match_read       (match_read),
     .match_address    (match_address),
     .retire           (retire),
+    .engine_retire    (engine_retire),
     .retire_track     (retire_track),
     .anomaly          (anomaly),
     .anomaly_time     (anomaly_time),
@@ -288,7 +281,7 @@ module pdw_matcher #(
     .selected_tolerance (selected_tolerance),
     .selected_last_time (selected_last_time),
     .select_phase       (select_phase),
-    .retire             (retire),
+    .retire             (engine_retire),
     .read_request   (engine_request),
     .read_address   (engine_address),
     .read_grant     (engine_grant),

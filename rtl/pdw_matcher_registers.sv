@@ -62,6 +62,7 @@ module pdw_matcher_registers #(
   logic       wait_count;
 
   // DECODE
+  region_t    address_region;
   region_t    region;
   logic [3:0] table_track;
   logic [3:0] interval_track;
@@ -75,17 +76,34 @@ module pdw_matcher_registers #(
 
   always_comb begin
     if (bus_address[15:10] == 6'b001000) begin
-      region = REGION_MATCHER;
+      address_region = REGION_MATCHER;
     end else if (bus_address[15:10] == 6'b001001) begin
-      region = REGION_TRACK;
+      address_region = REGION_TRACK;
     end else if (bus_address[15:10] == 6'b010000) begin
-      region = REGION_STAGGER;
+      address_region = REGION_STAGGER;
     end else if (bus_address[15:11] == 5'b10000) begin
-      region = REGION_INTERVAL;
+      address_region = REGION_INTERVAL;
     end else if (bus_address[15:13] == 3'b110) begin
-      region = REGION_DESCRIPTOR;
+      address_region = REGION_DESCRIPTOR;
     end else begin
-      region = REGION_NONE;
+      address_region = REGION_NONE;
+    end
+  end
+
+  // The address is held from the request until the access is done, and the access starts a cycle
+  // after the request, so the region and track are decoded into registers to keep the decode out
+  // of the read path
+  logic [TRACKS-1:0] track_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region <= REGION_NONE;
+      track_select <= '0;
+    end else begin
+      region <= address_region;
+      for (int track = 0; track < TRACKS; track++) begin
+        track_select[track] <= table_track == 4'(track);
+      end
     end
   end
 
@@ -116,7 +134,6 @@ module pdw_matcher_registers #(
   logic              register_access;
   logic              register_finish;
   logic              memory_access;
-  logic [TRACKS-1:0] track_select;
   logic [31:0]       track_word;
   logic [31:0]       register_word;
 
@@ -127,15 +144,33 @@ module pdw_matcher_registers #(
   assign window_read = region == REGION_TRACK && !bus_write && (track_offset == 4'd8 || track_offset == 4'd9);
   assign register_finish = register_access && (!window_read || window_step == 2'd3);
 
+  // The read offset goes to every track's read mux, so it is registered from the values the next
+  // cycle will have
+  logic       next_window_read;
+  logic [1:0] next_window_step;
+  logic [3:0] next_read_offset;
+
+  assign next_window_read = address_region == REGION_TRACK && !bus_write
+                         && (track_offset == 4'd8 || track_offset == 4'd9);
+  assign next_window_step = (register_access && window_read) ? window_step + 2'd1 : window_step;
+
   always_comb begin
-    if (!window_read) begin
-      track_read_offset = track_offset;
-    end else if (window_step == 2'd0) begin
-      track_read_offset = 4'd1;
-    end else if (window_step == 2'd1) begin
-      track_read_offset = 4'd9;
+    if (!next_window_read) begin
+      next_read_offset = track_offset;
+    end else if (next_window_step == 2'd0) begin
+      next_read_offset = 4'd1;
+    end else if (next_window_step == 2'd1) begin
+      next_read_offset = 4'd9;
     end else begin
-      track_read_offset = 4'd8;
+      next_read_offset = 4'd8;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_read_offset <= 4'd0;
+    end else begin
+      track_read_offset <= next_read_offset;
     end
   end
 
@@ -148,7 +183,7 @@ module pdw_matcher_registers #(
       window_high <= 8'd0;
       window_end <= 32'd0;
     end else if (register_access && window_read) begin
-      window_step <= window_step + 2'd1;
+      window_step <= next_window_step;
       if (window_step == 2'd0) begin
         window_tolerance <= track_word[23:0];
       end
@@ -158,13 +193,6 @@ module pdw_matcher_registers #(
       if (window_step == 2'd2) begin
         window_end <= track_word;
       end
-    end
-  end
-
-  always_comb begin
-    track_select = '0;
-    for (int track = 0; track < TRACKS; track++) begin
-      track_select[track] = table_track == 4'(track);
     end
   end
 

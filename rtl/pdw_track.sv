@@ -36,13 +36,14 @@ module pdw_track (
   input  logic        engine_lock,
   input  logic [7:0]  engine_mask,
   input  logic [2:0]  engine_slot,
-  input  logic [39:0] window_bus,      // new deadline or candidate time
-  input  logic [39:0] time_bus,        // new last time
+  input  logic [39:0] head_time,
+  input  logic [39:0] engine_time,
+  input  logic [39:0] engine_window,
 
   // STAGGER READS
   input  logic        read_issue,
   input  logic        prefetch_load,
-  input  logic [31:0] stagger_data,
+  input  logic [31:0] stagger_data,    // read capture, one cycle after prefetch_load
   output logic        need_read,
   output logic [3:0]  read_location,   // {bank, slot} of the next read
 
@@ -52,7 +53,6 @@ module pdw_track (
   output logic        restart,
   output logic        pending,
   output logic        prefetch_valid,
-  output logic [31:0] prefetch,
   output logic [23:0] tolerance,
   output logic [39:0] last_time,
   output logic [7:0]  candidate_mask,
@@ -116,6 +116,9 @@ module pdw_track (
 
   // STATE REGISTERS
   logic [1:0] state;
+  logic [31:0] prefetch;
+  logic [31:0] prefetch_held;
+  logic        prefetch_fresh;
   logic [2:0] slot;
   logic [2:0] read_slot;
   logic [7:0] hit_history;
@@ -130,15 +133,21 @@ module pdw_track (
   assign length = bank_in_use ? length1 : length0;
 
   // COMPARE
-  // The window is kept as its end D, and one difference D - probe serves the window and the deadline
+  // The window is kept as its end D, and the difference D - probe serves the deadline. The window
+  // test (D - probe) mod 2^40 <= 2h is decided from one three-operand sum D - probe - 2h - 1 + 2^41
+  // and the borrow of D - probe, so no compare follows a carry chain.
   logic [39:0] probe;
-  logic [39:0] window_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [40:0] window_offset;
+  logic [41:0] window_excess;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] window_width;
 
   assign probe = (probe_may_use_now && blocked_valid && !blocked) ? probe_now : probe_time;
   assign window_width = {tolerance, 1'b0};
-  assign window_offset = deadline - probe;
-  assign in_window = window_offset[39:25] == 15'd0 && window_offset[24:0] <= window_width;
+  assign window_offset = {1'b0, deadline} - {1'b0, probe};
+  assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
+  assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
 
   assign limits_met = probe_width >= width_min
                    && probe_width <= width_max
@@ -193,6 +202,19 @@ module pdw_track (
     end
   end
 
+  // MATCH WINDOW
+  // The head does not change from the compare cycle to the select cycle, so a copy taken every
+  // cycle next to the track serves all loads of the select cycle. Every track forms the window it
+  // would take on a match, so the select cycle only picks its load.
+  logic [39:0] select_time;
+  logic [39:0] match_window;
+
+  always_ff @(posedge clk) begin
+    select_time <= head_time;
+  end
+
+  assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
+
   // TRACK STATE
   logic window_update;
 
@@ -228,7 +250,7 @@ module pdw_track (
         prefetch_valid <= 1'b0;
       end else begin
         if (match_take) begin
-          deadline <= window_bus;
+          deadline <= match_window;
           slot <= read_slot;
           hit_history <= next_history;
           interval_index <= interval_index + 5'd1;
@@ -247,7 +269,7 @@ module pdw_track (
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
           end else begin
-            deadline <= window_bus;
+            deadline <= select_time;
             pending <= 1'b1;
           end
         end else if (engine_done) begin
@@ -255,7 +277,7 @@ module pdw_track (
           candidate_mask <= engine_mask;
           if (engine_lock) begin
             state <= LOCKED;
-            deadline <= window_bus;
+            deadline <= engine_window;
             slot <= engine_slot;
             read_slot <= engine_slot;
             hit_history <= 8'hFF;
@@ -275,15 +297,22 @@ module pdw_track (
 
   // Last match or candidate time, not reset
   always_ff @(posedge clk) begin
-    if (match_take || (candidate_take && candidate_mask == 8'd0) || engine_done) begin
-      last_time <= time_bus;
+    if (match_take || (candidate_take && candidate_mask == 8'd0)) begin
+      last_time <= select_time;
+    end else if (engine_done) begin
+      last_time <= engine_time;
     end
   end
 
-  // Prefetch data straight from the stagger SRAM, not reset
+  // PREFETCH
+  // The SRAM output reaches only the port's capture register, because its late data cannot also
+  // drive every track. In the cycle after the load the word is still in that register, and it is
+  // kept here from then on.
+  assign prefetch = prefetch_fresh ? stagger_data : prefetch_held;
+
   always_ff @(posedge clk) begin
-    if (prefetch_load) begin
-      prefetch <= stagger_data;
+    if (prefetch_fresh) begin
+      prefetch_held <= stagger_data;
     end
   end
 
@@ -291,11 +320,13 @@ module pdw_track (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pending <= 1'b0;
+      prefetch_fresh <= 1'b0;
       passed <= 1'b0;
       blocked <= 1'b1;
       blocked_valid <= 1'b0;
     end else begin
       load_pending <= read_issue;
+      prefetch_fresh <= prefetch_load;
       passed <= deadline_passed && !window_update && !restart;
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;

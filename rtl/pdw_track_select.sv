@@ -20,29 +20,24 @@ module pdw_track_select #(
   input  logic [TRACKS-1:0]        passed,
   input  logic [TRACKS-1:0]        pending,
   input  logic [TRACKS-1:0]        prefetch_valid,
-  input  logic [TRACKS-1:0][31:0]  prefetch,
   input  logic [TRACKS-1:0][4:0]   interval_index,
   input  logic [TRACKS-1:0][3:0]   read_location,
   output logic [TRACKS-1:0]        match_first,
-  input  logic [23:0]              selected_tolerance,
   input  logic [39:0]              selected_last_time,
 
   // ACQUISITION RESULT
   input  logic                     engine_done,
-  input  logic [39:0]              engine_time,
-  input  logic [39:0]              engine_window,
 
   // UPDATE
   output logic                     select_phase,
   output logic [TRACKS-1:0]        match_take,
   output logic [TRACKS-1:0]        candidate_take,
-  output logic [39:0]              window_bus,
-  output logic [39:0]              time_bus,
   output logic                     match_read,
   output logic [7:0]               match_address,
 
   // RETIRE
   output logic                     retire,
+  output logic                     engine_retire,
   output logic [7:0]               retire_track,
   output logic                     anomaly,
   output logic [39:0]              anomaly_time,
@@ -103,17 +98,14 @@ module pdw_track_select #(
   end
 
   // SELECTED TRACK FIELDS
-  logic [31:0] selected_prefetch;
   logic [4:0]  selected_interval_index;
   logic [3:0]  selected_location;
 
   always_comb begin
-    selected_prefetch = 32'd0;
     selected_interval_index = 5'd0;
     selected_location = 4'd0;
     for (int track = 0; track < TRACKS; track++) begin
       if (match_first[track]) begin
-        selected_prefetch = selected_prefetch | prefetch[track];
         selected_interval_index = selected_interval_index | interval_index[track];
         selected_location = selected_location | read_location[track];
       end
@@ -121,27 +113,29 @@ module pdw_track_select #(
   end
 
   // RETIRE DECISION
+  // Each track's take is formed from its own bits and the flags, not from the global retire,
+  // which fans out across the queue, the stream and the histories
+  logic select_go;
   logic prefetch_ready;
   logic candidate_busy;
   logic hold;
-  logic retire_match;
+
+  assign select_go = select_phase && head_valid && !env_in_reset;
+  assign match_take = select_go ? match_first & prefetch_valid : '0;
+  assign candidate_take = (select_go && !any_match) ? candidate_first & ~pending : '0;
 
   assign prefetch_ready = (match_first & prefetch_valid) != '0;
   assign candidate_busy = (candidate_first & pending) != '0;
   assign hold = any_match ? !prefetch_ready : (any_candidate && candidate_busy);
-  assign retire = select_phase && head_valid && !env_in_reset && !hold;
-  assign retire_match = retire && any_match;
+  assign retire = select_go && !hold;
   assign head_take = retire;
 
-  assign match_take = retire_match ? match_first : '0;
-  assign candidate_take = (retire && !any_match) ? candidate_first : '0;
-  // The matcher and the acquisition engine share one bus into the tracks, and the engine never finishes in a retire cycle
-  logic [39:0] match_window;
+  // The same decision formed again from the takes, so the engine's finish does not wait behind
+  // the buffer tree of the global retire
+  assign engine_retire = match_take != '0 || candidate_take != '0
+                      || (select_go && !any_match && !any_candidate);
 
-  assign match_window = head_time + {8'd0, selected_prefetch} + {16'd0, selected_tolerance};
-  assign window_bus = !retire ? engine_window : any_match ? match_window : head_time;
-  assign time_bus = retire ? head_time : engine_time;
-  assign match_read = retire_match;
+  assign match_read = select_go && prefetch_ready;
   assign match_address = {match_index, selected_location};
 
   always_comb begin
@@ -155,9 +149,13 @@ module pdw_track_select #(
   end
 
   // ANOMALY AND INTERVAL HISTORY
+  // The interval is formed in the write cycle from the held time and last time, so the subtract
+  // does not follow the priority select
+  logic [39:0] interval_last;
   logic [39:0] interval;
 
-  assign interval = head_time - selected_last_time;
+  assign interval = anomaly_time - interval_last;
+  assign interval_data = (interval[39:32] != 8'd0) ? 32'hFFFF_FFFF : interval[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,7 +163,7 @@ module pdw_track_select #(
       interval_write <= 1'b0;
     end else begin
       anomaly <= retire && !any_match && (window_vector & locked) != '0;
-      interval_write <= retire_match;
+      interval_write <= match_read;
     end
   end
 
@@ -173,9 +171,9 @@ module pdw_track_select #(
     if (retire) begin
       anomaly_time <= head_time;
     end
-    if (retire_match) begin
+    if (match_read) begin
       interval_address <= {match_index, selected_interval_index};
-      interval_data <= (interval[39:32] != 8'd0) ? 32'hFFFF_FFFF : interval[31:0];
+      interval_last <= selected_last_time;
     end
   end
 
