@@ -9,8 +9,8 @@ from vertical TopMetal1 straps, which are the block's supply pins, to the
 Metal1 rails, and horizontal Metal5 straps tie the TopMetal1 straps together
 and pick up the SRAM supplies.
 
-All sizes below come from the first synthesis of the full RTL with
-``TRACKS`` = 12. The outline script repeats the derivation on every run, so the
+All sizes below come from the synthesis of commit ``b5b8969`` with
+``TRACKS`` = 8. The outline script repeats the derivation on every run, so the
 figures move with the netlist until the outline is frozen.
 
 Outline
@@ -27,20 +27,20 @@ them, and with every register at the size of its scan twin.
    * - Item
      - Value
    * - Standard cells, scan included
-     - 909,300 um2
+     - 1,030,320 um2
    * - SRAMs (four 2P 256x32, two 512x64, one 512x32, one 256x32)
      - 814,490 um2
    * - Core area at 53%
-     - 3,252,400 um2
+     - 3,480,800 um2
    * - Core, 0.48 um sites by 3.78 um rows
-     - 1,472.64 x 2,211.30 um
+     - 1,523.52 x 2,286.90 um
    * - Die, with 10.08 um (21 sites) and 11.34 um (3 rows) margins
-     - 1,492.80 x 2,233.98 um
+     - 1,543.68 x 2,309.58 um
    * - Utilization after the floorplan stage
      - 53.8%
 
-The core is 0.4 mm2 larger than the 2.85 mm2 of the architecture plan, because
-the netlist holds 1.3 times the 0.70 mm2 of standard cells that the plan
+The core is 0.6 mm2 larger than the 2.85 mm2 of the architecture plan, because
+the netlist holds 1.5 times the 0.70 mm2 of standard cells that the plan
 assumed after scan.
 
 Macro column
@@ -102,8 +102,8 @@ Pins
 
 The west edge carries 425 signal pins on Metal3 in four groups, south to
 north, with bus bits in ascending order. A gap of four pin slots separates
-the groups. Spreading 425 pins and 12 gap slots over the 2,211.3 um core
-height gives a pitch of 5.06 um, each pin on a Metal3 track.
+the groups. Spreading 425 pins and 12 gap slots over the 2,286.9 um core
+height gives a pitch of 5.23 um, each pin on a Metal3 track.
 
 .. list-table::
    :header-rows: 1
