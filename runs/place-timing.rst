@@ -80,3 +80,45 @@ Cell counts include the synthesis buffers, which the floorplan stage removes.
 We keep ``-noabc``. The remaining clk_pri paths are control fanout: the
 select-stage decision reaches every track's time and window registers through
 long buffer chains across the matcher.
+
+Result
+------
+
+The third round of matcher changes (commit ``b5b8969``) gives every track its
+own take and its own copies of the select-stage operands. The placed run of
+that commit in ``build/flow`` (``make place``, 4 threads) reads::
+
+  RESULT clk_env  wns    0.611 tns      0.000 failing      0
+  RESULT clk_pri  wns   -0.233 tns     -1.286 failing     13
+  RESULT hclk     wns    5.498 tns      0.000 failing      0
+  u_matcher.u_select.match_vector[6]/D      7.74    7.97   -0.23 (VIOLATED)
+  u_matcher.g_track[1].u_track.candidate_mask[7]/D   7.74   7.94  -0.20 (VIOLATED)
+  chain stage 2.791 ns (limit 3.000), endpoint u_frontend.u_envelope.hold/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - First placed run (``4bc9c55``)
+     - ``b5b8969``
+     - Target at placement
+   * - clk_env
+     - -0.457
+     - +0.611
+     - -0.36
+   * - clk_pri
+     - -2.570
+     - -0.233
+     - -0.42
+   * - hclk
+     - +5.379
+     - +5.498
+     - -0.83
+
+Both fast domains are within 5% of their periods at placement. The worst
+clk_pri paths start at the queue's ``head_valid`` register and run through the
+watermark select into the window compares. The same RTL placed with one
+unrelated change moved some paths by up to 1 ns, so placement noise is of the
+order of the margin left. Timing repair, which the flow runs only after the
+clock tree, was not run. Hold was not judged, because clocks are ideal before
+the tree.

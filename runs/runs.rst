@@ -1,24 +1,64 @@
 Runs
 ====
 
+Setup slack is at the slow corner with placement parasitics and ideal
+clocks. Hold, overflow and DRC need the clock tree and routing, which no
+landed run has reached yet.
+
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (record)
      - Commit
      - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
+     - WNS clk_env / clk_pri (ns)
+     - TNS clk_pri (ns)
+     - Hold
      - Overflow
      - DRC
-     - Area (mm2)
-   * - synth-tracks (``TRACKS`` 12 and 8)
-     - see record
+     - Area
+   * - first synthesis (synth-tracks)
+     - ``0cfc078``
      - synthesis
      -
      -
      -
      -
      -
-     - 1.66 (cells and SRAMs, ``TRACKS`` 8)
+     - 1.66 mm2 cells and SRAMs, ``TRACKS`` 8
+   * - first placed run (place-timing)
+     - ``4bc9c55``
+     - global and detailed placement
+     - -0.457 / -2.570
+     - -1,070
+     - not judged
+     - not routed
+     - not routed
+     - core 3.25 mm2, 58.1% placed
+   * - ``ABC_AREA = 0`` (place-timing)
+     - ``a0496c4`` + work
+     - placement
+     - -0.408 / -3.675
+     - -1,157
+     - not judged
+     - not routed
+     - not routed
+     - 1.93 mm2, 58%
+   * - ``SYNTH_ARGS = -noabc`` (place-timing)
+     - ``a0496c4`` + work
+     - placement
+     - +0.512 / -1.208
+     - -532
+     - not judged
+     - not routed
+     - not routed
+     - 1.95 mm2, 57%
+   * - per-track takes (place-timing, Result)
+     - ``b5b8969``
+     - placement
+     - +0.611 / -0.233
+     - -1.29
+     - not judged
+     - not routed
+     - not routed
+     - core 3.48 mm2, 53.8% at start, 56.7% placed
