@@ -30,6 +30,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The area script maps for delay on this kit and gave faster logic than the
 # speed script. Flat synthesis keeps the register names of the RTL.
 export ABC_AREA = 1
+# Without -noabc the 40-bit adders came out as ripple chains of about 35
+# gates, 7 ns after placement. With it, placed clk_pri WNS went from -2.0 to
+# -1.2 ns on the same RTL (runs record, synthesis settings).
+export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 7273
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
