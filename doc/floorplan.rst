@@ -9,7 +9,7 @@ from vertical TopMetal1 straps, which are the block's supply pins, to the
 Metal1 rails, and horizontal Metal5 straps tie the TopMetal1 straps together
 and pick up the SRAM supplies.
 
-All sizes below come from the synthesis of commit ``b5b8969`` with
+All sizes below come from the synthesis of commit ``729f7ab`` with
 ``TRACKS`` = 8. The outline script repeats the derivation on every run, so the
 figures move with the netlist until the outline is frozen.
 

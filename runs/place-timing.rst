@@ -86,7 +86,8 @@ Result
 
 The third round of matcher changes (commit ``b5b8969``) gives every track its
 own take and its own copies of the select-stage operands. The placed run of
-that commit in ``build/flow`` (``make place``, 4 threads) reads::
+that RTL with ``SYNTH_ARGS = -noabc`` (commit ``729f7ab``) in ``build/flow``
+(``make place``, 4 threads) reads::
 
   RESULT clk_env  wns    0.611 tns      0.000 failing      0
   RESULT clk_pri  wns   -0.233 tns     -1.286 failing     13
@@ -100,7 +101,7 @@ that commit in ``build/flow`` (``make place``, 4 threads) reads::
 
    * - Clock
      - First placed run (``4bc9c55``)
-     - ``b5b8969``
+     - ``729f7ab``
      - Target at placement
    * - clk_env
      - -0.457

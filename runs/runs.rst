@@ -54,7 +54,7 @@ landed run has reached yet.
      - not routed
      - 1.95 mm2, 57%
    * - per-track takes (place-timing, Result)
-     - ``b5b8969``
+     - ``729f7ab``
      - placement
      - +0.611 / -0.233
      - -1.29

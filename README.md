@@ -29,25 +29,25 @@ stands in `signoff/pending` with its reason.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup at placement, slow corner, scan flops, 5% OCV (placement target: within 5% of the period) | clk_env >= -0.36 ns, clk_pri >= -0.42 ns | clk_env +0.611 ns, clk_pri -0.233 ns, hclk +5.498 ns | placed run, `b5b8969` | met at placement |
+| Setup at placement, slow corner, scan flops, 5% OCV (placement target: within 5% of the period) | clk_env >= -0.36 ns, clk_pri >= -0.42 ns | clk_env +0.611 ns, clk_pri -0.233 ns, hclk +5.498 ns | placed run, `729f7ab` | met at placement |
 | Setup and hold in func, shift and capture, slow and fast corners, extracted parasitics | slack >= 0 | not measured: no clock tree or routing yet | | open |
-| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | early sign-off `sdc`, `constrained`, `exceptions` pass in all modes | early run on the placed database, `b5b8969` | met |
-| Front-end chain in one clk_env cycle | within 3 ns | 2.79 ns | `make chain-timing`, `b5b8969` | met |
-| Starting utilization | 53% | 53.8% (56.7% after placement) | `make check-floorplan`, `b5b8969` | met |
-| Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | placed run, `b5b8969` | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | flow settings and grid held by `make check-floorplan` | `b5b8969` | met in settings; routing not run |
+| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | early sign-off `sdc`, `constrained`, `exceptions` pass in all modes | early run on the placed database, `729f7ab` | met |
+| Front-end chain in one clk_env cycle | within 3 ns | 2.79 ns | `make chain-timing`, `729f7ab` | met |
+| Starting utilization | 53% | 53.8% (56.7% after placement) | `make check-floorplan`, `729f7ab` | met |
+| Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | placed run, `729f7ab` | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | flow settings and grid held by `make check-floorplan` | `729f7ab` | met in settings; routing not run |
 | Skew within each domain | 0.6 ns | not measured: no clock tree in a landed run | | open |
 | Insertion delay, pin through controller | 2.7 ns | not measured | | open |
 | Static IR drop per rail | 3% | not measured | | open |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 at every register of both domains over 8 patterns, no tck edge (placed, scan-inserted netlist) | `make occ-pulses`, `b5b8969` | met before the tree; scan-inserted routed netlist not run |
-| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush | `make scan-shift`, `b5b8969` | met |
-| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, `b5b8969` | met |
-| Burst of 256 pulses at the highest rate | 0 lost | 0 | bench workload, `b5b8969` | met |
-| Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | bench workload, `b5b8969` | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins) | bench workload, `b5b8969` | met; a bound for tracks whose width limit passes their interval is open |
-| Bench | every run passes | 9 of 9 | `make bench`, `b5b8969` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 (first draw) | `make mutants`, `b5b8969` | met |
-| Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `b5b8969` | within the limit, 1.9 times the estimate |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 at every register of both domains over 8 patterns, no tck edge (placed, scan-inserted netlist) | `make occ-pulses`, `729f7ab` | met before the tree; scan-inserted routed netlist not run |
+| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush | `make scan-shift`, `729f7ab` | met |
+| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, `729f7ab` | met |
+| Burst of 256 pulses at the highest rate | 0 lost | 0 | bench workload, `729f7ab` | met |
+| Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | bench workload, `729f7ab` | met |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins) | bench workload, `729f7ab` | met; a bound for tracks whose width limit passes their interval is open |
+| Bench | every run passes | 9 of 9 | `make bench`, `729f7ab` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 (first draw) | `make mutants`, `729f7ab` | met |
+| Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | constraints and the pulse simulation exist; GDS and views are not built | | open |
 
 ## Layout of the repository
