@@ -90,3 +90,71 @@ check-floorplan-cases: $(FLOW_STAMPS)/check.done
 	  grep -q FLW-0951 $(FLOW_LOGS)/$$name.log || { echo "$$case stopped before the check"; exit 1; }; \
 	done
 	@echo "Every bad floorplan case was rejected."
+
+# CLOCK TREE, ROUTING AND FINISHING
+# These stages run on more threads than the ones before them.
+ROUTE_CORES = 8
+ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) PDW_FILE_LIST=$(PDW_FILE_LIST)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pdw/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
+
+CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
+GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
+DETAIL_ROUTE_INPUTS = flow/detail_route.tcl
+FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
+
+.PHONY: cts global-route route finish clock-report pin-order
+cts: $(FLOW_STAMPS)/cts.done
+global-route: $(FLOW_STAMPS)/global_route.done
+route: $(FLOW_STAMPS)/route.done
+finish: $(FLOW_STAMPS)/finish.done
+
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/check.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/check.hash $(CTS_INPUTS))
+
+$(FLOW_STAMPS)/global_route.hash: $(FLOW_STAMPS)/cts.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/cts.hash $(GLOBAL_ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/global_route.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/global_route.hash $(DETAIL_ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/route.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/route.hash $(FINISH_INPUTS))
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/check.done
+	$(ORFS_ROUTE) clean_cts
+	$(ORFS_ROUTE) do-cts
+	touch $@
+
+# The global route is judged on its own before the long detailed route starts.
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash $(FLOW_STAMPS)/cts.done
+	$(ORFS_ROUTE) clean_route
+	$(ORFS_ROUTE) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route.done
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/route.done
+	$(ORFS_ROUTE) clean_finish
+	$(ORFS_ROUTE) do-finish
+	$(ORFS_ROUTE) do-gds
+	touch $@
+
+# ROUTED REPORTS
+# Clock arrivals are read with one corner loaded per session.
+clock-report: $(FLOW_STAMPS)/finish.done
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report_$${corner}_$$mode \
+	      CORNERS=$$corner PDW_CLOCK_MODE=$$mode || exit 1; \
+	  done; \
+	done
+	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' clock_report_slow_func.txt clock_report_slow_shift.txt \
+	  clock_report_fast_func.txt clock_report_fast_shift.txt > clock_report.txt
+
+pin-order: $(FLOW_STAMPS)/finish.done
+	$(ORFS) run RUN_SCRIPT=scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pin_order

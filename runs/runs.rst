@@ -62,3 +62,12 @@ landed run has reached yet.
      - not routed
      - not routed
      - core 3.48 mm2, 53.8% at start, 56.7% placed
+   * - first clock tree and global route (route-first)
+     - ``d695cef``
+     - clock tree, global route stopped
+     - +0.199 / -2.004 after tree and repair
+     -
+     - +0.028 ns (clk_env, fast)
+     - 12,882 after 3 iterations
+     - not routed
+     -

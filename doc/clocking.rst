@@ -1,0 +1,250 @@
+Clocking
+========
+
+The block has four clocks, each on its own pin. ``clk_env`` and ``clk_pri``
+each pass through an on-chip clock controller, which holds a clock gate
+(``sg13g2_lgcp_1``) and a clock mux that selects ``tck`` in shift. ``hclk``
+passes through a mux of its own, and ``tck`` reaches all three muxes. Every
+register of a domain is clocked from the output of its controller or mux, so
+each domain has exactly one tree, rooted there. Only the five pulse generator
+registers of each controller run on the raw clock ahead of the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Root of the tree
+     - Sinks
+   * - clk_env
+     - west edge, first pin
+     - buffer after ``u_clk.u_occ_env``
+     - 3,625 registers, four SRAM write ports
+   * - clk_pri
+     - south edge
+     - buffer after ``u_clk.u_occ_pri``
+     - 4,872 registers, four SRAM read ports, four single-port SRAMs
+   * - hclk
+     - west edge, AHB group
+     - ``u_clk.u_hclk_mux``
+     - 119 registers
+   * - tck
+     - south edge
+     - ``tck`` pin
+     - the three muxes above
+
+Nine functional clock gates (``sg13g2_slgcp_1``) sit inside the clk_pri
+domain, eight on the stream FIFO entries and one on the history snapshot.
+Each gets a tree of its own below it.
+
+Structure
+---------
+
+Both fast domains spread over most of the die. The clk_env registers run from
+the front end in the south-west to the queue channels on the east edge and
+the register block beside the AHB pins, and the clk_pri registers from the
+queue read side to the matcher and the history SRAMs. A tree for such a
+domain starts from the middle of its registers, so we place the controller
+there and carry the raw clock to it.
+
+* The clock pin drives a chain of ``sg13g2_buf_16`` repeaters, the first just
+  inside the core beside the pin and the others at most 600 um apart on the
+  straight line to the controller.
+* The controller cells and the pulse generator registers stand together at
+  the middle of the domain's sinks. The gate, the mux and a ``sg13g2_buf_16``
+  after the mux are fixed there before the tree is built, and the mux is
+  sized up to ``sg13g2_mux2_2``. The kit's clock gate and mux are weak, so
+  they drive only each other and the buffer.
+* The tree builder gets an explicit list of roots: the buffer after each
+  controller, the hclk mux output, the output of every functional clock gate
+  and ``tck``. The raw functional clocks get no tree of their own.
+
+With the stock flow, the placer and the tree builder left the clk_env gate
+beside its pin and moved the mux 1 mm away, and the two cells took 2 ns to
+drive the wires between them. The tree builder also delayed the pulse
+generator registers by some fifty buffers to match the domain behind the
+gate. Insertion delay was then 4.3 ns (clk_env) and 4.6 ns (clk_pri) at the
+slow corner.
+
+Tree settings
+-------------
+
+The kit's Liberty limits every net to a fanout of 8, clock nets included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Buffer
+     - ``sg13g2_buf_16``
+     - the tree builder's choice for this kit
+   * - Leaf cluster
+     - 8 sinks within 60 um
+     - fanout limit
+   * - Buffer distance on the upper branches
+     - 400 um
+     - 0.2 ns less on clk_pri than at 200 um
+   * - Repeater spacing on the raw clock
+     - 600 um or less
+     - 0.19 ns a stage at the slow corner
+
+Two repairs follow the tree builder.
+
+* The tree builder drives every leaf of a compact gated tree straight from
+  its root (32 leaves on the history snapshot gate). Such a net is split into
+  groups of 8 along x, each behind a buffer of the same size.
+* Each SRAM clock pin is taken off its net before the tree is built and then
+  joined to the nearest leaf net of its domain that has room under the
+  fanout limit. Left on their own, the SRAMs got a short macro tree that
+  clocked them 0.8 ns ahead of the registers that read and write them.
+
+Timing after the tree
+---------------------
+
+The flow SDC is read again once the tree exists, so that every port budget
+counts from the mean clock arrival of its registers at each corner. Setup
+and hold are then repaired together at both corners with a hold margin of
+0.03 ns, and the cells are legalized again.
+
+Budgets
+-------
+
+Insertion delay is counted from the block pin through the controller to the
+clock pins of the registers. The figures below are for a clk_pri register
+near the domain's mean arrival, at the slow corner without the OCV derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget (ns)
+     - clk_pri (ns)
+   * - Pin buffer (pin and first repeater)
+     - 0.2
+     - 0.15
+   * - Controller (gate, mux and the buffer after it)
+     - 0.5
+     - 0.58
+   * - Trunk to the domain (the other three repeaters)
+     - 0.8
+     - 0.57
+   * - Tree
+     - 1.0
+     - 1.26
+   * - Margin
+     - 0.2
+     -
+   * - Total
+     - 2.7
+     - 2.56
+
+The tree takes 0.26 ns more than its budget because the domain spans most of
+the die, and the controller 0.08 ns more. The trunk is shorter than planned,
+which covers both.
+
+Skew within each domain must stay within 0.6 ns.
+
+Results
+-------
+
+These figures come from the run on the RTL of commit ``d695cef``, after the
+tree and timing repair, with parasitics estimated from placement. They are
+written by ``scripts/clock_report.tcl``, one corner per session, without the
+OCV derate. SRAM pins are listed apart from the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - slow
+     - clk_env
+     - registers
+     - 2.094
+     - 2.219
+     - 2.463
+     - 0.369
+   * - slow
+     - clk_env
+     - SRAM pins
+     - 2.241
+     - 2.294
+     - 2.390
+     - 0.149
+   * - slow
+     - clk_pri
+     - registers
+     - 2.332
+     - 2.582
+     - 2.757
+     - 0.424
+   * - slow
+     - clk_pri
+     - SRAM pins
+     - 2.544
+     - 2.728
+     - 2.788
+     - 0.244
+   * - slow
+     - hclk
+     - registers
+     - 0.843
+     - 0.930
+     - 1.032
+     - 0.188
+   * - slow
+     - tck (shift)
+     - registers
+     - 1.716
+     - 2.513
+     - 2.751
+     - 1.035
+   * - fast
+     - clk_env
+     - registers
+     - 1.081
+     - 1.203
+     - 1.419
+     - 0.338
+   * - fast
+     - clk_pri
+     - registers
+     - 1.216
+     - 1.390
+     - 1.562
+     - 0.346
+   * - fast
+     - hclk
+     - registers
+     - 0.403
+     - 0.487
+     - 0.569
+     - 0.166
+   * - fast
+     - tck (shift)
+     - registers
+     - 0.941
+     - 1.395
+     - 1.593
+     - 0.652
+
+* The latest clk_pri registers (137 of 4,872) and the latest SRAM pins arrive up to
+  0.09 ns after the 2.7 ns limit at the slow corner. The mean is 2.58 ns.
+* In shift, ``tck`` reaches the hclk registers about 0.8 ns ahead of the
+  others. Every scan chain stays inside one functional domain, so no shift
+  path runs between the two groups. Within each group the spread is that of
+  the functional tree.
+* Setup and hold after the repair: clk_env +0.199 ns setup at the slow
+  corner, and hold at least +0.028 ns on every clock at both corners. The
+  clk_pri setup miss (-2.0 ns) belongs to the matcher logic of this RTL, not
+  to the tree.
+
+The routed figures are still open, because global routing of this run
+overflowed along the SRAM column and the run stopped there.
