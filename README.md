@@ -20,9 +20,10 @@ in facing pairs, logic field on the west. Run and commit in the table below.*
 
 ## Status
 
-**Not signed off.** The design is through placement with scan chains; the
-clock trees, routing and GDS are not built in a landed run yet, so no whole
-`signoff` run has been made. `TRACKS` is 8, the value nearest the cell
+**Not signed off.** The design is through placement with scan chains. The
+clock trees have been built once on older RTL, and global routing then
+overflowed along the SRAM column (runs record route-first), so there is no
+routed database or GDS yet and no whole `signoff` run has been made. `TRACKS` is 8, the value nearest the cell
 estimate at the first synthesis (runs record). The table gives each target
 against the latest measured figure and the run that made it. Every open item
 stands in `signoff/pending` with its reason.
@@ -36,8 +37,8 @@ stands in `signoff/pending` with its reason.
 | Starting utilization | 53% | 53.8% (56.7% after placement) | `make check-floorplan`, `729f7ab` | met |
 | Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | placed run, `729f7ab` | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | flow settings and grid held by `make check-floorplan` | `729f7ab` | met in settings; routing not run |
-| Skew within each domain | 0.6 ns | not measured: no clock tree in a landed run | | open |
-| Insertion delay, pin through controller | 2.7 ns | not measured | | open |
+| Skew within each domain | 0.6 ns | clk_env 0.37, clk_pri 0.42, hclk 0.19 ns (slow corner, placement parasitics, older RTL) | route-first, `d695cef` | met on that run; routed figures open |
+| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.46, clk_pri 2.76, hclk 1.03 ns (same run) | route-first, `d695cef` | open: clk_pri 0.06 ns over |
 | Static IR drop per rail | 3% | not measured | | open |
 | Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 at every register of both domains over 8 patterns, no tck edge (placed, scan-inserted netlist) | `make occ-pulses`, `729f7ab` | met before the tree; scan-inserted routed netlist not run |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush | `make scan-shift`, `729f7ab` | met |
@@ -83,6 +84,8 @@ early sign-off on the placed database.
 | `make bench` | `signoff` checks lock, design and bench |
 | `make mutants` | the same with mutants |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
+| `make cts`, `make global-route`, `make route`, `make finish` | clock trees, routing, fill and GDS (global routing does not converge yet) |
+| `make clock-report`, `make pin-order` | insertion and skew per domain and corner, and the west-edge pin order as built |
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
