@@ -10,21 +10,22 @@ programmed pulse trains (staggered patterns of up to eight intervals) and fires
 a missing-pulse trigger when an expected pulse does not come and an anomaly
 trigger when a pulse arrives at an expected time with the wrong width or
 frequency. An AHB-Lite slave on `hclk` holds the configuration and reads back
-the history memories. The block is one flat macro with eight SRAMs, closed at
-137.5 MHz in functional, scan shift and at-speed capture modes.
+the history memories. The block is one flat macro with eight SRAMs, to be
+closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Placed layout](runs/layout.png)
 
-*Placed database (global and detailed placement), east column of eight SRAMs
-in facing pairs, logic field on the west. Run and commit in the table below.*
+*Placed database of commit `729f7ab` (`make place`, then `make picture`):
+east column of eight SRAMs in facing pairs, logic field on the west.*
 
 ## Status
 
 **Not signed off.** The design is through placement with scan chains. The
 clock trees have been built once on older RTL, and global routing then
 overflowed along the SRAM column (runs record route-first), so there is no
-routed database or GDS yet and no whole `signoff` run has been made. `TRACKS` is 8, the value nearest the cell
-estimate at the first synthesis (runs record). The table gives each target
+routed database or GDS yet and no whole `signoff` run has been made. `TRACKS`
+is 8, the value nearest the cell estimate at the first synthesis (runs
+record). The table gives each target
 against the latest measured figure and the run that made it. Every open item
 stands in `signoff/pending` with its reason.
 
