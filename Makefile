@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/pdw.toml
 SIGNOFF_CORES = 8
 PLACED_DB = build/flow/results/ihp-sg13g2/pdw/base/3_place.odb
 
-.PHONY: all test ci bench mutants coverage early lock signoff picture chain-timing chain-timing-fault
+.PHONY: all test ci bench mutants coverage function early lock signoff picture chain-timing chain-timing-fault
 
 all: place
 
@@ -23,6 +23,10 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
+# Every function check that CI runs, in one sign-off session
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # PLACED DESIGN
 early: place

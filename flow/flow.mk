@@ -13,7 +13,7 @@ SYNTH_INPUTS = flow/config.mk $(PDW_FILE_LIST) $(shell cat $(PDW_FILE_LIST) 2>/d
   constraints/flow.sdc $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl \
   flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+PLACE_INPUTS = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CHECK_SDCS = constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 CHECK_INPUTS = flow/check_place.tcl $(CHECK_SDCS)
 
@@ -99,7 +99,7 @@ ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pdw/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 
-CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
+CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl

@@ -5,7 +5,7 @@ set -uo pipefail
 mkdir -p build/ci
 status=0
 
-make --no-print-directory mutants > build/ci/function.log 2>&1 &
+make --no-print-directory function > build/ci/function.log 2>&1 &
 function_job=$!
 
 make --no-print-directory place check-floorplan check-floorplan-cases chain-timing chain-timing-fault \
@@ -15,7 +15,7 @@ flow_status=$?
 wait $function_job
 function_status=$?
 
-echo "== function checks (lock, design, bench, mutants)"
+echo "== function checks (lock, design, bench, mutants, coverage)"
 tail -n 40 build/ci/function.log
 echo "== flow through placement, floorplan and chain checks, early sign-off, own checks"
 tail -n 40 build/ci/flow.log
