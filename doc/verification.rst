@@ -53,6 +53,10 @@ counts a full queue while ``clk_pri`` is stopped.
   one cycle.
 * Every AHB transfer must show ``HREADYOUT`` low in its first data-phase
   cycle, and an ERROR must take its two cycles.
+* After every write that ends with OKAY, ``hrdata`` must be 0 for the
+  ``clk_env`` and ``clk_pri`` regions and must hold the last read data for
+  the ``hclk`` registers. The second rule is checked only when no ERROR,
+  ``hresetn`` or write to another region came after that read.
 * Counters, track status, window registers, both histories and
   ``PRI_HIST_COUNT`` are read back and compared with the model. Wherever a
   run checks a track's state, the whole ``TRK_STATUS`` word is compared
@@ -108,8 +112,8 @@ Runs
    * - ``frontend``
      - thresholds from ``F_(c-3)`` (a floor step one to six cycles ahead of
        a pulse), floor readback, 32 pulses of every length, lane and
-       amplitude over noise, chirp saturation, ``smp_valid`` low inside a
-       pulse, ``FE_STATUS``, one-sample dips mid-pulse, at the low
+       amplitude over noise, chirp saturation at both ends, ``smp_valid``
+       low inside a pulse, ``FE_STATUS``, one-sample dips mid-pulse, at the low
        threshold, just above it and at the leading edge (thresholds 120 and
        100), each giving one descriptor, the front end disabled
      - first review, finding 4
@@ -137,7 +141,11 @@ Runs
      - a pulse of one track inside another track's window (no anomaly), a
        misfit that leaves the window open for a later match, an anomaly
        while ``dsc_ready`` is held low and the stream FIFO overflows
-       (trigger within 8 ``clk_pri`` cycles, lost copies counted and flagged)
+       (trigger within 8 ``clk_pri`` cycles, lost copies counted and flagged),
+       and three queue backlogs built while ``clk_pri`` is stopped, in which
+       an acquisition lock read, the advances of two tracks and an anomaly
+       meet in the matcher (lock and window read back, one missing-pulse
+       strobe with the earlier deadline)
      - first review, finding 3; second review, case 5
    * - ``stream``
      - full queue with ``clk_pri`` stopped (four descriptors dropped,
@@ -152,6 +160,8 @@ Runs
      - reset values, read and write with unlisted bits, read-only registers,
        zero-wait IDLE and BUSY, ERROR for size, alignment, unmapped
        addresses, tracks at or above ``TRACKS`` and writes to the histories,
+       a bank flip on a disabled track, ``hrdata`` after a stagger write and
+       after an ``hclk`` register write that follow a track register read,
        stagger SRAM, interval history, descriptor history with the word 0
        snapshot across an overwrite of the entry and words 1 to 3 read
        through another entry's address
@@ -164,8 +174,11 @@ Runs
        waiting in the stream FIFO (``dsc_valid`` and strobes low, descriptors
        discarded without counting, track table at reset, SRAMs and front end
        kept), ``hresetn`` during a crossing write and with an address phase
-       while in reset. An access on each port in the first cycle after each
-       reset ends. Capture mode with AHB transfers on ``tck`` and one capture
+       while in reset, ``hresetn`` at seven points of a window read crossing
+       into ``clk_pri`` (the next transfer returns its own data), each domain
+       reset falling on the edge of an address phase (ERROR, the write not
+       taken). An access on each port in the first cycle after each reset
+       ends. Capture mode with AHB transfers on ``tck`` and one capture
        request to each clock controller (see below).
      - first review, finding 10; second review, case 3
    * - ``time_wrap``
@@ -244,7 +257,9 @@ the specification states.
    cycle to the anomaly strobe at the pins, over all anomalies of the run.
    The true latency is smaller by the unknown read and head-register cycles.
    The ``anomaly`` and ``missing`` runs fail any anomaly whose bound exceeds
-   8.
+   8, except the backlog cases of the ``anomaly`` run. There an advance is
+   pending when the anomaly becomes the head, and the bound can pass 8 while
+   the latency is within the limit, so those anomalies are not timed.
 
 Open points
 -----------
@@ -256,7 +271,13 @@ Open points
   handshake with margin.
 * The order of an AHB write to the active stagger bank against a matcher
   read is free, and the bench does not exercise it.
-* ``hrdata`` after a write is not specified, so the bench does not check it.
+* The interface specification gives ``hrdata`` after an ``hclk`` register
+  write as the last read data, but does not say whether a write to another
+  region in between (which leaves 0) counts. The bench does not check that
+  case, nor ``hrdata`` after an ERROR or ``hresetn``.
+* What words 1 to 3 of the descriptor history return after ``rst_pri_n``, or
+  after a word 0 read that ended in ERROR, is not specified, so the bench
+  does not read them then.
 * A read of word 1, 2 or 3 of the descriptor history is taken to return the
   snapshot of the last word 0 read, whatever entry its address names, as the
   block specification states for the snapshot.

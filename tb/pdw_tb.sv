@@ -423,6 +423,20 @@ module pdw_tb;
   longint       ahb_done = 0;
   logic [31:0]  ahb_result_data;
   bit           ahb_result_error;
+  logic [31:0]  last_read_data;
+  bit           last_read_known = 0;   // cleared by hresetn, an ERROR or a crossing write
+
+  always @(negedge hresetn) last_read_known = 0;
+
+  // hrdata after a write
+  function automatic void check_write_data(logic [31:0] address);
+    if (address[15:0] < 16'h1000) begin
+      if (last_read_known && hrdata !== last_read_data)
+        fail($sformatf("AHB write %h: HRDATA %h, last read data %h", address, hrdata, last_read_data));
+    end else if (hrdata !== 32'h0) begin
+      fail($sformatf("AHB write %h: HRDATA %h, expected 0", address, hrdata));
+    end
+  endfunction
 
   initial begin
     forever begin
@@ -474,6 +488,15 @@ module pdw_tb;
       endcase
       if (request.kind == AHB_CHECK && !error && (hrdata & request.mask) !== (request.data & request.mask))
         fail($sformatf("AHB read %h = %h, expected %h (mask %h)", request.address, hrdata, request.data, request.mask));
+      if (!error && write) check_write_data(request.address);
+      // An hclk register write after a crossing write may show 0 or the read data before it,
+      // because the interface specification does not say which, so it is not checked.
+      if (error || (write && request.address[15:0] >= 16'h1000)) begin
+        last_read_known = 0;
+      end else if (!write) begin
+        last_read_data = hrdata;
+        last_read_known = 1;
+      end
       if (!error && write) model_write(request.address, request.data);
       ahb_done++;
     end
@@ -502,6 +525,21 @@ module pdw_tb;
     longint ticket;
     ticket = ahbq.issue(write ? AHB_ERROR_WRITE : AHB_ERROR_READ, address, 32'hA5A5_5A5A, 32'hFFFF_FFFF, size);
     wait (ahb_done >= ticket);
+  endtask
+
+  // a transfer whose address phase the caller has just driven
+  task automatic ahb_driven(input ahb_kind_e kind, input logic [31:0] address, input logic [31:0] data = 0);
+    longint ticket;
+    ticket = ahbq.issue(kind, address, data, 32'hFFFF_FFFF, 3'd2, 1);
+    wait (ahb_done >= ticket);
+  endtask
+
+  task automatic drive_address_phase(input logic [31:0] address, input bit write);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
   endtask
 
   // a write whose address phase the caller has just driven, either response allowed
@@ -606,6 +644,10 @@ module pdw_tb;
   // RESETS
   task automatic env_reset_assert();
     @(negedge clk_env);
+    env_reset_apply();
+  endtask
+
+  function automatic void env_reset_apply();
     rst_env_n = 1'b0;
     env_in_reset = 1;
     commit_queue.delete();
@@ -615,7 +657,7 @@ module pdw_tb;
     mm.env_reset();
     stim.clear();
     cycle_capture_time.delete();
-  endtask
+  endfunction
 
   task automatic env_reset_release();
     @(negedge clk_env);
@@ -626,12 +668,16 @@ module pdw_tb;
 
   task automatic pri_reset_assert();
     @(negedge clk_pri);
+    pri_reset_apply();
+  endtask
+
+  function automatic void pri_reset_apply();
     rst_pri_n = 1'b0;
     mm.domain_reset();
     stream_pointer = mm.retired.size();
     stream_skipped = 0;
     last_valid = 0;
-  endtask
+  endfunction
 
   task automatic pri_reset_release();
     @(negedge clk_pri);
@@ -1072,6 +1118,11 @@ module pdw_tb;
     repeat (20) stim.push_sample('h5000);
     stim.flush_wave();
     stim.pad_to((next_sample() + 64) & ~longint'(3));
+    repeat (20) stim.push_sample('h5000);
+    stim.phase_step = -32768;
+    repeat (20) stim.push_sample('h5000);
+    stim.flush_wave();
+    stim.pad_to((next_sample() + 64) & ~longint'(3));
     stim.phase_step = 700;
     repeat (24) stim.push_sample('h6000);
     repeat (4) stim.push_sample('h6000, 0);
@@ -1381,6 +1432,66 @@ module pdw_tb;
     if (stream_skipped == 0) fail("the stalled stream lost nothing");
   endtask
 
+  // With clk_pri stopped, the queue takes the first and the locking candidate of track 6,
+  // a few pulses that no track takes, and then a pulse past the deadlines of tracks 0 and 1
+  // that lies in track 5's window with the wrong frequency. On restart the acquisition scan,
+  // the two advances and the anomaly meet in the matcher.
+  task automatic test_backlog_meetings(int length, int fillers);
+    longint unsigned pattern [$];
+    longint unsigned deadlines [2];
+    longint unsigned anomaly_time;
+    longint base;
+    longint candidate;
+    longint strobes_before;
+
+    for (int i = 0; i < 2; i++)
+      setup_track(i, '{64000}, 2048, 0, 'hFFFFF, 1000 + 2000 * i - 500, 1000 + 2000 * i + 500);
+    setup_track(5, '{64000}, 2048, 0, 'hFFFFF, 10500, 11500);
+    base = next_sample() + 64;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 2; i++) pulse_at(base + 2000 * p + 40 * i, 12, 'h4000, 1000 + 2000 * i);
+      pulse_at(base + 2000 * p + 140, 12, 'h4000, 11000);
+    end
+    drain();
+    for (int i = 0; i < 2; i++) deadlines[i] = mm.deadline(i);
+    if (mm.state[0] != 2 || mm.state[1] != 2 || mm.state[5] != 2) fail("model: tracks 0, 1 and 5 not locked");
+    for (int j = 0; j < length; j++) pattern.push_back(32 * (600 + 3400 * j));
+    setup_track(6, pattern, 256, 0, 'hFFFFF, 12500, 13500);
+
+    // backlog
+    pri_pause();
+    candidate = sample_for_time(time_wrap(mm.low_edge[0] - 1024)) - 24 * fillers;
+    anomaly_time = time_wrap(mm.low_edge[5] + mm.half_width[5]);
+    pulse_at(candidate - 600, 12, 'h4000, 13000);
+    pulse_at(candidate, 12, 'h4000, 13000);
+    for (int f = 0; f < fillers; f++) pulse_at(candidate + 24 * (f + 1), 8, 'h4000, 20000);
+    pulse_at_time(anomaly_time, 12, 20000);
+    idle_cycles(16);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    while (commit_queue.size() > 0) @(posedge clk_env);
+    wait_env(4);
+    strobes_before = missing_seen.size();
+    pri_resume();
+    drain();
+
+    // lock from the delayed read, one strobe for the step with the earliest deadline
+    if (mm.anomalies.size() == 0 || mm.anomalies[$] != anomaly_time) fail("model: no anomaly behind the backlog");
+    expect_state(6, 2, 1);
+    if (status_known(6)) begin
+      ahb_check(track_address(6, 'h20), mm.low_edge[6][31:0]);
+      ahb_check(track_address(6, 'h24), mm.low_edge[6][39:32]);
+    end
+    if (missing_seen.size() == strobes_before) fail("no missing-pulse trigger after the backlog");
+    else if (missing_seen[strobes_before].time_value != deadlines[0])
+      fail($sformatf("missing-pulse trigger at %010h after the backlog, earliest deadline %010h",
+                     missing_seen[strobes_before].time_value, deadlines[0]));
+    for (longint k = strobes_before; k < missing_seen.size(); k++)
+      if (missing_seen[k].time_value == deadlines[1])
+        fail($sformatf("second missing-pulse trigger for one watermark step, at %010h", deadlines[1]));
+    for (int i = 0; i < 2; i++) ahb_check(track_address(i, 'h18), mm.miss_count[i]);
+    for (int i = 0; i < 7; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   // twelve deadlines passing in one watermark step
   task automatic test_twelve_deadlines();
     longint strobes_before;
@@ -1540,6 +1651,12 @@ module pdw_tb;
       if (i == last) break;
     end
 
+    // bank flip on a disabled track: at once, and the track stays DISABLED
+    ahb_write(track_address(last, 'h00), 32'h2);
+    check_status(last);
+    ahb_write(track_address(last, 'h00), 32'h0);
+    check_status(last);
+
     // read-only registers ignore writes
     ahb_write(32'h0000, 32'h0);
     ahb_check(32'h0000, 32'h5044_5701);
@@ -1578,6 +1695,13 @@ module pdw_tb;
       ahb_expect_error(0, 32'h8000 + 4 * (tracks << 5));
     end
     ahb_check(32'h1004, 32'h800);
+
+    // HRDATA after a stagger write and after an hclk register write
+    ahb_check(track_address(0, 'h0C), 32'h0000_1234);
+    ahb_write(32'h4000, 32'h0);
+    ahb_check(track_address(last, 'h10), 32'h1234_8765);
+    ahb_write(32'h0004, 32'hFFFF_FFFF);
+    ahb_write(32'h0000, 32'h0);
 
     // stagger SRAM
     for (int w = 0; w < 16; w++) begin
@@ -1881,6 +2005,66 @@ module pdw_tb;
     ahb_write(track_address(0, 'h00), 32'h0);
   endtask
 
+  task automatic wait_domain_released(int which);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(32'h0004, value);
+      polls++;
+    end while (value[which] && polls < 50);
+    if (value[which]) fail($sformatf("%s domain still in reset", which ? "clk_pri" : "clk_env"));
+  endtask
+
+  task automatic test_reset_transfers();
+    logic [31:0] word;
+    logic [31:0] kept;
+
+    // hresetn at each point of a window read crossing into clk_pri
+    if (mm.low_edge[0][31:0] == 32'(mm.half_width[0])) fail("stimulus: window and tolerance alike");
+    for (int delay = 0; delay < 7; delay++) begin
+      @(negedge hclk);
+      drive_address_phase(track_address(0, 'h20), 0);
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = IDLE;
+      haddr = 32'h0;
+      if (hreadyout !== 1'b0) fail("HREADYOUT high in the first data-phase cycle");
+      repeat (delay) @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (2) begin
+        @(negedge hclk);
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB slave not idle in reset");
+      end
+      hresetn = 1'b1;
+      drive_address_phase(track_address(0, 'h04), 0);
+      ahb_driven(AHB_CHECK, track_address(0, 'h04), 32'(mm.half_width[0]));
+    end
+
+    // A domain reset that falls on the address phase's edge holds the target in reset for
+    // the whole transfer, so the transfer must end in ERROR and leave nothing behind.
+    drain();
+    @(negedge hclk);
+    drive_address_phase(32'h1004, 1);
+    env_reset_apply();
+    ahb_driven(AHB_ERROR_WRITE, 32'h1004, 32'h0000_0123);
+    wait_env(20);
+    env_reset_release();
+    wait_domain_released(0);
+    ahb_check(32'h1004, 32'h0000_0800);
+
+    word = 32'h4000 + 4 * ((5 << 4) | 8);
+    ahb_read(word, kept);
+    @(negedge hclk);
+    drive_address_phase(word, 1);
+    pri_reset_apply();
+    ahb_driven(AHB_ERROR_WRITE, word, ~kept);
+    wait_pri(20);
+    pri_reset_release();
+    wait_domain_released(1);
+    ahb_check(word, kept);
+  endtask
+
   // Both raw clocks stop low and test_mode changes while hclk and tck are low, so no
   // domain sees a clipped pulse.
   task automatic set_test_mode(bit value);
@@ -2153,6 +2337,12 @@ module pdw_tb;
     wait (bench_ready);
     if (test_name == "anomaly") begin
       test_anomaly();
+      // The pin bound counts read and head-register cycles that the pins can't show, so with
+      // an advance pending it can pass 8 while the latency is within the limit. Not timed.
+      latency_strict = 0;
+      test_backlog_meetings(2, 2);
+      test_backlog_meetings(2, 4);
+      test_backlog_meetings(3, 3);
       test_done = 1;
     end
   end
@@ -2180,6 +2370,7 @@ module pdw_tb;
       test_reset_env();
       test_reset_pri();
       test_reset_ahb();
+      test_reset_transfers();
       test_capture();
       test_done = 1;
     end
