@@ -50,3 +50,76 @@ reason = "the block occupies a 64 KB window that the fabric decodes into hsel, s
 what = "unread_input"
 names = ["hprot", "hburst", "hmastlock", "htrans[0]"]
 reason = "no protection levels, every burst beat is served as a single transfer, no locked sequence needs ordering, and NONSEQ and SEQ are served alike"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["occ_env_fire", "occ_pri_fire"]
+to = ["u_clk.u_occ_env.u_sync_fire.sync_stage", "u_clk.u_occ_pri.u_sync_fire.sync_stage"]
+reason = "capture requests from the test controller, held for the whole pattern"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue.write_gray", "u_queue.pop_gray", "u_queue.pop_pointer[8]"]
+reason = "Gray pointers of the descriptor queue; the top bit of the read pointer equals the top bit of its Gray code, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.env_request", "u_ahb.pri_request", "u_env_target.acknowledge", "u_pri_target.acknowledge", "u_wm_sync.request", "u_wm_sync.acknowledge"]
+reason = "four-phase request and acknowledge levels of the AHB crossings and the watermark bundle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_env_n", "rst_pri_n"]
+modes = ["func"]
+reason = "domain reset pins, asserted asynchronously and released through the reset synchronizers; each also holds the other side of the queue"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk.u_env_reset.u_sync_reset.data_out", "u_clk.u_pri_reset.u_sync_reset.data_out"]
+modes = ["func"]
+reason = "synchronized domain resets, read in the other domains only through two-stage level synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_wm_sync.held_time", "u_wm_sync.held_open", "u_wm_sync.held_now"]
+to = ["u_wm_sync.wm_time", "u_wm_sync.wm_open", "u_wm_sync.wm_now"]
+reason = "watermark bundle, held while the request is up and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_address", "u_ahb.request_write_data"]
+to = ["u_env_target.bus_write", "u_pri_target.bus_write", "u_env_target.bus_address", "u_pri_target.bus_address", "u_env_target.bus_write_data", "u_pri_target.bus_write_data"]
+reason = "AHB transfer held while the request is up and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_env_target.acknowledge_error", "u_pri_target.acknowledge_error", "u_env_target.acknowledge_read_data", "u_pri_target.acknowledge_read_data"]
+to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.state"]
+reason = "response held while the acknowledge is up and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the ends of the scan chains, which the test controller reads only in shift mode on tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_env_n", "rst_pri_n"]
+to = ["u_clk.u_env_reset.u_sync_reset.sync_stage", "u_clk.u_pri_reset.u_sync_reset.sync_stage", "u_clk.u_sync_env_queue_hold.sync_stage", "u_clk.u_sync_pri_queue_hold.sync_stage", "u_clk.u_sync_env_in_reset_h.sync_stage", "u_clk.u_sync_pri_in_reset_h.sync_stage", "u_clk.u_sync_env_in_reset_pri.sync_stage"]
+modes = ["capture"]
+reason = "test_mode passes the reset pins straight to the domains, and the level synchronizers see them raw; the tester holds them inactive while it captures"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_env_n", "rst_pri_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives the domain resets, and it holds them inactive during capture"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.request_write_data"]
+to = ["u_env_target.bus_write_data", "u_pri_target.bus_write_data"]
+modes = ["capture"]
+reason = "the test controller fires one clock controller per pattern, so no path between domains is captured in this mode"
