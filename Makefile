@@ -58,5 +58,7 @@ ci:
 	bash scripts/ci.sh
 
 # FULL SIGN-OFF
-signoff:
+# The routed design, the own checks on its netlist, and the whole sign-off run.
+signoff: finish check-floorplan clock-report pin-order
+	$(MAKE) --no-print-directory own-checks TESTS_PLACED_DB=$(FLOW_RESULTS)/6_final.odb TESTS_WORK=build/tests/final
 	$(SIGNOFF) -j $(SIGNOFF_CORES)

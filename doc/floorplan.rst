@@ -3,8 +3,9 @@ Floorplan
 
 The block is a rectangle half as tall again as it is wide, with its long west
 edge carrying the four wide interfaces. The eight SRAMs stand in one column on
-the east edge, in facing pairs around routing channels, and the logic field
-fills the west side and the full width above the column. The power grid drops
+the east edge, in facing pairs around routing channels, with a gap between
+the third pair and the history pair at the north edge. The logic field fills
+the west side and the full width of that gap. The power grid drops
 from vertical TopMetal1 straps, which are the block's supply pins, to the
 Metal1 rails, and horizontal Metal5 straps tie the TopMetal1 straps together
 and pick up the SRAM supplies.
@@ -57,32 +58,50 @@ Every macro is flush with the east core edge.
 
    * - Pair, south to north
      - Macros
-     - Height (um)
+     - Span (um from the die's south edge)
      - Channel (um)
    * - 1
      - u_queue_ram0 (MX), u_queue_ram1 (R0)
-     - 137.0 + 137.0
-     - 82.3
+     - 15.2 to 373.6
+     - 84.4
    * - 2
      - u_queue_ram2 (MX), u_queue_ram3 (R0)
-     - 137.0 + 137.0
-     - 82.3
+     - 389.6 to 748.0
+     - 84.4
    * - 3
      - u_stag_ram (MX), u_ival_ram (R0)
-     - 118.8 + 191.3
-     - 81.6
+     - 760.6 to 1,155.1
+     - 84.4
    * - 4
      - u_hist_ram0 (MX), u_hist_ram1 (R0)
-     - 191.3 + 191.3
-     - 80.8
+     - 1,811.3 to 2,292.7
+     - 98.8
 
-The channels are 80 um, rounded up so that the upper macro of each pair sits
-on a row boundary. The backs of neighbouring pairs are 10 um apart, again
-rounded up to a row. The column starts on the south core edge and ends at
-1,612.6 um, which leaves 610 um of full-width logic above it.
+The first three pairs stack from the south core edge with at least 10 um
+between backs. The history pair stands against the north core edge, which
+leaves 656 um of full-width logic between the interval and history SRAMs for
+the matcher. With the history pair stacked directly on the others, as first
+planned, the matcher spread across the 729 um corridor beside the history SRAMs,
+and global routing overflowed there and over the SRAMs themselves (runs
+record, first clock tree and global route).
 
-The logic field is 760 um wide beside the queue SRAMs, 678 um beside the
-history SRAMs and 1,046 um beside the stagger and interval SRAMs, each after a
+The global router divides the die into square routing cells of 15 Metal2
+tracks (7.2 um), counted from the die origin. A cell that a macro edge cuts
+loses its vertical capacity, so pins inside it cannot be reached. Each pin
+edge therefore lies 1 um past a cell boundary, toward the channel, and the
+channels come out at 84.4 um, the nearest such spacing above 80 um.
+
+About 274 nets leave the history channel west (the write data, the 128
+snapshot outputs, address, enables and clocks), against about 160 for each of
+the other channels. At 84.4 um the history channel has 200 tracks on each of
+Metal3 and Metal5, 270 after the global router's layer adjustments and fewer
+where the grid's straps and vias cross it, and its mouth stayed over full.
+The history channel is therefore 98.8 um, the next width on the routing grid,
+and the global router leaves Metal3 in every channel and 20 um beyond its
+mouth an adjustment of 0.15 in place of 0.5.
+
+The logic field is 811 um wide beside the queue SRAMs, 1,097 um beside the
+stagger and interval SRAMs and 729 um beside the history SRAMs, each after a
 10 um halo.
 
 Keep-outs
@@ -95,7 +114,10 @@ Keep-outs
   logic. The detailed placer treats any blockage as hard, so these are removed
   after global placement and before legalization.
 
-After placement the four channels hold 8% to 9% of their area in cells.
+The channels also hold the registers that capture SRAM read data, with the
+gates of their enable muxes. These are placed in front of their pins before
+global placement and held there, and the detailed placer legalizes them
+where they stand.
 
 Pins
 ----
@@ -114,19 +136,19 @@ height gives a pitch of 5.23 um, each pin on a Metal3 track.
      - Logic beside it
    * - Samples
      - 130
-     - 14 to 667
+     - 19 to 689
      - front end and interpolator
    * - Descriptor stream
      - 138
-     - 692 to 1,385
+     - 715 to 1,432
      - frequency unit, queue read side, matcher
    * - Triggers
      - 42
-     - 1,410 to 1,618
+     - 1,458 to 1,673
      - matcher
    * - AHB-Lite
      - 115
-     - 1,643 to 2,220
+     - 1,699 to 2,296
      - AHB slave
 
 The south edge carries the 25 pins for clocks, resets, test controls and scan

@@ -1,13 +1,18 @@
 # MACRO COLUMN
 # The SRAMs stand in one column on the east edge of the core, south to north,
-# in facing pairs with their pin edges toward a channel between them.
-set column {
+# in facing pairs with their pin edges toward a channel between them. The
+# history pair stands against the north core edge, so that the matcher has the
+# full core width between it and the stagger pair. Stacked on the others, it
+# left a 740 um corridor that every matcher net between the middle and the
+# north of the core had to cross.
+set south_pairs {
   {u_queue_ram0 u_queue_ram1}
   {u_queue_ram2 u_queue_ram3}
   {u_stag_ram u_ival_ram}
-  {u_hist_ram0 u_hist_ram1}
 }
+set north_pair {u_hist_ram0 u_hist_ram1}
 set channel_um 80.0
+set north_channel_um 95.0   ;# 270 nets leave the history channel to the west
 set back_gap_um 10.0
 set halo_um 10.0
 set channel_density 30.0
@@ -17,6 +22,7 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_ly [$core yMin]
+set core_uy [$core yMax]
 set core_ux [$core xMax]
 
 proc find_macro {block name} {
@@ -44,36 +50,66 @@ proc pin_edge {master} {
   return [expr {$low >= $high ? "bottom" : "top"}]
 }
 
-proc snap_up {value origin step} {
-  return [expr {$origin + int(ceil(double($value - $origin) / $step)) * $step}]
+# PIN EDGES ON THE ROUTING GRID
+# A routing cell that a macro edge cuts loses its vertical capacity in the
+# global router, and pins inside it cannot be reached. Each pin edge therefore
+# lies 1 um past a cell boundary, so that the cell holding the pins is open.
+# Routing cells are 15 Metal2 tracks square, counted from the die origin.
+# The flow sources this script inside a procedure, so the values that the
+# procedures below share are global.
+set metal2_x [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]] getGridX]
+set ::gcell [expr {15 * ([lindex $metal2_x 1] - [lindex $metal2_x 0])}]
+set pin_offset [expr {round(1.0 * $micron)}]
+set channel [expr {round($channel_um * $micron)}]
+
+# Nearest value at or beyond a limit that lies offset past a cell boundary,
+# rounding up with ceil and down with floor.
+proc on_grid {value offset rounding} {
+  return [expr "int(${rounding}(double($value - $offset) / $::gcell)) * $::gcell + $offset"]
 }
 
-# Lower macro of a pair faces north and the upper one south.
-set y $core_ly
-set placed {}
-foreach pair $column {
+# Places a pair with the lower macro's pin edge at channel_ly, the lower one
+# facing north and the upper one south.
+proc place_pair {pair channel_ly channel pin_offset} {
+  set block [ord::get_db_block]
+  set core_ux [[$block getCoreArea] xMax]
   lassign $pair lower_name upper_name
   set lower [find_macro $block $lower_name]
   set upper [find_macro $block $upper_name]
   set lower_master [$lower getMaster]
   set upper_master [$upper getMaster]
-  set lower_orient [expr {[pin_edge $lower_master] eq "bottom" ? "MX" : "R0"}]
-  set upper_orient [expr {[pin_edge $upper_master] eq "bottom" ? "R0" : "MX"}]
 
-  $lower setOrient $lower_orient
-  $lower setLocation [expr {$core_ux - [$lower_master getWidth]}] $y
+  $lower setOrient [expr {[pin_edge $lower_master] eq "bottom" ? "MX" : "R0"}]
+  $lower setLocation [expr {$core_ux - [$lower_master getWidth]}] [expr {$channel_ly - [$lower_master getHeight]}]
   $lower setPlacementStatus FIRM
 
-  set channel_ly [expr {$y + [$lower_master getHeight]}]
-  set upper_y [snap_up [expr {$channel_ly + round($channel_um * $micron)}] $core_ly $row_height]
-  $upper setOrient $upper_orient
+  set upper_y [on_grid [expr {$channel_ly + $channel}] -$pin_offset ceil]
+  $upper setOrient [expr {[pin_edge $upper_master] eq "bottom" ? "R0" : "MX"}]
   $upper setLocation [expr {$core_ux - [$upper_master getWidth]}] $upper_y
   $upper setPlacementStatus FIRM
 
   set channel_lx [expr {$core_ux - max([$lower_master getWidth], [$upper_master getWidth])}]
-  lappend placed [list $lower $upper $channel_lx $channel_ly $upper_y]
-  set y [snap_up [expr {$upper_y + [$upper_master getHeight] + round($back_gap_um * $micron)}] $core_ly $row_height]
+  return [list $lower $upper $channel_lx $channel_ly $upper_y]
 }
+
+set placed {}
+set y $core_ly
+foreach pair $south_pairs {
+  set lower_height [[[find_macro $block [lindex $pair 0]] getMaster] getHeight]
+  set entry [place_pair $pair [on_grid [expr {$y + $lower_height}] $pin_offset ceil] $channel $pin_offset]
+  lappend placed $entry
+  set upper [lindex $entry 1]
+  set y [expr {[[$upper getBBox] yMax] + round($back_gap_um * $micron)}]
+}
+
+# The north pair is placed from the top: its upper macro as high as the grid
+# allows, and its lower macro one channel below.
+set upper_name [lindex $north_pair 1]
+set upper_height [[[find_macro $block $upper_name] getMaster] getHeight]
+set upper_y [on_grid [expr {$core_uy - $upper_height}] -$pin_offset floor]
+set north_channel [expr {round($north_channel_um * $micron)}]
+set channel_ly [on_grid [expr {$upper_y - $north_channel}] $pin_offset floor]
+lappend placed [place_pair $north_pair $channel_ly $north_channel $pin_offset]
 
 # KEEP-OUTS
 # A hard halo on the west side and across each pair of backs keeps cells off
@@ -90,13 +126,13 @@ foreach entry $placed {
   set lower_box [$lower getBBox]
   set upper_box [$upper getBBox]
   if {[$lower_box yMin] > $core_ly} {
-    odb::dbBlockage_create $block [expr {[$lower_box xMin] - $halo}] [expr {[$lower_box yMin] - $halo}] \
+    odb::dbBlockage_create $block [expr {[$lower_box xMin] - $halo}] [expr {max($core_ly, [$lower_box yMin] - $halo)}] \
       $core_ux [$lower_box yMin]
   }
   odb::dbBlockage_create $block [expr {[$upper_box xMin] - $halo}] [$upper_box yMax] \
-    $core_ux [expr {[$upper_box yMax] + $halo}]
-  set channel [odb::dbBlockage_create $block $channel_lx $channel_ly $core_ux $channel_uy]
-  $channel setMaxDensity $channel_density
+    $core_ux [expr {min($core_uy, [$upper_box yMax] + $halo)}]
+  set channel_blockage [odb::dbBlockage_create $block $channel_lx $channel_ly $core_ux $channel_uy]
+  $channel_blockage setMaxDensity $channel_density
 }
 
 # PINS AND SCAN

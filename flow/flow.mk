@@ -13,7 +13,7 @@ SYNTH_INPUTS = flow/config.mk $(PDW_FILE_LIST) $(shell cat $(PDW_FILE_LIST) 2>/d
   constraints/flow.sdc $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl \
   flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+PLACE_INPUTS = flow/place.mk flow/pin_registers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CHECK_SDCS = constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 CHECK_INPUTS = flow/check_place.tcl $(CHECK_SDCS)
 
@@ -27,7 +27,7 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place timing check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan place timing check-floorplan check-floorplan-cases route-probe FORCE
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/check.done
@@ -91,9 +91,15 @@ check-floorplan-cases: $(FLOW_STAMPS)/check.done
 	done
 	@echo "Every bad floorplan case was rejected."
 
+# Global routing of the placed design, as a first look at congestion.
+route-probe: $(FLOW_STAMPS)/check.done
+	$(ORFS) run RUN_SCRIPT=scripts/route_probe.tcl RUN_LOG_NAME_STEM=3_route_probe
+
 # CLOCK TREE, ROUTING AND FINISHING
-# These stages run on more threads than the ones before them.
+# These stages run on more threads than the ones before them, and detailed
+# routing, which runs alone, on more again.
 ROUTE_CORES = 8
+DETAIL_ROUTE_CORES = 12
 ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) PDW_FILE_LIST=$(PDW_FILE_LIST)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pdw/base
@@ -135,7 +141,7 @@ $(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash $(FLOW_STAMPS
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route.done
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/route.done

@@ -7,4 +7,9 @@ foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 
+# SRAM READ REGISTERS
+foreach register $::pin_registers {
+  $register setPlacementStatus PLACED
+}
+
 source flow/scan_stitch.tcl

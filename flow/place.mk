@@ -4,6 +4,7 @@
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = flow/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export SETUP_SLACK_MARGIN = 0.0

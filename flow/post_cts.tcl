@@ -84,6 +84,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Slew and load are repaired first. Clock gates sit near the roots of their
+# trees, and after the tree one stream FIFO gate was fed by a 0.1 pF wire from
+# a nor4_1, 2.6 ns of slew over the kit's 2.5 ns limit and 1 ns of setup loss.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 # TARGETS
 set utilization_range {50.0 58.0}
 set halo_um 10.0
-set channel_range_um {78.0 90.0}
+set channel_range_um {78.0 100.0}
 set west_pitch_range_um {4.5 5.5}
 set west_layer Metal3
 set south_layer Metal2

@@ -1,0 +1,62 @@
+# SRAM READ REGISTERS
+# Each register that captures an SRAM output is placed in the channel in
+# front of its pin and held there through global placement. The 512-word
+# reads leave under 1 ns for the wire, and a register placed by wire length
+# alone stood beyond the facing macro, where its read data crossed the macro
+# with no vertical routing track left (runs record, first clock tree and
+# global route). The registers are released after global placement, and the
+# detailed placer legalizes them where they stand.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set inset $row_height
+set core [$block getCoreArea]
+
+# The cells from an SRAM output to the register that captures it: the
+# register alone, or up to two gates of its enable mux, each with a fanout of
+# one, and the register. Empty when no such register exists.
+proc capture_chain {iterm depth} {
+  set sinks {}
+  foreach sink [[$iterm getNet] getITerms] {
+    if {![$sink isOutputSignal]} { lappend sinks $sink }
+  }
+  if {[llength $sinks] != 1} { return {} }
+  set sink [lindex $sinks 0]
+  set cell [$sink getInst]
+  if {[[$cell getMaster] isSequential]} {
+    return [expr {[[$sink getMTerm] getName] eq "D" ? [list $cell] : {}}]
+  }
+  if {$depth == 0 || [[$cell getMaster] isBlock]} { return {} }
+  foreach output [$cell getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set rest [capture_chain $output [expr {$depth - 1}]]
+      return [expr {[llength $rest] ? [linsert $rest 0 $cell] : {}}]
+    }
+  }
+  return {}
+}
+
+set ::pin_registers {}
+set registers 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set box [$sram getBBox]
+  set faces_north [expr {[$sram getOrient] eq "MX"}]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set chain [capture_chain $iterm 2]
+    if {!$found || ![llength $chain]} continue
+    set step [expr {($registers % 3) * $row_height}]
+    set y [expr {$faces_north ? [$box yMax] + $inset + $step : [$box yMin] - $inset - $row_height - $step}]
+    foreach cell $chain {
+      set width [[$cell getMaster] getWidth]
+      set x [expr {max([$box xMin], min($pin_x - $width / 2, [$core xMax] - $width))}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      lappend ::pin_registers $cell
+    }
+    incr registers
+  }
+}
+utl::info FLW 941 "Held $registers SRAM read registers and [expr {[llength $::pin_registers] - $registers}] gates before them in the channels for global placement."

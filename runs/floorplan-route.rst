@@ -1,0 +1,92 @@
+Floorplan for global routing
+============================
+
+The first global route overflowed along the SRAM column (runs record, first
+clock tree and global route). These runs judge floorplan changes by a global
+route of the placed database with the flow's layer adjustments and three
+congestion rounds (the commands of ``scripts/route_probe.tcl``), on the RTL
+of commit ``d932ad1``.
+
+Pin edges on the routing grid
+-----------------------------
+
+The previous record blamed pin edges that fall deep inside a routing cell.
+The floorplan script now puts every pin edge 1 um past a 7.2 um cell
+boundary, and the route guides confirm cells of 7.2 um from the die origin.
+The overflow grew instead::
+
+  Metal2  5,069   Metal3  368   Metal4  18,678   Metal5  279
+  Total  24,394   (7,702 of the 10,403 overflowing cells have zero capacity)
+
+A map of the congestion report in 100 um squares put almost all of it over
+the SRAMs themselves, where Metal2 to Metal4 are blocked and no vertical track
+is left, and in the 740 um logic corridor beside the history pair
+(y = 1,100 to 1,650 um). The nets over the SRAMs were read data, for example
+``u_matcher.u_hist_ram1.read_data[*]`` crossing ``u_hist_ram0``, and
+``u_queue.u_queue_ram1.read_data[*]`` crossing ``u_queue_ram2``. A count of
+placed instances by module showed the matcher's tracks spread from y = 600 um
+to the north core edge, across the corridor.
+
+History pair against the north edge
+-----------------------------------
+
+The history pair was moved to the north core edge, which leaves 670 um of
+full-width logic between the interval SRAM and the history pair for the
+matcher. On the same netlist::
+
+  Metal2  3,300   Metal3  124   Metal4  4,718   Metal5  80
+  Total   8,222   (8,143 of them in cells with zero capacity)
+
+The logic field no longer overflows. What is left lies over the SRAMs: read
+data nets whose capture registers the placer put beyond the facing macro or
+past the macro's back, because wire length ignores the blocked layers.
+
+Read registers at their pins
+----------------------------
+
+The architecture places each read register at the macro's pin edge, and the
+512-word reads leave under 1 ns for the wire, so the registers that capture
+SRAM outputs are now held in the channel in front of their pins during global
+placement (``flow/pin_registers.tcl``), together with the two gates of the
+queue's capture enable (319 registers and 254 gates). Three rounds then left
+6,308, nearly all of it over the history pair. After the clock tree the
+flow's global route (30 rounds, then 30 more with the clock rules dropped)
+came down to 40 and stopped::
+
+  [ERROR GRT-0116] Global routing finished with congestion.
+  Metal2 2   Metal3 7   Metal4 4   Metal5 27
+
+Each of the 40 cells is one track over, and all but three lie in the mouth of
+the history channel. A count of the nets that must leave that channel west
+(127 write-data nets, 128 snapshot outputs, address, enables and clocks, about
+274) against its horizontal tracks (200 each on Metal3 and Metal5 in 84.4 um,
+270 after the layer adjustments, less the straps and the grid's vias) shows
+the mouth over full. The other channels carry about 160 nets.
+
+History channel widened
+-----------------------
+
+The history channel was widened to 98.8 um (the nearest width on the routing
+grid above 95 um), and Metal3 in every channel and 20 um beyond its mouth was
+given an adjustment of 0.15 in place of 0.5. The flow's global route came to
+34 cells of overflow after 30 rounds, again at the mouth of the history
+channel and of the second queue channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow after 3 rounds, placed database
+     - Overflow at the end of the flow's global route
+   * - column stacked from the south, pin edges aligned
+     - 24,394
+     - not run
+   * - history pair at the north edge
+     - 8,222
+     - not run
+   * - read registers held at their pins
+     - 6,308
+     - 40
+   * - history channel 98.8 um, Metal3 adjustment 0.15 in the channels
+     - not run
+     - 34
