@@ -70,7 +70,16 @@ The history channel was widened to 98.8 um (the nearest width on the routing
 grid above 95 um), and Metal3 in every channel and 20 um beyond its mouth was
 given an adjustment of 0.15 in place of 0.5. The flow's global route came to
 34 cells of overflow after 30 rounds, again at the mouth of the history
-channel and of the second queue channel.
+channel and of the second queue channel::
+
+  Metal2 1   Metal3 6   Metal4 2   Metal5 25   Total 34
+
+Two further settings made it worse: adjustments of 0.05 on Metal3 and Metal5
+in the channels and 60 um beyond, with 60 rounds, left 1,765 (narrow history
+channel) and 1,327 (wide) after 30 and 50 rounds, and both runs were stopped.
+The route with 34 cells over is kept (``-allow_congestion``), since each cell
+is one track over and the detailed router is not bound by cell capacities.
+Whether it routes them clean is the next run's result.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Setup slack is at the slow corner with placement parasitics and ideal
-clocks. Hold, overflow and DRC need the clock tree and routing, which no
-landed run has reached yet.
+Setup slack is at the slow corner, with placement parasitics and ideal clocks
+before the tree and with propagated clocks after it. Overflow is the global
+router's total at the end of its rounds.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +71,30 @@ landed run has reached yet.
      - 12,882 after 3 iterations
      - not routed
      -
+   * - floorplan probes (floorplan-route)
+     - ``d932ad1`` + work
+     - placement, three rounds of global routing
+     -
+     -
+     -
+     - 24,394, then 8,222 and 6,308
+     - not routed
+     - core 3.48 mm2
+   * - read registers at their pins (floorplan-route)
+     - ``d932ad1`` + work
+     - clock tree, global route failed
+     - +0.442 / -0.110 after the tree
+     - -0.214
+     - +0.030 ns (fast)
+     - 40 (GRT-0116)
+     - not routed
+     - core 3.48 mm2
+   * - history channel 98.8 um (floorplan-route)
+     - ``90a58ac``
+     - clock tree, global route
+     - +0.378 / +0.004 after the tree
+     - 0
+     - +0.030 ns (fast)
+     - 34
+     - not routed
+     - core 3.48 mm2
