@@ -79,7 +79,17 @@ in the channels and 60 um beyond, with 60 rounds, left 1,765 (narrow history
 channel) and 1,327 (wide) after 30 and 50 rounds, and both runs were stopped.
 The route with 34 cells over is kept (``-allow_congestion``), since each cell
 is one track over and the detailed router is not bound by cell capacities.
-Whether it routes them clean is the next run's result.
+Two steps of the stock global-route script then stood in the way. Its timing
+repair reroutes the congested nets incrementally, and that call had not ended
+after 30 minutes, so it was stopped; timing is met after the tree, and the
+hook now skips the repair. Its last incremental route, after power recovery,
+stops on any overflow::
+
+  global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The hook gives the incremental calls the same allowance. Whether the detailed
+router takes the 34 cells clean is the next run's result.
 
 .. list-table::
    :header-rows: 1
