@@ -15,10 +15,10 @@ closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Placed layout](runs/layout.png)
 
-*Placed database of commit `729f7ab` (`make place`, then `make picture`):
-east column of eight SRAMs in facing pairs, logic field on the west. The
-current floorplan moves the history pair to the north core edge (runs record,
-floorplan for global routing).*
+*Placed database of commit `90a58ac` (`make place`, then `make picture`):
+eight SRAMs in facing pairs on the east edge, three pairs from the south and
+the history pair against the north edge, with the read registers in the
+channels and the logic field on the west and between the pairs.*
 
 ## Status
 
