@@ -98,3 +98,12 @@ router's total at the end of its rounds.
      - 34
      - not routed
      - core 3.48 mm2
+   * - overflow kept, repair at global route skipped (floorplan-route)
+     - ``462555d``
+     - global route and antenna repair; detailed routing not completed
+     - +0.378 / +0.004 after the tree
+     - 0
+     - +0.030 ns (fast)
+     - 34, kept
+     - not routed
+     - core 3.48 mm2

@@ -23,17 +23,20 @@ channels and the logic field on the west and between the pairs.*
 ## Status
 
 **Not signed off.** The design goes through placement, clock trees and global
-routing; detailed routing, the GDS and the whole `signoff` run have not
-completed yet. RTL is frozen at commit `b5b8969`: no RTL file has changed
-since, and a change now needs a reason from a report, a review or a failing
-test. `TRACKS` is 8, the value nearest the cell estimate at the first
-synthesis (runs record, synthesis and tracks). The floorplan was reworked for
-routing: the history pair stands against the north core edge with a 98.8 um
-channel, the SRAM pin edges sit 1 um past a routing cell boundary, and the
-registers that capture SRAM read data are held at their pins through global
-placement. The flow's global route then ends with 34 cells one track over,
-all at channel mouths (runs record, floorplan for global routing). Every open
-item stands in `signoff/pending` with its figure and cause.
+routing; detailed routing, the GDS and the whole `signoff` run have not been
+made. RTL is frozen at commit `b5b8969`: no RTL file has changed since, and a
+change now needs a reason from a report, a review or a failing test. `TRACKS`
+is 8, the value nearest the cell estimate at the first synthesis (runs record,
+synthesis and tracks). The floorplan was reworked for routing: the history
+pair stands against the north core edge with a 98.8 um channel, the SRAM pin
+edges sit 1 um past a routing cell boundary, and the registers that capture
+SRAM read data are held at their pins through global placement. The flow's
+global route ends with 34 cells one track over, all at channel mouths, and
+keeps that route for the detailed router (runs record, floorplan for global
+routing). The netlist after the clock tree passes the sign-off checks
+`equiv`, `rtl`, `structure`, `size`, `crossings` and `gatesim`, run alone on
+that netlist. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 The outline that 53% starting utilization gives, from the synthesized netlist
 with every register at its scan twin's size, is a core of 1,523.52 x
@@ -52,7 +55,8 @@ them again.
 | Starting utilization | 53% | 53.8% | `make check-floorplan`, `90a58ac` | met |
 | Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | placed run, `90a58ac` | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | flow settings and grid held by `make check-floorplan` | `90a58ac` | met in settings; routing not complete |
-| Global routing | no overflow | 34 cells one track over after 30 rounds | global route, `90a58ac` | open |
+| Global routing | no overflow | 34 cells one track over after 30 rounds, kept for the detailed router | global route, `462555d` | open |
+| Logic checks on the netlist after the clock tree | pass | `equiv` 6 of 6, `rtl` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 18 of 18 | `signoff run --only` on the tree's database of `90a58ac`, `rtl` after the reset fix of `eb8a21a`; `gatesim` on an earlier tree of the same floorplan work | met on those netlists; final netlist open |
 | Skew within each domain | 0.6 ns | clk_env 0.25, clk_pri 0.55, hclk 0.21 ns (slow corner, placement parasitics) | clock report on the tree of the earlier floorplan, `d932ad1` + work | met on that tree; routed figures open |
 | Insertion delay, pin through controller | 2.7 ns | max clk_env 2.31, clk_pri 2.99, hclk 1.11 ns (same run) | same | open: clk_pri 0.29 ns over |
 | Static IR drop per rail | 3% | not measured | | open |
