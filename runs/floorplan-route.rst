@@ -88,8 +88,20 @@ stops on any overflow::
   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
   [ERROR GRT-0116] Global routing finished with congestion.
 
-The hook gives the incremental calls the same allowance. Whether the detailed
-router takes the 34 cells clean is the next run's result.
+The hook gives the incremental calls the same allowance. With both changes
+the stock steps passed, and the antenna repair in the hook then inserted 276
+diodes::
+
+  [INFO GRT-0015] Inserted 276 diodes.
+
+Its incremental route of the changed nets, again with the 34 cells over, had
+not ended after 25 minutes, the same behaviour as the stopped timing repair.
+The run was stopped there, so detailed routing, fill, the GDS and the whole
+sign-off run are still to come. Every incremental global route on this
+design is slow while overflow remains, so the next run should first take the
+last 34 cells out (wider mouths for the history and second queue channels, or
+fewer Metal5 straps across them), or move the antenna repair after detailed
+routing.
 
 .. list-table::
    :header-rows: 1
