@@ -32,8 +32,9 @@ pair stands against the north core edge with a 98.8 um channel, the SRAM pin
 edges sit 1 um past a routing cell boundary, and the registers that capture
 SRAM read data are held at their pins through global placement. The flow's
 global route ends with 34 cells one track over, all at channel mouths, and
-keeps that route for the detailed router (runs record, floorplan for global
-routing). The netlist after the clock tree passes the sign-off checks
+keeps that route for the detailed router; the antenna repair's incremental
+route then stalled on that overflow, and the run stopped before detailed
+routing (runs record, floorplan for global routing). The netlist after the clock tree passes the sign-off checks
 `equiv`, `rtl`, `structure`, `size`, `crossings` and `gatesim`, run alone on
 that netlist. Every open item stands in `signoff/pending` with its figure and
 cause.
