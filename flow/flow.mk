@@ -107,7 +107,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 
 CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
-DETAIL_ROUTE_INPUTS = flow/detail_route.tcl
+DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
 .PHONY: cts global-route route finish clock-report pin-order

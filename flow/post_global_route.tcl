@@ -1,9 +1,6 @@
 # ANTENNAS
-# Diodes go in against a 30% margin on the ratio, so that the detours of the
-# detailed router do not break the rule again.
-repair_antennas -iterations 5 -ratio_margin 30
-global_connect
-check_placement -verbose
+# Only reported here: the repair runs after detailed routing
+# (flow/post_detail_route.tcl).
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # TIMING

@@ -17,7 +17,9 @@ export PDW_FLOW_SDC = constraints/flow.sdc
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
-# The stock repair runs without a ratio margin, so the hook repairs instead.
+# Antennas are repaired on the detailed route's real wires, not on the global
+# route: with the kept overflow, the incremental global route after the diodes
+# did not end (runs record, floorplan for global routing).
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
@@ -25,6 +27,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # placed before detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route.tcl
+# The stock repair after detailed routing cannot place diodes between the fill
+# cells, so the hook takes the fill out around each round.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl
+export PDW_ANTENNA_ROUNDS = 3
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = flow/finish.tcl
