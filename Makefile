@@ -59,6 +59,6 @@ ci:
 
 # FULL SIGN-OFF
 # The routed design, the own checks on its netlist, and the whole sign-off run.
-signoff: finish check-floorplan clock-report pin-order
+signoff: finish check-floorplan clock-report pin-order views
 	$(MAKE) --no-print-directory own-checks TESTS_PLACED_DB=$(FLOW_RESULTS)/6_final.odb TESTS_WORK=build/tests/final
 	$(SIGNOFF) -j $(SIGNOFF_CORES)

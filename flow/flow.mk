@@ -110,7 +110,7 @@ GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timi
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
-.PHONY: cts global-route route finish clock-report pin-order
+.PHONY: cts global-route route finish clock-report pin-order views
 cts: $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
@@ -164,3 +164,16 @@ clock-report: $(FLOW_STAMPS)/finish.done
 
 pin-order: $(FLOW_STAMPS)/finish.done
 	$(ORFS) run RUN_SCRIPT=scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pin_order
+
+# HAND-OFF VIEWS
+# A Liberty model per corner, each in a session of its own, and the abstract
+# and netlist from the typical session, into build/views.
+VIEWS_DIR = build/views
+views: $(FLOW_STAMPS)/finish.done pin-order
+	for corner in slow typ fast; do \
+	  $(ORFS) run RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner \
+	    PDW_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/pdw.gds
+	cp $(FLOW_REPORTS)/west_pins.tsv $(VIEWS_DIR)/
+

@@ -112,11 +112,12 @@ other flow runs shared the machine; the 20-minute aim is not met.
 | `make route-probe` | three rounds of global routing on the placed design, to judge a floorplan |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock trees, routing, fill and GDS |
 | `make clock-report`, `make pin-order` | insertion and skew per domain and corner, and the west-edge pin order as built |
+| `make views` | hand-off views in `build/views`: Liberty models at the slow, typical and fast corners (functional mode, extracted parasitics), the abstract LEF, netlist, GDS and west-edge pin table |
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
 | `make picture` | `runs/layout.png` from the placed database |
-| `make signoff` | the routed design, the floorplan check, clock report, pin order and own checks on the final netlist, then the whole sign-off run |
+| `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, then the whole sign-off run |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt by
 `make` from committed files.
