@@ -1,8 +1,10 @@
 # ROUTING RESOURCES
 # Metal2 carries most of the pin access and Metal3 the west pin field, so the
-# global router leaves more of their tracks free for the detailed router.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# global router leaves some of their tracks free for the detailed router. With
+# 0.65 and 0.5 here, 34 cells stayed over and 1,295 nets took detours of over
+# 300 um; with 0.45 and 0.3 none stayed over and 731 did.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -31,17 +33,11 @@ foreach lower $macros {
 }
 
 # ROUNDS
-# After 30 rounds about 35 cells stay one track over, all at channel mouths,
-# and further rounds raised the overflow again. The route is kept, and the
-# detailed router, which is not bound by the cell capacities, takes the rest.
+# The allowance keeps a route that ends with cells over, for the detailed
+# router, which is not bound by the cell capacities, and the stock script's
+# incremental routes get it too.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
-# Timing is met after the tree, and the stock repair at this stage reroutes
-# the congested nets again, which took over 25 minutes, so it is skipped.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
-
-# The stock script's later incremental routes stop on the kept overflow
-# (GRT-0116), so they are given the same allowance.
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
