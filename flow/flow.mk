@@ -108,12 +108,14 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
+ECO_INPUTS = flow/eco.tcl flow/global_route.tcl flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
-.PHONY: cts global-route route finish clock-report pin-order views
+.PHONY: cts global-route route eco finish clock-report pin-order views
 cts: $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 finish: $(FLOW_STAMPS)/finish.done
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/check.hash FORCE
@@ -125,8 +127,11 @@ $(FLOW_STAMPS)/global_route.hash: $(FLOW_STAMPS)/cts.hash FORCE
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/global_route.hash FORCE
 	$(call stage_hash,$(FLOW_STAMPS)/global_route.hash $(DETAIL_ROUTE_INPUTS))
 
-$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/route.hash FORCE
-	$(call stage_hash,$(FLOW_STAMPS)/route.hash $(FINISH_INPUTS))
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/route.hash $(ECO_INPUTS))
+
+$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/eco.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/eco.hash $(FINISH_INPUTS))
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/check.done
 	$(ORFS_ROUTE) clean_cts
@@ -144,7 +149,16 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 	$(ORFS_ROUTE) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/route.done
+# Timing is repaired on the extracted routed design, and only the touched nets
+# are routed again. The stage starts from the filled route each time and
+# leaves its result where the finishing stage reads it.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(ORFS_ROUTE) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/eco.done
 	$(ORFS_ROUTE) clean_finish
 	$(ORFS_ROUTE) do-finish
 	$(ORFS_ROUTE) do-gds
