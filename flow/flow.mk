@@ -130,8 +130,8 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/global_route.hash FORCE
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
 	$(call stage_hash,$(FLOW_STAMPS)/route.hash $(ECO_INPUTS))
 
-$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/eco.hash FORCE
-	$(call stage_hash,$(FLOW_STAMPS)/eco.hash $(FINISH_INPUTS))
+$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/route.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/route.hash $(FINISH_INPUTS))
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/check.done
 	$(ORFS_ROUTE) clean_cts
@@ -149,16 +149,15 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 	$(ORFS_ROUTE) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Timing is repaired on the extracted routed design, and only the touched nets
-# are routed again. The stage starts from the filled route each time and
-# leaves its result where the finishing stage reads it.
+# Timing repair on the extracted routed design, into 5_4_eco.odb. Finishing
+# does not read it yet: its detailed route stops on non-orthogonal wires
+# (DRT-1010) left in the database (runs record, detailed routing).
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
 	$(ORFS_ROUTE) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/route.done
 	$(ORFS_ROUTE) clean_finish
 	$(ORFS_ROUTE) do-finish
 	$(ORFS_ROUTE) do-gds
