@@ -195,8 +195,9 @@ A write to a read-only register in a writable region is ignored with OKAY,
 except where the register says that a write clears it.
 
 ``hrdata`` is valid in the last data-phase cycle of a read. After a write it
-is 0 for a transfer to the ``clk_env`` or ``clk_pri`` regions, and it keeps the
-last read data for a transfer to the ``hclk`` registers.
+is 0 for a transfer to the ``clk_env`` or ``clk_pri`` regions. A write to the
+``hclk`` registers leaves it unchanged, so it holds the data of the last read,
+or the 0 of a crossing write that came after that read.
 
 Register map
 ------------

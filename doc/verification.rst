@@ -54,9 +54,10 @@ counts a full queue while ``clk_pri`` is stopped.
 * Every AHB transfer must show ``HREADYOUT`` low in its first data-phase
   cycle, and an ERROR must take its two cycles.
 * After every write that ends with OKAY, ``hrdata`` must be 0 for the
-  ``clk_env`` and ``clk_pri`` regions and must hold the last read data for
-  the ``hclk`` registers. The second rule is checked only when no ERROR,
-  ``hresetn`` or write to another region came after that read.
+  ``clk_env`` and ``clk_pri`` regions and must keep its value for the
+  ``hclk`` registers. That value is the data of the last read, or 0 when a
+  write to another region came after that read. The second rule is checked
+  only when no ERROR or ``hresetn`` came after that read.
 * Counters, track status, window registers, both histories and
   ``PRI_HIST_COUNT`` are read back and compared with the model. Wherever a
   run checks a track's state, the whole ``TRK_STATUS`` word is compared
@@ -145,7 +146,8 @@ Runs
        and three queue backlogs built while ``clk_pri`` is stopped, in which
        an acquisition lock read, the advances of two tracks and an anomaly
        meet in the matcher (lock and window read back, one missing-pulse
-       strobe with the earlier deadline)
+       strobe with the earlier deadline, the anomaly timed from a misfit
+       queued just before it)
      - first review, finding 3; second review, case 5
    * - ``stream``
      - full queue with ``clk_pri`` stopped (four descriptors dropped,
@@ -154,7 +156,9 @@ Runs
        lost counters, pulses queued 48 units before their tracks' deadlines
        while ``clk_pri`` is stopped and the front end runs far past them
        (each track still takes its pulse), 48 pulses on the last units of
-       their windows with ``clk_pri`` running
+       their windows with ``clk_pri`` running, 12 pulses on the last units
+       of track 6's windows written while ``clk_pri`` is stopped around the
+       write (see below)
      - second review, case 2
    * - ``ahb``
      - reset values, read and write with unlisted bits, read-only registers,
@@ -162,6 +166,9 @@ Runs
        addresses, tracks at or above ``TRACKS`` and writes to the histories,
        a bank flip on a disabled track, ``hrdata`` after a stagger write and
        after an ``hclk`` register write that follow a track register read,
+       ``hrdata`` after ``hclk`` register writes that follow a write to the
+       ``clk_env`` region and to the ``clk_pri`` region, and the ``hclk``
+       registers read back after those writes,
        stagger SRAM, interval history, descriptor history with the word 0
        snapshot across an overwrite of the entry and words 1 to 3 read
        through another entry's address
@@ -216,6 +223,36 @@ domain sees a clipped pulse.
   gave exactly two pulses.
 * No other output may move while the functional clocks are gated.
 
+Queue writes while clk_pri is stopped
+-------------------------------------
+
+The front end's watermark crosses with one synchronizer stage more than the
+queue's write pointer, so it is never seen ahead of a descriptor written
+before it. With both clocks running, a queue write and the first watermark
+after it always reach ``clk_pri`` in different cycles. When ``clk_pri`` stops
+across the write, both wait at the synchronizers and cross together after the
+restart. The matcher then holds a watermark later than the queued pulse
+before that pulse is the head, and it must not judge the pulse's deadline
+against it.
+
+The ``stream`` run places 12 pulses on the last units of track 6's windows
+(interval 19,200 units, half-width 256) and stops the clocks around each
+queue write:
+
+* ``clk_env`` stops while ``clk_pri`` gives eight edges, and then ``clk_pri``
+  stops while ``clk_env`` runs, so the watermark handshake comes to rest in
+  one of its two halves.
+* ``clk_pri`` then gives four edges, the last 0.5 to 5.7 ns before the write
+  edge, and stops again until six or seven ``clk_env`` cycles after the
+  write.
+
+In one half the acknowledge falls on the last of the four edges, and the
+front end sends a watermark newer than the pulse while ``clk_pri`` is
+stopped. Every pulse must match track 6, and ``TRK_MISSES`` must stay 0. The
+pins do not show which half a pulse met, so the case relies on the number of
+pulses. A temporary probe on the matcher, not part of the bench, showed six
+of the twelve pulses meeting it in our last run.
+
 Figures
 -------
 
@@ -255,11 +292,82 @@ the specification states.
    earliest head cycle, with the write placed at the stated 14 ``clk_env``
    cycles. The figure is the worst number of ``clk_pri`` edges from that
    cycle to the anomaly strobe at the pins, over all anomalies of the run.
-   The true latency is smaller by the unknown read and head-register cycles.
-   The ``anomaly`` and ``missing`` runs fail any anomaly whose bound exceeds
-   8, except the backlog cases of the ``anomaly`` run. There an advance is
-   pending when the anomaly becomes the head, and the bound can pass 8 while
-   the latency is within the limit, so those anomalies are not timed.
+   The true latency is smaller by the unknown read and head-register cycles,
+   about four. The ``anomaly`` and ``missing`` runs fail any anomaly whose
+   bound exceeds 8, except the backlog cases of the ``anomaly`` run.
+
+   In the backlog cases an advance is pending when the anomaly becomes the
+   head, and the bound from the queue write reaches 10 while the latency is
+   within the limit. These anomalies are timed from a second anomaly instead.
+   A misfit (a pulse inside track 0's window with the wrong frequency) is
+   queued directly before the anomaly. No deadline lies before it, so it
+   leaves exactly three cycles after it becomes the head, as the block
+   specification states. The matcher takes at most one descriptor every two
+   cycles, so the anomaly becomes the head at least two cycles after the
+   misfit did. Its latency is therefore at most its strobe edge less the
+   misfit's strobe edge plus one, and the run fails when that exceeds 8. The
+   last run gave 5, 6 and 5 cycles. The bound rests on the misfit taking
+   exactly its three cycles. A misfit that left late would shorten the
+   anomaly's bound by the same amount, and the pins cannot show this.
+
+hrdata after hclk writes
+------------------------
+
+A check written from the earlier interface sentence ("keeps the last read
+data for a transfer to the ``hclk`` registers") failed in the ``ahb`` run.
+After a read of ``ID`` (50445701) and an OKAY write to ``FE_HIGH_OFFSET``, the
+writes to ``ID_TRACKS`` and ``RESET_STATUS`` that follow return ``hrdata`` 0.
+The same happens after a read of ``TRK_WMAX`` (00001234) and a stagger write,
+for the writes to ``ID`` and ``RESET_STATUS``. The RTL holds the 0 that the
+crossing write left. AHB-Lite gives ``hrdata`` no meaning in a write data
+phase, so the sentence was made exact in the direction of the frozen RTL: a
+write to the ``hclk`` registers holds the value that ``hrdata`` had. The bench
+now checks that value, including the 0 after a crossing write.
+
+The earlier reading stays in the bench behind ``+hrdata_last_read`` and is a
+listed miss. It is not one of the sign-off runs. With it, ``test=ahb`` ends
+with ``BENCH FAIL 4 errors``.
+
+Mutants
+-------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+Its last run on this bench (``signoff run --only lock,design,bench,mutants``)
+caught 30 of 30 and 18 of 20. Mutants 104 and 110 are caught by the
+``stream`` run, in the case of queue writes while ``clk_pri`` is stopped.
+Both let the matcher judge a deadline while the queue holds a descriptor that
+is not yet the head, 104 for every track and 110 for track 6 alone.
+
+Two mutants survive. Neither changes anything that the specifications make
+visible at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no test can catch it
+   * - 96
+     - ``snapshot_load`` in ``pdw_history`` stuck at 1
+     - The snapshot register then copies the descriptor history SRAM's output
+       in every cycle instead of only in the cycle after a word 0 read. That
+       output changes only when the SRAM is read (a write does not pass its
+       data to the output), and the only reads are word 0 reads, after each
+       of which both designs load the same word. From the first word 0 read
+       on, the snapshot is the same in every cycle. Before it, the snapshot is
+       unknown in both designs, and the specifications give no value for
+       words 1 to 3 then.
+   * - 99
+     - ``lock_slot`` in ``pdw_acquisition`` loaded in every state except
+       DECIDE, instead of in DECIDE alone
+     - ``lock_slot`` is the slot of the single bit of the scan's new
+       candidate mask, and it is used in LOCK_READ and when the scan ends.
+       The mutant loads it from the same mask in the last SCAN cycle and
+       again in every state after DECIDE. The scan leaves SCAN only in a
+       cycle in which no read result is taken, so the mask does not change
+       in that cycle or in DECIDE, and every use sees the same slot. The
+       mutant is equivalent, and the check's proof did not settle it.
 
 Open points
 -----------
@@ -271,10 +379,8 @@ Open points
   handshake with margin.
 * The order of an AHB write to the active stagger bank against a matcher
   read is free, and the bench does not exercise it.
-* The interface specification gives ``hrdata`` after an ``hclk`` register
-  write as the last read data, but does not say whether a write to another
-  region in between (which leaves 0) counts. The bench does not check that
-  case, nor ``hrdata`` after an ERROR or ``hresetn``.
+* The interface specification does not give ``hrdata`` after an ERROR or
+  ``hresetn``, so the bench does not check it.
 * What words 1 to 3 of the descriptor history return after ``rst_pri_n``, or
   after a word 0 read that ended in ERROR, is not specified, so the bench
   does not read them then.

@@ -423,8 +423,13 @@ module pdw_tb;
   longint       ahb_done = 0;
   logic [31:0]  ahb_result_data;
   bit           ahb_result_error;
-  logic [31:0]  last_read_data;
-  bit           last_read_known = 0;   // cleared by hresetn, an ERROR or a crossing write
+  logic [31:0]  last_read_data;        // value that HRDATA holds through hclk register writes
+  bit           last_read_known = 0;   // cleared by hresetn or an ERROR
+  bit           hrdata_last_read;      // earlier reading: crossing writes leave the read data
+
+  // With +hrdata_last_read, a crossing write does not count as the held value. That is a
+  // literal reading of an earlier interface sentence, which the RTL fails (listed miss).
+  initial hrdata_last_read = $test$plusargs("hrdata_last_read");
 
   always @(negedge hresetn) last_read_known = 0;
 
@@ -432,7 +437,7 @@ module pdw_tb;
   function automatic void check_write_data(logic [31:0] address);
     if (address[15:0] < 16'h1000) begin
       if (last_read_known && hrdata !== last_read_data)
-        fail($sformatf("AHB write %h: HRDATA %h, last read data %h", address, hrdata, last_read_data));
+        fail($sformatf("AHB write %h: HRDATA %h, held value %h", address, hrdata, last_read_data));
     end else if (hrdata !== 32'h0) begin
       fail($sformatf("AHB write %h: HRDATA %h, expected 0", address, hrdata));
     end
@@ -489,12 +494,14 @@ module pdw_tb;
       if (request.kind == AHB_CHECK && !error && (hrdata & request.mask) !== (request.data & request.mask))
         fail($sformatf("AHB read %h = %h, expected %h (mask %h)", request.address, hrdata, request.data, request.mask));
       if (!error && write) check_write_data(request.address);
-      // An hclk register write after a crossing write may show 0 or the read data before it,
-      // because the interface specification does not say which, so it is not checked.
-      if (error || (write && request.address[15:0] >= 16'h1000)) begin
+      // A crossing write leaves HRDATA at 0, and hclk register writes then hold that 0.
+      if (error) begin
         last_read_known = 0;
       end else if (!write) begin
         last_read_data = hrdata;
+        last_read_known = 1;
+      end else if (request.address[15:0] >= 16'h1000 && !hrdata_last_read) begin
+        last_read_data = 32'h0;
         last_read_known = 1;
       end
       if (!error && write) model_write(request.address, request.data);
@@ -1433,16 +1440,21 @@ module pdw_tb;
   endtask
 
   // With clk_pri stopped, the queue takes the first and the locking candidate of track 6,
-  // a few pulses that no track takes, and then a pulse past the deadlines of tracks 0 and 1
-  // that lies in track 5's window with the wrong frequency. On restart the acquisition scan,
-  // the two advances and the anomaly meet in the matcher.
+  // a few pulses that no track takes, a misfit inside track 0's window, and then a pulse past
+  // the deadlines of tracks 0 and 1 that lies in track 5's window with the wrong frequency.
+  // On restart the acquisition scan, the two advances and the anomaly meet in the matcher.
+  // The misfit is an anomaly with no advance pending, so it leaves exactly three cycles after
+  // it became the head, and the next head comes two cycles after it at the earliest. Its strobe
+  // therefore bounds the last anomaly's head cycle from the pins.
   task automatic test_backlog_meetings(int length, int fillers);
     longint unsigned pattern [$];
     longint unsigned deadlines [2];
     longint unsigned anomaly_time;
+    longint unsigned misfit_time;
     longint base;
     longint candidate;
     longint strobes_before;
+    longint anomalies_before;
 
     for (int i = 0; i < 2; i++)
       setup_track(i, '{64000}, 2048, 0, 'hFFFFF, 1000 + 2000 * i - 500, 1000 + 2000 * i + 500);
@@ -1462,20 +1474,38 @@ module pdw_tb;
     pri_pause();
     candidate = sample_for_time(time_wrap(mm.low_edge[0] - 1024)) - 24 * fillers;
     anomaly_time = time_wrap(mm.low_edge[5] + mm.half_width[5]);
+    misfit_time = time_wrap(mm.low_edge[0] + 512);
+    for (int i = 0; i < 2; i++)
+      if (time_later(misfit_time, deadlines[i])) fail("stimulus: misfit behind a deadline");
     pulse_at(candidate - 600, 12, 'h4000, 13000);
     pulse_at(candidate, 12, 'h4000, 13000);
-    for (int f = 0; f < fillers; f++) pulse_at(candidate + 24 * (f + 1), 8, 'h4000, 20000);
+    for (int f = 0; f < fillers - 1; f++) pulse_at(candidate + 24 * (f + 1), 8, 'h4000, 20000);
+    pulse_at_time(misfit_time, 12, 20000);
     pulse_at_time(anomaly_time, 12, 20000);
     idle_cycles(16);
     while (stim.cycle_queue.size() > 0) @(posedge clk_env);
     while (commit_queue.size() > 0) @(posedge clk_env);
     wait_env(4);
     strobes_before = missing_seen.size();
+    anomalies_before = anomaly_seen.size();
     pri_resume();
     drain();
 
+    // the last anomaly against the specified bound, from the misfit's strobe
+    if (anomaly_seen.size() != anomalies_before + 2 || anomaly_seen[anomalies_before].time_value != misfit_time
+        || anomaly_seen[anomalies_before + 1].time_value != anomaly_time) begin
+      fail("backlog: the misfit and the anomaly did not both leave, in order");
+    end else begin
+      longint bound;
+      bound = anomaly_seen[anomalies_before + 1].edge_index - (anomaly_seen[anomalies_before].edge_index - 3 + 2);
+      note($sformatf("backlog anomaly at most %0d clk_pri cycles after it became the head (%0d from its queue write)",
+                     bound, anomaly_seen[anomalies_before + 1].edge_index - head_bound[anomaly_time]));
+      if (bound > 8) fail($sformatf("backlog anomaly %010h left up to %0d clk_pri cycles after it became the head", anomaly_time, bound));
+    end
+
     // lock from the delayed read, one strobe for the step with the earliest deadline
-    if (mm.anomalies.size() == 0 || mm.anomalies[$] != anomaly_time) fail("model: no anomaly behind the backlog");
+    if (mm.anomalies.size() < 2 || mm.anomalies[$ - 1] != misfit_time || mm.anomalies[$] != anomaly_time)
+      fail("model: no misfit and anomaly behind the backlog");
     expect_state(6, 2, 1);
     if (status_known(6)) begin
       ahb_check(track_address(6, 'h20), mm.low_edge[6][31:0]);
@@ -1702,6 +1732,21 @@ module pdw_tb;
     ahb_check(track_address(last, 'h10), 32'h1234_8765);
     ahb_write(32'h0004, 32'hFFFF_FFFF);
     ahb_write(32'h0000, 32'h0);
+
+    // HRDATA after hclk register writes that follow a write to each crossing region
+    ahb_check(32'h0000, 32'h5044_5701);
+    ahb_write(32'h1004, 32'h800);
+    ahb_write(32'h0008, 32'h0);
+    ahb_write(32'h0004, 32'hFFFF_FFFF);
+    ahb_check(track_address(0, 'h0C), 32'h0000_1234);
+    ahb_write(32'h4000, 32'h0);
+    ahb_write(32'h0000, 32'hFFFF_FFFF);
+    ahb_write(track_address(last, 'h08), 32'h000F_FFFF);
+    ahb_write(32'h1018, 32'h0);
+    ahb_write(32'h0004, 32'h0);
+    ahb_check(32'h0004, 32'h0);
+    ahb_check(32'h0000, 32'h5044_5701);
+    ahb_check(32'h0008, 32'(tracks));
 
     // stagger SRAM
     for (int w = 0; w < 16; w++) begin
@@ -2255,6 +2300,55 @@ module pdw_tb;
     ahb_check(track_address(0, 'h18), 0);
   endtask
 
+  // Pulses on the last units of track 6's windows, each written to the queue while clk_pri is
+  // stopped. Before each write, clk_env stops while clk_pri runs, and then clk_pri stops while
+  // clk_env runs, so the watermark handshake rests in one of its two halves. clk_pri then gives
+  // four edges that end just before the write and stops again until six or seven cycles after
+  // it. In one half this lets a watermark newer than the pulse cross in the same cycles as the
+  // write. The queue holds the pulse, so that watermark must not pass the deadline before the
+  // pulse is taken.
+  task automatic test_stopped_writes();
+    longint base;
+    int pulses;
+    pulses = 12;
+
+    setup_track(6, '{19200}, 256, 0, 'hFFFFF, 12500, 13500);
+    base = next_sample() + 64;
+    pulse_at(base, 12, 'h4000, 13000);
+    pulse_at(base + 600, 12, 'h4000, 13000);
+    drain(20);
+    expect_state(6, 2);
+    ahb_write(track_address(6, 'h1C), 32'h0);
+    for (int p = 0; p < pulses; p++) begin
+      longint write_edge;
+      realtime write_at;
+      pulse_at_time(time_wrap(mm.deadline(6) - 16 - 32 * (p % 5)), 12, 13000);
+      while (commit_queue.size() == 0) @(negedge clk_env);
+      write_edge = commit_queue[$].write_edge;
+
+      // settle the handshake: clk_env stopped, then clk_pri stopped
+      env_edge_limit = env_edges;
+      wait_pri(8);
+      paused_occupancy = 0;
+      pri_paused = 1;
+      pri_edge_limit = pri_edges;
+      env_edge_limit = NO_LIMIT;
+
+      // four clk_pri edges, the last 0.5 to 5.7 ns before the write edge
+      while (env_edges < write_edge - 5) @(negedge clk_env);
+      write_at = $realtime + 4.5 * env_period;
+      #(write_at - $realtime - 3 * PRI_PERIOD - 0.5 - 1.3 * (p % 5));
+      pri_edge_limit = pri_edges + 4;
+      wait_env(11);
+      pri_resume();
+      drain(20);
+    end
+    if (mm.match_count[6] != pulses || mm.miss_count[6] != 0) fail("model: pulses written while clk_pri stopped did not all match");
+    ahb_write(track_address(6, 'h00), 32'h0);
+    ahb_check(track_address(6, 'h1C), pulses);
+    ahb_check(track_address(6, 'h18), 0);
+  endtask
+
   // MAIN
   initial begin
     realtime period;
@@ -2337,8 +2431,8 @@ module pdw_tb;
     wait (bench_ready);
     if (test_name == "anomaly") begin
       test_anomaly();
-      // The pin bound counts read and head-register cycles that the pins can't show, so with
-      // an advance pending it can pass 8 while the latency is within the limit. Not timed.
+      // The pin bound from the queue write counts read and head-register cycles that the pins
+      // can't show. The backlog cases are timed from the misfit's strobe instead.
       latency_strict = 0;
       test_backlog_meetings(2, 2);
       test_backlog_meetings(2, 4);
@@ -2352,6 +2446,7 @@ module pdw_tb;
     if (test_name == "stream") begin
       test_stream();
       test_backlog();
+      test_stopped_writes();
       test_done = 1;
     end
   end
