@@ -46,7 +46,7 @@ chain-timing-fault: place
 	grep -q "CHAIN FAIL" build/flow/logs/ihp-sg13g2/pdw/base/3_chain_fault.log
 
 # LAYOUT PICTURE
-PDW_IMAGE_DB ?= $(PLACED_DB)
+PDW_IMAGE_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 picture:
 	QT_QPA_PLATFORM=offscreen PDW_IMAGE_DB=$(PDW_IMAGE_DB) openroad -no_init -exit scripts/layout_image.tcl

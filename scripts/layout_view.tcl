@@ -4,6 +4,10 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 
+# Fill cells and the Metal1 rails cover the routed core at this scale
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/Metal1" visible false
+
 # Straps hide the cells at this scale
 gui::set_display_controls "Layers/Metal5" visible false
 gui::set_display_controls "Layers/TopMetal1" visible false
