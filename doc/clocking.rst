@@ -246,5 +246,7 @@ OCV derate. SRAM pins are listed apart from the registers.
   clk_pri setup miss (-2.0 ns) belongs to the matcher logic of this RTL, not
   to the tree.
 
-The routed figures are still open, because global routing of this run
-overflowed along the SRAM column and the run stopped there.
+On the routed design (runs record, clock tree) with extracted parasitics the
+skew is within 0.6 ns in every domain at both corners (clk_pri 0.567 ns at
+the slow corner), and clk_pri insertion is 2.713 ns, 0.013 ns over the
+limit.

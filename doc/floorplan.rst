@@ -98,7 +98,7 @@ Metal3 and Metal5, 270 after the global router's layer adjustments and fewer
 where the grid's straps and vias cross it, and its mouth stayed over full.
 The history channel is therefore 98.8 um, the next width on the routing grid,
 and the global router leaves Metal3 in every channel and 20 um beyond its
-mouth an adjustment of 0.15 in place of 0.5.
+mouth an adjustment of 0.15 in place of 0.3.
 
 The logic field is 811 um wide beside the queue SRAMs, 1,097 um beside the
 stagger and interval SRAMs and 729 um beside the history SRAMs, each after a

@@ -90,6 +90,17 @@ Constraints and views
 
 The constraints for each mode are ``constraints/func.sdc``,
 ``constraints/shift.sdc`` and ``constraints/capture.sdc``. Port budgets count
-from the mean clock arrival at the port registers. The hand-off views (GDS,
-LEF abstract, Liberty timing models per corner, netlist, SPEF) are built by
-``make`` from the routed database. They are not built yet.
+from the mean clock arrival at the port registers. ``make views`` writes the
+hand-off views from the routed database into ``build/views``:
+
+* ``pdw_slow.lib``, ``pdw_typ.lib`` and ``pdw_fast.lib``, timing models of
+  the functional mode with the flow's extracted parasitics, each written in a
+  session with its corner alone, without port drive (the integrating design
+  gives its own),
+* ``pdw.lef``, the abstract, and ``pdw.v``, the netlist,
+* ``pdw.gds`` and ``west_pins.tsv``, the west-edge pin order as built.
+
+The views were last built from the routed design of commit ``e053691``, whose
+timing is not closed (``signoff/pending``), so they are not for sign-off at
+the top yet. The SPEF of the final design is written by the flow
+(``6_final.spef``) and by the sign-off run.

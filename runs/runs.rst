@@ -107,3 +107,30 @@ router's total at the end of its rounds.
      - 34, kept
      - not routed
      - core 3.48 mm2
+   * - first detailed route (route)
+     - ``c69e3d4``
+     - GDS; whole sign-off run
+     - -0.298 / -5.387 extracted, before repair
+     - -3,045
+     - -0.413 ns (fast)
+     - 34, kept
+     - detailed route 0 violations, antenna 0 after 440 diodes
+     - 2.07 mm2 of cells and SRAMs, 60% of the core
+   * - clock tree trials (clock-tree)
+     - ``c69e3d4`` + work
+     - clock tree
+     - +0.653 / +0.013 at best (pin moved)
+     -
+     -
+     -
+     - not routed
+     - none taken
+   * - more tracks, repair at global route (route)
+     - ``e053691``
+     - GDS; whole sign-off run
+     - +0.621 / -0.632 extracted (flow), -1.208 at sign-off
+     - -5.7 (flow)
+     - -0.153 ns (slow), -0.134 ns (fast)
+     - 0
+     - detailed route 0 violations, antenna 0 after 717 diodes
+     - 2.08 mm2, 60%
