@@ -170,10 +170,9 @@ the final netlist too. The open items:
      - fails. The ``wells`` deck reports one NW.b1 error, a 1.6 um strip
        from x = 830 to 1,534 um at y = 234.75 um, between the NWell of the
        last standard-cell row in the channel of the first queue pair and the
-       NWell of ``u_queue_ram1`` above it. Six other decks report no error. Two
-       (``extra0`` and ``extra4``, latch-up and well rules in flat mode) had
-       run for over 80 minutes and not ended when the session ended, as on
-       the first route's GDS
+       NWell of ``u_queue_ram1`` above it. Seven other decks report no error,
+       ``extra0`` after 7,304 s. ``extra4`` (latch-up rules in flat mode) had
+       run for over two hours and not ended when the session ended
 
 Passed: lock, design, size, bench (15 of 15), structure, coverage, equiv,
 crossings, placement, antenna, parasitics, corners, grid, constrained,

@@ -30,7 +30,7 @@ violation, and the GDS passes LVS. The whole `signoff run` on it (commit
 the slew and load limits miss on nets that the repair at global route did not
 see, because the repair after routing stops on DRT-1010 and is not in the
 flow yet. DRC found one NW.b1 error, a 1.6 um NWell gap between the last
-standard-cell row of a channel and the SRAM above it, and two of its decks
+standard-cell row of a channel and the SRAM above it, and its latch-up deck
 had not ended when the session ended. clk_pri insertion is 2.713 ns against 2.7 on the routed design,
 while skew is within 0.6 ns in every domain. RTL is frozen at commit
 `b5b8969`: no RTL file has changed since, and a change now needs a reason
@@ -66,7 +66,7 @@ the same outline.
 | Skew within each domain | 0.6 ns | clk_env 0.361, clk_pri 0.567, hclk 0.040 ns (slow); 0.240, 0.412, 0.030 ns (fast) | `make clock-report` on the routed design, `e053691` | met |
 | Insertion delay, pin through controller | 2.7 ns | max clk_env 2.082, clk_pri 2.713, hclk 0.773 ns (slow) | same | open: clk_pri 0.013 ns over |
 | Static IR drop per rail | 3% | VDD 0.10%, VSS 0.09% (static, fed at the 20 TopMetal1 pin shapes of each rail) | whole `signoff run`, `e053691` | met |
-| DRC and LVS | clean, no waiver | DRC: one NW.b1 error under `u_queue_ram1`, and two decks not finished when the session ended; LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `e053691` | LVS met; DRC open |
+| DRC and LVS | clean, no waiver | DRC: one NW.b1 error under `u_queue_ram1`, and one deck (latch-up) not finished when the session ended; LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `e053691` | LVS met; DRC open |
 | West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `e053691` | met |
 | Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed netlist | `make own-checks` on `6_final.odb`, `e053691` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist | same | met |
