@@ -111,6 +111,15 @@ set north_channel [expr {round($north_channel_um * $micron)}]
 set channel_ly [on_grid [expr {$upper_y - $north_channel}] $pin_offset floor]
 lappend placed [place_pair $north_pair $channel_ly $north_channel $pin_offset]
 
+# ROWS AT THE MACRO EDGES
+# A standard-cell row whose edge lies under 3 um from an SRAM edge leaves its
+# NWell closer than the kit's NW.b1 (1.8 um between NWell regions of different
+# nets) to the SRAM's own NWell, which reaches 0.225 um past the SRAM's
+# outline. Such rows are cut. With the rows cut at the outline alone, the last
+# row under u_queue_ram1 ended 1.6 um short of the SRAM's NWell (runs record,
+# detailed routing). Rows are cut on the west edges as before.
+cut_rows -halo_width_x 0 -halo_width_y 3.0
+
 # KEEP-OUTS
 # A hard halo on the west side and across each pair of backs keeps cells off
 # the macro edges. The channels get a partial blockage, so that they take the
