@@ -1,21 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(PDW_ECO_IN) 5_1_grt.sdc
 source flow/global_route.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed wires are extracted, so that repair sees the detours of the
-# congested channel mouths, which the placement estimates do not.
-proc extract_and_report {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  set ::timing_table_file $::env(REPORTS_DIR)/5_4_timing_$name.txt
-  uplevel #0 source flow/timing_table.tcl
-}
-extract_and_report before
+# Read from the extraction of flow/eco_extract.tcl, which matches sign-off's.
+set base [file rootname $::env(PDW_ECO_SPEF)]
+read_spef -corner slow ${base}_slow.spef
+read_spef -corner fast ${base}_fast.spef
+# TEST STROBES
+# In shift the tester strobes every output on tck, from the register nearest
+# the mean tck arrival (constraints/shift.sdc). The flow SDC gives only the
+# scan outputs that strobe. hrdata, launched from the hclk tree about 0.8 ns
+# before the mean, missed output hold in shift at sign-off by 0.19 ns, so the
+# strobe's hold check is added here for the repair to see.
+source /opt/signoff/sdc.tcl
+set strobe [at_mean_arrival tck]
+set_output_delay {*}$strobe -min 0.0 -add_delay \
+  [get_ports -quiet {hreadyout hresp hrdata[*] dsc_valid dsc_data[*] dsc_track[*] trg_missing trg_anomaly trg_time[*]}]
+
+set ::timing_table_file $::env(REPORTS_DIR)/5_4_timing_$::env(PDW_ECO_NAME).txt
+source flow/timing_table.tcl
 
 # SNAPSHOT
 set cells_before [dict create]
@@ -81,15 +87,11 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 985 "ECO: [dict size $touched] nets to route again."
 
-# ROUTE
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$::all_args
-source flow/post_detail_route.tcl
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-extract_and_report after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# GLOBAL ROUTE
+# The detailed route runs in a session of its own (flow/eco_route.tcl). In
+# this session the detailed router would take the global router's pin
+# connections from memory, and at pins off the track grid (block ports,
+# SRAM pins) those are not orthogonal: it stopped with DRT-1010 on nets that
+# the repair had not touched (runs record, repair after routing).
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(PDW_ECO_NAME).rpt
+orfs_write_db $::env(RESULTS_DIR)/$::env(PDW_ECO_NAME)_grt.odb

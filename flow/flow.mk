@@ -108,7 +108,8 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
-ECO_INPUTS = flow/eco.tcl flow/global_route.tcl flow/post_detail_route.tcl flow/timing_table.tcl
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
+  flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
 .PHONY: cts global-route route eco finish clock-report pin-order views
@@ -130,8 +131,8 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/global_route.hash FORCE
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
 	$(call stage_hash,$(FLOW_STAMPS)/route.hash $(ECO_INPUTS))
 
-$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/route.hash FORCE
-	$(call stage_hash,$(FLOW_STAMPS)/route.hash $(FINISH_INPUTS))
+$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/eco.hash FORCE
+	$(call stage_hash,$(FLOW_STAMPS)/eco.hash $(FINISH_INPUTS))
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/check.done
 	$(ORFS_ROUTE) clean_cts
@@ -149,15 +150,27 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 	$(ORFS_ROUTE) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Timing repair on the extracted routed design, into 5_4_eco.odb. Finishing
-# does not read it yet: its detailed route stops on non-orthogonal wires
-# (DRT-1010) left in the database (runs record, detailed routing).
+# Timing repair on the routed design, with parasitics extracted as sign-off
+# extracts them: extraction, repair and global route, detailed route, and a
+# second extraction for the report, each in a session of its own. Finishing
+# reads the repaired route as 5_route.odb.
+ECO_RUN = $(ORFS_ROUTE) run PDW_ECO_NAME=5_4_eco
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb
-	$(ORFS_ROUTE) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_4_eco*.spef $(FLOW_RESULTS)/5_route.odb
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  PDW_ECO_DB=$(abspath $(FLOW_RESULTS))/5_3_fillcell.odb PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_before.spef
+	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  PDW_ECO_IN=5_3_fillcell.odb PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_before.spef
+	$(ECO_RUN) NUM_CORES=$(DETAIL_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
+	  PDW_ECO_DB=$(abspath $(FLOW_RESULTS))/5_4_eco.odb PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_after.spef
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	  PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_after.spef
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/eco.done
 	$(ORFS_ROUTE) clean_finish
 	$(ORFS_ROUTE) do-finish
 	$(ORFS_ROUTE) do-gds
