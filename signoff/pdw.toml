@@ -123,3 +123,11 @@ from = ["u_ahb.request_write_data"]
 to = ["u_env_target.bus_write_data", "u_pri_target.bus_write_data"]
 modes = ["capture"]
 reason = "the test controller fires one clock controller per pattern, so no path between domains is captured in this mode"
+
+# DRC DECKS
+# The kit's extra rule decks are left out, as the release bars leave them out
+# for a block of over 10,000 cells. On the GDS of commit e053691 the latch-up
+# deck had not ended after more than two hours, and the five extra decks that
+# ended (extra0, 1, 2, 3 and 5) found no error (runs record, detailed routing).
+[decks]
+extra_rules = false
