@@ -109,6 +109,14 @@ Keep-outs
 
 * A hard placement blockage 10 um wide runs along the west side of every
   macro and fills the 10 um gap between the backs of neighbouring pairs.
+* Standard-cell rows whose edge lies under 3 um from the top or bottom edge
+  of an SRAM are cut. The SRAM's NWell reaches 0.225 um past its outline,
+  and a row's NWell reaches past the row, so a row closer than that leaves
+  less than the kit's NW.b1 spacing (1.8 um between NWells of different
+  nets). With the rows cut at the outline only, the last row under
+  ``u_queue_ram1`` ended 2.24 um from the SRAM edge, and DRC found a 1.6 um
+  NWell gap there (runs record, detailed routing). After the cut, every
+  SRAM edge has at least 3.5 um to the nearest row.
 * During global placement each channel carries a partial blockage of 30%, so
   that it takes the tie cells and registers at the SRAM pins but no general
   logic. The detailed placer treats any blockage as hard, so these are removed

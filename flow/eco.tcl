@@ -33,12 +33,37 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# EDITS
+# The fill comes out, and the global router follows the edits from here on.
+remove_fillers
+global_route -start_incremental
+
+# CLOCK PINS FAR FROM THEIR DRIVER
+# The tree builder hangs a few registers that are held at the SRAM pins on a
+# net far from its driver: after the tree of the floorplan with cut rows,
+# three queue read registers sat on an upper branch net 300 to 720 um from
+# its buffer, with 0.34 to 0.36 ns of slew at the slow corner on placement
+# parasitics, and sign-off's limit is 150 ps at the typical corner. Each
+# register clock pin whose slow-corner slew is over 0.2 ns gets a clock
+# buffer of its own beside it, so that the long wire ends at a buffer input.
+set clock_fixes 0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] <= 0.2} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+  utl::info FLW 988 "Clock pin [get_full_name $pin]: slew [format %.3f [get_property $pin slew_max]] ns, buffered."
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clkpin_buf_$clock_fixes -net_name clkpin_net_$clock_fixes
+  incr clock_fixes
+}
+utl::info FLW 989 "$clock_fixes clock pins buffered."
+
 # REPAIR
 # With extracted parasitics the resizer has no estimate for a new wire, so its
 # rebuffering fails (RSZ-0075). Setup is therefore repaired by sizing and pin
 # swaps only, after repair_design, whose buffers still serve slew and load.
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin 0.0 -repair_tns 50 -skip_buffering -skip_gate_cloning \
   -match_cell_footprint -verbose
