@@ -46,6 +46,8 @@ global_route -start_incremental
 # parasitics, and sign-off's limit is 150 ps at the typical corner. Each
 # register clock pin whose slow-corner slew is over 0.2 ns gets a clock
 # buffer of its own beside it, so that the long wire ends at a buffer input.
+# SRAM clock pins are included: the history SRAMs' clock pins were 0.02 ns
+# over their Liberty slew limit at sign-off.
 set clock_fixes 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
   if {[get_property $pin slew_max] <= 0.2} continue
@@ -60,14 +62,100 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
 }
 utl::info FLW 989 "$clock_fixes clock pins buffered."
 
-# REPAIR
-# With extracted parasitics the resizer has no estimate for a new wire, so its
-# rebuffering fails (RSZ-0075). Setup is therefore repaired by sizing and pin
-# swaps only, after repair_design, whose buffers still serve slew and load.
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+# SLEW AND LOAD
+# The resizer cannot place a buffer well on a net that has only extracted
+# parasitics, since it has no route for it: in a trial its repair_design and
+# hold repair put 115 buffers at the drivers, whose new nets then carried up
+# to 0.40 pF, and the extracted result read -2.814 ns where it had read
+# -1.208 (runs record, repair after routing). Buffers are therefore placed by
+# rule, from the timer's own list of pins over a slew or load limit at any
+# corner: a pin that drives gets a buffer beside it that takes its whole net,
+# so that the long wire hangs on a strong output; a load pin gets a buffer
+# beside it, so that the long wire ends at a buffer input.
+proc limit_violations {} {
+  set file [file join $::env(OBJECTS_DIR) eco_limits.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+proc pin_location {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}] \
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]]
+}
+
+proc on_clock_net {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_clock]} { return 1 }
+  }
+  return 0
+}
+
+set driver_fixes 0
+set load_fixes 0
+foreach name [limit_violations] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [on_clock_net $net]} continue
+  if {[get_property $pin direction] eq "output"} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -location [pin_location $pin] \
+      -buffer_name eco_drive_$driver_fixes -net_name eco_drive_net_$driver_fixes
+    incr driver_fixes
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [pin_location $pin] \
+      -buffer_name eco_load_$load_fixes -net_name eco_load_net_$load_fixes
+    incr load_fixes
+  }
+}
+utl::info FLW 990 "Slew and load: $driver_fixes buffers at drivers, $load_fixes at loads."
+
+# HOLD
+# A hold miss gets a delay cell beside its endpoint, for the same reason; at
+# an output port the delay goes before the port's output buffer. Endpoints
+# whose setup slack at the slow corner would not take the delay are left.
+set hold_ends {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.03 \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_ends [get_full_name [get_property $path endpoint]]
+  }
+}
+set hold_fixes 0
+foreach name [lsort -unique $hold_ends] {
+  if {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+    set pin [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$pin eq ""} continue
+    set pin [lindex [get_pins -quiet -of_objects [$pin instance] -filter "direction==input"] 0]
+    if {$pin eq ""} continue
+  } else {
+    set pin [get_pins $name]
+  }
+  set setup_path [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0]
+  set setup [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack]}]
+  if {$setup < 0.8} {
+    utl::info FLW 991 "Hold at [get_full_name $pin] left: setup slack [format %.3f $setup] ns."
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -location [pin_location $pin] \
+    -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes
+  incr hold_fixes
+}
+utl::info FLW 992 "Hold: $hold_fixes delay cells."
+
+# SETUP
+# Setup is repaired by sizing and pin swaps, which keep every wire.
 repair_timing -setup -setup_margin 0.0 -repair_tns 50 -skip_buffering -skip_gate_cloning \
   -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
 
 # LEGALIZE
 # Unchanged cells are locked, so that only new and resized cells move and

@@ -119,8 +119,7 @@ machine; the 20-minute aim is not met.
 | `make coverage`, `make function` | coverage alone, and every function check that CI runs |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
 | `make route-probe` | three rounds of global routing on the placed design, to judge a floorplan |
-| `make cts`, `make global-route`, `make route`, `make finish` | clock trees, global route with its repair, detailed route with the antenna rounds, fill and GDS |
-| `make eco` | timing repair on the extracted route, into `5_4_eco.odb` (stops with DRT-1010; finishing does not read it) |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | clock trees, global route with its repair, detailed route with the antenna rounds and fill, the repair after routing on parasitics extracted and scaled per corner as sign-off does, then the GDS |
 | `make clock-report`, `make pin-order` | insertion and skew per domain and corner, and the west-edge pin order as built |
 | `make views` | hand-off views in `build/views`: Liberty models at the slow, typical and fast corners (functional mode, extracted parasitics), the abstract LEF, netlist, GDS and west-edge pin table |
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
