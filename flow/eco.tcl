@@ -46,12 +46,14 @@ global_route -start_incremental
 # parasitics, and sign-off's limit is 150 ps at the typical corner. Each
 # register clock pin whose slow-corner slew is over 0.2 ns gets a clock
 # buffer of its own beside it, so that the long wire ends at a buffer input.
-# SRAM clock pins are included: the history SRAMs' clock pins were 0.02 ns
-# over their Liberty slew limit at sign-off.
+# SRAM clock pins are left: buffered in a trial, the history SRAMs' clocks
+# came 0.41 ns later through the new buffer at the end of a 0.38 pF leaf net,
+# and hold at their data inputs fell to -0.33 ns at the fast corner.
 set clock_fixes 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
   if {[get_property $pin slew_max] <= 0.2} continue
   set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
@@ -86,6 +88,7 @@ proc limit_violations {} {
 
 proc pin_location {pin} {
   set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}] \
@@ -99,6 +102,23 @@ proc on_clock_net {net} {
   return 0
 }
 
+# Weak drivers on failing setup paths: an output with over 0.6 ns of slew at
+# the slow corner on one of the 300 worst failing endpoints' paths. In the
+# trial route the worst path spent 2.8 ns in three single-drive gates
+# (a221oi_1, o21ai_1) that drove 0.04 to 0.07 pF of routed wire, and the
+# library has no stronger size of them. Each gets a buffer beside it too.
+set weak [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+    -group_path_count 300 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] < 0.6} continue
+    dict set weak [get_full_name $pin] 1
+  }
+}
+
 set driver_fixes 0
 set load_fixes 0
 foreach name [limit_violations] {
@@ -107,6 +127,7 @@ foreach name [limit_violations] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [on_clock_net $net]} continue
   if {[get_property $pin direction] eq "output"} {
+    dict unset weak $name
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -location [pin_location $pin] \
       -buffer_name eco_drive_$driver_fixes -net_name eco_drive_net_$driver_fixes
     incr driver_fixes
@@ -117,6 +138,16 @@ foreach name [limit_violations] {
   }
 }
 utl::info FLW 990 "Slew and load: $driver_fixes buffers at drivers, $load_fixes at loads."
+set weak_fixes 0
+foreach name [dict keys $weak] {
+  set pin [get_pins $name]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [on_clock_net $net]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location [pin_location $pin] \
+    -buffer_name eco_weak_$weak_fixes -net_name eco_weak_net_$weak_fixes
+  incr weak_fixes
+}
+utl::info FLW 993 "Setup: $weak_fixes buffers after weak drivers."
 
 # HOLD
 # A hold miss gets a delay cell beside its endpoint, for the same reason; at
