@@ -13,4 +13,7 @@ set_output_delay {*}$strobe -min 0.0 -add_delay \
 set ::timing_table_file $::env(REPORTS_DIR)/5_4_timing_$::env(PDW_ECO_NAME)_after.txt
 source flow/timing_table.tcl
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/$::env(PDW_ECO_NAME)_electrical.rpt
-utl::info FLW 986 "[exec grep -c VIOLATED $::env(REPORTS_DIR)/$::env(PDW_ECO_NAME)_electrical.rpt] slew and load violations after the repair."
+set stream [open $::env(REPORTS_DIR)/$::env(PDW_ECO_NAME)_electrical.rpt]
+set violations [regexp -all {\(VIOLATED\)} [read $stream]]
+close $stream
+utl::info FLW 986 "$violations slew and load violations after the repair."

@@ -108,7 +108,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
+ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
   flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
@@ -152,21 +152,28 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 
 # Timing repair on the routed design, with parasitics extracted as sign-off
 # extracts them: extraction, repair and global route, detailed route, and a
-# second extraction for the report, each in a session of its own. Finishing
-# reads the repaired route as 5_route.odb.
-ECO_RUN = $(ORFS_ROUTE) run PDW_ECO_NAME=5_4_eco
+# second extraction for the report, each in a session of its own, for each
+# round of flow/eco.mk. Finishing reads the last round's route as 5_route.odb.
+include flow/eco.mk
+ECO_RUN = $(ORFS_ROUTE) run
+ECO_RESULTS = $(abspath $(FLOW_RESULTS))
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_4_eco*.spef $(FLOW_RESULTS)/5_route.odb
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  PDW_ECO_DB=$(abspath $(FLOW_RESULTS))/5_3_fillcell.odb PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_before.spef
-	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  PDW_ECO_IN=5_3_fillcell.odb PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_before.spef
-	$(ECO_RUN) NUM_CORES=$(DETAIL_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
-	  PDW_ECO_DB=$(abspath $(FLOW_RESULTS))/5_4_eco.odb PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_after.spef
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
-	  PDW_ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_after.spef
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco0_extract \
+	  PDW_ECO_DB=$(ECO_RESULTS)/5_3_fillcell.odb PDW_ECO_SPEF=$(ECO_RESULTS)/5_4_eco0_after.spef
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_4_eco0.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  before=5_4_eco$$((round - 1)); name=5_4_eco$$round; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$$name PDW_ECO_NAME=$$name \
+	    PDW_ECO_IN=$$before.odb PDW_ECO_SPEF=$(ECO_RESULTS)/$${before}_after.spef || exit 1; \
+	  $(ECO_RUN) NUM_CORES=$(DETAIL_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=$${name}_route \
+	    PDW_ECO_NAME=$$name || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${name}_extract \
+	    PDW_ECO_DB=$(ECO_RESULTS)/$$name.odb PDW_ECO_SPEF=$(ECO_RESULTS)/$${name}_after.spef || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=$${name}_report PDW_ECO_NAME=$$name \
+	    PDW_ECO_SPEF=$(ECO_RESULTS)/$${name}_after.spef || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/5_4_eco$(ECO_ROUNDS).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 
