@@ -95,6 +95,20 @@ proc pin_location {pin} {
     [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]]
 }
 
+# A buffer that cannot go in is reported and left out; on the routed
+# database of the floorplan with cut rows, insert_buffer once returned
+# TCL_CONTINUE from inside, which stopped the stage.
+proc eco_insert {args} {
+  set code [catch {insert_buffer {*}$args} message]
+  if {$code != 0} {
+    utl::warn FLW 994 "insert_buffer $args: code $code, $message"
+    incr ::eco_insert_failures
+    return 0
+  }
+  return 1
+}
+set ::eco_insert_failures 0
+
 proc on_clock_net {net} {
   foreach pin [get_pins -quiet -of_objects $net] {
     if {[get_property $pin is_clock]} { return 1 }
@@ -128,13 +142,11 @@ foreach name [limit_violations] {
   if {$net eq "" || [on_clock_net $net]} continue
   if {[get_property $pin direction] eq "output"} {
     dict unset weak $name
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -location [pin_location $pin] \
-      -buffer_name eco_drive_$driver_fixes -net_name eco_drive_net_$driver_fixes
-    incr driver_fixes
+    if {[eco_insert -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -location [pin_location $pin] \
+      -buffer_name eco_drive_$driver_fixes -net_name eco_drive_net_$driver_fixes]} { incr driver_fixes }
   } else {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [pin_location $pin] \
-      -buffer_name eco_load_$load_fixes -net_name eco_load_net_$load_fixes
-    incr load_fixes
+    if {[eco_insert -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [pin_location $pin] \
+      -buffer_name eco_load_$load_fixes -net_name eco_load_net_$load_fixes]} { incr load_fixes }
   }
 }
 utl::info FLW 990 "Slew and load: $driver_fixes buffers at drivers, $load_fixes at loads."
@@ -143,9 +155,8 @@ foreach name [dict keys $weak] {
   set pin [get_pins $name]
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [on_clock_net $net]} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location [pin_location $pin] \
-    -buffer_name eco_weak_$weak_fixes -net_name eco_weak_net_$weak_fixes
-  incr weak_fixes
+  if {[eco_insert -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location [pin_location $pin] \
+    -buffer_name eco_weak_$weak_fixes -net_name eco_weak_net_$weak_fixes]} { incr weak_fixes }
 }
 utl::info FLW 993 "Setup: $weak_fixes buffers after weak drivers."
 
@@ -177,11 +188,11 @@ foreach name [lsort -unique $hold_ends] {
     utl::info FLW 991 "Hold at [get_full_name $pin] left: setup slack [format %.3f $setup] ns."
     continue
   }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -location [pin_location $pin] \
-    -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes
-  incr hold_fixes
+  if {[eco_insert -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -location [pin_location $pin] \
+    -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes]} { incr hold_fixes }
 }
 utl::info FLW 992 "Hold: $hold_fixes delay cells."
+utl::info FLW 995 "$::eco_insert_failures buffers could not go in."
 
 # SETUP
 # Setup is repaired by sizing and pin swaps, which keep every wire.
