@@ -121,7 +121,7 @@ proc on_clock_net {net} {
 # trial route the worst path spent 2.8 ns in three single-drive gates
 # (a221oi_1, o21ai_1) that drove 0.04 to 0.07 pF of routed wire, and the
 # library has no stronger size of them. Each gets a buffer beside it too.
-set weak [dict create]
+set ::weak [dict create]
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     -group_path_count 300 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
@@ -129,29 +129,35 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     if {[get_property $pin direction] ne "output"} continue
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] < 0.6} continue
-    dict set weak [get_full_name $pin] 1
+    dict set ::weak [get_full_name $pin] 1
   }
 }
 
-set driver_fixes 0
-set load_fixes 0
-foreach name [limit_violations] {
+set ::driver_fixes 0
+set ::load_fixes 0
+proc fix_limit {name} {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
+  if {$pin eq ""} { return }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [on_clock_net $net]} continue
+  if {$net eq "" || [on_clock_net $net]} { return }
   if {[get_property $pin direction] eq "output"} {
-    dict unset weak $name
+    dict unset ::weak $name
     if {[eco_insert -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -location [pin_location $pin] \
-      -buffer_name eco_drive_$driver_fixes -net_name eco_drive_net_$driver_fixes]} { incr driver_fixes }
+      -buffer_name eco_drive_$::driver_fixes -net_name eco_drive_net_$::driver_fixes]} { incr ::driver_fixes }
   } else {
     if {[eco_insert -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [pin_location $pin] \
-      -buffer_name eco_load_$load_fixes -net_name eco_load_net_$load_fixes]} { incr load_fixes }
+      -buffer_name eco_load_$::load_fixes -net_name eco_load_net_$::load_fixes]} { incr ::load_fixes }
   }
 }
-utl::info FLW 990 "Slew and load: $driver_fixes buffers at drivers, $load_fixes at loads."
+foreach name [limit_violations] {
+  set code [catch {fix_limit $name} message]
+  if {$code != 0 && $code != 2} {
+    utl::warn FLW 996 "Limit fix at $name: code $code, $message, $::errorInfo"
+  }
+}
+utl::info FLW 990 "Slew and load: $::driver_fixes buffers at drivers, $::load_fixes at loads."
 set weak_fixes 0
-foreach name [dict keys $weak] {
+foreach name [dict keys $::weak] {
   set pin [get_pins $name]
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [on_clock_net $net]} continue
