@@ -86,10 +86,10 @@ proc limit_violations {} {
   return [lsort -unique $pins]
 }
 
+# The middle of the pin's own shapes, so that a buffer for an SRAM pin goes
+# beside that pin and not to the middle of the SRAM.
 proc pin_location {pin} {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}] \
     [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]]
