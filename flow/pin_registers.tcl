@@ -60,3 +60,20 @@ foreach sram [$block getInsts] {
   }
 }
 utl::info FLW 941 "Held $registers SRAM read registers and [expr {[llength $::pin_registers] - $registers}] gates before them in the channels for global placement."
+
+# FRONT-END CHAIN
+# The plan holds the hysteresis chain, from the compare registers and the
+# chain state to the pulse state machine's registers, to 3 ns at the slow
+# corner after placement (scripts/chain_timing.tcl). The flow's clk_env
+# period lets it take 7.27 ns, so nothing in placement kept it short, and the
+# placement of the floorplan with cut rows left it at 3.207 ns. A max delay
+# of 2.8 ns on those paths, in the flow's constraints only, makes them
+# critical for the timing-driven placer and the repairs. It tightens and
+# relaxes nothing in the sign-off modes.
+set envelope u_frontend.u_envelope
+set chain_starts [get_cells "$envelope.above_high* $envelope.above_low* $envelope.active* $envelope.hold*"]
+set chain_ends [get_cells "$envelope.active* $envelope.hold* $envelope.lead\$* $envelope.lead_lane* $envelope.trail_lane\[*"]
+if {![llength $chain_starts] || ![llength $chain_ends]} {
+  utl::error FLW 997 "Front-end chain registers not found."
+}
+set_max_delay 2.8 -from $chain_starts -to $chain_ends
