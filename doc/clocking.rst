@@ -246,7 +246,16 @@ OCV derate. SRAM pins are listed apart from the registers.
   clk_pri setup miss (-2.0 ns) belongs to the matcher logic of this RTL, not
   to the tree.
 
-On the routed design (runs record, clock tree) with extracted parasitics the
-skew is within 0.6 ns in every domain at both corners (clk_pri 0.567 ns at
-the slow corner), and clk_pri insertion is 2.713 ns, 0.013 ns over the
-limit.
+On the routed design of commit ``e053691`` (runs record, clock tree) with
+extracted parasitics the skew was within 0.6 ns in every domain at both
+corners (clk_pri 0.567 ns at the slow corner), and clk_pri insertion was
+2.713 ns, 0.013 ns over the limit.
+
+On the routed and repaired design of the run of commit ``06d6b63`` (runs
+record, repair after routing) clk_pri insertion is 2.838 ns and its skew
+0.745 ns at the slow corner, over both targets; clk_env (0.465 ns) and hclk
+(0.024 ns) stay within. The latest clk_pri sinks are queue read registers in
+the SRAM channels. The tree hung four of them on an upper branch net 300 to
+720 um from its buffer, and the repair gave each a clock buffer of its own,
+which meets the 150 ps clock-pin slew limit but adds to their arrival. Every
+clock pin now meets that limit at sign-off.
