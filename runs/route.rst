@@ -137,7 +137,10 @@ a trial pass in the stage that destroyed the wires of every net with such a
 step after the repair found none either, while the router stopped again on
 the same nets. The source of these segments was not found in this session.
 Finishing therefore reads the detailed route without this repair, and
-``make eco`` stands apart.
+``make eco`` stands apart. The cause was found later: in one session the detailed router
+takes the global router's in-memory pin connections, which are diagonal at
+off-grid pins; the repair's detailed route now runs in a session of its own
+(runs record, repair after routing).
 
 Whole sign-off run
 ------------------
