@@ -116,7 +116,10 @@ Keep-outs
   nets). With the rows cut at the outline only, the last row under
   ``u_queue_ram1`` ended 2.24 um from the SRAM edge, and DRC found a 1.6 um
   NWell gap there (runs record, detailed routing). After the cut, every
-  SRAM edge has at least 3.5 um to the nearest row.
+  SRAM edge has at least 3.5 um to the nearest row. Rows also stop 3 um
+  short of an SRAM's sides: with the cut in y alone, a row that ended at the
+  west edge of ``u_queue_ram1`` 1.85 um below it left 1.7 um between the
+  NWell corners (runs record, repair after routing).
 * During global placement each channel carries a partial blockage of 30%, so
   that it takes the tie cells and registers at the SRAM pins but no general
   logic. The detailed placer treats any blockage as hard, so these are removed

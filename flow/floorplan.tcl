@@ -117,8 +117,11 @@ lappend placed [place_pair $north_pair $channel_ly $north_channel $pin_offset]
 # nets) to the SRAM's own NWell, which reaches 0.225 um past the SRAM's
 # outline. Such rows are cut. With the rows cut at the outline alone, the last
 # row under u_queue_ram1 ended 1.6 um short of the SRAM's NWell (runs record,
-# detailed routing). Rows are cut on the west edges as before.
-cut_rows -halo_width_x 0 -halo_width_y 3.0
+# detailed routing). With the rows cut in y alone, a row that ended at an
+# SRAM's west edge 1.85 um below its bottom still left 1.7 um between NWell
+# corners there (runs record, repair after routing), so rows stop 3 um short
+# of the SRAM's sides too, where the 10 um keep-out holds no cell anyway.
+cut_rows -halo_width_x 3.0 -halo_width_y 3.0
 
 # KEEP-OUTS
 # A hard halo on the west side and across each pair of backs keeps cells off

@@ -205,3 +205,70 @@ sets a max delay of 2.8 ns on the chain's paths in the flow's constraints
 only; placed again from the same floorplan, the chain read 2.199 ns
 (``CHAIN PASS``). The route, repair and sign-off run of this record were
 placed before that change, so the next routed run places the design anew.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pdw.toml --record`` on the GDS of this route and its
+repair round (run of commit ``06d6b63``; 33 minutes with the extra DRC decks
+left out) ends::
+
+  SIGNOFF FAIL pdw (not signed off): 25 passed; failed: clocks, record;
+  open: drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+``clocks`` and ``record`` fail only on stale pending rows ("nothing fails
+under the pending row ...: remove the row"): every clock pin now meets the
+150 ps slew limit, and this run wrote ``runs/signoff.csv``. The rows are
+removed. Passed: lock, design, placement, bench (15 of 15), coverage, size,
+structure, antenna, grid, equiv, crossings (16 of 16), parasitics, corners,
+macros, constrained, exceptions, sdc, gatesim (18 of 18), power, routing,
+ir, mutants (survivors 96 and 99 as before), rtl, lvs (13 of 13) and goals.
+Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - 50 of 63 items. Setup -0.102 ns at 3 endpoints in func and capture
+       (``u_queue.head_data[6]`` to ``u_matcher.u_select.match_vector[6]``);
+       hold -0.251 ns at 5 endpoints at the slow corner
+       (``u_queue.head_data[115]`` to the data input of ``u_hist_ram1``) and
+       -0.207 ns at 10 at the fast corner (``capture_data[50]`` into the scan
+       input of ``capture_data[49]``, whose clock pin the repair buffered);
+       shift output hold on ``hrdata`` -0.090 ns at 34 ports (fast)
+   * - ``electrical``
+     - 18 of 28 items. Four outputs 6 to 30 fF over 300 fF, four SRAM pins up
+       to 0.042 ns over their slew limit at the fast corner (the history
+       SRAMs' clock pins and the interval SRAM's ``A_BIST_CLK``), and
+       ``scan_in[7]`` meets logic with no port buffer
+   * - ``drc``
+     - 3 of 5 items. 7,039 NW.b markers (0.62 um, same net): gaps of one to
+       four sites between cells with no fill cell. The repair's routing
+       session took the fill out after its antenna round and placed it anew,
+       and the new placement placed none (``DPL-0001 Placed 0 filler
+       instances``). One NW.b1 marker (1.8 um, different nets) at the lower
+       west corner of ``u_queue_ram1`` (830.2 to 830.9 um, 234.7 to 236.4
+       um): a row that ends at the SRAM's west edge, 1.85 um below it, leaves
+       1.7 um between the NWell corners. The long NW.b1 strip of the earlier
+       route under the same SRAM is gone
+
+The repair's routing session took the fill out after its antenna round and
+placed it anew, and ``filler_placement`` then placed none. The flow now only
+fills the gaps left after the antenna rounds (``flow/eco_route.tcl``). On the
+recorded route the fill was placed again in a session of its own (375,323
+fill cells, the count of the antenna round), the design finished again, and
+``signoff run signoff/pdw.toml --only drc,lvs`` read::
+
+  PASS  lvs          13 of 13 items passed, 1865 s
+  OPEN  drc          3 of 4 items passed, 1943 s
+          fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell
+          regions (different net) is 1.8 um' at (830.70, 235.56) in pdw
+
+The NW.b gaps are gone; the NW.b1 corner stays. The floorplan after this run
+stops rows 3 um short of an SRAM's sides as well as 3 um from its top and
+bottom. Placed again with that floorplan, the checks that CI runs through
+placement pass (floorplan check at 53.8%, the chain at 2.336 ns, the early
+sign-off, scan shift, pulses and four-state); it was not routed in this
+session.

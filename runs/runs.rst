@@ -134,3 +134,30 @@ router's total at the end of its rounds.
      - 0
      - detailed route 0 violations, antenna 0 after 717 diodes
      - 2.08 mm2, 60%
+   * - first repair after routing, resizer on extracted parasitics (repair)
+     - ``228b5f3`` on the route of ``e053691``
+     - repair and detailed route of the touched nets
+     - -2.814 clk_pri after, from -1.208 (sign-off's extraction)
+     - -562
+     - +0.011 ns (fast)
+     - not rerun
+     - 0 violations, no antenna violation
+     - not taken
+   * - second repair trial, buffers by rule (repair)
+     - ``07132ad`` on the route of ``e053691``
+     - repair and detailed route of the touched nets
+     - +0.358 / -1.186 after
+     - -5.7
+     - -0.396 ns (slow), -0.329 ns (fast), SRAM clock buffers
+     - not rerun
+     - 0 violations, no antenna violation after two rounds
+     - SRAM clock pins left out after it
+   * - rows cut at SRAM edges, scaled estimates, one repair round (repair)
+     - ``aecadb0`` placed, ``228b5f3`` routed, ``06d6b63`` repaired
+     - GDS; whole sign-off run
+     - +0.262 / -0.102 at sign-off (-1.128 before the repair)
+     - -0.19
+     - -0.251 ns (slow), -0.207 ns (fast)
+     - 7, kept
+     - 7,039 NW.b (no fill after the repair) and 1 NW.b1; after refilling, 1 NW.b1
+     - 2.08 mm2 before the repair, 60%
