@@ -97,7 +97,7 @@ the same outline.
 | Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `06d6b63` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `06d6b63` | met |
 | Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed design; its timing is not closed | `e053691` | built, not for sign-off |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design (before the fill was placed again); its timing is not closed | run of `06d6b63` | built, not for sign-off |
 
 ## Layout of the repository
 
