@@ -270,5 +270,4 @@ The NW.b gaps are gone; the NW.b1 corner stays. The floorplan after this run
 stops rows 3 um short of an SRAM's sides as well as 3 um from its top and
 bottom. Placed again with that floorplan, the checks that CI runs through
 placement pass (floorplan check at 53.8%, the chain at 2.336 ns, the early
-sign-off, scan shift, pulses and four-state); it was not routed in this
-session.
+sign-off, scan shift, pulses and four-state); it has not been routed yet.
