@@ -14,9 +14,10 @@ write_spef $::env(PDW_ECO_SPEF)
 # Sign-off takes the slow corner's capacitance 12% above this extraction and
 # the fast corner's 12% below, through the SPEF's capacitance unit. Without
 # that, this extraction read -0.547 ns where sign-off read -1.208 ns on the
-# same route (runs record, repair after routing).
+# same route (runs record, repair after routing). The typical corner keeps
+# the unit of 1, in a copy of its own for the readers that name a corner.
 set base [file rootname $::env(PDW_ECO_SPEF)]
-foreach {corner unit} {slow 1.12 fast 0.88} {
+foreach {corner unit} {slow 1.12 fast 0.88 typ 1} {
   exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $::env(PDW_ECO_SPEF) > ${base}_$corner.spef
   if {[exec head -20 ${base}_$corner.spef | grep -c "^\\*C_UNIT $unit PF"] != 1} {
     utl::error FLW 987 "The $corner SPEF did not get its capacitance unit."

@@ -184,8 +184,17 @@ $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash $(FLOW_STAMPS)/eco.done
 	touch $@
 
 # ROUTED REPORTS
+# The final route extracted as sign-off extracts it, with a copy per corner,
+# for the clock report and the views.
+.PHONY: final-extract
+final-extract: $(FLOW_STAMPS)/final_extract.done
+$(FLOW_STAMPS)/final_extract.done: $(FLOW_STAMPS)/finish.done
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_extract \
+	  PDW_ECO_DB=$(ECO_RESULTS)/6_final.odb PDW_ECO_SPEF=$(ECO_RESULTS)/6_final_rcx.spef
+	touch $@
+
 # Clock arrivals are read with one corner loaded per session.
-clock-report: $(FLOW_STAMPS)/finish.done
+clock-report: $(FLOW_STAMPS)/final_extract.done
 	for corner in slow fast; do \
 	  for mode in func shift; do \
 	    $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report_$${corner}_$$mode \
@@ -202,7 +211,7 @@ pin-order: $(FLOW_STAMPS)/finish.done
 # A Liberty model per corner, each in a session of its own, and the abstract
 # and netlist from the typical session, into build/views.
 VIEWS_DIR = build/views
-views: $(FLOW_STAMPS)/finish.done pin-order
+views: $(FLOW_STAMPS)/final_extract.done pin-order
 	for corner in slow typ fast; do \
 	  $(ORFS) run RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner \
 	    PDW_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \

@@ -10,7 +10,16 @@ set corner $::env(CORNERS)
 set mode $::env(PDW_CLOCK_MODE)
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+# The routed design is read with the extraction that matches sign-off's, in
+# the copy for this corner (make final-extract); an earlier stage with its
+# own SPEF, or else with placement estimates.
+if {$stage eq "6_final"} {
+  set spef $::env(RESULTS_DIR)/6_final_rcx_$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 964 "No parasitics at $spef."
+  }
+  read_spef $spef
+} elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement

@@ -18,7 +18,9 @@ read_sdc constraints/func.sdc
 rename set_driving_cell ""
 rename set_driving_cell_sdc set_driving_cell
 
-set spef $::env(RESULTS_DIR)/6_final.spef
+# The extraction that matches sign-off's, in the copy for this corner
+# (make final-extract).
+set spef $::env(RESULTS_DIR)/6_final_rcx_$corner.spef
 if {![file exists $spef]} {
   utl::error FLW 991 "No parasitics at $spef."
 }
