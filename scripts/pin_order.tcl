@@ -92,10 +92,10 @@ foreach {group ports} $groups {
   set last [lsearch -exact -index 2 -all $west $group]
   set span [expr {[llength $last] ? [format "%.1f to %.1f um" \
     [expr {double([lindex $west $first 0]) / $micron}] [expr {double([lindex $west [lindex $last end] 0]) / $micron}]] : "-"}]
-  utl::info FLW 961 "West edge $group: $count pins, $span."
+  utl::info FLW 965 "West edge $group: $count pins, $span."
 }
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} {
-  utl::error FLW 962 "[llength $failures] west-edge pin order checks failed."
+  utl::error FLW 966 "[llength $failures] west-edge pin order checks failed."
 }
-utl::info FLW 963 "West edge: [llength $west] pins in the required order, written to west_pins.tsv."
+utl::info FLW 967 "West edge: [llength $west] pins in the required order, written to west_pins.tsv."

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # clock-to-output at the fast one.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  utl::error FLW 990 "Views need exactly one corner, not '$corner'."
+  utl::error FLW 973 "Views need exactly one corner, not '$corner'."
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -22,7 +22,7 @@ rename set_driving_cell_sdc set_driving_cell
 # (make final-extract).
 set spef $::env(RESULTS_DIR)/6_final_rcx_$corner.spef
 if {![file exists $spef]} {
-  utl::error FLW 991 "No parasitics at $spef."
+  utl::error FLW 974 "No parasitics at $spef."
 }
 read_spef $spef
 set_propagated_clock [all_clocks]
@@ -36,4 +36,4 @@ if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/pdw.lef
   write_verilog $views/pdw.v
 }
-utl::info FLW 992 "Views of corner $corner written to $views."
+utl::info FLW 975 "Views of corner $corner written to $views."

@@ -17,6 +17,6 @@ set bypass [[[$block findInst $skipped] findITerm SCD] getNet]
 set input [[$block findInst $successor] findITerm SCD]
 $input disconnect
 $input connect $bypass
-utl::info FLW 951 "Planted: $successor now reads the scan input of $skipped."
+utl::info FLW 953 "Planted: $successor now reads the scan input of $skipped."
 
 write_verilog $::env(PDW_NETLIST)
