@@ -201,12 +201,21 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $micron), [$core xMax] - 5 * $micron)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $micron), [$core yMax] - 5 * $micron)}]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name scan_in_buffer_$port_buffers -net_name scan_in_buffered_$port_buffers
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$port_buffers"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block "scan_in_buffered_$port_buffers"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
   incr port_buffers
 }
 utl::info FLW 998 "Buffered $port_buffers scan inputs."
+global_connect
 detailed_placement
 
 # PORT BUDGETS
