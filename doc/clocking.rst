@@ -90,15 +90,29 @@ The kit's Liberty limits every net to a fanout of 8, clock nets included.
      - 600 um or less
      - 0.19 ns a stage at the slow corner
 
-Two repairs follow the tree builder.
+Four repairs follow the tree builder (``flow/post_cts.tcl``).
 
 * The tree builder drives every leaf of a compact gated tree straight from
   its root (32 leaves on the history snapshot gate). Such a net is split into
   groups of 8 along x, each behind a buffer of the same size.
+* The tree builder leaves its lowest branch buffers near the middle of the
+  logic, and some feed leaf buffers in the SRAM channels over 300 to 800 um
+  of wire. On the routed run of commit ``06d6b63`` these leaves saw 0.53 to
+  0.68 ns of slew at their inputs and were the latest clk_pri sinks. The leaf
+  buffers and registers that lie over 250 um from their tree buffer are
+  grouped by place, and each group gets a buffer of the same size half way
+  along.
 * Each SRAM clock pin is taken off its net before the tree is built and then
   joined to the nearest leaf net of its domain that has room under the
   fanout limit. Left on their own, the SRAMs got a short macro tree that
-  clocked them 0.8 ns ahead of the registers that read and write them.
+  clocked them 0.8 ns ahead of the registers that read and write them. Where
+  no such leaf lies within 150 um (the history SRAMs and the queue SRAMs'
+  write ports), the pin gets a buffer of its own beside it, fed from the net
+  that feeds the nearest leaf buffer, so that it stays at the leaves' level.
+  On the run of commit ``06d6b63`` a history SRAM's clock pin hung on a leaf
+  370 um away saw 0.66 ns of slew at the slow corner.
+* Each scan input gets a buffer beside its pin, since the chain stitching
+  joins it straight to the first flop of its chain.
 
 Timing after the tree
 ---------------------
