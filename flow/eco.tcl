@@ -168,17 +168,33 @@ utl::info FLW 993 "Setup: $weak_fixes buffers after weak drivers."
 
 # HOLD
 # A hold miss gets a delay cell beside its endpoint, for the same reason; at
-# an output port the delay goes before the port's output buffer. Endpoints
-# whose setup slack at the slow corner would not take the delay are left.
-set hold_ends {}
+# an output port the delay goes before the port's output buffer. The cell is
+# the smallest of the kit's three delay gates that covers the miss at its
+# corner, and a smaller one where setup at the slow corner would not take it;
+# an endpoint that cannot take even the smallest is left. One round with only
+# the smallest gate left shift output hold on hrdata at -0.090 ns, from
+# -0.189 (runs record, repair after routing). The delays are the Liberty
+# tables' at a light load, and the setup costs those at the slow corner with
+# 0.1 ns to spare.
+set delay_cells {
+  sg13g2_dlygate4sd1_1 {fast 0.09 slow 0.20 cost 0.40}
+  sg13g2_dlygate4sd2_1 {fast 0.13 slow 0.30 cost 0.50}
+  sg13g2_dlygate4sd3_1 {fast 0.26 slow 0.60 cost 0.80}
+}
+set hold_ends [dict create]
 foreach corner {slow fast} {
   foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.03 \
       -group_path_count 1000 -endpoint_path_count 1] {
-    lappend hold_ends [get_full_name [get_property $path endpoint]]
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $hold_ends $name] || $slack < [lindex [dict get $hold_ends $name] 1]} {
+      dict set hold_ends $name [list $corner $slack]
+    }
   }
 }
 set hold_fixes 0
-foreach name [lsort -unique $hold_ends] {
+foreach name [lsort [dict keys $hold_ends]] {
+  lassign [dict get $hold_ends $name] corner slack
   if {[llength [get_ports -quiet $name]]} {
     set net [get_nets -quiet $name]
     set pin [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
@@ -190,11 +206,18 @@ foreach name [lsort -unique $hold_ends] {
   }
   set setup_path [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0]
   set setup [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack]}]
-  if {$setup < 0.8} {
+  set need [expr {0.03 - $slack}]
+  set chosen ""
+  dict for {cell figures} $delay_cells {
+    if {$setup < [dict get $figures cost]} break
+    set chosen $cell
+    if {[dict get $figures $corner] >= $need} break
+  }
+  if {$chosen eq ""} {
     utl::info FLW 991 "Hold at [get_full_name $pin] left: setup slack [format %.3f $setup] ns."
     continue
   }
-  if {[eco_insert -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -location [pin_location $pin] \
+  if {[eco_insert -buffer_cell $chosen -load_pins [list $pin] -location [pin_location $pin] \
     -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes]} { incr hold_fixes }
 }
 utl::info FLW 992 "Hold: $hold_fixes delay cells."
