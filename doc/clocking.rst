@@ -273,3 +273,15 @@ the SRAM channels. The tree hung four of them on an upper branch net 300 to
 720 um from its buffer, and the repair gave each a clock buffer of its own,
 which meets the 150 ps clock-pin slew limit but adds to their arrival. Every
 clock pin now meets that limit at sign-off.
+
+On the run of commit ``38b2405`` (runs record, routed run on the final
+floorplan), read on the final route extracted as sign-off extracts it, with
+the repeaters on long branches and the SRAM clock buffers above, clk_pri
+insertion is 2.928 ns and its skew 0.799 ns at the slow corner, against
+2.955 and 0.802 ns on the run of ``06d6b63`` read the same way; clk_env
+(0.486 ns) and hclk (0.032 ns) stay within. The latest sinks are still queue
+read registers in the south-east channels, now with 0.044 ns of slew, but
+reached over about 800 um of clock wire in two halves from a branch buffer
+near the middle of the logic. Every clock pin meets the 150 ps slew limit at
+sign-off, and the SRAM clock pins arrive within their domain's register
+range.

@@ -161,3 +161,14 @@ router's total at the end of its rounds.
      - 7, kept
      - 7,039 NW.b (no fill after the repair) and 1 NW.b1; after refilling, 1 NW.b1
      - 2.08 mm2 before the repair, 60%
+   * - final floorplan, long-branch repeaters, two repair rounds
+       (route-final-floorplan)
+     - ``38b2405``
+     - GDS; two whole sign-off runs
+     - +0.409 / -0.126 at sign-off (-0.192 / -2.511 before the repair)
+     - -0.25
+     - met at every corner in func and capture; removal in shift -0.082 ns
+       (fast)
+     - 0
+     - 0 (detailed route, three antenna rounds, two repair rounds)
+     - 56.2% placed

@@ -15,7 +15,7 @@ closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Routed layout](runs/layout.png)
 
-*Routed and repaired database of the run of commit `06d6b63` (`make finish`,
+*Routed and repaired database of the run of commit `38b2405` (`make finish`,
 then `make picture`), with fill cells, the Metal1 rails and the straps hidden:
 eight SRAMs in facing pairs on the east edge, three pairs from the south and
 the history pair against the north edge, with the read registers in the
@@ -23,81 +23,75 @@ channels and the logic field on the west and between the pairs.*
 
 ## Status
 
-**Not signed off.** The design is routed to GDS and repaired after routing.
-The floorplan cuts the standard-cell rows within 3 um of an SRAM edge, which
-removes the NW.b1 error of the earlier route. The global route keeps 7 cells
-one track over, the detailed route and the antenna rounds end with no
-violation, and a repair round on parasitics extracted as sign-off extracts
-them (`make eco`, runs record, repair after routing) took setup from -1.128
-ns at 31 endpoints to -0.102 ns at 3. The whole `signoff run` on this GDS
-(run of commit `06d6b63`, `runs/signoff.csv`) leaves open: setup -0.102 ns at
-3 endpoints, hold -0.251 ns at 5 endpoints (queue head data into a history
-SRAM, and one queue read register whose clock the repair buffered), shift
-output hold on `hrdata` -0.090 ns, four nets 6 to 30 fF over 300 fF, four
-SRAM pins up to 0.042 ns over their slew limit, and one scan input without a
-port buffer. Its DRC found 7,039 NW.b gaps, cells with no fill between them
-after the repair's routing session placed no fill, and one NW.b1 marker at
-a corner of `u_queue_ram1`. With the fill placed again on the same route, a
-DRC and LVS run (`--only drc,lvs`) leaves only that NW.b1 marker, and LVS
-passes; the flow now fills the gaps after the repair, and the floorplan
-after this run stops rows 3 um short of an SRAM's sides. The whole run ends
-FAIL and not OPEN only because two pending rows were stale: every clock pin
-now meets the 150 ps limit, and the run wrote `runs/signoff.csv`. clk_pri insertion is 2.838 ns and its skew 0.745 ns at the slow
-corner (`make clock-report`), over the 2.7 and 0.6 ns targets: the latest
-sinks are queue read registers in the SRAM channels. The kit's extra DRC
-decks are left out of sign-off, as the release bars leave them out over
-10,000 cells, because the latch-up deck had not ended in two hours; on the
-GDS of `e053691` the other five extra decks found no error. The placement
-after this run's commits adds a max delay on the front-end chain, which read
-3.207 ns against 3 ns on this run's placement (runs record, repair after
-routing); the next routed run places the design anew. RTL is frozen at commit
-`b5b8969`: no RTL file has changed since, and a change now needs a reason
-from a report, a review or a failing test. One bench check written from the
-interface specification failed on the frozen RTL (`hrdata` after `hclk`
-register writes); the sentence was made exact to the RTL's held value and the
-literal reading stays in the bench as a listed miss (verification notes,
-hrdata after hclk writes). `TRACKS` is 8, the value nearest the cell
+**Not signed off.** The design is placed on the final floorplan, routed to
+GDS and repaired after routing (run of commit `38b2405`, runs record, routed
+run on the final floorplan). The global route ends with no overflow, the
+detailed route and the antenna rounds with no violation, and two repair
+rounds on parasitics extracted as sign-off extracts them (`make eco`) took
+setup from -2.511 ns at 39 endpoints to -0.126 ns at 4 and cleared every hold
+and limit miss that the flow sees. The whole `signoff run` on this GDS
+(`runs/signoff.csv`) passes DRC (the kit's extra decks left out, below), LVS
+(13 of 13), routing, antenna, IR, clocks, electrical, the bench, coverage,
+mutants and the logic checks, and leaves `slack` open: setup -0.126 ns at 4
+endpoints in func and capture (queue head data through three single-drive
+gates into track 7 of the matcher), and removal in shift -0.068 to -0.082 ns
+at the 4 reset pins of the clk_pri reset synchronizer, whose clock a
+repeater of the clock tree now delays by 0.22 ns past the register that the
+port budget counts from. clk_pri insertion is 2.928 ns and its skew 0.799 ns
+at the slow corner (`make clock-report` on the final route extracted as
+sign-off extracts it), over the 2.7 and 0.6 ns targets: the latest sinks are
+queue read registers in the south-east SRAM channels, fed over about 800 um
+of clock wire from branch buffers near the middle of the logic. The kit's
+extra DRC decks are left out of sign-off, as the release bars leave them out
+over 10,000 cells, because the latch-up deck had not ended in two hours; on
+the GDS of `e053691` the other five extra decks found no error. RTL is frozen
+at commit `b5b8969`: no RTL file has changed since, and a change now needs a
+reason from a report, a review or a failing test. One bench check written
+from the interface specification failed on the frozen RTL (`hrdata` after
+`hclk` register writes); the sentence was made exact to the RTL's held value
+and the literal reading stays in the bench as a listed miss (verification
+notes, hrdata after hclk writes). `TRACKS` is 8, the value nearest the cell
 estimate at the first synthesis (runs record, synthesis and tracks). Every
 open item stands in `signoff/pending` with its figure and cause.
 
 The outline that 53% starting utilization gives, from the synthesized netlist
 with every register at its scan twin's size, is a core of 1,523.52 x
 2,286.90 um and a die of 1,543.68 x 2,309.58 um (3.565 mm2), at 53.8% starting
-utilization (`make check-floorplan`). The routed run of commit `06d6b63` has
+utilization (`make check-floorplan`). The routed run of commit `38b2405` has
 the same outline.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | -0.102 ns at 3 endpoints (func and capture); shift met | whole `signoff run`, `06d6b63` | open |
-| Hold in every mode, slow, typical and fast corners | slack >= 0 | -0.251 ns at 5 endpoints (slow), -0.207 ns at 10 (fast); shift output hold on hrdata -0.090 ns at 34 ports (fast) | whole `signoff run`, `06d6b63` | open |
-| Slew, load and fanout limits | none over | 4 pins 6 to 30 fF over 300 fF (slow); 4 SRAM pins up to 0.042 ns over their slew limit (fast); `scan_in[7]` without a port buffer | whole `signoff run`, `06d6b63` | open |
-| Clocks propagated, sharp edges, port registers near the mean arrival | pass | every item passes; the check fails only on its stale pending row | whole `signoff run`, `06d6b63` | met |
-| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `06d6b63` | met |
-| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items | whole `signoff run`, `06d6b63` | met |
+| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | -0.126 ns at 4 endpoints (func and capture); shift met | whole `signoff run`, `38b2405` | open |
+| Hold in every mode, slow, typical and fast corners | slack >= 0 | hold met in every mode and corner; removal in shift -0.068 to -0.082 ns at 4 reset pins (slow, typical, fast) | whole `signoff run`, `38b2405` | open |
+| Slew, load and fanout limits | none over | none over; every port meets a buffer | whole `signoff run`, `38b2405` | met |
+| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `38b2405` | met |
+| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `38b2405` | met |
+| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items | whole `signoff run`, `38b2405` | met |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
 | Starting utilization | 53% | 53.8% | `make check-floorplan`, `90a58ac` | met |
-| Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | routed run, `06d6b63` | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `06d6b63` | met |
-| Global routing | no overflow | 7 cells one track over after 30 rounds, kept for the detailed router (0 on the route of `e053691`) | global route, `06d6b63` | open |
-| Antennas | no violation | `antenna` passes; 652 diodes from the rounds after the detailed route and the repair | whole `signoff run`, `06d6b63` | met |
-| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 18 of 18, `rtl` 6 of 6 | whole `signoff run`, `06d6b63` | met |
-| Skew within each domain | 0.6 ns | clk_env 0.465, clk_pri 0.745, hclk 0.024 ns (slow); 0.342, 0.573, 0.019 ns (fast) | `make clock-report` on the routed and repaired design, `06d6b63` | open: clk_pri 0.145 ns over at the slow corner |
-| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.224, clk_pri 2.838, hclk 0.757 ns (slow) | same | open: clk_pri 0.138 ns over |
-| Static IR drop per rail | 3% | `ir` passes (static, fed at the 20 TopMetal1 pin shapes of each rail); 0.10% and 0.09% on the route of `e053691` | whole `signoff run`, `06d6b63` | met |
-| DRC and LVS | clean, no waiver | DRC: 7,039 NW.b gaps with no fill and one NW.b1 at a corner of `u_queue_ram1`; with the fill placed again, the NW.b1 marker alone; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run` and `--only drc,lvs` after the refill, `06d6b63` | LVS met; DRC open |
-| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `06d6b63` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist | `make own-checks` on `6_final.odb`, `06d6b63` | met |
+| Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | routed run, `38b2405` | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `38b2405` | met |
+| Global routing | no overflow | none after the rounds | global route, `38b2405` | met |
+| Antennas | no violation | `antenna` passes; 573 diodes from the rounds after the detailed route and the repair | whole `signoff run`, `38b2405` | met |
+| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 18 of 18, `rtl` 6 of 6 | whole `signoff run`, `38b2405` | met |
+| Skew within each domain | 0.6 ns | clk_env 0.486, clk_pri 0.799, hclk 0.032 ns (slow); 0.240, 0.467, 0.017 ns (fast) | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `38b2405` | open: clk_pri 0.199 ns over at the slow corner |
+| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.214, clk_pri 2.928, hclk 0.763 ns (slow) | same | open: clk_pri 0.228 ns over |
+| Static IR drop per rail | 3% | `ir` passes (static, fed at the 20 TopMetal1 pin shapes of each rail); 0.10% and 0.09% on the route of `e053691` | whole `signoff run`, `38b2405` | met |
+| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `38b2405` | met, extra decks not run |
+| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `38b2405` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist | `make own-checks` on `6_final.odb`, `38b2405` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist | same | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `06d6b63` | met |
+| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `38b2405` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
 | Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5 | same | met; a bound for tracks whose width limit passes their interval is open |
-| Bench | every run passes | 15 of 15 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `06d6b63` | met; one listed miss |
-| Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `06d6b63` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `06d6b63` | met |
+| Bench | every run passes | 15 of 15 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `38b2405` | met; one listed miss |
+| Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `38b2405` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `38b2405` | met |
 | Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design (before the fill was placed again); its timing is not closed | run of `06d6b63` | built, not for sign-off |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it; its timing is not closed | run of `38b2405` | built, not for sign-off |
 
 ## Layout of the repository
 
@@ -126,9 +120,10 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
 check, the early sign-off on the placed database and the own checks. A
-clean-clone run of `.ci/run` on commit `301fb39`, with an empty `HOME`,
-passed in about 40 minutes while the sign-off run's DRC decks shared the
-machine; the 20-minute aim is not met.
+clean-clone run of `.ci/run` on commit `78f3746`, with an empty environment
+but `PATH`, `PDK_ROOT` and `FLOW_HOME`, passed (2 passed, 0 failed) in 39
+minutes while the routing stages of the recorded run shared the machine; the
+20-minute aim is not met.
 
 | Target | What it does |
 |---|---|
@@ -138,7 +133,7 @@ machine; the 20-minute aim is not met.
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
 | `make route-probe` | three rounds of global routing on the placed design, to judge a floorplan |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | clock trees, global route with its repair, detailed route with the antenna rounds and fill, the repair after routing on parasitics extracted and scaled per corner as sign-off does, then the GDS |
-| `make clock-report`, `make pin-order` | insertion and skew per domain and corner, and the west-edge pin order as built |
+| `make final-extract`, `make clock-report`, `make pin-order` | the final route extracted as sign-off extracts it, with a copy per corner; insertion and skew per domain and corner on that extraction; and the west-edge pin order as built |
 | `make views` | hand-off views in `build/views`: Liberty models at the slow, typical and fast corners (functional mode, extracted parasitics), the abstract LEF, netlist, GDS and west-edge pin table |
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
 | `make early` | `signoff run --early` on the placed database |
