@@ -94,14 +94,16 @@ from the mean clock arrival at the port registers. ``make views`` writes the
 hand-off views from the routed database into ``build/views``:
 
 * ``pdw_slow.lib``, ``pdw_typ.lib`` and ``pdw_fast.lib``, timing models of
-  the functional mode with the flow's extracted parasitics (unscaled, so
-  sign-off's slow corner reads 12% more wire capacitance), each written in a
-  session with its corner alone, without port drive (the integrating design
-  gives its own),
+  the functional mode on the final route extracted as sign-off extracts it,
+  with the slow and fast corners' wire capacitance scaled by 1.12 and 0.88 as
+  sign-off scales it (``make final-extract``), each written in a session
+  with its corner alone, without port drive (the integrating design gives
+  its own),
 * ``pdw.lef``, the abstract, and ``pdw.v``, the netlist,
 * ``pdw.gds`` and ``west_pins.tsv``, the west-edge pin order as built.
 
 The views were last built from the routed and repaired design of the run of
-commit ``06d6b63``, whose timing is not closed (``signoff/pending``), so they are not for sign-off at
-the top yet. The SPEF of the final design is written by the flow
-(``6_final.spef``) and by the sign-off run.
+commit ``38b2405``, whose timing is not closed (``signoff/pending``), so they
+are not for sign-off at the top yet. The SPEF of the final design is written
+by the flow (``6_final.spef``, and ``6_final_rcx_*.spef`` per corner) and by
+the sign-off run.

@@ -117,7 +117,7 @@ registers, 0.23 to 0.37 ns of slew), 82 buffers at drivers and 132 at loads,
 swaps; 794 nets routed again (7,183 to 0 violations), one antenna round (13
 nets, 26 diodes). Round 2: 4 buffers at drivers, 2 after weak drivers, 17
 delay gates, 3 cells sized; 53 nets routed again (363 to 0), one antenna
-round (1 net, 2 diodes). The repair stage took about an hour.
+round (1 net, 2 diodes). The repair stage and finishing took 59 minutes.
 
 The four setup endpoints left start at ``u_queue.head_data[3]`` (an
 ``sg13g2_sdfrbpq_1`` driving 0.103 pF, 0.78 ns) and run through an
