@@ -234,3 +234,13 @@ items:
 
 The hold misses of the run of ``06d6b63`` (-0.251 ns slow, -0.207 ns fast,
 and shift output hold on ``hrdata`` at -0.090 ns) are gone.
+
+With the two rows removed and the other rows given this run's figures
+(commit ``6d4835f``), the whole run was made again on the same GDS (39
+minutes, ``--record``; ``runs/signoff.csv`` came out unchanged)::
+
+  SIGNOFF OPEN pdw (not signed off): 28 passed; open: slack;
+  not applicable: frozen, rebuilt, levels, faults, record
+
+Every check but ``slack`` passes, ``drc`` 3 of 3 items and ``electrical``
+28 of 28, and ``slack`` is open on the same five items as above.

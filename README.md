@@ -30,9 +30,9 @@ detailed route and the antenna rounds with no violation, and two repair
 rounds on parasitics extracted as sign-off extracts them (`make eco`) took
 setup from -2.511 ns at 39 endpoints to -0.126 ns at 4 and cleared every hold
 and limit miss that the flow sees. The whole `signoff run` on this GDS
-(`runs/signoff.csv`) passes DRC (the kit's extra decks left out, below), LVS
+(`runs/signoff.csv`) ends `SIGNOFF OPEN` with 28 checks passed: it passes DRC (the kit's extra decks left out, below), LVS
 (13 of 13), routing, antenna, IR, clocks, electrical, the bench, coverage,
-mutants and the logic checks, and leaves `slack` open: setup -0.126 ns at 4
+mutants and the logic checks, and leaves only `slack` open: setup -0.126 ns at 4
 endpoints in func and capture (queue head data through three single-drive
 gates into track 7 of the matcher), and removal in shift -0.068 to -0.082 ns
 at the 4 reset pins of the clk_pri reset synchronizer, whose clock a
