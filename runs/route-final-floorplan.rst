@@ -244,3 +244,20 @@ minutes, ``--record``; ``runs/signoff.csv`` came out unchanged)::
 
 Every check but ``slack`` passes, ``drc`` 3 of 3 items and ``electrical``
 28 of 28, and ``slack`` is open on the same five items as above.
+
+Trial: a third repair round on a copy
+-------------------------------------
+
+On a copy of this run's second repair round (its database and extraction),
+one more round ran with the stage's scripts, except that the weak-driver
+rule took outputs over 0.4 ns of slew on the failing paths instead of 0.6
+ns. It put 9 buffers after weak drivers and 3 delay gates, and sized 7
+cells; 35 nets were routed again (236, 59, 68 and 0 violations, no antenna
+violation). Read with the extraction scaled per corner, clk_pri setup at the
+slow corner went from -0.126 ns at 4 endpoints to +0.007 ns, hold stayed met
+(+0.030 ns at the fast corner) and no pin was over a slew or load limit. The
+trial was not finished to a GDS nor run through sign-off, and the flow was
+not changed: taken into ``flow/eco.tcl`` and ``flow/eco.mk``, the rule and a
+third round rerun the whole repair stage, about an hour, and sign-off
+another 40 minutes. The removal miss in shift is not in the flow's
+constraints and stays either way.
