@@ -261,3 +261,10 @@ not changed: taken into ``flow/eco.tcl`` and ``flow/eco.mk``, the rule and a
 third round rerun the whole repair stage, about an hour, and sign-off
 another 40 minutes. The removal miss in shift is not in the flow's
 constraints and stays either way.
+
+A second trial on the same copy added the shift mode's reset budget to the
+repair's constraints: the hold exception on ``rst_env_n`` and ``rst_pri_n``
+lifted, and a minimum input delay on them at the mean tck arrival. The
+repair then asked for 1,029 delay gates, on every path from the reset inputs
+and not only the four synchronizer pins, and the trial was stopped before its
+route. A fix for the removal miss has to name the synchronizers' reset pins.
