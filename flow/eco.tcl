@@ -116,11 +116,15 @@ proc on_clock_net {net} {
   return 0
 }
 
-# Weak drivers on failing setup paths: an output with over 0.6 ns of slew at
+# Weak drivers on failing setup paths: an output with over 0.4 ns of slew at
 # the slow corner on one of the 300 worst failing endpoints' paths. In the
 # trial route the worst path spent 2.8 ns in three single-drive gates
 # (a221oi_1, o21ai_1) that drove 0.04 to 0.07 pF of routed wire, and the
 # library has no stronger size of them. Each gets a buffer beside it too.
+# The bar was 0.6 ns until two rounds left the last failing path behind
+# drivers of 0.54 to 0.65 ns; a third round at 0.4 on a copy of that run read
+# +0.007 ns where it had read -0.126 (runs record, routed run on the final
+# floorplan).
 set ::weak [dict create]
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     -group_path_count 300 -endpoint_path_count 1] {
@@ -128,7 +132,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    if {[get_property $pin slew_max] < 0.6} continue
+    if {[get_property $pin slew_max] < 0.4} continue
     dict set ::weak [get_full_name $pin] 1
   }
 }
@@ -221,6 +225,85 @@ foreach name [lsort [dict keys $hold_ends]] {
     -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes]} { incr hold_fixes }
 }
 utl::info FLW 992 "Hold: $hold_fixes delay cells."
+
+# RESET RELEASE
+# rst_env_n and rst_pri_n reach the first registers of their synchronizers
+# at the asynchronous pins. The flow constraints bound those paths by a
+# period with no hold check (constraints/resets.tcl), but in shift the
+# tester releases them on tck, strobed like every input (constraints/shift.sdc),
+# and sign-off times removal there. After the long-branch repeaters of the
+# clock tree, the clk_pri synchronizer's clock came 0.22 ns after the
+# strobe's register, and removal in shift missed by up to 0.082 ns at the
+# fast corner (runs record, routed run on the final floorplan). Given to every
+# path from the reset ports, the check asked for 1,029 delay cells on the
+# test-mode bypass paths in a trial (same record), so it is made here only
+# at the asynchronous pins that a reset port drives through buffers alone.
+# Removal is a hold check: a miss gets a delay cell by the rule above.
+# The paths are found to each pin and kept where they start at the port on
+# tck: asked for from the port, with the strobe's reference pin behind the
+# clock muxes, the timer had not answered after 20 minutes in a trial.
+proc reset_release_pins {port} {
+  set pins {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1)$} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        lappend pins [list $port [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+set reset_ports [get_ports {rst_env_n rst_pri_n}]
+unset_path_exceptions -hold -from $reset_ports
+set_input_delay {*}$strobe -min 0.0 -add_delay $reset_ports
+set release_fixes 0
+foreach item [concat [reset_release_pins rst_env_n] [reset_release_pins rst_pri_n]] {
+  lassign $item port name
+  set pin [get_pins $name]
+  set worst ""
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -to $pin \
+        -endpoint_path_count 10 -group_path_count 10] {
+      if {[get_full_name [get_property $path startpoint]] ne $port} continue
+      if {[get_full_name [get_property $path startpoint_clock]] ne "tck"} continue
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 1]} { set worst [list $corner $slack] }
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 969 "Reset release at $name: no removal path from $port on tck."
+  }
+  lassign $worst corner slack
+  utl::info FLW 970 "Reset release at $name: removal slack [format %.3f $slack] ns in shift ($corner)."
+  if {$slack >= 0.03} continue
+  set setup_path [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0]
+  set setup [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack]}]
+  set need [expr {0.03 - $slack}]
+  set chosen ""
+  dict for {cell figures} $delay_cells {
+    if {$setup < [dict get $figures cost]} break
+    set chosen $cell
+    if {[dict get $figures $corner] >= $need} break
+  }
+  if {$chosen eq ""} {
+    utl::info FLW 991 "Hold at $name left: setup slack [format %.3f $setup] ns."
+    continue
+  }
+  if {[eco_insert -buffer_cell $chosen -load_pins [list $pin] -location [pin_location $pin] \
+    -buffer_name eco_release_$release_fixes -net_name eco_release_net_$release_fixes]} { incr release_fixes }
+}
+set_false_path -hold -from $reset_ports
+utl::info FLW 999 "Reset release: $release_fixes delay cells."
 utl::info FLW 995 "$::eco_insert_failures buffers could not go in."
 
 # SETUP
