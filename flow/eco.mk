@@ -1,3 +1,7 @@
 # Rounds of the repair after routing (flow/flow.mk). Each round extracts its
 # input, repairs, routes the touched nets again and extracts the result.
-ECO_ROUNDS = 3
+# Three rounds left func and capture setup at -0.052 ns at 3 endpoints
+# (sign-off -0.0515 ns), through buffers and single-drive gates on 0.05 to
+# 0.30 pF with 0.40 to 0.94 ns of slew (runs record, three repair
+# rounds and the reset release check).
+ECO_ROUNDS = 4

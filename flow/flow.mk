@@ -154,24 +154,43 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 # extracts them: extraction, repair and global route, detailed route, and a
 # second extraction for the report, each in a session of its own, for each
 # round of flow/eco.mk. Finishing reads the last round's route as 5_route.odb.
+# Each round keeps a hash of what it was made from: the hash of the round
+# before it (of the routed design for the first extraction) and the content
+# of the repair scripts. A round whose hash matches and whose outputs are all
+# there is kept, so that more rounds in flow/eco.mk run only the new ones.
 include flow/eco.mk
 ECO_RUN = $(ORFS_ROUTE) run
 ECO_RESULTS = $(abspath $(FLOW_RESULTS))
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
+  flow/post_detail_route.tcl flow/timing_table.tcl
+ECO_KEPT = for suffix in .odb _after.spef _after_slow.spef _after_typ.spef _after_fast.spef; do \
+	    test -f $(FLOW_RESULTS)/$$name$$suffix || exit 1; done; \
+	  test "$$(cat $(FLOW_STAMPS)/$$name.hash 2>/dev/null)" = "$$key"
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_4_eco*.spef $(FLOW_RESULTS)/5_route.odb
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco0_extract \
-	  PDW_ECO_DB=$(ECO_RESULTS)/5_3_fillcell.odb PDW_ECO_SPEF=$(ECO_RESULTS)/5_4_eco0_after.spef
-	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_4_eco0.odb
+	rm -f $(FLOW_RESULTS)/5_route.odb
+	set -e; name=5_4_eco0; \
+	key=$$(cat $(FLOW_STAMPS)/route.hash $(ECO_SCRIPTS) | sha256sum); \
+	if ( $(ECO_KEPT) ); then echo "Repair: the extraction of the routed design is kept."; else \
+	  rm -f $(FLOW_STAMPS)/5_4_eco*.hash $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_4_eco*.spef; \
+	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco0_extract \
+	    PDW_ECO_DB=$(ECO_RESULTS)/5_3_fillcell.odb PDW_ECO_SPEF=$(ECO_RESULTS)/5_4_eco0_after.spef; \
+	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_4_eco0.odb; \
+	  echo "$$key" > $(FLOW_STAMPS)/5_4_eco0.hash; \
+	fi; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  before=5_4_eco$$((round - 1)); name=5_4_eco$$round; \
+	  key=$$(cat $(FLOW_STAMPS)/$$before.hash $(ECO_SCRIPTS) | sha256sum); \
+	  if ( $(ECO_KEPT) ); then echo "Repair: round $$round is kept."; continue; fi; \
+	  for later in $$(seq $$round 99); do rm -f $(FLOW_STAMPS)/5_4_eco$$later.hash; done; \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$$name PDW_ECO_NAME=$$name \
-	    PDW_ECO_IN=$$before.odb PDW_ECO_SPEF=$(ECO_RESULTS)/$${before}_after.spef || exit 1; \
+	    PDW_ECO_IN=$$before.odb PDW_ECO_SPEF=$(ECO_RESULTS)/$${before}_after.spef; \
 	  $(ECO_RUN) NUM_CORES=$(DETAIL_ROUTE_CORES) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=$${name}_route \
-	    PDW_ECO_NAME=$$name || exit 1; \
+	    PDW_ECO_NAME=$$name; \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${name}_extract \
-	    PDW_ECO_DB=$(ECO_RESULTS)/$$name.odb PDW_ECO_SPEF=$(ECO_RESULTS)/$${name}_after.spef || exit 1; \
+	    PDW_ECO_DB=$(ECO_RESULTS)/$$name.odb PDW_ECO_SPEF=$(ECO_RESULTS)/$${name}_after.spef; \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=$${name}_report PDW_ECO_NAME=$$name \
-	    PDW_ECO_SPEF=$(ECO_RESULTS)/$${name}_after.spef || exit 1; \
+	    PDW_ECO_SPEF=$(ECO_RESULTS)/$${name}_after.spef; \
+	  echo "$$key" > $(FLOW_STAMPS)/$$name.hash; \
 	done
 	cp $(FLOW_RESULTS)/5_4_eco$(ECO_ROUNDS).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
