@@ -285,3 +285,13 @@ reached over about 800 um of clock wire in two halves from a branch buffer
 near the middle of the logic. Every clock pin meets the 150 ps slew limit at
 sign-off, and the SRAM clock pins arrive within their domain's register
 range.
+
+On the run of commit ``47c54a1`` (runs record, repair rounds and the reset
+release check), whose tree is that of ``38b2405`` with four repair rounds
+after routing, clk_pri reads 2.927 ns of insertion and 0.797 ns of skew at
+the slow corner, read the same way. A trial that fed the leaf buffers of the
+two channels from the clk_pri root through their west mouths, at the clock
+tree stage, brought the channel sinks within the rest of the tree on
+global-route parasitics but made every other clk_pri sink 0.05 to 0.06 ns
+later and setup after the global route worse, and was not taken (same
+record).

@@ -172,3 +172,31 @@ router's total at the end of its rounds.
      - 0
      - 0 (detailed route, three antenna rounds, two repair rounds)
      - 56.2% placed
+   * - SRAM channel branches at the clock tree, trial (repair-rounds)
+     - ``7d8db33`` and a change to ``flow/post_cts.tcl``, not committed
+     - global route; stopped
+     - -0.711 clk_pri after the global route's repair (-0.508 without)
+     - -239.5 (global route)
+     - not judged
+     - not judged
+     - not routed
+     - clk_pri channel sinks 2.198 to 2.733 ns, every other sink 0.064 ns
+       later (global-route parasitics)
+   * - three repair rounds, reset release check (repair-rounds)
+     - ``7d8db33``
+     - GDS; ``--only slack``
+     - +0.434 in the repair table / -0.0515 at sign-off
+     - -0.078
+     - met at every corner; removal in shift met
+     - 0
+     - 0 (detailed route, antenna rounds, three repair rounds)
+     - 56.2% placed
+   * - fourth repair round (repair-rounds)
+     - ``47c54a1``
+     - GDS; ``--only slack``, then the whole sign-off run
+     - +0.434 in the repair table / +0.0067 at sign-off
+     - 0
+     - met at every corner in every mode, +0.024 ns
+     - 0
+     - 0 (detailed route, antenna rounds, four repair rounds)
+     - 56.2% placed
