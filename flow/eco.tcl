@@ -74,15 +74,88 @@ utl::info FLW 989 "$clock_fixes clock pins buffered."
 # corner: a pin that drives gets a buffer beside it that takes its whole net,
 # so that the long wire hangs on a strong output; a load pin gets a buffer
 # beside it, so that the long wire ends at a buffer input.
-proc limit_violations {} {
-  set file [file join $::env(OBJECTS_DIR) eco_limits.rpt]
-  report_check_types -max_slew -max_capacitance -violators > $file
+# The timer leaves out of its list of violators a pin that is over its limit
+# by less than its own tolerance: on the route of commit 47c54a1 an inverter
+# output drove 0.30008 pF against its 0.3 pF limit, the repair's report had no
+# pin over, and the sign-off load check failed on it (runs record, repair
+# rounds and the reset release check). Pins are therefore taken from 95% of
+# their limit, as read here: the load limit of each output pin from the
+# Liberty files (the library's default where the pin has none; a pin with
+# neither has no load limit, as in the SRAM views), and the slew
+# limit of the library, the same for every pin. The timer lists every pin over
+# a design-wide limit set at 95% of the smallest, and the pin's own limit then
+# decides. The design-wide limits are lifted again afterwards, so that the
+# timer's other checks keep the Liberty limits.
+set ::limit_margin 0.95
+proc liberty_load_limits {} {
+  set limits [dict create]
+  set smallest ""
+  foreach file $::env(LIB_FILES) {
+    set stream [open $file]
+    set default ""
+    set cell ""
+    set pin ""
+    set output 0
+    set limit ""
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        set output 0
+        set limit ""
+      } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?output"?} $line]} {
+        set output 1
+        if {$default ne ""} { dict set limits $cell/$pin $default }
+      } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+        if {$output} { dict set limits $cell/$pin $limit }
+      }
+    }
+    close $stream
+  }
+  if {![dict size $limits]} { utl::error FLW 968 "No load limits in $::env(LIB_FILES)." }
+  dict for {key limit} $limits {
+    if {$smallest eq "" || $limit < $smallest} { set smallest $limit }
+  }
+  return [list $limits $smallest]
+}
+lassign [liberty_load_limits] ::load_limits ::smallest_load_limit
+set ::slew_limit 2.5074
+proc limit_report {check} {
+  set file [file join $::env(OBJECTS_DIR) eco_limits_$check.rpt]
+  report_check_types -$check -violators -digits 5 > $file
   set stream [open $file]
-  set pins {}
+  set rows {}
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin limit value]} {
+      lappend rows [list $pin $value]
+    }
   }
   close $stream
+  return $rows
+}
+proc limit_violations {} {
+  set pins {}
+  set_max_transition [expr {$::limit_margin * $::slew_limit}] [current_design]
+  foreach row [limit_report max_slew] { lappend pins [lindex $row 0] }
+  set_max_capacitance [expr {$::limit_margin * $::smallest_load_limit}] [current_design]
+  set near 0
+  foreach row [limit_report max_capacitance] {
+    lassign $row name load
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set key [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]/[get_property $pin lib_pin_name]
+    if {![dict exists $::load_limits $key]} continue
+    set limit [dict get $::load_limits $key]
+    if {$load > $::limit_margin * $limit} {
+      lappend pins $name
+      if {$load <= $limit} { incr near }
+    }
+  }
+  set_max_transition 1000 [current_design]
+  set_max_capacitance 1000 [current_design]
+  utl::info FLW 967 "$near pins within 5% of their load limit taken with those over it."
   return [lsort -unique $pins]
 }
 

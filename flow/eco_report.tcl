@@ -17,3 +17,6 @@ set stream [open $::env(REPORTS_DIR)/$::env(PDW_ECO_NAME)_electrical.rpt]
 set violations [regexp -all {\(VIOLATED\)} [read $stream]]
 close $stream
 utl::info FLW 986 "$violations slew and load violations after the repair."
+# The count above leaves out a pin over its limit by less than the timer's
+# tolerance; the worst slack of each check, as a fraction of its limit, shows it.
+utl::info FLW 984 "Worst load limit slack [format %.5f [sta::max_capacitance_check_slack_limit]], worst slew limit slack [format %.5f [sta::max_slew_check_slack_limit]], as fractions of the limit."
