@@ -38,6 +38,280 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# LATE CLOCK LEAVES
+# The clock tree stage puts a repeater half way along a long branch, with no
+# regard to the SRAMs. The SRAMs stand in a column on the east edge, in
+# facing pairs, and the channels between the two SRAMs of a pair open only to
+# the west, so such repeaters came to stand in one channel and drive leaf
+# buffers in the next, over about 1,300 um of wire through both mouths. On
+# the routed and repaired run of commit 47c54a1 the queue read registers in
+# the south-east channels were the latest clk_pri sinks, 2.67 to 2.93 ns from
+# the pin at the slow corner, against 2.13 to 2.69 ns for the rest (runs
+# record, repair rounds and the reset release check, clock trees). A trial at
+# the tree stage that fed the channels from the root made every other sink
+# later (same record), so the change is made here, on the routed design with
+# extracted parasitics, where each arrival is read and not estimated.
+#
+# A leaf buffer (one that drives register or SRAM clock pins) whose output
+# arrives after 2.65 ns, 0.05 ns inside the insertion limit, is fed again
+# where that gains enough (below): late leaves are
+# grouped by the ungated or gated net at the top of their buffer chain, by
+# channel (or by place outside the channels), and by x, at most eight to a
+# group. Each group gets a buffer of its own beside a source buffer of the
+# same tree, which drives the group's leaves over one wire, through the
+# channel's mouth where the group lies in a channel. The arrival at the leaf
+# inputs is estimated from the source's own output arrival, 0.14 ns for the
+# new buffer and 0.2 ns per mm of wire (the routed tree of that run: 0.165 ns
+# for a buffer and 110 um, 0.42 ns for a buffer and about 1,300 um). Of the
+# tree buffers with room under the fanout limit whose estimate is within
+# 0.15 ns of the median arrival at the inputs of that tree's leaves, the one
+# with the shortest wire is taken; where there is none, the one with the
+# estimate nearest the median. In a first version that took the estimate nearest the
+# median, a group in a south-east channel was fed over about 1,700 um from the
+# north. A group is fed again only where that gains at least 0.2 ns at its
+# earliest leaf input: the gated trees of the stream buffer end at 2.65 to
+# 2.69 ns, and a source that gains less than that feeds only some of their
+# leaves earlier, which leaves the latest where it was. The new buffer stands beside its source, so that the
+# source's net takes one more pin and not the wire. Tree buffers left without
+# a load are removed. Once fed so, a leaf is no longer late, so later rounds
+# find nothing to do.
+#
+# Arrivals are read as the clock report reads them: in the functional mode,
+# so that tck does not pass the clock muxes, and without the derate of the
+# constraints, which are set again afterwards from the loaded SDC.
+unset_timing_derate
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set late_ns 2.65
+set late_window_ns 0.15
+set late_gain_ns 0.2
+set late_buffer_ns 0.14
+set late_wire_ns_per_um 0.0002
+set late_fanout 8
+set late_master [[ord::get_db] findMaster sg13g2_buf_16]
+set micron [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+proc is_tree_buffer {inst} {
+  return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_arrival {inst pin} {
+  set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+  if {![llength $sta_pin]} { return "" }
+  return [get_property $sta_pin arrival_max_rise]
+}
+
+# Channels: the space between two SRAMs that face each other 40 to 150 um
+# apart over at least 200 um, with no other SRAM between them. The mouth is
+# the open side away from the core edge.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set core [$block getCoreArea]
+set ::channels {}
+foreach lower $macros {
+  set low_box [$lower getBBox]
+  foreach upper $macros {
+    set up_box [$upper getBBox]
+    set gap [expr {[$up_box yMin] - [$low_box yMax]}]
+    if {$gap < 40 * $micron || $gap > 150 * $micron} continue
+    set x0 [expr {max([$low_box xMin], [$up_box xMin])}]
+    set x1 [expr {min([$low_box xMax], [$up_box xMax])}]
+    if {$x1 - $x0 < 200 * $micron} continue
+    set y0 [$low_box yMax]
+    set y1 [$up_box yMin]
+    set blocked 0
+    foreach other $macros {
+      set box [$other getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set blocked 1 }
+    }
+    if {$blocked} continue
+    if {$x0 - [$core xMin] >= [$core xMax] - $x1} {
+      set mouth [list [expr {$x0 - 15 * $micron}] [expr {($y0 + $y1) / 2}]]
+    } else {
+      set mouth [list [expr {$x1 + 15 * $micron}] [expr {($y0 + $y1) / 2}]]
+    }
+    lappend ::channels [list $x0 $y0 $x1 $y1 $mouth]
+  }
+}
+proc channel_of {x y} {
+  set index 0
+  foreach channel $::channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $index }
+    incr index
+  }
+  return -1
+}
+
+# The tree: every buffer on the way up from a register or SRAM clock pin, with
+# the net at the top of its chain, and the leaves among them.
+set tree_root [dict create]
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "" || ![is_tree_buffer $driver]} continue
+  dict set leaves [$driver getName] $driver
+  set chain {}
+  set inst $driver
+  while {$inst ne "" && [is_tree_buffer $inst] && ![dict exists $tree_root [$inst getName]]} {
+    lappend chain $inst
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  if {$inst ne "" && [dict exists $tree_root [$inst getName]]} {
+    set root [dict get $tree_root [$inst getName]]
+  } else {
+    set root [[[lindex $chain end] findITerm A] getNet]
+  }
+  foreach member $chain { dict set tree_root [$member getName] $root }
+}
+
+# The median arrival at the leaf inputs of each top net.
+set leaf_inputs [dict create]
+dict for {name inst} $leaves {
+  set arrival [pin_arrival $inst A]
+  if {$arrival ne ""} { dict lappend leaf_inputs [[dict get $tree_root $name] getName] $arrival }
+}
+set target [dict create]
+dict for {root_name arrivals} $leaf_inputs {
+  set sorted [lsort -real $arrivals]
+  dict set target $root_name [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Late leaves, grouped.
+set late_groups [dict create]
+dict for {name inst} $leaves {
+  set arrival [pin_arrival $inst X]
+  if {$arrival eq "" || $arrival <= $late_ns} continue
+  lassign [inst_center $inst] x y
+  set channel [channel_of $x $y]
+  set key [list [[dict get $tree_root $name] getName] $channel]
+  if {$channel < 0} { lappend key [expr {int($x / (200 * $micron))}] [expr {int($y / (200 * $micron))}] }
+  dict lappend late_groups $key [list $x $y $inst $arrival]
+}
+
+set late_fed 0
+set late_added 0
+set late_removed 0
+dict for {key members} $late_groups {
+  lassign $key root_name channel
+  set members [lsort -integer -index 0 $members]
+  set count [expr {int(ceil([llength $members] / double($late_fanout)))}]
+  set size [expr {int(ceil([llength $members] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set group [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set center_x [expr {$sum_x / [llength $group]}]
+    set center_y [expr {$sum_y / [llength $group]}]
+    set goal [dict get $target $root_name]
+    set best ""
+    dict for {name root} $tree_root {
+      if {[$root getName] ne $root_name || [dict exists $leaves $name]} continue
+      set candidate [$block findInst $name]
+      if {$candidate eq "NULL"} continue
+      set net [[$candidate findITerm X] getNet]
+      if {$net eq "NULL"} continue
+      if {[net_loads $net] >= $late_fanout} continue
+      set arrival [pin_arrival $candidate X]
+      if {$arrival eq ""} continue
+      lassign [inst_center $candidate] source_x source_y
+      if {$channel >= 0 && [channel_of $source_x $source_y] != $channel} {
+        lassign [lindex $::channels $channel 4] mouth_x mouth_y
+        set length [expr {abs($source_x - $mouth_x) + abs($source_y - $mouth_y) + abs($mouth_x - $center_x) + abs($mouth_y - $center_y)}]
+      } else {
+        set length [expr {abs($source_x - $center_x) + abs($source_y - $center_y)}]
+      }
+      set estimate [expr {$arrival + $late_buffer_ns + $late_wire_ns_per_um * double($length) / $micron}]
+      set within [expr {abs($estimate - $goal) <= $late_window_ns}]
+      if {$best eq "" || ($within && !$best_within) || ($within && $length < $best_length) \
+          || (!$within && !$best_within && abs($estimate - $goal) < abs($best_estimate - $goal))} {
+        set best $candidate
+        set best_estimate $estimate
+        set best_length $length
+        set best_within $within
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 955 "No source for [llength $group] late clock leaves under $root_name."
+      continue
+    }
+    set earliest ""
+    foreach member $group {
+      set arrival [pin_arrival [lindex $member 2] A]
+      if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+    }
+    if {$best_estimate > $earliest - $late_gain_ns} {
+      utl::info FLW 953 "[llength $group] late clock leaves under $root_name left: the best source, [$best getName], gives [format %.3f $best_estimate] ns against [format %.3f $earliest] ns now."
+      continue
+    }
+    set buffer [odb::dbInst_create $block $late_master "clkbuf_late_$late_added"]
+    lassign [inst_center $best] source_x source_y
+    $buffer setLocation $source_x $source_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_late_$late_added"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm X] getNet]
+    [$buffer findITerm X] connect $net
+    set old_drivers {}
+    foreach member $group {
+      set leaf [lindex $member 2]
+      set input [$leaf findITerm A]
+      lappend old_drivers [net_driver [$input getNet]]
+      $input disconnect
+      $input connect $net
+      utl::info FLW 956 "Clock leaf [$leaf getName] at [format %.3f [lindex $member 3]] ns fed from [$best getName] at [format %.3f [pin_arrival $best X]] ns through clkbuf_late_$late_added, estimated [format %.3f $best_estimate] ns at its input against a median of [format %.3f $goal]."
+      incr late_fed
+    }
+    incr late_added
+    # Tree buffers left without a load go, up their chain.
+    foreach driver [lsort -unique $old_drivers] {
+      while {$driver ne "" && [is_tree_buffer $driver]} {
+        set output [[$driver findITerm X] getNet]
+        if {$output ne "NULL" && [net_loads $output] > 0} break
+        set up [net_driver [[$driver findITerm A] getNet]]
+        utl::info FLW 957 "Clock buffer [$driver getName] has no load left and is removed."
+        odb::dbInst_destroy $driver
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr late_removed
+        set driver $up
+      }
+    }
+  }
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+set stream [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+set derates 0
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^set_timing_derate } $line]} { eval $line; incr derates }
+}
+close $stream
+if {!$derates} { utl::error FLW 954 "No derate in 5_1_grt.sdc to set again." }
+global_connect
+utl::info FLW 958 "Late clock leaves: $late_fed fed again through $late_added buffers, $late_removed buffers removed."
+
 # CLOCK PINS FAR FROM THEIR DRIVER
 # The tree builder hangs a few registers that are held at the SRAM pins on a
 # net far from its driver: after the tree of the floorplan with cut rows,
