@@ -54,27 +54,36 @@ global_route -start_incremental
 #
 # A leaf buffer (one that drives register or SRAM clock pins) whose output
 # arrives after 2.65 ns, 0.05 ns inside the insertion limit, is fed again
-# where that gains enough (below): late leaves are
-# grouped by the ungated or gated net at the top of their buffer chain, by
-# channel (or by place outside the channels), and by x, at most eight to a
-# group. Each group gets a buffer of its own beside a source buffer of the
-# same tree, which drives the group's leaves over one wire, through the
-# channel's mouth where the group lies in a channel. The arrival at the leaf
-# inputs is estimated from the source's own output arrival, 0.14 ns for the
-# new buffer and 0.2 ns per mm of wire (the routed tree of that run: 0.165 ns
-# for a buffer and 110 um, 0.42 ns for a buffer and about 1,300 um). Of the
-# tree buffers with room under the fanout limit whose estimate is within
-# 0.15 ns of the median arrival at the inputs of that tree's leaves, the one
-# with the shortest wire is taken; where there is none, the one with the
-# estimate nearest the median. In a first version that took the estimate nearest the
-# median, a group in a south-east channel was fed over about 1,700 um from the
-# north. A group is fed again only where that gains at least 0.2 ns at its
-# earliest leaf input: the gated trees of the stream buffer end at 2.65 to
-# 2.69 ns, and a source that gains less than that feeds only some of their
-# leaves earlier, which leaves the latest where it was. The new buffer stands beside its source, so that the
-# source's net takes one more pin and not the wire. Tree buffers left without
-# a load are removed. Once fed so, a leaf is no longer late, so later rounds
-# find nothing to do.
+# where that gains enough (below). Late leaves are grouped by the ungated or
+# gated net at the top of their buffer chain, by channel (or by place outside
+# the channels), and by x, at most eight to a group. Each group gets a buffer
+# of its own beside a source buffer of the same tree, which drives the
+# group's leaves over one wire, through the channel's mouth where the group
+# lies in a channel. The arrival at the leaf inputs is estimated from the
+# source's own output arrival, 0.14 ns for the new buffer and 0.2 ns per mm
+# of wire (the routed tree of that run: 0.165 ns for a buffer and 110 um,
+# 0.42 ns for a buffer and about 1,300 um). Of the tree buffers with room
+# under the fanout limit whose estimate is within 0.15 ns of the median
+# arrival at the inputs of that tree's leaves, the one with the shortest wire
+# is taken; where there is none, the one with the estimate nearest the
+# median. In a trial on the route of 47c54a1 that took the estimate nearest
+# the median, a group in a south-east channel was fed over about 1,700 um
+# from the north.
+#
+# A group in a channel is fed again wherever the estimate is earlier than its
+# earliest leaf input now; a group elsewhere only where that gains at least
+# 0.2 ns: the gated trees of the stream buffer end at 2.65 to 2.69 ns, and a
+# source that gains less than that feeds only some of their leaves earlier,
+# which leaves the latest where it was. A register that a far tree buffer
+# drives directly gets a buffer beside its clock pin later in the same round
+# (clock pins far from their driver, below), and that buffer is a leaf for
+# the next round: in a trial on the route of 47c54a1, one such leaf in the
+# southern channel, fed from the next channel, read 2.744 ns after the first
+# round, and by the estimate above the 0.2 ns rule would have left it.
+#
+# The new buffer stands beside its source, so that the source's net takes one
+# more pin and not the wire. Tree buffers left without a load are removed.
+# Once fed so, a leaf is no longer late, so later rounds find little to do.
 #
 # Arrivals are read as the clock report reads them: in the functional mode,
 # so that tck does not pass the clock muxes, and without the derate of the
@@ -263,7 +272,7 @@ dict for {key members} $late_groups {
       set arrival [pin_arrival [lindex $member 2] A]
       if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
     }
-    if {$best_estimate > $earliest - $late_gain_ns} {
+    if {$best_estimate > $earliest - ($channel >= 0 ? 0.0 : $late_gain_ns)} {
       utl::info FLW 953 "[llength $group] late clock leaves under $root_name left: the best source, [$best getName], gives [format %.3f $best_estimate] ns against [format %.3f $earliest] ns now."
       continue
     }
