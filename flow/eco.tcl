@@ -219,6 +219,7 @@ dict for {name inst} $leaves {
 
 set late_fed 0
 set late_added 0
+set late_index 0
 set late_removed 0
 dict for {key members} $late_groups {
   lassign $key root_name channel
@@ -276,11 +277,16 @@ dict for {key members} $late_groups {
       utl::info FLW 953 "[llength $group] late clock leaves under $root_name left: the best source, [$best getName], gives [format %.3f $best_estimate] ns against [format %.3f $earliest] ns now."
       continue
     }
-    set buffer [odb::dbInst_create $block $late_master "clkbuf_late_$late_added"]
+    # Names go on from those of earlier rounds: odb gives no cell for a name
+    # in use, and a second round stopped on that in a trial.
+    while {[$block findInst "clkbuf_late_$late_index"] ne "NULL" || [$block findNet "clknet_late_$late_index"] ne "NULL"} {
+      incr late_index
+    }
+    set buffer [odb::dbInst_create $block $late_master "clkbuf_late_$late_index"]
     lassign [inst_center $best] source_x source_y
     $buffer setLocation $source_x $source_y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_late_$late_added"]
+    set net [odb::dbNet_create $block "clknet_late_$late_index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm X] getNet]
     [$buffer findITerm X] connect $net
@@ -291,7 +297,7 @@ dict for {key members} $late_groups {
       lappend old_drivers [net_driver [$input getNet]]
       $input disconnect
       $input connect $net
-      utl::info FLW 956 "Clock leaf [$leaf getName] at [format %.3f [lindex $member 3]] ns fed from [$best getName] at [format %.3f [pin_arrival $best X]] ns through clkbuf_late_$late_added, estimated [format %.3f $best_estimate] ns at its input against a median of [format %.3f $goal]."
+      utl::info FLW 956 "Clock leaf [$leaf getName] at [format %.3f [lindex $member 3]] ns fed from [$best getName] at [format %.3f [pin_arrival $best X]] ns through clkbuf_late_$late_index, estimated [format %.3f $best_estimate] ns at its input against a median of [format %.3f $goal]."
       incr late_fed
     }
     incr late_added
