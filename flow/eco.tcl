@@ -70,11 +70,13 @@ global_route -start_incremental
 # the median, a group in a south-east channel was fed over about 1,700 um
 # from the north.
 #
-# A group in a channel is fed again wherever the estimate is earlier than its
-# earliest leaf input now; a group elsewhere only where that gains at least
-# 0.2 ns: the gated trees of the stream buffer end at 2.65 to 2.69 ns, and a
-# source that gains less than that feeds only some of their leaves earlier,
-# which leaves the latest where it was. A register that a far tree buffer
+# A leaf in a channel is fed again wherever the estimate is earlier than its
+# input now; a leaf elsewhere only where that gains at least 0.2 ns: the
+# gated trees of the stream buffer end at 2.65 to 2.69 ns, and a source that
+# gains less than that feeds only some of their leaves earlier, which leaves
+# the latest where it was. The rule is per leaf: in a trial that applied it
+# to a group's earliest leaf, a stream buffer repeater at 2.775 ns shared its
+# group with leaves at 2.67 and was left. A register that a far tree buffer
 # drives directly gets a buffer beside its clock pin later in the same round
 # (clock pins far from their driver, below), and that buffer is a leaf for
 # the next round: in a trial on the route of 47c54a1, one such leaf in the
@@ -268,15 +270,18 @@ dict for {key members} $late_groups {
       utl::warn FLW 955 "No source for [llength $group] late clock leaves under $root_name."
       continue
     }
-    set earliest ""
+    set gain [expr {$channel >= 0 ? 0.0 : $late_gain_ns}]
+    set kept {}
     foreach member $group {
       set arrival [pin_arrival [lindex $member 2] A]
-      if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+      if {$best_estimate > $arrival - $gain} {
+        utl::info FLW 953 "Clock leaf [[lindex $member 2] getName] under $root_name left: the best source, [$best getName], gives [format %.3f $best_estimate] ns against [format %.3f $arrival] ns now."
+      } else {
+        lappend kept $member
+      }
     }
-    if {$best_estimate > $earliest - ($channel >= 0 ? 0.0 : $late_gain_ns)} {
-      utl::info FLW 953 "[llength $group] late clock leaves under $root_name left: the best source, [$best getName], gives [format %.3f $best_estimate] ns against [format %.3f $earliest] ns now."
-      continue
-    }
+    if {![llength $kept]} continue
+    set group $kept
     # Names go on from those of earlier rounds: odb gives no cell for a name
     # in use, and a second round stopped on that in a trial.
     while {[$block findInst "clkbuf_late_$late_index"] ne "NULL" || [$block findNet "clknet_late_$late_index"] ne "NULL"} {
