@@ -295,3 +295,12 @@ tree stage, brought the channel sinks within the rest of the tree on
 global-route parasitics but made every other clk_pri sink 0.05 to 0.06 ns
 later and setup after the global route worse, and was not taken (same
 record).
+
+On the run of commit ``062c22d`` (runs record, load margin in the repair),
+whose trees are those of ``47c54a1``, clk_pri reads 2.925 ns of insertion and
+0.795 ns of skew at the slow corner. A dump of the tree on the final route of
+``47c54a1`` (same record, clock trees) shows the cause: the tree stage's
+long-branch rule puts a repeater half way between a tree buffer and a far
+group of leaves, and for leaves of the southern channel half way fell in the
+next channel north, so that the wire runs out of one channel's west mouth and
+into the other's, about 1,300 um for 400 um between its ends.

@@ -200,3 +200,12 @@ router's total at the end of its rounds.
      - 0
      - 0 (detailed route, antenna rounds, four repair rounds)
      - 56.2% placed
+   * - load margin in the repair (load-margin)
+     - ``062c22d``
+     - GDS; the whole sign-off run, ``SIGNOFF PASS``
+     - +0.451 / +0.049 in the repair table; +0.04906 at sign-off
+     - 0
+     - met at every corner in every mode, +0.0257 ns
+     - 0
+     - 0 (detailed route, antenna rounds, four repair rounds)
+     - 56.2% placed
