@@ -113,6 +113,15 @@ before), ``equiv``, ``structure``, ``size``, ``gatesim``, ``rtl``,
 ``placement``, ``macros``, ``power``, ``parasitics``, ``exceptions``,
 ``constrained`` and ``goals``.
 
+Own checks on the routed netlist (``make own-checks`` on ``6_final.odb``)::
+
+  SCAN SHIFT PASS: 8 chains, 1448 shift clocks
+  OCC PULSES PASS: 8 patterns, two functional pulses each, no tck edge in capture
+  XCHECK PASS: no control output unknown after reset
+
+``make pin-order`` reads 425 west-edge pins in the required order, and
+``make views`` built the hand-off views from this route.
+
 The own clock targets are not checked by ``signoff``. ``make clock-report``
 on this route (slow corner): clk_env registers 1.728 to 2.218 ns (skew
 0.490), clk_pri registers 2.130 to 2.925 ns (skew 0.795), hclk 0.732 to

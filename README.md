@@ -80,8 +80,8 @@ the same outline.
 | Insertion delay, pin through controller | 2.7 ns | max clk_env 2.218, clk_pri 2.925, hclk 0.763 ns (slow) | same | open: clk_pri 0.225 ns over |
 | Static IR drop per rail | 3% | `ir` passes (static, fed at the 20 TopMetal1 pin shapes of each rail); 0.10% and 0.09% on the route of `e053691` | whole `signoff run`, `062c22d` | met |
 | DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `062c22d` | met, extra decks not run |
-| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `47c54a1` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist | `make own-checks` on `6_final.odb`, `47c54a1` | met |
+| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `062c22d` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist | `make own-checks` on `6_final.odb`, `062c22d` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist | same | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `062c22d` | met |
@@ -92,7 +92,7 @@ the same outline.
 | Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `062c22d` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `062c22d` | met |
 | Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it; its load limit miss and its clock targets are open | run of `47c54a1` | built, not for sign-off |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it; its clock targets are open | run of `062c22d` | built; clock targets open |
 
 ## Layout of the repository
 
