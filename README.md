@@ -94,6 +94,18 @@ the same outline.
 | Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it; its clock targets are open | run of `062c22d` | built; clock targets open |
 
+## Known weaknesses
+
+- The repair after routing sizes and buffers on the extraction read at the
+  start of each round; the next round's extraction is the first to see its
+  edits.
+- The literal `hrdata` reading after `hclk` writes stays in the bench as a
+  listed miss (above).
+- Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
+  20 caught).
+- Message numbers FLW 941, 953, 967 and 984 are each used by two scripts.
+- CI takes about 40 minutes against the 20-minute aim.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -121,11 +133,10 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
 check, the early sign-off on the placed database and the own checks. A
-clean-clone run of `.ci/run` on commit `09dbb79`, with an empty environment
+clean-clone run of `.ci/run` on commit `c9afc37`, with an empty environment
 but `PATH`, `HOME` (an empty folder), `PDK_ROOT`, `FLOW_HOME` and
-`PYTHON_EXE`, passed (2 passed, 0 failed) in 37 minutes while whole sign-off
-runs of the recorded run shared the machine (on `7d8db33`, beside its
-detailed route, also 37 minutes); the 20-minute aim is not met.
+`PYTHON_EXE`, passed (2 passed, 0 failed) in 41 minutes while flow runs and
+a whole sign-off run shared the machine (on `09dbb79`, 37 minutes); the 20-minute aim is not met.
 
 | Target | What it does |
 |---|---|
