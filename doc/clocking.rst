@@ -304,3 +304,12 @@ long-branch rule puts a repeater half way between a tree buffer and a far
 group of leaves, and for leaves of the southern channel half way fell in the
 next channel north, so that the wire runs out of one channel's west mouth and
 into the other's, about 1,300 um for 400 um between its ends.
+
+On the run of commit ``cfa8d02`` (runs record, late clock leaves), the repair
+after routing feeds every leaf buffer later than 2.65 ns again, from a
+buffer of the same tree with an estimated arrival near the median, through
+the channel mouth where the leaf stands in a SRAM channel. It fed 28 leaves
+through 7 new buffers in two rounds and removed 9 tree buffers; clk_pri then
+reads 2.686 ns of insertion and 0.583 ns of skew at the slow corner, within
+the 2.7 and 0.6 ns targets, and its SRAM clock pins 2.293 to 2.609 ns, within
+the registers' range.

@@ -103,9 +103,8 @@ hand-off views from the routed database into ``build/views``:
 * ``pdw.gds`` and ``west_pins.tsv``, the west-edge pin order as built.
 
 The views were last built from the routed and repaired design of the run of
-commit ``062c22d``, which passes the whole sign-off run; its clk_pri
-insertion and skew targets are open (``signoff/pending``), so that the
-latest clk_pri sinks stand 0.225 ns past the insertion that the top can
-count on. The SPEF of the final design is written
+commit ``cfa8d02``, which passes the whole sign-off run and meets the clock
+insertion and skew targets (clk_pri 2.686 ns from the pin at the slow
+corner). The SPEF of the final design is written
 by the flow (``6_final.spef``, and ``6_final_rcx_*.spef`` per corner) and by
 the sign-off run.

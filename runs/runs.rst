@@ -209,3 +209,12 @@ router's total at the end of its rounds.
      - 0
      - 0 (detailed route, antenna rounds, four repair rounds)
      - 56.2% placed
+   * - late clock leaves (late-clock-leaves)
+     - ``cfa8d02``
+     - GDS; the whole sign-off run, ``SIGNOFF PASS``
+     - +0.397 / +0.035 in the repair table; +0.035294 at sign-off
+     - 0
+     - met at every corner in every mode, +0.029 ns
+     - 0
+     - 0 (detailed route, antenna rounds, four repair rounds)
+     - 56.2% placed; clk_pri insertion 2.686 ns, skew 0.583 ns

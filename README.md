@@ -15,7 +15,7 @@ closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Routed layout](runs/layout.png)
 
-*Routed and repaired database of the run of commit `062c22d` (`make finish`,
+*Routed and repaired database of the run of commit `cfa8d02` (`make finish`,
 then `make picture`), with fill cells, the Metal1 rails and the straps hidden:
 eight SRAMs in facing pairs on the east edge, three pairs from the south and
 the history pair against the north edge, with the read registers in the
@@ -23,37 +23,35 @@ channels and the logic field on the west and between the pairs.*
 
 ## Status
 
-**`SIGNOFF PASS`**; own targets that `signoff` does not check stay open
-(below). The design is placed on the final floorplan, routed to GDS and
-repaired after routing in four rounds (run of commit `062c22d`, runs record,
-load margin in the repair). The global route ends with no overflow, the
-detailed route and the antenna rounds with no violation, and the four repair
-rounds on parasitics extracted as sign-off extracts them (`make eco`), which
-take pins within 5% of a slew or load limit with those over it, took setup
-from -2.511 ns at 39 endpoints to +0.049 ns and cleared every hold, removal
-and limit miss that the flow sees. The whole `signoff run` on this GDS
-(`runs/signoff.csv`) ends `SIGNOFF PASS` with 29 checks passed: `slack` (setup
-+0.049 ns, hold +0.026 ns, in every mode and corner), `electrical`, DRC (the
-kit's extra decks left out, below), LVS, routing, antenna, IR, clocks, the
-bench, coverage, mutants and the logic checks. The own clock targets, which
-`signoff` does not check, are open: clk_pri insertion is 2.925 ns and its skew
-0.795 ns at the slow corner (`make clock-report` on the final route extracted
-as sign-off extracts it), over the 2.7 and 0.6 ns targets. The latest sinks
-are queue read registers in the southern SRAM channel, fed from repeaters that
-the clock tree stage put in the next channel north, over about 1,300 um of
-wire through both channel mouths (runs record, load margin in the repair). The
-kit's extra DRC decks are left out of sign-off, as the release bars leave them
-out over 10,000 cells, because the latch-up deck had not ended in two hours;
-on the GDS of `e053691` the other five extra decks found no error. RTL is
-frozen at commit `b5b8969`: no RTL file has changed since, and a change now
-needs a reason from a report, a review or a failing test. One bench check
-written from the interface specification failed on the frozen RTL (`hrdata`
-after `hclk` register writes); the sentence was made exact to the RTL's held
-value and the literal reading stays in the bench as a listed miss
-(verification notes, hrdata after hclk writes). `TRACKS` is 8, the value
-nearest the cell estimate at the first synthesis (runs record, synthesis and
-tracks). Every open item stands in `signoff/pending` with its figure and
-cause.
+**`SIGNOFF PASS`**, with the own clock targets met; one own bound, which no
+run measures, stays open in `signoff/pending` (queue head to trigger, below).
+The design is placed on the final floorplan, routed to GDS and repaired after
+routing in four rounds (run of commit `cfa8d02`, runs record, late clock
+leaves). The global route ends with no overflow, the detailed route and the
+antenna rounds with no violation, and the four repair rounds on parasitics
+extracted as sign-off extracts them (`make eco`) fed the late clock leaves of
+the SRAM channels again through the channel mouths, took pins within 5% of a
+slew or load limit with those over it, took setup from -2.511 ns at 39
+endpoints to +0.035 ns and cleared every hold, removal and limit miss that the
+flow sees. The whole `signoff run` on this GDS (`runs/signoff.csv`) ends
+`SIGNOFF PASS` with 29 checks passed: `slack` (setup +0.035 ns, hold +0.029
+ns, in every mode and corner), `electrical`, DRC (the kit's extra decks left
+out, below), LVS, routing, antenna, IR, clocks, the bench, coverage, mutants
+and the logic checks. The own clock targets, which `signoff` does not check,
+are met: clk_pri insertion is 2.686 ns and its skew 0.583 ns at the slow
+corner (`make clock-report` on the final route extracted as sign-off extracts
+it), within the 2.7 and 0.6 ns targets by 0.014 and 0.017 ns. The kit's extra
+DRC decks are left out of sign-off, as the release bars leave them out over
+10,000 cells, because the latch-up deck had not ended in two hours; on the GDS
+of `e053691` the other five extra decks found no error. RTL is frozen at
+commit `b5b8969`: no RTL file has changed since, and a change now needs a
+reason from a report, a review or a failing test. One bench check written from
+the interface specification failed on the frozen RTL (`hrdata` after `hclk`
+register writes); the sentence was made exact to the RTL's held value and the
+literal reading stays in the bench as a listed miss (verification notes,
+hrdata after hclk writes). `TRACKS` is 8, the value nearest the cell estimate
+at the first synthesis (runs record, synthesis and tracks). Every open item
+stands in `signoff/pending` with its figure and cause.
 
 The outline that 53% starting utilization gives, from the synthesized netlist
 with every register at its scan twin's size, is a core of 1,523.52 x
@@ -63,36 +61,36 @@ the same outline.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.049 ns (func and capture); shift met | whole `signoff run`, `062c22d` | met |
-| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.026 ns at worst, removal in shift at the reset synchronizers included | whole `signoff run`, `062c22d` | met |
-| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `062c22d` | met |
-| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `062c22d` | met |
-| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `062c22d` | met |
-| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items | whole `signoff run`, `062c22d` | met |
+| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.035 ns (func and capture); shift met | whole `signoff run`, `cfa8d02` | met |
+| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.029 ns at worst, removal in shift at the reset synchronizers included | whole `signoff run`, `cfa8d02` | met |
+| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `cfa8d02` | met |
+| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `cfa8d02` | met |
+| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `cfa8d02` | met |
+| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items | whole `signoff run`, `cfa8d02` | met |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
 | Starting utilization | 53% | 53.8% | `make check-floorplan`, `90a58ac` | met |
 | Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | routed run, `47c54a1` | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `062c22d` | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `cfa8d02` | met |
 | Global routing | no overflow | none after the rounds | global route, `47c54a1` | met |
 | Antennas | no violation | `antenna` passes; 584 diodes from the rounds after the detailed route and the repair | whole `signoff run`, `47c54a1` | met |
-| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 18 of 18, `rtl` 6 of 6 | whole `signoff run`, `062c22d` | met |
-| Skew within each domain | 0.6 ns | clk_env 0.490, clk_pri 0.795, hclk 0.031 ns (slow); 0.242, 0.462, 0.017 ns (fast) | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `062c22d` | open: clk_pri 0.195 ns over at the slow corner |
-| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.218, clk_pri 2.925, hclk 0.763 ns (slow) | same | open: clk_pri 0.225 ns over |
-| Static IR drop per rail | 3% | `ir` passes (static, fed at the 20 TopMetal1 pin shapes of each rail); 0.10% and 0.09% on the route of `e053691` | whole `signoff run`, `062c22d` | met |
-| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `062c22d` | met, extra decks not run |
-| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `062c22d` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist | `make own-checks` on `6_final.odb`, `062c22d` | met |
+| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 18 of 18, `rtl` 6 of 6 | whole `signoff run`, `cfa8d02` | met |
+| Skew within each domain | 0.6 ns | clk_env 0.485, clk_pri 0.583, hclk 0.031 ns (slow); 0.240, 0.338, 0.017 ns (fast) | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `cfa8d02` | met, clk_pri by 0.017 ns |
+| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.213, clk_pri 2.686, hclk 0.763 ns (slow) | same | met, clk_pri by 0.014 ns |
+| Static IR drop per rail | 3% | `ir` passes (static, fed at the 20 TopMetal1 pin shapes of each rail); 0.10% and 0.09% on the route of `e053691` | whole `signoff run`, `cfa8d02` | met |
+| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `cfa8d02` | met, extra decks not run |
+| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `cfa8d02` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist | `make own-checks` on `6_final.odb`, `cfa8d02` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist | same | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `062c22d` | met |
+| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `cfa8d02` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
 | Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5 | same | met; a bound for tracks whose width limit passes their interval is open |
-| Bench | every run passes | 15 of 15 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `062c22d` | met; one listed miss |
-| Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `062c22d` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `062c22d` | met |
+| Bench | every run passes | 15 of 15 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `cfa8d02` | met; one listed miss |
+| Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `cfa8d02` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `cfa8d02` | met |
 | Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it; its clock targets are open | run of `062c22d` | built; clock targets open |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it | run of `cfa8d02` | built |
 
 ## Known weaknesses
 
@@ -105,6 +103,11 @@ the same outline.
   20 caught).
 - Message numbers FLW 941, 953, 967 and 984 are each used by two scripts.
 - CI takes about 40 minutes against the 20-minute aim.
+- clk_pri meets its insertion and skew targets by 0.014 and 0.017 ns only,
+  and setup passes by 0.035 ns.
+- The late clock leaf estimate (0.14 ns a buffer, 0.2 ns per mm of wire) is
+  taken from one routed tree; the section reads real arrivals again in every
+  round, and only the first two rounds acted.
 
 ## Layout of the repository
 
