@@ -102,7 +102,7 @@ the same outline.
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967 and 984 are each used by two scripts.
-- CI takes about 40 minutes against the 20-minute aim.
+- CI takes 34 to 41 minutes against the 20-minute aim.
 - clk_pri meets its insertion and skew targets by 0.014 and 0.017 ns only,
   and setup passes by 0.035 ns.
 - The late clock leaf estimate (0.14 ns a buffer, 0.2 ns per mm of wire) is
@@ -135,11 +135,12 @@ under `$PDK_ROOT`.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
-check, the early sign-off on the placed database and the own checks. A
-clean-clone run of `.ci/run` on commit `c9afc37`, with an empty environment
-but `PATH`, `HOME` (an empty folder), `PDK_ROOT`, `FLOW_HOME` and
-`PYTHON_EXE`, passed (2 passed, 0 failed) in 41 minutes while flow runs and
-a whole sign-off run shared the machine (on `09dbb79`, 37 minutes); the 20-minute aim is not met.
+check, the early sign-off on the placed database and the own checks. A clean-
+clone run of `.ci/run` on commit `c2a7f12`, with an empty environment but
+`PATH`, `HOME` (an empty folder), `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`,
+passed (2 passed, 0 failed) in 34 minutes with the machine otherwise idle (on
+`c9afc37`, 41 minutes, while flow runs and a whole sign-off run shared the
+machine); the 20-minute aim is not met.
 
 | Target | What it does |
 |---|---|
