@@ -135,12 +135,12 @@ under `$PDK_ROOT`.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
-check, the early sign-off on the placed database and the own checks. A clean-
-clone run of `.ci/run` on commit `c2a7f12`, with an empty environment but
-`PATH`, `HOME` (an empty folder), `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`,
-passed (2 passed, 0 failed) in 34 minutes with the machine otherwise idle (on
-`c9afc37`, 41 minutes, while flow runs and a whole sign-off run shared the
-machine); the 20-minute aim is not met.
+check, the early sign-off on the placed database and the own checks. A
+clean-clone run of `.ci/run` on commit `c2a7f12`, with an empty environment
+but `PATH`, `HOME` (an empty folder), `PDK_ROOT`, `FLOW_HOME` and
+`PYTHON_EXE`, passed (2 passed, 0 failed) in 34 minutes with the machine
+otherwise idle (on `c9afc37`, 41 minutes, while flow runs and a whole sign-off
+run shared the machine); the 20-minute aim is not met.
 
 | Target | What it does |
 |---|---|
