@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # twice the 32,000-cell estimate: synthesis settings alone move the count by half
+cells = 64000                      # planned size: the first synthesis at TRACKS = 8 gave about 61,000 logic cells against an early estimate of 32,000
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -100,3 +100,7 @@ max = 16
 [[goal]]
 figure = "bench_pri_latency_cycles"          # worst clk_pri cycles, queue head to trigger strobe
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                       # outline at 53% starting utilization, frozen RTL: die 1,543.68 x 2,309.58 um
+max = 3566000
