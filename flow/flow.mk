@@ -215,13 +215,13 @@ $(FLOW_STAMPS)/final_extract.done: $(FLOW_STAMPS)/finish.done
 # Clock arrivals are read with one corner loaded per session.
 clock-report: $(FLOW_STAMPS)/final_extract.done
 	for corner in slow fast; do \
-	  for mode in func shift; do \
+	  for mode in func capture shift; do \
 	    $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report_$${corner}_$$mode \
 	      CORNERS=$$corner PDW_CLOCK_MODE=$$mode || exit 1; \
 	  done; \
 	done
-	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' clock_report_slow_func.txt clock_report_slow_shift.txt \
-	  clock_report_fast_func.txt clock_report_fast_shift.txt > clock_report.txt
+	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' \
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_$(corner)_$(mode).txt)) > clock_report.txt
 
 pin-order: $(FLOW_STAMPS)/finish.done
 	$(ORFS) run RUN_SCRIPT=scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pin_order

@@ -28,12 +28,81 @@ if {$stage eq "6_final"} {
 # Arrivals are quoted without the OCV derate of the sign-off SDC.
 unset_timing_derate
 
-set clocks [dict get {func {clk_env clk_pri hclk} shift {tck}} $mode]
+# DOMAINS
+# A domain is every sink behind its clock mux. In shift tck passes all three
+# muxes, and in capture the hclk mux, so each domain's insertion is measured
+# from the pin of the clock that the mode passes.
+set block [ord::get_db_block]
+set domains {
+  clk_env u_clk.u_occ_env.u_mux.u_cell
+  clk_pri u_clk.u_occ_pri.u_mux.u_cell
+  hclk    u_clk.u_hclk_mux.u_cell
+}
+set mode_clocks [dict get {
+  func    {clk_env clk_env clk_pri clk_pri hclk hclk}
+  capture {clk_env clk_env clk_pri clk_pri hclk tck}
+  shift   {clk_env tck clk_pri tck hclk tck}
+} $mode]
+
+# Clock tree cells pass the edge on; every other load is a sink.
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} { return X }
+  if {[string match sg13g2_inv_* $master]} { return Y }
+  if {[string match sg13g2_*lgcp_* $master]} { return GCLK }
+  return ""
+}
+
+proc domain_sinks {mux_name} {
+  set block [ord::get_db_block]
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    utl::error FLW 1001 "No clock mux $mux_name."
+  }
+  set registers {}
+  set macros {}
+  set nets [list [[$mux findITerm X] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros $pin_name
+        continue
+      }
+      set output [tree_output $inst]
+      if {$output ne ""} {
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $pin_name
+      } else {
+        utl::error FLW 1002 "Clock of $mux_name reaches $pin_name, which is neither a tree cell nor a clock pin."
+      }
+    }
+  }
+  return [list $registers $macros]
+}
 
 # Every clock has its rising edge at 0, so the arrival of a rising edge at a
 # clock pin is its insertion delay from the block pin.
-proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+proc arrivals {pin_names clock} {
+  set values {}
+  foreach name $pin_names {
+    set pin [get_pins $name]
+    set pin_clocks [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]
+    if {$clock ni $pin_clocks} {
+      utl::error FLW 1003 "$name is not reached by $clock."
+    }
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return $values
 }
 
 proc summary {values} {
@@ -45,40 +114,30 @@ proc summary {values} {
   return [list [llength $sorted] $low [expr {$total / [llength $sorted]}] $high [expr {$high - $low}]]
 }
 
-# SRAM CLOCK PINS
-set macro_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin_name {A_CLK B_CLK} {
-    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
-    if {[llength $pin]} { lappend macro_pins $pin }
-  }
-}
-
 # TABLE
-# The pulse generators run on the raw clock ahead of the controller, so their
-# registers are not sinks of the domain tree.
+# Targets from the requirements: 2.7 ns of insertion from the pin through the
+# controller and 0.6 ns of skew within each domain, SRAM clock pins included.
+set insertion_target 2.7
+set skew_target 0.6
+set format "%-6s %-8s %-8s %-8s %-10s %6d %7.3f %7.3f %7.3f %7.3f %s"
 set table [open $::env(REPORTS_DIR)/clock_report_${corner}_${mode}.txt w]
-puts $table [format "%-6s %-8s %-10s %6s %7s %7s %7s %7s" corner clock sinks count min_ns mean_ns max_ns skew_ns]
-foreach clock $clocks {
-  set values {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    if {[string match u_clk.u_occ_* [get_full_name $pin]]} continue
-    if {[lsearch -exact $macro_pins $pin] >= 0} continue
-    lappend values [arrival $pin]
+puts $table [format "%-6s %-8s %-8s %-8s %-10s %6s %7s %7s %7s %7s %s" \
+  corner mode domain clock sinks count min_ns mean_ns max_ns skew_ns status]
+foreach {domain mux_name} $domains {
+  set clock [dict get $mode_clocks $domain]
+  lassign [domain_sinks $mux_name] registers macros
+  set register_values [arrivals $registers $clock]
+  set macro_values [arrivals $macros $clock]
+  foreach {sinks values} [list registers $register_values SRAM_pins $macro_values] {
+    if {![llength $values]} continue
+    puts $table [format $format $corner $mode $domain $clock $sinks {*}[summary $values] ""]
   }
-  lassign [summary $values] count low mean high skew
-  puts $table [format "%-6s %-8s %-10s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock registers $count $low $mean $high $skew]
-
-  set values {}
-  foreach pin $macro_pins {
-    set pin_clocks [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]
-    if {$clock in $pin_clocks} { lappend values [arrival $pin] }
-  }
-  if {[llength $values]} {
-    lassign [summary $values] count low mean high skew
-    puts $table [format "%-6s %-8s %-10s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock "SRAM pins" $count $low $mean $high $skew]
-  }
+  lassign [summary [concat $register_values $macro_values]] count low mean high skew
+  set misses {}
+  if {$high > $insertion_target} { lappend misses "insertion over $insertion_target" }
+  if {$skew > $skew_target} { lappend misses "skew over $skew_target" }
+  set status [expr {[llength $misses] ? [join $misses ", "] : "met"}]
+  puts $table [format $format $corner $mode $domain $clock all $count $low $mean $high $skew $status]
 }
 close $table
 puts [exec cat $::env(REPORTS_DIR)/clock_report_${corner}_${mode}.txt]
