@@ -10,13 +10,21 @@
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_env] -to [get_clocks clk_pri]
 # Asynchronous domains, hold is not meaningful
 set_false_path -hold -from [get_clocks clk_env] -to [get_clocks clk_pri]
+# The write pointer's Gray code can step every clk_env cycle. Its bits are
+# bounded by that period, the shorter of the two, so that no two steps are in
+# flight at once and the reader sees one code or the next. The watermark
+# bundle is held by its handshake and keeps the clk_pri bound above.
+set_max_delay 7.273 -ignore_clock_latency -from [get_cells {u_queue.write_gray*}] -to [get_clocks clk_pri]
 
-# Queue read pointer and the watermark acknowledge into clk_env
+# Queue read pointer and the watermark acknowledge into clk_env. The read
+# pointer's Gray code steps at most every clk_pri cycle, longer than this bound.
 set_max_delay 7.273 -ignore_clock_latency -from [get_clocks clk_pri] -to [get_clocks clk_env]
 # Asynchronous domains, hold is not meaningful
 set_false_path -hold -from [get_clocks clk_pri] -to [get_clocks clk_env]
 
-# AHB requests and their held address and data into clk_env
+# AHB requests and their held address and data into clk_env. The request is
+# one level that changes once a transfer, and the bundle stays still until the
+# acknowledge returns, so the destination period bounds them.
 set_max_delay [expr {$ahb_launch + 7.273}] -ignore_clock_latency -from [get_clocks $ahb_clock] -to [get_clocks clk_env]
 # Asynchronous domains, hold is not meaningful
 set_false_path -hold -from [get_clocks $ahb_clock] -to [get_clocks clk_env]

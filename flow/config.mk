@@ -8,6 +8,12 @@ export VERILOG_FILES = $(shell cat $(PDW_FILE_LIST))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/flow.sdc
 
+# PARASITICS
+# Layer and via RC fitted to sign-off's extraction of a routed run, per corner
+# (scripts/calibrate_rc.py). The platform's values put 2 ohm on a via where the
+# extraction has 20, and no corner scaling on the capacitance.
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+
 # MEMORIES
 SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -36,6 +42,8 @@ export ABC_AREA = 1
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 7273
 export REMOVE_ABC_BUFFERS = 1
+# The area script runs without its buffering step (flow/synth.tcl).
+export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN

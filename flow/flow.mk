@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) PDW_FILE_LIST=$(PDW_FILE_LIST)
 
 # STAGE INPUTS
-SYNTH_INPUTS = flow/config.mk $(PDW_FILE_LIST) $(shell cat $(PDW_FILE_LIST) 2>/dev/null) \
+SYNTH_INPUTS = flow/config.mk flow/synth.tcl flow/rc.tcl $(PDW_FILE_LIST) $(shell cat $(PDW_FILE_LIST) 2>/dev/null) \
   constraints/flow.sdc $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl \
   flow/tracks.tcl flow/fastroute.tcl
@@ -238,3 +238,13 @@ views: $(FLOW_STAMPS)/final_extract.done pin-order
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/pdw.gds
 	cp $(FLOW_REPORTS)/west_pins.tsv $(VIEWS_DIR)/
 
+
+# PARASITIC CALIBRATION
+# flow/rc.tcl is generated from the routed design of a run and its extraction
+# as sign-off extracts it, and committed; CALIBRATION_RUN names that run.
+CALIBRATION_RUN ?= the routed run of commit $(shell git rev-parse --short HEAD)
+.PHONY: calibrate-rc
+calibrate-rc: $(FLOW_STAMPS)/final_extract.done
+	$(PYTHON_EXE) scripts/calibrate_rc.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final_rcx.spef \
+	  "$(CALIBRATION_RUN)" flow/rc.tcl
+	mv flow/rc.tcl.new flow/rc.tcl
