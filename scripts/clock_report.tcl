@@ -4,7 +4,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # The routed design by default, or an earlier stage named in PDW_REPORT_STAGE.
 set stage [expr {[info exists ::env(PDW_REPORT_STAGE)] ? $::env(PDW_REPORT_STAGE) : "6_final"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Estimates before routing use the flow's calibrated parasitics.
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 set corner $::env(CORNERS)
 set mode $::env(PDW_CLOCK_MODE)
