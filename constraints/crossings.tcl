@@ -13,8 +13,11 @@ set_false_path -hold -from [get_clocks clk_env] -to [get_clocks clk_pri]
 # The write pointer's Gray code can step every clk_env cycle. Its bits are
 # bounded by that period, the shorter of the two, so that no two steps are in
 # flight at once and the reader sees one code or the next. The watermark
-# bundle is held by its handshake and keeps the clk_pri bound above.
-set_max_delay 7.273 -ignore_clock_latency -from [get_cells {u_queue.write_gray*}] -to [get_clocks clk_pri]
+# bundle is held by its handshake and keeps the clk_pri bound above. The bound
+# names the synchronizer, because scan replacement makes the pointer
+# registers anew and an exception on them would be lost.
+set_max_delay 7.273 -ignore_clock_latency -from [get_clocks clk_env] \
+  -to [get_cells {u_queue.u_sync_write_pointer.sync_stage*}]
 
 # Queue read pointer and the watermark acknowledge into clk_env. The read
 # pointer's Gray code steps at most every clk_pri cycle, longer than this bound.

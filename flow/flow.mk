@@ -112,7 +112,7 @@ ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl fl
   flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
-.PHONY: cts global-route route eco finish clock-report pin-order views
+.PHONY: cts global-route route eco finish clock-report worst-paths pin-order views
 cts: $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
@@ -222,6 +222,17 @@ clock-report: $(FLOW_STAMPS)/final_extract.done
 	done
 	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' \
 	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_$(corner)_$(mode).txt)) > clock_report.txt
+
+# The ten worst setup and hold endpoints of each mode at the slow and fast corners
+worst-paths: $(FLOW_STAMPS)/final_extract.done
+	for corner in slow fast; do \
+	  for mode in func capture shift; do \
+	    $(ORFS) run RUN_SCRIPT=scripts/worst_paths.tcl RUN_LOG_NAME_STEM=6_worst_paths_$${corner}_$$mode \
+	      CORNERS=$$corner PDW_PATH_MODE=$$mode || exit 1; \
+	  done; \
+	done
+	cd $(FLOW_REPORTS) && cat $(foreach mode,func capture shift,$(foreach corner,slow fast,worst_paths_$(mode)_$(corner).txt)) \
+	  > worst_paths.txt
 
 pin-order: $(FLOW_STAMPS)/finish.done
 	$(ORFS) run RUN_SCRIPT=scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pin_order

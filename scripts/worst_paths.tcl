@@ -1,0 +1,52 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# One mode and one corner a session, on the extraction that matches sign-off's
+set corner $::env(CORNERS)
+set mode $::env(PDW_PATH_MODE)
+read_db $::env(RESULTS_DIR)/6_final.odb
+# Port budgets count from the built tree, as at sign-off
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/6_final_rcx_$corner.spef
+if {![file exists $spef]} {
+  utl::error FLW 1004 "No parasitics at $spef."
+}
+read_spef $spef
+
+# WORST PATHS
+# Ten endpoints a check, each with the stage that takes the most delay: the
+# cell, its size and the load it drives.
+set table [open $::env(REPORTS_DIR)/worst_paths_${mode}_$corner.txt w]
+foreach {check delay} {setup max hold min} {
+  puts $table "$mode $corner $check"
+  set paths [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    utl::error FLW 1005 "No $check paths in $mode at the $corner corner."
+  }
+  foreach path [lrange $paths 0 9] {
+    set worst_delay 0.0
+    set worst_stage ""
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set stage [expr {$arrival - $previous}]
+        if {$stage > $worst_delay} {
+          set worst_delay $stage
+          set cell [get_cells -of_objects $pin]
+          set worst_stage [format "%s (%s) %.3f ns" [get_full_name $pin] [get_property $cell ref_name] $stage]
+        }
+      }
+      set previous $arrival
+    }
+    if {$worst_stage eq ""} { set worst_stage "no cell between the registers" }
+    puts $table [format "  %8.3f  %s -> %s  \[%s\]  most: %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_name [get_property $path endpoint_clock]] $worst_stage]
+  }
+}
+close $table
+puts [exec cat $::env(REPORTS_DIR)/worst_paths_${mode}_$corner.txt]
