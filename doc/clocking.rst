@@ -313,3 +313,62 @@ through 7 new buffers in two rounds and removed 9 tree buffers; clk_pri then
 reads 2.686 ns of insertion and 0.583 ns of skew at the slow corner, within
 the 2.7 and 0.6 ns targets, and its SRAM clock pins 2.293 to 2.609 ns, within
 the registers' range.
+
+Crossing bounds
+---------------
+
+Every crossing between the asynchronous domains has a maximum delay from its
+launching register to the first synchronizer stage, timed without clock
+latency and without a hold check, in func and in capture. Shift runs every
+domain on ``tck`` and has no crossing. A multi-bit Gray code is bounded by the
+shorter of its two periods, because its source can step once a source cycle
+and two steps in flight at once could give the reader a code that is neither.
+A single level, or a bundle that stays still while its handshake is up, may
+take the destination period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Bound (ns)
+     - Reason
+   * - Queue write pointer, 9-bit Gray
+     - clk_env, clk_pri
+     - 7.273
+     - source steps every clk_env cycle, shorter than clk_pri
+   * - Queue read pointer, 9-bit Gray
+     - clk_pri, clk_env
+     - 7.273
+     - destination period, shorter than the source's
+   * - Watermark request and held bundle
+     - clk_env, clk_pri
+     - 8.333
+     - bundle held until the acknowledge returns, request is one level
+   * - Watermark acknowledge
+     - clk_pri, clk_env
+     - 7.273
+     - one level
+   * - AHB request, held address and write data
+     - hclk, clk_env or clk_pri
+     - 7.273 or 8.333
+     - held until the acknowledge returns; in capture the AHB side runs on
+       ``tck`` and its 10 ns input budget is added
+   * - Acknowledge, held read data and error
+     - clk_env or clk_pri, hclk
+     - 16.667 (40 in capture)
+     - held until the request drops, acknowledge is one level
+   * - Domain reset release
+     - ``rst_env_n``, ``rst_pri_n`` pins
+     - 7.273, 8.333
+     - asserted asynchronously, released through the reset synchronizers
+   * - Capture requests
+     - ``occ_env_fire``, ``occ_pri_fire`` pins
+     - the domain's period
+     - held for the whole pattern and synchronized
+
+On the route of commit ``cfa8d02`` at the slow corner, the write pointer's
+nine bits reach their synchronizer 0.38 to 0.51 ns after the clk_env edge, so
+the skew across them is 0.13 ns, within the 7.273 ns bound by 6.46 ns
+(``constraints/func.sdc`` with the Gray bound, on the extraction that matches
+sign-off's).
