@@ -154,10 +154,12 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 # extracts them: extraction, repair and global route, detailed route, and a
 # second extraction for the report, each in a session of its own, for each
 # round of flow/eco.mk. Finishing reads the last round's route as 5_route.odb.
-# Each round keeps a hash of what it was made from: the hash of the round
-# before it (of the routed design for the first extraction) and the content
-# of the repair scripts. A round whose hash matches and whose outputs are all
-# there is kept, so that more rounds in flow/eco.mk run only the new ones.
+# Each round keeps a hash of what it was made from: the content of the
+# database and extraction of the round before it (of the routed design for the
+# first extraction) and of the repair scripts. A round whose hash matches and
+# whose outputs are all there is kept, so that more rounds in flow/eco.mk run
+# only the new ones, and a round whose input files changed in any byte runs
+# again.
 include flow/eco.mk
 ECO_RUN = $(ORFS_ROUTE) run
 ECO_RESULTS = $(abspath $(FLOW_RESULTS))
@@ -169,7 +171,7 @@ ECO_KEPT = for suffix in .odb _after.spef _after_slow.spef _after_typ.spef _afte
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	rm -f $(FLOW_RESULTS)/5_route.odb
 	set -e; name=5_4_eco0; \
-	key=$$(cat $(FLOW_STAMPS)/route.hash $(ECO_SCRIPTS) | sha256sum); \
+	key=$$(cat $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) | sha256sum); \
 	if ( $(ECO_KEPT) ); then echo "Repair: the extraction of the routed design is kept."; else \
 	  rm -f $(FLOW_STAMPS)/5_4_eco*.hash $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_4_eco*.spef; \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco0_extract \
@@ -179,7 +181,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	fi; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  before=5_4_eco$$((round - 1)); name=5_4_eco$$round; \
-	  key=$$(cat $(FLOW_STAMPS)/$$before.hash $(ECO_SCRIPTS) | sha256sum); \
+	  key=$$(cat $(FLOW_RESULTS)/$$before.odb $(FLOW_RESULTS)/$${before}_after.spef $(ECO_SCRIPTS) | sha256sum); \
 	  if ( $(ECO_KEPT) ); then echo "Repair: round $$round is kept."; continue; fi; \
 	  for later in $$(seq $$round 99); do rm -f $(FLOW_STAMPS)/5_4_eco$$later.hash; done; \
 	  $(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$$name PDW_ECO_NAME=$$name \
