@@ -327,7 +327,8 @@ A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
 
 * is inside track i's window when ``(t - L_i) mod 2^40 <= 2 h_i``,
 * meets track i's limits when ``WMIN_i <= w <= WMAX_i`` and
-  ``FMIN_i <= f <= FMAX_i`` (signed),
+  ``FMIN_i <= f <= FMAX_i`` (signed), where ``WMAX_i`` is the limit in force,
+  held below every interval written to the track (interface, track table),
 * matches track i when the track is LOCKED and both hold.
 
 Compare and select
@@ -594,9 +595,10 @@ Limits and known bounds
   one cycle per pending read. This stays within the 8-cycle limit when no
   track has more than one deadline to pass at the moment its pulse becomes
   the head and at most four reads are queued, which holds when each track's
-  ``WMAX`` is below its shortest interval. A track whose width limit reaches
-  past its interval can exceed it after a long pulse, and this is listed as
-  an open item.
+  ``WMAX`` is below its shortest interval. The register block keeps every
+  track's ``WMAX`` below the shortest interval written to it (interface,
+  track table), so the bound holds in every configuration that software can
+  set.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty and no locked match waits for a prefetch.
 
