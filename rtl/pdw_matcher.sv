@@ -103,6 +103,8 @@ module pdw_matcher #(
   logic [3:0]              track_read_offset;
   logic [31:0]             track_data;
   logic [TRACKS-1:0][31:0] track_read_data;
+  logic [TRACKS-1:0]       track_interval_write;
+  logic [19:0]             track_width_bound;
   logic [TRACKS-1:0]       in_window;
   logic [TRACKS-1:0]       limits_met;
   logic [TRACKS-1:0]       deadline_passed;
@@ -147,6 +149,8 @@ module pdw_matcher #(
       .config_data     (track_data),
       .read_offset     (track_read_offset),
       .read_data       (track_read_data[track]),
+      .interval_write  (track_interval_write[track]),
+      .width_bound     (track_width_bound),
       .probe_time      (probe_time),
       .probe_now       (watermark_now),
       .probe_may_use_now (probe_open),
@@ -505,6 +509,8 @@ module pdw_matcher #(
     .track_read_offset  (track_read_offset),
     .track_data         (track_data),
     .track_read_data    (track_read_data),
+    .track_interval_write (track_interval_write),
+    .track_width_bound  (track_width_bound),
     .stream_lost        (stream_lost),
     .stream_lost_clear  (stream_lost_clear),
     .history_count      (history_count),

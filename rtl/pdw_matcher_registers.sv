@@ -20,6 +20,8 @@ module pdw_matcher_registers #(
   output logic [3:0]               track_read_offset,
   output logic [31:0]              track_data,
   input  logic [TRACKS-1:0][31:0]  track_read_data,
+  output logic [TRACKS-1:0]        track_interval_write,
+  output logic [19:0]              track_width_bound,  // TRK_WMAX data, or a stagger interval less one
 
   // MATCHER REGISTERS
   input  logic [15:0]              stream_lost,
@@ -224,6 +226,30 @@ module pdw_matcher_registers #(
     endcase
   end
 
+  // WIDTH BOUND
+  // Intervals of 2^20 and more saturate, so they leave every width limit as it is
+  logic [19:0] interval_less_one;
+
+  always_comb begin
+    if (bus_write_data[31:20] != 12'd0) begin
+      interval_less_one = 20'hFFFFF;
+    end else if (bus_write_data[19:0] == 20'd0) begin
+      interval_less_one = 20'd0;
+    end else begin
+      interval_less_one = bus_write_data[19:0] - 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_width_bound <= 20'd0;
+    end else if (address_region == REGION_STAGGER) begin
+      track_width_bound <= interval_less_one;
+    end else begin
+      track_width_bound <= bus_write_data[19:0];
+    end
+  end
+
   // MEMORY ACCESS
   logic memory_grant;
 
@@ -235,6 +261,20 @@ module pdw_matcher_registers #(
   assign descriptor_entry = bus_address[12:4];
   assign memory_grant = (stagger_request && stagger_grant) || (interval_request && interval_grant)
                      || (descriptor_request && descriptor_grant);
+
+  // The stagger grant comes late from the matcher's select, so the track sees the written interval
+  // a cycle after the SRAM write. The matcher's first read of it returns later still.
+  logic stagger_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stagger_written <= 1'b0;
+    end else begin
+      stagger_written <= stagger_request && stagger_grant && bus_write;
+    end
+  end
+
+  assign track_interval_write = stagger_written ? track_select : '0;
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin

@@ -10,6 +10,8 @@ module pdw_track (
   input  logic [31:0] config_data,
   input  logic [3:0]  read_offset,
   output logic [31:0] read_data,
+  input  logic        interval_write,  // a stagger slot of this track was written
+  input  logic [19:0] width_bound,     // TRK_WMAX data, or that interval less one
 
   // COMPARE
   input  logic [39:0] probe_time,      // head time of arrival, else wm_time
@@ -83,6 +85,23 @@ module pdw_track (
   assign clear_misses = config_write && config_offset == 4'd6;
   assign clear_matches = config_write && config_offset == 4'd7;
 
+  // WIDTH CEILING
+  // The width limit is clamped when it is written, so the compare reads width_max alone
+  logic [19:0] width_ceiling;  // shortest interval written less one
+  logic        bound_below_ceiling;
+  logic        bound_below_width;
+
+  assign bound_below_ceiling = width_bound < width_ceiling;
+  assign bound_below_width = width_bound < width_max;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_ceiling <= 20'hFFFFF;
+    end else if (interval_write && bound_below_ceiling) begin
+      width_ceiling <= width_bound;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
@@ -104,13 +123,15 @@ module pdw_track (
         end
         4'd1: tolerance <= config_data[23:0];
         4'd2: width_min <= config_data[19:0];
-        4'd3: width_max <= config_data[19:0];
+        4'd3: width_max <= bound_below_ceiling ? width_bound : width_ceiling;
         4'd4: begin
           frequency_min <= config_data[15:0];
           frequency_max <= config_data[31:16];
         end
         default: ;
       endcase
+    end else if (interval_write && bound_below_width) begin
+      width_max <= width_bound;
     end
   end
 
