@@ -378,17 +378,17 @@ to 0 in DISABLED. Other configuration writes take effect at the next compare
 and do not change the state.
 
 ``TRK_WMAX`` is held below the shortest interval written to any slot of the
-track, in either bank, since reset. A write to ``TRK_WMAX`` stores the smaller
-of its data and that interval less one, and a write of an interval ``I`` to a
-stagger slot of the track lowers ``TRK_WMAX`` to ``I - 1`` when it is not
-already below ``I``. Both writes get an OKAY response, and a read returns the
-limit in force. An interval of 0 counts as 1, so ``TRK_WMAX`` never drops
-below 0. The rule follows from the emitters: no pulse train has a duty cycle
-of 100%, so a pulse is always narrower than the interval to the next pulse, and
-a track programmed as its emitter sends keeps the limit it was given. Intervals
-of ``2^20`` (1/32 sample) and more leave ``TRK_WMAX`` unchanged. Software that
-programs a track for a new emitter with longer intervals resets the block to
-raise the limit again.
+track, in either bank, since the last ``rst_pri_n``. A write to ``TRK_WMAX``
+stores the smaller of its data and that interval less one, and a write of an
+interval ``I`` to a stagger slot of the track lowers ``TRK_WMAX`` to ``I - 1``
+when it is not already below ``I``. Both writes get an OKAY response, and a
+read returns the limit in force. An interval of 0 counts as 1, so ``TRK_WMAX``
+never drops below 0. The rule follows from the emitters: no pulse train has a
+duty cycle of 100%, so a pulse is always narrower than the interval to the next
+pulse, and a track programmed as its emitter sends keeps the limit it was
+given. Intervals of ``2^20`` (1/32 sample) and more leave ``TRK_WMAX``
+unchanged. Software that programs a track for a new emitter with longer
+intervals resets the block to raise the limit again.
 
 Memories (clk_pri)
 ~~~~~~~~~~~~~~~~~~
