@@ -504,6 +504,7 @@ package pdw_model_pkg;
     longint      half_width [16];
     int unsigned width_min [16];
     int unsigned width_max [16];
+    int unsigned width_ceiling [16];  // shortest interval written since reset, less one
     int          frequency_min [16];
     int          frequency_max [16];
 
@@ -561,6 +562,7 @@ package pdw_model_pkg;
         half_width[i] = 0;
         width_min[i] = 0;
         width_max[i] = WIDTH_SATURATED;
+        width_ceiling[i] = WIDTH_SATURATED;
         frequency_min[i] = -32768;
         frequency_max[i] = 32767;
         state[i] = 0;
@@ -629,7 +631,10 @@ package pdw_model_pkg;
         end
         'h04: half_width[i] = value & 24'hFF_FFFF;
         'h08: width_min[i] = value & 20'hF_FFFF;
-        'h0C: width_max[i] = value & 20'hF_FFFF;
+        'h0C: begin
+          width_max[i] = value & 20'hF_FFFF;
+          if (width_max[i] > width_ceiling[i]) width_max[i] = width_ceiling[i];
+        end
         'h10: begin
           frequency_min[i] = signed16(value & 'hFFFF);
           frequency_max[i] = signed16((value >> 16) & 'hFFFF);
@@ -638,6 +643,18 @@ package pdw_model_pkg;
         'h1C: match_count[i] = 0;
         default: ;
       endcase
+    endfunction
+
+    // AHB writes to the stagger SRAM, each of which also caps the track's width limit
+    function void write_interval(int word, int unsigned value);
+      int i;
+      int unsigned limit;
+      i = word >> 4;
+      stagger[word] = value;
+      if (value > WIDTH_SATURATED) return;
+      limit = (value == 0) ? 0 : value - 1;
+      if (limit < width_ceiling[i]) width_ceiling[i] = limit;
+      if (width_max[i] > limit) width_max[i] = limit;
     endfunction
 
     function longint unsigned deadline(int i);

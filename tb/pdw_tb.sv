@@ -584,7 +584,7 @@ module pdw_tb;
       end
       mm.write_register(i, a & 'h3F, data);
     end
-    else if (a >= 'h4000 && a < 'h4400) mm.stagger[(a - 'h4000) >> 2] = data;
+    else if (a >= 'h4000 && a < 'h4400) mm.write_interval((a - 'h4000) >> 2, data);
   endfunction
 
   // STIMULUS
