@@ -916,13 +916,14 @@ module pdw_tb;
     longint horizon;
     longint position;
 
-    // throughput with 256 queued descriptors of one locked track
+    // Throughput with 256 queued descriptors of one locked track. Its 256-unit interval holds
+    // its width limit at 255 until reset, so it is kept apart from the emitter tracks below.
     setup_frontend(32'h0000_0803);
-    setup_track(0, '{256}, 'h40000);
+    setup_track(4, '{256}, 'h40000);
     idle_cycles(8);
     stim.burst_pulses(2, 1000);
     drain();
-    expect_state(0, 2);
+    expect_state(4, 2);
     pri_pause();
     stim.burst_pulses(256, 1000);
     while (stim.cycle_queue.size() > 0) @(posedge clk_env);
@@ -948,7 +949,7 @@ module pdw_tb;
     drain();
     ahb_read(32'h1018, value);
     $display("FIGURE burst_lost %0d", value[15:0]);
-    ahb_write(track_address(0, 'h00), 32'h0);
+    ahb_write(track_address(4, 'h00), 32'h0);
 
     // mixed emitters over a tracked noise floor, with random stream stalls
     setup_frontend(32'h0000_0401);
@@ -1530,6 +1531,13 @@ module pdw_tb;
     longint base;
     longint unsigned earliest;
 
+    // Tracks 0 and 1 were given intervals shorter than the long pulse below, and only a reset
+    // lets their width limits reach it again.
+    pri_reset_assert();
+    wait_pri(10);
+    pri_reset_release();
+    wait_domain_released(1);
+
     latency_strict = 1;
     used = (tracks < 12) ? tracks : 12;
     for (int i = 0; i < used; i++)
@@ -1726,9 +1734,10 @@ module pdw_tb;
     end
     ahb_check(32'h1004, 32'h800);
 
-    // HRDATA after a stagger write and after an hclk register write
+    // HRDATA after a stagger write and after an hclk register write. The stagger word is 2^20,
+    // which leaves TRK_WMAX at 1234 for its second read below.
     ahb_check(track_address(0, 'h0C), 32'h0000_1234);
-    ahb_write(32'h4000, 32'h0);
+    ahb_write(32'h4000, 32'h0010_0000);
     ahb_check(track_address(last, 'h10), 32'h1234_8765);
     ahb_write(32'h0004, 32'hFFFF_FFFF);
     ahb_write(32'h0000, 32'h0);
@@ -1739,7 +1748,7 @@ module pdw_tb;
     ahb_write(32'h0008, 32'h0);
     ahb_write(32'h0004, 32'hFFFF_FFFF);
     ahb_check(track_address(0, 'h0C), 32'h0000_1234);
-    ahb_write(32'h4000, 32'h0);
+    ahb_write(32'h4000, 32'h0010_0000);
     ahb_write(32'h0000, 32'hFFFF_FFFF);
     ahb_write(track_address(last, 'h08), 32'h000F_FFFF);
     ahb_write(32'h1018, 32'h0);
@@ -1881,7 +1890,7 @@ module pdw_tb;
     ahb_check(32'h100C, 32'h0);
     ahb_check(32'h1018, 32'h0);
     ahb_check(track_address(0, 'h04), 2048);
-    ahb_check(track_address(1, 'h0C), 32'h000F_FFFF);
+    ahb_check(track_address(1, 'h0C), mm.width_max[1]);
     ahb_check(track_address(0, 'h14), 32'h1, 32'h00FF_0003);
     ahb_check(track_address(1, 'h14), 32'h1, 32'h00FF_0003);
     ahb_check(32'h4000, 32'(64000));
