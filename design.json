@@ -94,7 +94,8 @@
       "+test=stream",
       "+test=ahb",
       "+test=resets",
-      "+test=time_wrap"
+      "+test=time_wrap",
+      "+test=width_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2358,6 +2358,196 @@ module pdw_tb;
     ahb_check(track_address(6, 'h18), 0);
   endtask
 
+  // WIDTH LIMIT
+  function automatic logic [31:0] interval_address(int i, bit bank, int slot);
+    return 32'h4000 + 4 * ((i << 4) | (int'(bank) << 3) | slot);
+  endfunction
+
+  task automatic check_width_limit(int i, int unsigned expected);
+    if (mm.width_max[i] != expected) fail($sformatf("model: track %0d width limit %0d, expected %0d", i, mm.width_max[i], expected));
+    ahb_check(track_address(i, 'h0C), expected);
+  endtask
+
+  task automatic test_width_limit_registers();
+    // limit written above an interval already written
+    ahb_write(interval_address(1, 0, 0), 5000);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 32'h000F_FFFF);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 5000);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 4998);
+    check_width_limit(1, 4998);
+    ahb_write(track_address(1, 'h0C), 32'hFFFF_FFFF);
+    check_width_limit(1, 4999);
+
+    // intervals written below the limit, in either bank and any slot
+    ahb_write(track_address(2, 'h0C), 3000);
+    ahb_write(interval_address(2, 1, 7), 3001);
+    check_width_limit(2, 3000);
+    ahb_write(interval_address(2, 1, 7), 3000);
+    check_width_limit(2, 2999);
+    ahb_write(interval_address(2, 0, 3), 1200);
+    check_width_limit(2, 1199);
+
+    // the shortest interval since reset counts, not the word the slot holds now
+    ahb_write(interval_address(2, 0, 3), 9000);
+    ahb_check(interval_address(2, 0, 3), 9000);
+    ahb_write(track_address(2, 'h0C), 32'h000F_FFFF);
+    check_width_limit(2, 1199);
+
+    // either order of the two writes
+    ahb_write(track_address(3, 'h0C), 32'h000F_FFFF);
+    ahb_write(interval_address(3, 0, 0), 5000);
+    check_width_limit(3, 4999);
+    ahb_write(track_address(4, 'h0C), 1234);
+    ahb_write(interval_address(4, 0, 0), 5000);
+    check_width_limit(4, 1234);
+    ahb_write(interval_address(5, 0, 0), 5000);
+    ahb_write(track_address(5, 'h0C), 1234);
+    check_width_limit(5, 1234);
+
+    // an interval of 0 counts as 1
+    ahb_write(interval_address(6, 0, 0), 0);
+    check_width_limit(6, 0);
+    ahb_write(track_address(6, 'h0C), 100);
+    check_width_limit(6, 0);
+
+    // intervals of 2^20 and more leave the limit, whatever their low bits
+    ahb_write(interval_address(7, 0, 0), 32'h0010_0000);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 1, 5), 32'hFFFF_FFFF);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 0, 1), 32'h8000_0005);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 0, 2), 32'h000F_FFFF);
+    check_width_limit(7, 32'h000F_FFFE);
+    check_width_limit(0, 32'h000F_FFFF);
+
+    // a clk_pri reset forgets the intervals, and the SRAM keeps them
+    pri_reset_assert();
+    wait_pri(10);
+    pri_reset_release();
+    wait_domain_released(1);
+    for (int i = 0; i < 8; i++) check_width_limit(i, 32'h000F_FFFF);
+    ahb_write(track_address(2, 'h0C), 32'h000F_FFFF);
+    check_width_limit(2, 32'h000F_FFFF);
+    ahb_write(track_address(6, 'h0C), 32'h000A_BCDE);
+    check_width_limit(6, 32'h000A_BCDE);
+    ahb_check(interval_address(2, 0, 3), 9000);
+    ahb_check(interval_address(6, 0, 0), 0);
+  endtask
+
+  // Track 0 has a wide window over both misfits, and tracks 1 and up share one deadline. The
+  // misfits wait in the queue while clk_pri is stopped, so the second becomes the head two cycles
+  // after the first. The first has no advance pending and leaves three cycles after it became
+  // the head, so the second's strobe bounds its latency from the pins.
+  task automatic width_limit_case(int length, longint before_deadline, int owed, output longint bound);
+    longint unsigned interval = 9705;      // a 300-sample pulse is 9704 units wide
+    longint unsigned deadline_shared;
+    longint unsigned first_time;
+    longint unsigned second_time;
+    int unsigned misses_before [16];
+    longint base;
+    longint first_sample;
+    longint second_sample;
+    longint retired_before;
+    longint anomalies_before;
+    longint first_edge;
+    longint second_edge;
+    int used;
+
+    // the later a track locks, the narrower its window, so that all windows end together
+    used = (tracks < 8) ? tracks - 1 : 7;
+    setup_track(0, '{65536}, 24576, 0, 'hFFFFF, 16500, 17500);
+    for (int j = 1; j <= used; j++)
+      setup_track(j, '{interval}, 5000 - 768 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
+    base = next_sample() + 64;
+    pulse_at(base, 8, 'h4000, 17000);
+    pulse_at(base + 2048, 8, 'h4000, 17000);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 24 * (j - 1), 8, 'h4000, 2000 * j);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 303 + 24 * (j - 1), 8, 'h4000, 2000 * j);
+    drain();
+    deadline_shared = mm.deadline(1);
+    for (int j = 0; j <= used; j++) if (mm.state[j] != 2) fail($sformatf("model: track %0d not locked", j));
+    for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
+    if (mm.width_max[1] != interval - 1) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
+
+    // the long misfit, and the short one in the second cycle after its hold-off
+    first_sample = sample_for_time(time_wrap(deadline_shared - before_deadline));
+    first_time = time_wrap(fe.sample_time(first_sample) - 16);
+    second_sample = 4 * ((first_sample + length + 3) / 4 + 2);
+    second_time = time_wrap(fe.sample_time(second_sample) - 16);
+    if (!mm.in_window(0, first_time) || !mm.in_window(0, second_time)) fail("stimulus: misfits outside track 0's window");
+    retired_before = mm.retired.size();
+    anomalies_before = anomaly_seen.size();
+    pulse_at(first_sample, length, 'h4000, 20000);
+    pulse_at(second_sample, 8, 'h4000, 20000);
+    while (commit_queue.size() == 0) @(negedge clk_env);
+    pri_pause();
+    while (mm.retired.size() < retired_before + 1) @(posedge clk_env);
+    for (int j = 1; j <= used; j++) misses_before[j] = mm.miss_count[j];
+    while (mm.retired.size() < retired_before + 2) @(posedge clk_env);
+    for (int j = 1; j <= used; j++)
+      if (mm.miss_count[j] - misses_before[j] != owed)
+        fail($sformatf("stimulus: track %0d owes %0d deadlines to the second misfit, planned %0d", j, mm.miss_count[j] - misses_before[j], owed));
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    while (commit_queue.size() > 0) @(posedge clk_env);
+    wait_env(4);
+    pri_resume();
+    drain();
+
+    // the second misfit's latency, from the first one's strobe
+    bound = 99;
+    first_edge = -1;
+    second_edge = -1;
+    for (longint k = anomalies_before; k < anomaly_seen.size(); k++) begin
+      if (anomaly_seen[k].time_value == first_time) first_edge = anomaly_seen[k].edge_index;
+      if (anomaly_seen[k].time_value == second_time) second_edge = anomaly_seen[k].edge_index;
+    end
+    if (first_edge < 0 || second_edge < 0) begin
+      fail("width limit: the two misfits did not both leave as anomalies");
+    end else begin
+      bound = second_edge - first_edge + 1;
+      note($sformatf("misfit of %0d units, %0d units ahead of the deadline of tracks 1 to %0d, each owing %0d: the next anomaly at most %0d clk_pri cycles after it became the head (%0d from its queue write)",
+                     mm.source[retired_before].width, (deadline_shared - first_time) & TIME_MASK, used, owed, bound,
+                     second_edge - head_bound[second_time]));
+      if (bound > 8) fail($sformatf("anomaly %010h left up to %0d clk_pri cycles after it became the head", second_time, bound));
+    end
+
+    // Tracks go off once no deadline of theirs is near. The look-ahead covers the write's own
+    // crossing into clk_pri.
+    for (int j = 0; j <= used; j++) begin
+      int attempts;
+      attempts = 0;
+      while (attempts < 64) begin
+        longint unsigned now;
+        now = now_time();
+        mm.advance_to(time_wrap(now - 16384));
+        if (!deadline_near_track(j, time_wrap(now - 16384), time_wrap(now + 32768))) break;
+        wait_env(32);
+        attempts++;
+      end
+      ahb_write(track_address(j, 'h00), 32'h0);
+    end
+  endtask
+
+  // A misfit as wide as the limit in force, late enough in the windows that every track owes one
+  // deadline to the next pulse, and one of 2.7 intervals, which the limit releases early.
+  task automatic test_width_limit();
+    longint bound;
+    longint worst;
+
+    test_width_limit_registers();
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+    width_limit_case(300, 260, 1, bound);
+    worst = bound;
+    width_limit_case(820, 0, 0, bound);
+    if (bound > worst) worst = bound;
+    $display("FIGURE width_limit_latency_cycles %0d", worst);
+  endtask
+
   // MAIN
   initial begin
     realtime period;
@@ -2490,8 +2680,16 @@ module pdw_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "width_limit") begin
+      test_width_limit();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     case (test_name)
-      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap": ;
+      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap", "width_limit": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1;
