@@ -2548,6 +2548,17 @@ module pdw_tb;
     $display("FIGURE width_limit_latency_cycles %0d", worst);
   endtask
 
+  // A misfit as wide as the limit in force, on the last units of the windows, so that every track
+  // owes two deadlines to the next pulse.
+  task automatic test_width_limit_window_end();
+    longint bound;
+
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+    width_limit_case(300, 0, 2, bound);
+    $display("FIGURE window_end_latency_cycles %0d", bound);
+  endtask
+
   // MAIN
   initial begin
     realtime period;
@@ -2688,8 +2699,17 @@ module pdw_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "width_limit_window_end") begin
+      test_width_limit_window_end();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     case (test_name)
-      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap", "width_limit": ;
+      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap", "width_limit",
+      "width_limit_window_end": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1;
