@@ -124,11 +124,12 @@ Runs
        close, one descriptor, then nothing until it falls) while a later
        window's deadlines fire within 48 ``clk_pri`` cycles of reaching the
        pins, twelve tracks (all tracks when ``TRACKS`` is below 12) whose
-       deadlines pass in one watermark step behind a long pulse, the same
-       with deadlines one to ten units apart (one strobe with the earliest,
-       which is on track 5), 1 us pulses whose leading edge falls on the
-       first and on the last unit of a window, hit history and slot after
-       the misses
+       deadlines pass in one watermark step behind a long pulse (after a
+       ``clk_pri`` reset, so that tracks 0 and 1 can hold that pulse again),
+       the same with deadlines one to ten units apart (one strobe with the
+       earliest, which is on track 5), 1 us pulses whose leading edge falls
+       on the first and on the last unit of a window, hit history and slot
+       after the misses
      - first review, findings 1 and 9; second review, case 1
    * - ``acquire``
      - a three-interval stagger acquired from every start position, the
@@ -193,6 +194,15 @@ Runs
        across it, deadlines and window registers across it, a later front-end
        write that must not reload the time
      - modular time comparisons
+   * - ``width_limit``
+     - ``TRK_WMAX`` read back after limits written above and below an
+       interval, intervals written below the limit in either bank and any
+       slot, both orders of the two writes, an interval of 0, intervals of
+       2^20 and more (one with small low bits), a slot rewritten with a
+       longer interval, and a ``clk_pri`` reset, which clears the intervals
+       while the SRAM keeps them. Then the latency from the queue head to an
+       anomaly that follows a long misfit (see below).
+     - width limit rule, matcher latency bound
 
 The front end is reset with ``FE_CTRL.ENABLE`` at 0, so the samples of the
 first cycle after ``rst_env_n`` cannot open a pulse. That cycle is checked
@@ -310,6 +320,61 @@ the specification states.
    exactly its three cycles. A misfit that left late would shorten the
    anomaly's bound by the same amount, and the pins cannot show this.
 
+Width limit and matcher latency
+-------------------------------
+
+The ``width_limit`` run times an anomaly that follows a long pulse. Seven
+tracks (tracks 1 to 7) are locked at an interval of 9,705 units, so their
+limit in force is 9,704 whatever was written to ``TRK_WMAX``. The later a
+track locks, the narrower its window, so every window ends at the same
+deadline. Track 0 has a wide window over both misfits below. A long misfit
+starts inside every window, and a short misfit follows it as early as the
+hold-off allows. ``clk_pri`` is stopped while both are written, so the short
+one becomes the head two cycles after the long one. The long one has no
+deadline before it and leaves exactly three cycles after it becomes the
+head, so the short one is timed from its strobe as in the backlog cases above,
+and the run fails above 8 cycles. The model counts the deadlines that each
+track owes when the short misfit becomes the head, and the run also fails
+when that count is not the planned one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Long misfit
+     - Start before the deadline
+     - Deadlines owed per track
+     - Bound (cycles)
+   * - 9,704 units, the limit in force
+     - 273 units
+     - 1
+     - 5
+   * - 26,344 units, 2.7 intervals
+     - 17 units
+     - 0, the limit releases the tracks while the pulse is open
+     - 3
+
+``width_limit_latency_cycles`` is the larger of the two. The block
+specification argues its latency bound for the first case, with one deadline
+owed on every track. The second shows what the rule is for. On RTL
+that keeps ``TRK_WMAX`` as written, the tracks hold the pulse to its end and
+owe three deadlines each, the bound is 29 cycles, and the run fails there
+together with its register checks. The 5 and 3 cycles were measured on a
+copy of the RTL whose track registers apply the limit as the interface
+specification states, and the 5 cycles also on the RTL without it.
+
+The limit bounds the width of a pulse, but not where the pulse starts in a
+window. ``+test=width_limit_window_end`` repeats the first case with the misfit
+17 units before the deadline. It ends 18 units before the next deadline, and
+the short misfit starts past it, so every track owes two deadlines and each
+second advance waits for its own prefetch read. The run gives 20 cycles
+against the limit of 8 (``window_end_latency_cycles``), with or without the
+limit in the RTL. It is a listed miss in the pending list and is not one of the
+sign-off runs, because a run that fails in every build would also stop the
+mutant and netlist checks. A temporary probe on the matcher, not part of the
+bench, showed the same 20 cycles from the head with ``clk_pri`` running
+throughout. A temporary variant of the run with fewer tracks gave 8, 9 and
+14 cycles with one, two and four tracks owing two deadlines.
+
 hrdata after hclk writes
 ------------------------
 
@@ -388,3 +453,9 @@ Open points
   snapshot of the last word 0 read, whatever entry its address names, as the
   block specification states for the snapshot.
 * Scan shift (``scan_en`` 1) is not run, because the RTL has no chains.
+* The width limit follows the intervals written since reset, and software
+  resets the block to raise it. The bench takes that reset to be
+  ``rst_pri_n``, which resets the track table, and checks that it clears the
+  intervals. Whether ``rst_env_n`` alone clears them is not stated. The
+  track configuration is kept through it, so the ``resets`` run reads back
+  the limit in force after it, but no run writes a larger limit then.
