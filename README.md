@@ -23,8 +23,8 @@ channels and the logic field on the west and between the pairs.*
 
 ## Status
 
-**`SIGNOFF PASS`**, with the own clock targets met; one own bound, which no
-run measures, stays open in `signoff/pending` (queue head to trigger, below).
+**`SIGNOFF PASS`**, with the own clock targets met; one own bound stays open
+in `signoff/pending` (queue head to trigger, below).
 The design is placed on the final floorplan, routed to GDS and repaired after
 routing in four rounds (run of commit `cfa8d02`, runs record, late clock
 leaves). The global route ends with no overflow, the detailed route and the
@@ -85,7 +85,7 @@ the same outline.
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `cfa8d02` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5 | same | met; a bound for tracks whose width limit passes their interval is open |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit, 5 with one deadline owed on each of seven tracks and 20 with two (`+test=width_limit_window_end`, not a sign-off run) | same; width limit runs, `ec97e77` | missed when a pulse as wide as the limit starts on the last units of the windows (verification notes, width limit and matcher latency) |
 | Bench | every run passes | 15 of 15 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `cfa8d02` | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `cfa8d02` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `cfa8d02` | met |
@@ -99,6 +99,10 @@ the same outline.
   edits.
 - The literal `hrdata` reading after `hclk` writes stays in the bench as a
   listed miss (above).
+- A pulse as wide as the width limit that starts on the last units of several
+  tracks' windows leaves each of them two deadlines to pass before the next
+  pulse, and that pulse's anomaly leaves up to 20 clk_pri cycles after it
+  became the head (listed miss).
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967 and 984 are each used by two scripts.
