@@ -2509,7 +2509,7 @@ module pdw_tb;
       fail("width limit: the two misfits did not both leave as anomalies");
     end else begin
       bound = second_edge - first_edge + 1;
-      note($sformatf("misfit of %0d units, %0d units ahead of the deadline of tracks 1 to %0d, each owing %0d: the next anomaly at most %0d clk_pri cycles after it became the head (%0d from its queue write)",
+      note($sformatf("misfit of %0d units, %0d units ahead of the deadline of tracks 1 to %0d, each owing %0d in the model: the next anomaly at most %0d clk_pri cycles after it became the head (%0d from its queue write)",
                      mm.source[retired_before].width, (deadline_shared - first_time) & TIME_MASK, used, owed, bound,
                      second_edge - head_bound[second_time]));
       if (bound > 8) fail($sformatf("anomaly %010h left up to %0d clk_pri cycles after it became the head", second_time, bound));
