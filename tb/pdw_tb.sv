@@ -584,7 +584,7 @@ module pdw_tb;
       end
       mm.write_register(i, a & 'h3F, data);
     end
-    else if (a >= 'h4000 && a < 'h4400) mm.stagger[(a - 'h4000) >> 2] = data;
+    else if (a >= 'h4000 && a < 'h4400) mm.write_interval((a - 'h4000) >> 2, data);
   endfunction
 
   // STIMULUS
@@ -916,13 +916,14 @@ module pdw_tb;
     longint horizon;
     longint position;
 
-    // throughput with 256 queued descriptors of one locked track
+    // Throughput with 256 queued descriptors of one locked track. Its 256-unit interval holds
+    // its width limit at 255 until reset, so it is kept apart from the emitter tracks below.
     setup_frontend(32'h0000_0803);
-    setup_track(0, '{256}, 'h40000);
+    setup_track(4, '{256}, 'h40000);
     idle_cycles(8);
     stim.burst_pulses(2, 1000);
     drain();
-    expect_state(0, 2);
+    expect_state(4, 2);
     pri_pause();
     stim.burst_pulses(256, 1000);
     while (stim.cycle_queue.size() > 0) @(posedge clk_env);
@@ -948,7 +949,7 @@ module pdw_tb;
     drain();
     ahb_read(32'h1018, value);
     $display("FIGURE burst_lost %0d", value[15:0]);
-    ahb_write(track_address(0, 'h00), 32'h0);
+    ahb_write(track_address(4, 'h00), 32'h0);
 
     // mixed emitters over a tracked noise floor, with random stream stalls
     setup_frontend(32'h0000_0401);
@@ -1530,6 +1531,13 @@ module pdw_tb;
     longint base;
     longint unsigned earliest;
 
+    // Tracks 0 and 1 were given intervals shorter than the long pulse below, and only a reset
+    // lets their width limits reach it again.
+    pri_reset_assert();
+    wait_pri(10);
+    pri_reset_release();
+    wait_domain_released(1);
+
     latency_strict = 1;
     used = (tracks < 12) ? tracks : 12;
     for (int i = 0; i < used; i++)
@@ -1726,9 +1734,10 @@ module pdw_tb;
     end
     ahb_check(32'h1004, 32'h800);
 
-    // HRDATA after a stagger write and after an hclk register write
+    // HRDATA after a stagger write and after an hclk register write. The stagger word is 2^20,
+    // which leaves TRK_WMAX at 1234 for its second read below.
     ahb_check(track_address(0, 'h0C), 32'h0000_1234);
-    ahb_write(32'h4000, 32'h0);
+    ahb_write(32'h4000, 32'h0010_0000);
     ahb_check(track_address(last, 'h10), 32'h1234_8765);
     ahb_write(32'h0004, 32'hFFFF_FFFF);
     ahb_write(32'h0000, 32'h0);
@@ -1739,7 +1748,7 @@ module pdw_tb;
     ahb_write(32'h0008, 32'h0);
     ahb_write(32'h0004, 32'hFFFF_FFFF);
     ahb_check(track_address(0, 'h0C), 32'h0000_1234);
-    ahb_write(32'h4000, 32'h0);
+    ahb_write(32'h4000, 32'h0010_0000);
     ahb_write(32'h0000, 32'hFFFF_FFFF);
     ahb_write(track_address(last, 'h08), 32'h000F_FFFF);
     ahb_write(32'h1018, 32'h0);
@@ -1881,7 +1890,7 @@ module pdw_tb;
     ahb_check(32'h100C, 32'h0);
     ahb_check(32'h1018, 32'h0);
     ahb_check(track_address(0, 'h04), 2048);
-    ahb_check(track_address(1, 'h0C), 32'h000F_FFFF);
+    ahb_check(track_address(1, 'h0C), mm.width_max[1]);
     ahb_check(track_address(0, 'h14), 32'h1, 32'h00FF_0003);
     ahb_check(track_address(1, 'h14), 32'h1, 32'h00FF_0003);
     ahb_check(32'h4000, 32'(64000));
@@ -2349,6 +2358,207 @@ module pdw_tb;
     ahb_check(track_address(6, 'h18), 0);
   endtask
 
+  // WIDTH LIMIT
+  function automatic logic [31:0] interval_address(int i, bit bank, int slot);
+    return 32'h4000 + 4 * ((i << 4) | (int'(bank) << 3) | slot);
+  endfunction
+
+  task automatic check_width_limit(int i, int unsigned expected);
+    if (mm.width_max[i] != expected) fail($sformatf("model: track %0d width limit %0d, expected %0d", i, mm.width_max[i], expected));
+    ahb_check(track_address(i, 'h0C), expected);
+  endtask
+
+  task automatic test_width_limit_registers();
+    // limit written above an interval already written
+    ahb_write(interval_address(1, 0, 0), 5000);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 32'h000F_FFFF);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 5000);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 4998);
+    check_width_limit(1, 4998);
+    ahb_write(track_address(1, 'h0C), 32'hFFFF_FFFF);
+    check_width_limit(1, 4999);
+
+    // intervals written below the limit, in either bank and any slot
+    ahb_write(track_address(2, 'h0C), 3000);
+    ahb_write(interval_address(2, 1, 7), 3001);
+    check_width_limit(2, 3000);
+    ahb_write(interval_address(2, 1, 7), 3000);
+    check_width_limit(2, 2999);
+    ahb_write(interval_address(2, 0, 3), 1200);
+    check_width_limit(2, 1199);
+
+    // the shortest interval since reset counts, not the word the slot holds now
+    ahb_write(interval_address(2, 0, 3), 9000);
+    ahb_check(interval_address(2, 0, 3), 9000);
+    ahb_write(track_address(2, 'h0C), 32'h000F_FFFF);
+    check_width_limit(2, 1199);
+
+    // either order of the two writes
+    ahb_write(track_address(3, 'h0C), 32'h000F_FFFF);
+    ahb_write(interval_address(3, 0, 0), 5000);
+    check_width_limit(3, 4999);
+    ahb_write(track_address(4, 'h0C), 1234);
+    ahb_write(interval_address(4, 0, 0), 5000);
+    check_width_limit(4, 1234);
+    ahb_write(interval_address(5, 0, 0), 5000);
+    ahb_write(track_address(5, 'h0C), 1234);
+    check_width_limit(5, 1234);
+
+    // an interval of 0 counts as 1
+    ahb_write(interval_address(6, 0, 0), 0);
+    check_width_limit(6, 0);
+    ahb_write(track_address(6, 'h0C), 100);
+    check_width_limit(6, 0);
+
+    // intervals of 2^20 and more leave the limit, whatever their low bits
+    ahb_write(interval_address(7, 0, 0), 32'h0010_0000);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 1, 5), 32'hFFFF_FFFF);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 0, 1), 32'h8000_0005);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 0, 2), 32'h000F_FFFF);
+    check_width_limit(7, 32'h000F_FFFE);
+    check_width_limit(0, 32'h000F_FFFF);
+
+    // a clk_pri reset forgets the intervals, and the SRAM keeps them
+    pri_reset_assert();
+    wait_pri(10);
+    pri_reset_release();
+    wait_domain_released(1);
+    for (int i = 0; i < 8; i++) check_width_limit(i, 32'h000F_FFFF);
+    ahb_write(track_address(2, 'h0C), 32'h000F_FFFF);
+    check_width_limit(2, 32'h000F_FFFF);
+    ahb_write(track_address(6, 'h0C), 32'h000A_BCDE);
+    check_width_limit(6, 32'h000A_BCDE);
+    ahb_check(interval_address(2, 0, 3), 9000);
+    ahb_check(interval_address(6, 0, 0), 0);
+  endtask
+
+  // Track 0 has a wide window over both misfits, and tracks 1 and up share one deadline. The
+  // misfits wait in the queue while clk_pri is stopped, so the second becomes the head two cycles
+  // after the first. The first has no advance pending and leaves three cycles after it became
+  // the head, so the second's strobe bounds its latency from the pins.
+  task automatic width_limit_case(int length, longint before_deadline, int owed, output longint bound);
+    longint unsigned interval = 9705;      // a 300-sample pulse is 9704 units wide
+    longint unsigned deadline_shared;
+    longint unsigned first_time;
+    longint unsigned second_time;
+    int unsigned misses_before [16];
+    longint base;
+    longint first_sample;
+    longint second_sample;
+    longint retired_before;
+    longint anomalies_before;
+    longint first_edge;
+    longint second_edge;
+    int used;
+
+    // the later a track locks, the narrower its window, so that all windows end together
+    used = (tracks < 8) ? tracks - 1 : 7;
+    setup_track(0, '{65536}, 24576, 0, 'hFFFFF, 16500, 17500);
+    for (int j = 1; j <= used; j++)
+      setup_track(j, '{interval}, 5000 - 768 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
+    base = next_sample() + 64;
+    pulse_at(base, 8, 'h4000, 17000);
+    pulse_at(base + 2048, 8, 'h4000, 17000);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 24 * (j - 1), 8, 'h4000, 2000 * j);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 303 + 24 * (j - 1), 8, 'h4000, 2000 * j);
+    drain();
+    deadline_shared = mm.deadline(1);
+    for (int j = 0; j <= used; j++) if (mm.state[j] != 2) fail($sformatf("model: track %0d not locked", j));
+    for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
+    if (mm.width_max[1] != interval - 1) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
+
+    // the long misfit, and the short one in the second cycle after its hold-off
+    first_sample = sample_for_time(time_wrap(deadline_shared - before_deadline));
+    first_time = time_wrap(fe.sample_time(first_sample) - 16);
+    second_sample = 4 * ((first_sample + length + 3) / 4 + 2);
+    second_time = time_wrap(fe.sample_time(second_sample) - 16);
+    if (!mm.in_window(0, first_time) || !mm.in_window(0, second_time)) fail("stimulus: misfits outside track 0's window");
+    retired_before = mm.retired.size();
+    anomalies_before = anomaly_seen.size();
+    pulse_at(first_sample, length, 'h4000, 20000);
+    pulse_at(second_sample, 8, 'h4000, 20000);
+    while (commit_queue.size() == 0) @(negedge clk_env);
+    pri_pause();
+    while (mm.retired.size() < retired_before + 1) @(posedge clk_env);
+    for (int j = 1; j <= used; j++) misses_before[j] = mm.miss_count[j];
+    while (mm.retired.size() < retired_before + 2) @(posedge clk_env);
+    for (int j = 1; j <= used; j++)
+      if (mm.miss_count[j] - misses_before[j] != owed)
+        fail($sformatf("stimulus: track %0d owes %0d deadlines to the second misfit, planned %0d", j, mm.miss_count[j] - misses_before[j], owed));
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    while (commit_queue.size() > 0) @(posedge clk_env);
+    wait_env(4);
+    pri_resume();
+    drain();
+
+    // the second misfit's latency, from the first one's strobe
+    bound = 99;
+    first_edge = -1;
+    second_edge = -1;
+    for (longint k = anomalies_before; k < anomaly_seen.size(); k++) begin
+      if (anomaly_seen[k].time_value == first_time) first_edge = anomaly_seen[k].edge_index;
+      if (anomaly_seen[k].time_value == second_time) second_edge = anomaly_seen[k].edge_index;
+    end
+    if (first_edge < 0 || second_edge < 0) begin
+      fail("width limit: the two misfits did not both leave as anomalies");
+    end else begin
+      bound = second_edge - first_edge + 1;
+      note($sformatf("misfit of %0d units, %0d units ahead of the deadline of tracks 1 to %0d, each owing %0d in the model: the next anomaly at most %0d clk_pri cycles after it became the head (%0d from its queue write)",
+                     mm.source[retired_before].width, (deadline_shared - first_time) & TIME_MASK, used, owed, bound,
+                     second_edge - head_bound[second_time]));
+      if (bound > 8) fail($sformatf("anomaly %010h left up to %0d clk_pri cycles after it became the head", second_time, bound));
+    end
+
+    // Tracks go off once no deadline of theirs is near. The look-ahead covers the write's own
+    // crossing into clk_pri.
+    for (int j = 0; j <= used; j++) begin
+      int attempts;
+      attempts = 0;
+      while (attempts < 64) begin
+        longint unsigned now;
+        now = now_time();
+        mm.advance_to(time_wrap(now - 16384));
+        if (!deadline_near_track(j, time_wrap(now - 16384), time_wrap(now + 32768))) break;
+        wait_env(32);
+        attempts++;
+      end
+      ahb_write(track_address(j, 'h00), 32'h0);
+    end
+  endtask
+
+  // A misfit as wide as the limit in force, late enough in the windows that every track owes one
+  // deadline to the next pulse, and one of 2.7 intervals, which the limit releases early.
+  task automatic test_width_limit();
+    longint bound;
+    longint worst;
+
+    test_width_limit_registers();
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+    width_limit_case(300, 260, 1, bound);
+    worst = bound;
+    width_limit_case(820, 0, 0, bound);
+    if (bound > worst) worst = bound;
+    $display("FIGURE width_limit_latency_cycles %0d", worst);
+  endtask
+
+  // A misfit as wide as the limit in force, on the last units of the windows, so that every track
+  // owes two deadlines to the next pulse.
+  task automatic test_width_limit_window_end();
+    longint bound;
+
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+    width_limit_case(300, 0, 2, bound);
+    $display("FIGURE window_end_latency_cycles %0d", bound);
+  endtask
+
   // MAIN
   initial begin
     realtime period;
@@ -2481,8 +2691,25 @@ module pdw_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "width_limit") begin
+      test_width_limit();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "width_limit_window_end") begin
+      test_width_limit_window_end();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     case (test_name)
-      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap": ;
+      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap", "width_limit",
+      "width_limit_window_end": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1;
