@@ -338,8 +338,8 @@ Track table (clk_pri), track i at 0x2400 + 0x40 i
      - TRK_WMAX
      - RW
      - 000FFFFF
-     - [19:0] largest width, kept below every interval written to the
-       track (see below)
+     - [19:0] largest width, kept 4,097 below every interval written to
+       the track (see below)
    * - 0x10
      - TRK_FREQ
      - RW
@@ -377,18 +377,18 @@ Writing ``TRK_CTRL.ENABLE`` from 0 to 1 puts the track in ACQUIRE, and from 1
 to 0 in DISABLED. Other configuration writes take effect at the next compare
 and do not change the state.
 
-``TRK_WMAX`` is held below the shortest interval written to any slot of the
-track, in either bank, since the last ``rst_pri_n``. A write to ``TRK_WMAX``
-stores the smaller of its data and that interval less one, and a write of an
-interval ``I`` to a stagger slot of the track lowers ``TRK_WMAX`` to ``I - 1``
-when it is not already below ``I``. Both writes get an OKAY response, and a
-read returns the limit in force. An interval of 0 counts as 1, so ``TRK_WMAX``
-never drops below 0. The rule follows from the emitters: no pulse train has a
-duty cycle of 100%, so a pulse is always narrower than the interval to the next
-pulse, and a track programmed as its emitter sends keeps the limit it was
-given. Intervals of ``2^20`` (1/32 sample) and more leave ``TRK_WMAX``
-unchanged. Software that programs a track for a new emitter with longer
-intervals resets the block to raise the limit again.
+``TRK_WMAX`` is held at least 4,097 (128 samples and one unit) below the
+shortest interval written to any slot of the track, in either bank, since the
+last ``rst_pri_n``. A write to ``TRK_WMAX`` stores the smaller of its data and
+that interval less 4,097, and a write of an interval ``I`` to a stagger slot
+of the track lowers ``TRK_WMAX`` to ``I - 4097`` when it is not already
+below that, or to 0 when ``I`` is 4,097 or less. Both writes get an OKAY
+response, and a read returns the limit in force. The rule follows from the
+emitters: no pulse train has a duty cycle near 100%, so a pulse ends well
+before the next one starts. The margin covers the time by which the
+watermark can trail a pulse's trailing edge (specification, Limits and known
+bounds). Software that programs a track for a new emitter with longer
+intervals resets the ``clk_pri`` domain to raise the limit again.
 
 Memories (clk_pri)
 ~~~~~~~~~~~~~~~~~~

@@ -328,7 +328,8 @@ A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
 * is inside track i's window when ``(t - L_i) mod 2^40 <= 2 h_i``,
 * meets track i's limits when ``WMIN_i <= w <= WMAX_i`` and
   ``FMIN_i <= f <= FMAX_i`` (signed), where ``WMAX_i`` is the limit in force,
-  held below every interval written to the track (interface, track table),
+  held 4,097 below every interval written to the track (interface, track
+  table),
 * matches track i when the track is LOCKED and both hold.
 
 Compare and select
@@ -592,13 +593,15 @@ Limits and known bounds
 * Matcher latency: three ``clk_pri`` cycles from the head to a trigger at the
   pins when no advance is pending. Each track that must advance twice before
   the head can be compared adds the time for its prefetch to return, up to
-  one cycle per pending read. This stays within the 8-cycle limit when no
-  track has more than one deadline to pass at the moment its pulse becomes
-  the head and at most four reads are queued, which holds when each track's
-  ``WMAX`` is below its shortest interval. The register block keeps every
-  track's ``WMAX`` below the shortest interval written to it (interface,
-  track table), so the bound holds in every configuration that software can
-  set.
+  one cycle per pending read. A track held back by an open pulse owes a
+  second deadline when the watermark jumps, once the pulse's descriptor has
+  been compared, by more than one interval: by the pulse's width and the time
+  the watermark trails its trailing edge (the 14-cycle front-end latency, 56
+  samples, and the crossings into ``clk_pri``, well within 128 samples). The
+  register block keeps every track's ``WMAX`` 4,097 units (128 samples) below
+  the shortest interval written to it (interface, track table), so no track
+  owes more than one deadline and the latency stays within the 8-cycle limit
+  in every configuration that software can set.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty and no locked match waits for a prefetch.
 

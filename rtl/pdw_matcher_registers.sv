@@ -227,16 +227,23 @@ module pdw_matcher_registers #(
   end
 
   // WIDTH BOUND
-  // Intervals of 2^20 and more saturate, so they leave every width limit as it is
-  logic [19:0] interval_less_one;
+  // An interval leaves room for the pulse and for the 128 samples that the watermark can trail its
+  // trailing edge, so the bound is the interval less 4,097, at least 0. Intervals whose bound passes
+  // the 20-bit width saturate and leave every limit as it is.
+  localparam logic [31:0] INTERVAL_MARGIN = 32'd4097;
+
+  logic [31:0] interval_less_margin;
+  logic [19:0] interval_bound;
+
+  assign interval_less_margin = bus_write_data - INTERVAL_MARGIN;
 
   always_comb begin
-    if (bus_write_data[31:20] != 12'd0) begin
-      interval_less_one = 20'hFFFFF;
-    end else if (bus_write_data[19:0] == 20'd0) begin
-      interval_less_one = 20'd0;
+    if (bus_write_data < INTERVAL_MARGIN) begin
+      interval_bound = 20'd0;
+    end else if (interval_less_margin[31:20] != 12'd0) begin
+      interval_bound = 20'hFFFFF;
     end else begin
-      interval_less_one = bus_write_data[19:0] - 20'd1;
+      interval_bound = interval_less_margin[19:0];
     end
   end
 
@@ -244,7 +251,7 @@ module pdw_matcher_registers #(
     if (!rst_n) begin
       track_width_bound <= 20'd0;
     end else if (address_region == REGION_STAGGER) begin
-      track_width_bound <= interval_less_one;
+      track_width_bound <= interval_bound;
     end else begin
       track_width_bound <= bus_write_data[19:0];
     end
