@@ -504,7 +504,7 @@ package pdw_model_pkg;
     longint      half_width [16];
     int unsigned width_min [16];
     int unsigned width_max [16];
-    int unsigned width_ceiling [16];  // shortest interval written since reset, less one
+    int unsigned width_ceiling [16];  // shortest interval written since reset, less the margin
     int          frequency_min [16];
     int          frequency_max [16];
 
@@ -541,6 +541,7 @@ package pdw_model_pkg;
     // The open-pulse watermark reaches clk_pri through a handshake, so an advance that 'now'
     // allows only shortly before the pulse closes may or may not precede the compare.
     localparam longint CROSSING_MARGIN = 8192;
+    localparam longint unsigned INTERVAL_MARGIN = 4097;  // width limit below the shortest interval
 
     function new(int track_count);
       tracks = track_count;
@@ -648,13 +649,12 @@ package pdw_model_pkg;
     // AHB writes to the stagger SRAM, each of which also caps the track's width limit
     function void write_interval(int word, int unsigned value);
       int i;
-      int unsigned limit;
+      longint unsigned limit;
       i = word >> 4;
       stagger[word] = value;
-      if (value > WIDTH_SATURATED) return;
-      limit = (value == 0) ? 0 : value - 1;
-      if (limit < width_ceiling[i]) width_ceiling[i] = limit;
-      if (width_max[i] > limit) width_max[i] = limit;
+      limit = (value <= INTERVAL_MARGIN) ? 0 : longint'(value) - INTERVAL_MARGIN;
+      if (limit < width_ceiling[i]) width_ceiling[i] = int'(limit);
+      if (width_max[i] > limit) width_max[i] = int'(limit);
     endfunction
 
     function longint unsigned deadline(int i);
