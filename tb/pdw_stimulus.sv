@@ -137,8 +137,9 @@ package pdw_bench_pkg;
     endfunction
 
     // Highest pulse rate: a rise in lanes 0 to 2, the fall in lane 3 and the hold-off in the
-    // next cycle. Lane 3 of the hold-off cycle carries the first half of the next pulse.
-    function void burst_pulses(int count, int step);
+    // next cycle. Lane 3 of the hold-off cycle carries the first half of the next pulse. A gap
+    // adds that many zero samples after each pulse.
+    function void burst_pulses(int count, int step, int gap = 0);
       flush_wave();
       phase_step = step;
       for (int p = 0; p < count; p++) begin
@@ -150,6 +151,7 @@ package pdw_bench_pkg;
         push_sample(0);
         push_sample(0);
         push_sample(0);
+        for (int k = 0; k < gap; k++) push_sample(0);
       end
       flush_wave();
     endfunction

@@ -916,16 +916,17 @@ module pdw_tb;
     longint horizon;
     longint position;
 
-    // Throughput with 256 queued descriptors of one locked track. Its 256-unit interval holds
-    // its width limit at 255 until reset, so it is kept apart from the emitter tracks below.
+    // Throughput with 256 queued descriptors of one locked track. The pulses are 127 units wide
+    // and come 4,352 units apart, an interval whose width limit of 255 still holds them. The
+    // limit stays until reset, so the track is kept apart from the emitter tracks below.
     setup_frontend(32'h0000_0803);
-    setup_track(4, '{256}, 'h40000);
+    setup_track(4, '{4352}, 'h40000);
     idle_cycles(8);
-    stim.burst_pulses(2, 1000);
+    stim.burst_pulses(2, 1000, 128);
     drain();
     expect_state(4, 2);
     pri_pause();
-    stim.burst_pulses(256, 1000);
+    stim.burst_pulses(256, 1000, 128);
     while (stim.cycle_queue.size() > 0) @(posedge clk_env);
     wait_env(30);
     if (paused_occupancy != 256 || queue_lost_model != 0) fail($sformatf("queue holds %0d descriptors before the drain", paused_occupancy));
@@ -1735,7 +1736,7 @@ module pdw_tb;
     ahb_check(32'h1004, 32'h800);
 
     // HRDATA after a stagger write and after an hclk register write. The stagger word is 2^20,
-    // which leaves TRK_WMAX at 1234 for its second read below.
+    // whose width bound lies far above 1234, so TRK_WMAX still reads 1234 below.
     ahb_check(track_address(0, 'h0C), 32'h0000_1234);
     ahb_write(32'h4000, 32'h0010_0000);
     ahb_check(track_address(last, 'h10), 32'h1234_8765);
