@@ -2370,10 +2370,12 @@ module pdw_tb;
   endtask
 
   task automatic test_width_limit_registers();
-    // limit written above an interval already written
-    ahb_write(interval_address(1, 0, 0), 5000);
+    // limit written above the bound of an interval already written
+    ahb_write(interval_address(1, 0, 0), 9096);
     check_width_limit(1, 4999);
     ahb_write(track_address(1, 'h0C), 32'h000F_FFFF);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 9096);
     check_width_limit(1, 4999);
     ahb_write(track_address(1, 'h0C), 5000);
     check_width_limit(1, 4999);
@@ -2382,13 +2384,13 @@ module pdw_tb;
     ahb_write(track_address(1, 'h0C), 32'hFFFF_FFFF);
     check_width_limit(1, 4999);
 
-    // intervals written below the limit, in either bank and any slot
+    // intervals written whose bound lies below the limit, in either bank and any slot
     ahb_write(track_address(2, 'h0C), 3000);
-    ahb_write(interval_address(2, 1, 7), 3001);
+    ahb_write(interval_address(2, 1, 7), 7097);
     check_width_limit(2, 3000);
-    ahb_write(interval_address(2, 1, 7), 3000);
+    ahb_write(interval_address(2, 1, 7), 7096);
     check_width_limit(2, 2999);
-    ahb_write(interval_address(2, 0, 3), 1200);
+    ahb_write(interval_address(2, 0, 3), 5296);
     check_width_limit(2, 1199);
 
     // the shortest interval since reset counts, not the word the slot holds now
@@ -2399,30 +2401,37 @@ module pdw_tb;
 
     // either order of the two writes
     ahb_write(track_address(3, 'h0C), 32'h000F_FFFF);
-    ahb_write(interval_address(3, 0, 0), 5000);
+    ahb_write(interval_address(3, 0, 0), 9096);
     check_width_limit(3, 4999);
     ahb_write(track_address(4, 'h0C), 1234);
-    ahb_write(interval_address(4, 0, 0), 5000);
+    ahb_write(interval_address(4, 0, 0), 9096);
     check_width_limit(4, 1234);
-    ahb_write(interval_address(5, 0, 0), 5000);
+    ahb_write(interval_address(5, 0, 0), 9096);
     ahb_write(track_address(5, 'h0C), 1234);
     check_width_limit(5, 1234);
 
-    // an interval of 0 counts as 1
+    // intervals at the margin and down to 0
+    ahb_write(interval_address(6, 1, 1), 4098);
+    check_width_limit(6, 1);
+    ahb_write(interval_address(6, 1, 2), 4097);
+    check_width_limit(6, 0);
     ahb_write(interval_address(6, 0, 0), 0);
     check_width_limit(6, 0);
     ahb_write(track_address(6, 'h0C), 100);
     check_width_limit(6, 0);
 
-    // intervals of 2^20 and more leave the limit, whatever their low bits
-    ahb_write(interval_address(7, 0, 0), 32'h0010_0000);
+    // Intervals of 2^20 + 4,096 and more leave the limit, whatever their low bits. 2^20 itself
+    // lowers it.
+    ahb_write(interval_address(7, 0, 0), 32'h0010_1000);
     check_width_limit(7, 32'h000F_FFFF);
     ahb_write(interval_address(7, 1, 5), 32'hFFFF_FFFF);
     check_width_limit(7, 32'h000F_FFFF);
     ahb_write(interval_address(7, 0, 1), 32'h8000_0005);
     check_width_limit(7, 32'h000F_FFFF);
-    ahb_write(interval_address(7, 0, 2), 32'h000F_FFFF);
+    ahb_write(interval_address(7, 0, 2), 32'h0010_0FFF);
     check_width_limit(7, 32'h000F_FFFE);
+    ahb_write(interval_address(7, 1, 6), 32'h0010_0000);
+    check_width_limit(7, 32'h000F_EFFF);
     check_width_limit(0, 32'h000F_FFFF);
 
     // a clk_pri reset forgets the intervals, and the SRAM keeps them
