@@ -2452,8 +2452,9 @@ module pdw_tb;
   // misfits wait in the queue while clk_pri is stopped, so the second becomes the head two cycles
   // after the first. The first has no advance pending and leaves three cycles after it became
   // the head, so the second's strobe bounds its latency from the pins.
-  task automatic width_limit_case(int length, longint before_deadline, int owed, output longint bound);
-    longint unsigned interval = 9705;      // a 300-sample pulse is 9704 units wide
+  task automatic width_limit_case(int length, longint before_deadline, bit past_next_deadline, int owed, bit at_limit,
+                                  output longint bound);
+    longint unsigned interval = 9705;      // limit in force 5608, the width of a 172-sample pulse
     longint unsigned deadline_shared;
     longint unsigned first_time;
     longint unsigned second_time;
@@ -2466,29 +2467,40 @@ module pdw_tb;
     longint first_edge;
     longint second_edge;
     int used;
+    int shift;
 
-    // the later a track locks, the narrower its window, so that all windows end together
+    // The later a track locks, the narrower its window, so that all windows end together. The
+    // narrowest still holds a misfit 4,095 units before the deadline. Leading edges lie 16 units
+    // before a sample, so the half-widths move by up to 31 units to put the deadline exactly
+    // before_deadline units after the long misfit's leading edge.
     used = (tracks < 8) ? tracks - 1 : 7;
+    shift = int'((before_deadline - longint'(interval) - 5200) % 32);
+    if (shift < 0) shift += 32;
     setup_track(0, '{65536}, 24576, 0, 'hFFFFF, 16500, 17500);
     for (int j = 1; j <= used; j++)
-      setup_track(j, '{interval}, 5000 - 768 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
-    base = next_sample() + 64;
+      setup_track(j, '{interval}, 5200 + shift - 512 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
+
+    // lock pulses 16 samples apart, from a cycle boundary so that the hold-off separates them
+    base = (next_sample() + 64 + 3) & ~longint'(3);
     pulse_at(base, 8, 'h4000, 17000);
     pulse_at(base + 2048, 8, 'h4000, 17000);
-    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 24 * (j - 1), 8, 'h4000, 2000 * j);
-    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 303 + 24 * (j - 1), 8, 'h4000, 2000 * j);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 16 * (j - 1), 8, 'h4000, 2000 * j);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 304 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     drain();
     deadline_shared = mm.deadline(1);
     for (int j = 0; j <= used; j++) if (mm.state[j] != 2) fail($sformatf("model: track %0d not locked", j));
     for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
-    if (mm.width_max[1] != interval - 1) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
+    if (mm.width_max[1] != interval - 4097) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
 
-    // the long misfit, and the short one in the second cycle after its hold-off
+    // the long misfit, then the short one just after its hold-off or past the next deadline
     first_sample = sample_for_time(time_wrap(deadline_shared - before_deadline));
     first_time = time_wrap(fe.sample_time(first_sample) - 16);
-    second_sample = 4 * ((first_sample + length + 3) / 4 + 2);
+    if (past_next_deadline) second_sample = sample_for_time(time_wrap(deadline_shared + interval)) + 4;
+    else second_sample = 4 * ((first_sample + length + 3) / 4 + 2);
     second_time = time_wrap(fe.sample_time(second_sample) - 16);
     if (!mm.in_window(0, first_time) || !mm.in_window(0, second_time)) fail("stimulus: misfits outside track 0's window");
+    if (((deadline_shared - first_time) & TIME_MASK) != before_deadline)
+      fail($sformatf("stimulus: long misfit %0d units before the deadline, planned %0d", (deadline_shared - first_time) & TIME_MASK, before_deadline));
     retired_before = mm.retired.size();
     anomalies_before = anomaly_seen.size();
     pulse_at(first_sample, length, 'h4000, 20000);
@@ -2496,6 +2508,8 @@ module pdw_tb;
     while (commit_queue.size() == 0) @(negedge clk_env);
     pri_pause();
     while (mm.retired.size() < retired_before + 1) @(posedge clk_env);
+    if (at_limit && mm.source[retired_before].width != mm.width_max[1])
+      fail($sformatf("stimulus: long misfit %0d units wide, limit in force %0d", mm.source[retired_before].width, mm.width_max[1]));
     for (int j = 1; j <= used; j++) misses_before[j] = mm.miss_count[j];
     while (mm.retired.size() < retired_before + 2) @(posedge clk_env);
     for (int j = 1; j <= used; j++)
@@ -2542,30 +2556,40 @@ module pdw_tb;
     end
   endtask
 
-  // A misfit as wide as the limit in force, late enough in the windows that every track owes one
-  // deadline to the next pulse, and one of 2.7 intervals, which the limit releases early.
+  // Misfits as wide as the limit in force, starting from the last unit of the windows back to
+  // 4,095 units before it, and one of 2.7 intervals, which the limit releases early.
   task automatic test_width_limit();
+    longint offsets [$] = '{0, 1, 17, 273, 1024, 2048, 3072, 4095};
     longint bound;
     longint worst;
+    longint worst_before;
 
     test_width_limit_registers();
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
-    width_limit_case(300, 260, 1, bound);
-    worst = bound;
-    width_limit_case(820, 0, 0, bound);
+    worst = 0;
+    worst_before = 0;
+    foreach (offsets[k]) begin
+      width_limit_case(172, offsets[k], 0, 1, 1, bound);
+      if (bound > worst) begin
+        worst = bound;
+        worst_before = offsets[k];
+      end
+    end
+    width_limit_case(820, 17, 0, 0, 0, bound);
+    note($sformatf("worst after a misfit as wide as the limit: %0d clk_pri cycles, %0d units before the deadline", worst, worst_before));
     if (bound > worst) worst = bound;
     $display("FIGURE width_limit_latency_cycles %0d", worst);
   endtask
 
-  // A misfit as wide as the limit in force, on the last units of the windows, so that every track
-  // owes two deadlines to the next pulse.
+  // The same misfit 17 units before the deadline, with the next one queued behind it past the
+  // next deadline, so that every track owes two deadlines to it.
   task automatic test_width_limit_window_end();
     longint bound;
 
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
-    width_limit_case(300, 0, 2, bound);
+    width_limit_case(172, 17, 1, 2, 1, bound);
     $display("FIGURE window_end_latency_cycles %0d", bound);
   endtask
 
