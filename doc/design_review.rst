@@ -133,10 +133,14 @@ Second review
        leading edge in their window and its width so far within their
        ``WMAX``); the others judge their deadlines against the current time.
        Advances use the prefetched interval, so all tracks advance in one
-       cycle. A track whose ``WMAX`` reaches past its interval can still owe
-       two advances, and that bound is an open item.
+       cycle. The register block keeps ``WMAX`` 4,097 below the shortest
+       interval, so a pulse as wide as the limit leaves one advance per track
+       wherever it starts (5 cycles, ``width_limit`` run at ``fc98904``). A
+       descriptor queued past the next deadline behind it still leaves two,
+       20 cycles, and that bound is an open item.
      - bench ``test=missing``: carrier above threshold, missing trigger of a
-       later window
+       later window; ``test=width_limit``; ``test=width_limit_window_end``
+       (listed miss)
    * - 2
      - A ``dsc_ready`` registered at its pin makes a ready receiver take a
        descriptor twice; a registered ``HREADYOUT`` derived from the

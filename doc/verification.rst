@@ -195,13 +195,16 @@ Runs
        write that must not reload the time
      - modular time comparisons
    * - ``width_limit``
-     - ``TRK_WMAX`` read back after limits written above and below an
-       interval, intervals written below the limit in either bank and any
-       slot, both orders of the two writes, an interval of 0, intervals of
-       2^20 and more (one with small low bits), a slot rewritten with a
-       longer interval, and a ``clk_pri`` reset, which clears the intervals
-       while the SRAM keeps them. Then the latency from the queue head to an
-       anomaly that follows a long misfit (see below).
+     - ``TRK_WMAX`` read back after limits written around the bound that an
+       interval set, intervals whose bound equals the limit or lies one
+       below it in either bank and any slot, both orders of the two writes,
+       intervals of 4,098, 4,097 and 0, intervals of 2^20 + 4,096 and more
+       (one with small low bits) and of 2^20, a slot rewritten with a longer
+       interval, and a ``clk_pri`` reset, which clears the intervals while
+       the SRAM keeps them. Then the latency from the queue head to an
+       anomaly that follows a misfit as wide as the limit, started at eight
+       points from the last unit of the windows back to 4,095 units before
+       it, and one that follows a misfit the limit releases (see below).
      - width limit rule, matcher latency bound
 
 The front end is reset with ``FE_CTRL.ENABLE`` at 0, so the samples of the
@@ -271,8 +274,9 @@ is either measured there or bounded from pin events and the latencies that
 the specification states.
 
 ``pri_cycles_per_descriptor``
-   With ``clk_pri`` stopped, 256 pulses at the highest rate fill the queue
-   for one locked track. ``clk_pri`` then restarts with ``dsc_ready`` high,
+   With ``clk_pri`` stopped, 256 pulses fill the queue for one locked track.
+   They are 127 units wide and 4,352 units apart, because an interval of
+   4,097 units or less leaves a track no width to match. ``clk_pri`` then restarts with ``dsc_ready`` high,
    and the figure is the number of ``clk_pri`` edges between the first and
    the 256th stream transfer, divided by 255. The queue is never empty
    during that stretch, and with ``dsc_ready`` high the stream passes one
@@ -323,57 +327,66 @@ the specification states.
 Width limit and matcher latency
 -------------------------------
 
-The ``width_limit`` run times an anomaly that follows a long pulse. Seven
+The ``width_limit`` run times an anomaly that follows a long misfit. Seven
 tracks (tracks 1 to 7) are locked at an interval of 9,705 units, so their
-limit in force is 9,704 whatever was written to ``TRK_WMAX``. The later a
-track locks, the narrower its window, so every window ends at the same
-deadline. Track 0 has a wide window over both misfits below. A long misfit
-starts inside every window, and a short misfit follows it as early as the
-hold-off allows. ``clk_pri`` is stopped while both are written, so the short
-one becomes the head two cycles after the long one. The long one has no
-deadline before it and leaves exactly three cycles after it becomes the
-head, so the short one is timed from its strobe as in the backlog cases above,
-and the run fails above 8 cycles. The model counts the deadlines that each
-track owes when the short misfit becomes the head, and the run also fails
-when that count is not the planned one.
+limit in force is 5,608 whatever was written to ``TRK_WMAX``. A pulse of 172
+samples is exactly that wide. The later a track locks, the narrower its
+window, so every window ends at the same deadline, and the narrowest window
+is still 4,096 units wide. Track 0 has a wide window over both misfits below.
+A long misfit starts inside every window, and a short misfit follows it as
+early as the hold-off allows. ``clk_pri`` is stopped while both are written,
+so the short one becomes the head two cycles after the long one, with every
+deadline between them still owed. The long one has no deadline before it and
+leaves exactly three cycles after it becomes the head, so the short one is
+timed from its strobe as in the backlog cases above, and the run fails above 8
+cycles. The model counts the deadlines that each track owes when the short
+misfit becomes the head, and the run also fails when that count is not the
+planned one. The leading edges of these pulses lie 16 units before a sample,
+so the run moves the half-widths by up to 31 units to place each start to the
+unit.
 
 .. list-table::
    :header-rows: 1
 
    * - Long misfit
-     - Start before the deadline
+     - Start before the deadline (units)
      - Deadlines owed per track
      - Bound (cycles)
-   * - 9,704 units, the limit in force
-     - 273 units
+   * - 5,608 units, the limit in force
+     - 0 (the last unit of the windows), 1, 17, 273, 1,024, 2,048, 3,072
+       and 4,095
      - 1
-     - 5
+     - 5 at every start
    * - 26,344 units, 2.7 intervals
-     - 17 units
+     - 17
      - 0, the limit releases the tracks while the pulse is open
      - 3
 
-``width_limit_latency_cycles`` is the larger of the two. The block
-specification argues its latency bound for the first case, with one deadline
-owed on every track. The second shows what the rule is for. On RTL
-that keeps ``TRK_WMAX`` as written, the tracks hold the pulse to its end and
-owe three deadlines each, the bound is 29 cycles, and the run fails there
-together with its register checks. The 5 and 3 cycles were measured on a
-copy of the RTL whose track registers apply the limit as the interface
-specification states, and the 5 cycles also on the RTL without it.
+``width_limit_latency_cycles`` is the largest, 5 cycles, on commit
+``fc98904`` (``signoff run --only lock,design,bench``). A misfit as wide as
+the limit ends at least 4,097 units before the next deadline wherever it
+starts, so the short misfit behind it comes before that deadline and each
+track owes one advance, which all seven make together on their prefetched
+intervals. The 17-unit start is the case that gave 20 cycles under the
+earlier rule (limit one below the interval), where the misfit was 9,704 units
+wide and the short one started past the next deadline.
 
-The limit bounds the width of a pulse, but not where the pulse starts in a
-window. ``+test=width_limit_window_end`` repeats the first case with the misfit
-17 units before the deadline. It ends 18 units before the next deadline, and
-the short misfit starts past it, so every track owes two deadlines and each
-second advance waits for its own prefetch read. The run gives 20 cycles
-against the limit of 8 (``window_end_latency_cycles``), with or without the
-limit in the RTL. It is a listed miss in the pending list and is not one of the
-sign-off runs, because a run that fails in every build would also stop the
-mutant and netlist checks. A temporary probe on the matcher, not part of the
-bench, showed the same 20 cycles from the head with ``clk_pri`` running
-throughout. A temporary variant of the run with fewer tracks gave 8, 9 and
-14 cycles with one, two and four tracks owing two deadlines.
+The limit bounds a pulse's width, but not the distance between two queued
+descriptors. ``+test=width_limit_window_end`` keeps the same 5,608-unit misfit
+17 units before the deadline and queues the next misfit just past the next
+deadline. Every track then owes two deadlines when that misfit becomes the
+head, and each second advance waits for its own prefetch read. The run gives
+20 cycles against the limit of 8 (``window_end_latency_cycles``, commit
+``fc98904``). A temporary variant with an 8-sample first misfit gave the same
+20 cycles, so the width plays no part. Earlier temporary variants with fewer
+tracks gave 8, 9 and 14 cycles with one, two and four tracks owing two
+deadlines. In operation, with ``clk_pri`` running, two queued descriptors lie
+an interval apart only behind a backlog at least that long, which at the
+shortest interval that the limit allows takes about 115 pulses at the highest
+rate. No run builds such a backlog, so the miss is shown only with
+``clk_pri`` stopped. It is a listed miss in the pending list and is not one of
+the sign-off runs, because a run that fails in every build would also stop
+the mutant and netlist checks.
 
 hrdata after hclk writes
 ------------------------
@@ -453,9 +466,8 @@ Open points
   snapshot of the last word 0 read, whatever entry its address names, as the
   block specification states for the snapshot.
 * Scan shift (``scan_en`` 1) is not run, because the RTL has no chains.
-* The width limit follows the intervals written since reset, and software
-  resets the block to raise it. The bench takes that reset to be
-  ``rst_pri_n``, which resets the track table, and checks that it clears the
-  intervals. Whether ``rst_env_n`` alone clears them is not stated. The
-  track configuration is kept through it, so the ``resets`` run reads back
-  the limit in force after it, but no run writes a larger limit then.
+* The width limit follows the intervals written since the last
+  ``rst_pri_n``, and the ``width_limit`` run checks that this reset clears
+  them. The track configuration is kept through ``rst_env_n``, so the
+  ``resets`` run reads back the limit in force after it, but no run writes a
+  larger limit then.

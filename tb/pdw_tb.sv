@@ -2410,19 +2410,23 @@ module pdw_tb;
     ahb_write(track_address(5, 'h0C), 1234);
     check_width_limit(5, 1234);
 
-    // intervals at the margin and down to 0
+    // intervals at the margin and below it, down to 0
     ahb_write(interval_address(6, 1, 1), 4098);
     check_width_limit(6, 1);
-    ahb_write(interval_address(6, 1, 2), 4097);
+    ahb_write(interval_address(6, 1, 2), 4096);
     check_width_limit(6, 0);
     ahb_write(interval_address(6, 0, 0), 0);
     check_width_limit(6, 0);
     ahb_write(track_address(6, 'h0C), 100);
     check_width_limit(6, 0);
+    ahb_write(interval_address(5, 1, 0), 4097);
+    check_width_limit(5, 0);
 
     // Intervals of 2^20 + 4,096 and more leave the limit, whatever their low bits. 2^20 itself
     // lowers it.
     ahb_write(interval_address(7, 0, 0), 32'h0010_1000);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 1, 4), 32'h0010_1001);
     check_width_limit(7, 32'h000F_FFFF);
     ahb_write(interval_address(7, 1, 5), 32'hFFFF_FFFF);
     check_width_limit(7, 32'h000F_FFFF);

@@ -85,7 +85,7 @@ the same outline.
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `cfa8d02` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit, 5 with one deadline owed on each of seven tracks and 20 with two (`+test=width_limit_window_end`, not a sign-off run) | same; width limit runs, `ec97e77` | missed when a pulse as wide as the limit starts on the last units of the windows (verification notes, width limit and matcher latency) |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20 when the next pulse is queued past the next deadline and each track owes two (`+test=width_limit_window_end`, not a sign-off run) | same; width limit runs, `fc98904` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
 | Bench | every run passes | 15 of 15 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `cfa8d02` | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `cfa8d02` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `cfa8d02` | met |
@@ -99,10 +99,13 @@ the same outline.
   edits.
 - The literal `hrdata` reading after `hclk` writes stays in the bench as a
   listed miss (above).
-- A pulse as wide as the width limit that starts on the last units of several
-  tracks' windows leaves each of them two deadlines to pass before the next
-  pulse, and that pulse's anomaly leaves up to 20 clk_pri cycles after it
-  became the head (listed miss).
+- The width limit, now 4,097 below the shortest interval, keeps a pulse as
+  wide as the limit from leaving any track two deadlines (5 clk_pri cycles at
+  the pins wherever it starts in the windows). A descriptor queued more than
+  an interval behind the previous one still leaves each of several tracks two
+  deadlines, and its anomaly leaves up to 20 clk_pri cycles after it became
+  the head (listed miss, shown with clk_pri stopped; in operation it needs a
+  backlog as long as an interval).
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967 and 984 are each used by two scripts.
