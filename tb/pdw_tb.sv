@@ -916,16 +916,17 @@ module pdw_tb;
     longint horizon;
     longint position;
 
-    // Throughput with 256 queued descriptors of one locked track. Its 256-unit interval holds
-    // its width limit at 255 until reset, so it is kept apart from the emitter tracks below.
+    // Throughput with 256 queued descriptors of one locked track. The pulses are 127 units wide
+    // and come 4,352 units apart, an interval whose width limit of 255 still holds them. The
+    // limit stays until reset, so the track is kept apart from the emitter tracks below.
     setup_frontend(32'h0000_0803);
-    setup_track(4, '{256}, 'h40000);
+    setup_track(4, '{4352}, 'h40000);
     idle_cycles(8);
-    stim.burst_pulses(2, 1000);
+    stim.burst_pulses(2, 1000, 128);
     drain();
     expect_state(4, 2);
     pri_pause();
-    stim.burst_pulses(256, 1000);
+    stim.burst_pulses(256, 1000, 128);
     while (stim.cycle_queue.size() > 0) @(posedge clk_env);
     wait_env(30);
     if (paused_occupancy != 256 || queue_lost_model != 0) fail($sformatf("queue holds %0d descriptors before the drain", paused_occupancy));
@@ -1735,7 +1736,7 @@ module pdw_tb;
     ahb_check(32'h1004, 32'h800);
 
     // HRDATA after a stagger write and after an hclk register write. The stagger word is 2^20,
-    // which leaves TRK_WMAX at 1234 for its second read below.
+    // whose width bound lies far above 1234, so TRK_WMAX still reads 1234 below.
     ahb_check(track_address(0, 'h0C), 32'h0000_1234);
     ahb_write(32'h4000, 32'h0010_0000);
     ahb_check(track_address(last, 'h10), 32'h1234_8765);
@@ -2369,10 +2370,12 @@ module pdw_tb;
   endtask
 
   task automatic test_width_limit_registers();
-    // limit written above an interval already written
-    ahb_write(interval_address(1, 0, 0), 5000);
+    // limit written above the bound of an interval already written
+    ahb_write(interval_address(1, 0, 0), 9096);
     check_width_limit(1, 4999);
     ahb_write(track_address(1, 'h0C), 32'h000F_FFFF);
+    check_width_limit(1, 4999);
+    ahb_write(track_address(1, 'h0C), 9096);
     check_width_limit(1, 4999);
     ahb_write(track_address(1, 'h0C), 5000);
     check_width_limit(1, 4999);
@@ -2381,13 +2384,13 @@ module pdw_tb;
     ahb_write(track_address(1, 'h0C), 32'hFFFF_FFFF);
     check_width_limit(1, 4999);
 
-    // intervals written below the limit, in either bank and any slot
+    // intervals written whose bound lies below the limit, in either bank and any slot
     ahb_write(track_address(2, 'h0C), 3000);
-    ahb_write(interval_address(2, 1, 7), 3001);
+    ahb_write(interval_address(2, 1, 7), 7097);
     check_width_limit(2, 3000);
-    ahb_write(interval_address(2, 1, 7), 3000);
+    ahb_write(interval_address(2, 1, 7), 7096);
     check_width_limit(2, 2999);
-    ahb_write(interval_address(2, 0, 3), 1200);
+    ahb_write(interval_address(2, 0, 3), 5296);
     check_width_limit(2, 1199);
 
     // the shortest interval since reset counts, not the word the slot holds now
@@ -2398,30 +2401,41 @@ module pdw_tb;
 
     // either order of the two writes
     ahb_write(track_address(3, 'h0C), 32'h000F_FFFF);
-    ahb_write(interval_address(3, 0, 0), 5000);
+    ahb_write(interval_address(3, 0, 0), 9096);
     check_width_limit(3, 4999);
     ahb_write(track_address(4, 'h0C), 1234);
-    ahb_write(interval_address(4, 0, 0), 5000);
+    ahb_write(interval_address(4, 0, 0), 9096);
     check_width_limit(4, 1234);
-    ahb_write(interval_address(5, 0, 0), 5000);
+    ahb_write(interval_address(5, 0, 0), 9096);
     ahb_write(track_address(5, 'h0C), 1234);
     check_width_limit(5, 1234);
 
-    // an interval of 0 counts as 1
+    // intervals at the margin and below it, down to 0
+    ahb_write(interval_address(6, 1, 1), 4098);
+    check_width_limit(6, 1);
+    ahb_write(interval_address(6, 1, 2), 4096);
+    check_width_limit(6, 0);
     ahb_write(interval_address(6, 0, 0), 0);
     check_width_limit(6, 0);
     ahb_write(track_address(6, 'h0C), 100);
     check_width_limit(6, 0);
+    ahb_write(interval_address(5, 1, 0), 4097);
+    check_width_limit(5, 0);
 
-    // intervals of 2^20 and more leave the limit, whatever their low bits
-    ahb_write(interval_address(7, 0, 0), 32'h0010_0000);
+    // Intervals of 2^20 + 4,096 and more leave the limit, whatever their low bits. 2^20 itself
+    // lowers it.
+    ahb_write(interval_address(7, 0, 0), 32'h0010_1000);
+    check_width_limit(7, 32'h000F_FFFF);
+    ahb_write(interval_address(7, 1, 4), 32'h0010_1001);
     check_width_limit(7, 32'h000F_FFFF);
     ahb_write(interval_address(7, 1, 5), 32'hFFFF_FFFF);
     check_width_limit(7, 32'h000F_FFFF);
     ahb_write(interval_address(7, 0, 1), 32'h8000_0005);
     check_width_limit(7, 32'h000F_FFFF);
-    ahb_write(interval_address(7, 0, 2), 32'h000F_FFFF);
+    ahb_write(interval_address(7, 0, 2), 32'h0010_0FFF);
     check_width_limit(7, 32'h000F_FFFE);
+    ahb_write(interval_address(7, 1, 6), 32'h0010_0000);
+    check_width_limit(7, 32'h000F_EFFF);
     check_width_limit(0, 32'h000F_FFFF);
 
     // a clk_pri reset forgets the intervals, and the SRAM keeps them
@@ -2442,8 +2456,9 @@ module pdw_tb;
   // misfits wait in the queue while clk_pri is stopped, so the second becomes the head two cycles
   // after the first. The first has no advance pending and leaves three cycles after it became
   // the head, so the second's strobe bounds its latency from the pins.
-  task automatic width_limit_case(int length, longint before_deadline, int owed, output longint bound);
-    longint unsigned interval = 9705;      // a 300-sample pulse is 9704 units wide
+  task automatic width_limit_case(int length, longint before_deadline, bit past_next_deadline, int owed, bit at_limit,
+                                  output longint bound);
+    longint unsigned interval = 9705;      // limit in force 5608, the width of a 172-sample pulse
     longint unsigned deadline_shared;
     longint unsigned first_time;
     longint unsigned second_time;
@@ -2456,29 +2471,40 @@ module pdw_tb;
     longint first_edge;
     longint second_edge;
     int used;
+    int shift;
 
-    // the later a track locks, the narrower its window, so that all windows end together
+    // The later a track locks, the narrower its window, so that all windows end together. The
+    // narrowest still holds a misfit 4,095 units before the deadline. Leading edges lie 16 units
+    // before a sample, so the half-widths move by up to 31 units to put the deadline exactly
+    // before_deadline units after the long misfit's leading edge.
     used = (tracks < 8) ? tracks - 1 : 7;
+    shift = int'((before_deadline - longint'(interval) - 5200) % 32);
+    if (shift < 0) shift += 32;
     setup_track(0, '{65536}, 24576, 0, 'hFFFFF, 16500, 17500);
     for (int j = 1; j <= used; j++)
-      setup_track(j, '{interval}, 5000 - 768 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
-    base = next_sample() + 64;
+      setup_track(j, '{interval}, 5200 + shift - 512 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
+
+    // lock pulses 16 samples apart, from a cycle boundary so that the hold-off separates them
+    base = (next_sample() + 64 + 3) & ~longint'(3);
     pulse_at(base, 8, 'h4000, 17000);
     pulse_at(base + 2048, 8, 'h4000, 17000);
-    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 24 * (j - 1), 8, 'h4000, 2000 * j);
-    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 303 + 24 * (j - 1), 8, 'h4000, 2000 * j);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 16 * (j - 1), 8, 'h4000, 2000 * j);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 304 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     drain();
     deadline_shared = mm.deadline(1);
     for (int j = 0; j <= used; j++) if (mm.state[j] != 2) fail($sformatf("model: track %0d not locked", j));
     for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
-    if (mm.width_max[1] != interval - 1) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
+    if (mm.width_max[1] != interval - 4097) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
 
-    // the long misfit, and the short one in the second cycle after its hold-off
+    // the long misfit, then the short one just after its hold-off or past the next deadline
     first_sample = sample_for_time(time_wrap(deadline_shared - before_deadline));
     first_time = time_wrap(fe.sample_time(first_sample) - 16);
-    second_sample = 4 * ((first_sample + length + 3) / 4 + 2);
+    if (past_next_deadline) second_sample = sample_for_time(time_wrap(deadline_shared + interval)) + 4;
+    else second_sample = 4 * ((first_sample + length + 3) / 4 + 2);
     second_time = time_wrap(fe.sample_time(second_sample) - 16);
     if (!mm.in_window(0, first_time) || !mm.in_window(0, second_time)) fail("stimulus: misfits outside track 0's window");
+    if (((deadline_shared - first_time) & TIME_MASK) != before_deadline)
+      fail($sformatf("stimulus: long misfit %0d units before the deadline, planned %0d", (deadline_shared - first_time) & TIME_MASK, before_deadline));
     retired_before = mm.retired.size();
     anomalies_before = anomaly_seen.size();
     pulse_at(first_sample, length, 'h4000, 20000);
@@ -2486,6 +2512,8 @@ module pdw_tb;
     while (commit_queue.size() == 0) @(negedge clk_env);
     pri_pause();
     while (mm.retired.size() < retired_before + 1) @(posedge clk_env);
+    if (at_limit && mm.source[retired_before].width != mm.width_max[1])
+      fail($sformatf("stimulus: long misfit %0d units wide, limit in force %0d", mm.source[retired_before].width, mm.width_max[1]));
     for (int j = 1; j <= used; j++) misses_before[j] = mm.miss_count[j];
     while (mm.retired.size() < retired_before + 2) @(posedge clk_env);
     for (int j = 1; j <= used; j++)
@@ -2532,30 +2560,40 @@ module pdw_tb;
     end
   endtask
 
-  // A misfit as wide as the limit in force, late enough in the windows that every track owes one
-  // deadline to the next pulse, and one of 2.7 intervals, which the limit releases early.
+  // Misfits as wide as the limit in force, starting from the last unit of the windows back to
+  // 4,095 units before it, and one of 2.7 intervals, which the limit releases early.
   task automatic test_width_limit();
+    longint offsets [$] = '{0, 1, 17, 273, 1024, 2048, 3072, 4095};
     longint bound;
     longint worst;
+    longint worst_before;
 
     test_width_limit_registers();
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
-    width_limit_case(300, 260, 1, bound);
-    worst = bound;
-    width_limit_case(820, 0, 0, bound);
+    worst = 0;
+    worst_before = 0;
+    foreach (offsets[k]) begin
+      width_limit_case(172, offsets[k], 0, 1, 1, bound);
+      if (bound > worst) begin
+        worst = bound;
+        worst_before = offsets[k];
+      end
+    end
+    width_limit_case(820, 17, 0, 0, 0, bound);
+    note($sformatf("worst after a misfit as wide as the limit: %0d clk_pri cycles, %0d units before the deadline", worst, worst_before));
     if (bound > worst) worst = bound;
     $display("FIGURE width_limit_latency_cycles %0d", worst);
   endtask
 
-  // A misfit as wide as the limit in force, on the last units of the windows, so that every track
-  // owes two deadlines to the next pulse.
+  // The same misfit 17 units before the deadline, with the next one queued behind it past the
+  // next deadline, so that every track owes two deadlines to it.
   task automatic test_width_limit_window_end();
     longint bound;
 
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
-    width_limit_case(300, 0, 2, bound);
+    width_limit_case(172, 17, 1, 2, 1, bound);
     $display("FIGURE window_end_latency_cycles %0d", bound);
   endtask
 
