@@ -1,4 +1,83 @@
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# CLOCK GATES
+# Each group of nearby clock gates, eight at most, is fed over repeaters from
+# its controller, the last of them driving the gates' clock pins.
+set group_um 200.0
+set groups {}
+foreach entry $::gate_clock_pins {
+  lassign $entry name clock
+  set pin [[$block findInst $name] findITerm CLK]
+  lassign [$pin getAvgXY] found x y
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_clock seed_x seed_y members
+    if {$group_clock eq $clock && [llength $members] < 8 &&
+        abs($x - $seed_x) + abs($y - $seed_y) <= $group_um * $micron} {
+      lset groups $index 3 [concat $members [list $pin]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} { lappend groups [list $clock $x $y [list $pin]] }
+}
+set index 0
+foreach group $groups {
+  lassign $group clock seed_x seed_y members
+  lassign [dict get $::controller_points $clock] source_x source_y trunk_net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $members {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set last [repeater_chain $trunk_net $source_x $source_y $x $y "${clock}_gates_$index" 1]
+  foreach pin $members { $pin connect $last }
+  utl::info FLW 1301 [format "%d clock gates at (%.1f, %.1f) um fed from the %s controller." \
+    [llength $members] [expr {double($x) / $micron}] [expr {double($y) / $micron}] $clock]
+  incr index
+}
+# The tree builder has moved each gate to the middle of its registers, up to
+# 460 um from the logic that drives its enable. Timing repair left such a
+# wire on a nor2_1 (1.06 ns of slew, -0.17 ns at the stream FIFO gates), so a
+# buffer beside the driver takes it.
+set enable_um 150.0
+set enable_buffers 0
+foreach entry $::gate_clock_pins {
+  set pin [[$block findInst [lindex $entry 0]] findITerm GATE]
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$pin getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $enable_um * $micron} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "clock_enable_buffer_$enable_buffers"]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  set enable_net [odb::dbNet_create $block "clock_enable_$enable_buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $enable_net
+  $pin disconnect
+  $pin connect $enable_net
+  incr enable_buffers
+}
+utl::info FLW 1302 "Buffered the enables of $enable_buffers clock gates."
+
+foreach clock [dict keys $::controller_points] {
+  set trunk_net [lindex [dict get $::controller_points $clock] 2]
+  if {[llength [$trunk_net getITerms]] > 1} continue
+  odb::dbInst_destroy [$block findInst ${clock}_trunk_buffer]
+  odb::dbNet_destroy $trunk_net
+}
+global_connect
+detailed_placement
 
 # CLOCK FANOUT
 # The tree builder drives every leaf of a compact gated tree from its root
@@ -44,81 +123,6 @@ utl::info FLW 978 "Split $split clock nets over the fanout limit."
 global_connect
 detailed_placement
 
-# LONG CLOCK WIRES
-# The tree builder leaves its lowest branch buffers near the middle of the
-# logic. On the routed design of the earlier run, branch buffers fed the leaf
-# buffers of the SRAM channels over 300 to 800 um of wire, with 0.53 to
-# 0.68 ns of slew at the leaf inputs and about 0.5 ns of delay beyond that of
-# a short branch; these were the latest clk_pri sinks (runs record, clock
-# trees). The leaf buffers and registers on a tree buffer that lie over
-# 250 um from it are grouped by place, and each group is driven by a buffer
-# of the same size half way between the tree buffer and the group.
-set far_um 250.0
-set group_um 200.0
-set micron [$block getDbUnitsPerMicron]
-set drivers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} { lappend drivers $inst }
-}
-set repeated 0
-foreach inst $drivers {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set net [$output getNet]
-  lassign [$output getAvgXY] found driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    # Branch buffers of the upper levels stand apart by design.
-    set load_name [[$iterm getInst] getName]
-    if {[string match clkbuf_* $load_name] && ![string match clkbuf_leaf_* $load_name]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_um * $micron} {
-      lappend far [list $x $y $iterm]
-    }
-  }
-  if {![llength $far]} continue
-  set groups {}
-  foreach load [lsort -integer -index 0 $far] {
-    lassign $load x y
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index 0] seed_x seed_y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_um * $micron} {
-        lset groups $index end+1 $load
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} { lappend groups [list $load] }
-  }
-  foreach members $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 0]}]
-      set sum_y [expr {$sum_y + [lindex $member 1]}]
-    }
-    set count [llength $members]
-    set x [expr {($driver_x + $sum_x / $count) / 2}]
-    set y [expr {($driver_y + $sum_y / $count) / 2}]
-    set repeater [odb::dbInst_create $block [$inst getMaster] "clkbuf_far_$repeated"]
-    $repeater setLocation $x $y
-    $repeater setPlacementStatus PLACED
-    set far_net [odb::dbNet_create $block "clknet_far_$repeated"]
-    $far_net setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $far_net
-    foreach member $members {
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    incr repeated
-  }
-}
-utl::info FLW 979 "Placed $repeated repeaters on clock branches over $far_um um long."
-
 # SRAM CLOCKS
 # Each SRAM clock pin joins the nearest leaf net of its domain's register tree
 # that has room under the fanout limit, so that it is clocked like the
@@ -127,8 +131,18 @@ utl::info FLW 979 "Placed $repeated repeaters on clock branches over $far_um um 
 # corner), the pin gets a buffer of its own beside it, fed from the net that
 # feeds the nearest leaf buffer, at the same level as the leaves.
 set direct_um 150.0
-proc leaf_of {name root_name} {
-  return [expr {[string match "clkbuf_leaf_*_$root_name" $name] || [string match "clkbuf_leaf_*_${root_name}_regs" $name]}]
+proc leaf_of {inst root_name} {
+  set name [$inst getName]
+  if {![string match "clkbuf_*_$root_name" $name] && ![string match "clkbuf_*_${root_name}_regs" $name]} {
+    return 0
+  }
+  set registers 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} { return 0 }
+    if {[[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+  }
+  return [expr {$registers > 0}]
 }
 set hung 0
 set own 0
@@ -139,7 +153,7 @@ foreach entry $::sram_clock_pins {
   set with_room ""
   set fed ""
   foreach leaf [$block getInsts] {
-    if {![leaf_of [$leaf getName] $root_name]} continue
+    if {![leaf_of $leaf $root_name]} continue
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     set net [[$leaf findITerm X] getNet]
