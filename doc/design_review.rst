@@ -8,18 +8,30 @@ decision taken for each. Every fix is in the block specification, and each row
 names the bench run (``make bench``, runs listed in the verification notes) or
 the flow step that covers it.
 
+The state column gives where the covering run last passed, or the pending
+row that keeps a finding open. Two runs carry most rows.
+
+* The whole sign-off run on the GDS of commit ``cfa8d02`` (runs record, late
+  clock leaves) is the last to end ``SIGNOFF PASS``. Its bench passed every
+  sign-off run on the RTL (15 of 15 items), and its netlist simulation
+  (``gatesim``) passed too (18 of 18 items).
+* The RTL has changed since, for the width limit rule. On the current RTL
+  the function checks (lock, design, bench, mutants and coverage) passed at
+  commit ``289a643``, and no whole sign-off run has passed on it yet.
+
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 7 22 20 23
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - 1
      - A 1 us pulse falls and the watermark jumps to the current time, so a
        track's deadline passes while its descriptor is still in the front
@@ -29,39 +41,52 @@ First review
        descriptor is not yet written, kept in a FIFO beside the pipeline.
      - bench ``test=missing``: long pulses ending just inside a window, no
        false trigger
+     - closed. The ``missing`` run passes in the whole sign-off run of
+       ``cfa8d02`` and in the function checks of ``289a643``.
    * - 2
      - Stagger of 10, 12 and 14 us acquired on a mid-pattern pulse gives
        miss, miss, match forever and never four misses in a row.
      - serious
-     - Acquisition by candidate mask until one pattern position is left;
+     - Acquisition by candidate mask until one pattern position is left, and
        return to ACQUIRE after four misses among the last eight.
      - bench ``test=acquire``: every start position of a three-interval
        stagger
+     - closed. The ``acquire`` run passes in the whole sign-off run of
+       ``cfa8d02`` and in the function checks of ``289a643``.
    * - 3
      - ``dsc_ready`` low for 20 cycles holds an anomalous head, and its
        trigger leaves about 23 cycles late.
      - serious
-     - The matcher and triggers never wait for the stream; 8-entry stream
-       FIFO that drops, counts and flags when full.
-     - bench ``test=anomaly``: anomaly with ``dsc_ready`` low;
+     - The matcher and triggers never wait for the stream. An 8-entry stream
+       FIFO drops, counts and flags a copy when full.
+     - bench ``test=anomaly`` (anomaly with ``dsc_ready`` low) and
        FIGURE ``pri_latency_cycles``
+     - closed. The ``anomaly`` run passes, and ``pri_latency_cycles`` is
+       7 against 8, in the whole sign-off run of ``cfa8d02``. The ``anomaly``
+       run also passes in the function checks of ``289a643``.
    * - 4
      - Lanes 125, 95, 125, 125 against thresholds 120 and 100 give a
        one-sample pulse, and the real pulse loses its leading edge.
      - serious
      - The hold-off is part of the pulse state machine and a rise inside it
-       bridges the dip; the two confirming cycles count in the 16-cycle
+       bridges the dip. The two confirming cycles count in the 16-cycle
        latency.
-     - bench ``test=frontend``: one-sample dips mid-pulse and at the
-       threshold; FIGURE ``env_latency_cycles``
+     - bench ``test=frontend`` (one-sample dips mid-pulse and at the
+       threshold) and FIGURE ``env_latency_cycles``
+     - closed. The ``frontend`` run passes, and ``env_latency_cycles`` is
+       14 against 16, in the whole sign-off run of ``cfa8d02``. The
+       ``frontend`` run also passes in the function checks of ``289a643``.
    * - 5
      - Interval and half-width in separate slots need two stagger reads per
        match, and same-track descriptors drain at one per four cycles.
      - serious
      - Slots 8 to 15 of a track are a second bank and the half-width is a
        track register, so a match needs one read.
-     - bench ``test=workload``: 256 queued same-track descriptors;
+     - bench ``test=workload`` (256 queued same-track descriptors) and
        FIGURE ``pri_cycles_per_descriptor``
+     - closed. ``pri_cycles_per_descriptor`` is 2 in the whole sign-off
+       run of ``cfa8d02``, and the ``workload`` run passes there and in the
+       function checks of ``289a643``.
    * - 6
      - A ``clk_pri`` stage built to 7.2 ns has -0.33 ns of slack with a
        perfect tree, because the budgets left out the flop, derate and skew.
@@ -70,6 +95,9 @@ First review
        0.3 ns of local skew.
      - placed timing at the slow corner with scan flops (runs record, placed
        timing)
+     - closed. Placed at ``729f7ab``, clk_env had +0.611 ns and clk_pri
+       -0.233 ns, within the 5% placement target. Setup passes in every mode
+       and corner with +0.035 ns in the whole sign-off run of ``cfa8d02``.
    * - 7
      - A 0 shifted through a reset synchronizer's second stage resets the
        whole domain and the chain flush fails.
@@ -77,21 +105,33 @@ First review
      - In ``test_mode`` each synchronizer is bypassed from its pin, and
        synchronizer flops stay off the chains.
      - ``make check-floorplan`` (chain membership) and ``make scan-shift``
+     - closed. ``make scan-shift`` passes on the routed netlist of
+       ``cfa8d02`` (8 chains). The floorplan check, which fails a chain that
+       holds a synchronizer or controller register, passes in the CI run of
+       ``c2a7f12``.
    * - 8
      - With the controller gate's test enable on ``scan_en``, a mux switch can
        pass a runt edge before the two capture pulses.
      - serious
-     - The controller gate has no test enable; its enable is
+     - The controller gate has no test enable. Its enable is
        ``~test_mode`` or the pulse window.
      - ``make occ-pulses`` on the scan-inserted netlist, whose fault target
        puts the test enable back and fails
+     - closed. ``make occ-pulses`` passes on the routed netlist of
+       ``cfa8d02``, two pulses in each of 8 patterns and no ``tck`` edge in
+       capture. Its fault target was rejected on the first full placement
+       (own checks notes, Results).
    * - 9
      - A 20 us pulse holds the watermark, then twelve deadlines pass at once
        while the bus carries one trigger per cycle.
      - serious
-     - One missing-pulse strobe per step with the earliest deadline;
+     - One missing-pulse strobe per step with the earliest deadline, and
        per-track miss counters.
      - bench ``test=missing``: twelve deadlines in one step
+     - closed for eight tracks. The ``missing`` run passes in the whole
+       sign-off run of ``cfa8d02`` and in the function checks of
+       ``289a643``. With ``TRACKS`` at 8 the case runs with eight tracks,
+       not twelve.
    * - 10
      - A two-flop synchronizer on ``hresetn`` holds the slave in reset for
        two edges, and a write in the first cycle is lost with OKAY.
@@ -99,30 +139,39 @@ First review
      - ``hresetn`` reaches the ``hclk`` registers directly.
      - bench ``test=resets``: AHB write in the first cycle after
        ``hresetn`` rises, read back
+     - closed. The ``resets`` run passes in the whole sign-off run of
+       ``cfa8d02`` and in the function checks of ``289a643``.
    * - 11
      - SRAM data hold is 1.0 ns at the slow corner, so one delay cell on a
        write-data bit misses hold by 0.1 ns.
      - moderate
      - Hold repair at both corners inserts the delay cells at SRAM inputs.
-     - hold at the slow and fast corners in every mode (after routing, not
-       run yet)
+     - hold at the slow and fast corners in every mode, on the routed and
+       extracted design (sign-off ``slack`` check)
+     - closed. Hold passes at the slow, typical and fast corners in every
+       mode, with +0.029 ns at worst, in the whole sign-off run of
+       ``cfa8d02``.
    * - 12
      - The port tables give 425 west-edge pins, not 428.
      - moderate
      - Corrected to 425.
      - ``make check-floorplan`` (pin sides and order)
+     - closed. The floorplan check passes in the CI run of ``c2a7f12``,
+       and ``make pin-order`` reads 425 west pins in order on the route of
+       ``cfa8d02``.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 36 30
+   :widths: 4 22 30 20 24
 
    * - #
      - Case
      - Decision
      - Covered by
+     - State
    * - 1
      - A carrier that never falls holds the watermark at its leading edge,
        so no missing-pulse trigger fires. After a long pulse, tracks owe
@@ -131,24 +180,32 @@ Second review
      - A pulse open for 8192 cycles is closed with the width saturated. The
        open pulse holds back only the tracks that it could still match (its
        leading edge in their window and its width so far within their
-       ``WMAX``); the others judge their deadlines against the current time.
+       ``WMAX``). The others judge their deadlines against the current time.
        Advances use the prefetched interval, so all tracks advance in one
        cycle. The register block keeps ``WMAX`` 4,097 below the shortest
        interval, so a pulse as wide as the limit leaves one advance per track
        wherever it starts (5 cycles, ``width_limit`` run at ``fc98904``). A
        descriptor queued past the next deadline behind it still leaves two,
        20 cycles, and that bound is an open item.
-     - bench ``test=missing``: carrier above threshold, missing trigger of a
-       later window; ``test=width_limit``; ``test=width_limit_window_end``
-       (listed miss)
+     - bench ``test=missing`` (carrier above threshold, missing trigger of a
+       later window), ``test=width_limit`` and
+       ``test=width_limit_window_end`` (listed miss)
+     - open. The carrier case of the ``missing`` run passes in the whole
+       sign-off run of ``cfa8d02``, and the ``width_limit`` run passes in the
+       function checks of ``289a643`` (5 cycles at ``fc98904``).
+       ``width_limit_window_end`` gives 20 cycles against 8 at ``fc98904``
+       and is not a sign-off run. It stays open under the pending row
+       ``matcher_latency_window_end``.
    * - 2
      - A ``dsc_ready`` registered at its pin makes a ready receiver take a
-       descriptor twice; a registered ``HREADYOUT`` derived from the
+       descriptor twice. A registered ``HREADYOUT`` derived from the
        registered address falls one cycle late.
      - ``dsc_ready`` advances the output registers directly from its pin.
        ``hsel``, ``htrans`` and ``hready`` feed the next state of
        ``HREADYOUT``, so it is low from the first data-phase cycle.
      - bench ``test=stream`` and ``test=ahb``
+     - closed. Both runs pass in the whole sign-off run of ``cfa8d02`` and
+       in the function checks of ``289a643``.
    * - 3
      - A ``clk_env`` reset alone restarts time at 0 while locked tracks keep
        deadlines in the old time base.
@@ -156,12 +213,16 @@ Second review
        and hit history cleared, and no deadline is judged until a new
        watermark arrives. Configuration is kept.
      - bench ``test=resets``
+     - closed. The ``resets`` run passes in the whole sign-off run of
+       ``cfa8d02`` and in the function checks of ``289a643``.
    * - 4
      - Pulses at 0, 100 and 200 us on the pattern 100, 100, 100, 130 fit two
        slot positions, and locking on the third pulse picks one at random.
      - A track stays in ACQUIRE until one candidate position is left.
        Patterns are programmed at their shortest period.
      - bench ``test=acquire``
+     - closed. The ``acquire`` run passes in the whole sign-off run of
+       ``cfa8d02`` and in the function checks of ``289a643``.
    * - 5
      - A pulse of one healthy track inside another track's window, outside
        that track's limits, fires an anomaly.
@@ -169,10 +230,14 @@ Second review
        limits of every such track and matches no track. A mismatching pulse
        leaves the window open.
      - bench ``test=anomaly``
+     - closed. The ``anomaly`` run passes in the whole sign-off run of
+       ``cfa8d02`` and in the function checks of ``289a643``.
    * - 6
      - A bank flip on a track in ACQUIRE waits for a pattern wrap that never
        comes.
      - A flip takes effect at once on a track in ACQUIRE or DISABLED and
-       restarts acquisition; a LOCKED track switches at its next read of
+       restarts acquisition. A LOCKED track switches at its next read of
        slot 0.
      - bench ``test=acquire``
+     - closed. The ``acquire`` run passes in the whole sign-off run of
+       ``cfa8d02`` and in the function checks of ``289a643``.
