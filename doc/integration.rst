@@ -70,8 +70,7 @@ ports.
   route of commit ``cfa8d02``. The table of pins as built is one of the
   hand-off views.
 * ``haddr[31:16]``, ``hprot``, ``hburst`` and ``hmastlock`` are not read (the
-  interface specification, section Unread inputs). The chip can still connect
-  them.
+  interface specification, section Unread inputs).
 
 Every port is timed on the rising edge of its clock, and every port bit is
 registered at its pin. The budgets below are the input and output delays of
@@ -134,12 +133,17 @@ arrival and not from the clock pin. Every minimum input and output delay is
      - static in each mode
      - none
 
-A few ports have bounds instead of budgets.
+The other modes and the ports without a budget are constrained as follows.
 
-* In func, ``scan_in`` is idle and ``scan_out`` is not strobed. Each is only
-  held to 7.273 ns inside the block, with no hold check.
 * In shift, the tester drives every input and strobes every output on
   ``tck``, with 10 ns of input delay and 10 ns of output delay.
+* In capture, the budgets are those of func, except that the AHB ports are
+  timed on ``tck``.
+* In func, ``scan_in`` is idle and ``scan_out`` is not strobed. Each is only
+  held to 7.273 ns inside the block, with no hold check.
+* ``rst_env_n``, ``rst_pri_n`` and the two capture requests are
+  asynchronous. Inside the block each is held to its domain's period from
+  the pin to its synchronizer, with no hold check.
 * The clock uncertainty in every mode is 0.218 ns (``clk_env``), 0.25 ns
   (``clk_pri``), 0.5 ns (``hclk``) and 1.2 ns (``tck``) for setup, and
   0.05 ns for hold, with derates of 5% on cells and wires.
