@@ -218,3 +218,21 @@ router's total at the end of its rounds.
      - 0
      - 0 (detailed route, antenna rounds, four repair rounds)
      - 56.2% placed; clk_pri insertion 2.686 ns, skew 0.583 ns
+   * - clock tree stage (clock-tree-stage)
+     - ``8eb3e7d``
+     - GDS; the whole sign-off run, ``SIGNOFF FAIL`` (old bench, die area)
+     - +0.073 / -0.373 at global route; +0.099 at sign-off
+     -
+     - +0.034 ns at sign-off
+     - 0
+     - 0
+     - die 3.590 mm2; clk_pri insertion 2.551 ns, skew 0.610 ns
+   * - route on the locked outline (close-route)
+     - ``b096942``
+     - GDS; the whole sign-off run, ``SIGNOFF PASS``
+     - +0.047 / -0.560 at global route; +0.801 / +0.019 in the repair table; +0.018688 at sign-off
+     - 0
+     - met at every corner in every mode, +0.036 ns
+     - 0
+     - 0 (detailed route, antenna rounds, four repair rounds)
+     - die 3.565 mm2, 60.7% placed; clk_pri insertion 2.538 ns, skew 0.605 ns

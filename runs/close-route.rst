@@ -1,0 +1,176 @@
+Route on the locked outline
+===========================
+
+The core is now fixed at the size that the 53% rule gave the frozen RTL, so
+the die is 1,543.68 by 2,309.58 um and meets the die-area goal. The width
+limit rule adds cells, so the same core starts at 53.3% (FLW 903 in the
+floorplan log) where the rule alone would ask for 3,506,162 um2 of core.
+Everything else is the flow of ``8eb3e7d``.
+
+Run of commit ``b096942`` (RTL of ``a9048c8``), from an empty build folder,
+at the thread counts of ``flow/flow.mk``. The whole ``signoff run`` on its
+GDS ends ``SIGNOFF PASS`` with 29 checks passed and ``rebuilt``, ``levels``,
+``faults``, ``frozen`` and ``record`` not applicable (``record`` wrote
+``runs/signoff.csv``).
+
+::
+
+   PASS  slack        63 of 63 items passed, 456 s
+   PASS  electrical   28 of 28 items passed, 377 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS pdw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Timing through the stages
+-------------------------
+
+Slow corner, func mode. The tree and global-route rows are the flow's own
+tables on its calibrated parasitics. The routed rows are on parasitics
+extracted as sign-off extracts them, read at the start of each repair round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_env setup (ns)
+     - clk_pri setup (ns)
+     - Failing endpoints
+   * - clock tree, after repair
+     - +0.260
+     - -0.248
+     - 3
+   * - global route, before repair
+     - 
+     - -2.251
+     - 884
+   * - global route, after repair
+     - +0.047
+     - -0.560
+     - 12
+   * - detailed route, first extraction
+     - +0.800
+     - -2.037
+     - 23
+   * - after repair round 1
+     - +0.801
+     - -0.231
+     - 4
+   * - after round 2
+     - 
+     - -0.018
+     - 1
+   * - after rounds 3 and 4
+     - +0.801
+     - +0.019
+     - 0
+   * - whole ``signoff run``
+     - 
+     - +0.019 (setup), +0.036 (hold, fast)
+     - 0
+
+The global route read -0.560 ns and the first extraction of the detailed
+route -2.037 ns, so the estimate is still 1.5 ns short of the routed result
+where it matters. The two worst routed paths share one net: an
+``sg13g2_o21ai_1`` at (727.7, 1,901.3) um, just west of the history SRAMs,
+drives a buffer 320 um away at (911.0, 1,765.3) um under their south-west
+corner. Routed, that net carries 0.292 pF, and the gate gives a 4.3 ns slew
+and 3.27 ns of delay. A second net at the same corner (an ``sg13g2_buf_1``
+with eight loads) carries 0.347 pF. The global route gives both nets a
+fraction of that load, so the repair before routing did not see them. The
+first repair round sized and buffered them from the extraction. The
+correlation aim (global-route WNS within 0.15 ns of the routed result) is not
+met on this run.
+
+The four rounds fed no clock leaf again and buffered no clock pin (FLW 958
+and 989 read 0 in every round). Round 1 added 210 slew and load buffers, 37
+setup buffers and 46 hold delay cells, round 2 13 and 33, round 3 one setup
+buffer and round 4 nothing.
+
+Clock targets
+-------------
+
+``make clock-report`` (``runs/close-route/clock-report.txt``). The tree stage
+row is the same script on ``4_cts.odb`` with the calibrated placement
+parasitics.
+
+.. list-table:: Slow corner, func mode
+   :header-rows: 1
+
+   * - Domain
+     - Stage
+     - Insertion (ns)
+     - Skew (ns)
+   * - clk_pri
+     - tree stage, estimate
+     - 2.915
+     - 0.557
+   * - clk_env
+     - tree stage, estimate
+     - 2.756
+     - 0.539
+   * - clk_pri
+     - routed
+     - 2.538
+     - 0.605
+   * - clk_env
+     - routed
+     - 2.197
+     - 0.402
+   * - hclk
+     - routed
+     - 0.901
+     - 0.056
+
+Routed, every domain meets 2.7 ns in every mode and corner (clk_pri reaches
+2.419 ns from ``tck`` in shift, hclk 1.277 ns from ``tck`` in capture).
+clk_pri skew is 0.605 ns at the slow corner in every mode, 5 ps over the
+target, and stays open in ``signoff/pending``. The fast corner meets both
+targets (clk_pri 1.178 and 0.317 ns). The placement estimate still reads the
+trunks about 0.4 ns late, as in the clock tree stage record.
+
+Worst paths
+-----------
+
+``make worst-paths`` gives the ten worst setup and hold endpoints of each
+mode at the slow and fast corners (``runs/close-route/worst-paths.txt``). What
+limits them:
+
+* Setup, func and capture, slow: the queue head (``u_queue.head_valid`` and
+  ``head_data``) into the track slices and ``u_select`` (+0.019 and +0.034
+  ns), and the track state back into the head registers (+0.095 ns). The
+  largest stage on the two worst is an ``sg13g2_o21ai_1`` (0.635 and 0.953
+  ns). This is the broadcast of the head register, unchanged in structure.
+* Hold, func and capture, slow: front-end data into the queue SRAMs' data
+  inputs (+0.078 ns), behind hold delay cells.
+* Hold, fast: ``smp_data`` into the sample pin registers (+0.034 ns) and
+  front-end data into the queue SRAMs (+0.036 ns).
+* Shift: setup has 4.9 ns or more. The report's worst hold check is the
+  removal check at the ``rst_pri_n`` synchronizer's reset pins at the fast
+  corner (+0.022 ns), behind the release delay cells of the repair. The
+  sign-off run reads shift hold at +0.038 ns.
+
+Margins per clock, from the last round's table (slow setup, fast hold): clk_env
++0.801 / +0.036, clk_pri +0.019 / +0.039, hclk +5.258 / +0.061, tck +19.027 /
++0.036 ns.
+
+Own checks and times
+--------------------
+
+On ``6_final.odb`` the scan shift flushes all eight chains (1,494 shift
+clocks, 0 mismatches), each controller gives two capture edges at its period
+in each of its four patterns with no edge from ``tck``, and no control output
+is unknown after reset. ``make pin-order`` passes.
+
+Wall-clock times: synthesis 1 minute, floorplan under 1, placement 6, the
+placement checks 4, clock tree 3, global route 11, detailed route and fill 41,
+four repair rounds 55, finishing 4; 125 minutes in all. A second build of the
+same commit ran beside it from the detailed route on, so the last two stages
+shared the machine.
+
+Not done
+--------
+
+* The head register broadcast is not rebuilt at placement or duplicated; its
+  paths still set the setup margin.
+* The global-route estimate misses the two nets at the history SRAMs' corner
+  by 1.5 ns.
+* clk_pri skew, 0.605 ns, is over the target by 5 ps.
