@@ -58,7 +58,8 @@ ci:
 	bash scripts/ci.sh
 
 # FULL SIGN-OFF
-# The routed design, the own checks on its netlist, and the whole sign-off run.
+# The routed design, the own checks on its netlist, the timed pulse check, and the whole sign-off run.
 signoff: finish check-floorplan clock-report pin-order views
 	$(MAKE) --no-print-directory own-checks TESTS_PLACED_DB=$(FLOW_RESULTS)/6_final.odb TESTS_WORK=build/tests/final
+	$(MAKE) --no-print-directory pulse-sim
 	$(SIGNOFF) -j $(SIGNOFF_CORES)

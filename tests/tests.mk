@@ -130,3 +130,118 @@ xcheck-fault: tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(TEST_MODELS)
 	@if grep -q '^XCHECK FAIL' $(TESTS_WORK)/fault/xcheck.log; \
 	  then echo "XCHECK FAULT PASS: the lost reset was found"; \
 	  else echo "XCHECK FAULT FAIL: the lost reset was not found"; exit 1; fi
+
+# TIMED CONTROLLER PULSES
+# The routed netlist with delays from its extraction at the slow and fast
+# corners. PULSE_DB and PULSE_SPEF_<corner> may name another build's files. An
+# empty SPEF name takes parasitics estimated from placement (flow/rc.tcl).
+PULSE_WORK = build/tests/pulses
+PULSE_DB ?= $(FLOW_RESULTS)/6_final.odb
+PULSE_SPEF_slow ?= $(FLOW_RESULTS)/6_final_rcx_slow.spef
+PULSE_SPEF_fast ?= $(FLOW_RESULTS)/6_final_rcx_fast.spef
+PULSE_CORNERS = slow fast
+
+# Sign-off reads the platform's copy of the cell Liberty and the kit's SRAM views.
+PULSE_LIBERTY_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(TEST_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+PULSE_LIBERTY_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(TEST_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+# OpenSTA writes each delay as min::max. The slow run takes the late value and the fast run the early one.
+PULSE_SIDE_slow = max
+PULSE_SIDE_fast = min
+
+PULSE_MODELS = $(PULSE_WORK)/sg13g2_stdcell.v $(PULSE_WORK)/sg13g2_udp.v \
+  $(foreach macro,$(TEST_SRAMS),$(SRAM_VERILOG)/$(macro).v) \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+PULSE_MONITORS = $(PULSE_WORK)/monitors.vh $(PULSE_WORK)/falls.vh $(PULSE_WORK)/dumps.vh
+PULSE_SOURCES = tests/occ/timed_pulses_tb.sv tests/occ/pulse_wire.v
+
+.PHONY: pulse-sdf pulse-sim
+
+# The project's own database and extraction come from its flow.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.done ;
+$(FLOW_RESULTS)/6_final_rcx_slow.spef $(FLOW_RESULTS)/6_final_rcx_fast.spef: $(FLOW_STAMPS)/final_extract.done ;
+
+# CELL MODELS FOR TIMED RUNS
+# Icarus drops an edge-sensitive path behind ifnone, and a cell whose other
+# paths are all conditional then switches with no delay while a condition is
+# unknown. The keyword goes and the path stays, unconditional, since the SDF
+# gives every path of an arc the same delay. The kit's 10 ps precision would
+# round each annotated delay, so it becomes 1 ps. No delay is added.
+$(PULSE_WORK)/sg13g2_stdcell.v: $(STDCELL_VERILOG)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -e '/^\s*ifnone\s*$$/d' -e 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' $< > $@.new
+	! grep -q 'ifnone\|10ps' $@.new
+	mv $@.new $@
+
+$(PULSE_WORK)/sg13g2_udp.v: $(STDCELL_VERILOG)/sg13g2_udp.v
+	@mkdir -p $(@D)
+	sed 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' $< > $@.new
+	mv $@.new $@
+
+# CLOCK PIN MONITORS
+# Rising edges as for the zero-delay check, falling edges for the pulse widths,
+# and every monitored pin into the waveform file.
+$(PULSE_WORK)/monitors.vh: $(PULSE_DB) tests/occ/clock_pins.tcl
+	@mkdir -p $(@D)
+	PDW_PLACED_DB=$(PULSE_DB) PDW_MONITOR_FILE=$@.new PDW_SIZE_FILE=$(@D)/monitor_sizes.vh \
+	  openroad -exit -no_init tests/occ/clock_pins.tcl > $(@D)/clock_pins.log 2>&1
+	@grep FLW-0961 $(@D)/clock_pins.log
+	mv $@.new $@
+
+$(PULSE_WORK)/falls.vh: $(PULSE_WORK)/monitors.vh
+	sed -n 's/^always @(posedge \(.*\)) if (counting) note_edge(\([0-9]*\), \(.*\));$$/always @(negedge \1) if (counting) note_fall(\2, \3);/p' \
+	  $< > $@.new
+	test $$(wc -l < $@.new) -eq $$(grep -c '^always' $<)
+	mv $@.new $@
+
+$(PULSE_WORK)/dumps.vh: $(PULSE_WORK)/monitors.vh
+	sed -n 's/^always @(posedge \(.*\)) if (counting) note_edge([0-9]*, .*);$$/$$dumpvars(0, \1);/p' $< > $@.new
+	test $$(wc -l < $@.new) -eq $$(grep -c '^always' $<)
+	mv $@.new $@
+
+# NETLIST AND SDF, ONE SESSION A CORNER
+$(PULSE_WORK)/%/pdw.sdf: $(PULSE_DB) tests/occ/write_timed.tcl flow/rc.tcl
+	@mkdir -p $(@D)
+	PDW_PULSE_CORNER=$* PDW_PULSE_LIBERTY="$(PULSE_LIBERTY_$*)" PDW_PULSE_DB=$(PULSE_DB) \
+	  PDW_PULSE_SPEF=$(PULSE_SPEF_$*) PDW_PULSE_NETLIST=$(@D)/pdw.v PDW_PULSE_SDF=$@.new \
+	  openroad -threads 4 -exit -no_init tests/occ/write_timed.tcl > $(@D)/write_timed.log 2>&1
+	@grep FLW-1450 $(@D)/write_timed.log
+	mv $@.new $@
+
+# Kept between runs, since each takes minutes.
+.SECONDARY: $(foreach corner,$(PULSE_CORNERS),$(PULSE_WORK)/$(corner)/pdw.sdf $(PULSE_WORK)/$(corner)/annotate.vh)
+
+$(PULSE_WORK)/slow/pdw.sdf: $(PULSE_SPEF_slow)
+$(PULSE_WORK)/fast/pdw.sdf: $(PULSE_SPEF_fast)
+
+pulse-sdf: $(foreach corner,$(PULSE_CORNERS),$(PULSE_WORK)/$(corner)/pdw.sdf)
+
+# Cells are annotated one SDF file each, and wire delays become delay cells
+# (tests/occ/timed_netlist.py).
+$(PULSE_WORK)/%/annotate.vh: $(PULSE_WORK)/%/pdw.sdf tests/occ/timed_netlist.py
+	rm -rf $(@D)/sdf
+	python3 tests/occ/timed_netlist.py --netlist $(@D)/pdw.v --sdf $< --side $(PULSE_SIDE_$*) \
+	  --out-netlist $(@D)/pdw_timed.v --sdf-dir $(@D)/sdf --annotate $@.new --report $(@D)/annotation.txt
+	mv $@.new $@
+
+# RUN A CORNER
+$(PULSE_WORK)/%/pulses.log: $(PULSE_WORK)/%/annotate.vh $(PULSE_SOURCES) $(PULSE_MODELS) $(PULSE_MONITORS)
+	iverilog -g2012 -gspecify -DFUNCTIONAL -T$(PULSE_SIDE_$*) '-DPULSE_VCD="$(@D)/pulses.vcd"' \
+	  -I $(@D) -I $(PULSE_WORK) -s timed_pulses_tb -o $(@D)/pulses.vvp \
+	  $(PULSE_SOURCES) $(@D)/pdw_timed.v $(PULSE_MODELS) > $(@D)/compile.log 2>&1
+	vvp -n $(@D)/pulses.vvp > $@.new 2>&1
+	mv $@.new $@
+
+pulse-sim: $(foreach corner,$(PULSE_CORNERS),$(PULSE_WORK)/$(corner)/pulses.log)
+	@status=0; for corner in $(PULSE_CORNERS); do \
+	  log=$(PULSE_WORK)/$$corner/pulses.log; \
+	  echo "== $$corner corner, $(PULSE_DB)"; \
+	  cat $(PULSE_WORK)/$$corner/annotation.txt; \
+	  grep -c 'SDF ERROR\|SDF WARNING' $$log | sed 's/^/Icarus SDF messages: /'; \
+	  grep '^pattern\|^TIMED PULSES' $$log; \
+	  if grep -q 'SDF ERROR\|SDF WARNING' $$log || ! grep -q '^TIMED PULSES PASS' $$log; then status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PULSE SIM PASS: $(PULSE_CORNERS)"; \
+	else echo "PULSE SIM FAIL"; exit 1; fi
