@@ -157,7 +157,7 @@ PULSE_MODELS = $(PULSE_WORK)/sg13g2_stdcell.v $(PULSE_WORK)/sg13g2_udp.v \
 PULSE_MONITORS = $(PULSE_WORK)/monitors.vh $(PULSE_WORK)/falls.vh $(PULSE_WORK)/dumps.vh
 PULSE_SOURCES = tests/occ/timed_pulses_tb.sv tests/occ/pulse_wire.v
 
-.PHONY: pulse-sdf pulse-sim
+.PHONY: pulse-sdf pulse-sim pulse-sim-fault
 
 # The project's own database and extraction come from its flow.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.done ;
@@ -245,3 +245,28 @@ pulse-sim: $(foreach corner,$(PULSE_CORNERS),$(PULSE_WORK)/$(corner)/pulses.log)
 	done; \
 	if [ $$status -eq 0 ]; then echo "PULSE SIM PASS: $(PULSE_CORNERS)"; \
 	else echo "PULSE SIM FAIL"; exit 1; fi
+
+# FAULT
+# Plants a clk_env controller whose gate also opens in the cycle of the
+# capture request (tests/cases/occ_three_pulses.tcl), at the slow corner.
+PULSE_FAULT = $(PULSE_WORK)/fault
+pulse-sim-fault: tests/cases/occ_three_pulses.tcl tests/occ/write_timed.tcl tests/occ/timed_netlist.py \
+  $(PULSE_SOURCES) $(PULSE_MODELS) $(PULSE_MONITORS) $(PULSE_SPEF_slow)
+	rm -rf $(PULSE_FAULT)
+	mkdir -p $(PULSE_FAULT)
+	PDW_PULSE_CORNER=slow PDW_PULSE_LIBERTY="$(PULSE_LIBERTY_slow)" PDW_PULSE_DB=$(PULSE_DB) \
+	  PDW_PULSE_SPEF=$(PULSE_SPEF_slow) PDW_PULSE_PATCH=tests/cases/occ_three_pulses.tcl \
+	  PDW_PULSE_NETLIST=$(PULSE_FAULT)/pdw.v PDW_PULSE_SDF=$(PULSE_FAULT)/pdw.sdf \
+	  openroad -threads 4 -exit -no_init tests/occ/write_timed.tcl > $(PULSE_FAULT)/write_timed.log 2>&1
+	grep 'FLW-1451\|FLW-1450' $(PULSE_FAULT)/write_timed.log
+	python3 tests/occ/timed_netlist.py --netlist $(PULSE_FAULT)/pdw.v --sdf $(PULSE_FAULT)/pdw.sdf \
+	  --side max --out-netlist $(PULSE_FAULT)/pdw_timed.v --sdf-dir $(PULSE_FAULT)/sdf \
+	  --annotate $(PULSE_FAULT)/annotate.vh --report $(PULSE_FAULT)/annotation.txt > /dev/null
+	iverilog -g2012 -gspecify -DFUNCTIONAL -Tmax '-DPULSE_VCD="$(PULSE_FAULT)/pulses.vcd"' \
+	  -I $(PULSE_FAULT) -I $(PULSE_WORK) -s timed_pulses_tb -o $(PULSE_FAULT)/pulses.vvp \
+	  $(PULSE_SOURCES) $(PULSE_FAULT)/pdw_timed.v $(PULSE_MODELS) > $(PULSE_FAULT)/compile.log 2>&1
+	vvp -n $(PULSE_FAULT)/pulses.vvp > $(PULSE_FAULT)/pulses.log 2>&1
+	@grep 'clk_env: [0-9]* pulses' $(PULSE_FAULT)/pulses.log
+	@if grep -q '^TIMED PULSES FAIL' $(PULSE_FAULT)/pulses.log && grep -q 'clk_env: 3 pulses' $(PULSE_FAULT)/pulses.log; \
+	  then echo "PULSE SIM FAULT PASS: the third clk_env pulse was found"; \
+	  else echo "PULSE SIM FAULT FAIL: the third clk_env pulse was not found"; exit 1; fi
