@@ -140,6 +140,8 @@ PULSE_DB ?= $(FLOW_RESULTS)/6_final.odb
 PULSE_SPEF_slow ?= $(FLOW_RESULTS)/6_final_rcx_slow.spef
 PULSE_SPEF_fast ?= $(FLOW_RESULTS)/6_final_rcx_fast.spef
 PULSE_CORNERS = slow fast
+PULSE_PYTHON ?= /usr/bin/python3
+PULSE_RUN ?= the run of commit $(shell git rev-parse --short HEAD)
 
 # Sign-off reads the platform's copy of the cell Liberty and the kit's SRAM views.
 PULSE_LIBERTY_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -157,7 +159,7 @@ PULSE_MODELS = $(PULSE_WORK)/sg13g2_stdcell.v $(PULSE_WORK)/sg13g2_udp.v \
 PULSE_MONITORS = $(PULSE_WORK)/monitors.vh $(PULSE_WORK)/falls.vh $(PULSE_WORK)/dumps.vh
 PULSE_SOURCES = tests/occ/timed_pulses_tb.sv tests/occ/pulse_wire.v
 
-.PHONY: pulse-sdf pulse-sim pulse-sim-fault
+.PHONY: pulse-sdf pulse-sim pulse-sim-fault pulse-picture
 
 # The project's own database and extraction come from its flow.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.done ;
@@ -245,6 +247,14 @@ pulse-sim: $(foreach corner,$(PULSE_CORNERS),$(PULSE_WORK)/$(corner)/pulses.log)
 	done; \
 	if [ $$status -eq 0 ]; then echo "PULSE SIM PASS: $(PULSE_CORNERS)"; \
 	else echo "PULSE SIM FAIL"; exit 1; fi
+
+# WAVEFORMS
+# One pattern of each controller, a picture per corner (python3-matplotlib).
+pulse-picture: $(foreach corner,$(PULSE_CORNERS),$(PULSE_WORK)/$(corner)/pulses.log)
+	$(PULSE_PYTHON) -c 'import matplotlib' || { echo "pulse-picture needs python3-matplotlib"; exit 1; }
+	$(foreach corner,$(PULSE_CORNERS),$(PULSE_PYTHON) tests/occ/pulse_picture.py \
+	  --vcd $(PULSE_WORK)/$(corner)/pulses.vcd --output $(PULSE_WORK)/$(corner)/pulses.png \
+	  --title "$(PULSE_RUN), $(corner) corner: $(PULSE_DB), $(or $(PULSE_SPEF_$(corner)),parasitics estimated from placement)" &&) true
 
 # FAULT
 # Plants a clk_env controller whose gate also opens in the cycle of the
