@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import textwrap
 
 import matplotlib
 matplotlib.use('Agg')
@@ -65,7 +66,7 @@ def main():
 
     changes = read_vcd(options.vcd)
     registers = {name: trace for name, trace in changes.items() if name.startswith('dut.') and name.endswith('.CLK')}
-    figure, axes = plt.subplots(1, 2, figsize=(13, 6.5))
+    figure, axes = plt.subplots(1, 2, figsize=(12, 6.5))
 
     for axis, (clock, fire, short, period) in zip(axes, CONTROLLERS):
         fire_time = rises(changes[fire])[0]
@@ -91,22 +92,22 @@ def main():
             (changes[f'{short}_gated_clock'], 'gated clock'),
             (changes[f'{short}_select_tck'], 'mux select'),
             (changes[f'{short}_root'], 'controller output'),
-            (registers[earliest], f'earliest register\n{earliest[4:-4][-34:]}'),
-            (registers[latest], f'latest register\n{latest[4:-4][-34:]}'),
+            (registers[earliest], 'earliest register'),
+            (registers[latest], 'latest register'),
         ]
         for row, (trace, label) in enumerate(reversed(rows)):
             draw(axis, trace, row, start, end, label)
         axis.set_xlim(start, end)
         axis.set_yticks([])
         axis.set_xlabel('time (ns)')
-        lows = sorted(arrivals.values())
-        axis.set_title(f'{clock}: {len(arrivals)} registers pulsed twice, first edge '
-                       f'{lows[0] - root_edges[0]:+.3f} to {lows[-1] - root_edges[0]:+.3f} ns '
-                       f'from the controller output', fontsize=9)
+        pin_edge = max(rises(changes[clock], end=root_edges[0]))
+        axis.set_title(f'{clock}: {len(arrivals)} registers pulsed twice,\n'
+                       f'{arrivals[earliest] - pin_edge:.3f} to {arrivals[latest] - pin_edge:.3f} ns '
+                       f'after the {clock} pin edge', fontsize=9)
         for edge in root_edges:
             axis.axvline(edge, color='grey', linewidth=0.5, linestyle=':')
 
-    figure.suptitle(options.title, fontsize=10)
+    figure.suptitle(textwrap.fill(options.title, 150), fontsize=9)
     figure.tight_layout()
     figure.savefig(options.output, dpi=110,
                    metadata={'Software': f'tests/occ/pulse_picture.py from {options.vcd}'})
