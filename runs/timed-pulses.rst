@@ -8,13 +8,13 @@ routed, scan-inserted netlist with SDF delays from OpenSTA on the extraction
 of the route, at the slow and the fast corner (own checks notes, timed
 controller pulses).
 
-The figures below come from the routed run of commit ``b096942``, read in its
-own build folder: ``5_4_eco0.odb``, the detailed route before the repair
-rounds, with ``5_4_eco0_after_slow.spef`` and ``5_4_eco0_after_fast.spef``,
-which ``flow/eco_extract.tcl`` writes the way ``make final-extract`` writes
-the final extraction. The final database of that run was not ready, so the
-check has not yet been run on ``6_final.odb``. The checks were made at
-commit ``e3c833e`` of this branch.
+The figures below come from the routed run of commit ``b096942``, read in
+its own build folder: ``6_final.odb`` with ``6_final_rcx_slow.spef`` and
+``6_final_rcx_fast.spef``, written as ``make final-extract`` writes them. The check was first
+run on the detailed route of the same run before its repair rounds
+(``5_4_eco0.odb`` with its extraction by ``flow/eco_extract.tcl``), and both
+are listed. The checks were made at commit ``e3c833e`` of this branch, whose
+scripts the record's commit leaves unchanged.
 
 First attempts
 --------------
@@ -34,7 +34,7 @@ Reading the Icarus sources and small cases gave these causes:
 
    * - Cause
      - Effect
-     - Entries (slow SDF of the run)
+     - Entries (slow SDF of ``5_4_eco0.odb``)
    * - Icarus splits instance names on every dot, and the flat names contain
        them (``u_clk.u_occ_env.u_mux.u_cell``)
      - the cell or pin is not found
@@ -76,7 +76,7 @@ delay.
 .. list-table::
    :header-rows: 1
 
-   * - Annotation, slow corner
+   * - Annotation, slow corner, ``6_final.odb``
      - One SDF file
      - One file per cell
    * - Time to annotate
@@ -84,16 +84,20 @@ delay.
      - under a minute
    * - Cells annotated
      - not run in full
-     - 78,770 of 78,778 (the rest are SRAMs with bus-bit entries only)
+     - 79,114 of 79,122 (the rest are SRAMs with bus-bit entries only)
    * - ``IOPATH`` entries
      - not run in full
-     - 158,271 written, 0 Icarus messages, 448 SRAM entries left out
+     - 158,615 written, 0 Icarus messages, 448 SRAM entries left out
    * - Wire entries
      - not run in full
-     - 129,551 delay cells, 59,000 zero, 221 to output ports left out, 0
+     - 129,710 delay cells, 59,239 zero, 221 to output ports left out, 0
        unresolved
 
-At the fast corner there are 131,970 delay cells and 56,581 zero wires.
+At the fast corner there are 132,126 delay cells and 56,823 zero wires.
+OpenSTA reports 599 drivers without parasitics in each session. On
+``5_4_eco0.odb`` we listed them: 442 outputs of the tree builder's dummy load
+cells, 129 unused SRAM outputs and 25 unread inputs, none of which drives
+a load, and the outputs of 3 placement buffers, which we did not look into.
 
 On the placed database (``3_place.odb`` of the same run) the check fails, as
 it should. Without a clock tree the controller mux drives every register of
@@ -105,11 +109,11 @@ Results
 -------
 
 ``make pulse-sim`` with ``PULSE_DB`` and ``PULSE_SPEF_slow``,
-``PULSE_SPEF_fast`` set to the files above::
+``PULSE_SPEF_fast`` set to the final files::
 
-    pattern 0, clk_env: 2 pulses 7.273 ns apart at the pin, latency 1.794 to 2.191 ns, width 3.657 to 3.678 ns; 0 registers with a wrong count, 0 with a wrong spacing, 0 short or long pulses, 0 stray, 0 from tck, 0 unknown (0 gated)
-    pattern 1, clk_pri: 2 pulses 8.333 ns apart at the pin, latency 1.932 to 2.354 ns, width 4.186 to 4.209 ns; 0 registers with a wrong count, 0 with a wrong spacing, 0 short or long pulses, 0 stray, 0 from tck, 0 unknown (0 gated)
-    pattern 1, tck: latency 1.223 to 2.416 ns in shift, 1.223 to 1.280 ns at the hclk registers in capture
+    pattern 0, clk_env: 2 pulses 7.273 ns apart at the pin, latency 1.794 to 2.195 ns, width 3.659 to 3.678 ns; 0 registers with a wrong count, 0 with a wrong spacing, 0 short or long pulses, 0 stray, 0 from tck, 0 unknown (0 gated)
+    pattern 1, clk_pri: 2 pulses 8.333 ns apart at the pin, latency 1.932 to 2.353 ns, width 4.186 to 4.207 ns; 0 registers with a wrong count, 0 with a wrong spacing, 0 short or long pulses, 0 stray, 0 from tck, 0 unknown (0 gated)
+    pattern 1, tck: latency 1.221 to 2.418 ns in shift, 1.221 to 1.277 ns at the hclk registers in capture
     TIMED PULSES PASS: 4 patterns, two functional pulses each, no tck edge in capture
     ...
     PULSE SIM PASS: slow fast
@@ -117,48 +121,68 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Database
+     - Corner
      - Controller
      - Pulses per pattern
-     - Spacing at the registers (ns)
+     - Spacing (ns)
      - Latency from the pin (ns)
      - Width at the registers (ns)
-   * - slow
+   * - ``6_final.odb``
+     - slow
      - clk_env (3,625 registers)
      - 2, 2
      - 7.273
-     - 1.794 to 2.191
-     - 3.657 to 3.678
-   * - slow
+     - 1.794 to 2.195
+     - 3.659 to 3.678
+   * - ``6_final.odb``
+     - slow
      - clk_pri (4,298 registers outside a gate)
      - 2, 2
      - 8.333
-     - 1.932 to 2.354
-     - 4.186 to 4.209
-   * - fast
+     - 1.932 to 2.353
+     - 4.186 to 4.207
+   * - ``6_final.odb``
+     - fast
      - clk_env
      - 2, 2
      - 7.273
-     - 0.778 to 1.024
+     - 0.778 to 1.027
      - 3.653 to 3.661
-   * - fast
+   * - ``6_final.odb``
+     - fast
      - clk_pri
      - 2, 2
      - 8.333
-     - 0.856 to 1.076
-     - 4.187 to 4.195
+     - 0.860 to 1.075
+     - 4.185 to 4.194
+   * - ``5_4_eco0.odb``
+     - slow
+     - clk_env, clk_pri
+     - 2, 2
+     - 7.273, 8.333
+     - 1.794 to 2.191, 1.932 to 2.354
+     - 3.657 to 3.678, 4.186 to 4.209
+   * - ``5_4_eco0.odb``
+     - fast
+     - clk_env, clk_pri
+     - 2, 2
+     - 7.273, 8.333
+     - 0.778 to 1.024, 0.856 to 1.076
+     - 3.653 to 3.661, 4.187 to 4.195
 
-The pins are driven with 3.636 ns and 4.166 ns of high time. In every
-pattern the other fast domain saw no edge, every register saw exactly the
-three tck edges of shift, the hclk registers saw only tck in capture, and no
-register outside a clock gate saw an unknown edge. Each corner took about two
-minutes to compile and run, and 1.5 GB.
+The spacing is the same within 10 ps at every register. The pins are driven
+with 3.636 ns and 4.166 ns of high time. In every pattern the other fast
+domain saw no edge, every register saw exactly the three tck edges of shift,
+the hclk registers saw only tck in capture, and no register outside a clock
+gate saw an unknown edge. Both corners together took 4 minutes and 1.5 GB
+each.
 
 The same session reports the clock latency in OpenSTA after writing the SDF
-file. The latest clk_env register, ``u_queue.write_gray[6]``, reads 2.192 ns
-at the slow corner and 1.026 ns at the fast corner (late values), against
-2.191 ns and 1.024 ns (early values) in the simulation, so the clock paths are
-annotated in full.
+file. The latest clk_env register, ``u_queue.write_gray[6]``, reads 2.197 ns
+at the slow corner and 1.028 ns at the fast corner (late values), against
+2.195 ns and 1.027 ns (early values at the fast corner) in the simulation, so
+the clock paths are annotated in full.
 
 Pictures: ``runs/pulses/slow.png`` and ``runs/pulses/fast.png``, one pattern
 of each controller, made by ``make pulse-picture``.
@@ -166,7 +190,7 @@ of each controller, made by ``make pulse-picture``.
 Bad inputs
 ----------
 
-``make pulse-sim-fault`` on the same files plants an OR of ``window[0]`` and
+``make pulse-sim-fault`` on the final files plants an OR of ``window[0]`` and
 the capture request into the clk_env gate enable::
 
     [INFO FLW-1451] Planted: the clk_env gate enable reads window[0] or the capture request.
@@ -174,19 +198,17 @@ the capture request into the clk_env gate enable::
     PULSE SIM FAULT PASS: the third clk_env pulse was found
 
 By hand, the clk_env mux select was also tied to ``test_mode`` in the slow
-netlist, so that tck passes in capture. The check failed in all four
+netlist of ``5_4_eco0.odb``, so that tck passes in capture. The check failed in all four
 patterns, with about 10,800 edges from tck at the clk_env registers in each.
 That case has no make target.
 
 Not checked
 -----------
 
-* ``6_final.odb`` with ``6_final_rcx_slow.spef`` and ``6_final_rcx_fast.spef``
-  (not ready during this work).
 * The SRAMs run at zero delay: their functional models have no paths, and
   their 448 bus-bit entries are left out.
 * ``COND`` entries are left out, so each arc takes its plain entry. On the
-  data logic that differs by up to 0.487 ns (slow) and 0.158 ns (fast). The
+  data logic that differs by up to 0.513 ns (slow) and 0.159 ns (fast). The
   clock buffers, the controller gates and the mux inputs have no ``COND``
   entries.
 * No setup or hold check: Icarus has none.

@@ -79,7 +79,7 @@ the same outline.
 | Static IR drop per rail | 3% | `ir` passes (static, fed at the 20 TopMetal1 pin shapes of each rail); 0.10% and 0.09% on the route of `e053691` | whole `signoff run`, `cfa8d02` | met |
 | DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `cfa8d02` | met, extra decks not run |
 | West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `cfa8d02` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist | `make own-checks` on `6_final.odb`, `cfa8d02` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, no tck edge (runs record, timed controller pulses) | `make own-checks` on `6_final.odb`, `cfa8d02`; `make pulse-sim` on `6_final.odb`, `b096942` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist | same | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `cfa8d02` | met |
@@ -162,8 +162,9 @@ run shared the machine); the 20-minute aim is not met.
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
+| `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` that must fail |
 | `make picture` | `runs/layout.png` from the routed database |
-| `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, then the whole sign-off run |
+| `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, the timed pulse check, then the whole sign-off run |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt by
 `make` from committed files.
