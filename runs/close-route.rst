@@ -152,6 +152,35 @@ Margins per clock, from the last round's table (slow setup, fast hold): clk_env
 +0.801 / +0.036, clk_pri +0.019 / +0.039, hclk +5.258 / +0.061, tck +19.027 /
 +0.036 ns.
 
+Cell count
+----------
+
+Synthesis of this run (``synth_stat.txt``) gives 63,081 standard cells and
+eight SRAMs, which is the sign-off run's ``synth_cells``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cells
+   * - flip-flops (``sg13g2_dfrbpq_1``, scan twins after the floorplan)
+     - 9,244
+   * - combinational logic other than inverters
+     - 44,907
+   * - inverters
+     - 8,903
+   * - clock gates (``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``)
+     - 11
+   * - buffers
+     - 14
+   * - tie cells
+     - 2
+
+The run of ``cfa8d02`` counted 126,755 cells. The difference was the buffers
+of ABC's buffering step, which the floorplan stage then removed. Synthesis
+leaves that step out since ``d8a9367``, so the count above is the netlist
+that is placed.
+
 Own checks and times
 --------------------
 

@@ -15,7 +15,7 @@ closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Routed layout](runs/layout.png)
 
-*Routed and repaired database of the run of commit `cfa8d02` (`make finish`,
+*Routed and repaired database of the run of commit `b096942` (`make finish`,
 then `make picture`), with fill cells, the Metal1 rails and the straps hidden:
 eight SRAMs in facing pairs on the east edge, three pairs from the south and
 the history pair against the north edge, with the read registers in the
@@ -23,73 +23,76 @@ channels and the logic field on the west and between the pairs.*
 
 ## Status
 
-**`SIGNOFF PASS`**, with the own clock targets met; one own bound stays open
-in `signoff/pending` (queue head to trigger, below).
-The design is placed on the final floorplan, routed to GDS and repaired after
-routing in four rounds (run of commit `cfa8d02`, runs record, late clock
-leaves). The global route ends with no overflow, the detailed route and the
-antenna rounds with no violation, and the four repair rounds on parasitics
-extracted as sign-off extracts them (`make eco`) fed the late clock leaves of
-the SRAM channels again through the channel mouths, took pins within 5% of a
-slew or load limit with those over it, took setup from -2.511 ns at 39
-endpoints to +0.035 ns and cleared every hold, removal and limit miss that the
-flow sees. The whole `signoff run` on this GDS (`runs/signoff.csv`) ends
-`SIGNOFF PASS` with 29 checks passed: `slack` (setup +0.035 ns, hold +0.029
-ns, in every mode and corner), `electrical`, DRC (the kit's extra decks left
-out, below), LVS, routing, antenna, IR, clocks, the bench, coverage, mutants
-and the logic checks. The own clock targets, which `signoff` does not check,
-are met: clk_pri insertion is 2.686 ns and its skew 0.583 ns at the slow
-corner (`make clock-report` on the final route extracted as sign-off extracts
-it), within the 2.7 and 0.6 ns targets by 0.014 and 0.017 ns. The kit's extra
-DRC decks are left out of sign-off, as the release bars leave them out over
-10,000 cells, because the latch-up deck had not ended in two hours; on the GDS
-of `e053691` the other five extra decks found no error. RTL is frozen at
-commit `b5b8969`: no RTL file has changed since, and a change now needs a
-reason from a report, a review or a failing test. One bench check written from
-the interface specification failed on the frozen RTL (`hrdata` after `hclk`
-register writes); the sentence was made exact to the RTL's held value and the
-literal reading stays in the bench as a listed miss (verification notes,
-hrdata after hclk writes). `TRACKS` is 8, the value nearest the cell estimate
-at the first synthesis (runs record, synthesis and tracks). Every open item
-stands in `signoff/pending` with its figure and cause.
+Release 1.0, from the route of commit `b096942`. The whole `signoff run` on
+its GDS ends **`SIGNOFF PASS`** with 29 checks passed (`runs/signoff.csv`,
+runs record, route on the locked outline). Two own targets, which `signoff`
+does not check, stay open in `signoff/pending`: clk_pri skew is 0.605 ns
+against 0.6 ns at the slow corner, and the queue head to trigger bound is
+missed at 20 clk_pri cycles when two queued descriptors lie more than an
+interval apart across the tracks' deadline. The release run's own verdict
+and the views' checks are in the runs record, release.
 
-The outline that 53% starting utilization gives, from the synthesized netlist
-with every register at its scan twin's size, is a core of 1,523.52 x
-2,286.90 um and a die of 1,543.68 x 2,309.58 um (3.565 mm2), at 53.8% starting
-utilization (`make check-floorplan`). The routed run of commit `47c54a1` has
-the same outline.
+The design is placed on the locked outline, routed to GDS and repaired after
+routing in four rounds on parasitics extracted as sign-off extracts them
+(`make eco`). The global route ends with no overflow and the detailed route
+and antenna rounds with no violation. The rounds took setup from -2.037 ns at
+23 endpoints to +0.019 ns, fed no clock leaf again and buffered no clock pin.
+The sign-off run reads setup +0.019 ns and hold +0.036 ns in every mode and
+corner, with `electrical`, DRC (the kit's extra decks left out, below), LVS,
+routing, antenna, IR, clocks, the bench, coverage, mutants, goals and the
+logic checks passing. Every clock meets 2.7 ns of insertion in every mode and
+corner (clk_pri 2.538 ns, slow). The kit's extra DRC decks are left out of
+sign-off, as the release bars leave them out over 10,000 cells, because the
+latch-up deck had not ended in two hours; on the GDS of `e053691` the other
+five extra decks found no error; they were not run on this GDS.
+
+The RTL last changed at commit `d31902c` (merged at `a9048c8`), where the
+width limit rule was added for the latency report (specification, Limits and
+known bounds). One bench check written from the interface specification
+failed on the RTL (`hrdata` after `hclk` register writes); the sentence was
+made exact to the RTL's held value and the literal reading stays in the bench
+as a listed miss (verification notes, hrdata after hclk writes). `TRACKS` is
+8, the value nearest the cell estimate at the first synthesis (runs record,
+synthesis and tracks).
+
+The core is fixed at the size that the 53% rule gave the frozen RTL, from the
+synthesized netlist with every register at its scan twin's size: a core of
+1,523.52 x 2,286.90 um and a die of 1,543.68 x 2,309.58 um (3,565,252 um2,
+within the specification's die-area goal). The width limit logic brings the
+starting utilization of that core to 53.3% (floorplan log of the run of
+`b096942`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.035 ns (func and capture); shift met | whole `signoff run`, `cfa8d02` | met |
-| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.029 ns at worst, removal in shift at the reset synchronizers included | whole `signoff run`, `cfa8d02` | met |
-| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `cfa8d02` | met |
-| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `cfa8d02` | met |
-| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `cfa8d02` | met |
-| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items | whole `signoff run`, `cfa8d02` | met |
+| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.019 ns (func and capture); shift +4.893 ns | whole `signoff run`, `b096942` | met |
+| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.036 ns at worst (func and capture, fast); shift +0.038 ns | whole `signoff run`, `b096942` | met |
+| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `b096942` | met |
+| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `b096942` | met |
+| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `b096942` | met |
+| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items; the Gray write pointer bounded by the shorter period (clocking notes) | whole `signoff run`, `b096942` | met |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
-| Starting utilization | 53% | 53.8% | `make check-floorplan`, `90a58ac` | met |
-| Outline 3:2, taller than wide | | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um | routed run, `47c54a1` | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `cfa8d02` | met |
-| Global routing | no overflow | none after the rounds | global route, `47c54a1` | met |
-| Antennas | no violation | `antenna` passes; 584 diodes from the rounds after the detailed route and the repair | whole `signoff run`, `47c54a1` | met |
-| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 18 of 18, `rtl` 6 of 6 | whole `signoff run`, `cfa8d02` | met |
-| Skew within each domain | 0.6 ns | clk_env 0.485, clk_pri 0.583, hclk 0.031 ns (slow); 0.240, 0.338, 0.017 ns (fast) | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `cfa8d02` | met, clk_pri by 0.017 ns |
-| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.213, clk_pri 2.686, hclk 0.763 ns (slow) | same | met, clk_pri by 0.014 ns |
-| Static IR drop per rail | 3% | `ir` passes (static, fed at the 20 TopMetal1 pin shapes of each rail); 0.10% and 0.09% on the route of `e053691` | whole `signoff run`, `cfa8d02` | met |
-| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `cfa8d02` | met, extra decks not run |
-| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `cfa8d02` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, no tck edge (runs record, timed controller pulses) | `make own-checks` on `6_final.odb`, `cfa8d02`; `make pulse-sim` on `6_final.odb`, `b096942` | met |
-| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist | same | met |
+| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL) | floorplan log, `b096942` | met within the floorplan check's 50 to 58% |
+| Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `b096942` | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `b096942` | met |
+| Global routing | no overflow | none | global route, `b096942` | met |
+| Antennas | no violation | `antenna` passes | whole `signoff run`, `b096942` | met |
+| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 20 of 20, `rtl` 6 of 6 | whole `signoff run`, `b096942` | met |
+| Skew within each domain | 0.6 ns | clk_env 0.402, clk_pri 0.605, hclk 0.056 ns (slow); 0.250, 0.317, 0.031 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `b096942` | clk_pri missed by 0.005 ns at the slow corner (`signoff/pending`) |
+| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.197, clk_pri 2.538, hclk 0.901 ns (func, slow); clk_pri 2.419 ns from `tck` in shift, hclk 1.277 ns from `tck` in capture | same | met in every domain, mode and corner |
+| Static IR drop per rail | 3% | 0.067% (0.80 mV), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `b096942` | met |
+| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `b096942` | met, extra decks not run |
+| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `b096942` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register outside the clock gates, no tck edge (runs record, timed controller pulses) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `b096942` | met; the 1,192 gated clk_pri registers are not counted in the timed run |
+| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `b096942` | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `cfa8d02` | met |
+| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `b096942` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20 when the next pulse is queued past the next deadline and each track owes two (`+test=width_limit_window_end`, not a sign-off run) | same; width limit runs, `fc98904` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
-| Bench | every run passes | 15 of 15 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `cfa8d02` | met; one listed miss |
-| Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `cfa8d02` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `cfa8d02` | met |
-| Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20 when the next pulse is queued past the next deadline and each track owes two (`+test=width_limit_window_end`, not a sign-off run) | whole `signoff run`, `b096942`; width limit runs, `fc98904` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
+| Bench | every run passes | 16 of 16 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `b096942` | met; one listed miss |
+| Coverage | 90% of lines and branches | 100% of lines and branches | whole `signoff run`, `b096942` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `b096942` | met |
+| Cells | the specification's limit 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `b096942` | within the limit, 2.0 times the estimate |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it | run of `cfa8d02` | built |
 
 ## Known weaknesses
@@ -108,13 +111,22 @@ the same outline.
   backlog as long as an interval).
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
-- Message numbers FLW 941, 953, 967 and 984 are each used by two scripts.
+- Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
 - CI takes 34 to 41 minutes against the 20-minute aim.
-- clk_pri meets its insertion and skew targets by 0.014 and 0.017 ns only,
-  and setup passes by 0.035 ns.
-- The late clock leaf estimate (0.14 ns a buffer, 0.2 ns per mm of wire) is
-  taken from one routed tree; the section reads real arrivals again in every
-  round, and only the first two rounds acted.
+- clk_pri skew is 0.605 ns at the slow corner, 5 ps over the target, and
+  setup passes by 0.019 ns. The limiting setup paths are the queue head
+  register's broadcast into the track slices and `u_select`, which is not yet
+  rebuilt at placement or duplicated (runs record, route on the locked
+  outline).
+- Global routing read clk_pri setup at -0.560 ns and the first extraction of
+  the detailed route at -2.037 ns. Two nets at the south-west corner of the
+  history SRAMs carry 0.29 and 0.35 pF routed, far over their estimate, and
+  only the repair rounds after routing close them.
+- The late clock leaf section of the repair acted in no round of the run of
+  `b096942`.
+- The timed pulse simulation counts only the 4,298 clk_pri registers outside
+  the clock gates; the SRAMs run at zero delay, and Icarus makes no setup or
+  hold check (runs record, timed controller pulses).
 
 ## Layout of the repository
 
