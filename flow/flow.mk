@@ -112,7 +112,7 @@ ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl fl
   flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
-.PHONY: cts global-route route eco finish clock-report worst-paths pin-order views
+.PHONY: cts global-route route eco finish clock-report worst-paths
 cts: $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
@@ -236,20 +236,8 @@ worst-paths: $(FLOW_STAMPS)/final_extract.done
 	cd $(FLOW_REPORTS) && cat $(foreach mode,func capture shift,$(foreach corner,slow fast,worst_paths_$(mode)_$(corner).txt)) \
 	  > worst_paths.txt
 
-pin-order: $(FLOW_STAMPS)/finish.done
-	$(ORFS) run RUN_SCRIPT=scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pin_order
-
 # HAND-OFF VIEWS
-# A Liberty model per corner, each in a session of its own, and the abstract
-# and netlist from the typical session, into build/views.
-VIEWS_DIR = build/views
-views: $(FLOW_STAMPS)/final_extract.done pin-order
-	for corner in slow typ fast; do \
-	  $(ORFS) run RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner \
-	    PDW_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/pdw.gds
-	cp $(FLOW_REPORTS)/west_pins.tsv $(VIEWS_DIR)/
+include flow/views.mk
 
 
 # PARASITIC CALIBRATION

@@ -1,39 +1,157 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Port budgets are read as plain clock-relative delays here, since the model
+# describes the block from its pins, and the port drive is left out because
+# write_timing_model would count it into every arc.
+set views_drive 0
+unset -nocomplain ::clock_tree_built
+source scripts/views_session.tcl
 
-# One corner a session: with several loaded, a view takes the slow corner's
-# clock-to-output at the fast one.
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  utl::error FLW 973 "Views need exactly one corner, not '$corner'."
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# The model would count the port driver into every arc, and the integrating
-# design brings its own, so the drive of the mode's SDC is left out.
-rename set_driving_cell set_driving_cell_sdc
-proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
-rename set_driving_cell ""
-rename set_driving_cell_sdc set_driving_cell
-
-# The extraction that matches sign-off's, in the copy for this corner
-# (make final-extract).
-set spef $::env(RESULTS_DIR)/6_final_rcx_$corner.spef
-if {![file exists $spef]} {
-  utl::error FLW 974 "No parasitics at $spef."
-}
-read_spef $spef
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-
-# VIEWS
 set views $::env(PDW_VIEWS_DIR)
+set name pdw_${mode}_$corner
 file mkdir $views
-write_timing_model -library_name pdw_$corner $views/pdw_$corner.lib
-if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $views/pdw.lef
-  write_verilog $views/pdw.v
+set raw $views/$name.raw.lib
+write_timing_model -library_name $name $raw
+
+# CHECK ARCS
+# write_timing_model leaves every derate out (set_timing_derate changes none
+# of its figures), and a user's -cell_delay derate reaches only the model's
+# delay arcs. Each setup, hold, recovery and removal value is therefore taken
+# again from the worst derated path of its pin, counting the capture latency
+# only where the check counts it: a set_max_delay -ignore_clock_latency bound
+# leaves it out, and so must the model.
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] [get_name $clock]
+  }
 }
-utl::info FLW 975 "Views of corner $corner written to $views."
+
+proc check_value {port rise_fall related type} {
+  upvar 1 clock_of clock_of
+  set check [regsub {_(rising|falling)$} $type ""]
+  set edge [expr {[string match *_rising $type] ? "-rise_to" : "-fall_to"}]
+  set delay [expr {$check in {setup recovery} ? "max" : "min"}]
+  set ends [find_timing_paths -${rise_fall}_from [get_ports $port] $edge [get_clocks [dict get $clock_of $related]] \
+    -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach end $ends {
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+  }
+  if {$worst eq ""} {
+    return ""
+  }
+  set start [get_property [lindex [get_property $worst points] 0] arrival]
+  set inside [expr {[$worst data_arrival_time] * 1e9 - $start}]
+  set margin [expr {[$worst margin] * 1e9}]
+  set latency [expr {[$worst is_path_delay] ? 0.0 : [$worst target_clk_delay] * 1e9}]
+  set role [$worst check_role]
+  if {$delay eq "max"} {
+    set value [expr {$inside + $margin - $latency}]
+  } else {
+    set value [expr {$latency + $margin - $inside}]
+  }
+  return [list $value [expr {$role in {recovery removal} ? $role : $check}]]
+}
+
+# OUTPUTS UNDER A LATENCY-FREE BOUND
+# An output bounded by set_max_delay -ignore_clock_latency is timed from its
+# register's clock pin, while the model's clock-to-output arc starts at the
+# block's clock pin, so that arc loses the launch latency. It is read after
+# the derates are taken off, as the model's arcs are written without them.
+proc output_shifts {} {
+  set shifts [dict create]
+  foreach port [get_ports -filter "direction == output" *] {
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} continue
+    set end [lindex $ends 0]
+    if {[$end is_path_delay]} {
+      set start [get_property [lindex [get_property $end points] 0] pin]
+      set register [get_cells -of_objects $start]
+      set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+      if {![llength $clock_pin]} {
+        utl::error FLW 1410 "[get_full_name $port] is launched by [get_full_name $start], which has no CLK pin."
+      }
+      dict set shifts [get_full_name $port] [expr {-[get_property $clock_pin arrival_max_rise]}]
+    }
+  }
+  return $shifts
+}
+
+# REWRITE
+# The raw model is copied line by line, with the check values replaced, the
+# bound outputs shifted, and the header, area and leakage put right.
+set leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
+set input [open $raw r]
+set lines [split [read $input] "\n"]
+close $input
+
+set values [dict create]
+set pin ""
+set type ""
+set related ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} continue
+  if {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    if {[regexp {^(setup|hold|recovery|removal)_} $type]} {
+      foreach rise_fall {rise fall} {
+        dict set values $pin,$related,$type,$rise_fall [check_value $pin $rise_fall $related $type]
+      }
+    }
+  }
+}
+unset_timing_derate
+set shifts [output_shifts]
+
+set commit $::env(PDW_VIEWS_COMMIT)
+set output [open $views/$name.lib.new w]
+puts $output "/* Timing model of pdw, $mode mode, $corner corner. Generated by scripts/views.tcl from
+   $database and $spef, commit $commit.
+   Check arcs carry the SDC's derates; delay arcs carry none, since the user's derate reaches them.
+   Written without port drive, at the input slews that the drive gives. */"
+set pin ""
+set type ""
+set related ""
+set group ""
+set missing {}
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*related_pin : "([^"]+)"} $line -> related
+  regexp {^\s*(rise|fall)_constraint\(} $line -> group
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> group
+  if {[regexp {^(\s*)timing_type : (\w+);} $line -> indent type]} {
+    set key $pin,$related,$type
+    if {[dict exists $values $key,rise]} {
+      set role [lindex [dict get $values $key,rise] 1]
+      if {$role eq ""} { set role [lindex [dict get $values $key,fall] 1] }
+      if {$role ne ""} {
+        set line "${indent}timing_type : [regsub {^\w+_} $type ${role}_];"
+      }
+    }
+  } elseif {[regexp {^(\s*)values\("([^"]+)"\);} $line -> indent numbers]} {
+    if {$group in {rise fall} && [dict exists $values $pin,$related,$type,$group]} {
+      set found [dict get $values $pin,$related,$type,$group]
+      if {$found eq ""} {
+        lappend missing "$pin $type $group"
+      } else {
+        set line [format {%svalues("%.5f");} $indent [lindex $found 0]]
+      }
+    } elseif {$group in {cell_rise cell_fall} && [dict exists $shifts $pin]} {
+      set shift [dict get $shifts $pin]
+      set numbers [lmap number [split $numbers ,] {format %.5f [expr {$number + $shift}]}]
+      set line "${indent}values(\"[join $numbers ,]\");"
+    }
+  } elseif {[regexp {^(\s*)area : ([0-9.]+)\s*;?\s*$} $line -> indent area]} {
+    # write_timing_model ends the area without a semicolon
+    set line "${indent}area : $area;"
+    append line "\n${indent}cell_leakage_power : [format %.1f [expr {$leakage * 1e12}]];"
+  }
+  puts $output $line
+}
+close $output
+if {[llength $missing]} {
+  utl::error FLW 1402 "No derated path for [llength $missing] check values, first [lindex $missing 0]."
+}
+file rename -force $views/$name.lib.new $views/$name.lib
+file delete $raw
+utl::info FLW 1403 "Timing model $name.lib: [dict size $values] check values from derated paths, [dict size $shifts] outputs\
+  without launch latency, leakage [format %.3f [expr {$leakage * 1e3}]] mW."
