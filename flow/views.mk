@@ -29,19 +29,27 @@ views: views-models views-sdc views-abstract views-files pin-order
 # TIMING MODELS
 # For each mode and corner, the flat design as sign-off times it gives the
 # port slacks, input slews and budget references, and a second session with
-# the corner alone writes the model.
-views-models: $(VIEWS_FLOW)
+# the corner alone writes the model. Each pair runs on one thread, so that
+# make -j4 runs four: most of a session is the SDC's own Tcl, which measures
+# the clock arrival at every register.
+VIEWS_CORES = 1
+VIEWS_PAIRS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_MODEL_TARGETS = $(addprefix views-model-,$(VIEWS_PAIRS))
+.PHONY: $(VIEWS_MODEL_TARGETS)
+views-models: $(VIEWS_MODEL_TARGETS)
+
+$(VIEWS_MODEL_TARGETS): views-model-%: $(VIEWS_FLOW)
 	@mkdir -p $(VIEWS_CHECK)
-	for mode in $(VIEWS_MODES); do \
-	  for corner in $(VIEWS_CORNERS); do \
-	    spef=$(abspath $(VIEWS_SPEF))_$$corner.spef; \
-	    $(VIEWS_RUN) RUN_SCRIPT=scripts/port_slacks.tcl RUN_LOG_NAME_STEM=6_views_flat_$${mode}_$$corner \
-	      CORNERS=$$corner PDW_VIEWS_MODE=$$mode PDW_VIEWS_SPEF=$$spef || exit 1; \
-	    $(VIEWS_RUN) RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=6_views_model_$${mode}_$$corner \
-	      CORNERS=$$corner PDW_VIEWS_MODE=$$mode PDW_VIEWS_SPEF=$$spef \
-	      PDW_VIEWS_SLEWS=$(abspath $(VIEWS_CHECK))/slew_$${mode}_$$corner.tsv || exit 1; \
-	  done; \
-	done
+	$(VIEWS_RUN) NUM_CORES=$(VIEWS_CORES) RUN_SCRIPT=scripts/port_slacks.tcl RUN_LOG_NAME_STEM=6_views_flat_$* \
+	  CORNERS=$(lastword $(subst _, ,$*)) PDW_VIEWS_MODE=$(firstword $(subst _, ,$*)) \
+	  PDW_VIEWS_SPEF=$(abspath $(VIEWS_SPEF))_$(lastword $(subst _, ,$*)).spef > /dev/null || \
+	  { tail -n 20 $(FLOW_LOGS)/6_views_flat_$*.log; exit 1; }
+	$(VIEWS_RUN) NUM_CORES=$(VIEWS_CORES) RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=6_views_model_$* \
+	  CORNERS=$(lastword $(subst _, ,$*)) PDW_VIEWS_MODE=$(firstword $(subst _, ,$*)) \
+	  PDW_VIEWS_SPEF=$(abspath $(VIEWS_SPEF))_$(lastword $(subst _, ,$*)).spef \
+	  PDW_VIEWS_SLEWS=$(abspath $(VIEWS_CHECK))/slew_$*.tsv > /dev/null || \
+	  { tail -n 20 $(FLOW_LOGS)/6_views_model_$*.log; exit 1; }
+	@grep -h "FLW-140[34]" $(FLOW_LOGS)/6_views_flat_$*.log $(FLOW_LOGS)/6_views_model_$*.log
 
 # BOUNDARY CONSTRAINTS
 views-sdc: views-models

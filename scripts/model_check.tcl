@@ -14,10 +14,25 @@ proc fail {message} {
   exit 1
 }
 
+# As scripts/port_slacks.tcl reads them
 proc slack_text {port side} {
   set slack [get_property $port slack_$side]
   if {$slack eq "INF" || abs($slack) > 1e20} {
     return INF
+  }
+  # A port that reaches no check can read its own arrival, negated for setup,
+  # as its slack; only such a figure is looked at path by path.
+  set sign [expr {$side eq "max" ? -1 : 1}]
+  set suspect 0
+  foreach edge {rise fall} {
+    set arrival [get_property [sta::get_port_pin $port] arrival_${side}_$edge]
+    if {$arrival ne "INF" && abs($slack - $sign * $arrival) < 1e-4} { set suspect 1 }
+  }
+  if {$suspect} {
+    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    if {![llength [find_timing_paths $through $port -path_delay $side]]} {
+      return INF
+    }
   }
   return $slack
 }

@@ -2,6 +2,16 @@
 # clock arrival of the built tree.
 set views_drive 1
 set ::clock_tree_built 1
+
+# Outputs whose budget counts from a register, by clock
+set ::referenced_outputs [dict create]
+rename ::sta::set_output_delay_cmd ::sta::set_output_delay_sdc
+proc ::sta::set_output_delay_cmd {pin edge clock clock_edge reference args} {
+  if {$reference ne "NULL"} {
+    dict set ::referenced_outputs [sta::get_full_name $pin] [sta::get_name $clock]
+  }
+  ::sta::set_output_delay_sdc $pin $edge $clock $clock_edge $reference {*}$args
+}
 source scripts/views_session.tcl
 
 set check $::env(PDW_VIEWS_CHECK_DIR)
@@ -16,10 +26,19 @@ proc port_slack {port side} {
   if {$slack eq "INF" || abs($slack) > 1e20} {
     return INF
   }
-  # An input that reaches no endpoint reads minus its own arrival, not INF
-  set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-  if {![llength [find_timing_paths $through $port -path_delay $side]]} {
-    return INF
+  # A port that reaches no check can read its own arrival, negated for setup,
+  # as its slack; only such a figure is looked at path by path.
+  set sign [expr {$side eq "max" ? -1 : 1}]
+  set suspect 0
+  foreach edge {rise fall} {
+    set arrival [get_property [sta::get_port_pin $port] arrival_${side}_$edge]
+    if {$arrival ne "INF" && abs($slack - $sign * $arrival) < 1e-4} { set suspect 1 }
+  }
+  if {$suspect} {
+    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    if {![llength [find_timing_paths $through $port -path_delay $side]]} {
+      return INF
+    }
   }
   return [format %.4f $slack]
 }
@@ -63,6 +82,13 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   set pin $::clock_arrival::chosen($key)
   puts $table [format "%s\t%s\t%.4f\t%.4f" $clock $pin_name \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $table
+
+set table [open $check/referenced_${mode}_$corner.tsv w]
+puts $table "port\tclock"
+dict for {port clock} $::referenced_outputs {
+  puts $table "$port\t$clock"
 }
 close $table
 utl::info FLW 1404 "Flat port slacks and budget references of $mode at $corner written to $check."
