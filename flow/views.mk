@@ -93,31 +93,30 @@ pin-order-fault: $(VIEWS_FINISH)
 
 # MODEL CHECK
 # Each model in a wrapper, timed by OpenSTA with its mode's boundary SDC,
-# against the flat design's port slacks at the same corner. The tolerance
-# covers the one difference a Liberty pin cannot hold: the port drive sees a
-# model pin as one lumped capacitance, and the flat design's port net as the
-# wire's resistance and capacitance (runs record, hand-off views).
+# against the flat design's port slacks at the same corner. With the port
+# drive left out on both sides every slack agrees within 5 ps. The tolerance
+# adds the one difference that a Liberty pin cannot hold: the drive sees the
+# model pin as one lumped capacitance and the flat port net as a wire, which
+# moved the 0.2 pF hwdata nets by up to 22 ps at the global-route estimate
+# (runs record, hand-off views).
 MODEL_CHECK_TOLERANCE_NS = 0.025
 MODEL_CHECK = PDW_CHECK_DIR=$(VIEWS_CHECK) PDW_CHECK_TOLERANCE_NS=$(MODEL_CHECK_TOLERANCE_NS) \
   sta -no_init -no_splash -exit scripts/model_check.tcl
 model-check: views-models views-sdc
 	status=0; \
-	for mode in $(VIEWS_MODES); do \
-	  for corner in $(VIEWS_CORNERS); do \
-	    PDW_CHECK_MODE=$$mode PDW_CHECK_CORNER=$$corner PDW_CHECK_MODEL=$(VIEWS_DIR)/pdw_$${mode}_$$corner.lib \
-	      PDW_CHECK_SDC=$(VIEWS_DIR)/pdw_$$mode.sdc PDW_CHECK_FLAT=$(VIEWS_CHECK)/flat_$${mode}_$$corner.tsv \
-	      PDW_CHECK_LIBS=$(VIEWS_LIB_$$corner) $(MODEL_CHECK) | tee $(VIEWS_CHECK)/model_check_$${mode}_$$corner.log | \
-	      grep "^MODEL CHECK\|^  "; \
-	    grep -q "^MODEL CHECK PASS" $(VIEWS_CHECK)/model_check_$${mode}_$$corner.log || status=1; \
-	  done; \
-	done; \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+	PDW_CHECK_MODE=$(mode) PDW_CHECK_CORNER=$(corner) PDW_CHECK_MODEL=$(VIEWS_DIR)/pdw_$(mode)_$(corner).lib \
+	  PDW_CHECK_SDC=$(VIEWS_DIR)/pdw_$(mode).sdc PDW_CHECK_FLAT=$(VIEWS_CHECK)/flat_$(mode)_$(corner).tsv \
+	  PDW_CHECK_LIBS=$(VIEWS_LIB_$(corner)) $(MODEL_CHECK) > $(VIEWS_CHECK)/model_check_$(mode)_$(corner).log; \
+	grep "^MODEL CHECK\|^  " $(VIEWS_CHECK)/model_check_$(mode)_$(corner).log; \
+	grep -q "^MODEL CHECK PASS" $(VIEWS_CHECK)/model_check_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
 # The functional model at the slow corner without the setup arc of
 # smp_data[5] must fail the check.
 model-check-fault: views-models views-sdc
 	tclsh tests/cases/model_drop_arc.tcl $(VIEWS_DIR)/pdw_func_slow.lib $(VIEWS_CHECK)/pdw_func_slow_dropped.lib \
-	  "smp_data\[5\]" setup_rising
+	  "smp_data[5]" setup_rising
 	if PDW_CHECK_MODE=func PDW_CHECK_CORNER=slow PDW_CHECK_MODEL=$(VIEWS_CHECK)/pdw_func_slow_dropped.lib \
 	  PDW_CHECK_SDC=$(VIEWS_DIR)/pdw_func.sdc PDW_CHECK_FLAT=$(VIEWS_CHECK)/flat_func_slow.tsv \
 	  PDW_CHECK_LIBS=$(VIEWS_LIB_slow) $(MODEL_CHECK) > $(VIEWS_CHECK)/model_check_fault.log; then \

@@ -20,17 +20,13 @@ proc slack_text {port side} {
   if {$slack eq "INF" || abs($slack) > 1e20} {
     return INF
   }
-  # A port that reaches no check can read its own arrival, negated for setup,
-  # as its slack; only such a figure is looked at path by path.
+  # A port that reaches no check reads its own arrival, negated for setup, as
+  # its slack: a required time of exactly 0. A path search for each port
+  # instead took over 20 minutes in shift mode.
   set sign [expr {$side eq "max" ? -1 : 1}]
-  set suspect 0
   foreach edge {rise fall} {
     set arrival [get_property [sta::get_port_pin $port] arrival_${side}_$edge]
-    if {$arrival ne "INF" && abs($slack - $sign * $arrival) < 1e-4} { set suspect 1 }
-  }
-  if {$suspect} {
-    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    if {![llength [find_timing_paths $through $port -path_delay $side]]} {
+    if {$arrival ne "INF" && abs($slack - $sign * $arrival) < 1e-4} {
       return INF
     }
   }

@@ -3,7 +3,18 @@
 # write_timing_model would count it into every arc.
 set views_drive 0
 unset -nocomplain ::clock_tree_built
+# The late cell derate of the SDC, for the budget arrival below
+set ::late_derate 1.0
+rename set_timing_derate set_timing_derate_sdc
+proc set_timing_derate {args} {
+  if {"-late" in $args && "-cell_delay" in $args} {
+    set ::late_derate [lsearch -inline -regexp $args {^[0-9.]+$}]
+  }
+  set_timing_derate_sdc {*}$args
+}
 source scripts/views_session.tcl
+rename set_timing_derate ""
+rename set_timing_derate_sdc set_timing_derate
 
 set views $::env(PDW_VIEWS_DIR)
 set name pdw_${mode}_$corner
@@ -59,7 +70,8 @@ proc check_value {port rise_fall related type} {
 # the derates are taken off, as the model's arcs are written without them.
 # Such a bound also ignores the arrival at the register that the output's
 # budget counts from, which the boundary SDC takes off every output delay of
-# that budget, so the arc gains that arrival back.
+# that budget, so the arc gains that arrival back, less the late derate that
+# the user applies to the arc again.
 proc read_table {file} {
   set input [open $file r]
   gets $input
@@ -94,7 +106,7 @@ proc output_shifts {} {
       set shift [expr {-[get_property $clock_pin arrival_max_rise]}]
       set name [get_full_name $port]
       if {[dict exists $referenced $name]} {
-        set shift [expr {$shift + [dict get $budget_arrival [dict get $referenced $name]]}]
+        set shift [expr {$shift + [dict get $budget_arrival [dict get $referenced $name]] / $::late_derate}]
       }
       dict set shifts $name $shift
     }
