@@ -131,3 +131,22 @@ reason = "the test controller fires one clock controller per pattern, so no path
 # ended (extra0, 1, 2, 3 and 5) found no error (runs record, detailed routing).
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The text views in views/ are those of the routed run named in the runs
+# record (hand-off views); make views builds them again.
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/pdw.lef"
+built = "build/views/pdw.lef"
+
+[[rebuilt]]
+committed = "views/pdw_pins.tsv"
+built = "build/views/pdw_pins.tsv"

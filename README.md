@@ -90,7 +90,7 @@ the same outline.
 | Coverage | 90% of lines and branches | 100% of lines and branches, nothing left in `uncovered.txt` | whole `signoff run`, `cfa8d02` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `cfa8d02` | met |
 | Cells | the specification's limit 64,000 (estimate 32,000) | 60,690 logic cells after synthesis, buffers and ties aside | synthesis, `729f7ab` | within the limit, 1.9 times the estimate |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | built by `make views` from the routed and repaired design, the Liberty models on its extraction scaled per corner as sign-off scales it | run of `cfa8d02` | built |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes at the fast corner and misses by up to 37.6 ps at the slow and typical corners on three `hwdata` pins (runs record, hand-off views) | run of `b096942` | built; model check open |
 
 ## Known weaknesses
 
@@ -112,6 +112,10 @@ the same outline.
 - CI takes 34 to 41 minutes against the 20-minute aim.
 - clk_pri meets its insertion and skew targets by 0.014 and 0.017 ns only,
   and setup passes by 0.035 ns.
+- The timing models hold each pin as one lumped capacitance. On the 0.2 pF
+  nets of `hwdata[18]`, `hwdata[19]` and `hwdata[25]` the port drive then
+  reads up to 37.6 ps slower than on the routed wire, so a chip timed with
+  the models sees hold there up to 36.5 ps better than it is.
 - The late clock leaf estimate (0.14 ns a buffer, 0.2 ns per mm of wire) is
   taken from one routed tree; the section reads real arrivals again in every
   round, and only the first two rounds acted.
@@ -129,6 +133,7 @@ the same outline.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, floorplan, integration and verification notes |
 | `runs/` | runs table, run records and the layout picture |
+| `views/` | abstract, timing models, boundary SDC and pin table of the last routed run, which sign-off compares with the ones just built |
 
 ## Tools
 
@@ -157,8 +162,10 @@ run shared the machine); the 20-minute aim is not met.
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
 | `make route-probe` | three rounds of global routing on the placed design, to judge a floorplan |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | clock trees, global route with its repair, detailed route with the antenna rounds and fill, the repair after routing on parasitics extracted and scaled per corner as sign-off does, in the rounds of `flow/eco.mk` (a round whose hash of inputs is unchanged is kept), then the GDS |
-| `make final-extract`, `make clock-report`, `make pin-order` | the final route extracted as sign-off extracts it, with a copy per corner; insertion and skew per domain and corner on that extraction; and the west-edge pin order as built |
-| `make views` | hand-off views in `build/views`: Liberty models at the slow, typical and fast corners (functional mode, extracted parasitics), the abstract LEF, netlist, GDS and west-edge pin table |
+| `make final-extract`, `make clock-report` | the final route extracted as sign-off extracts it, with a copy per corner; insertion and skew per domain and corner on that extraction |
+| `make -j4 views` | hand-off views in `build/views`: a Liberty model for each mode at the slow, typical and fast corners, a boundary SDC per mode, the abstract LEF, the pin table, and copies of the GDS, netlist and SPEF; `VIEWS_RESULTS=folder VIEWS_COMMIT=commit` reads another run's results |
+| `make pin-order`, `make model-check`, `make views-update` | the pin table held to the specification's order; each model in a wrapper against the flat design's port slacks; the text views copied into `views/`; the first two with a `-fault` target that must fail |
+| `make release-record` | SHA-256 and size of the GDS, netlist and SPEF files in `build/views` |
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
