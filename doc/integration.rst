@@ -8,7 +8,7 @@ column on its east edge. It runs on four clocks (``clk_env``, ``clk_pri``,
 1,543.68 um wide and 2,309.58 um tall, with a core of 1,523.52 x 2,286.90 um
 set in from the die by 10.08 um on the west and east sides and 11.34 um on
 the south and north sides. The floorplan script keeps this outline fixed, and
-the routed run of commit ``cfa8d02`` has it.
+the routed run of commit ``b096942`` has it.
 
 Port behaviour and registers are in the interface specification, and the
 block's function is in the block specification.
@@ -67,7 +67,7 @@ ports.
 * The south pins are 14.4 um apart on Metal2, with a pin shape of
   0.3 x 1.0 um.
 * ``make pin-order`` read the 425 west pins in the required order on the
-  route of commit ``cfa8d02``. The table of pins as built is one of the
+  route of commit ``b096942``. The table of pins as built is one of the
   hand-off views.
 * ``haddr[31:16]``, ``hprot``, ``hburst`` and ``hmastlock`` are not read (the
   interface specification, section Unread inputs).
@@ -161,7 +161,7 @@ pin of the clock that the mode passes. The figures come from
 one corner per session and without the OCV derate. The targets are 2.7 ns of
 insertion and 0.6 ns of skew within each domain, SRAM clock pins included.
 
-.. list-table:: Insertion delay and skew per domain, mode and corner, on the route of commit ``8eb3e7d`` (runs record, clock tree stage)
+.. list-table:: Insertion delay and skew per domain, mode and corner, on the route of commit ``b096942`` (runs record, route on the locked outline)
    :header-rows: 1
 
    * - Domain
@@ -177,171 +177,169 @@ insertion and 0.6 ns of skew within each domain, SRAM clock pins included.
      - func
      - ``clk_env``
      - slow
-     -
-     -
-     -
-     -
+     - 1.795
+     - 1.929
+     - 2.197
+     - 0.402
      - met
    * - clk_env
      - func
      - ``clk_env``
      - fast
-     -
-     -
-     -
-     -
+     - 0.778
+     - 0.860
+     - 1.028
+     - 0.250
      - met
    * - clk_env
      - capture
      - ``clk_env``
      - slow
-     -
-     -
-     -
-     -
+     - 1.795
+     - 1.929
+     - 2.197
+     - 0.402
      - met
    * - clk_env
      - capture
      - ``clk_env``
      - fast
-     -
-     -
-     -
-     -
+     - 0.778
+     - 0.860
+     - 1.028
+     - 0.250
      - met
    * - clk_env
      - shift
      - ``tck``
      - slow
-     -
-     -
-     -
-     -
+     - 1.681
+     - 1.815
+     - 2.083
+     - 0.402
      - met
    * - clk_env
      - shift
      - ``tck``
      - fast
-     -
-     -
-     -
-     -
+     - 0.732
+     - 0.814
+     - 0.982
+     - 0.250
      - met
    * - clk_pri
      - func
      - ``clk_pri``
      - slow
-     -
-     -
-     - 2.551
-     - 0.610
+     - 1.934
+     - 2.284
+     - 2.538
+     - 0.605
      - skew over 0.6 ns
    * - clk_pri
      - func
      - ``clk_pri``
      - fast
-     -
-     -
-     -
-     -
+     - 0.861
+     - 1.011
+     - 1.178
+     - 0.317
      - met
    * - clk_pri
      - capture
      - ``clk_pri``
      - slow
-     -
-     -
-     -
-     - 0.610
+     - 1.934
+     - 2.284
+     - 2.538
+     - 0.605
      - skew over 0.6 ns
    * - clk_pri
      - capture
      - ``clk_pri``
      - fast
-     -
-     -
-     -
-     -
+     - 0.861
+     - 1.011
+     - 1.178
+     - 0.317
      - met
    * - clk_pri
      - shift
      - ``tck``
      - slow
-     -
-     -
-     - 2.459
-     - 0.610
+     - 1.814
+     - 2.165
+     - 2.419
+     - 0.605
      - skew over 0.6 ns
    * - clk_pri
      - shift
      - ``tck``
      - fast
-     -
-     -
-     -
-     -
+     - 0.805
+     - 0.954
+     - 1.121
+     - 0.317
      - met
    * - hclk
      - func
      - ``hclk``
      - slow
-     -
-     -
-     -
-     -
+     - 0.845
+     - 0.860
+     - 0.901
+     - 0.056
      - met
    * - hclk
      - func
      - ``hclk``
      - fast
-     -
-     -
-     -
-     -
+     - 0.372
+     - 0.387
+     - 0.403
+     - 0.031
      - met
    * - hclk
      - capture
      - ``tck``
      - slow
-     -
-     -
-     -
-     -
+     - 1.222
+     - 1.236
+     - 1.277
+     - 0.056
      - met
    * - hclk
      - capture
      - ``tck``
      - fast
-     -
-     -
-     -
-     -
+     - 0.565
+     - 0.581
+     - 0.596
+     - 0.031
      - met
    * - hclk
      - shift
      - ``tck``
      - slow
-     -
-     -
-     -
-     -
+     - 1.222
+     - 1.236
+     - 1.277
+     - 0.056
      - met
    * - hclk
      - shift
      - ``tck``
      - fast
-     -
-     -
-     -
-     -
+     - 0.565
+     - 0.581
+     - 0.596
+     - 0.031
      - met
 
-An empty cell is a figure that the run record does not keep. The record
-states that every domain meets 2.7 ns of insertion in every mode and corner
-on this route, and the pending list holds clk_pri skew at the slow corner as
-the only clock miss, so the status column follows those two. For the chip's
-clock balancing, the mean column is the latency from which the port budgets
-count.
+Every domain meets 2.7 ns of insertion in every mode and corner, and
+clk_pri skew at the slow corner (0.605 ns) is the only clock miss (pending
+list). For the chip's clock balancing, the mean column is the latency from
+which the port budgets count.
 
 Resets
 ------
@@ -394,7 +392,7 @@ What the chip must observe:
 The four-state simulation (own checks notes, Four-state check) asserts all
 three resets together and releases ``hresetn`` on an ``hclk`` edge, and then
 asserts each alone in mid-traffic. No control output is unknown after reset
-on the RTL and on the routed netlist of commit ``cfa8d02``.
+on the RTL and on the routed netlist of commit ``b096942``.
 
 After reset the front end is disabled and every track is DISABLED. Software
 writes the thresholds and sets ``FE_CTRL.ENABLE``, writes every slot of a
@@ -450,9 +448,9 @@ A pattern runs as follows.
 2. Shift: ``scan_en`` is 1 and ``tck`` runs at 40 ns (25 MHz). ``scan_in``
    and ``scan_out`` each get 10 ns of the period. A full load takes as many
    ``tck`` cycles as the longest chain. On the routed netlist of commit
-   ``cfa8d02`` the scan shift simulation gave 1,448 shift clocks, which is the
+   ``b096942`` the scan shift simulation gave 1,494 shift clocks, which is the
    longest chain plus the 128 extra bits that it compares, so the longest
-   chain holds 1,320 registers.
+   chain holds 1,366 registers.
 3. ``tck`` is held low while ``scan_en`` falls to 0.
 4. Capture: one rising edge on exactly one of ``occ_env_fire`` and
    ``occ_pri_fire``. The request is synchronized into its controller's
@@ -476,10 +474,12 @@ The tester must hold the following.
   shift they may keep running, because the controllers keep them from the
   registers.
 
-The controller pulse simulation on the routed netlist of commit ``cfa8d02``
+The controller pulse simulation on the routed netlist of commit ``b096942``
 gave two pulses in the fired domain and none in the other for every one of
-its 8 patterns, and no ``tck`` edge at a fast-domain register in capture
-(runs record, late clock leaves).
+its 8 patterns, and no ``tck`` edge at a fast-domain register in capture.
+With delays annotated from the extraction at the slow and fast corners, it
+gave two pulses at the functional period at every register outside the clock
+gates in each of its 4 patterns (runs record, timed controller pulses).
 
 Power pins and grid
 -------------------
@@ -522,8 +522,9 @@ Metal1 to Metal5.
   running the full core height. Each rail has 20 pin shapes.
 * The chip joins the straps from TopMetal2. Nothing of the block is drawn on
   TopMetal2, which is left free for the chip.
-* The abstract marks every layer that the block uses, TopMetal1 included, as
-  occupied, so the chip routes over the block on TopMetal2 only.
+* The abstract obstructs Metal1 to Metal5 over the whole block and carries
+  the TopMetal1 straps as supply pins, so the chip routes over the block on
+  TopMetal2 only.
 
 IR drop
 -------
@@ -543,13 +544,14 @@ the chip's grid adds to it.
      - static, fed at the 20 TopMetal1 pin shapes of each rail
      - 0.10%
      - 0.09%
-   * - whole sign-off run on the GDS of ``cfa8d02`` (runs record, late clock
-       leaves)
+   * - whole sign-off run on the GDS of ``b096942`` (runs record, route on
+       the locked outline)
      - the same
-     - passes, figure not recorded
-     - passes, figure not recorded
+     - 0.067% (0.80 mV), the worse rail
+     - 
 
-Sign-off gave a power of 92.2 mW in the run of ``cfa8d02``.
+Sign-off gave a power of 67.3 mW in the run of ``b096942``, of which 32.1 mW
+is in the clock network.
 
 What the block asks of the chip
 -------------------------------
@@ -635,34 +637,127 @@ session of its own.
      - the west-edge pin order as built (``make pin-order``)
 
 The constraints for each mode are ``constraints/func.sdc``,
-``constraints/shift.sdc`` and ``constraints/capture.sdc`` with the files
-they read. They name the block's own cells, so they serve the block's
-timing and not a boundary model. The SPEF of the final route is written per
-corner by ``make final-extract`` beside the flow results
-(``6_final_rcx_slow.spef``, ``6_final_rcx_typ.spef`` and
-``6_final_rcx_fast.spef``), and is not copied into ``build/views``.
+``constraints/shift.sdc`` and ``constraints/capture.sdc``. Port budgets count
+from the mean clock arrival at the port registers. ``make -j4 views`` writes
+the hand-off views from the routed database into ``build/views``, and
+``views/`` keeps the text views of the routed run named in the runs record
+(hand-off views). Another run's results folder is read with
+``VIEWS_RESULTS=folder VIEWS_COMMIT=commit``.
 
-The views were last built from the route of commit ``cfa8d02`` (runs record,
-late clock leaves).
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written by
+   * - ``pdw_MODE_CORNER.lib``
+     - timing model of func, shift or capture at the slow, typ or fast corner
+     - ``scripts/views.tcl``
+   * - ``pdw_MODE.sdc``
+     - boundary constraints of the mode
+     - ``scripts/boundary_sdc.tcl``
+   * - ``pdw.lef``
+     - abstract
+     - ``scripts/abstract.tcl``
+   * - ``pdw_pins.tsv``
+     - every pin's group, edge, layer and place, west edge south to north,
+       then the south edge west to east
+     - ``scripts/pin_order.tcl``
+   * - ``pdw.gds``, ``pdw.v``, ``pdw_CORNER.spef``
+     - layout, netlist and extraction, in ``build/views`` only
+     - copies of the run's files
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that holds its corner alone,
+on the final route and the extraction of that corner (``make
+final-extract``). With several corners loaded, a view takes the slow
+corner's clock-to-output at the fast one. Each clock pin carries the mode's
+insertion delay as the earliest and latest clock tree path, each input its
+setup and hold (recovery and removal where it reaches a reset pin) against
+its clock pin, and each output its clock-to-output delay against load. The
+cell carries area and leakage, and a comment at the top of the file names
+the mode, corner, database, extraction and commit.
+
+* Derates. ``write_timing_model`` leaves ``set_timing_derate`` out of every
+  figure, and a user's ``-cell_delay`` and ``-net_delay`` derates reach the
+  model's delay arcs but not its check arcs. The delay arcs are therefore
+  written without derate, and the boundary SDC's 5% derate applies to them
+  once. Each check value is taken again from the worst derated path of its
+  pin, so the check arcs carry the derate themselves. A ``-cell_check``
+  derate must not be added.
+* Drive. The SDC's port drive is left out while the model is written, since
+  ``write_timing_model`` would count it into every arc. Each input is
+  characterized at the slew that ``sg13g2_buf_4`` gives it in the flat
+  design, and the integrating design times its own driver into the pin.
+* Bounds without latency. Inputs and outputs bounded by ``set_max_delay
+  -ignore_clock_latency`` (resets, capture requests, scan ports in func mode)
+  have arcs without the clock latency, as the bound counts none.
+
+Boundary SDC
+~~~~~~~~~~~~
+
+The boundary SDC of a mode holds the clocks, uncertainty, derates, case
+analysis on ``test_mode`` and ``scan_en``, port drive and load, port budgets,
+the bounds between the asynchronous clocks and the bounds on ports, with the
+comments of the mode's own files. The flat SDC counts a budget from the
+register nearest the mean clock arrival. That register is inside the model,
+so the boundary SDC adds its latest (``-max``) or earliest (``-min``) clock
+arrival to an input delay and subtracts it from an output delay. The
+arrivals differ by corner: ``pdw_corner`` must be set to ``slow``, ``typ``
+or ``fast`` before the file is read.
+
+Commands that name cells inside the block are left out, and each file lists
+them at its end: the ``set_disable_timing`` on the clock muxes, which cuts
+their unselected inputs and lies inside the model, and the bound on the queue
+write pointer's synchronizer, a crossing that never reaches a port. The
+models were written with both in force.
+
+Abstract
+~~~~~~~~
+
+``write_abstract_lef -bloat_occupied_layers`` gives every signal pin, the
+supply straps as ``VDD`` and ``VSS`` pins on TopMetal1, and one obstruction
+a layer from Metal1 to TopMetal1. The TopMetal1 obstruction covers the
+supply pins too, which would keep the chip's TopMetal2 grid from joining
+them, so ``scripts/abstract.tcl`` removes it once it finds no TopMetal1
+shape outside the supply nets. It then checks that every port is a pin,
+that Metal1 to Metal5 are obstructed, that both supplies are on TopMetal1 and
+that nothing is on TopMetal2.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+* ``make model-check`` reads each model into OpenSTA, holds it in a wrapper
+  at its pins, times the wrapper with the mode's boundary SDC as sign-off
+  times the flat design, and compares every port's setup and hold slack with
+  the flat design's at the same corner and extraction. It prints ``MODEL
+  CHECK PASS`` or ``MODEL CHECK FAIL`` per mode and corner and fails on any
+  port off by more than 25 ps, or constrained on one side only. With the
+  port drive left out on both sides every slack agrees within 5 ps. The
+  drive sees a model pin as a lumped capacitance, which on the 0.2 pF
+  ``hwdata[18]``, ``hwdata[19]`` and ``hwdata[25]`` nets costs up to 37.6 ps
+  at the slow corner, where the check fails (runs record, hand-off views).
+  ``make model-check-fault`` drops the setup arc of ``smp_data[5]`` from a
+  copy of the functional slow model, and the check must fail on it.
+* ``make pin-order`` holds the pin table to the order above, and ``make
+  pin-order-fault`` swaps ``smp_data[3]`` and ``smp_data[4]`` in a copy of
+  the database, which must fail it.
+* ``make release-record`` prints the SHA-256 and size of the GDS, netlist and
+  SPEF files in ``build/views``.
 
 Known weaknesses
 ----------------
 
-* The block is not signed off on its current flow. The last whole sign-off run
-  that ended ``SIGNOFF PASS`` is that of commit ``cfa8d02``. The whole run on
-  the route of ``8eb3e7d`` used a bench that still expected the earlier width
-  rule, so the bench, netlist simulation, mutant, coverage, power and IR
-  checks failed on that rule, and the current bench was not run on that
-  netlist. That route's die was 1,549.44 x 2,317.14 um, and the outline has
-  been fixed at 1,543.68 x 2,309.58 um since.
-* clk_pri skew is 0.610 ns at the slow corner in every mode on the route of
-  ``8eb3e7d``, against 0.6 ns (pending list). On ``cfa8d02``, clk_pri met its
-  insertion and skew targets by 0.014 and 0.017 ns only, and setup passed by
-  0.035 ns.
-* The insertion table and the views come from different runs (``8eb3e7d``
-  and ``cfa8d02``) until the final run replaces both.
-* Timing models exist for the functional mode only. Shift and capture have no
-  model, and no boundary constraints are written for any mode.
+* clk_pri skew is 0.605 ns at the slow corner in every mode on the route of
+  ``b096942``, against 0.6 ns (pending list). Setup passes by 0.019 ns, on
+  the queue head register's broadcast into the track slices.
+* The timing models miss the flat port slacks by up to 37.6 ps at the slow
+  and typical corners on ``hwdata[18]``, ``hwdata[19]`` and ``hwdata[25]``,
+  where the port drive sees a lumped 0.2 pF. A chip timed with the models
+  sees hold at those pins up to 36.5 ps better than it is, so we ask the
+  chip to keep that much extra hold margin on them.
 * Queue head to trigger is 20 ``clk_pri`` cycles against 8 when two queued
   descriptors lie more than an interval apart across the deadline of several
   tracks (pending list). This is shown only with ``clk_pri`` stopped, and in
@@ -670,14 +765,12 @@ Known weaknesses
   width limit gives 5 cycles wherever it starts.
 * The kit's extra DRC decks are left out of sign-off, because the latch-up
   deck had not ended in two hours. On the GDS of ``e053691`` the other five
-  extra decks found no error.
+  extra decks found no error. They were not run on the GDS of ``b096942``.
 * The literal reading of ``hrdata`` after ``hclk`` register writes stays in
   the bench as a listed miss (verification notes, hrdata after hclk writes).
 * Mutants 96 and 99 of the control draw survive, and neither changes
   anything visible at the pins.
-* The repair after routing sizes and buffers on the extraction read at the
-  start of each round, so the next round's extraction is the first to see
-  its edits. Its late clock leaf estimate (0.14 ns a buffer, 0.2 ns per mm of
-  wire) comes from one routed tree.
-* Message numbers FLW 941, 953, 967 and 984 are each used by two scripts, and
-  CI takes 34 to 41 minutes against the 20-minute aim.
+* The timed pulse simulation counts only the clk_pri registers outside the
+  clock gates, runs the SRAMs at zero delay and makes no setup or hold check.
+* The abstract's obstructions on Metal1 to Metal5 cover the pin shapes. How a
+  chip router treats that was not checked.
