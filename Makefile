@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/pdw.toml
 SIGNOFF_CORES = 8
 PLACED_DB = build/flow/results/ihp-sg13g2/pdw/base/3_place.odb
 
-.PHONY: all test ci bench mutants coverage function early lock signoff picture chain-timing chain-timing-fault
+.PHONY: all test ci bench mutants coverage function early lock signoff release picture chain-timing chain-timing-fault
 
 all: place
 
@@ -63,3 +63,13 @@ signoff: finish check-floorplan clock-report pin-order views
 	$(MAKE) --no-print-directory own-checks TESTS_PLACED_DB=$(FLOW_RESULTS)/6_final.odb TESTS_WORK=build/tests/final
 	$(MAKE) --no-print-directory pulse-sim
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory model-check
+
+# RELEASE
+# The same steps under the release bars, then the checksums of the views.
+release: finish check-floorplan clock-report pin-order views
+	$(MAKE) --no-print-directory own-checks TESTS_PLACED_DB=$(FLOW_RESULTS)/6_final.odb TESTS_WORK=build/tests/final
+	$(MAKE) --no-print-directory pulse-sim
+	$(SIGNOFF) --release -j $(SIGNOFF_CORES) --out build/signoff/release
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory release-record
