@@ -195,6 +195,22 @@ four repair rounds 55, finishing 4; 125 minutes in all. A second build of the
 same commit ran beside it from the detailed route on, so the last two stages
 shared the machine.
 
+Rebuild from nothing
+--------------------
+
+A clean clone of ``b096942`` was built again into an empty build folder at
+the same thread counts, beside this run (``make finish``, then ``make
+final-extract clock-report``). The databases of placement, the clock tree,
+fill, the last repair round and the final DEF and netlist are byte for byte
+the same as this run's, the last repair round's timing table is the same,
+the clock report is the same file, and the extraction differs only in its
+date line. The GDS differs in 2,466 bytes, the time stamps of its
+structures. The global-route database ``5_1_grt.odb`` differs in size; the
+cause was not looked into, and every database after it is the same. So setup and hold
+slack, insertion, skew, cell count and die area repeat exactly. The repair
+rounds of that build ran anew from their own inputs, and none was kept by
+its hash.
+
 Not done
 --------
 

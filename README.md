@@ -183,7 +183,8 @@ run shared the machine); the 20-minute aim is not met.
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
 | `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` that must fail |
 | `make picture` | `runs/layout.png` from the routed database |
-| `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, the timed pulse check, then the whole sign-off run |
+| `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, the timed pulse check, then the whole sign-off run, then the model check |
+| `make release` | the same steps with the release bars (`signoff run --release`, into `build/signoff/release`), the model check and `make release-record` |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt by
 `make` from committed files.
