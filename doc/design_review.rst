@@ -11,13 +11,13 @@ the flow step that covers it.
 The state column gives where the covering run last passed, or the pending
 row that keeps a finding open. Two runs carry most rows.
 
-* The whole sign-off run on the GDS of commit ``cfa8d02`` (runs record, late
-  clock leaves) is the last to end ``SIGNOFF PASS``. Its bench passed every
-  sign-off run on the RTL (15 of 15 items), and its netlist simulation
-  (``gatesim``) passed too (18 of 18 items).
-* The RTL has changed since, for the width limit rule. On the current RTL
-  the function checks (lock, design, bench, mutants and coverage) passed at
-  commit ``289a643``, and no whole sign-off run has passed on it yet.
+* The whole sign-off run on the GDS of commit ``b096942`` (runs record,
+  route on the locked outline) ends ``SIGNOFF PASS`` on the current RTL,
+  which holds the width limit rule. Its bench passed every sign-off run on
+  the RTL (16 of 16 items), and its netlist simulation (``gatesim``) passed
+  too (20 of 20 items).
+* The function checks (lock, design, bench, mutants and coverage) also
+  passed on that RTL at commit ``289a643``.
 
 First review
 ------------
@@ -42,7 +42,7 @@ First review
      - bench ``test=missing``: long pulses ending just inside a window, no
        false trigger
      - closed. The ``missing`` run passes in the whole sign-off run of
-       ``cfa8d02`` and in the function checks of ``289a643``.
+       ``b096942`` and in the function checks of ``289a643``.
    * - 2
      - Stagger of 10, 12 and 14 us acquired on a mid-pattern pulse gives
        miss, miss, match forever and never four misses in a row.
@@ -52,7 +52,7 @@ First review
      - bench ``test=acquire``: every start position of a three-interval
        stagger
      - closed. The ``acquire`` run passes in the whole sign-off run of
-       ``cfa8d02`` and in the function checks of ``289a643``.
+       ``b096942`` and in the function checks of ``289a643``.
    * - 3
      - ``dsc_ready`` low for 20 cycles holds an anomalous head, and its
        trigger leaves about 23 cycles late.
@@ -62,7 +62,7 @@ First review
      - bench ``test=anomaly`` (anomaly with ``dsc_ready`` low) and
        FIGURE ``pri_latency_cycles``
      - closed. The ``anomaly`` run passes, and ``pri_latency_cycles`` is
-       7 against 8, in the whole sign-off run of ``cfa8d02``. The ``anomaly``
+       7 against 8, in the whole sign-off run of ``b096942``. The ``anomaly``
        run also passes in the function checks of ``289a643``.
    * - 4
      - Lanes 125, 95, 125, 125 against thresholds 120 and 100 give a
@@ -74,7 +74,7 @@ First review
      - bench ``test=frontend`` (one-sample dips mid-pulse and at the
        threshold) and FIGURE ``env_latency_cycles``
      - closed. The ``frontend`` run passes, and ``env_latency_cycles`` is
-       14 against 16, in the whole sign-off run of ``cfa8d02``. The
+       14 against 16, in the whole sign-off run of ``b096942``. The
        ``frontend`` run also passes in the function checks of ``289a643``.
    * - 5
      - Interval and half-width in separate slots need two stagger reads per
@@ -85,7 +85,7 @@ First review
      - bench ``test=workload`` (256 queued same-track descriptors) and
        FIGURE ``pri_cycles_per_descriptor``
      - closed. ``pri_cycles_per_descriptor`` is 2 in the whole sign-off
-       run of ``cfa8d02``, and the ``workload`` run passes there and in the
+       run of ``b096942``, and the ``workload`` run passes there and in the
        function checks of ``289a643``.
    * - 6
      - A ``clk_pri`` stage built to 7.2 ns has -0.33 ns of slack with a
@@ -97,7 +97,7 @@ First review
        timing)
      - closed. Placed at ``729f7ab``, clk_env had +0.611 ns and clk_pri
        -0.233 ns, within the 5% placement target. Setup passes in every mode
-       and corner with +0.035 ns in the whole sign-off run of ``cfa8d02``.
+       and corner with +0.019 ns in the whole sign-off run of ``b096942``.
    * - 7
      - A 0 shifted through a reset synchronizer's second stage resets the
        whole domain and the chain flush fails.
@@ -106,7 +106,7 @@ First review
        synchronizer flops stay off the chains.
      - ``make check-floorplan`` (chain membership) and ``make scan-shift``
      - closed. ``make scan-shift`` passes on the routed netlist of
-       ``cfa8d02`` (8 chains). The floorplan check, which fails a chain that
+       ``b096942`` (8 chains). The floorplan check, which fails a chain that
        holds a synchronizer or controller register, passes in the CI run of
        ``c2a7f12``.
    * - 8
@@ -118,7 +118,7 @@ First review
      - ``make occ-pulses`` on the scan-inserted netlist, whose fault target
        puts the test enable back and fails
      - closed. ``make occ-pulses`` passes on the routed netlist of
-       ``cfa8d02``, two pulses in each of 8 patterns and no ``tck`` edge in
+       ``b096942``, two pulses in each of 8 patterns and no ``tck`` edge in
        capture. Its fault target was rejected on the first full placement
        (own checks notes, Results).
    * - 9
@@ -129,7 +129,7 @@ First review
        per-track miss counters.
      - bench ``test=missing``: twelve deadlines in one step
      - closed for eight tracks. The ``missing`` run passes in the whole
-       sign-off run of ``cfa8d02`` and in the function checks of
+       sign-off run of ``b096942`` and in the function checks of
        ``289a643``. With ``TRACKS`` at 8 the case runs with eight tracks,
        not twelve.
    * - 10
@@ -140,7 +140,7 @@ First review
      - bench ``test=resets``: AHB write in the first cycle after
        ``hresetn`` rises, read back
      - closed. The ``resets`` run passes in the whole sign-off run of
-       ``cfa8d02`` and in the function checks of ``289a643``.
+       ``b096942`` and in the function checks of ``289a643``.
    * - 11
      - SRAM data hold is 1.0 ns at the slow corner, so one delay cell on a
        write-data bit misses hold by 0.1 ns.
@@ -149,8 +149,8 @@ First review
      - hold at the slow and fast corners in every mode, on the routed and
        extracted design (sign-off ``slack`` check)
      - closed. Hold passes at the slow, typical and fast corners in every
-       mode, with +0.029 ns at worst, in the whole sign-off run of
-       ``cfa8d02``.
+       mode, with +0.036 ns at worst, in the whole sign-off run of
+       ``b096942``.
    * - 12
      - The port tables give 425 west-edge pins, not 428.
      - moderate
@@ -158,7 +158,7 @@ First review
      - ``make check-floorplan`` (pin sides and order)
      - closed. The floorplan check passes in the CI run of ``c2a7f12``,
        and ``make pin-order`` reads 425 west pins in order on the route of
-       ``cfa8d02``.
+       ``b096942``.
 
 Second review
 -------------
@@ -191,7 +191,7 @@ Second review
        later window), ``test=width_limit`` and
        ``test=width_limit_window_end`` (listed miss)
      - open. The carrier case of the ``missing`` run passes in the whole
-       sign-off run of ``cfa8d02``, and the ``width_limit`` run passes in the
+       sign-off run of ``b096942``, and the ``width_limit`` run passes in the
        function checks of ``289a643`` (5 cycles at ``fc98904``).
        ``width_limit_window_end`` gives 20 cycles against 8 at ``fc98904``
        and is not a sign-off run. It stays open under the pending row
@@ -204,7 +204,7 @@ Second review
        ``hsel``, ``htrans`` and ``hready`` feed the next state of
        ``HREADYOUT``, so it is low from the first data-phase cycle.
      - bench ``test=stream`` and ``test=ahb``
-     - closed. Both runs pass in the whole sign-off run of ``cfa8d02`` and
+     - closed. Both runs pass in the whole sign-off run of ``b096942`` and
        in the function checks of ``289a643``.
    * - 3
      - A ``clk_env`` reset alone restarts time at 0 while locked tracks keep
@@ -214,7 +214,7 @@ Second review
        watermark arrives. Configuration is kept.
      - bench ``test=resets``
      - closed. The ``resets`` run passes in the whole sign-off run of
-       ``cfa8d02`` and in the function checks of ``289a643``.
+       ``b096942`` and in the function checks of ``289a643``.
    * - 4
      - Pulses at 0, 100 and 200 us on the pattern 100, 100, 100, 130 fit two
        slot positions, and locking on the third pulse picks one at random.
@@ -222,7 +222,7 @@ Second review
        Patterns are programmed at their shortest period.
      - bench ``test=acquire``
      - closed. The ``acquire`` run passes in the whole sign-off run of
-       ``cfa8d02`` and in the function checks of ``289a643``.
+       ``b096942`` and in the function checks of ``289a643``.
    * - 5
      - A pulse of one healthy track inside another track's window, outside
        that track's limits, fires an anomaly.
@@ -231,7 +231,7 @@ Second review
        leaves the window open.
      - bench ``test=anomaly``
      - closed. The ``anomaly`` run passes in the whole sign-off run of
-       ``cfa8d02`` and in the function checks of ``289a643``.
+       ``b096942`` and in the function checks of ``289a643``.
    * - 6
      - A bank flip on a track in ACQUIRE waits for a pattern wrap that never
        comes.
@@ -240,4 +240,4 @@ Second review
        slot 0.
      - bench ``test=acquire``
      - closed. The ``acquire`` run passes in the whole sign-off run of
-       ``cfa8d02`` and in the function checks of ``289a643``.
+       ``b096942`` and in the function checks of ``289a643``.
