@@ -74,9 +74,15 @@ where it matters. The two worst routed paths share one net: an
 drives a buffer 320 um away at (911.0, 1,765.3) um under their south-west
 corner. Routed, that net carries 0.292 pF, and the gate gives a 4.3 ns slew
 and 3.27 ns of delay. A second net at the same corner (an ``sg13g2_buf_1``
-with eight loads) carries 0.347 pF. The global route gives both nets a
-fraction of that load, so the repair before routing did not see them. The
-first repair round sized and buffered them from the extraction. The
+with eight loads) carries 0.347 pF. The global route itself sends both nets
+the long way round: the guides of the first run 490 um west on Metal5 from
+the driver, down on Metal4 at x = 245 um, and 525 um back east on Metal5,
+about 1,300 um for a 320 um span, and those of the second run 525 um and
+706 um on Metal5 the same way. Both drivers stand in the 27 um gap between
+the logic field and the west edge of the history SRAMs, where the router
+found no vertical room on Metal4. How much of that load the estimate at
+global route gave these nets was not read. The first repair round sized and
+buffered them from the extraction. The
 correlation aim (global-route WNS within 0.15 ns of the routed result) is not
 met on this run.
 

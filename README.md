@@ -119,9 +119,10 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   rebuilt at placement or duplicated (runs record, route on the locked
   outline).
 - Global routing read clk_pri setup at -0.560 ns and the first extraction of
-  the detailed route at -2.037 ns. Two nets at the south-west corner of the
-  history SRAMs carry 0.29 and 0.35 pF routed, far over their estimate, and
-  only the repair rounds after routing close them.
+  the detailed route at -2.037 ns. Two nets from drivers in the gap west of
+  the history SRAMs are sent about 1 mm round by the global route itself and
+  carry 0.29 and 0.35 pF routed; only the repair rounds after routing close
+  them.
 - The late clock leaf section of the repair acted in no round of the run of
   `b096942`.
 - The timed pulse simulation counts only the 4,298 clk_pri registers outside
