@@ -112,7 +112,6 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
-- CI takes 34 to 41 minutes against the 20-minute aim.
 - clk_pri skew is 0.605 ns at the slow corner, 5 ps over the target, and
   setup passes by 0.019 ns. The limiting setup paths are the queue head
   register's broadcast into the track slices and `u_select`, which is not yet
@@ -161,11 +160,11 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
 check, the early sign-off on the placed database and the own checks. A
-clean-clone run of `.ci/run` on commit `c2a7f12`, with an empty environment
+clean-clone run of `.ci/run` on commit `d8e3a31`, with an empty environment
 but `PATH`, `HOME` (an empty folder), `PDK_ROOT`, `FLOW_HOME` and
-`PYTHON_EXE`, passed (2 passed, 0 failed) in 34 minutes with the machine
-otherwise idle (on `c9afc37`, 41 minutes, while flow runs and a whole sign-off
-run shared the machine); the 20-minute aim is not met.
+`PYTHON_EXE`, passed (2 passed, 0 failed) in 16 minutes, while a build of
+the hand-off views shared the machine, within the 20-minute aim (34 minutes
+on `c2a7f12`).
 
 | Target | What it does |
 |---|---|
