@@ -217,6 +217,33 @@ slack, insertion, skew, cell count and die area repeat exactly. The repair
 rounds of that build ran anew from their own inputs, and none was kept by
 its hash.
 
+Trial: a wider keep-out west of the history SRAMs
+--------------------------------------------------
+
+To keep drivers out of the gap west of the history SRAMs, a trial widened
+that pair's west keep-out from 10 to 40 um (branch not kept, same commit
+otherwise) and ran to global route. It was worse, and it is not kept.
+
+.. list-table:: clk_pri setup, slow corner
+   :header-rows: 1
+
+   * - Run
+     - After the tree
+     - Global route, after repair
+     - Overflow
+   * - ``b096942``
+     - -0.248 ns, 3 endpoints
+     - -0.560 ns, 12 endpoints
+     - 0
+   * - 40 um west keep-out at the history pair
+     - -0.487 ns, 6 endpoints
+     - -1.194 ns, 15 endpoints
+     - 0
+
+Its worst endpoint at the start of the global-route repair moved to the AHB
+register block's read data (``u_matcher.u_registers.bus_read_data``). Why
+the wider keep-out costs that path was not looked into.
+
 Not done
 --------
 
