@@ -59,17 +59,19 @@ ci:
 
 # FULL SIGN-OFF
 # The routed design, the own checks on its netlist, the timed pulse check, and the whole sign-off run.
-signoff: finish check-floorplan clock-report pin-order views
+signoff: finish check-floorplan clock-report
+	$(MAKE) --no-print-directory -j4 views
 	$(MAKE) --no-print-directory own-checks TESTS_PLACED_DB=$(FLOW_RESULTS)/6_final.odb TESTS_WORK=build/tests/final
 	$(MAKE) --no-print-directory pulse-sim
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory -j4 model-check
 
 # RELEASE
 # The same steps under the release bars, then the checksums of the views.
-release: finish check-floorplan clock-report pin-order views
+release: finish check-floorplan clock-report
+	$(MAKE) --no-print-directory -j4 views
 	$(MAKE) --no-print-directory own-checks TESTS_PLACED_DB=$(FLOW_RESULTS)/6_final.odb TESTS_WORK=build/tests/final
 	$(MAKE) --no-print-directory pulse-sim
 	$(SIGNOFF) --release -j $(SIGNOFF_CORES) --out build/signoff/release
-	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory -j4 model-check
 	$(MAKE) --no-print-directory release-record
