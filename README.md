@@ -29,8 +29,13 @@ runs record, route on the locked outline). Two own targets, which `signoff`
 does not check, stay open in `signoff/pending`: clk_pri skew is 0.605 ns
 against 0.6 ns at the slow corner, and the queue head to trigger bound is
 missed at 20 clk_pri cycles when two queued descriptors lie more than an
-interval apart across the tracks' deadline. The release run's own verdict
-and the views' checks are in the runs record, release.
+interval apart across the tracks' deadline. The release run (`make release`
+on a clean rebuild of the same route, runs record, release) also ends
+`SIGNOFF PASS`, with 31 checks passed, `rebuilt` comparing the committed
+views with those just built and `record` holding the figures within 2%. The
+own model check of the timing models stays open: it misses at the slow and
+typical corners on three `hwdata` pins by up to 37.6 ps and at the fast
+corner of func mode on one, and is listed in `signoff/pending`.
 
 The design is placed on the locked outline, routed to GDS and repaired after
 routing in four rounds on parasitics extracted as sign-off extracts them
