@@ -132,6 +132,10 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - The timed pulse simulation counts only the 4,298 clk_pri registers outside
   the clock gates; the SRAMs run at zero delay, and Icarus makes no setup or
   hold check (runs record, timed controller pulses).
+- The release run did not start from an empty build folder at the release
+  commit: its build was made from empty at `b096942`, and the checkout was
+  then moved to `0e04d3a`, whose flow inputs are the same bytes, so no flow
+  stage ran again (runs record, release).
 - The timing models hold each pin as one lumped capacitance. On the 0.2 pF
   nets of `hwdata[18]`, `hwdata[19]` and `hwdata[25]` the port drive then
   reads up to 37.6 ps slower than on the routed wire, so a chip timed with
