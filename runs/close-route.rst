@@ -86,6 +86,19 @@ buffered them from the extraction. The
 correlation aim (global-route WNS within 0.15 ns of the routed result) is not
 met on this run.
 
+The parasitics per unit length are not the cause. ``scripts/calibrate_rc.py``
+run on this route's DEF and its extraction (output kept out of the flow)
+fits values within 4% of those in ``flow/rc.tcl``, which were fitted on the
+route of ``cfa8d02``: Metal2 0.162 against 0.156 fF/um, Metal3 to Metal5
+within 1.3%, vias 20.1 ohm per cut in both, signal wire 2.42 against 2.35
+ohm/um. On the routed lengths, the fitted values put the ratio of predicted
+to extracted net capacitance at 0.85, 1.03 and 1.38 (10th, 50th and 90th
+percentile over 63,771 signal nets), against 0.80, 0.99 and 1.32 with the
+platform's values, and resistance at 1.00 against 0.24, 0.48 and 1.04. What
+is left between global route and the detailed route is the route itself.
+How far each net's global route differs from its detailed route was not
+measured.
+
 The four rounds fed no clock leaf again and buffered no clock pin (FLW 958
 and 989 read 0 in every round). Round 1 added 210 slew and load buffers, 37
 setup buffers and 46 hold delay cells, round 2 13 and 33, round 3 one setup
