@@ -169,10 +169,10 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
 check, the early sign-off on the placed database and the own checks. A
-clean-clone run of `.ci/run` on commit `d8e3a31`, with an empty environment
+clean-clone run of `.ci/run` on commit `dba9c64`, with an empty environment
 but `PATH`, `HOME` (an empty folder), `PDK_ROOT`, `FLOW_HOME` and
-`PYTHON_EXE`, passed (2 passed, 0 failed) in 16 minutes, while a build of
-the hand-off views shared the machine, within the 20-minute aim (34 minutes
+`PYTHON_EXE`, passed (2 passed, 0 failed) in 17 minutes with the machine
+otherwise idle, within the 20-minute aim (16 minutes on `d8e3a31`, 34 minutes
 on `c2a7f12`).
 
 | Target | What it does |
