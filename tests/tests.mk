@@ -74,7 +74,7 @@ scan-shift-fault: $(SCAN_SHIFT_SOURCES) tests/scan/skip_register.tcl
 $(TESTS_WORK)/occ/monitors.vh: $(TESTS_PLACED_DB) tests/occ/clock_pins.tcl
 	@mkdir -p $(@D)
 	PDW_PLACED_DB=$(TESTS_PLACED_DB) PDW_MONITOR_FILE=$@.new PDW_SIZE_FILE=$(@D)/monitor_sizes.vh \
-	  openroad -exit -no_init tests/occ/clock_pins.tcl > $(@D)/clock_pins.log 2>&1
+	  PDW_GATE_FILE=$(@D)/gates.vh openroad -exit -no_init tests/occ/clock_pins.tcl > $(@D)/clock_pins.log 2>&1
 	@grep FLW-0961 $(@D)/clock_pins.log
 	mv $@.new $@
 
@@ -156,10 +156,10 @@ PULSE_MODELS = $(PULSE_WORK)/sg13g2_stdcell.v $(PULSE_WORK)/sg13g2_udp.v \
   $(foreach macro,$(TEST_SRAMS),$(SRAM_VERILOG)/$(macro).v) \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-PULSE_MONITORS = $(PULSE_WORK)/monitors.vh $(PULSE_WORK)/falls.vh $(PULSE_WORK)/dumps.vh
+PULSE_MONITORS = $(PULSE_WORK)/monitors.vh $(PULSE_WORK)/gates.vh $(PULSE_WORK)/falls.vh $(PULSE_WORK)/dumps.vh
 PULSE_SOURCES = tests/occ/timed_pulses_tb.sv tests/occ/pulse_wire.v
 
-.PHONY: pulse-sdf pulse-sim pulse-sim-fault pulse-picture
+.PHONY: pulse-sdf pulse-sim pulse-sim-fault pulse-sim-gates-fault pulse-picture
 
 # The project's own database and extraction come from its flow.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.done ;
@@ -188,9 +188,11 @@ $(PULSE_WORK)/sg13g2_udp.v: $(STDCELL_VERILOG)/sg13g2_udp.v
 $(PULSE_WORK)/monitors.vh: $(PULSE_DB) tests/occ/clock_pins.tcl
 	@mkdir -p $(@D)
 	PDW_PLACED_DB=$(PULSE_DB) PDW_MONITOR_FILE=$@.new PDW_SIZE_FILE=$(@D)/monitor_sizes.vh \
-	  openroad -exit -no_init tests/occ/clock_pins.tcl > $(@D)/clock_pins.log 2>&1
+	  PDW_GATE_FILE=$(@D)/gates.vh openroad -exit -no_init tests/occ/clock_pins.tcl > $(@D)/clock_pins.log 2>&1
 	@grep FLW-0961 $(@D)/clock_pins.log
 	mv $@.new $@
+
+$(PULSE_WORK)/gates.vh: $(PULSE_WORK)/monitors.vh ;
 
 $(PULSE_WORK)/falls.vh: $(PULSE_WORK)/monitors.vh
 	sed -n 's/^always @(posedge \(.*\)) if (counting) note_edge(\([0-9]*\), \(.*\));$$/always @(negedge \1) if (counting) note_fall(\2, \3);/p' \
@@ -280,3 +282,19 @@ pulse-sim-fault: tests/cases/occ_three_pulses.tcl tests/occ/write_timed.tcl test
 	@if grep -q '^TIMED PULSES FAIL' $(PULSE_FAULT)/pulses.log && grep -q 'clk_env: 3 pulses' $(PULSE_FAULT)/pulses.log; \
 	  then echo "PULSE SIM FAULT PASS: the third clk_env pulse was found"; \
 	  else echo "PULSE SIM FAULT FAIL: the third clk_env pulse was not found"; exit 1; fi
+
+# The same bench with the functional clock gates left shut in the patterns that
+# count them open must fail on the gated clk_pri registers, at the slow corner.
+PULSE_GATES_FAULT = $(PULSE_WORK)/gates_fault
+pulse-sim-gates-fault: $(PULSE_WORK)/slow/annotate.vh $(PULSE_SOURCES) $(PULSE_MODELS) $(PULSE_MONITORS)
+	rm -rf $(PULSE_GATES_FAULT)
+	mkdir -p $(PULSE_GATES_FAULT)
+	iverilog -g2012 -gspecify -DFUNCTIONAL -DPULSE_GATES_SHUT -Tmax '-DPULSE_VCD="$(PULSE_GATES_FAULT)/pulses.vcd"' \
+	  -I $(PULSE_WORK)/slow -I $(PULSE_WORK) -s timed_pulses_tb -o $(PULSE_GATES_FAULT)/pulses.vvp \
+	  $(PULSE_SOURCES) $(PULSE_WORK)/slow/pdw_timed.v $(PULSE_MODELS) > $(PULSE_GATES_FAULT)/compile.log 2>&1
+	vvp -n $(PULSE_GATES_FAULT)/pulses.vvp > $(PULSE_GATES_FAULT)/pulses.log 2>&1
+	@grep '^pattern 5.*clk_pri' $(PULSE_GATES_FAULT)/pulses.log
+	@if grep -q '^TIMED PULSES FAIL' $(PULSE_GATES_FAULT)/pulses.log && \
+	  grep -q '^pattern 5 (gates open), clk_pri: 2 pulses.*; [1-9][0-9]* registers with a wrong count' $(PULSE_GATES_FAULT)/pulses.log; \
+	  then echo "PULSE SIM GATES FAULT PASS: the gated registers without pulses were found"; \
+	  else echo "PULSE SIM GATES FAULT FAIL: the gated registers without pulses were not found"; exit 1; fi

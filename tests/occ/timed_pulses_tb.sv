@@ -2,7 +2,11 @@
 
 module timed_pulses_tb;
 
-  localparam int PATTERNS = 4;
+  // Patterns 0 to 3 leave the functional clock gates as reset and the
+  // unloaded chains leave them, so their registers may see no pulse; patterns
+  // 4 and 5 force those gates open, and every register then counts.
+  localparam int PATTERNS = 6;
+  localparam int GATES_OPEN_FROM = 4;
   localparam int SHIFT_CLOCKS = 3;        // per pattern
   localparam realtime ENV_PERIOD = 7.273;
   localparam realtime ENV_HIGH = 3.636;
@@ -154,6 +158,7 @@ module timed_pulses_tb;
   // EDGE MONITORS
   // Domains: 0 clk_env, 1 clk_pri, 2 hclk.
   logic    counting = 1'b0;
+  logic    gates_open = 1'b0;
   int      shift_edges [MONITORED_FLOPS];
   int      capture_edges [MONITORED_FLOPS];
   realtime first_edge [MONITORED_FLOPS];
@@ -235,6 +240,7 @@ module timed_pulses_tb;
   endtask
 
   `include "monitors.vh"
+  `include "gates.vh"
   `include "falls.vh"
 
   // PROTOCOL STEPS
@@ -277,7 +283,7 @@ module timed_pulses_tb;
     for (int index = 0; index < MONITORED_FLOPS; index++) begin
       domain = flop_domain[index];
       if (domain < 2) begin
-        if (flop_gated[index] ? capture_edges[index] > expected_edges[domain]
+        if (flop_gated[index] && !gates_open ? capture_edges[index] > expected_edges[domain]
                               : capture_edges[index] != expected_edges[domain])
           wrong_count[domain]++;
         spacing = last_edge[index] - first_edge[index] - (domain ? PRI_PERIOD : ENV_PERIOD);
@@ -287,7 +293,9 @@ module timed_pulses_tb;
       if (shift_edges[index] != shift_tck_edges) wrong_shift[domain]++;
     end
     for (domain = 0; domain < 2; domain++) begin
-      $write("pattern %0d, %s: %0d pulses", pattern, domain ? "clk_pri" : "clk_env", source_edges[domain]);
+      if (gates_open) $write("pattern %0d (gates open), ", pattern);
+      else $write("pattern %0d, ", pattern);
+      $write("%s: %0d pulses", domain ? "clk_pri" : "clk_env", source_edges[domain]);
       if (source_edges[domain] == 2)
         $write(" %.3f ns apart at the pin, latency %.3f to %.3f ns, width %.3f to %.3f ns",
           source_edge[domain][1] - source_edge[domain][0], latency_low[domain], latency_high[domain],
@@ -301,7 +309,7 @@ module timed_pulses_tb;
         if (spacing > SPACING_TOLERANCE || spacing < -SPACING_TOLERANCE) bad++;
       end
       if (wrong_count[domain] || wrong_spacing[domain] || short_pulses[domain] || stray_capture[domain]
-          || tck_in_capture[domain] || unknown_edges[domain]) bad++;
+          || tck_in_capture[domain] || unknown_edges[domain] || (gates_open && unknown_gated[domain])) bad++;
     end
     for (domain = 0; domain < 3; domain++) begin
       if (wrong_shift[domain] || stray_shift[domain]) begin
@@ -375,6 +383,12 @@ module timed_pulses_tb;
       clear_counts();
       counting = 1'b1;
       tck_before = tck_edges;
+`ifndef PULSE_GATES_SHUT
+      gates_open = pattern >= GATES_OPEN_FROM;
+      if (gates_open) open_gates();
+`else
+      gates_open = 1'b0;
+`endif
       shift(SHIFT_CLOCKS);
       shift_tck_edges = tck_edges - tck_before;
 
@@ -390,11 +404,16 @@ module timed_pulses_tb;
       set_scan_en(1'b1, offset);
       $dumpoff;
       counting = 1'b0;
+`ifdef PULSE_GATES_SHUT
+      gates_open = pattern >= GATES_OPEN_FROM;  // counted as open, left shut
+`endif
       check_pattern(pattern, fired);
+      if (gates_open) release_gates();
     end
 
     if (failures) $display("TIMED PULSES FAIL: %0d of %0d patterns", failures, PATTERNS);
-    else $display("TIMED PULSES PASS: %0d patterns, two functional pulses each, no tck edge in capture", PATTERNS);
+    else $display("TIMED PULSES PASS: %0d patterns, two functional pulses each, no tck edge in capture; %0d functional gates forced open from pattern %0d",
+      PATTERNS, FUNCTIONAL_GATES, GATES_OPEN_FROM);
     $finish;
   end
 

@@ -190,7 +190,7 @@ on `c2a7f12`).
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
-| `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` that must fail |
+| `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` and `make pulse-sim-gates-fault` that must fail |
 | `make picture` | `runs/layout.png` from the routed database |
 | `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, the timed pulse check, then the whole sign-off run, then the model check |
 | `make release` | the same steps with the release bars (`signoff run --release`, into `build/signoff/release`), the model check and `make release-record` |
