@@ -22,11 +22,15 @@ proc slack_text {port side} {
   }
   # A port that reaches no check reads its own arrival, negated for setup, as
   # its slack: a required time of exactly 0. A path search for each port
-  # instead took over 20 minutes in shift mode.
+  # instead took over 20 minutes in shift mode. Both properties come with six
+  # decimals, so exactly 0 means equal within the last digit: a window of
+  # 0.1 ps took a real hold check for none (hwdata[27], func fast, on the
+  # release build of b096942: required 0.3588 ns, port arrival 0.3673 ns,
+  # slack 0.3672 ns).
   set sign [expr {$side eq "max" ? -1 : 1}]
   foreach edge {rise fall} {
     set arrival [get_property [sta::get_port_pin $port] arrival_${side}_$edge]
-    if {$arrival ne "INF" && abs($slack - $sign * $arrival) < 1e-4} {
+    if {$arrival ne "INF" && abs($slack - $sign * $arrival) < 1.5e-6} {
       return INF
     }
   }
