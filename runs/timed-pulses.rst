@@ -202,6 +202,30 @@ netlist of ``5_4_eco0.odb``, so that tck passes in capture. The check failed in 
 patterns, with about 10,800 edges from tck at the clk_env registers in each.
 That case has no make target.
 
+Gated registers
+---------------
+
+The four patterns above leave the nine functional clock gates where reset and
+the unloaded chains put them, so the 1,192 clk_pri registers behind them saw
+no pulse in pattern 1 and 133 unknown edges in pattern 3. Two more patterns
+(4 and 5) now force the gates' enables high and hold those registers to
+exactly two pulses. ``make pulse-sim`` at commit ``10ef5da`` on the clean
+rebuild of the route of ``b096942`` (whose databases equal the recorded run's
+byte for byte, runs record, close route)::
+
+    [INFO FLW-0961] Clock monitors: 3625 clk_env, 5490 clk_pri, 119 hclk registers (1192 behind 9 functional clock gates), 10 on raw clocks.
+    pattern 5 (gates open), clk_pri: 2 pulses 8.333 ns apart at the pin, latency 1.932 to 2.536 ns, width 4.145 to 4.207 ns; 0 registers with a wrong count, 0 with a wrong spacing, 0 short or long pulses, 0 stray, 0 from tck, 0 unknown (0 gated)
+    TIMED PULSES PASS: 6 patterns, two functional pulses each, no tck edge in capture; 9 functional gates forced open from pattern 4
+
+At the fast corner pattern 5 reads a latency of 0.860 to 1.136 ns and a
+width of 4.164 to 4.194 ns. The gated registers are the latest of the domain
+(2.536 ns against 2.353 ns outside the gates), in line with the 2.538 ns
+insertion of the clock report. ``make pulse-sim-gates-fault`` leaves the gates
+shut in patterns 4 and 5 and fails as it should::
+
+    pattern 5 (gates open), clk_pri: 2 pulses 8.333 ns apart at the pin, latency 1.932 to 2.353 ns, width 4.186 to 4.207 ns; 1192 registers with a wrong count, ...
+    PULSE SIM GATES FAULT PASS: the gated registers without pulses were found
+
 Not checked
 -----------
 
@@ -212,8 +236,7 @@ Not checked
   clock buffers, the controller gates and the mux inputs have no ``COND``
   entries.
 * No setup or hold check: Icarus has none.
-* The 1,192 clk_pri registers behind the nine functional gates saw no pulse
-  in pattern 1 and 133 unknown edges in pattern 3, since no chain is loaded
-  and their enables stay at reset values or come from unwritten SRAM words.
+* The gate enables themselves are forced, so the latches inside the gates
+  are timed only with the enable held high.
 * A tck edge that leaks in capture inside the window of a functional edge is
   counted as a third pulse, not as a tck edge.

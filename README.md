@@ -87,7 +87,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Static IR drop per rail | 3% | 0.067% (0.80 mV), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `b096942` | met |
 | DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `b096942` | met, extra decks not run |
 | West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `b096942` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register outside the clock gates, no tck edge (runs record, timed controller pulses) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `b096942` | met; the 1,192 gated clk_pri registers are not counted in the timed run |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register outside the clock gates, no tck edge (runs record, timed controller pulses) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `b096942` | met; the 1,192 gated clk_pri registers count in two more timed patterns with their gates forced open (`10ef5da`, 2 pulses each, latency up to 2.536 ns slow) |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `b096942` | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `b096942` | met |
