@@ -2455,8 +2455,10 @@ module pdw_tb;
   // Track 0 has a wide window over both misfits, and tracks 1 and up share one deadline. The
   // misfits wait in the queue while clk_pri is stopped, so the second becomes the head two cycles
   // after the first. The first has no advance pending and leaves three cycles after it became
-  // the head, so the second's strobe bounds its latency from the pins.
-  task automatic width_limit_case(int length, longint before_deadline, bit past_next_deadline, int owed, bit at_limit,
+  // the head, so the second's strobe bounds its latency from the pins. With intervals_late above
+  // 0 the second misfit starts just past the shared deadline plus that many intervals, else just
+  // after the hold-off.
+  task automatic width_limit_case(int length, longint before_deadline, int intervals_late, int owed, bit at_limit,
                                   output longint bound);
     longint unsigned interval = 9705;      // limit in force 5608, the width of a 172-sample pulse
     longint unsigned deadline_shared;
@@ -2496,10 +2498,10 @@ module pdw_tb;
     for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
     if (mm.width_max[1] != interval - 4097) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
 
-    // the long misfit, then the short one just after its hold-off or past the next deadline
+    // the long misfit, then the short one just after its hold-off or past a later deadline
     first_sample = sample_for_time(time_wrap(deadline_shared - before_deadline));
     first_time = time_wrap(fe.sample_time(first_sample) - 16);
-    if (past_next_deadline) second_sample = sample_for_time(time_wrap(deadline_shared + interval)) + 4;
+    if (intervals_late > 0) second_sample = sample_for_time(time_wrap(deadline_shared + intervals_late * interval)) + 4;
     else second_sample = 4 * ((first_sample + length + 3) / 4 + 2);
     second_time = time_wrap(fe.sample_time(second_sample) - 16);
     if (!mm.in_window(0, first_time) || !mm.in_window(0, second_time)) fail("stimulus: misfits outside track 0's window");
@@ -2586,15 +2588,18 @@ module pdw_tb;
     $display("FIGURE width_limit_latency_cycles %0d", worst);
   endtask
 
-  // The same misfit 17 units before the deadline, with the next one queued behind it past the
-  // next deadline, so that every track owes two deadlines to it.
-  task automatic test_width_limit_window_end();
+  // The same misfit 17 units before the deadline, with the next one queued behind it just past
+  // the shared deadline plus owed - 1 intervals, so that every track owes that many deadlines to
+  // it. The fourth miss returns a track to ACQUIRE, which the model counts as a miss like the rest.
+  task automatic test_width_limit_window_end(int owed);
     longint bound;
+    string suffix;
 
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
-    width_limit_case(172, 17, 1, 2, 1, bound);
-    $display("FIGURE window_end_latency_cycles %0d", bound);
+    width_limit_case(172, 17, owed - 1, owed, 1, bound);
+    suffix = (owed == 2) ? "" : $sformatf("_owed_%0d", owed);
+    $display("FIGURE window_end_latency_cycles%s %0d", suffix, bound);
   endtask
 
   // MAIN
@@ -2738,7 +2743,10 @@ module pdw_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "width_limit_window_end") begin
-      test_width_limit_window_end();
+      int owed;
+      if (!$value$plusargs("owed=%d", owed)) owed = 2;
+      if (owed < 2 || owed > 4) fail($sformatf("owed=%0d outside 2 to 4", owed));
+      else test_width_limit_window_end(owed);
       test_done = 1;
     end
   end
