@@ -373,20 +373,52 @@ wide and the short one started past the next deadline.
 
 The limit bounds a pulse's width, but not the distance between two queued
 descriptors. ``+test=width_limit_window_end`` keeps the same 5,608-unit misfit
-17 units before the deadline and queues the next misfit just past the next
-deadline. Every track then owes two deadlines when that misfit becomes the
-head, and each second advance waits for its own prefetch read. The run gives
-20 cycles against the limit of 8 (``window_end_latency_cycles``, commit
-``fc98904``). A temporary variant with an 8-sample first misfit gave the same
-20 cycles, so the width plays no part. Earlier temporary variants with fewer
-tracks gave 8, 9 and 14 cycles with one, two and four tracks owing two
-deadlines. In operation, with ``clk_pri`` running, two queued descriptors lie
-an interval apart only behind a backlog at least that long, which at the
-shortest interval that the limit allows takes about 115 pulses at the highest
-rate. No run builds such a backlog, so the miss is shown only with
-``clk_pri`` stopped. It is a listed miss in the pending list and is not one of
-the sign-off runs, because a run that fails in every build would also stop
-the mutant and netlist checks.
+17 units before the deadline and queues the next misfit just past the shared
+deadline plus ``N - 1`` intervals, where ``+owed=N`` sets N to 2, 3 or 4 and
+N is 2 without it. Every track then owes N deadlines when that misfit becomes
+the head, and each advance after the first waits for its own prefetch read.
+The model checks that tracks 1 to 7 each owe exactly N, and the run fails
+when the bound exceeds 8 cycles. The fourth miss returns a track to ACQUIRE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Deadlines owed per track
+     - Figure
+     - Bound (cycles)
+   * - ``+test=width_limit_window_end``
+     - 2
+     - ``window_end_latency_cycles``
+     - 20
+   * - ``+test=width_limit_window_end +owed=3``
+     - 3
+     - ``window_end_latency_cycles_owed_3``
+     - 29
+   * - ``+test=width_limit_window_end +owed=4``
+     - 4
+     - ``window_end_latency_cycles_owed_4``
+     - 32
+
+The figures come from commit ``bbf4188``, each from one run of the bench that
+``signoff run --only lock,design,bench`` built at that commit, with the
+plusargs above and ``+period_ns=7.273``. The 20 cycles repeat the figure of
+commit ``fc98904``. All three runs fail against the limit of 8 cycles and stay
+listed misses.
+
+A temporary variant with an 8-sample first misfit gave the same 20 cycles, so
+the width plays no part. Earlier temporary variants with fewer tracks gave 8,
+9 and 14 cycles with one, two and four tracks owing two deadlines.
+
+In operation, with ``clk_pri`` running, two queued descriptors lie an interval
+apart only behind a backlog at least that long, which at the shortest interval
+that the limit allows takes about 115 pulses at the highest rate. The queue
+absorbs bursts of 256 pulses, and pulses can arrive faster than the matcher
+takes them, so a backlog can span more than one interval and leave three or
+four deadlines owed. No run builds such a backlog, so the miss is shown only
+with ``clk_pri`` stopped. It is a listed miss in the pending list and is not
+one of the sign-off runs, because a run that fails in every build would also
+stop the mutant and netlist checks.
 
 hrdata after hclk writes
 ------------------------
