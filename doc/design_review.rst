@@ -186,7 +186,8 @@ Second review
        interval, so a pulse as wide as the limit leaves one advance per track
        wherever it starts (5 cycles, ``width_limit`` run at ``fc98904``). A
        descriptor queued past the next deadline behind it still leaves two,
-       20 cycles, and that bound is an open item.
+       20 cycles (29 and 32 with three and four owed), and that bound is an
+       open item.
      - bench ``test=missing`` (carrier above threshold, missing trigger of a
        later window), ``test=width_limit`` and
        ``test=width_limit_window_end`` (listed miss)
@@ -194,7 +195,8 @@ Second review
        sign-off run of ``b096942``, and the ``width_limit`` run passes in the
        function checks of ``289a643`` (5 cycles at ``fc98904``).
        ``width_limit_window_end`` gives 20 cycles against 8 at ``fc98904``
-       and is not a sign-off run. It stays open under the pending row
+       and ``bbf4188``, and 29 and 32 with ``+owed=3`` and ``+owed=4`` at
+       ``bbf4188``. These are not sign-off runs. It stays open under the pending row
        ``matcher_latency_window_end``.
    * - 2
      - A ``dsc_ready`` registered at its pin makes a ready receiver take a

@@ -599,9 +599,17 @@ Limits and known bounds
   the watermark trails its trailing edge (the 14-cycle front-end latency, 56
   samples, and the crossings into ``clk_pri``, well within 128 samples). The
   register block keeps every track's ``WMAX`` 4,097 units (128 samples) below
-  the shortest interval written to it (interface, track table), so no track
-  owes more than one deadline and the latency stays within the 8-cycle limit
-  in every configuration that software can set.
+  the shortest interval written to it (interface, track table), so a pulse's
+  own width never leaves a track owing a second deadline.
+* A queue backlog longer than an interval still can. The head then waits for
+  every track to catch up: a track advances at most once every two cycles,
+  and each advance after the first waits for its prefetch read, which the
+  tracks take in turn on the one stagger port, lowest number first. The bound
+  is then 3 + 2k cycles for k deadlines owed, plus the reads that queue on
+  the port. With seven tracks owing two, three and four deadlines the bench
+  measures 20, 29 and 32 cycles, against the limit of 8 (verification notes,
+  width limit and matcher latency). No configuration rule bounds this, since
+  the backlog depends on the traffic, and the miss is open.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty and no locked match waits for a prefetch.
 

@@ -28,8 +28,8 @@ its GDS ends **`SIGNOFF PASS`** with 29 checks passed (`runs/signoff.csv`,
 runs record, route on the locked outline). Two own targets, which `signoff`
 does not check, stay open in `signoff/pending`: clk_pri skew is 0.605 ns
 against 0.6 ns at the slow corner, and the queue head to trigger bound is
-missed at 20 clk_pri cycles when two queued descriptors lie more than an
-interval apart across the tracks' deadline. The release run (`make release`
+missed at 20, 29 and 32 clk_pri cycles when a queue backlog leaves seven
+tracks owing two, three and four deadlines. The release run (`make release`
 on a clean rebuild of the same route, runs record, release) also ends
 `SIGNOFF PASS`, with 31 checks passed, `rebuilt` comparing the committed
 views with those just built and `record` holding the figures within 2%. The
@@ -93,7 +93,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `b096942` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20 when the next pulse is queued past the next deadline and each track owes two (`+test=width_limit_window_end`, not a sign-off run) | whole `signoff run`, `b096942`; width limit runs, `fc98904` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `b096942`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
 | Bench | every run passes | 16 of 16 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `b096942` | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines and branches | whole `signoff run`, `b096942` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `b096942` | met |
@@ -111,9 +111,11 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   wide as the limit from leaving any track two deadlines (5 clk_pri cycles at
   the pins wherever it starts in the windows). A descriptor queued more than
   an interval behind the previous one still leaves each of several tracks two
-  deadlines, and its anomaly leaves up to 20 clk_pri cycles after it became
-  the head (listed miss, shown with clk_pri stopped; in operation it needs a
-  backlog as long as an interval).
+  deadlines or more, and its anomaly leaves 20, 29 or 32 clk_pri cycles after
+  it became the head with two, three or four owed (listed misses, shown with
+  clk_pri stopped; in operation it needs a backlog as long as an interval).
+  Each track advances at most once every two cycles and the refills share one
+  stagger port, so no configuration rule or small change bounds it.
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
