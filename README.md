@@ -29,13 +29,14 @@ runs record, route on the locked outline). Two own targets, which `signoff`
 does not check, stay open in `signoff/pending`: clk_pri skew is 0.605 ns
 against 0.6 ns at the slow corner, and the queue head to trigger bound is
 missed at 20, 29 and 32 clk_pri cycles when a queue backlog leaves seven
-tracks owing two, three and four deadlines. The release run (`make release`
-on a clean rebuild of the same route, runs record, release) also ends
-`SIGNOFF PASS`, with 31 checks passed, `rebuilt` comparing the committed
-views with those just built and `record` holding the figures within 2%. The
-own model check of the timing models stays open: it misses at the slow and
-typical corners on three `hwdata` pins by up to 37.6 ps and at the fast
-corner of func mode on one, and is listed in `signoff/pending`.
+tracks owing two, three and four deadlines. The release run, `make release`
+from a clean clone of commit `1e507f3` into an empty build folder (runs
+record, release), rebuilds the same route byte for byte and ends `SIGNOFF
+PASS` under the release bars, with 31 checks passed, `rebuilt` comparing the
+committed views with those just built and `record` holding the figures within
+2%. The own model check of the timing models stays open: it misses at the
+slow and typical corners on three `hwdata` pins by up to 37.6 ps, and is
+listed in `signoff/pending`.
 
 The design is placed on the locked outline, routed to GDS and repaired after
 routing in four rounds on parasitics extracted as sign-off extracts them
@@ -131,13 +132,12 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   them.
 - The late clock leaf section of the repair acted in no round of the run of
   `b096942`.
-- The timed pulse simulation counts only the 4,298 clk_pri registers outside
-  the clock gates; the SRAMs run at zero delay, and Icarus makes no setup or
-  hold check (runs record, timed controller pulses).
-- The release run did not start from an empty build folder at the release
-  commit: its build was made from empty at `b096942`, and the checkout was
-  then moved to `0e04d3a`, whose flow inputs are the same bytes, so no flow
-  stage ran again (runs record, release).
+- The timed pulse simulation forces the nine functional clock gates open to
+  count their 1,192 registers, so the gates' enable latches are timed only
+  with the enable high; the SRAMs run at zero delay, and Icarus makes no
+  setup or hold check (runs record, timed controller pulses).
+- `make release` stops at the failing model check, so `make release-record`
+  was run by hand in the release build (runs record, release).
 - The timing models hold each pin as one lumped capacitance. On the 0.2 pF
   nets of `hwdata[18]`, `hwdata[19]` and `hwdata[25]` the port drive then
   reads up to 37.6 ps slower than on the routed wire, so a chip timed with
