@@ -758,11 +758,12 @@ Known weaknesses
   where the port drive sees a lumped 0.2 pF. A chip timed with the models
   sees hold at those pins up to 36.5 ps better than it is, so we ask the
   chip to keep that much extra hold margin on them.
-* Queue head to trigger is 20 ``clk_pri`` cycles against 8 when two queued
-  descriptors lie more than an interval apart across the deadline of several
-  tracks (pending list). This is shown only with ``clk_pri`` stopped, and in
+* Queue head to trigger is 20, 29 and 32 ``clk_pri`` cycles against 8 when
+  a queue backlog leaves seven tracks owing two, three and four deadlines
+  (pending list). This is shown only with ``clk_pri`` stopped, and in
   operation it needs a backlog as long as an interval. A pulse as wide as the
-  width limit gives 5 cycles wherever it starts.
+  width limit gives 5 cycles wherever it starts. The capture memory's
+  pre-trigger depth should allow for the longer latency.
 * The kit's extra DRC decks are left out of sign-off, because the latch-up
   deck had not ended in two hours. On the GDS of ``e053691`` the other five
   extra decks found no error. They were not run on the GDS of ``b096942``.
@@ -770,7 +771,8 @@ Known weaknesses
   the bench as a listed miss (verification notes, hrdata after hclk writes).
 * Mutants 96 and 99 of the control draw survive, and neither changes
   anything visible at the pins.
-* The timed pulse simulation counts only the clk_pri registers outside the
-  clock gates, runs the SRAMs at zero delay and makes no setup or hold check.
+* The timed pulse simulation counts the gated clk_pri registers with their
+  gates forced open, runs the SRAMs at zero delay and makes no setup or hold
+  check.
 * The abstract's obstructions on Metal1 to Metal5 cover the pin shapes. How a
   chip router treats that was not checked.

@@ -237,8 +237,8 @@ router's total at the end of its rounds.
      - 0 (detailed route, antenna rounds, four repair rounds)
      - die 3.565 mm2, 60.7% placed; clk_pri insertion 2.538 ns, skew 0.605 ns
    * - release 1.0 (release)
-     - ``b096942``, views at ``0e04d3a``
-     - clean rebuild to GDS; ``signoff run --release``, ``SIGNOFF PASS``
+     - route of ``b096942``, rebuilt from a clean clone of ``1e507f3``
+     - ``make release`` into an empty build folder; ``signoff run --release``, ``SIGNOFF PASS``
      - the same as the route on the locked outline, byte for byte
      - 0
      - the same
