@@ -74,7 +74,10 @@ fast on ``hwdata[27]``. That was the flat table's reading: its rule for an
 unconstrained port took a slack within 0.1 ps of the port's arrival as no
 check, and the real hold check there has a slack of 0.3672 ns against an
 arrival of 0.3673 ns. Since ``3f412cd`` the rule asks for equality to the
-last printed digit, and func fast passes.
+last printed digit, and func fast passes. ``make model-check-fault`` on the
+release build, after the release run, still fails the model without the
+setup arc of ``smp_data[5]`` (``MODEL CHECK FAULT PASS: the missing arc was
+found``).
 
 Open items
 ----------
