@@ -27,7 +27,8 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place timing check-floorplan check-floorplan-cases route-probe FORCE
+.PHONY: synth floorplan place timing check-floorplan check-floorplan-cases check-input-nets check-input-nets-fault \
+  route-probe FORCE
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/check.done
@@ -90,6 +91,23 @@ check-floorplan-cases: $(FLOW_STAMPS)/check.done
 	  grep -q FLW-0951 $(FLOW_LOGS)/$$name.log || { echo "$$case stopped before the check"; exit 1; }; \
 	done
 	@echo "Every bad floorplan case was rejected."
+
+# The net from each input pin to its buffer, on the placed database unless
+# INPUT_NETS_DB names a later one.
+INPUT_NETS_DB ?= $(FLOW_RESULTS)/3_place.odb
+INPUT_NETS_CASE = tests/cases/input_buffer_far.tcl
+
+check-input-nets: $(FLOW_STAMPS)/check.done
+	$(ORFS) run RUN_SCRIPT=scripts/check_input_nets.tcl RUN_LOG_NAME_STEM=3_input_nets \
+	  PDW_INPUT_NETS_DB=$(abspath $(INPUT_NETS_DB))
+
+# A buffer moved away from its pin must make the check fail.
+check-input-nets-fault: $(FLOW_STAMPS)/check.done
+	if $(ORFS) run RUN_SCRIPT=scripts/check_input_nets.tcl RUN_LOG_NAME_STEM=3_input_nets_fault \
+	  PDW_INPUT_NETS_DB=$(abspath $(INPUT_NETS_DB)) PDW_INPUT_NETS_PATCH=$(INPUT_NETS_CASE); then \
+	  echo "$(INPUT_NETS_CASE) passed the input net check"; exit 1; fi
+	grep -q FLW-1472 $(FLOW_LOGS)/3_input_nets_fault.log
+	@echo "The far input buffer was found."
 
 # Global routing of the placed design, as a first look at congestion.
 route-probe: $(FLOW_STAMPS)/check.done

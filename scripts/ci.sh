@@ -8,7 +8,8 @@ status=0
 make --no-print-directory function > build/ci/function.log 2>&1 &
 function_job=$!
 
-make --no-print-directory place check-floorplan check-floorplan-cases chain-timing chain-timing-fault \
+make --no-print-directory place check-floorplan check-floorplan-cases check-input-nets check-input-nets-fault \
+  chain-timing chain-timing-fault \
   early scan-shift occ-pulses xcheck > build/ci/flow.log 2>&1
 flow_status=$?
 
@@ -17,7 +18,7 @@ function_status=$?
 
 echo "== function checks (lock, design, bench, mutants, coverage)"
 tail -n 40 build/ci/function.log
-echo "== flow through placement, floorplan and chain checks, early sign-off, own checks"
+echo "== flow through placement, floorplan, input net and chain checks, early sign-off, own checks"
 tail -n 40 build/ci/flow.log
 
 if [ $function_status -ne 0 ]; then

@@ -188,6 +188,7 @@ on `c2a7f12`).
 | `make pin-order`, `make model-check`, `make views-update` | the pin table held to the specification's order; each model in a wrapper against the flat design's port slacks; the text views copied into `views/`; the first two with a `-fault` target that must fail |
 | `make release-record` | SHA-256 and size of the GDS, netlist and SPEF files in `build/views` |
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
+| `make check-input-nets`, `make check-input-nets-fault` | every input port's net, from the pin to its buffer, within 40 um on the placed database (`INPUT_NETS_DB` names a later one), and a buffer moved 300 um away that must fail it |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
 | `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` and `make pulse-sim-gates-fault` that must fail |
