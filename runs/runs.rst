@@ -245,3 +245,12 @@ router's total at the end of its rounds.
      - 0
      - 0
      - the same; 31 checks passed, ``rebuilt`` 14 of 14
+   * - head broadcast tree and input buffers (head-tree-pin-buffers)
+     - ``e49a29a``
+     - global route
+     - +0.015 / -0.091 at global route (-0.560 before); -0.203 after the tree
+     - -0.095
+     - fast +0.020 at global route
+     - 0
+     - not routed
+     - 57.5% placed; input nets 33.6 um at most

@@ -119,9 +119,12 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
 - clk_pri skew is 0.605 ns at the slow corner, 5 ps over the target, and
   setup passes by 0.019 ns. The limiting setup paths are the queue head
-  register's broadcast into the track slices and `u_select`, which is not yet
-  rebuilt at placement or duplicated (runs record, route on the locked
-  outline).
+  register's broadcast into the track slices and `u_select` (runs record,
+  route on the locked outline). The flow now rebuilds that broadcast as a tree
+  at placement and puts each input buffer beside its pin. With both, global
+  route reads clk_pri at -0.091 ns against -0.560 ns, and every input net is
+  33.6 um at most, but no detailed route, views or sign-off have been made
+  with them yet (runs record, head broadcast tree and input buffers).
 - Global routing read clk_pri setup at -0.560 ns and the first extraction of
   the detailed route at -2.037 ns. Two nets from drivers in the gap west of
   the history SRAMs are sent about 1 mm round by the global route itself and
