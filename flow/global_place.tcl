@@ -81,8 +81,8 @@ proc tree_buffer {iterms x y} {
     if {$load <= $limit} break
   }
   set master [[ord::get_db] findMaster $name]
-  set buffer [odb::dbInst_create $::tree_block $master "head_tree_$::tree_buffers"]
-  set net [odb::dbNet_create $::tree_block "head_tree_$::tree_buffers"]
+  set buffer [odb::dbInst_create $::tree_block $master "head_tree_buffer_$::tree_buffers"]
+  set net [odb::dbNet_create $::tree_block "head_tree_net_$::tree_buffers"]
   incr ::tree_buffers
   [$buffer findITerm X] connect $net
   foreach iterm $iterms { $iterm connect $net }
