@@ -2,7 +2,7 @@ Head broadcast tree and input buffers at the pins
 ==================================================
 
 Two placement fixes, both judged at placement, the clock tree and global
-route, without a detailed route. The run is the flow of commit ``e49a29a``,
+route, without a detailed route. The run is the flow of commit ``3a1eb27``,
 built from the synthesis and floorplan of ``10ef5da`` (the flow of
 ``b096942``, unchanged), at the thread counts of ``flow/flow.mk``. The
 reference is a build of ``10ef5da`` in the same folder, whose clk_env and
@@ -79,7 +79,7 @@ script on ``3_place.odb`` with placement parasitics and ideal clocks).
 
    * - Stage
      - Reference ``10ef5da``
-     - This run ``e49a29a``
+     - This run ``3a1eb27``
    * - placement, clk_env / clk_pri / hclk setup (ns)
      - +0.328 / -0.980 / +5.033
      - +0.344 / -1.196 / +5.049
@@ -107,7 +107,16 @@ script on ``3_place.odb`` with placement parasitics and ideal clocks).
 
 Synthesis did not run again, so its count stays at 63,081 cells. The
 floorplan check (chains, keep-outs, pins) passes on the new placement at
-57.5% placed.
+57.5% placed, and ``make scan-shift`` passes on its netlist (8 chains, 1,494
+shift clocks, 0 mismatches).
+
+The first run of the tree, at ``e49a29a``, gave each buffer and its net the
+same name, and Icarus rejected the placed netlist::
+
+   build/tests/pdw_place.v:258574: error: 'head_tree_99' has already been declared in this scope.
+
+With the names apart, the run above repeats its placement, tree and global
+route tables exactly.
 
 The head broadcast is still the limiting path. The repair at global route
 ends on ``u_matcher.u_select.window_vector[7]``::

@@ -246,7 +246,7 @@ router's total at the end of its rounds.
      - 0
      - the same; 31 checks passed, ``rebuilt`` 14 of 14
    * - head broadcast tree and input buffers (head-tree-pin-buffers)
-     - ``e49a29a``
+     - ``3a1eb27``
      - global route
      - +0.015 / -0.091 at global route (-0.560 before); -0.203 after the tree
      - -0.095
