@@ -28,8 +28,8 @@ its GDS ends **`SIGNOFF PASS`** with 29 checks passed (`runs/signoff.csv`,
 runs record, route on the locked outline). Two own targets, which `signoff`
 does not check, stay open in `signoff/pending`: clk_pri skew is 0.605 ns
 against 0.6 ns at the slow corner, and the queue head to trigger bound is
-missed at 20 clk_pri cycles when two queued descriptors lie more than an
-interval apart across the tracks' deadline. The release run (`make release`
+missed at 20, 29 and 32 clk_pri cycles when a queue backlog leaves seven
+tracks owing two, three and four deadlines. The release run (`make release`
 on a clean rebuild of the same route, runs record, release) also ends
 `SIGNOFF PASS`, with 31 checks passed, `rebuilt` comparing the committed
 views with those just built and `record` holding the figures within 2%. The
@@ -87,13 +87,13 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Static IR drop per rail | 3% | 0.067% (0.80 mV), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `b096942` | met |
 | DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `b096942` | met, extra decks not run |
 | West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `b096942` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register outside the clock gates, no tck edge (runs record, timed controller pulses) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `b096942` | met; the 1,192 gated clk_pri registers are not counted in the timed run |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register outside the clock gates, no tck edge (runs record, timed controller pulses) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `b096942` | met; the 1,192 gated clk_pri registers count in two more timed patterns with their gates forced open (`10ef5da`, 2 pulses each, latency up to 2.536 ns slow) |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `b096942` | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `b096942` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20 when the next pulse is queued past the next deadline and each track owes two (`+test=width_limit_window_end`, not a sign-off run) | whole `signoff run`, `b096942`; width limit runs, `fc98904` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `b096942`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
 | Bench | every run passes | 16 of 16 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `b096942` | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines and branches | whole `signoff run`, `b096942` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `b096942` | met |
@@ -111,9 +111,11 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   wide as the limit from leaving any track two deadlines (5 clk_pri cycles at
   the pins wherever it starts in the windows). A descriptor queued more than
   an interval behind the previous one still leaves each of several tracks two
-  deadlines, and its anomaly leaves up to 20 clk_pri cycles after it became
-  the head (listed miss, shown with clk_pri stopped; in operation it needs a
-  backlog as long as an interval).
+  deadlines or more, and its anomaly leaves 20, 29 or 32 clk_pri cycles after
+  it became the head with two, three or four owed (listed misses, shown with
+  clk_pri stopped; in operation it needs a backlog as long as an interval).
+  Each track advances at most once every two cycles and the refills share one
+  stagger port, so no configuration rule or small change bounds it.
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
