@@ -126,12 +126,60 @@ ends on ``u_matcher.u_select.window_vector[7]``::
 where the reference ended at -0.484 ns on ``select_phase``. What remains
 there is the 40-bit window compare behind each probe mux.
 
+Detailed route and sign-off
+---------------------------
+
+``make signoff`` at ``1c15980`` (the flow of ``3a1eb27`` with the later
+notes of main merged) carried the same build through detailed route, the
+four repair rounds, finishing and extraction, then the views, the own checks,
+the pulse check, the whole sign-off run and, by hand, ``make -j4
+model-check``. The machine was shared with the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - route of ``b096942``
+     - this run
+   * - clk_pri setup at global route
+     - -0.560 ns
+     - -0.091 ns
+   * - clk_pri setup, first extraction of the detailed route
+     - -2.037 ns, 23 endpoints
+     - -0.870 ns, 29 endpoints
+   * - after repair rounds 1 to 4
+     - -0.231, -0.018, +0.019, +0.019 ns
+     - -0.156, +0.005, +0.006, +0.006 ns
+   * - sign-off setup / hold
+     - +0.0187 / +0.0356 ns
+     - +0.0060 / +0.0310 ns
+   * - clk_pri insertion / skew (clock report, func)
+     - 2.538 / 0.605 ns
+     - 2.666 / 0.706 ns
+   * - model check, worst deviation
+     - 37.6 ps, fails on three ``hwdata`` pins
+     - 6.1 ps, passes in every mode and corner
+
+The whole sign-off run ends ``SIGNOFF FAIL`` with 29 passed and two failed,
+as expected for a new route: ``rebuilt`` (2 of 14, the committed views are
+those of ``b096942``) and ``record`` (19 of 20, the setup slack against
+``runs/signoff.csv``). Every other check passes, with ``SCAN SHIFT PASS``,
+``XCHECK PASS`` and ``PULSE SIM PASS: slow fast`` beside it. The repair
+rounds fed no clock leaf again and buffered no clock pin (FLW 958 and 989
+read 0).
+
+The gap from global route to the first extraction falls from 1.48 ns to
+0.78 ns, still over the 0.15 ns aim. The model check now passes, since each
+input pin drives a buffer beside it (``hwdata[18]`` had 1,078 um of wire to
+its buffer before). clk_pri skew is worse, 0.706 ns against 0.605 ns, with
+the latest register 0.128 ns later. The tree stage was not changed, so the
+new placement alone moved it, and the route was not merged.
+
 Not done
 --------
 
-* No detailed route, repair rounds or sign-off were run, so the routed
-  margin, the model check on the new views and hold after routing are not
-  known.
+* The clock tree on this placement misses the skew target by more than the
+  route of ``b096942`` does, and was not looked into.
 * ``hclk`` still reaches its clock mux over 292 um of wire after the tree,
   and the input check leaves the clock ports out.
 * The scan input buffering in ``flow/post_cts.tcl`` now finds every scan
