@@ -161,6 +161,9 @@ for {set index 1} {$index < [llength $srams]} {incr index} {
   if {$height < 40 || $height > 150 || $x_high - $x_low < 200 * $micron} continue
   lappend channels [list $x_low [$lower yMax] $x_high [$upper yMin]]
 }
+# The hook after the tree routes clock wires to points in a channel through
+# its mouth, whether or not the channel has a branch of its own.
+set ::sram_channels $channels
 
 set ::branch_roots {}
 set ::mouth_buffers {}

@@ -123,7 +123,7 @@ ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pdw/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 
-CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
+CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/global_route.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \

@@ -49,25 +49,10 @@ if {[info commands ::global_route_stock] eq ""} {
 }
 
 # CORNER PARASITICS
-# Sign-off takes the slow corner's extracted capacitance 12% above the
-# extraction and the fast corner's 12% below (the capacitance unit of its
-# SPEF). The platform's wire values follow the extraction itself, so the
-# estimates from here on get the same scale at each corner, and the repair
-# after global routing aims at what sign-off will read. The values are read
-# from the platform's own file and only rescaled.
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set rc_lines [split [read $rc_file] "\n"]
-close $rc_file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  foreach line $rc_lines {
-    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command words]} continue
-    set scaled {}
-    set next_is_cap 0
-    foreach word $words {
-      lappend scaled [expr {$next_is_cap ? $word * $scale : $word}]
-      set next_is_cap [expr {$word eq "-capacitance"}]
-    }
-    set words $scaled
-    $command {*}$words -corner $corner
-  }
-}
+# The calibrated layer and via values of flow/rc.tcl, which the stage has
+# already read, stand here too. This hook used to overwrite them with the
+# platform's values (2 ohm a via against the extraction's 20), and global route
+# then read clk_pri setup at -0.091 ns where sign-off's extraction of the
+# route read -0.870 ns (run of 1c15980); with the calibrated values the same
+# global route reads -0.708 ns (35 endpoints), so the repair at this stage
+# works on the paths that the route will fail.

@@ -1,6 +1,59 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# SRAM CHANNELS
+# A channel between two facing SRAMs opens only to the west, so a wire from
+# outside to a point in it runs round through the mouth. On the route of
+# 1c15980 the last repeater of the snapshot gate's feed stood 410 um from the
+# gate, below history SRAM 0, and its net was routed over 1,424 um; the
+# history SRAMs' clock buffers were fed over 1,472 um the same way. Clock wires
+# to a point in a channel are laid out through its mouth, 60 um west of the
+# channel: with the mouth 15 um out, the chain's wire ran along the SRAM's
+# west edge, and its 476 um took 0.38 ns with 0.35 ns of slew at the trial
+# global route (run of this change with the mouth at 15 um).
+proc channel_at {x y} {
+  set edge [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach channel $::sram_channels {
+    lassign $channel x_low y_low x_high y_high
+    if {$x >= $x_low && $x <= $x_high && $y >= $y_low - $edge && $y <= $y_high + $edge} { return $channel }
+  }
+  return ""
+}
+proc mouth_of {channel {clearance_um 60}} {
+  lassign $channel x_low y_low x_high y_high
+  return [list [expr {$x_low - $clearance_um * [[ord::get_db_block] getDbUnitsPerMicron]}] [expr {($y_low + $y_high) / 2}]]
+}
+# Manhattan length between two points, through the mouth of each channel
+# that holds only one of them.
+proc route_length {x1 y1 x2 y2} {
+  set first [channel_at $x1 $y1]
+  set second [channel_at $x2 $y2]
+  if {$first eq $second} { return [expr {abs($x1 - $x2) + abs($y1 - $y2)}] }
+  set length 0
+  if {$first ne ""} {
+    lassign [mouth_of $first] mouth_x mouth_y
+    set length [expr {abs($x1 - $mouth_x) + abs($y1 - $mouth_y)}]
+    lassign [list $mouth_x $mouth_y] x1 y1
+  }
+  if {$second ne ""} {
+    lassign [mouth_of $second] mouth_x mouth_y
+    set length [expr {$length + abs($x2 - $mouth_x) + abs($y2 - $mouth_y)}]
+    lassign [list $mouth_x $mouth_y] x2 y2
+  }
+  return [expr {$length + abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+# A repeater chain as in the tree stage, with a repeater at the mouth of the
+# target's channel when the source lies outside it.
+proc channel_chain {net from_x from_y to_x to_y prefix} {
+  set channel [channel_at $to_x $to_y]
+  if {$channel eq "" || [channel_at $from_x $from_y] eq $channel} {
+    return [repeater_chain $net $from_x $from_y $to_x $to_y $prefix 1]
+  }
+  lassign [mouth_of $channel] mouth_x mouth_y
+  set net [repeater_chain $net $from_x $from_y $mouth_x $mouth_y $prefix 1]
+  return [repeater_chain $net $mouth_x $mouth_y $to_x $to_y "${prefix}_channel" 0]
+}
+
 # CLOCK GATES
 # Each group of nearby clock gates, eight at most, is fed over repeaters from
 # its controller, the last of them driving the gates' clock pins.
@@ -22,10 +75,21 @@ foreach entry $::gate_clock_pins {
   }
   if {!$placed} { lappend groups [list $clock $x $y [list $pin]] }
 }
+# Each group's chain starts at a buffer of its own beside the clock mux. From
+# the shared trunk buffer, whose net also runs to every channel, the first
+# repeater of the snapshot gate's chain was reached 0.31 ns after the trunk
+# buffer (trial global route).
 set index 0
 foreach group $groups {
   lassign $group clock seed_x seed_y members
   lassign [dict get $::controller_points $clock] source_x source_y trunk_net
+  set source [odb::dbInst_create $block [[ord::get_db] findMaster $::repeater_master] "${clock}_gates_${index}_source"]
+  $source setLocation $source_x $source_y
+  $source setPlacementStatus PLACED
+  [$source findITerm A] connect [$block findNet "${clock}_mux_out"]
+  set trunk_net [odb::dbNet_create $block "${clock}_gates_${index}_start"]
+  $trunk_net setSigType CLOCK
+  [$source findITerm X] connect $trunk_net
   set sum_x 0
   set sum_y 0
   foreach pin $members {
@@ -35,7 +99,7 @@ foreach group $groups {
   }
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
-  set last [repeater_chain $trunk_net $source_x $source_y $x $y "${clock}_gates_$index" 1]
+  set last [channel_chain $trunk_net $source_x $source_y $x $y "${clock}_gates_$index"]
   foreach pin $members { $pin connect $last }
   utl::info FLW 1301 [format "%d clock gates at (%.1f, %.1f) um fed from the %s controller." \
     [llength $members] [expr {double($x) / $micron}] [expr {double($y) / $micron}] $clock]
@@ -155,7 +219,7 @@ foreach entry $::sram_clock_pins {
   foreach leaf [$block getInsts] {
     if {![leaf_of $leaf $root_name]} continue
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [route_length $x $y $pin_x $pin_y]
     set net [[$leaf findITerm X] getNet]
     if {[llength [$net getITerms]] <= $fanout_limit && ($with_room eq "" || $distance < $with_room_distance)} {
       set with_room $net
@@ -179,7 +243,16 @@ foreach entry $::sram_clock_pins {
     } else {
       set y [expr {[$box yMax] + 5 * $micron}]
     }
-    $buffer setLocation $pin_x $y
+    set x $pin_x
+    # A pin in a channel whose leaf is outside it gets its buffer at the
+    # channel's mouth, so that the feed net stays short and the buffer drives
+    # the wire along the channel.
+    set channel [channel_at $pin_x $pin_y]
+    lassign [$fed getLocation] fed_x fed_y
+    if {$channel ne "" && [channel_at $fed_x $fed_y] ne $channel} {
+      lassign [mouth_of $channel] x y
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block "clknet_sram_$own"]
     $sram_net setSigType CLOCK
@@ -231,6 +304,154 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 998 "Buffered $port_buffers scan inputs."
 global_connect
 detailed_placement
+
+# CLOCK BALANCE
+# The tree is measured on a trial global route with the calibrated layer and
+# via values. Placement estimates read the branches of the tree of 1c15980
+# 0.15 to 0.50 ns late, by branch, and missed the detours round the SRAMs;
+# the global route of the same tree read each branch within 0.08 ns of
+# sign-off's extraction of its final route (runs record, clock tree at its
+# cause). In the functional mode at the slow corner, every leaf buffer whose
+# earliest sink arrives more than the skew goal before the domain's latest
+# sink gets a buffer in front of it, as long as its latest sink stays within
+# the domain's latest; the route is brought up to date and the tree measured
+# again, for a few rounds. The late side is set by the structure (the gated
+# snapshot tree at the far end of the history channel), not here.
+set ::balance_goal_ns 0.45
+set ::balance_margin_ns 0.02
+set ::balance_rounds 5
+set balance_master [[ord::get_db] findMaster sg13g2_buf_8]
+set balance_domains {
+  clk_env u_clk.u_occ_env.u_mux.u_cell
+  clk_pri u_clk.u_occ_pri.u_mux.u_cell
+}
+
+proc balance_tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} { return X }
+  if {[string match sg13g2_inv_* $master]} { return Y }
+  if {[string match sg13g2_*lgcp_* $master]} { return GCLK }
+  return ""
+}
+
+# Every sink of a domain with its arrival, grouped by the cell that drives it:
+# a dict from driver name to a list of arrivals.
+proc balance_leaves {mux_name} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set nets [list [[[$block findInst $mux_name] findITerm X] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set output [expr {[[$inst getMaster] isBlock] ? "" : [balance_tree_output $inst]}]
+      if {$output ne ""} {
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {$arrival eq "" || $arrival > 1e10} {
+        utl::error FLW 1480 "No clock arrival at $name."
+      }
+      dict lappend leaves $driver $arrival
+    }
+  }
+  return $leaves
+}
+
+proc balance_report {label} {
+  foreach {clock mux_name} $::balance_domains_ref {
+    set all {}
+    dict for {driver values} [balance_leaves $mux_name] { lappend all {*}$values }
+    set all [lsort -real $all]
+    set ends {}
+    dict for {driver values} [balance_leaves $mux_name] {
+      lappend ends [list $driver [tcl::mathfunc::max {*}$values]]
+    }
+    set ends [lsort -real -index 1 $ends]
+    utl::info FLW 1484 [format "%s %s: latest leaves %s" $label $clock \
+      [join [lmap entry [lrange $ends end-2 end] {format "%s %.3f" {*}$entry}] ", "]]
+    utl::info FLW 1481 [format "%s %s: %d sinks, earliest %.3f ns, latest %.3f ns, skew %.3f ns." \
+      $label $clock [llength $all] [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+  }
+}
+set ::balance_domains_ref $balance_domains
+
+source flow/global_route.tcl
+global_route -congestion_iterations 30 -allow_congestion
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# Arrivals are read without the OCV derate, as the clock report reads them;
+# the SDC is read again below (port budgets) and brings it back.
+unset_timing_derate
+estimate_parasitics -global_routing
+balance_report "Tree as built (trial global route, slow corner, func)"
+
+set balance_count 0
+set balance_latest [dict create]
+for {set round 1} {$round <= $::balance_rounds} {incr round} {
+  set chosen {}
+  foreach {clock mux_name} $balance_domains {
+    set leaves [balance_leaves $mux_name]
+    # The latest sink of the tree as built bounds every round.
+    if {![dict exists $balance_latest $clock]} {
+      set latest 0.0
+      dict for {driver values} $leaves {
+        foreach value $values { set latest [expr {max($latest, $value)}] }
+      }
+      dict set balance_latest $clock $latest
+    }
+    set latest [dict get $balance_latest $clock]
+    set floor [expr {$latest - $::balance_goal_ns}]
+    dict for {driver values} $leaves {
+      set values [lsort -real $values]
+      if {[lindex $values 0] >= $floor - $::balance_margin_ns} continue
+      if {[lindex $values end] > $latest - 0.06} continue
+      set inst [$block findInst $driver]
+      if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      lappend chosen $inst
+    }
+  }
+  utl::info FLW 1482 "Clock balance round $round: [llength $chosen] leaf buffers get a buffer in front."
+  if {![llength $chosen]} break
+  global_route -start_incremental
+  foreach leaf $chosen {
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $balance_master "clock_balance_$balance_count"]
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set balance_net [odb::dbNet_create $block "clock_balance_net_$balance_count"]
+    $balance_net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $balance_net
+    $input connect $balance_net
+    incr balance_count
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+balance_report "Tree after balance (trial global route, slow corner, func)"
+utl::info FLW 1483 "Clock balance added $balance_count buffers."
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 
 # PORT BUDGETS
 # The SDC is read again against the built tree, so that every port delay counts
