@@ -130,7 +130,7 @@ ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl fl
   flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
-.PHONY: cts global-route route eco finish clock-report worst-paths
+.PHONY: cts global-route route eco finish clock-report clock-report-grt worst-paths
 cts: $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
@@ -241,7 +241,24 @@ clock-report: $(FLOW_STAMPS)/final_extract.done
 	  done; \
 	done
 	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' \
-	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_$(corner)_$(mode).txt)) > clock_report.txt
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_$(corner)_$(mode).txt)) > clock_report.txt \
+	  && awk 'FNR > 1 || NR == 1' \
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_branches_$(corner)_$(mode).txt)) > clock_branches.txt
+
+# The same tables on the global route, with its parasitics (calibrated layer
+# and via values), for the tree as the detailed route receives it.
+clock-report-grt: $(FLOW_STAMPS)/global_route.done
+	for corner in slow fast; do \
+	  for mode in func capture shift; do \
+	    $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=5_1_clock_report_$${corner}_$$mode \
+	      CORNERS=$$corner PDW_CLOCK_MODE=$$mode PDW_REPORT_STAGE=5_1_grt || exit 1; \
+	  done; \
+	done
+	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' \
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_5_1_grt_$(corner)_$(mode).txt)) \
+	  > clock_report_5_1_grt.txt && awk 'FNR > 1 || NR == 1' \
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_branches_5_1_grt_$(corner)_$(mode).txt)) \
+	  > clock_branches_5_1_grt.txt
 
 # The ten worst setup and hold endpoints of each mode at the slow and fast corners
 worst-paths: $(FLOW_STAMPS)/final_extract.done

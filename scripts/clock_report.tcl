@@ -12,6 +12,8 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 }
 
 set corner $::env(CORNERS)
+# Tables of a stage before the final one carry its name.
+set prefix [expr {$stage eq "6_final" ? "" : "${stage}_"}]
 set mode $::env(PDW_CLOCK_MODE)
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -26,6 +28,10 @@ if {$stage eq "6_final"} {
   read_spef $spef
 } elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {$stage eq "5_1_grt"} {
+  # The global route kept in the database, with the calibrated layer and via
+  # values.
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -58,6 +64,24 @@ proc tree_output {inst} {
   return ""
 }
 
+# BRANCHES
+# Each sink is labelled with the branch of the tree that reaches it: the
+# register tree from the root buffer, an SRAM channel's tree from its mouth, a
+# functional clock gate's tree, or an SRAM clock pin's own buffer. The label
+# of a net is taken from the first such cell on the way from the mux.
+set ::branch_of [dict create]
+proc branch_label {label inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp_* $master]} { return "gate $name" }
+  if {[string match *_mouth $name]} { return "channel [string range $name 0 end-6]" }
+  if {[string match clkbuf_sram_* $name]} { return "SRAM buffer" }
+  if {$label ne ""} { return $label }
+  if {[string match *_root_buffer $name]} { return "register tree" }
+  if {[string match tck_* $name]} { return "" }
+  return $label
+}
+
 proc domain_sinks {mux_name} {
   set block [ord::get_db_block]
   set mux [$block findInst $mux_name]
@@ -66,10 +90,10 @@ proc domain_sinks {mux_name} {
   }
   set registers {}
   set macros {}
-  set nets [list [[$mux findITerm X] getNet]]
+  set nets [list [list [[$mux findITerm X] getNet] ""]]
   set seen {}
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net label
     set nets [lrange $nets 1 end]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
@@ -79,14 +103,16 @@ proc domain_sinks {mux_name} {
       set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[[$inst getMaster] isBlock]} {
         lappend macros $pin_name
+        dict set ::branch_of $pin_name [branch_label $label $inst]
         continue
       }
       set output [tree_output $inst]
       if {$output ne ""} {
         set next [[$inst findITerm $output] getNet]
-        if {$next ne "NULL"} { lappend nets $next }
+        if {$next ne "NULL"} { lappend nets [list $next [branch_label $label $inst]] }
       } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
         lappend registers $pin_name
+        dict set ::branch_of $pin_name $label
       } else {
         utl::error FLW 1002 "Clock of $mux_name reaches $pin_name, which is neither a tree cell nor a clock pin."
       }
@@ -125,7 +151,7 @@ proc summary {values} {
 set insertion_target 2.7
 set skew_target 0.6
 set format "%-6s %-8s %-8s %-8s %-10s %6d %7.3f %7.3f %7.3f %7.3f %s"
-set table [open $::env(REPORTS_DIR)/clock_report_${corner}_${mode}.txt w]
+set table [open $::env(REPORTS_DIR)/clock_report_${prefix}${corner}_${mode}.txt w]
 puts $table [format "%-6s %-8s %-8s %-8s %-10s %6s %7s %7s %7s %7s %s" \
   corner mode domain clock sinks count min_ns mean_ns max_ns skew_ns status]
 foreach {domain mux_name} $domains {
@@ -145,4 +171,25 @@ foreach {domain mux_name} $domains {
   puts $table [format $format $corner $mode $domain $clock all $count $low $mean $high $skew $status]
 }
 close $table
-puts [exec cat $::env(REPORTS_DIR)/clock_report_${corner}_${mode}.txt]
+puts [exec cat $::env(REPORTS_DIR)/clock_report_${prefix}${corner}_${mode}.txt]
+
+# BRANCH TABLE
+# The same arrivals by branch of each domain's tree.
+set branch_table [open $::env(REPORTS_DIR)/clock_branches_${prefix}${corner}_${mode}.txt w]
+puts $branch_table [format "%-6s %-8s %-8s %-52s %6s %7s %7s" corner mode domain branch count min_ns max_ns]
+foreach {domain mux_name} $domains {
+  set clock [dict get $mode_clocks $domain]
+  lassign [domain_sinks $mux_name] registers macros
+  set by_branch [dict create]
+  foreach name [concat $registers $macros] value [arrivals [concat $registers $macros] $clock] {
+    set branch [dict get $::branch_of $name]
+    if {$branch eq ""} { set branch "register tree" }
+    dict lappend by_branch $branch $value
+  }
+  foreach branch [lsort [dict keys $by_branch]] {
+    set values [lsort -real [dict get $by_branch $branch]]
+    puts $branch_table [format "%-6s %-8s %-8s %-52s %6d %7.3f %7.3f" $corner $mode $domain $branch \
+      [llength $values] [lindex $values 0] [lindex $values end]]
+  }
+}
+close $branch_table
