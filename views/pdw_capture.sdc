@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {clk_env {2.0228 1.8284} clk_pri {2.3972 2.1677} tck {1.2980 1.1732}}
-  typ {clk_env {1.3053 1.1798} clk_pri {1.5461 1.3980} tck {0.8637 0.7800}}
-  fast {clk_env {0.9025 0.8158} clk_pri {1.0610 0.9591} tck {0.6100 0.5509}}
+  slow {clk_env {2.0421 1.8467} clk_pri {2.5017 2.2630} tck {1.2921 1.1679}}
+  typ {clk_env {1.3177 1.1914} clk_pri {1.6165 1.4623} tck {0.8621 0.7784}}
+  fast {clk_env {0.9108 0.8234} clk_pri {1.1114 1.0053} tck {0.6095 0.5504}}
 } $::pdw_corner]
 
 # CLOCKS

@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {clk_env {2.0228 1.8284} clk_pri {2.3972 2.1677} hclk {0.9030 0.8158}}
-  typ {clk_env {1.3053 1.1798} clk_pri {1.5461 1.3980} hclk {0.5889 0.5319}}
-  fast {clk_env {0.9025 0.8158} clk_pri {1.0610 0.9591} hclk {0.4066 0.3673}}
+  slow {clk_env {2.0421 1.8467} clk_pri {2.5017 2.2630} hclk {0.8945 0.8082}}
+  typ {clk_env {1.3177 1.1914} clk_pri {1.6165 1.4623} hclk {0.5857 0.5291}}
+  fast {clk_env {0.9108 0.8234} clk_pri {1.1114 1.0053} hclk {0.4058 0.3666}}
 } $::pdw_corner]
 
 # CLOCKS

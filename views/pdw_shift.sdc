@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {tck {2.1163 1.9135}}
-  typ {tck {1.3635 1.2325}}
-  fast {tck {0.9394 0.8489}}
+  slow {tck {2.1903 1.9808}}
+  typ {tck {1.4380 1.2997}}
+  fast {tck {0.9825 0.8887}}
 } $::pdw_corner]
 
 # CLOCKS
