@@ -27,7 +27,8 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place timing check-floorplan check-floorplan-cases route-probe FORCE
+.PHONY: synth floorplan place timing check-floorplan check-floorplan-cases check-input-nets check-input-nets-fault \
+  route-probe FORCE
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/check.done
@@ -91,6 +92,23 @@ check-floorplan-cases: $(FLOW_STAMPS)/check.done
 	done
 	@echo "Every bad floorplan case was rejected."
 
+# The net from each input pin to its buffer, on the placed database unless
+# INPUT_NETS_DB names a later one.
+INPUT_NETS_DB ?= $(FLOW_RESULTS)/3_place.odb
+INPUT_NETS_CASE = tests/cases/input_buffer_far.tcl
+
+check-input-nets: $(FLOW_STAMPS)/check.done
+	$(ORFS) run RUN_SCRIPT=scripts/check_input_nets.tcl RUN_LOG_NAME_STEM=3_input_nets \
+	  PDW_INPUT_NETS_DB=$(abspath $(INPUT_NETS_DB))
+
+# A buffer moved away from its pin must make the check fail.
+check-input-nets-fault: $(FLOW_STAMPS)/check.done
+	if $(ORFS) run RUN_SCRIPT=scripts/check_input_nets.tcl RUN_LOG_NAME_STEM=3_input_nets_fault \
+	  PDW_INPUT_NETS_DB=$(abspath $(INPUT_NETS_DB)) PDW_INPUT_NETS_PATCH=$(INPUT_NETS_CASE); then \
+	  echo "$(INPUT_NETS_CASE) passed the input net check"; exit 1; fi
+	grep -q FLW-1472 $(FLOW_LOGS)/3_input_nets_fault.log
+	@echo "The far input buffer was found."
+
 # Global routing of the placed design, as a first look at congestion.
 route-probe: $(FLOW_STAMPS)/check.done
 	$(ORFS) run RUN_SCRIPT=scripts/route_probe.tcl RUN_LOG_NAME_STEM=3_route_probe
@@ -105,14 +123,14 @@ ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pdw/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 
-CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/timing_table.tcl
+CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/global_route.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
 ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
   flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
-.PHONY: cts global-route route eco finish clock-report worst-paths
+.PHONY: cts global-route route eco finish clock-report clock-report-grt worst-paths
 cts: $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
@@ -223,7 +241,24 @@ clock-report: $(FLOW_STAMPS)/final_extract.done
 	  done; \
 	done
 	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' \
-	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_$(corner)_$(mode).txt)) > clock_report.txt
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_$(corner)_$(mode).txt)) > clock_report.txt \
+	  && awk 'FNR > 1 || NR == 1' \
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_branches_$(corner)_$(mode).txt)) > clock_branches.txt
+
+# The same tables on the global route, with its parasitics (calibrated layer
+# and via values), for the tree as the detailed route receives it.
+clock-report-grt: $(FLOW_STAMPS)/global_route.done
+	for corner in slow fast; do \
+	  for mode in func capture shift; do \
+	    $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=5_1_clock_report_$${corner}_$$mode \
+	      CORNERS=$$corner PDW_CLOCK_MODE=$$mode PDW_REPORT_STAGE=5_1_grt || exit 1; \
+	  done; \
+	done
+	cd $(FLOW_REPORTS) && awk 'FNR > 1 || NR == 1' \
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_report_5_1_grt_$(corner)_$(mode).txt)) \
+	  > clock_report_5_1_grt.txt && awk 'FNR > 1 || NR == 1' \
+	  $(foreach corner,slow fast,$(foreach mode,func capture shift,clock_branches_5_1_grt_$(corner)_$(mode).txt)) \
+	  > clock_branches_5_1_grt.txt
 
 # The ten worst setup and hold endpoints of each mode at the slow and fast corners
 worst-paths: $(FLOW_STAMPS)/final_extract.done

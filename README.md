@@ -122,9 +122,12 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
 - clk_pri skew is 0.605 ns at the slow corner, 5 ps over the target, and
   setup passes by 0.019 ns. The limiting setup paths are the queue head
-  register's broadcast into the track slices and `u_select`, which is not yet
-  rebuilt at placement or duplicated (runs record, route on the locked
-  outline).
+  register's broadcast into the track slices and `u_select` (runs record,
+  route on the locked outline). The flow now rebuilds that broadcast as a tree
+  at placement and puts each input buffer beside its pin. With both, global
+  route reads clk_pri at -0.091 ns against -0.560 ns, and every input net is
+  33.6 um at most, but no detailed route, views or sign-off have been made
+  with them yet (runs record, head broadcast tree and input buffers).
 - Global routing read clk_pri setup at -0.560 ns and the first extraction of
   the detailed route at -2.037 ns. Two nets from drivers in the gap west of
   the history SRAMs are sent about 1 mm round by the global route itself and
@@ -189,6 +192,7 @@ while a route ran beside it, within the 20-minute aim (17 minutes on
 | `make pin-order`, `make model-check`, `make views-update` | the pin table held to the specification's order; each model in a wrapper against the flat design's port slacks; the text views copied into `views/`; the first two with a `-fault` target that must fail |
 | `make release-record` | SHA-256 and size of the GDS, netlist and SPEF files in `build/views` |
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
+| `make check-input-nets`, `make check-input-nets-fault` | every input port's net, from the pin to its buffer, within 40 um on the placed database (`INPUT_NETS_DB` names a later one), and a buffer moved 300 um away that must fail it |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
 | `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` and `make pulse-sim-gates-fault` that must fail |
