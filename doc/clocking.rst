@@ -314,6 +314,18 @@ reads 2.686 ns of insertion and 0.583 ns of skew at the slow corner, within
 the 2.7 and 0.6 ns targets, and its SRAM clock pins 2.293 to 2.609 ns, within
 the registers' range.
 
+On the run of commit ``f8cf2a1`` (runs record, clock tree at its cause) the
+tree stage itself balances the tree. Clock wires into an SRAM channel run
+through a mouth 60 um west of it, each clock gate group's feed starts at a
+buffer of its own beside the mux, and the stage routes the design globally
+on trial, reads every sink with the calibrated parasitics and puts a buffer
+in front of each leaf whose earliest sink lies more than 0.45 ns before the
+domain's latest (114 buffers). The global route stage then reads clk_pri at
+2.596 ns of insertion and 0.285 ns of skew, and the final route 2.546 ns and
+0.308 ns at the slow corner; the late clock leaf section after routing fed
+no leaf in any round. The latest clk_pri sinks are the history snapshot
+registers behind their clock gate at the far end of the history channel.
+
 Crossing bounds
 ---------------
 

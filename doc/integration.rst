@@ -8,7 +8,7 @@ column on its east edge. It runs on four clocks (``clk_env``, ``clk_pri``,
 1,543.68 um wide and 2,309.58 um tall, with a core of 1,523.52 x 2,286.90 um
 set in from the die by 10.08 um on the west and east sides and 11.34 um on
 the south and north sides. The floorplan script keeps this outline fixed, and
-the routed run of commit ``b096942`` has it.
+the routed runs of commits ``b096942`` and ``f8cf2a1`` have it.
 
 Port behaviour and registers are in the interface specification, and the
 block's function is in the block specification.
@@ -161,7 +161,7 @@ pin of the clock that the mode passes. The figures come from
 one corner per session and without the OCV derate. The targets are 2.7 ns of
 insertion and 0.6 ns of skew within each domain, SRAM clock pins included.
 
-.. list-table:: Insertion delay and skew per domain, mode and corner, on the route of commit ``b096942`` (runs record, route on the locked outline)
+.. list-table:: Insertion delay and skew per domain, mode and corner, on the route of commit ``f8cf2a1`` (runs record, clock tree at its cause)
    :header-rows: 1
 
    * - Domain
@@ -177,168 +177,168 @@ insertion and 0.6 ns of skew within each domain, SRAM clock pins included.
      - func
      - ``clk_env``
      - slow
-     - 1.795
-     - 1.929
-     - 2.197
-     - 0.402
+     - 1.782
+     - 1.947
+     - 2.220
+     - 0.437
      - met
    * - clk_env
      - func
      - ``clk_env``
      - fast
-     - 0.778
-     - 0.860
-     - 1.028
-     - 0.250
+     - 0.771
+     - 0.868
+     - 1.041
+     - 0.270
      - met
    * - clk_env
      - capture
      - ``clk_env``
      - slow
-     - 1.795
-     - 1.929
-     - 2.197
-     - 0.402
+     - 1.782
+     - 1.947
+     - 2.220
+     - 0.437
      - met
    * - clk_env
      - capture
      - ``clk_env``
      - fast
-     - 0.778
-     - 0.860
-     - 1.028
-     - 0.250
+     - 0.771
+     - 0.868
+     - 1.041
+     - 0.270
      - met
    * - clk_env
      - shift
      - ``tck``
      - slow
-     - 1.681
-     - 1.815
-     - 2.083
-     - 0.402
+     - 1.649
+     - 1.813
+     - 2.086
+     - 0.437
      - met
    * - clk_env
      - shift
      - ``tck``
      - fast
-     - 0.732
-     - 0.814
-     - 0.982
-     - 0.250
+     - 0.715
+     - 0.812
+     - 0.985
+     - 0.270
      - met
    * - clk_pri
      - func
      - ``clk_pri``
      - slow
-     - 1.934
-     - 2.284
-     - 2.538
-     - 0.605
-     - skew over 0.6 ns
+     - 2.238
+     - 2.384
+     - 2.546
+     - 0.308
+     - met
    * - clk_pri
      - func
      - ``clk_pri``
      - fast
-     - 0.861
-     - 1.011
-     - 1.178
-     - 0.317
+     - 0.978
+     - 1.059
+     - 1.159
+     - 0.182
      - met
    * - clk_pri
      - capture
      - ``clk_pri``
      - slow
-     - 1.934
-     - 2.284
-     - 2.538
-     - 0.605
-     - skew over 0.6 ns
+     - 2.238
+     - 2.384
+     - 2.546
+     - 0.308
+     - met
    * - clk_pri
      - capture
      - ``clk_pri``
      - fast
-     - 0.861
-     - 1.011
-     - 1.178
-     - 0.317
+     - 0.978
+     - 1.059
+     - 1.159
+     - 0.182
      - met
    * - clk_pri
      - shift
      - ``tck``
      - slow
-     - 1.814
-     - 2.165
-     - 2.419
-     - 0.605
-     - skew over 0.6 ns
+     - 2.143
+     - 2.289
+     - 2.451
+     - 0.308
+     - met
    * - clk_pri
      - shift
      - ``tck``
      - fast
-     - 0.805
-     - 0.954
-     - 1.121
-     - 0.317
+     - 0.936
+     - 1.017
+     - 1.117
+     - 0.182
      - met
    * - hclk
      - func
      - ``hclk``
      - slow
-     - 0.845
-     - 0.860
-     - 0.901
-     - 0.056
+     - 0.838
+     - 0.852
+     - 0.886
+     - 0.048
      - met
    * - hclk
      - func
      - ``hclk``
      - fast
-     - 0.372
-     - 0.387
+     - 0.370
+     - 0.386
      - 0.403
-     - 0.031
+     - 0.032
      - met
    * - hclk
      - capture
      - ``tck``
      - slow
-     - 1.222
-     - 1.236
-     - 1.277
-     - 0.056
+     - 1.216
+     - 1.230
+     - 1.264
+     - 0.048
      - met
    * - hclk
      - capture
      - ``tck``
      - fast
-     - 0.565
-     - 0.581
-     - 0.596
-     - 0.031
+     - 0.564
+     - 0.580
+     - 0.597
+     - 0.032
      - met
    * - hclk
      - shift
      - ``tck``
      - slow
-     - 1.222
-     - 1.236
-     - 1.277
-     - 0.056
+     - 1.216
+     - 1.230
+     - 1.264
+     - 0.048
      - met
    * - hclk
      - shift
      - ``tck``
      - fast
-     - 0.565
-     - 0.581
-     - 0.596
-     - 0.031
+     - 0.564
+     - 0.580
+     - 0.597
+     - 0.032
      - met
 
-Every domain meets 2.7 ns of insertion in every mode and corner, and
-clk_pri skew at the slow corner (0.605 ns) is the only clock miss (pending
-list). For the chip's clock balancing, the mean column is the latency from
+Every domain meets 2.7 ns of insertion and 0.6 ns of skew in every mode
+and corner; the largest figures are clk_pri's 2.546 ns of insertion and
+clk_env's 0.437 ns of skew, both at the slow corner. For the chip's clock balancing, the mean column is the latency from
 which the port budgets count.
 
 Resets
@@ -549,9 +549,15 @@ the chip's grid adds to it.
      - the same
      - 0.067% (0.80 mV), the worse rail
      - 
+   * - whole sign-off run on the GDS of ``f8cf2a1`` (runs record, clock
+       tree at its cause)
+     - the same
+     - 0.071% (0.86 mV), the worse rail
+     - 
 
 Sign-off gave a power of 67.3 mW in the run of ``b096942``, of which 32.1 mW
-is in the clock network.
+is in the clock network, and 67.8 mW, 32.6 mW in the clock network, in the
+run of ``f8cf2a1``.
 
 What the block asks of the chip
 -------------------------------
@@ -750,14 +756,13 @@ Checks on the views
 Known weaknesses
 ----------------
 
-* clk_pri skew is 0.605 ns at the slow corner in every mode on the route of
-  ``b096942``, against 0.6 ns (pending list). Setup passes by 0.019 ns, on
-  the queue head register's broadcast into the track slices.
-* The timing models miss the flat port slacks by up to 37.6 ps at the slow
-  and typical corners on ``hwdata[18]``, ``hwdata[19]`` and ``hwdata[25]``,
-  where the port drive sees a lumped 0.2 pF. A chip timed with the models
-  sees hold at those pins up to 36.5 ps better than it is, so we ask the
-  chip to keep that much extra hold margin on them.
+* On the route of ``f8cf2a1`` setup passes sign-off by 0.0055 ns, on the
+  queue head register's broadcast into ``u_select``, and hold by 0.0074 ns
+  in shift at ``scan_in[5]`` (+0.031 ns in func and capture). The chip's own
+  changes near the block's ports should keep that hold margin.
+* The timing models hold each pin as one lumped capacitance; they agree with
+  the flat design within 5.3 ps on the route of ``f8cf2a1``, in every mode
+  and corner.
 * Queue head to trigger is 20, 29 and 32 ``clk_pri`` cycles against 8 when
   a queue backlog leaves seven tracks owing two, three and four deadlines
   (pending list). This is shown only with ``clk_pri`` stopped, and in
@@ -766,7 +771,7 @@ Known weaknesses
   pre-trigger depth should allow for the longer latency.
 * The kit's extra DRC decks are left out of sign-off, because the latch-up
   deck had not ended in two hours. On the GDS of ``e053691`` the other five
-  extra decks found no error. They were not run on the GDS of ``b096942``.
+  extra decks found no error. They were not run on the GDS of ``f8cf2a1``.
 * The literal reading of ``hrdata`` after ``hclk`` register writes stays in
   the bench as a listed miss (verification notes, hrdata after hclk writes).
 * Mutants 96 and 99 of the control draw survive, and neither changes

@@ -1,10 +1,15 @@
 Hand-off views
 ==============
 
-The views in ``views/`` were built by ``make -j4 views`` from the routed
-run of commit ``b096942`` (``6_final.odb`` and its extraction per corner,
-``6_final_rcx_CORNER.spef``), read from that run's results folder with
-``VIEWS_RESULTS``. The scripts were first tried on the same run's global
+The views in ``views/`` are those of the route of commit ``f8cf2a1`` (runs
+record, clock tree at its cause), built by ``make -j4 views`` in that run's
+build folder at commit ``f008b30``, whose flow inputs are those of
+``f8cf2a1`` (it adds only the clock report by branch), so their headers name
+``f008b30``. ``make model-check`` passes on them in every mode and corner,
+within 5.3 ps. The text below is about the first views, built from the
+routed run of commit ``b096942`` (``6_final.odb`` and its extraction per
+corner, ``6_final_rcx_CORNER.spef``), read from that run's results folder
+with ``VIEWS_RESULTS``. The scripts were first tried on the same run's global
 route (``5_1_grt.odb`` with parasitics estimated from the global routes),
 which is where most of the causes below were found.
 

@@ -254,3 +254,21 @@ router's total at the end of its rounds.
      - 0
      - not routed
      - 57.5% placed; input nets 33.6 um at most
+   * - head broadcast tree and input buffers, routed (head-tree-pin-buffers)
+     - ``1c15980``
+     - GDS; the whole sign-off run, ``SIGNOFF FAIL`` (``rebuilt`` and ``record``, stale views and figures)
+     - +0.015 / -0.091 at global route; -0.870 at the first extraction; +0.0060 at sign-off
+     -
+     - +0.031 ns at sign-off
+     - 0
+     - 0 (detailed route, antenna rounds, four repair rounds)
+     - clk_pri insertion 2.666 ns, skew 0.706 ns
+   * - clock tree at its cause (clock-tree-cause)
+     - ``f8cf2a1``
+     - GDS; the whole sign-off run, ``SIGNOFF PASS``; a second run from an empty build folder gave the same database
+     - +0.014 / -0.008 at global route; +0.607 / -0.142 at the first extraction; +0.0055 at sign-off
+     - -0.588 at the first extraction
+     - met at every corner in every mode, +0.0074 ns
+     - 0
+     - 0 (detailed route, antenna rounds, four repair rounds)
+     - die 3.565 mm2, 60.9% placed; clk_pri insertion 2.546 ns, skew 0.308 ns

@@ -15,7 +15,7 @@ closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Routed layout](runs/layout.png)
 
-*Routed and repaired database of the run of commit `b096942` (`make finish`,
+*Routed and repaired database of the run of commit `f8cf2a1` (`make finish`,
 then `make picture`), with fill cells, the Metal1 rails and the straps hidden:
 eight SRAMs in facing pairs on the east edge, three pairs from the south and
 the history pair against the north edge, with the read registers in the
@@ -23,34 +23,41 @@ channels and the logic field on the west and between the pairs.*
 
 ## Status
 
-Release 1.0, from the route of commit `b096942`. The whole `signoff run` on
-its GDS ends **`SIGNOFF PASS`** with 29 checks passed (`runs/signoff.csv`,
-runs record, route on the locked outline). Two own targets, which `signoff`
-does not check, stay open in `signoff/pending`: clk_pri skew is 0.605 ns
-against 0.6 ns at the slow corner, and the queue head to trigger bound is
-missed at 20, 29 and 32 clk_pri cycles when a queue backlog leaves seven
-tracks owing two, three and four deadlines. The release run, `make release`
-from a clean clone of commit `1e507f3` into an empty build folder (runs
-record, release), rebuilds the same route byte for byte and ends `SIGNOFF
-PASS` under the release bars, with 31 checks passed, `rebuilt` comparing the
-committed views with those just built and `record` holding the figures within
-2%. The own model check of the timing models stays open: it misses at the
-slow and typical corners on three `hwdata` pins by up to 37.6 ps, and is
-listed in `signoff/pending`.
+The current route is that of commit `f8cf2a1` (runs record, clock tree at
+its cause). The whole `signoff run` on its GDS ends **`SIGNOFF PASS`** with
+30 checks passed, `rebuilt` comparing the committed views with those built
+from this route (14 of 14); run with `--record`, it wrote its figures to
+`runs/signoff.csv`, so `record` compared nothing in that run (not
+applicable). A second run of the same commit in a clean clone, from an empty
+build folder at the pinned thread counts, gave the same final database,
+DEF and netlist byte for byte, and a GDS that differs only in its date
+records. Release 1.0 is the route of `b096942`: `make release` from a clean
+clone of commit `1e507f3` into an empty build folder rebuilt that route byte
+for byte and ended `SIGNOFF PASS` under the release bars, 31 checks passed
+(runs record, release). The release run has not been made on the route of
+`f8cf2a1`. One own target, which `signoff` does not check, stays open in
+`signoff/pending`: the queue head to trigger bound is missed at 20, 29 and
+32 clk_pri cycles when a queue backlog leaves seven tracks owing two, three
+and four deadlines. The own model check of the timing models passes in
+every mode and corner, within 5.3 ps of the flat design's port slacks
+against the 25 ps tolerance.
 
 The design is placed on the locked outline, routed to GDS and repaired after
 routing in four rounds on parasitics extracted as sign-off extracts them
 (`make eco`). The global route ends with no overflow and the detailed route
-and antenna rounds with no violation. The rounds took setup from -2.037 ns at
-23 endpoints to +0.019 ns, fed no clock leaf again and buffered no clock pin.
-The sign-off run reads setup +0.019 ns and hold +0.036 ns in every mode and
-corner, with `electrical`, DRC (the kit's extra decks left out, below), LVS,
-routing, antenna, IR, clocks, the bench, coverage, mutants, goals and the
-logic checks passing. Every clock meets 2.7 ns of insertion in every mode and
-corner (clk_pri 2.538 ns, slow). The kit's extra DRC decks are left out of
-sign-off, as the release bars leave them out over 10,000 cells, because the
-latch-up deck had not ended in two hours; on the GDS of `e053691` the other
-five extra decks found no error; they were not run on this GDS.
+and antenna rounds with no violation. Global route read clk_pri setup at
+-0.008 ns and the first extraction of the detailed route -0.142 ns at 8
+endpoints; the rounds took it to +0.006 ns, fed no clock leaf again and
+buffered no clock pin. The sign-off run reads setup +0.0055 ns (func and
+capture, slow) and hold +0.0074 ns (shift, fast, at `scan_in[5]`), with
+`electrical`, DRC (the kit's extra decks left out, below), LVS, routing,
+antenna, IR, clocks, the bench, coverage, mutants, goals and the logic
+checks passing. Every clock meets 2.7 ns of insertion and 0.6 ns of skew in
+every mode and corner (clk_pri 2.546 ns and 0.308 ns, slow). The kit's extra
+DRC decks are left out of sign-off, as the release bars leave them out over
+10,000 cells, because the latch-up deck had not ended in two hours; on the
+GDS of `e053691` the other five extra decks found no error; they were not
+run on this GDS.
 
 The RTL last changed at commit `d31902c` (merged at `a9048c8`), where the
 width limit rule was added for the latency report (specification, Limits and
@@ -70,36 +77,36 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.019 ns (func and capture); shift +4.893 ns | whole `signoff run`, `b096942` | met |
-| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.036 ns at worst (func and capture, fast); shift +0.038 ns | whole `signoff run`, `b096942` | met |
-| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `b096942` | met |
-| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `b096942` | met |
-| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `b096942` | met |
-| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items; the Gray write pointer bounded by the shorter period (clocking notes) | whole `signoff run`, `b096942` | met |
+| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.0055 ns (func and capture, `u_queue.head_data[8]` to `u_select.select_phase`); shift +4.702 ns | whole `signoff run`, `f8cf2a1` | met |
+| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.031 ns at worst in func and capture (fast); shift +0.0074 ns (fast, `scan_in[5]`) | whole `signoff run`, `f8cf2a1` | met |
+| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `f8cf2a1` | met |
+| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `f8cf2a1` | met |
+| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `f8cf2a1` | met |
+| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items; the Gray write pointer bounded by the shorter period (clocking notes) | whole `signoff run`, `f8cf2a1` | met |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
 | Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL) | floorplan log, `b096942` | met within the floorplan check's 50 to 58% |
-| Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `b096942` | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `b096942` | met |
-| Global routing | no overflow | none | global route, `b096942` | met |
-| Antennas | no violation | `antenna` passes | whole `signoff run`, `b096942` | met |
-| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 20 of 20, `rtl` 6 of 6 | whole `signoff run`, `b096942` | met |
-| Skew within each domain | 0.6 ns | clk_env 0.402, clk_pri 0.605, hclk 0.056 ns (slow); 0.250, 0.317, 0.031 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `b096942` | clk_pri missed by 0.005 ns at the slow corner (`signoff/pending`) |
-| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.197, clk_pri 2.538, hclk 0.901 ns (func, slow); clk_pri 2.419 ns from `tck` in shift, hclk 1.277 ns from `tck` in capture | same | met in every domain, mode and corner |
-| Static IR drop per rail | 3% | 0.067% (0.80 mV), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `b096942` | met |
-| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `b096942` | met, extra decks not run |
-| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `b096942` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 4 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register outside the clock gates, no tck edge (runs record, timed controller pulses) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `b096942` | met; the 1,192 gated clk_pri registers count in two more timed patterns with their gates forced open (`10ef5da`, 2 pulses each, latency up to 2.536 ns slow) |
-| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `b096942` | met |
+| Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `f8cf2a1` | met |
+| Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim (runs record, clock tree at its cause) |
+| Antennas | no violation | `antenna` passes | whole `signoff run`, `f8cf2a1` | met |
+| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 20 of 20, `rtl` 6 of 6 | whole `signoff run`, `f8cf2a1` | met |
+| Skew within each domain | 0.6 ns | clk_env 0.437, clk_pri 0.308, hclk 0.048 ns (slow); 0.270, 0.182, 0.032 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `f8cf2a1` | met in every domain, mode and corner |
+| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.220, clk_pri 2.546, hclk 0.886 ns (func, slow); clk_pri 2.451 ns from `tck` in shift, hclk 1.264 ns from `tck` in capture | same | met in every domain, mode and corner |
+| Static IR drop per rail | 3% | 0.071% (0.86 mV), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `f8cf2a1` | met |
+| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `f8cf2a1` | met, extra decks not run |
+| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `f8cf2a1` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 6 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, the 1,192 gated clk_pri registers with their gates forced open in the last two, no tck edge (clk_pri latency 2.238 to 2.547 ns, slow) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `f8cf2a1` | met |
+| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `f8cf2a1` | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `b096942` | met |
+| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `f8cf2a1` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `b096942`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
-| Bench | every run passes | 16 of 16 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `b096942` | met; one listed miss |
-| Coverage | 90% of lines and branches | 100% of lines and branches | whole `signoff run`, `b096942` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `b096942` | met |
-| Cells | the specification's limit 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `b096942` | within the limit, 2.0 times the estimate |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes at the fast corner and misses by up to 37.6 ps at the slow and typical corners on three `hwdata` pins (runs record, hand-off views) | run of `b096942` | built; model check open |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
+| Bench | every run passes | 16 of 16 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `f8cf2a1` | met; one listed miss |
+| Coverage | 90% of lines and branches | 100% of lines and branches | whole `signoff run`, `f8cf2a1` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `f8cf2a1` | met |
+| Cells | the specification's limit 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1` | within the limit, 2.0 times the estimate |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
 
 ## Known weaknesses
 
@@ -120,31 +127,36 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
-- clk_pri skew is 0.605 ns at the slow corner, 5 ps over the target, and
-  setup passes by 0.019 ns. The limiting setup paths are the queue head
-  register's broadcast into the track slices and `u_select` (runs record,
-  route on the locked outline). The flow now rebuilds that broadcast as a tree
-  at placement and puts each input buffer beside its pin. With both, global
-  route reads clk_pri at -0.091 ns against -0.560 ns, and every input net is
-  33.6 um at most, but no detailed route, views or sign-off have been made
-  with them yet (runs record, head broadcast tree and input buffers).
-- Global routing read clk_pri setup at -0.560 ns and the first extraction of
-  the detailed route at -2.037 ns. Two nets from drivers in the gap west of
-  the history SRAMs are sent about 1 mm round by the global route itself and
-  carry 0.29 and 0.35 pF routed; only the repair rounds after routing close
-  them.
-- The late clock leaf section of the repair acted in no round of the run of
-  `b096942`.
+- Setup passes sign-off by 0.0055 ns and hold by 0.0074 ns (shift, fast, at
+  `scan_in[5]`; +0.031 ns in func and capture). The limiting setup path still
+  runs from the queue head register to `u_select`, now over the broadcast
+  tree built at placement; the head register has not been duplicated.
+- Global route reads clk_env setup at +0.014 ns on the front end's time
+  counter, whose path the first extraction of the detailed route reads at
+  +0.607 ns, its data path 0.9 ns shorter; the cause was not found, so for
+  clk_env the global route estimate is outside the 0.15 ns aim (pessimistic).
+  For clk_pri it is within it (-0.008 against -0.142 ns).
+- The tree stage measures its own tree on a trial global route that reads
+  the snapshot gate's tree 0.23 ns later than the global route stage does
+  (2.804 against 2.574 ns at the slow corner), because one feed net near the
+  corner of history SRAM 0 takes a detour in the trial. Its balance takes
+  its floor from that figure and lifts the early leaves further than needed
+  (routed skew 0.308 ns). The snapshot branch stays the latest in every run
+  and depends on how that net is routed (runs record, clock tree at its
+  cause).
+- The late clock leaf section of the repair acted in no round of the runs of
+  `b096942` and `f8cf2a1`; it stays in the flow unused.
 - The timed pulse simulation forces the nine functional clock gates open to
   count their 1,192 registers, so the gates' enable latches are timed only
   with the enable high; the SRAMs run at zero delay, and Icarus makes no
   setup or hold check (runs record, timed controller pulses).
 - `make release` stops at the failing model check, so `make release-record`
   was run by hand in the release build (runs record, release).
-- The timing models hold each pin as one lumped capacitance. On the 0.2 pF
-  nets of `hwdata[18]`, `hwdata[19]` and `hwdata[25]` the port drive then
-  reads up to 37.6 ps slower than on the routed wire, so a chip timed with
-  the models sees hold there up to 36.5 ps better than it is.
+- The timing models hold each pin as one lumped capacitance. Since every
+  input's buffer stands beside its pin, the models agree with the flat design
+  within 5.3 ps on the route of `f8cf2a1`; on the route of `b096942` they
+  missed by up to 37.6 ps on `hwdata[18]`, `hwdata[19]` and `hwdata[25]`,
+  whose buffers stood up to 1,078 um from the pin.
 
 ## Layout of the repository
 
