@@ -188,7 +188,17 @@ ns on the time counter's carry chain in the front end's registers and the
 first extraction +0.607 ns. On the final route the same path reads +0.923
 ns, its launch and capture clocks 0.12 and 0.11 ns earlier than at global
 route and its data path, 26 small gates, 0.9 ns shorter (5.70 against
-6.60 ns) already before any repair round; the cause was not found in this run.
+6.60 ns); the first extraction, before any repair round, already read it
++0.607 ns. The path was then read net by net on both
+(``report_checks -to`` its endpoint, with the calibrated values at global
+route and sign-off's extraction on the final route, a probe outside the
+repository): its 25 nets with a load read 0.377 pF together at global route
+against 0.311 pF routed (21% more; 0 to 67% a net, 0.043 against 0.030 pF on
+the second), and every stage 5 to 30% slower. All are short nets of one to
+four loads. The likely reason, not checked in this run, is that a global
+route is measured between routing cells rather than between pins, which
+weighs most on short nets. The calibration fits layer values on routed wire
+only, so this stays open.
 
 The calibration itself (``flow/rc.tcl``) is that of the route of ``cfa8d02``
 and was not fitted again.

@@ -87,7 +87,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL) | floorplan log, `b096942` | met within the floorplan check's 50 to 58% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `f8cf2a1` | met |
-| Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim (runs record, clock tree at its cause) |
+| Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim, from the global route's capacitance on short nets (runs record, clock tree at its cause) |
 | Antennas | no violation | `antenna` passes | whole `signoff run`, `f8cf2a1` | met |
 | Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 20 of 20, `rtl` 6 of 6 | whole `signoff run`, `f8cf2a1` | met |
 | Skew within each domain | 0.6 ns | clk_env 0.437, clk_pri 0.308, hclk 0.048 ns (slow); 0.270, 0.182, 0.032 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `f8cf2a1` | met in every domain, mode and corner |
@@ -133,8 +133,10 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   tree built at placement; the head register has not been duplicated.
 - Global route reads clk_env setup at +0.014 ns on the front end's time
   counter, whose path the first extraction of the detailed route reads at
-  +0.607 ns, its data path 0.9 ns shorter; the cause was not found, so for
-  clk_env the global route estimate is outside the 0.15 ns aim (pessimistic).
+  +0.607 ns, its data path 0.9 ns shorter: its 25 short nets read 21% more
+  capacitance on their global routes than on the routed wire, and the
+  calibration fits routed wire only. For clk_env the global route estimate
+  is outside the 0.15 ns aim (pessimistic).
   For clk_pri it is within it (-0.008 against -0.142 ns).
 - The tree stage measures its own tree on a trial global route that reads
   the snapshot gate's tree 0.23 ns later than the global route stage does
