@@ -1,3 +1,58 @@
+Release 1.1
+===========
+
+Release 1.1 is the route of commit ``f8cf2a1`` (runs record, clock tree at
+its cause), with the hand-off views, the pulse simulation and the notes up to
+commit ``1ef99d9``. No flow stage input differs between the two commits.
+
+How the release run was made
+----------------------------
+
+* ``git clone`` of the repository at ``f8cf2a1`` into a new folder, with
+  ``build`` linked to a new, empty folder, and ``make finish`` at the pinned
+  thread counts (124 minutes). This is the rebuild from nothing of the clock
+  tree record, whose databases and netlist equal the recorded run's byte for
+  byte.
+* ``git checkout 1ef99d9`` in the same clone, which left the working tree
+  clean, and ``make release`` there (43 minutes). Every flow stage's input
+  hash was unchanged, so ``make`` kept the routed database and went on with
+  the final extraction, the clock report, the views, the own checks on the
+  final netlist, the timed pulse check, ``signoff run signoff/pdw.toml
+  --release``, the model check and ``release-record``. The model headers
+  name ``1ef99d9``.
+* The machine was shared with a second flow run during the release run.
+
+The tool's closing lines::
+
+   PASS  rebuilt      14 of 14 items passed, 1 s
+   PASS  slack        63 of 63 items passed, 408 s
+   PASS  mutants      2 of 2 items passed, 768 s
+   PASS  drc          3 of 3 items passed, 892 s
+   PASS  lvs          13 of 13 items passed, 899 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pdw: 31 passed; not applicable: frozen, levels, faults
+
+Own checks in the same run: ``SCAN SHIFT PASS: 8 chains, 1494 shift
+clocks``, ``OCC PULSES PASS: 8 patterns, two functional pulses each, no tck
+edge in capture``, ``XCHECK PASS`` on the RTL and the netlist, and ``PULSE
+SIM PASS: slow fast``. The model check passed in every mode and corner, the
+largest deviation 5.3 ps (func slow, hold, ``hrdata[8]``) against the 25 ps
+tolerance.
+
+Checksums from ``make release-record`` (SHA-256, bytes)::
+
+   fdb3bfb0e4cf2a1443e20ac4c297b3aca90af42abe2697825e2ba48e0572fdbc     115273176  pdw.gds
+   bc5a60e93337dee09cdf6e7b6be7033a75009bc774126e345d255aef36d0c9b7      10974346  pdw.v
+   6962e5bf3c17581d945c6e8b0bf9bd233fad0c01e62ee6645d0934d83877db02      94709324  pdw_slow.spef
+   8a2d0e96bc210288217d06a45514ece900c44ed621f7bc7fdf6383a3d8d2bc93      94709321  pdw_typ.spef
+   820ed2aa1f49b55da88be841521a1b5533c122c2b96f2bba5bc7ba234c0a5bae      94709324  pdw_fast.spef
+
+The GDS holds the date of its writing, so its checksum belongs to this build
+alone.
+
 Release 1.0
 ===========
 

@@ -272,3 +272,12 @@ router's total at the end of its rounds.
      - 0
      - 0 (detailed route, antenna rounds, four repair rounds)
      - die 3.565 mm2, 60.9% placed; clk_pri insertion 2.546 ns, skew 0.308 ns
+   * - release 1.1 (release)
+     - route of ``f8cf2a1``, rebuilt from a clean clone into an empty build folder, released at ``1ef99d9``
+     - ``make finish``, then ``make release``; ``signoff run --release``, ``SIGNOFF PASS``
+     - the same as the clock tree at its cause, byte for byte
+     - the same
+     - the same
+     - 0
+     - 0
+     - the same; 31 checks passed, ``rebuilt`` 14 of 14

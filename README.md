@@ -31,11 +31,11 @@ from this route (14 of 14); run with `--record`, it wrote its figures to
 applicable). A second run of the same commit in a clean clone, from an empty
 build folder at the pinned thread counts, gave the same final database,
 DEF and netlist byte for byte, and a GDS that differs only in its date
-records. Release 1.0 is the route of `b096942`: `make release` from a clean
-clone of commit `1e507f3` into an empty build folder rebuilt that route byte
-for byte and ended `SIGNOFF PASS` under the release bars, 31 checks passed
-(runs record, release). The release run has not been made on the route of
-`f8cf2a1`. One own target, which `signoff` does not check, stays open in
+records. Release 1.1 is the route of `f8cf2a1`: in that clean clone,
+`make release` at commit `1ef99d9` (same flow inputs) kept the rebuilt
+database and ended `SIGNOFF PASS` under the release bars, 31 checks passed,
+with the own checks and the model check passing (runs record, release).
+Release 1.0 was the route of `b096942`. One own target, which `signoff` does not check, stays open in
 `signoff/pending`: the queue head to trigger bound is missed at 20, 29 and
 32 clk_pri cycles when a queue backlog leaves seven tracks owing two, three
 and four deadlines. The own model check of the timing models passes in
