@@ -152,8 +152,9 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   count their 1,192 registers, so the gates' enable latches are timed only
   with the enable high; the SRAMs run at zero delay, and Icarus makes no
   setup or hold check (runs record, timed controller pulses).
-- `make release` stops at the failing model check, so `make release-record`
-  was run by hand in the release build (runs record, release).
+- For release 1.0 `make release` stopped at the failing model check, so
+  `make release-record` was run by hand in that build. Release 1.1 ran
+  through (runs record, release).
 - The timing models hold each pin as one lumped capacitance. Since every
   input's buffer stands beside its pin, the models agree with the flat design
   within 5.3 ps on the route of `f8cf2a1`; on the route of `b096942` they
