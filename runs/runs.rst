@@ -281,3 +281,12 @@ router's total at the end of its rounds.
      - 0
      - 0
      - the same; 31 checks passed, ``rebuilt`` 14 of 14
+   * - matcher catch-up (catch-up-route)
+     - ``a0188cd``, kept apart from the released design
+     - tree stage; global route stopped with overflow, no detailed route
+     - +0.35 / -1.22 at placement; clk_pri -0.190 after the tree stage's repair, -0.875 on its trial route
+     - -10.8 at placement
+     - met after the tree
+     - 770 routing cells after 20 extra iterations, not removed
+     - not routed
+     - 71,825 cells after synthesis; the fixed core starts at 57.1%

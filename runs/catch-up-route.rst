@@ -1,0 +1,107 @@
+Matcher catch-up at placement, tree and global route
+=====================================================
+
+The catch-up matcher (interval store of three intervals per locked track,
+one advance a cycle) meets the 8-cycle bound in the bench's window-end and
+catch-up runs, where the released matcher gives 20, 29 and 32 cycles. Its
+RTL is kept apart from the released design, in commits ``565de26`` to
+``a0188cd``. This record takes it through the flow as far as global route,
+from empty build folders at the thread counts of ``flow/flow.mk``. No
+detailed route was run. Figures are at the slow corner in func mode.
+
+Bus write in front of the stagger port
+--------------------------------------
+
+The first build was the RTL of ``bdaf7b6`` (commit ``565de26``). The tree
+stage's timing repair started at -2.688 ns with 853 failing endpoints and
+stood at -1.092 ns after a thousand moves, when the run was stopped. A probe
+on its placed database (placement parasitics, ideal clocks, outside the
+repository) read::
+
+   u_matcher.u_stag_ram.g_256x32.u_macro/A_WEN      7.61    9.46   -1.85
+   u_matcher.u_registers.bus_read_data[6]/D         7.71    9.18   -1.47
+   u_matcher.g_track[0].u_track.read_bank/D                        -1.01
+
+Every one of these paths started at ``u_pri_target.bus_address``. A
+``TRK_CTRL`` write that changes a bank request or a length flushes the
+intervals read ahead, and the flush held back the track's refill request in
+the same cycle. The address decode thus ran through the flush, the refill
+priority and the port's bus grant into the SRAM's write enable and the bus
+read data, 45 gates.
+
+We took the flush off the request (``a8dba6d``). A read issued in the flush
+cycle is discarded with the store, as it was already when a write landed on
+a read in flight. The bench figures did not change. The same commit moves
+two declarations ahead of their use, because Icarus stopped on them and the
+four-state check failed to elaborate.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells after synthesis
+     - clk_pri WNS (ns)
+     - Failing endpoints
+     - clk_env WNS (ns)
+   * - ``f8cf2a1`` (released design, placed from ``eace71f``, same flow
+       inputs)
+     - 63,081
+     - -0.60
+     - 7
+     - +0.60
+   * - ``565de26`` (``bdaf7b6``)
+     - 71,759
+     - -1.85
+     - many (stopped)
+     - not read
+   * - ``a8dba6d`` without the declaration move
+     - not kept
+     - -0.87
+     - 24
+     - +0.60
+   * - ``a0188cd``
+     - 71,825
+     - -1.22
+     - 36
+     - +0.35
+
+The last two rows differ only in the order of declarations, so placement
+noise here is about 0.35 ns. The worst paths of ``a0188cd`` run from the
+queue's ``head_valid`` through the probe select into ``u_select`` and the
+window compares of track 0, behind seven ``sg13g2_buf_1`` and ``buf_2``
+cells in series that placement repair put on the select. The fixed core
+starts at 57.1% (FLW 903), against 53% for the rule that sized it.
+
+Tree and global route
+---------------------
+
+On ``a0188cd`` the tree stage's repair went from -2.075 ns (1,114 endpoints)
+to -0.190 ns (10 endpoints), with hold met. The stage's own table, on its
+trial global route, read clk_pri -0.875 ns at 76 endpoints and clk_env
++0.124 ns.
+
+Global route did not converge. It ran its 30 extra iterations to remove
+overflow four times over, and dropped the non-default rules of the clk_pri
+root and channel nets on the way. After 20 iterations of one round the
+congestion report held 770 overflowed routing cells, 503 of them with no
+capacity at all. They cluster at x 750 to 850 um, y 1,800 to 1,900 um, at
+the west mouth of the history channel, and at x 1,300 to 1,500 um,
+y 1,800 to 2,000 um. The nets named there are the snapshot bus
+(``u_matcher.snapshot[110]`` to ``[115]``) and repair buffers on it. The
+run was stopped without a global route database, so global route timing was
+not read.
+
+What this leaves
+----------------
+
+* The catch-up adds about 8,700 cells in the matcher, between the interval
+  and history SRAMs, where the snapshot bus leaves the history channel
+  westwards. The floorplan's history channel was sized for the released
+  design (floorplan notes, history channel).
+* The head paths need about 0.6 ns more than the released design had at
+  placement, which closed only after the repair after routing.
+* Before another route, the catch-up needs a smaller store or a floorplan
+  that gives the snapshot bus room. Neither was tried here.

@@ -123,7 +123,12 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   it became the head with two, three or four owed (listed misses, shown with
   clk_pri stopped; in operation it needs a backlog as long as an interval).
   Each track advances at most once every two cycles and the refills share one
-  stagger port, so no configuration rule or small change bounds it.
+  stagger port, so no configuration rule or small change bounds it. A
+  catch-up matcher that holds three intervals per locked track gives 6, 7
+  and 8 cycles in these runs on the bench (commit `a0188cd`, kept apart from
+  the released design), but it placed at clk_pri -1.22 ns and its global
+  route did not converge on the locked outline (runs record, matcher
+  catch-up).
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
