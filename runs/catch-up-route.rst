@@ -94,6 +94,33 @@ y 1,800 to 2,000 um. The nets named there are the snapshot bus
 run was stopped without a global route database, so global route timing was
 not read.
 
+The cells with no capacity lie over history SRAM 0. Nets between the
+history channel and repair buffers placed south of that SRAM (for example
+``net50239``, from a pin of history SRAM 1 to ``wire50243`` at x 1,407 um,
+y 1,792 um) were pushed across it once the channel's west mouth was full.
+The released RTL's placement has the same kind of buffers there (68 against
+58), so the mouth is the cause. A probe on both placed databases (cell area
+over box area, outside the repository) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box (um)
+     - ``f8cf2a1``
+     - ``a0188cd``
+   * - west of the history SRAMs, x 600 to 739, y 1,811 to 2,100
+     - 44.3%
+     - 55.4%
+   * - south-west of the mouth, x 600 to 749, y 1,650 to 1,811
+     - 50.0%
+     - 52.1%
+   * - below history SRAM 0's west end, x 749 to 900, y 1,700 to 1,801
+     - 48.8%
+     - 55.4%
+   * - below the rest of history SRAM 0, x 900 to 1,533, y 1,650 to 1,801
+     - 34.1%
+     - 44.3%
+
 What this leaves
 ----------------
 
@@ -103,5 +130,6 @@ What this leaves
   design (floorplan notes, history channel).
 * The head paths need about 0.6 ns more than the released design had at
   placement, which closed only after the repair after routing.
-* Before another route, the catch-up needs a smaller store or a floorplan
-  that gives the snapshot bus room. Neither was tried here.
+* Before another route, the catch-up needs a smaller store, or a partial
+  placement blockage in front of the history channel's west mouth that keeps
+  the density there near the released design's. Neither was tried here.
