@@ -5,7 +5,7 @@ The catch-up matcher (interval store of three intervals per locked track,
 one advance a cycle) meets the 8-cycle bound in the bench's window-end and
 catch-up runs, where the released matcher gives 20, 29 and 32 cycles. Its
 RTL is kept apart from the released design, in commits ``565de26`` to
-``a0188cd``. This record takes it through the flow as far as global route,
+``c9563c4``. This record takes it through the flow as far as global route,
 from empty build folders at the thread counts of ``flow/flow.mk``. No
 detailed route was run. Figures are at the slow corner in func mode.
 
@@ -121,6 +121,51 @@ over box area, outside the repository) reads:
      - 34.1%
      - 44.3%
 
+Channel mouth and the bus grant
+-------------------------------
+
+Two changes followed, each judged at placement with the same probe:
+
+* ``139e697``, floorplan: partial blockages
+  at 40% for global placement, 150 um west of the history pair and 150 um
+  below history SRAM 0's west end. The field there fell to 20 to 24%.
+  Global route then ended its first round of 30 extra iterations with a
+  total overflow of 48 (3 horizontal, 4 vertical at most in one cell),
+  where four rounds had not converged before. Its timing repair stood at
+  -1.121 ns at ``bus_read_data`` with 513 endpoints, and the run was stopped.
+* ``dadbdb9``: the bus sequence acts on an SRAM port grant a cycle later.
+  That path ran from a track's hit history through the refill priority and
+  the port's grant into ``bus_read_data``, 7.8 ns of the 8.33 ns period at
+  placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - clk_pri WNS at placement (ns)
+     - Failing endpoints
+     - TNS (ns)
+   * - ``a0188cd``
+     - -1.22
+     - 36
+     - -10.8
+   * - with the mouth blockages
+     - -0.83
+     - 193
+     - -38.0
+   * - ``dadbdb9`` (and the blockages)
+     - -1.60
+     - 460
+     - -183.9
+
+The last build's worst endpoints are the tracks' ``deadline`` (-1.60 ns,
+128 endpoints), ``read_bank`` and ``read_slot`` (-1.28 ns) and ``state``
+(-1.25 ns). The bus change cut one path, but the placement of the matcher
+moved by more than the paths it removed, so the three rows differ mostly by
+placement. The paths from the hit history through ``need_urgent`` and the
+refill choice into every track's read pointer, and the deadline update from
+the stagger read, stay the limit.
+
 What this leaves
 ----------------
 
@@ -130,6 +175,6 @@ What this leaves
   design (floorplan notes, history channel).
 * The head paths need about 0.6 ns more than the released design had at
   placement, which closed only after the repair after routing.
-* Before another route, the catch-up needs a smaller store, or a partial
-  placement blockage in front of the history channel's west mouth that keeps
-  the density there near the released design's. Neither was tried here.
+* The mouth blockages remove the overflow at global route, but the refill
+  priority and the deadline update need a pipeline stage, or a smaller
+  store, before the catch-up can close timing. Neither was tried here.

@@ -290,3 +290,12 @@ router's total at the end of its rounds.
      - 770 routing cells after 20 extra iterations, not removed
      - not routed
      - 71,825 cells after synthesis; the fixed core starts at 57.1%
+   * - catch-up, history channel mouth and bus grant (catch-up-route)
+     - ``139e697``, ``dadbdb9``, kept apart from the released design
+     - placement; global route of ``139e697`` stopped in its repair
+     - +0.27 / -0.83 (``139e697``), +0.24 / -1.60 (``dadbdb9``) at placement; clk_pri -1.121 in the global route's repair (``139e697``)
+     - -38.0 and -183.9 at placement
+     - met after the tree (``139e697``)
+     - 48 after the first 30 extra iterations (``139e697``)
+     - not routed
+     - partial blockages of 40% at the history channel's west mouth

@@ -127,8 +127,10 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   catch-up matcher that holds three intervals per locked track gives 6, 7
   and 8 cycles in these runs on the bench (commit `a0188cd`, kept apart from
   the released design), but it placed at clk_pri -1.22 ns and its global
-  route did not converge on the locked outline (runs record, matcher
-  catch-up).
+  route did not converge on the locked outline. With partial blockages at
+  the history channel's mouth the overflow fell to 48, and timing, limited
+  by the refill priority and the deadline update, stayed over 1 ns short
+  (runs record, matcher catch-up).
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
