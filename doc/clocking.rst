@@ -44,8 +44,8 @@ Both fast domains spread over most of the die. The clk_env registers run from
 the front end in the south-west to the queue channels on the east edge and
 the register block beside the AHB pins, and the clk_pri registers from the
 queue read side to the matcher and the history SRAMs. A tree for such a
-domain starts from the middle of its registers, so we place the controller
-there and carry the raw clock to it.
+domain starts from the middle of its registers, so the controller stands
+there and the raw clock is carried to it.
 
 * The clock pin drives a chain of ``sg13g2_buf_16`` repeaters, the first just
   inside the core beside the pin and the others at most 600 um apart on the

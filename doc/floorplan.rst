@@ -17,7 +17,7 @@ figures move with the netlist until the outline is frozen.
 Outline
 -------
 
-We size the core for a starting utilization of 53%, counting standard cells
+The core is sized for a starting utilization of 53%, counting standard cells
 and SRAMs over the core area. The cell area is taken from the synthesized
 netlist with the synthesis buffers left out, since the floorplan stage removes
 them, and with every register at the size of its scan twin.
@@ -207,7 +207,7 @@ Nothing is drawn on TopMetal2, which belongs to the chip.
   VDDARRAY! pins over the rest. The 20 um pitch of the SRAM straps crosses
   both in either orientation. VDDARRAY! joins VDD.
 
-We estimate the static drop from a power of 150 mW, twice the 77 mW that
+The static drop is estimated from a power of 150 mW, twice the 77 mW that
 placement gives at a uniform activity of 0.1 before the clock tree, so
 125 mA from 1.2 V. The block pins run along every TopMetal1 strap, so the
 drop is what lies below them. A Metal1 rail section between two straps

@@ -29,7 +29,7 @@ the same cycle. The address decode thus ran through the flush, the refill
 priority and the port's bus grant into the SRAM's write enable and the bus
 read data, 45 gates.
 
-We took the flush off the request (``a8dba6d``). A read issued in the flush
+The flush was taken off the request (``a8dba6d``). A read issued in the flush
 cycle is discarded with the store, as it was already when a write landed on
 a read in flight. The bench figures did not change. The same commit moves
 two declarations ahead of their use, because Icarus stopped on them and the

@@ -2,7 +2,7 @@ Clock tree insertion and skew
 =============================
 
 The plan asks for at most 2.7 ns of insertion from the block pin through the
-controller and at most 0.6 ns of skew within a domain. We read both with
+controller and at most 0.6 ns of skew within a domain. Both are read with
 ``scripts/clock_report.tcl`` on the database after the tree, at the slow
 corner with placement parasitics and without the OCV derate. The tree of the
 flow as committed (commit ``c69e3d4``, the same tree as ``90a58ac``) gives:

@@ -14,8 +14,8 @@ route (``5_1_grt.odb`` with parasitics estimated from the global routes),
 which is where most of the causes below were found.
 
 An earlier attempt at a model check found 874 of 878 port slacks more than
-20 ps off, about 70 ps in setup and 60 ps in hold, and no cause. We took the
-model and the flat design apart one difference at a time.
+20 ps off, about 70 ps in setup and 60 ps in hold, and no cause. The model
+and the flat design were then taken apart one difference at a time.
 
 Causes and fixes
 ----------------

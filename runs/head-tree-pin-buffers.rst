@@ -28,7 +28,7 @@ stage put two more in series. The reference tree stage reads::
    place32328/X (sg13g2_buf_1)       0.038 pF   0.285 ns
    _060381_/Y (sg13g2_o21ai_1)       0.041 pF   0.628 ns
 
-We now rebuild these nets after global placement (``flow/global_place.tcl``,
+These nets are now rebuilt after global placement (``flow/global_place.tcl``,
 FLW 1474). Every net in the head's fanout, three gates deep, with more than
 16 loads gets a buffer beside its driver and levels of at most eight buffers
 below it, each at the middle of its loads and sized for their pins and wire.

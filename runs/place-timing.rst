@@ -77,7 +77,7 @@ above, on slightly older RTL.
      - 57%
 
 Cell counts include the synthesis buffers, which the floorplan stage removes.
-We keep ``-noabc``. The remaining clk_pri paths are control fanout: the
+``-noabc`` stays. The remaining clk_pri paths are control fanout: the
 select-stage decision reaches every track's time and window registers through
 long buffer chains across the matcher.
 

@@ -64,7 +64,7 @@ Reading the Icarus sources and small cases gave these causes:
      - the kit's flops, muxes and complex gates
 
 An earlier attempt counted about 200 nets not found and about 1,230
-``vpi_scan NULL`` messages. We did not see the second message. The 221 wires
+``vpi_scan NULL`` messages. The second message did not appear. The 221 wires
 to output ports match the first count.
 
 The fix writes one SDF file per cell, annotated with the cell as its scope,
@@ -95,9 +95,9 @@ delay.
 
 At the fast corner there are 132,126 delay cells and 56,823 zero wires.
 OpenSTA reports 599 drivers without parasitics in each session. On
-``5_4_eco0.odb`` we listed them: 442 outputs of the tree builder's dummy load
+``5_4_eco0.odb`` they were listed: 442 outputs of the tree builder's dummy load
 cells, 129 unused SRAM outputs and 25 unread inputs, none of which drives
-a load, and the outputs of 3 placement buffers, which we did not look into.
+a load, and the outputs of 3 placement buffers, which were not looked into.
 
 On the placed database (``3_place.odb`` of the same run) the check fails, as
 it should. Without a clock tree the controller mux drives every register of
