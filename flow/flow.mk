@@ -284,3 +284,47 @@ calibrate-rc: $(FLOW_STAMPS)/final_extract.done
 	$(PYTHON_EXE) scripts/calibrate_rc.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final_rcx.spef \
 	  "$(CALIBRATION_RUN)" flow/rc.tcl
 	mv flow/rc.tcl.new flow/rc.tcl
+
+# GLOBAL ROUTE ESTIMATE AGAINST THE EXTRACTION
+# Net by net and endpoint by endpoint, on the global route of this build and
+# the first extraction of its detailed route (before any repair round, so that
+# both hold the same netlist): scripts/grt_rc_matrix.tcl takes the estimate's
+# lengths per layer, scripts/grt_correlation.py compares capacitance and fits
+# layer capacitance on those lengths (two proposals, which the flow does not
+# read), and scripts/grt_endpoint_slacks.tcl with scripts/grt_endpoint_compare.py
+# compare setup slack per endpoint for the flow's values and each proposal.
+GRT_CORRELATION = $(abspath $(FLOW_REPORTS))/grt_correlation
+.PHONY: grt-correlation grt-correlation-fault
+grt-correlation: $(FLOW_STAMPS)/eco.done
+	rm -rf $(GRT_CORRELATION) && mkdir -p $(GRT_CORRELATION)
+	$(ORFS) run RUN_SCRIPT=scripts/grt_rc_matrix.tcl RUN_LOG_NAME_STEM=5_1_grt_rc_matrix CORNERS=slow \
+	  PDW_MATRIX_DIR=$(GRT_CORRELATION)/matrix
+	$(PYTHON_EXE) scripts/grt_correlation.py $(GRT_CORRELATION)/matrix $(FLOW_RESULTS)/5_4_eco0_after.spef \
+	  flow/rc.tcl $(GRT_CORRELATION)/grt_correlation.txt
+	$(ORFS) run RUN_SCRIPT=scripts/grt_endpoint_slacks.tcl RUN_LOG_NAME_STEM=5_4_eco0_slacks \
+	  PDW_SLACK_DB=5_4_eco0.odb PDW_SLACK_SPEF=$(ECO_RESULTS)/5_4_eco0_after.spef PDW_SLACK_OUT=$(GRT_CORRELATION)/routed.txt
+	for fit in flow absolute load-relative; do \
+	  extra=$$(test $$fit = flow || echo $(GRT_CORRELATION)/grt_fit_$$fit.tcl); \
+	  $(ORFS) run RUN_SCRIPT=scripts/grt_endpoint_slacks.tcl RUN_LOG_NAME_STEM=5_1_grt_slacks_$$fit \
+	    PDW_SLACK_DB=5_1_grt.odb PDW_SLACK_SPEF= PDW_EXTRA_RC=$$extra PDW_SLACK_OUT=$(GRT_CORRELATION)/grt_$$fit.txt || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/grt_endpoint_compare.py $(GRT_CORRELATION)/routed.txt \
+	  $(foreach fit,flow absolute load-relative,$(fit)=$(GRT_CORRELATION)/grt_$(fit).txt) \
+	  > $(GRT_CORRELATION)/grt_endpoints.txt
+	cat $(GRT_CORRELATION)/grt_endpoints.txt
+
+# Both scripts refuse a damaged input: an estimate whose in-session list
+# lacks a net, and a slack list with an unreadable line.
+grt-correlation-fault:
+	test -d $(GRT_CORRELATION)/matrix
+	rm -rf $(GRT_CORRELATION)/fault && mkdir -p $(GRT_CORRELATION)/fault
+	cp -r $(GRT_CORRELATION)/matrix $(GRT_CORRELATION)/fault/matrix
+	sed -i 1d $(GRT_CORRELATION)/fault/matrix/in_session.txt
+	if $(PYTHON_EXE) scripts/grt_correlation.py $(GRT_CORRELATION)/fault/matrix $(FLOW_RESULTS)/5_4_eco0_after.spef \
+	  flow/rc.tcl $(GRT_CORRELATION)/fault/report.txt; then \
+	  echo "FAIL: grt_correlation.py accepted an in-session list without a net"; exit 1; fi
+	sed '5s/ [^ ]*$$/ unread/' $(GRT_CORRELATION)/grt_flow.txt > $(GRT_CORRELATION)/fault/grt_flow.txt
+	if $(PYTHON_EXE) scripts/grt_endpoint_compare.py $(GRT_CORRELATION)/routed.txt \
+	  flow=$(GRT_CORRELATION)/fault/grt_flow.txt; then \
+	  echo "FAIL: grt_endpoint_compare.py accepted an unreadable slack"; exit 1; fi
+	echo "grt-correlation-fault: both damaged inputs refused"
