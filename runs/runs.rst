@@ -299,3 +299,12 @@ router's total at the end of its rounds.
      - 48 after the first 30 extra iterations (``139e697``)
      - not routed
      - partial blockages of 40% at the history channel's west mouth
+   * - global route estimate (grt-estimate)
+     - rebuild of ``fdd3070`` (flow inputs of ``f8cf2a1``); trials ``3698864`` and ``f0c751a``, kept apart from the released design
+     - rebuild: four repair rounds; trials: first extraction of the detailed route
+     - rebuild +0.014 / -0.008 at global route, +0.607 / -0.142 at the first extraction; trial ``3698864`` +0.035 / -0.200 and +0.431 / -0.343; trial ``f0c751a`` +0.096 / -0.113 and +0.324 / -0.451
+     - rebuild -0.588 at the first extraction
+     -
+     - 0
+     - 0 after the detailed route in all three
+     - ``make grt-correlation``: short nets read up to 1.88 times their routed capacitance on the global route

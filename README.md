@@ -35,10 +35,12 @@ records. Release 1.1 is the route of `f8cf2a1`: in that clean clone,
 `make release` at commit `1ef99d9` (same flow inputs) kept the rebuilt
 database and ended `SIGNOFF PASS` under the release bars, 31 checks passed,
 with the own checks and the model check passing (runs record, release).
-Release 1.0 was the route of `b096942`. One own target, which `signoff` does not check, stays open in
-`signoff/pending`: the queue head to trigger bound is missed at 20, 29 and
-32 clk_pri cycles when a queue backlog leaves seven tracks owing two, three
-and four deadlines. The own model check of the timing models passes in
+Release 1.0 was the route of `b096942`. Two own targets, which `signoff` does not check, stay open in
+`signoff/pending`, each after three attempts: the queue head to trigger bound
+is missed at 20, 29 and 32 clk_pri cycles when a queue backlog leaves seven
+tracks owing two, three and four deadlines; and global route reads clk_env
+setup 0.593 ns pessimistic against the first extraction of the detailed
+route, outside the 0.15 ns aim (clk_pri is within it). The own model check of the timing models passes in
 every mode and corner, within 5.3 ps of the flat design's port slacks
 against the 25 ps tolerance.
 
@@ -87,7 +89,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL) | floorplan log, `b096942` | met within the floorplan check's 50 to 58% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `f8cf2a1` | met |
-| Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim, from the global route's capacitance on short nets (runs record, clock tree at its cause) |
+| Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim, from the global route's stubs on short nets; listed in `signoff/pending` after three attempts (runs record, global route estimate against the extraction; `make grt-correlation` on the rebuild at `fdd3070`) |
 | Antennas | no violation | `antenna` passes | whole `signoff run`, `f8cf2a1` | met |
 | Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 20 of 20, `rtl` 6 of 6 | whole `signoff run`, `f8cf2a1` | met |
 | Skew within each domain | 0.6 ns | clk_env 0.437, clk_pri 0.308, hclk 0.048 ns (slow); 0.270, 0.182, 0.032 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `f8cf2a1` | met in every domain, mode and corner |
@@ -138,13 +140,20 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   `scan_in[5]`; +0.031 ns in func and capture). The limiting setup path still
   runs from the queue head register to `u_select`, now over the broadcast
   tree built at placement; the head register has not been duplicated.
-- Global route reads clk_env setup at +0.014 ns on the front end's time
-  counter, whose path the first extraction of the detailed route reads at
-  +0.607 ns, its data path 0.9 ns shorter: its 25 short nets read 21% more
-  capacitance on their global routes than on the routed wire, and the
-  calibration fits routed wire only. For clk_env the global route estimate
-  is outside the 0.15 ns aim (pessimistic).
-  For clk_pri it is within it (-0.008 against -0.142 ns).
+- Global route reads clk_env setup at +0.014 ns where the first extraction
+  of the detailed route reads +0.607 ns, outside the 0.15 ns aim
+  (pessimistic); for clk_pri it is within it (-0.008 against -0.142 ns).
+  The estimate measures each net between gcell centres with a stub to each
+  pin, so the short nets of the clk_env paths read 32% more capacitance than
+  routed. Layer capacitance fitted on the estimate's own lengths, and a
+  smaller stub with the placement estimate on short nets, were judged on the
+  same global route: every value that brings clk_env within 0.15 ns reads
+  clk_pri more than 0.15 ns optimistic, since its worst endpoints sit on long
+  nets that the detailed route lengthens. The best fit (-0.400 and +0.021 ns
+  on that route, -0.395 and +0.143 ns in its own trial run to the detailed
+  route, whose routed clk_pri read -0.343 ns) is not adopted; the flow keeps
+  the routed-wire calibration (runs record, global route estimate against
+  the extraction).
 - The tree stage measures its own tree on a trial global route that reads
   the snapshot gate's tree 0.23 ns later than the global route stage does
   (2.804 against 2.574 ns at the slow corner), because one feed net near the
@@ -211,6 +220,7 @@ minutes while the model check's fault target ran beside it, over the
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow`; a stage reruns when the content of its inputs changes |
 | `make route-probe` | three rounds of global routing on the placed design, to judge a floorplan |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | clock trees, global route with its repair, detailed route with the antenna rounds and fill, the repair after routing on parasitics extracted and scaled per corner as sign-off does, in the rounds of `flow/eco.mk` (a round whose hash of inputs is unchanged is kept), then the GDS |
+| `make grt-correlation`, `make grt-correlation-fault` | after `make eco`, the global route's estimate against the first extraction of the detailed route, net by net (by length and on the worst clk_env and clk_pri paths) and endpoint by endpoint, with two fits of layer capacitance on the estimate's own lengths that the flow does not read; the fault target gives each script a damaged input that must stop it |
 | `make final-extract`, `make clock-report` | the final route extracted as sign-off extracts it, with a copy per corner; insertion and skew per domain and corner on that extraction |
 | `make -j4 views` | hand-off views in `build/views`: a Liberty model for each mode at the slow, typical and fast corners, a boundary SDC per mode, the abstract LEF, the pin table, and copies of the GDS, netlist and SPEF; `VIEWS_RESULTS=folder VIEWS_COMMIT=commit` reads another run's results |
 | `make pin-order`, `make model-check`, `make views-update` | the pin table held to the specification's order; each model in a wrapper against the flat design's port slacks; the text views copied into `views/`; the first two with a `-fault` target that must fail |
