@@ -425,9 +425,11 @@ In the next cycle, the catch-up cycle, a track that passes ``m`` deadlines
 * returns to ACQUIRE when the hit history then holds four or more zeros.
 
 A track can pass a deadline only when the deadline after it is ready, except
-for the fourth in a row, which always returns the track to ACQUIRE. A track
-therefore passes at most four deadlines in one catch-up and needs at most
-three stored intervals for it. All tracks catch up in the same cycle. A track
+for a pass that returns the track to ACQUIRE. That pass needs no interval,
+and the track keeps the window, slot and store that the pass before it left
+(for a single pass, those it had). A track passes at most four deadlines in
+one catch-up, since the fourth zero always returns it to ACQUIRE, and it
+needs at most three stored intervals for them. All tracks catch up in the same cycle. A track
 with more deadlines owed than it has ready deadlines catches up again two
 cycles later, once its ready deadlines are formed again. A descriptor is
 compared only after every deadline up to its time of arrival is passed.
