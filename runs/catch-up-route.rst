@@ -4,10 +4,18 @@ Matcher catch-up at placement, tree and global route
 The catch-up matcher (interval store of three intervals per locked track,
 one advance a cycle) meets the 8-cycle bound in the bench's window-end and
 catch-up runs, where the released matcher gives 20, 29 and 32 cycles. Its
-RTL is kept apart from the released design, in commits ``565de26`` to
+RTL was kept apart from the released design, in commits ``565de26`` to
 ``c9563c4``. This record takes it through the flow as far as global route,
 from empty build folders at the thread counts of ``flow/flow.mk``. No
 detailed route was run. Figures are at the slow corner in func mode.
+
+The commits that this record cites for the catch-up RTL and its trials
+(``565de26`` to ``c9563c4``, ``bdaf7b6``, ``a8dba6d``, ``a0188cd``,
+``139e697`` and ``dadbdb9``) were never merged into the project's history,
+and they could not be recovered afterwards, so they cannot be checked out
+from a clone. Their figures stand as recorded here. The catch-up of the next
+release was written again from the specification (runs record, catch-up at
+global route).
 
 Bus write in front of the stagger port
 --------------------------------------

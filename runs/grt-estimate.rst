@@ -10,6 +10,11 @@ the gap at global route. Figures are setup slack at the slow corner in func
 mode; "diff" is global route less first extraction, so that below zero is
 pessimistic.
 
+The two trial commits of this record (``3698864`` and ``f0c751a``) were never
+merged into the project's history and could not be recovered afterwards, so
+they cannot be checked out from a clone. Their flow changes are described
+below in enough detail to be made again, and their figures stand as recorded.
+
 Run
 ---
 

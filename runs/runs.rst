@@ -282,7 +282,7 @@ router's total at the end of its rounds.
      - 0
      - the same; 31 checks passed, ``rebuilt`` 14 of 14
    * - matcher catch-up (catch-up-route)
-     - ``a0188cd``, kept apart from the released design
+     - ``a0188cd``, kept apart from the released design, not in the history (lost)
      - tree stage; global route stopped with overflow, no detailed route
      - +0.35 / -1.22 at placement; clk_pri -0.190 after the tree stage's repair, -0.875 on its trial route
      - -10.8 at placement
@@ -291,7 +291,7 @@ router's total at the end of its rounds.
      - not routed
      - 71,825 cells after synthesis; the fixed core starts at 57.1%
    * - catch-up, history channel mouth and bus grant (catch-up-route)
-     - ``139e697``, ``dadbdb9``, kept apart from the released design
+     - ``139e697``, ``dadbdb9``, kept apart from the released design, not in the history (lost)
      - placement; global route of ``139e697`` stopped in its repair
      - +0.27 / -0.83 (``139e697``), +0.24 / -1.60 (``dadbdb9``) at placement; clk_pri -1.121 in the global route's repair (``139e697``)
      - -38.0 and -183.9 at placement
@@ -300,7 +300,7 @@ router's total at the end of its rounds.
      - not routed
      - partial blockages of 40% at the history channel's west mouth
    * - global route estimate (grt-estimate)
-     - rebuild of ``fdd3070`` (flow inputs of ``f8cf2a1``); trials ``3698864`` and ``f0c751a``, kept apart from the released design
+     - rebuild of ``fdd3070`` (flow inputs of ``f8cf2a1``); trials ``3698864`` and ``f0c751a``, kept apart from the released design, not in the history (lost)
      - rebuild: four repair rounds; trials: first extraction of the detailed route
      - rebuild +0.014 / -0.008 at global route, +0.607 / -0.142 at the first extraction; trial ``3698864`` +0.035 / -0.200 and +0.431 / -0.343; trial ``f0c751a`` +0.096 / -0.113 and +0.324 / -0.451
      - rebuild -0.588 at the first extraction
