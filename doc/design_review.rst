@@ -243,3 +243,152 @@ Second review
      - bench ``test=acquire``
      - closed. The ``acquire`` run passes in the whole sign-off run of
        ``b096942`` and in the function checks of ``289a643``.
+
+Catch-up review
+---------------
+
+The catch-up matcher of the next release (specification, Catch-up pipeline
+and Limits and known bounds) was reviewed from the specification and the
+plan of the change alone, with concrete cases worked cycle by cycle. The
+first RTL of the change was written while the review ran, and the fixes
+below were made in the specification and the RTL before either landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 27 18 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - A head in the cycle after a match judges the new ``D`` against ready
+       deadlines formed from the old one: ``D`` 120,500 after the match,
+       stale ``D1`` 120,500 and ``D2`` 140,500, head at 130,000. Two passes
+       are taken where one is owed, a window is skipped and a miss is
+       counted twice.
+     - serious
+     - Ready deadlines are marked invalid at the end of every cycle that
+       changes ``D`` or the store's front and are valid again only from the
+       cycle after they are formed. A second round comes three cycles after
+       the first, and the latency text gives 6 after a match and 3 per
+       further round.
+     - bench window-end runs, ``test=width_limit``
+     - open until the bench runs of the next release pass
+   * - 2
+     - A catch-up or match can wait for a refill. Two matches on track 0 at
+       consecutive heads, then a head owing three deadlines: 9 cycles with
+       a store of four. Behind seven tracks refilling three intervals each,
+       lowest-numbered first, track 7 waits and a head takes 23 cycles.
+     - serious
+     - The store holds five intervals, so two matches at the heads before a
+       three-pass catch-up leave the three it needs. The port grants the
+       track that holds the fewest intervals first. A head that still waits
+       for a refill is outside the bound, and the specification says so.
+     - bench window-end runs at every owed count; no run builds the
+       contention case
+     - partly fixed; the wait behind a refill burst is an open item of the
+       bound
+   * - 3
+     - Back-to-back grants to one track read the same slot twice, because
+       the read slot moves a cycle after the grant, and a fifth word
+       arrives for four places.
+     - serious
+     - A track does not ask in the cycle its read leaves, so it asks at most
+       every other cycle and each grant reads the slot after the last. The
+       request counts the reads in flight.
+     - bench window-end runs (three passes on stored intervals),
+       ``test=workload``
+     - fixed in the RTL and the specification
+   * - 4
+     - A track judged against ``now`` past an open pulse passes ``D`` and
+       ``D1``, and the window of ``D1`` holds the open pulse: a false miss
+       and a lost match.
+     - serious
+     - A track judged against ``now`` passes one deadline at a time, so the
+       next judge decides the window that may hold the pulse.
+     - bench ``test=missing`` (carrier), ``test=width_limit``
+     - fixed in the RTL and the specification; no run places a missing
+       pulse before a long pulse behind a backlog
+   * - 5
+     - Refills served before acquisition reads and AHB accesses hold a
+       candidate scan behind a burst of refills (47 cycles), and steady
+       candidate scans hold an AHB stagger access without bound.
+     - serious
+     - Refills and acquisition reads take turns while both wait, and an AHB
+       access that has waited four cycles takes the next free port cycle.
+       The wait of a candidate head for its scan stays outside the bound.
+     - bench ``test=acquire``, ``test=ahb``
+     - partly fixed; the scan wait is an open item of the bound
+   * - 6
+     - A control or stagger write in the cycle of a judge, a match or a
+       grant: the catch-up takes a deadline built from discarded intervals.
+       The cycle of a stagger write's discard was not stated.
+     - moderate
+     - A reread drops the judge result and the grant of its cycle, keeps
+       the first interval after a same-cycle match or catch-up, and takes
+       effect in the cycle after the port executes the write.
+     - bench ``test=acquire`` (bank flips), ``test=ahb``
+     - fixed in the RTL and the specification; no run sweeps the write
+       across every cycle offset
+   * - 7
+     - Every ``TRK_CTRL`` write and every write to the inactive bank empties
+       the store, so a head owing two deadlines just after the documented
+       reprogramming takes 10 cycles.
+     - moderate
+     - A ``TRK_CTRL`` write rereads only when it changes the bank request or
+       a length, and a stagger write only when it goes to a bank that the
+       track is reading.
+     - bench ``test=acquire``
+     - fixed in the RTL and the specification
+   * - 8
+     - Stored intervals carried no bank, so ``TRK_STATUS``, the slot after
+       a catch-up across a wrap and the slot of a reread were undefined
+       across a bank flip.
+     - moderate
+     - Each stored interval carries its bank and slot. A catch-up takes the
+       bank and slot of the last interval taken. ``TRK_STATUS`` gives the
+       bank of the next interval, and software waits for the new bank there
+       before it writes the old one.
+     - bench ``test=acquire`` (bank flips on a locked track)
+     - fixed in the RTL and the specification
+   * - 9
+     - A track that leaves LOCKED keeps its store and uses a stale interval
+       after it locks again. ``D4`` does not exist. A restart in a catch-up
+       cycle had no stated precedence.
+     - moderate
+     - Leaving LOCKED empties the store and drops the reads in flight. The
+       pass that returns a track to ACQUIRE needs no interval. A restart
+       takes precedence over a catch-up, whose misses are then not counted.
+     - bench ``test=resets``, ``test=acquire``
+     - fixed in the RTL and the specification
+   * - 10
+     - Each catch-up holds the head two cycles, so a sustained stream at one
+       descriptor every two cycles with many missed pulses falls about 10%
+       short and fills the queue.
+     - moderate
+     - None. A single advance held the head two cycles before the change as
+       well, and one catch-up now passes every owed deadline of every track
+       in those two cycles. The specification states the rate without
+       deadlines owed.
+     - bench ``test=workload``
+     - accepted as stated
+   * - 11
+     - The owed-count derivation assumed 8 tracks and 256 heads.
+     - minor
+     - The derivation counts 257 heads with ``TRACKS`` as a parameter and
+       gives 7 at the built value of 8 (8 at 12, 9 at 16).
+     - the window-end runs at every owed count up to 7
+     - fixed in the specification
+   * - 12
+     - ``hresetn`` or ``rst_pri_n`` while a stagger write waits at the port.
+     - minor
+     - None in the RTL for ``hresetn``: the ``clk_pri`` side loads the
+       transfer's address, data and direction on the synchronized request
+       and holds them until it answers, so ``hresetn`` does not change
+       them. The outcome of ``rst_pri_n`` during a transfer that waits at
+       the port is not stated yet.
+     - bench ``test=resets`` (resets in mid-traffic)
+     - open for ``rst_pri_n``

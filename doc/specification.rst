@@ -323,14 +323,18 @@ A locked track holds its slot ``j``, its window ``[L, L + 2h]`` with ``h`` the
 half-width, the time of its last match, an 8-bit hit history and an interval
 store. The window end ``D = L + 2h`` is the track's deadline.
 
-The interval store holds up to four intervals read ahead in pattern order,
-``I[(j+1) mod N]`` first, each with its slot. From the store the track keeps
-its next three deadlines ready, ``D1 = D + I1``, ``D2 = D1 + I2`` and
-``D3 = D2 + I3``, where ``I1`` to ``I3`` are the first three stored
-intervals. They are registers, formed in the cycle after ``D`` or the head of
-the store changes, and each is valid only while the intervals it needs are
-stored. The track reads ahead whenever its store and its reads in flight
-hold fewer than four intervals (see Stagger SRAM).
+The interval store holds up to five intervals read ahead in pattern order,
+``I[(j+1) mod N]`` first, each with its bank and slot. From the store the
+track keeps its next three deadlines ready, ``D1 = D + I1``, ``D2 = D1 + I2``
+and ``D3 = D2 + I3``, where ``I1`` to ``I3`` are the first three stored
+intervals. They are registers. Any change of ``D`` or of the store's front (a
+match, a catch-up, a lock, a restart or a reread) marks them invalid at the
+end of its cycle, they are formed again from the new ``D`` and store in the
+next cycle, and each is valid from the cycle after that while the intervals
+it needs are stored. The track reads ahead whenever its store and its reads
+in flight hold fewer than five intervals (see Stagger SRAM). A track that
+leaves LOCKED empties its store and drops its reads in flight, and a lock
+starts with an empty store.
 
 A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
 
@@ -419,20 +423,28 @@ In the next cycle, the catch-up cycle, a track that passes ``m`` deadlines
 (1 to 4):
 
 * takes ``D = Dm`` and the first ``m`` intervals out of the store,
-* advances the slot by ``m``,
+* takes the bank and slot of the last interval taken,
 * shifts ``m`` zeros into the hit history,
 * counts ``m`` in ``TRK_MISSES``,
 * returns to ACQUIRE when the hit history then holds four or more zeros.
 
 A track can pass a deadline only when the deadline after it is ready, except
 for a pass that returns the track to ACQUIRE. That pass needs no interval,
-and the track keeps the window, slot and store that the pass before it left
-(for a single pass, those it had). A track passes at most four deadlines in
-one catch-up, since the fourth zero always returns it to ACQUIRE, and it
-needs at most three stored intervals for them. All tracks catch up in the same cycle. A track
-with more deadlines owed than it has ready deadlines catches up again two
-cycles later, once its ready deadlines are formed again. A descriptor is
-compared only after every deadline up to its time of arrival is passed.
+and the track keeps the window and slot that the pass before it left (for a
+single pass, those it had). A track passes at most four deadlines in one
+catch-up, since the fourth zero always returns it to ACQUIRE, and it needs
+at most three stored intervals for them. All tracks catch up in the same
+cycle. A track with more deadlines owed than it has ready deadlines catches
+up again three cycles later, once its ready deadlines are valid again. A
+descriptor is compared only after every deadline up to its time of arrival
+is passed.
+
+A track judged against ``now`` because an open pulse does not fit its
+current window passes one deadline at a time. The window after it may hold
+the open pulse, and the next judge decides that window with the pulse in
+place. A restart (``ENABLE`` written, a bank flip outside LOCKED or
+``rst_env_n``) in a catch-up cycle takes precedence, and that catch-up's
+misses are not counted.
 
 Catch-up pipeline
 ~~~~~~~~~~~~~~~~~
@@ -450,18 +462,19 @@ from a register next to it.
      - Registered at its end
    * - judge
      - number of deadlines in a row that each track passes (0 to 4), from
-       ``W`` against ``D`` and the valid ready deadlines
+       ``W`` against ``D`` and the ready deadlines that are valid in this
+       cycle
    * - catch-up
      - ``D``, store, slot, hit history, ``TRK_MISSES`` and state of each
        passing track; the earliest of the passed deadlines ``D`` enters the
        trigger's earliest-deadline tree
    * - next
-     - ready deadlines from the new ``D`` and store; the head is compared
-       against the new windows in this cycle
+     - ready deadlines from the new ``D`` and store, not yet valid; the head
+       is compared against the new windows in this cycle
 
-A judge result is dropped when the track's window or store head changes in
-the same cycle (a match, a catch-up, a lock or a restart), and the track
-judges again from its new state. Refills are pipelined the same way:
+A judge result is dropped when the track's window or store front changes in
+the same cycle (a match, a catch-up, a lock, a restart or a reread), and the
+track judges again from its new state. Refills are pipelined the same way:
 
 .. list-table::
    :header-rows: 1
@@ -469,11 +482,12 @@ judges again from its new state. Refills are pipelined the same way:
    * - Cycle
      - Step
    * - grant
-     - the port picks the lowest-numbered track that asks, from registered
-       requests, and registers the track number and the stagger address
+     - the port picks, among the tracks that ask, the one that holds the
+       fewest intervals (stored and in flight), the lowest-numbered among
+       equals, and registers the track number and the stagger address
    * - read
      - the SRAM is read at the registered address; the track moves its read
-       slot and bank
+       slot and bank at the end of this cycle, and does not ask in it
    * - capture
      - the SRAM output enters the port's capture register
    * - fresh
@@ -481,9 +495,11 @@ judges again from its new state. Refills are pipelined the same way:
    * - next
      - the ready deadlines that use the word are formed
 
-A read in flight when its track's store is discarded is dropped at the
-fresh step. A track's request counts its reads in flight, so it never asks
-for more than its free store places.
+A track therefore asks at most every other cycle, and each grant reads the
+slot after the one before it. Its request counts its reads in flight, so it
+never asks for more than its free store places. A read in flight when its
+track rereads or leaves LOCKED is dropped at the fresh step, and a grant
+made in that cycle is dropped when its read leaves.
 
 Triggers
 ~~~~~~~~
@@ -540,20 +556,30 @@ track's bank bit.
 * On a track in ACQUIRE or DISABLED the flip takes effect at once and restarts
   acquisition, so a track that has lost its emitter can acquire a new one.
 
-A locked track refills its store in the background. In each cycle the port
-grants one refill, to the lowest-numbered track whose store and reads in
-flight hold fewer than four intervals, and the read leaves in the next cycle
-from the registered grant. The interval enters the store four cycles after
-the grant, and the ready deadlines that use it are formed a cycle later.
-Refills come first, then background acquisition reads, then AHB accesses,
-which wait with ``HREADYOUT`` low. Each of these takes a cycle in which no
-refill read leaves.
+A locked track refills its store in the background through the port's
+registered grant (see Catch-up pipeline). The port serves refills, then
+background acquisition reads, then AHB accesses, which wait with
+``HREADYOUT`` low, with two exceptions:
 
-A write to a track's ``TRK_CTRL`` and an AHB write to any stagger slot of
-the track discard the intervals stored after the first and the reads in
-flight, and the track reads again from the slot after the first. A new
-length, bank request or interval thus takes effect from the second interval
-after the track's current slot, and the first stored interval is kept.
+* while both refills and acquisition reads wait, they take turns,
+* an AHB access that has waited four cycles takes the next free cycle of the
+  port, so it waits at most six.
+
+A track rereads when a ``TRK_CTRL`` write changes its bank request or a
+length, or when an AHB write goes to a stagger slot of the track in a bank
+that it is reading (the bank of its current slot, of a stored interval or of
+its next read). The reread takes effect in the cycle after the port executes
+the write. It keeps the first stored interval, after a match or catch-up of
+the same cycle, drops the others, the reads in flight and the judge result,
+and reads again from the slot after the kept interval (from the slot after
+the current one when none is kept). A new length, bank request or interval
+thus takes effect from the second interval after the track's current slot.
+Writes to a bank that the track is not reading, the normal way to program
+the next pattern, do not disturb it.
+
+``TRK_STATUS`` gives the bank of the next interval that the track will use.
+After a flip, software waits until it shows the new bank before it writes
+the old one.
 
 AHB-Lite slave
 --------------
@@ -679,9 +705,10 @@ Limits and known bounds
   trailing sample reaches the pin register (limit 16).
 * Matcher latency: an anomaly leaves at the pins three ``clk_pri`` cycles
   after its descriptor becomes the head when no track owes a deadline, and
-  five when tracks owe deadlines that they pass in one catch-up. It is six
-  when the head comes in the cycle after a match on a track that owes, since
-  that track's ready deadlines are formed again first. The limit is 8 cycles.
+  five when the tracks that owe pass their deadlines in one catch-up. It is
+  six when the head comes in the cycle after a match or catch-up on a track
+  that owes, since that track's ready deadlines are formed again first, and
+  each further catch-up round adds three. The limit is 8 cycles.
 * Width limit: a track held back by an open pulse owes a second deadline
   when the watermark jumps, once the pulse's descriptor has been compared,
   by more than one interval: by the pulse's width and the time the watermark
@@ -698,30 +725,35 @@ Limits and known bounds
   each owes at most ``floor((tB - tA) / 16,384) + 1`` deadlines. B is waiting
   in the queue only if the queue has not run empty since 14 ``clk_env``
   cycles after A's leading edge, because an empty queue hands the tracks to
-  the front-end watermark. In that time the matcher takes A and at most 255
+  the front-end watermark. In that time the matcher takes A and at most 256
   descriptors ahead of it, and B's leading edge lies at least 14 ``clk_env``
   cycles before its write. Each descriptor takes 2 cycles, a head at which
   some track owes takes at most 3 more, and the queue's read side adds at
-  most 8 cycles. Each of the 8 tracks has at most ``G / 16,384 + 1``
-  deadlines in a span ``G``, so at most ``8 (G / 16,384 + 1)`` heads take
-  the extra cycles. At 120 MHz a cycle is 146.7 units, and the span obeys
-  ``G <= 146.7 (2 x 256 + 3 x 8 (G / 16,384 + 1) + 8)``, which gives
-  ``G <= 101,700`` units. A track therefore owes at most **7** deadlines
-  when a descriptor becomes the head.
+  most 8 cycles. Each track has at most ``G / 16,384 + 1`` deadlines in a
+  span ``G``, so at most ``TRACKS (G / 16,384 + 1)`` heads take the extra
+  cycles. At 120 MHz a cycle is 146.7 units, and the span obeys
+  ``G <= 146.7 (2 x 257 + 3 TRACKS (G / 16,384 + 1) + 8)``. With ``TRACKS``
+  at 8 this gives ``G <= 102,000`` units, and a track owes at most **7**
+  deadlines when a descriptor becomes the head (8 at 12 tracks, 9 at 16).
+  The count takes every owing track to hold the intervals that its catch-up
+  needs. A head that waits for a refill (below) lengthens the span and the
+  latency, and is not in this bound.
 * Interval store depth: a track passes at most four of its owed deadlines,
-  because the fourth zero in its hit history returns it to ACQUIRE. The
-  passes before the last need three stored intervals. The fourth stored
-  interval covers a match on the track just before the head, so a track
-  whose store was full holds the three that the catch-up needs. A track's
-  hit history gains a zero for every interval that a pass takes, so a track
-  that has passed deadlines needs correspondingly fewer intervals for its
-  next catch-up. After a catch-up on every track the store refills in at
-  most ``3 TRACKS + 5`` cycles (29 with 8 tracks), one read a cycle. A head
-  at which a track must pass a deadline whose next deadline is not yet
-  ready waits for that refill.
+  because the fourth zero in its hit history returns it to ACQUIRE, and the
+  passes before the last need three stored intervals. Two more cover matches
+  on the track at the two heads just before, whose refills are still in
+  flight, since a track refills at most one interval every other cycle. A
+  pass adds a zero as it takes an interval, so a track that has just passed
+  deadlines needs fewer intervals for its next catch-up. After catch-ups on
+  every track the stores refill at one read a cycle, the emptiest first,
+  within ``3 TRACKS + 6`` cycles (30 at 8 tracks). A head at which a track
+  must pass a deadline whose next deadline is not yet ready waits for that
+  refill, and a head that is a candidate for a track whose scan is running
+  waits for the scan, whose reads alternate with refills.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty, no track owes a deadline and no matching track's store is
-  empty. A catch-up holds the head for two cycles.
+  empty. A catch-up holds the head for two cycles however many deadlines the
+  tracks pass in it.
 
 RTL structure
 -------------
