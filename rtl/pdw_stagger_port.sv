@@ -1,18 +1,14 @@
-// Stagger SRAM port shared by match prefetch, deadline refill, acquisition and bus.
+// Stagger SRAM port shared by interval refill, acquisition and bus.
 module pdw_stagger_port #(
   parameter int TRACKS = 12
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
 
-  // MATCH PREFETCH
-  input  logic                     match_read,
-  input  logic [TRACKS-1:0]        match_take,
-  input  logic [7:0]               match_address,
-
-  // DEADLINE REFILL
+  // INTERVAL REFILL
   input  logic [TRACKS-1:0]        need_read,
   input  logic [TRACKS-1:0][3:0]   read_location,
+  output logic [TRACKS-1:0]        read_issue,
 
   // ACQUISITION
   input  logic                     engine_request,
@@ -26,9 +22,7 @@ module pdw_stagger_port #(
   input  logic [31:0]              bus_write_data,
   output logic                     bus_grant,
 
-  // TRACKS
-  output logic [TRACKS-1:0]        read_issue,
-  output logic [TRACKS-1:0]        prefetch_load,
+  // READ DATA
   output logic [31:0]              stagger_data,
 
   // SRAM
@@ -39,11 +33,14 @@ module pdw_stagger_port #(
   input  logic [31:0]              ram_read_data
 );
 
-  // REFILL CHOICE
+  // REFILL GRANT
+  // The lowest-numbered request wins, and the grant is registered so the read leaves a cycle later
+  // without the priority in front of the SRAM or the tracks' read pointers
   logic [TRACKS-1:0] refill_first;
   logic [3:0]        refill_index;
   logic [3:0]        refill_location;
-  logic              refill;
+  logic              refill_read;
+  logic [7:0]        refill_address;
 
   always_comb begin
     refill_first = '0;
@@ -66,19 +63,28 @@ module pdw_stagger_port #(
     end
   end
 
-  assign refill = need_read != '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issue <= '0;
+      refill_read <= 1'b0;
+    end else begin
+      read_issue <= refill_first;
+      refill_read <= need_read != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_address <= {refill_index, refill_location};
+  end
 
   // PRIORITY
-  assign engine_grant = !match_read && !refill && engine_request;
-  assign bus_grant = !match_read && !refill && !engine_request && bus_request;
-  assign read_issue = match_read ? match_take : refill ? refill_first : '0;
+  assign engine_grant = !refill_read && engine_request;
+  assign bus_grant = !refill_read && !engine_request && bus_request;
 
   // SRAM INPUTS
   always_comb begin
-    if (match_read) begin
-      ram_address = match_address;
-    end else if (refill) begin
-      ram_address = {refill_index, refill_location};
+    if (refill_read) begin
+      ram_address = refill_address;
     end else if (engine_request) begin
       ram_address = engine_address;
     end else begin
@@ -86,19 +92,11 @@ module pdw_stagger_port #(
     end
   end
 
-  assign ram_enable = match_read || refill || engine_request || bus_request;
+  assign ram_enable = refill_read || engine_request || bus_request;
   assign ram_write = bus_grant && bus_write;
   assign ram_write_data = bus_write_data;
 
   // READ CAPTURE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prefetch_load <= '0;
-    end else begin
-      prefetch_load <= read_issue;
-    end
-  end
-
   // The SRAM output is captured every cycle with no enable, because it has only 1.5 ns left
   always_ff @(posedge clk) begin
     stagger_data <= ram_read_data;

@@ -1,4 +1,4 @@
-// One matcher track with its configuration, window, prefetch and counters.
+// One matcher track with its configuration, window, interval store and counters.
 module pdw_track (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,10 +42,9 @@ module pdw_track (
   input  logic [39:0] engine_time,
   input  logic [39:0] engine_window,
 
-  // STAGGER READS
-  input  logic        read_issue,
-  input  logic        prefetch_load,
-  input  logic [31:0] stagger_data,    // read capture, one cycle after prefetch_load
+  // STAGGER REFILL
+  input  logic        read_issue,      // registered port grant, the read leaves in this cycle
+  input  logic [31:0] stagger_data,    // port capture register
   output logic        need_read,
   output logic [3:0]  read_location,   // {bank, slot} of the next read
 
@@ -54,7 +53,7 @@ module pdw_track (
   output logic        acquiring,
   output logic        restart,
   output logic        pending,
-  output logic        prefetch_valid,
+  output logic        interval_ready,  // store holds an interval for a match
   output logic [23:0] tolerance,
   output logic [39:0] last_time,
   output logic [7:0]  candidate_mask,
@@ -136,22 +135,30 @@ module pdw_track (
   end
 
   // STATE REGISTERS
-  logic [1:0] state;
-  logic [31:0] prefetch;
-  logic [31:0] prefetch_held;
-  logic        prefetch_fresh;
-  logic [2:0] slot;
-  logic [2:0] read_slot;
-  logic [7:0] hit_history;
+  logic [1:0]  state;
+  logic [2:0]  slot;
+  logic        slot_bank;
+  logic [2:0]  read_slot;
+  logic [7:0]  hit_history;
   logic [15:0] miss_count;
   logic [15:0] match_count;
-  logic       load_pending;
-  logic       blocked;
-  logic       blocked_valid;
+  logic        blocked;
+  logic        blocked_valid;
 
   assign locked = state == LOCKED;
   assign acquiring = state == ACQUIRE;
   assign length = bank_in_use ? length1 : length0;
+
+  // INTERVAL STORE
+  logic [3:0][31:0] stored_interval;
+  logic [3:0][3:0]  stored_location;   // {bank, slot}
+  logic [2:0]       stored_count;
+
+  assign interval_ready = stored_count != 3'd0;
+
+  // READY DEADLINES
+  logic [3:1][39:0] ready_deadline;
+  logic [3:1]       ready_valid;
 
   // COMPARE
   // The window is kept as its end D, and the difference D - probe serves the deadline. The window
@@ -175,15 +182,103 @@ module pdw_track (
                    && $signed(probe_frequency) >= $signed(frequency_min)
                    && $signed(probe_frequency) <= $signed(frequency_max);
 
-  // DEADLINE
+  // JUDGE
+  // A deadline is behind the probe when their modular difference is negative; the low bits of the
+  // difference are zero exactly when those of the operands are equal
+  function automatic logic behind(input logic [39:0] window_end, input logic [39:0] watermark);
+    logic [39:0] difference;
+    difference = window_end - watermark;
+    return difference[39] && window_end[38:0] != watermark[38:0];
+  endfunction
+
+  logic [3:1] ready_behind;
+  logic [4:1] last_pass;       // the pass of this number returns the track to ACQUIRE
+  logic [2:0] pass_count;
+  logic [2:0] passes;          // registered judge
+
   // The open pulse can only hold back a track whose window and width limit it can still meet
   logic open_pulse_fits;
 
   assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
-  // The low bits of the difference are zero exactly when those of the operands are equal
   assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
 
-  assign advance = passed && locked && prefetch_valid;
+  always_comb begin
+    for (int index = 1; index <= 3; index++) begin
+      ready_behind[index] = behind(ready_deadline[index], probe);
+    end
+  end
+
+  always_comb begin
+    logic [3:0] zeros;
+    for (int count = 1; count <= 4; count++) begin
+      zeros = 4'(count);
+      for (int bit_index = 0; bit_index < 8 - count; bit_index++) begin
+        zeros = zeros + {3'd0, !hit_history[bit_index]};
+      end
+      last_pass[count] = zeros >= 4'd4;
+    end
+  end
+
+  // Each pass needs the next ready deadline, except the one that ends the lock
+  always_comb begin
+    pass_count = 3'd0;
+    if (deadline_passed && (ready_valid[1] || last_pass[1])) begin
+      pass_count = 3'd1;
+      if (!last_pass[1] && ready_behind[1] && (ready_valid[2] || last_pass[2])) begin
+        pass_count = 3'd2;
+        if (!last_pass[2] && ready_behind[2] && (ready_valid[3] || last_pass[3])) begin
+          pass_count = 3'd3;
+          if (!last_pass[3] && ready_behind[3]) begin
+            pass_count = 3'd4;
+          end
+        end
+      end
+    end
+  end
+
+  assign passed = passes != 3'd0;
+  assign advance = passed && locked;
+
+  // CATCH-UP RESULT
+  logic        final_pass;
+  logic [39:0] caught_deadline;
+  logic [2:0]  caught_slot;
+  logic        caught_bank;
+  logic [2:0]  caught_count;    // intervals taken from the store
+
+  always_comb begin
+    final_pass = 1'b0;
+    case (passes)
+      3'd1: final_pass = last_pass[1];
+      3'd2: final_pass = last_pass[2];
+      3'd3: final_pass = last_pass[3];
+      3'd4: final_pass = last_pass[4];
+      default: ;
+    endcase
+    case (passes)
+      3'd1: begin
+        caught_deadline = final_pass ? deadline : ready_deadline[1];
+        caught_slot = final_pass ? slot : stored_location[0][2:0];
+        caught_bank = final_pass ? slot_bank : stored_location[0][3];
+      end
+      3'd2: begin
+        caught_deadline = final_pass ? ready_deadline[1] : ready_deadline[2];
+        caught_slot = final_pass ? stored_location[0][2:0] : stored_location[1][2:0];
+        caught_bank = final_pass ? stored_location[0][3] : stored_location[1][3];
+      end
+      3'd3: begin
+        caught_deadline = final_pass ? ready_deadline[2] : ready_deadline[3];
+        caught_slot = final_pass ? stored_location[1][2:0] : stored_location[2][2:0];
+        caught_bank = final_pass ? stored_location[1][3] : stored_location[2][3];
+      end
+      default: begin
+        caught_deadline = ready_deadline[3];
+        caught_slot = stored_location[2][2:0];
+        caught_bank = stored_location[2][3];
+      end
+    endcase
+    caught_count = final_pass ? 3'd0 : passes;
+  end
 
   // NEXT STAGGER READ
   logic [2:0] next_read_slot;
@@ -192,29 +287,26 @@ module pdw_track (
   assign next_read_slot = (read_slot >= length) ? 3'd0 : read_slot + 3'd1;
   assign next_read_bank = (next_read_slot == 3'd0) ? bank_request : bank_in_use;
   assign read_location = {next_read_bank, next_read_slot};
-  assign need_read = locked && !prefetch_valid && !load_pending;
 
   // EVENTS
   logic       enable_on;
   logic       enable_off;
   logic       bank_flip;
+  logic       lock_now;
+  logic       reread;
   logic [7:0] next_history;
-  logic [3:0] zero_count;
   logic [7:0] full_mask;
 
   assign enable_on = write_control && config_data[0] && !enable;
   assign enable_off = write_control && !config_data[0] && enable;
   assign bank_flip = !locked && bank_in_use != bank_request;
   assign restart = (env_in_reset && enable) || enable_on || enable_off || bank_flip;
+  assign lock_now = engine_done && engine_lock;
+
+  // A control or stagger write keeps the first stored interval and reads the rest again
+  assign reread = write_control || interval_write;
 
   assign next_history = {hit_history[6:0], match_take};
-
-  always_comb begin
-    zero_count = 4'd0;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      zero_count = zero_count + {3'd0, !next_history[bit_index]};
-    end
-  end
 
   always_comb begin
     full_mask = 8'd0;
@@ -234,32 +326,135 @@ module pdw_track (
     select_time <= head_time;
   end
 
-  assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
+  assign match_window = select_time + {8'd0, stored_interval[0]} + {16'd0, tolerance};
+
+  // REFILL PIPELINE
+  logic       drop_reads;       // reads in flight are discarded
+  logic       drop_reads_late;  // a grant made before the drop leaves now
+  logic       issue_valid;
+  logic       load_valid;
+  logic       fresh_valid;
+  logic [3:0] load_location;
+  logic [3:0] fresh_location;
+  logic [3:0] reads_held;
+
+  assign drop_reads = restart || lock_now || reread || (advance && final_pass);
+  assign issue_valid = read_issue && !drop_reads_late && !drop_reads;
+  assign reads_held = {1'b0, stored_count} + {3'd0, load_valid} + {3'd0, fresh_valid};
+  assign need_read = locked && !read_issue && reads_held < 4'd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_reads_late <= 1'b0;
+      load_valid <= 1'b0;
+      fresh_valid <= 1'b0;
+    end else begin
+      drop_reads_late <= drop_reads;
+      load_valid <= issue_valid;
+      fresh_valid <= load_valid && !drop_reads;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_location <= read_location;
+    fresh_location <= load_location;
+  end
+
+  // STORE UPDATE
+  // Taking from the front, the refill landing behind it and a reread are applied in that order
+  logic [2:0]       taken;
+  logic [2:0]       kept;
+  logic [3:0][31:0] shifted_interval;
+  logic [3:0][3:0]  shifted_location;
+  logic [2:0]       next_count;
+  logic             push;
+
+  assign taken = match_take ? 3'd1 : advance ? caught_count : 3'd0;
+  assign kept = stored_count - taken;
+  assign push = fresh_valid && !drop_reads;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      shifted_interval[index] = stored_interval[index];
+      shifted_location[index] = stored_location[index];
+      for (int offset = 1; offset <= 4; offset++) begin
+        if (int'(taken) == offset && index + offset < 4) begin
+          shifted_interval[index] = stored_interval[index + offset];
+          shifted_location[index] = stored_location[index + offset];
+        end
+      end
+      if (push && int'(kept) == index) begin
+        shifted_interval[index] = stagger_data;
+        shifted_location[index] = fresh_location;
+      end
+    end
+    next_count = kept + {2'd0, push};
+    if (restart || lock_now || (advance && final_pass)) begin
+      next_count = 3'd0;
+    end else if (reread && kept != 3'd0) begin
+      next_count = 3'd1;
+    end else if (reread) begin
+      next_count = 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_interval <= shifted_interval;
+    stored_location <= shifted_location;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_count <= 3'd0;
+    end else if (enable_off) begin
+      stored_count <= 3'd0;
+    end else begin
+      stored_count <= next_count;
+    end
+  end
+
+  // READY DEADLINES
+  logic window_update;
+  logic ready_change;
+
+  assign window_update = match_take || advance || (candidate_take && candidate_mask != 8'd0) || lock_now;
+  assign ready_change = window_update || restart || reread;
+
+  always_ff @(posedge clk) begin
+    ready_deadline[1] <= deadline + {8'd0, stored_interval[0]};
+    ready_deadline[2] <= deadline + {8'd0, stored_interval[0]} + {8'd0, stored_interval[1]};
+    ready_deadline[3] <= deadline + {8'd0, stored_interval[0]} + {8'd0, stored_interval[1]}
+                       + {8'd0, stored_interval[2]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_valid <= '0;
+    end else begin
+      for (int index = 1; index <= 3; index++) begin
+        ready_valid[index] <= locked && !ready_change && int'(stored_count) >= index;
+      end
+    end
+  end
 
   // TRACK STATE
-  logic window_update;
-
-  assign window_update = match_take || advance || (candidate_take && candidate_mask != 8'd0)
-                      || (engine_done && engine_lock);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= DISABLED;
       bank_in_use <= 1'b0;
       slot <= 3'd0;
+      slot_bank <= 1'b0;
       read_slot <= 3'd0;
       deadline <= 40'd0;
       hit_history <= 8'd0;
       candidate_mask <= 8'd0;
       pending <= 1'b0;
-      prefetch_valid <= 1'b0;
       interval_index <= 5'd0;
     end else begin
       if (enable_off) begin
         state <= DISABLED;
         candidate_mask <= 8'd0;
         pending <= 1'b0;
-        prefetch_valid <= 1'b0;
       end else if (restart) begin
         if (enable || enable_on) begin
           state <= ACQUIRE;
@@ -268,20 +463,19 @@ module pdw_track (
         hit_history <= 8'd0;
         candidate_mask <= 8'd0;
         pending <= 1'b0;
-        prefetch_valid <= 1'b0;
       end else begin
         if (match_take) begin
           deadline <= match_window;
-          slot <= read_slot;
+          slot <= stored_location[0][2:0];
+          slot_bank <= stored_location[0][3];
           hit_history <= next_history;
           interval_index <= interval_index + 5'd1;
-          prefetch_valid <= 1'b0;
         end else if (advance) begin
-          deadline <= deadline + {8'd0, prefetch};
-          slot <= read_slot;
-          hit_history <= next_history;
-          prefetch_valid <= 1'b0;
-          if (zero_count >= 4'd4) begin
+          deadline <= caught_deadline;
+          slot <= caught_slot;
+          slot_bank <= caught_bank;
+          hit_history <= hit_history << passes;
+          if (final_pass) begin
             state <= ACQUIRE;
             candidate_mask <= 8'd0;
             pending <= 1'b0;
@@ -300,15 +494,25 @@ module pdw_track (
             state <= LOCKED;
             deadline <= engine_window;
             slot <= engine_slot;
+            slot_bank <= bank_in_use;
             read_slot <= engine_slot;
             hit_history <= 8'hFF;
-            prefetch_valid <= 1'b0;
           end
-        end else if (prefetch_load) begin
-          prefetch_valid <= 1'b1;
         end
 
-        if (read_issue) begin
+        // Read pointer: back to the kept interval on a reread, else on with each read
+        if (reread && !lock_now) begin
+          if (kept != 3'd0) begin
+            read_slot <= shifted_location[0][2:0];
+            bank_in_use <= shifted_location[0][3];
+          end else if (match_take || advance) begin
+            read_slot <= match_take ? stored_location[0][2:0] : caught_slot;
+            bank_in_use <= match_take ? stored_location[0][3] : caught_bank;
+          end else begin
+            read_slot <= slot;
+            bank_in_use <= slot_bank;
+          end
+        end else if (issue_valid) begin
           read_slot <= next_read_slot;
           bank_in_use <= next_read_bank;
         end
@@ -325,30 +529,14 @@ module pdw_track (
     end
   end
 
-  // PREFETCH
-  // The SRAM output reaches only the port's capture register, because its late data cannot also
-  // drive every track. In the cycle after the load the word is still in that register, and it is
-  // kept here from then on.
-  assign prefetch = prefetch_fresh ? stagger_data : prefetch_held;
-
-  always_ff @(posedge clk) begin
-    if (prefetch_fresh) begin
-      prefetch_held <= stagger_data;
-    end
-  end
-
   // PIPELINE FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_pending <= 1'b0;
-      prefetch_fresh <= 1'b0;
-      passed <= 1'b0;
+      passes <= 3'd0;
       blocked <= 1'b1;
       blocked_valid <= 1'b0;
     end else begin
-      load_pending <= read_issue;
-      prefetch_fresh <= prefetch_load;
-      passed <= deadline_passed && !window_update && !restart;
+      passes <= (ready_change || restart) ? 3'd0 : pass_count;
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
     end
@@ -362,8 +550,8 @@ module pdw_track (
     end else begin
       if (clear_misses) begin
         miss_count <= 16'd0;
-      end else if (advance && !restart && miss_count != 16'hFFFF) begin
-        miss_count <= miss_count + 16'd1;
+      end else if (advance && !restart) begin
+        miss_count <= (miss_count > 16'hFFFF - {13'd0, passes}) ? 16'hFFFF : miss_count + {13'd0, passes};
       end
       if (clear_matches) begin
         match_count <= 16'd0;
@@ -374,6 +562,11 @@ module pdw_track (
   end
 
   // REGISTER READ
+  // The bank bit is that of the next interval the track will use, as read ahead
+  logic status_bank;
+
+  assign status_bank = (locked && stored_count != 3'd0) ? stored_location[0][3] : bank_in_use;
+
   always_comb begin
     case (read_offset)
       4'd0: read_data = {21'd0, length1, 1'b0, length0, 2'd0, bank_request, enable};
@@ -381,7 +574,7 @@ module pdw_track (
       4'd2: read_data = {12'd0, width_min};
       4'd3: read_data = {12'd0, width_max};
       4'd4: read_data = {frequency_max, frequency_min};
-      4'd5: read_data = {3'd0, interval_index, hit_history, candidate_mask, 1'b0, slot, 1'b0, bank_in_use, state};
+      4'd5: read_data = {3'd0, interval_index, hit_history, candidate_mask, 1'b0, slot, 1'b0, status_bank, state};
       4'd6: read_data = {16'd0, miss_count};
       4'd7: read_data = {16'd0, match_count};
       4'd8: read_data = deadline[31:0];
