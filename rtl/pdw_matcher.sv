@@ -116,6 +116,8 @@ module pdw_matcher #(
   logic [31:0]             track_data;
   logic [TRACKS-1:0][31:0] track_read_data;
   logic [TRACKS-1:0]       track_interval_write;
+  logic                    track_interval_bank;
+  logic [TRACKS-1:0][2:0]  reads_held;
   logic [19:0]             track_width_bound;
   logic [TRACKS-1:0]       in_window;
   logic [TRACKS-1:0]       limits_met;
@@ -161,6 +163,7 @@ module pdw_matcher #(
       .read_offset     (track_read_offset),
       .read_data       (track_read_data[track]),
       .interval_write  (track_interval_write[track]),
+      .interval_bank   (track_interval_bank),
       .width_bound     (track_width_bound),
       .probe_time      (probe_time[track/2]),
       .probe_now       (watermark_now),
@@ -188,6 +191,7 @@ module pdw_matcher #(
       .read_issue      (read_issue[track]),
       .stagger_data    (stagger_data),
       .need_read       (need_read[track]),
+      .reads_held      (reads_held[track]),
       .read_location   (read_location[track]),
       .locked          (locked[track]),
       .acquiring       (acquiring[track]),
@@ -319,6 +323,7 @@ module pdw_matcher #(
     .clk            (clk),
     .rst_n          (rst_n),
     .need_read      (need_read),
+    .reads_held     (reads_held),
     .read_location  (read_location),
     .read_issue     (read_issue),
     .engine_request (engine_request),
@@ -511,6 +516,7 @@ module pdw_matcher #(
     .track_data         (track_data),
     .track_read_data    (track_read_data),
     .track_interval_write (track_interval_write),
+    .track_interval_bank  (track_interval_bank),
     .track_width_bound  (track_width_bound),
     .stream_lost        (stream_lost),
     .stream_lost_clear  (stream_lost_clear),

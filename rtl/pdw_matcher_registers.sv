@@ -21,6 +21,7 @@ module pdw_matcher_registers #(
   output logic [31:0]              track_data,
   input  logic [TRACKS-1:0][31:0]  track_read_data,
   output logic [TRACKS-1:0]        track_interval_write,
+  output logic                     track_interval_bank,  // held address, bank bit of that write
   output logic [19:0]              track_width_bound,  // TRK_WMAX data, or a stagger interval less one
 
   // MATCHER REGISTERS
@@ -282,6 +283,7 @@ module pdw_matcher_registers #(
   end
 
   assign track_interval_write = stagger_written ? track_select : '0;
+  assign track_interval_bank = bus_address[5];
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin

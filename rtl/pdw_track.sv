@@ -11,6 +11,7 @@ module pdw_track (
   input  logic [3:0]  read_offset,
   output logic [31:0] read_data,
   input  logic        interval_write,  // a stagger slot of this track was written
+  input  logic        interval_bank,   // bank of that slot
   input  logic [19:0] width_bound,     // TRK_WMAX data, or that interval less one
 
   // COMPARE
@@ -46,6 +47,7 @@ module pdw_track (
   input  logic        read_issue,      // registered port grant, the read leaves in this cycle
   input  logic [31:0] stagger_data,    // port capture register
   output logic        need_read,
+  output logic [2:0]  reads_held,      // stored intervals and reads in flight
   output logic [3:0]  read_location,   // {bank, slot} of the next read
 
   // STATE
@@ -150,8 +152,10 @@ module pdw_track (
   assign length = bank_in_use ? length1 : length0;
 
   // INTERVAL STORE
-  logic [3:0][31:0] stored_interval;
-  logic [3:0][3:0]  stored_location;   // {bank, slot}
+  localparam int DEPTH = 5;
+
+  logic [DEPTH-1:0][31:0] stored_interval;
+  logic [DEPTH-1:0][3:0]  stored_location;   // {bank, slot}
   logic [2:0]       stored_count;
 
   assign interval_ready = stored_count != 3'd0;
@@ -171,7 +175,10 @@ module pdw_track (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] window_width;
 
-  assign probe = (probe_may_use_now && blocked_valid && !blocked) ? probe_now : probe_time;
+  logic probe_is_now;
+
+  assign probe_is_now = probe_may_use_now && blocked_valid && !blocked;
+  assign probe = probe_is_now ? probe_now : probe_time;
   assign window_width = {tolerance, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
@@ -219,12 +226,14 @@ module pdw_track (
     end
   end
 
-  // Each pass needs the next ready deadline, except the one that ends the lock
+  // Each pass needs the next ready deadline, except the one that ends the lock. Judged against the
+  // current time past an open pulse, a track passes one deadline only, because the window after it
+  // may hold that pulse.
   always_comb begin
     pass_count = 3'd0;
     if (deadline_passed && (ready_valid[1] || last_pass[1])) begin
       pass_count = 3'd1;
-      if (!last_pass[1] && ready_behind[1] && (ready_valid[2] || last_pass[2])) begin
+      if (!probe_is_now && !last_pass[1] && ready_behind[1] && (ready_valid[2] || last_pass[2])) begin
         pass_count = 3'd2;
         if (!last_pass[2] && ready_behind[2] && (ready_valid[3] || last_pass[3])) begin
           pass_count = 3'd3;
@@ -303,8 +312,24 @@ module pdw_track (
   assign restart = (env_in_reset && enable) || enable_on || enable_off || bank_flip;
   assign lock_now = engine_done && engine_lock;
 
-  // A control or stagger write keeps the first stored interval and reads the rest again
-  assign reread = write_control || interval_write;
+  // A write that changes the bank request or a length, or a stagger write to a bank that the track
+  // is reading, keeps the first stored interval and reads the rest again
+  logic control_change;
+  logic bank_read;
+
+  assign control_change = write_control && (config_data[1] != bank_request || config_data[6:4] != length0
+                                            || config_data[10:8] != length1);
+
+  always_comb begin
+    bank_read = slot_bank == interval_bank || bank_in_use == interval_bank;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (index < int'(stored_count) && stored_location[index][3] == interval_bank) begin
+        bank_read = 1'b1;
+      end
+    end
+  end
+
+  assign reread = control_change || (interval_write && bank_read);
 
   assign next_history = {hit_history[6:0], match_take};
 
@@ -336,12 +361,10 @@ module pdw_track (
   logic       fresh_valid;
   logic [3:0] load_location;
   logic [3:0] fresh_location;
-  logic [3:0] reads_held;
-
   assign drop_reads = restart || lock_now || reread || (advance && final_pass);
   assign issue_valid = read_issue && !drop_reads_late && !drop_reads;
-  assign reads_held = {1'b0, stored_count} + {3'd0, load_valid} + {3'd0, fresh_valid};
-  assign need_read = locked && !read_issue && reads_held < 4'd4;
+  assign reads_held = stored_count + {2'd0, load_valid} + {2'd0, fresh_valid};
+  assign need_read = locked && !read_issue && int'(reads_held) < DEPTH;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,8 +387,8 @@ module pdw_track (
   // Taking from the front, the refill landing behind it and a reread are applied in that order
   logic [2:0]       taken;
   logic [2:0]       kept;
-  logic [3:0][31:0] shifted_interval;
-  logic [3:0][3:0]  shifted_location;
+  logic [DEPTH-1:0][31:0] shifted_interval;
+  logic [DEPTH-1:0][3:0]  shifted_location;
   logic [2:0]       next_count;
   logic             push;
 
@@ -374,11 +397,11 @@ module pdw_track (
   assign push = fresh_valid && !drop_reads;
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < DEPTH; index++) begin
       shifted_interval[index] = stored_interval[index];
       shifted_location[index] = stored_location[index];
-      for (int offset = 1; offset <= 4; offset++) begin
-        if (int'(taken) == offset && index + offset < 4) begin
+      for (int offset = 1; offset <= 3; offset++) begin
+        if (int'(taken) == offset && index + offset < DEPTH) begin
           shifted_interval[index] = stored_interval[index + offset];
           shifted_location[index] = stored_location[index + offset];
         end
@@ -562,10 +585,14 @@ module pdw_track (
   end
 
   // REGISTER READ
-  // The bank bit is that of the next interval the track will use, as read ahead
+  // The bank bit is that of the next interval the track will use, stored or still to come
   logic status_bank;
+  logic slot_wraps;
 
-  assign status_bank = (locked && stored_count != 3'd0) ? stored_location[0][3] : bank_in_use;
+  assign slot_wraps = slot >= (slot_bank ? length1 : length0);
+  assign status_bank = !locked ? bank_in_use
+                     : (stored_count != 3'd0) ? stored_location[0][3]
+                     : slot_wraps ? bank_request : slot_bank;
 
   always_comb begin
     case (read_offset)
