@@ -72,7 +72,7 @@ $(FLOW_STAMPS)/check.done: $(FLOW_STAMPS)/check.hash $(FLOW_STAMPS)/place.done
 
 # REPORTS AND CHECKS
 REPORT_SDC ?= constraints/func.sdc
-FLOORPLAN_CASES = tests/cases/floorplan_moved_macro.tcl tests/cases/floorplan_swapped_pins.tcl
+FLOORPLAN_CASES = tests/cases/floorplan_moved_macro.tcl tests/cases/floorplan_swapped_pins.tcl tests/cases/floorplan_wide_die.tcl
 
 timing: $(FLOW_STAMPS)/check.done
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_$$(basename $(REPORT_SDC) .sdc) \

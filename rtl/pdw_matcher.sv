@@ -137,6 +137,7 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       read_issue;
   logic [31:0]             stagger_read_data;
   logic [31:0]             stagger_data;
+  logic [31:0]             refill_data;
   logic [TRACKS-1:0]       need_read;
   logic [TRACKS-1:0][3:0]  read_location;
   logic [TRACKS-1:0]       locked;
@@ -189,7 +190,7 @@ module pdw_matcher #(
       .engine_time     (engine_time),
       .engine_window   (engine_window),
       .read_issue      (read_issue[track]),
-      .stagger_data    (stagger_data),
+      .stagger_data    (refill_data),
       .need_read       (need_read[track]),
       .reads_held      (reads_held[track]),
       .read_location   (read_location[track]),
@@ -335,6 +336,7 @@ module pdw_matcher #(
     .bus_write_data (bus_write_data),
     .bus_grant      (stagger_bus_grant),
     .stagger_data   (stagger_data),
+    .refill_data    (refill_data),
     .ram_enable     (stagger_enable),
     .ram_write      (stagger_write),
     .ram_address    (stagger_address),

@@ -24,7 +24,8 @@ module pdw_stagger_port #(
   output logic                     bus_grant,
 
   // READ DATA
-  output logic [31:0]              stagger_data,
+  output logic [31:0]              stagger_data,    // acquisition and bus
+  output logic [31:0]              refill_data,     // tracks
 
   // SRAM
   output logic                     ram_enable,
@@ -134,9 +135,12 @@ module pdw_stagger_port #(
   assign ram_write_data = bus_write_data;
 
   // READ CAPTURE
-  // The SRAM output is captured every cycle with no enable, because it has only 1.5 ns left
+  // The SRAM output is captured every cycle with no enable, because it has only 1.5 ns left. The
+  // tracks get a capture register of their own, so their store inputs do not load the one that
+  // feeds the acquisition compare.
   always_ff @(posedge clk) begin
     stagger_data <= ram_read_data;
+    refill_data <= ram_read_data;
   end
 
 endmodule

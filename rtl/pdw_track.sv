@@ -313,9 +313,11 @@ module pdw_track (
   assign lock_now = engine_done && engine_lock;
 
   // A write that changes the bank request or a length, or a stagger write to a bank that the track
-  // is reading, keeps the first stored interval and reads the rest again
+  // is reading, keeps the first stored interval and reads the rest again. The decision is
+  // registered, so the bus decode does not reach the store.
   logic control_change;
   logic bank_read;
+  logic reread_next;
 
   assign control_change = write_control && (config_data[1] != bank_request || config_data[6:4] != length0
                                             || config_data[10:8] != length1);
@@ -329,7 +331,15 @@ module pdw_track (
     end
   end
 
-  assign reread = control_change || (interval_write && bank_read);
+  assign reread_next = control_change || (interval_write && bank_read);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reread <= 1'b0;
+    end else begin
+      reread <= reread_next;
+    end
+  end
 
   assign next_history = {hit_history[6:0], match_take};
 

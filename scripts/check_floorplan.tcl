@@ -1,4 +1,6 @@
 # TARGETS
+set outline_die_um {DIE_WIDTH DIE_HEIGHT}
+set aspect_range {1.49 1.51}
 set utilization_range {50.0 58.0}
 set halo_um 10.0
 set channel_range_um {78.0 100.0}
@@ -74,6 +76,20 @@ lappend figures [format "utilization %.1f%% at the start (cells %.0f um2, macros
 lassign $utilization_range low high
 if {$start_percent < $low || $start_percent > $high} {
   fail [format "starting utilization %.1f%% outside %.0f to %.0f%%" $start_percent $low $high]
+}
+
+# OUTLINE
+# The die of the frozen RTL, 3:2 with the west side long
+lassign $outline_die_um die_width die_height
+set aspect [expr {double([$core dy]) / [$core dx]}]
+lappend figures [format "die %.2f x %.2f um, core %.2f x %.2f um, west edge %.3f times the south edge" \
+  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] $aspect]
+if {abs([um [$die dx]] - $die_width) > 0.005 || abs([um [$die dy]] - $die_height) > 0.005} {
+  fail [format "die %.2f x %.2f um, not the outline %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+}
+lassign $aspect_range low high
+if {$aspect < $low || $aspect > $high} {
+  fail [format "core aspect %.3f outside %.2f to %.2f" $aspect $low $high]
 }
 
 # MACRO COLUMN

@@ -1,0 +1,6 @@
+# Deliberately bad floorplan: the die is 100 um wider on the east side than
+# the outline, which the floorplan check must reject.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set grow [expr {100 * [$block getDbUnitsPerMicron]}]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $grow}] [$die yMax]]
