@@ -518,8 +518,13 @@ package pdw_model_pkg;
     bit              has_first [16];
     int unsigned     mask [16];
     longint unsigned candidate_time [16];
-    longint unsigned prefetch [16];
-    int              prefetch_slot [16];
+    longint unsigned prefetch [16];   // first stored interval
+    longint unsigned store_interval [16][4];
+    int              store_slot [16][4];
+    bit              store_bank [16][4];
+    int              store_count [16];
+    int              read_slot [16];   // slot of the last read; bank[] is the bank of that read
+    int              owed_at_head [16];
     int unsigned     miss_count [16];
     int unsigned     match_count [16];
     int unsigned     interval_index [16];
@@ -576,7 +581,9 @@ package pdw_model_pkg;
         mask[i] = 0;
         candidate_time[i] = 0;
         prefetch[i] = 0;
-        prefetch_slot[i] = 0;
+        store_count[i] = 0;
+        read_slot[i] = 0;
+        owed_at_head[i] = 0;
         miss_count[i] = 0;
         match_count[i] = 0;
         interval_index[i] = 0;
@@ -592,6 +599,7 @@ package pdw_model_pkg;
           has_first[i] = 0;
           mask[i] = 0;
           hits[i] = 0;
+          store_count[i] = 0;
         end
       end
     endfunction
@@ -629,6 +637,7 @@ package pdw_model_pkg;
           end
           if (state[i] == 0) bank[i] = new_bank;
           enable[i] = new_enable;
+          if (state[i] == 2) discard_store(i);
         end
         'h04: half_width[i] = value & 24'hFF_FFFF;
         'h08: width_min[i] = value & 20'hF_FFFF;
@@ -652,6 +661,7 @@ package pdw_model_pkg;
       longint unsigned limit;
       i = word >> 4;
       stagger[word] = value;
+      if (state[i] == 2) discard_store(i);
       limit = (value <= INTERVAL_MARGIN) ? 0 : longint'(value) - INTERVAL_MARGIN;
       if (limit < width_ceiling[i]) width_ceiling[i] = int'(limit);
       if (width_max[i] > limit) width_max[i] = int'(limit);
@@ -669,13 +679,49 @@ package pdw_model_pkg;
       return w >= width_min[i] && w <= width_max[i] && f >= frequency_min[i] && f <= frequency_max[i];
     endfunction
 
-    // read of the interval for the slot after 'slot', with the bank switch at the pattern wrap
-    function void issue_prefetch(int i);
-      int next;
-      next = (slot[i] + 1) % pattern_length(i, bank[i]);
-      if (next == 0 && bank[i] != bank_request[i]) bank[i] = bank_request[i];
-      prefetch[i] = interval(i, bank[i], next);
-      prefetch_slot[i] = next;
+    // INTERVAL STORE
+    // Reads run ahead of the slot in pattern order. The bank switches at a read of slot 0.
+    function void read_ahead(int i);
+      while (store_count[i] < 4) begin
+        int next;
+        next = (read_slot[i] + 1) % pattern_length(i, bank[i]);
+        if (next == 0 && bank[i] != bank_request[i]) bank[i] = bank_request[i];
+        store_interval[i][store_count[i]] = interval(i, bank[i], next);
+        store_slot[i][store_count[i]] = next;
+        store_bank[i][store_count[i]] = bank[i];
+        store_count[i]++;
+        read_slot[i] = next;
+      end
+      prefetch[i] = store_interval[i][0];
+    endfunction
+
+    function void fill_store(int i);
+      store_count[i] = 0;
+      read_slot[i] = slot[i];
+      read_ahead(i);
+    endfunction
+
+    // TRK_CTRL and stagger writes keep the first stored interval and read again after it.
+    function void discard_store(int i);
+      if (store_count[i] == 0) return;
+      store_count[i] = 1;
+      read_slot[i] = store_slot[i][0];
+      bank[i] = store_bank[i][0];
+      read_ahead(i);
+    endfunction
+
+    // the first stored interval, taken by a match or a pass, without the refill
+    function longint unsigned take_interval(int i);
+      longint unsigned value;
+      value = store_interval[i][0];
+      slot[i] = store_slot[i][0];
+      for (int k = 0; k < 3; k++) begin
+        store_interval[i][k] = store_interval[i][k + 1];
+        store_slot[i][k] = store_slot[i][k + 1];
+        store_bank[i][k] = store_bank[i][k + 1];
+      end
+      store_count[i]--;
+      return value;
     endfunction
 
     function int zero_count(int unsigned history_bits);
@@ -685,31 +731,85 @@ package pdw_model_pkg;
       return count;
     endfunction
 
-    function void miss(int i);
-      missed.push_back('{deadline: deadline(i), track: i});
-      low_edge[i] = time_wrap(low_edge[i] + prefetch[i]);
-      slot[i] = prefetch_slot[i];
-      hits[i] = (hits[i] << 1) & 'hFF;
-      if (miss_count[i] < 'hFFFF) miss_count[i]++;
-      issue_prefetch(i);
+    // Deadlines of a locked track before the watermark, up to eight, from the deadline and the
+    // intervals that follow it in pattern order.
+    function int owed(int i, longint unsigned watermark);
+      longint unsigned d;
+      int count;
+      int position;
+      bit which;
+      if (state[i] != 2) return 0;
+      d = deadline(i);
+      count = 0;
+      position = read_slot[i];
+      which = bank[i];
+      while (count < 8 && time_later(watermark, d)) begin
+        count++;
+        if (count <= store_count[i]) begin
+          d = time_wrap(d + store_interval[i][count - 1]);
+        end else begin
+          position = (position + 1) % pattern_length(i, which);
+          if (position == 0) which = bank_request[i];
+          d = time_wrap(d + interval(i, which, position));
+        end
+      end
+      return count;
+    endfunction
+
+    // Passes made until the hit history holds four zeros, for k owed deadlines taken at most
+    // 'most' at a time.
+    function int passes_until_acquire(int unsigned history, int k, int most);
+      int passes;
+      passes = 0;
+      while (passes < k && zero_count(history) < 4) begin
+        int step;
+        step = (k - passes < most) ? k - passes : most;
+        history = (history << step) & 'hFF;
+        passes += step;
+      end
+      return passes;
+    endfunction
+
+    // One catch-up passes D and the ready deadlines D1 to D3 in a row that the watermark is
+    // later than, at most 'most' of them, and the track returns to ACQUIRE once its hit history
+    // holds four zeros.
+    function void catch_up(int i, longint unsigned watermark, int most);
+      int passes;
+      longint unsigned d;
+      d = deadline(i);
+      passes = 0;
+      while (passes < most && (passes == 3 || passes < store_count[i]) && time_later(watermark, d)) begin
+        if (passes < 3) d = time_wrap(d + store_interval[i][passes]);
+        passes++;
+      end
+      for (int p = 0; p < passes; p++) begin
+        missed.push_back('{deadline: deadline(i), track: i});
+        low_edge[i] = time_wrap(low_edge[i] + take_interval(i));
+        hits[i] = (hits[i] << 1) & 'hFF;
+        if (miss_count[i] < 'hFFFF) miss_count[i]++;
+      end
+      read_ahead(i);
       if (zero_count(hits[i]) >= 4) begin
         state[i] = 1;
         has_first[i] = 0;
         mask[i] = 0;
+        store_count[i] = 0;
       end
     endfunction
 
-    function void advance_track(int i, longint unsigned watermark);
+    // A watermark from the front end moves in steps shorter than an interval, so each catch-up
+    // passes one deadline. A head after a backlog moves it in one step.
+    function void advance_track(int i, longint unsigned watermark, int most = 1);
       int guard;
       guard = 0;
-      while (state[i] == 2 && time_later(watermark, deadline(i)) && guard < 100000) begin
-        miss(i);
+      while (state[i] == 2 && store_count[i] > 0 && time_later(watermark, deadline(i)) && guard < 100000) begin
+        catch_up(i, watermark, most);
         guard++;
       end
     endfunction
 
-    function void advance_to(longint unsigned watermark);
-      for (int i = 0; i < tracks; i++) advance_track(i, watermark);
+    function void advance_to(longint unsigned watermark, int most = 1);
+      for (int i = 0; i < tracks; i++) advance_track(i, watermark, most);
     endfunction
 
     function void lock(int i, longint unsigned t, int position);
@@ -718,7 +818,7 @@ package pdw_model_pkg;
       low_edge[i] = time_wrap(t + interval(i, bank[i], position) - half_width[i]);
       hits[i] = 'hFF;
       last_match[i] = t;
-      issue_prefetch(i);
+      fill_store(i);
     endfunction
 
     function void candidate(int i, longint unsigned t);
@@ -768,15 +868,15 @@ package pdw_model_pkg;
       interval_history[address] = spacing;
       interval_index[i] = (interval_index[i] + 1) & 31;
       last_match[i] = t;
-      low_edge[i] = time_wrap(t + prefetch[i] - half_width[i]);
-      slot[i] = prefetch_slot[i];
+      low_edge[i] = time_wrap(t + take_interval(i) - half_width[i]);
       hits[i] = ((hits[i] << 1) | 1) & 'hFF;
       if (match_count[i] < 'hFFFF) match_count[i]++;
-      issue_prefetch(i);
+      read_ahead(i);
     endfunction
 
-    // a descriptor taken from the queue
-    function void process(fe_descriptor_t d);
+    // A descriptor taken from the queue. Backlog 1 means that it waited behind the previous one,
+    // 0 that the queue was empty when it was written, 2 that the bench can't tell.
+    function void process(fe_descriptor_t d, int backlog = 0);
       longint unsigned t;
       int unsigned w;
       int f;
@@ -791,7 +891,14 @@ package pdw_model_pkg;
 
       // Deadlines before the leading edge pass first. While the pulse was the only one
       // open, a track that it can no longer match was judged against 'now' instead.
-      advance_to(t);
+      for (int i = 0; i < tracks; i++) begin
+        owed_at_head[i] = owed(i, t);
+        if (backlog == 2 && owed_at_head[i] > 1
+            && passes_until_acquire(hits[i], owed_at_head[i], 1) != passes_until_acquire(hits[i], owed_at_head[i], 4))
+          undetermined = $sformatf("track %0d with hit history %02h owes %0d deadlines to %010h, and the bench can't tell whether it waited in the queue",
+                                   i, hits[i], owed_at_head[i], t);
+      end
+      advance_to(t, (backlog == 0) ? 1 : 4);
       if (d.open_rule) begin
         for (int i = 0; i < tracks; i++) begin
           if (state[i] != 2) continue;
