@@ -756,60 +756,45 @@ package pdw_model_pkg;
       return count;
     endfunction
 
-    // Passes made until the hit history holds four zeros, for k owed deadlines taken at most
-    // 'most' at a time.
-    function int passes_until_acquire(int unsigned history, int k, int most);
-      int passes;
-      passes = 0;
-      while (passes < k && zero_count(history) < 4) begin
-        int step;
-        step = (k - passes < most) ? k - passes : most;
-        history = (history << step) & 'hFF;
-        passes += step;
-      end
-      return passes;
-    endfunction
-
-    // One catch-up passes D and the ready deadlines D1 to D3 in a row that the watermark is
-    // later than, at most 'most' of them, and the track returns to ACQUIRE once its hit history
-    // holds four zeros.
-    function void catch_up(int i, longint unsigned watermark, int most);
-      int passes;
-      longint unsigned d;
-      d = deadline(i);
-      passes = 0;
-      while (passes < most && (passes == 3 || passes < store_count[i]) && time_later(watermark, d)) begin
-        if (passes < 3) d = time_wrap(d + store_interval[i][passes]);
-        passes++;
-      end
-      for (int p = 0; p < passes; p++) begin
+    // One catch-up passes D and the deadlines after it that the watermark is later than, each
+    // only while the next one is ready. The pass that brings the fourth zero into the hit history
+    // returns the track to ACQUIRE, needs no ready deadline and leaves window, slot and store as
+    // they were. Passes of one deadline at a time give the same counts, so how the watermark
+    // steps shows only in the strobes.
+    function void catch_up(int i, longint unsigned watermark);
+      for (int p = 0; p < 4; p++) begin
+        int unsigned history;
+        bit returns;
+        if (!time_later(watermark, deadline(i))) break;
+        history = (hits[i] << 1) & 'hFF;
+        returns = zero_count(history) >= 4;
+        if (!returns && store_count[i] == 0) break;
         missed.push_back('{deadline: deadline(i), track: i});
-        low_edge[i] = time_wrap(low_edge[i] + take_interval(i));
-        hits[i] = (hits[i] << 1) & 'hFF;
+        hits[i] = history;
         if (miss_count[i] < 'hFFFF) miss_count[i]++;
+        if (returns) begin
+          state[i] = 1;
+          has_first[i] = 0;
+          mask[i] = 0;
+          store_count[i] = 0;
+          return;
+        end
+        low_edge[i] = time_wrap(low_edge[i] + take_interval(i));
       end
       read_ahead(i);
-      if (zero_count(hits[i]) >= 4) begin
-        state[i] = 1;
-        has_first[i] = 0;
-        mask[i] = 0;
-        store_count[i] = 0;
-      end
     endfunction
 
-    // A watermark from the front end moves in steps shorter than an interval, so each catch-up
-    // passes one deadline. A head after a backlog moves it in one step.
-    function void advance_track(int i, longint unsigned watermark, int most = 1);
+    function void advance_track(int i, longint unsigned watermark);
       int guard;
       guard = 0;
       while (state[i] == 2 && store_count[i] > 0 && time_later(watermark, deadline(i)) && guard < 100000) begin
-        catch_up(i, watermark, most);
+        catch_up(i, watermark);
         guard++;
       end
     endfunction
 
-    function void advance_to(longint unsigned watermark, int most = 1);
-      for (int i = 0; i < tracks; i++) advance_track(i, watermark, most);
+    function void advance_to(longint unsigned watermark);
+      for (int i = 0; i < tracks; i++) advance_track(i, watermark);
     endfunction
 
     function void lock(int i, longint unsigned t, int position);
@@ -874,9 +859,8 @@ package pdw_model_pkg;
       read_ahead(i);
     endfunction
 
-    // A descriptor taken from the queue. Backlog 1 means that it waited behind the previous one,
-    // 0 that the queue was empty when it was written, 2 that the bench can't tell.
-    function void process(fe_descriptor_t d, int backlog = 0);
+    // a descriptor taken from the queue
+    function void process(fe_descriptor_t d);
       longint unsigned t;
       int unsigned w;
       int f;
@@ -891,14 +875,8 @@ package pdw_model_pkg;
 
       // Deadlines before the leading edge pass first. While the pulse was the only one
       // open, a track that it can no longer match was judged against 'now' instead.
-      for (int i = 0; i < tracks; i++) begin
-        owed_at_head[i] = owed(i, t);
-        if (backlog == 2 && owed_at_head[i] > 1
-            && passes_until_acquire(hits[i], owed_at_head[i], 1) != passes_until_acquire(hits[i], owed_at_head[i], 4))
-          undetermined = $sformatf("track %0d with hit history %02h owes %0d deadlines to %010h, and the bench can't tell whether it waited in the queue",
-                                   i, hits[i], owed_at_head[i], t);
-      end
-      advance_to(t, (backlog == 0) ? 1 : 4);
+      for (int i = 0; i < tracks; i++) owed_at_head[i] = owed(i, t);
+      advance_to(t);
       if (d.open_rule) begin
         for (int i = 0; i < tracks; i++) begin
           if (state[i] != 2) continue;

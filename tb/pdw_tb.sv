@@ -207,7 +207,6 @@ module pdw_tb;
 
   // QUEUE WRITES
   function automatic void queue_write(fe_descriptor_t d);
-    int backlog;
     if (!rst_pri_n) begin
       discarded_count++;
       return;
@@ -224,12 +223,6 @@ module pdw_tb;
     queue_lost_flag = 0;
     committed_count++;
     last_commit_edge = pri_edges;
-
-    // Whether the previous descriptor still held the head, from its earliest head cycle. A head
-    // can wait a few cycles longer behind a catch-up or a refill.
-    if (pri_paused || last_head_bound > pri_edges) backlog = 1;
-    else if (pri_edges - last_head_bound >= 16) backlog = 0;
-    else backlog = 2;
     last_head_bound = (pri_edges + 2 > last_head_bound + 2) ? pri_edges + 2 : last_head_bound + 2;
     if (!fe.offset_known || blocked.size() > 0) begin
       blocked.push_back(d);
@@ -237,7 +230,7 @@ module pdw_tb;
     end
     fe.finish_times(d);
     head_bound[d.toa] = last_head_bound;
-    mm.process(d, backlog);
+    mm.process(d);
     if (mm.undetermined != "") begin
       fail({"stimulus in the undetermined band: ", mm.undetermined});
       mm.undetermined = "";
@@ -250,7 +243,7 @@ module pdw_tb;
       d = blocked.pop_front();
       fe.finish_times(d);
       head_bound[d.toa] = last_head_bound;
-      mm.process(d, 2);
+      mm.process(d);
     end
   endfunction
 
