@@ -2719,13 +2719,24 @@ module pdw_tb;
       for (longint k = anomalies_before; k < anomaly_seen.size(); k++)
         if (anomaly_seen[k].time_value == second_time) second_edge = anomaly_seen[k].edge_index;
     end
+    // A track that returned to ACQUIRE keeps the window and slot of the pass before.
     if (reset_kind == RESET_NONE || reset_kind == RESET_AHB) begin
-      logic [31:0] value;
-      ahb_read(track_address(1, 'h18), value);
-      if (mm.state[1] == 2 && time_later(now_time(), next_deadline))
-        note("window end: track 1's counter read too late to compare");
-      else if (value !== 32'(mm.miss_count[1]))
-        fail($sformatf("window end: TRK_MISSES of track 1 %0d after the catch-up, expected %0d", value, mm.miss_count[1]));
+      logic [31:0] misses;
+      logic [31:0] status;
+      logic [31:0] window;
+      ahb_read(track_address(1, 'h18), misses);
+      ahb_read(track_address(1, 'h14), status);
+      ahb_read(track_address(1, 'h20), window);
+      if (mm.state[1] == 2 && time_later(now_time(), next_deadline)) begin
+        note("window end: track 1's registers read too late to compare");
+      end else begin
+        if (misses !== 32'(mm.miss_count[1]))
+          fail($sformatf("window end: TRK_MISSES of track 1 %0d after the catch-up, expected %0d", misses, mm.miss_count[1]));
+        if ((status & 32'h77) !== (mm.status_value(1) & 32'h77))
+          fail($sformatf("window end: TRK_STATUS of track 1 %h after the catch-up, expected %h (mask 77)", status, mm.status_value(1)));
+        if (window !== mm.low_edge[1][31:0])
+          fail($sformatf("window end: TRK_WINDOW_LO of track 1 %h after the catch-up, expected %h", window, mm.low_edge[1][31:0]));
+      end
     end
     bound = 99;
     if (second_edge >= 0 && first_edge >= 0) bound = second_edge - first_edge + 1;
