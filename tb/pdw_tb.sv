@@ -2874,8 +2874,8 @@ module pdw_tb;
       if (missing_seen[k].time_value == deadline_shared) strobe = 1;
     if (strobe != passed) fail($sformatf("rst_env_n in the catch-up: deadlines passed %0d, missing-pulse trigger %0d", passed, strobe));
     if (second_edge >= 0 && !passed) fail("rst_env_n in the catch-up: the head was compared before its deadlines were passed");
-    note($sformatf("rst_env_n in the catch-up: deadlines %s, head %s", passed ? "passed" : "not passed",
-                   second_edge >= 0 ? "compared" : "discarded"));
+    if (passed) note($sformatf("rst_env_n in the catch-up: deadlines passed, head %s", (second_edge >= 0) ? "compared" : "discarded"));
+    else note($sformatf("rst_env_n in the catch-up: deadlines not passed, head %s", (second_edge >= 0) ? "compared" : "discarded"));
     if (second_edge >= 0 && second_edge - anomaly_seen[anomalies_before].edge_index + 1 > 8)
       fail($sformatf("anomaly %010h left up to %0d clk_pri cycles after it became the head", second_time,
                      second_edge - anomaly_seen[anomalies_before].edge_index + 1));
