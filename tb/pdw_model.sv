@@ -935,10 +935,12 @@ package pdw_model_pkg;
       retired.push_back(r);
     endfunction
 
+    // A locked track shows the bank of its first stored interval, the interval that the single
+    // prefetch held before the store.
     function int unsigned status_value(int i);
       int unsigned value;
       value = state[i] & 3;
-      value |= int'(bank[i]) << 2;
+      value |= int'((state[i] == 2 && store_count[i] > 0) ? store_bank[i][0] : bank[i]) << 2;
       value |= (slot[i] & 7) << 4;
       value |= (mask[i] & 'hFF) << 8;
       value |= (hits[i] & 'hFF) << 16;

@@ -2610,7 +2610,7 @@ module pdw_tb;
 
   typedef enum int {RESET_NONE, RESET_PRI, RESET_ENV, RESET_AHB} catch_up_reset_e;
 
-  task automatic window_end_case(int owed, catch_up_reset_e reset_kind, output longint bound);
+  task automatic window_end_case(int owed, int prior, catch_up_reset_e reset_kind, output longint bound);
     longint unsigned deadline_shared;
     longint unsigned next_deadline;
     longint unsigned first_time;
@@ -2631,7 +2631,7 @@ module pdw_tb;
 
     latency_strict = 0;
     used = (tracks < 8) ? tracks - 1 : 7;
-    shift = int'((17 - longint'(END_INTERVAL) - 5200) % 32);
+    shift = int'((17 - (prior + 1) * longint'(END_INTERVAL) - 5200) % 32);
     if (shift < 0) shift += 32;
     setup_track(0, '{END_WIDE_INTERVAL}, 57344, 0, 'hFFFFF, 16500, 17500);
     for (int j = 1; j <= used; j++)
@@ -2644,10 +2644,13 @@ module pdw_tb;
     for (int j = 1; j <= used; j++) pulse_at(base + 3100 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     for (int j = 1; j <= used; j++) pulse_at(base + 3100 + 532 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     drain();
-    deadline_shared = mm.deadline(1);
     for (int j = 0; j <= used; j++) if (mm.state[j] != 2) fail($sformatf("model: track %0d not locked", j));
-    for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
+    for (int j = 2; j <= used; j++) if (mm.deadline(j) != mm.deadline(1)) fail($sformatf("stimulus: track %0d deadline apart", j));
     if (mm.width_max[1] != END_INTERVAL - 4097) fail($sformatf("model: track 1 width limit %0d", mm.width_max[1]));
+
+    // With prior misses the tracks first pass that many deadlines on the front end's watermark,
+    // so the catch-up below starts from a hit history that holds zeros.
+    deadline_shared = time_wrap(mm.deadline(1) + prior * END_INTERVAL);
 
     // both misfits queued while clk_pri is stopped
     first_sample = sample_for_time(time_wrap(deadline_shared - 17));
@@ -2669,13 +2672,13 @@ module pdw_tb;
       fail($sformatf("stimulus: long misfit %0d units wide, limit in force %0d", mm.source[retired_before].width, mm.width_max[1]));
     for (int j = 1; j <= used; j++) misses_before[j] = mm.miss_count[j];
     while (mm.retired.size() < retired_before + 2) @(posedge clk_env);
-    misses_expected = (owed < 4) ? owed : 4;
+    misses_expected = (owed < 4 - prior) ? owed : 4 - prior;
     for (int j = 1; j <= used; j++) begin
       if (mm.owed_at_head[j] != owed)
         fail($sformatf("model: track %0d owes %0d deadlines to the second misfit, planned %0d", j, mm.owed_at_head[j], owed));
       if (mm.miss_count[j] - misses_before[j] != misses_expected)
         fail($sformatf("model: track %0d passed %0d deadlines, expected %0d", j, mm.miss_count[j] - misses_before[j], misses_expected));
-      if ((mm.state[j] == 2) != (owed < 4)) fail($sformatf("model: track %0d in state %0d after %0d owed", j, mm.state[j], owed));
+      if ((mm.state[j] == 2) != (owed < 4 - prior)) fail($sformatf("model: track %0d in state %0d after %0d owed", j, mm.state[j], owed));
     end
     if (mm.owed_at_head[0] != 0) fail("model: track 0 owes a deadline to the second misfit");
     while (stim.cycle_queue.size() > 0) @(posedge clk_env);
@@ -2746,8 +2749,8 @@ module pdw_tb;
         if (second_edge < 0) begin
           fail("window end: the second misfit left no anomaly");
         end else begin
-          note($sformatf("window end: %0d deadlines owed on tracks 1 to %0d, the next anomaly at most %0d clk_pri cycles after it became the head",
-                         owed, used, bound));
+          note($sformatf("window end: %0d deadlines owed on tracks 1 to %0d after %0d misses, the next anomaly at most %0d clk_pri cycles after it became the head",
+                         owed, used, prior, bound));
           record_latency(bound);
           if (bound > 8) fail($sformatf("anomaly %010h left up to %0d clk_pri cycles after it became the head", second_time, bound));
         end
@@ -2770,7 +2773,7 @@ module pdw_tb;
     // Tracks still locked pass their remaining deadlines and return to ACQUIRE, and then every
     // counter and status word is compared.
     if (reset_kind == RESET_NONE || reset_kind == RESET_AHB) begin
-      wait_sample(sample_for_time(time_wrap(deadline_shared + 4 * END_INTERVAL)) + 512);
+      wait_sample(sample_for_time(time_wrap(deadline_shared + (4 - prior) * END_INTERVAL)) + 512);
       wait_env(64);
       mm.advance_to(time_wrap(now_time() - 16384));
       for (int j = 1; j <= used; j++) begin
@@ -2911,10 +2914,15 @@ module pdw_tb;
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
     for (int owed = first; owed <= last; owed++) begin
-      window_end_case(owed, RESET_NONE, bound);
+      window_end_case(owed, 0, RESET_NONE, bound);
       if (owed == 2) $display("FIGURE window_end_latency_cycles %0d", bound);
       else $display("FIGURE window_end_latency_cycles_owed_%0d %0d", owed, bound);
     end
+
+    // The pass that returns a track to ACQUIRE falls on the second or third of one catch-up.
+    if (first <= 2 && last >= 2) window_end_case(2, 2, RESET_NONE, bound);
+    if (first <= 3 && last >= 3) window_end_case(3, 1, RESET_NONE, bound);
+    if (first <= 5 && last >= 5) window_end_case(5, 1, RESET_NONE, bound);
   endtask
 
   // each reset alone in the catch-up of a head behind a backlog
@@ -2922,9 +2930,9 @@ module pdw_tb;
     longint bound;
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
-    window_end_case(3, RESET_AHB, bound);
-    window_end_case(3, RESET_PRI, bound);
-    window_end_case(3, RESET_ENV, bound);
+    window_end_case(3, 0, RESET_AHB, bound);
+    window_end_case(3, 0, RESET_PRI, bound);
+    window_end_case(3, 0, RESET_ENV, bound);
   endtask
 
   // MAIN
