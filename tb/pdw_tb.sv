@@ -2909,6 +2909,86 @@ module pdw_tb;
     idle_cycles(8);
   endtask
 
+  task automatic wait_retired(longint count);
+    int cycles;
+    cycles = 0;
+    while (mm.retired.size() < count && cycles < 20000) begin
+      @(posedge clk_env);
+      cycles++;
+    end
+    if (mm.retired.size() < count) fail($sformatf("%0d descriptors retired, the stimulus expected %0d", mm.retired.size(), count));
+  endtask
+
+  // Tracks 1 and up on a four-interval stagger owe three deadlines to a head behind a backlog,
+  // pass them in one catch-up from the middle of the pattern, and then match at the slots after.
+  // Pulses 16 samples apart start on a cycle boundary, so that the hold-off separates them.
+  task automatic stagger_catch_up_case();
+    longint unsigned pattern [$] = '{17001, 20001, 23001, 26001};
+    longint unsigned misfit_time;
+    longint base;
+    int unsigned misses_before [16];
+    longint expected;
+    int used;
+
+    used = (tracks < 8) ? tracks - 1 : 7;
+    for (int j = 1; j <= used; j++) setup_track(j, pattern, 1000, 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
+    base = (next_sample() + 64 + 3) & ~longint'(3);
+    for (int j = 1; j <= used; j++) pulse_at(base + 16 * (j - 1), 8, 'h4000, 2000 * j);
+    for (int j = 1; j <= used; j++) pulse_at(base + 532 + 16 * (j - 1), 8, 'h4000, 2000 * j);
+    expected = mm.retired.size() + 2 * used;
+    for (int round = 0; round < 2; round++) begin
+      wait_retired(expected);
+      for (int j = 1; j <= used; j++) pulse_at(sample_for_time(time_wrap(mm.low_edge[j] + mm.half_width[j])) & ~longint'(3), 8, 'h4000, 2000 * j);
+      expected += used;
+    end
+    wait_retired(expected);
+    for (int j = 1; j <= used; j++) begin
+      if (mm.state[j] != 2 || mm.slot[j] != 3) fail($sformatf("model: track %0d in state %0d at slot %0d", j, mm.state[j], mm.slot[j]));
+      misses_before[j] = mm.miss_count[j];
+    end
+
+    // a misfit past three deadlines of every track, queued while clk_pri is stopped
+    pri_pause();
+    misfit_time = time_wrap(mm.deadline(used) + pattern[0] + pattern[1] + 256);
+    expected = mm.retired.size() + 1;
+    pulse_at(sample_for_time(misfit_time) & ~longint'(3), 8, 'h4000, 20000);
+    wait_retired(expected);
+    for (int j = 1; j <= used; j++)
+      if (mm.owed_at_head[j] != 3 || mm.miss_count[j] - misses_before[j] != 3 || mm.slot[j] != 2)
+        fail($sformatf("model: track %0d owed %0d, passed %0d, slot %0d", j, mm.owed_at_head[j], mm.miss_count[j] - misses_before[j], mm.slot[j]));
+    wait_env(4);
+    pri_resume();
+
+    // matches on the intervals stored after the catch-up
+    expected = mm.retired.size();
+    for (int round = 0; round < 3; round++) begin
+      for (int j = 1; j <= used; j++) pulse_at(sample_for_time(time_wrap(mm.low_edge[j] + mm.half_width[j])) & ~longint'(3), 8, 'h4000, 2000 * j);
+      expected += used;
+      wait_retired(expected);
+    end
+    drain();
+    for (int j = 1; j <= used; j++) begin
+      if (mm.match_count[j] < 5) fail($sformatf("model: track %0d matched %0d pulses", j, mm.match_count[j]));
+      check_status(j);
+    end
+    for (int j = 1; j <= used; j++) begin
+      int attempts;
+      attempts = 0;
+      while (attempts < 64) begin
+        longint unsigned now;
+        now = now_time();
+        mm.advance_to(time_wrap(now - 16384));
+        if (!deadline_near_track(j, time_wrap(now - 16384), time_wrap(now + 32768))) break;
+        wait_env(32);
+        attempts++;
+      end
+      ahb_check(track_address(j, 'h18), mm.miss_count[j]);
+      ahb_check(track_address(j, 'h1C), mm.match_count[j]);
+      ahb_write(track_address(j, 'h00), 32'h0);
+    end
+    drain();
+  endtask
+
   task automatic test_width_limit_window_end(int first, int last);
     longint bound;
     setup_frontend(32'h0000_0803);
@@ -2923,6 +3003,7 @@ module pdw_tb;
     if (first <= 2 && last >= 2) window_end_case(2, 2, RESET_NONE, bound);
     if (first <= 3 && last >= 3) window_end_case(3, 1, RESET_NONE, bound);
     if (first <= 5 && last >= 5) window_end_case(5, 1, RESET_NONE, bound);
+    if (first <= 3 && last >= 3) stagger_catch_up_case();
   endtask
 
   // each reset alone in the catch-up of a head behind a backlog
