@@ -166,7 +166,7 @@ Runs
        while ``dsc_ready`` is held low and the stream FIFO overflows
        (trigger within 8 ``clk_pri`` cycles, lost copies counted and flagged),
        and three queue backlogs built while ``clk_pri`` is stopped, in which
-       an acquisition lock read, the advances of two tracks and an anomaly
+       an acquisition lock read, the catch-ups of two tracks and an anomaly
        meet in the matcher (lock and window read back, one missing-pulse
        strobe with the earlier deadline, the anomaly timed from a misfit
        queued just before it)
@@ -231,8 +231,9 @@ Runs
      - width limit rule, matcher latency bound
    * - ``width_limit_window_end`` with ``+owed=2 +owed_last=4``
      - the catch-up of a head behind a backlog at two, three and four owed
-       deadlines on seven tracks, and at two and three owed after two and
-       one earlier misses (see below)
+       deadlines on seven tracks, at two and three owed after two and one
+       earlier misses, and three deadlines of a four-interval stagger passed
+       in one catch-up (see below)
      - matcher latency bound, deadlines owed behind a backlog
    * - ``width_limit_window_end`` with ``+owed=5 +owed_last=7``
      - the same at five, six and seven owed deadlines, and at five after
@@ -353,7 +354,7 @@ queue head also prints ``pri_latency_cycles``.
    cycles, so the anomaly becomes the head at least two cycles after the
    misfit did. Its latency is therefore at most its strobe edge less the
    misfit's strobe edge plus one, and the run fails when that exceeds 8. On
-   commit ``3586e69`` (``signoff run signoff/pdw.toml --only
+   commit ``99f8557`` (``signoff run signoff/pdw.toml --only
    lock,design,bench``) the three cases gave 5, 6 and 5 cycles. The bound
    rests on the misfit taking exactly its three cycles. A misfit that left
    late would shorten the anomaly's bound by the same amount, and the pins
@@ -386,11 +387,13 @@ queue head also prints ``pri_latency_cycles``.
       * - both ``width_limit_window_end`` runs
         - 5
 
-   These come from commit ``3586e69`` with ``signoff run signoff/pdw.toml
+   These come from commit ``99f8557`` with ``signoff run signoff/pdw.toml
    --only lock,design,bench -j 6``, which gave
    ``bench_pri_latency_cycles`` 7 and ``bench_max_pri_latency_cycles`` 7.
    The three runs at 7 report the bound from the queue write, which is about
-   four cycles above the latency.
+   four cycles above the latency. ``signoff run signoff/pdw.toml --only
+   lock,design,bench,goals`` on the same commit passes the added goal (7, at
+   most 8). Its other goals need the layout, which that run does not build.
 
 Width limit and matcher latency
 -------------------------------
@@ -438,7 +441,7 @@ track owes one deadline, which all seven pass in one catch-up. The 17-unit
 start is the case that gave 20 cycles under the earlier rule (limit one below
 the interval), where the misfit was 9,704 units wide and the short one
 started past the next deadline. The catch-up RTL gives the same 5 cycles on
-commit ``3586e69``.
+commit ``99f8557``.
 
 Deadlines owed behind a backlog
 -------------------------------
@@ -481,6 +484,16 @@ returns the tracks to ACQUIRE falls inside the catch-up: two owed after two
 misses (the second pass returns), three owed after one miss and five owed
 after one miss (the third pass returns).
 
+The first run then locks tracks 1 to 7 on the stagger 17,001, 20,001, 23,001
+and 26,001 units (half-width 1,000) at slot 1, matches two pulses on each,
+and queues a misfit past three deadlines of every track while ``clk_pri`` is
+stopped. The tracks pass slots 0, 1 and 2 in one catch-up and then match
+three more pulses, each at the window that the model forms from the stored
+intervals, so a store that holds an interval in the wrong place shows as a
+pulse that does not match. A pattern of one or three intervals hides such a
+fault, because the misplaced interval then has the value of the right one, a
+pattern period later.
+
 .. list-table::
    :header-rows: 1
 
@@ -494,22 +507,22 @@ after one miss (the third pass returns).
      - 2
      - ``window_end_latency_cycles``
      - 5
-   * -
+   * - ``+owed=2 +owed_last=4``
      - 3
      - 3
      - ``window_end_latency_cycles_owed_3``
      - 5
-   * -
+   * - ``+owed=2 +owed_last=4``
      - 4
      - 4, to ACQUIRE
      - ``window_end_latency_cycles_owed_4``
      - 5
-   * -
+   * - ``+owed=2 +owed_last=4``
      - 2 after two misses
      - 2, to ACQUIRE
      - none
      - 5
-   * -
+   * - ``+owed=2 +owed_last=4``
      - 3 after one miss
      - 3, to ACQUIRE
      - none
@@ -519,23 +532,23 @@ after one miss (the third pass returns).
      - 4, to ACQUIRE
      - ``window_end_latency_cycles_owed_5``
      - 5
-   * -
+   * - ``+owed=5 +owed_last=7``
      - 6
      - 4, to ACQUIRE
      - ``window_end_latency_cycles_owed_6``
      - 5
-   * -
+   * - ``+owed=5 +owed_last=7``
      - 7
      - 4, to ACQUIRE
      - ``window_end_latency_cycles_owed_7``
      - 5
-   * -
+   * - ``+owed=5 +owed_last=7``
      - 5 after one miss
      - 3, to ACQUIRE
      - none
      - 5
 
-The figures come from commit ``3586e69`` with ``signoff run signoff/pdw.toml
+The figures come from commit ``99f8557`` with ``signoff run signoff/pdw.toml
 --only lock,design,bench -j 6``, in which both runs pass. Each run repeats
 its owed counts one after another in one simulation, because the bench has at
 most twelve runs. ``+owed=N`` alone runs the single count N.
@@ -580,7 +593,7 @@ within a cycle.
        at 0. An ``FE_HIGH_OFFSET`` write in the first ``hclk`` cycle after the
        release may get either response, and the read-back must agree.
 
-On commit ``3586e69`` the deadlines were passed and the head was discarded
+On commit ``99f8557`` the deadlines were passed and the head was discarded
 under ``rst_env_n``, and both first-cycle writes got ERROR, as the
 synchronizers allow. Under ``hresetn`` the read of track 1's registers right
 after the catch-up came after the track's next deadline, so only the
@@ -604,18 +617,26 @@ The earlier reading stays in the bench behind ``+hrdata_last_read`` and is a
 listed miss. It is not one of the sign-off runs. With it, ``test=ahb`` ends
 with ``BENCH FAIL 4 errors``.
 
-Mutants
--------
+Mutants and coverage
+--------------------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-Its last run on this bench (``signoff run --only lock,design,bench,mutants``)
-caught 30 of 30 and 18 of 20. Mutants 104 and 110 are caught by the
-``stream`` run, in the case of queue writes while ``clk_pri`` is stopped.
-Both let the matcher judge a deadline while the queue holds a descriptor that
-is not yet the head, 104 for every track and 110 for track 6 alone.
+On commit ``99f8557``, ``signoff run signoff/pdw.toml --only
+lock,design,bench,mutants,coverage -j 8`` caught 30 of 30 and 18 of 20, and
+coverage reached 99.8% of lines (1,404 of 1,407) and 99.0% of branches (610
+of 616).
 
-Two mutants survive. Neither changes anything that the specifications make
-visible at the pins.
+The first draw on the catch-up RTL (the same command on commit ``1a0d51e``)
+also left mutant 101 alive: the comparison that places a refill behind the
+kept intervals of track 2's store, inverted, so that the refill lands in
+every place but its own. With a pattern of one interval every place holds
+the same value, and with three intervals a store of four holds the newest
+interval where the oldest should be, which is the same slot one period
+later. The four-interval case of the first window-end run catches it, as a
+pulse of track 2 that no longer matches.
+
+The two survivors below change nothing that the specifications make visible
+at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +645,7 @@ visible at the pins.
    * - Mutant
      - Change
      - Why no test can catch it
-   * - 96
+   * - 98
      - ``snapshot_load`` in ``pdw_history`` stuck at 1
      - The snapshot register then copies the descriptor history SRAM's output
        in every cycle instead of only in the cycle after a word 0 read. That
@@ -634,7 +655,7 @@ visible at the pins.
        on, the snapshot is the same in every cycle. Before it, the snapshot is
        unknown in both designs, and the specifications give no value for
        words 1 to 3 then.
-   * - 99
+   * - 100
      - ``lock_slot`` in ``pdw_acquisition`` loaded in every state except
        DECIDE, instead of in DECIDE alone
      - ``lock_slot`` is the slot of the single bit of the scan's new
@@ -644,6 +665,11 @@ visible at the pins.
        cycle in which no read result is taken, so the mask does not change
        in that cycle or in DECIDE, and every use sees the same slot. The
        mutant is equivalent, and the check's proof did not settle it.
+
+The lines and branches left are in ``pdw_track``. Lines 508 to 510 take a
+``TRK_CTRL`` or stagger write in the cycle in which a match or a pass takes
+the last stored interval, which no run times. Line 554 is the saturation of
+``TRK_MISSES`` by a catch-up, and no run counts 65,535 misses.
 
 Open points
 -----------
@@ -665,8 +691,9 @@ Open points
   block specification states for the snapshot.
 * Scan shift (``scan_en`` 1) is not run, because the RTL has no chains.
 * The window-end tracks have one-interval patterns, so the slot read back
-  after a catch-up is always 0. No run passes several deadlines of a
-  stagger pattern in one catch-up, or flips a bank while deadlines are owed.
+  right after a catch-up is always 0. The four-interval case checks the
+  slot only through later matches and ``TRK_STATUS`` read when no deadline
+  is near. No run flips a bank while deadlines are owed.
 * No run builds a head that waits for a refill (a track owing a deadline
   whose next deadline is not ready), nor writes ``TRK_CTRL`` or a stagger
   slot of an owing track during a catch-up. The refill, acquisition and AHB
