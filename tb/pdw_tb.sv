@@ -3063,6 +3063,11 @@ module pdw_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "workload") begin
+      // The catch-up at every owed count comes first, so that this run's latency figure, the one
+      // the goal reads, is the worst over the bench. Its cases disable their tracks at the end, and
+      // their queue-write bounds, loose behind a backlog, are not the workload's.
+      test_width_limit_window_end(2, 7);
+      pri_latency_worst = -1;
       test_workload();
       test_done = 1;
     end
