@@ -62,12 +62,16 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 	touch $@
 
 # The placed database must have every endpoint constrained, every constraint
-# matching, legal macros and every supply pin connected.
+# matching, legal macros and every supply pin connected. The four checks read
+# the database side by side, and any one that fails stops the stage.
 $(FLOW_STAMPS)/check.done: $(FLOW_STAMPS)/check.hash $(FLOW_STAMPS)/place.done
+	status=0; pids=; \
 	for sdc in $(CHECK_SDCS); do \
 	  $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$(basename $$sdc .sdc) \
-	    PDW_CHECK_SDC=$$sdc || exit 1; \
-	done
+	    PDW_CHECK_SDC=$$sdc > /dev/null & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_LOGS)/3_check_*.log; exit 1; fi
 	touch $@
 
 # REPORTS AND CHECKS

@@ -8,9 +8,10 @@ status=0
 make --no-print-directory function > build/ci/function.log 2>&1 &
 function_job=$!
 
-make --no-print-directory place check-floorplan check-floorplan-cases check-input-nets check-input-nets-fault \
-  chain-timing chain-timing-fault \
-  early scan-shift occ-pulses xcheck > build/ci/flow.log 2>&1
+# The checks on the placed database are independent, so they run four at a time.
+{ make --no-print-directory place &&
+  make --no-print-directory -j4 --output-sync=target check-floorplan check-floorplan-cases check-input-nets \
+    check-input-nets-fault chain-timing chain-timing-fault early scan-shift occ-pulses xcheck; } > build/ci/flow.log 2>&1
 flow_status=$?
 
 wait $function_job
