@@ -329,7 +329,8 @@ below were made in the specification and the RTL before either landed.
      - moderate
      - A reread drops the judge result and the grant of its cycle, keeps
        the first interval after a same-cycle match or catch-up, and takes
-       effect in the cycle after the port executes the write.
+       effect in the cycle after a control write and in the second cycle
+       after the port executes a stagger write.
      - bench ``test=acquire`` (bank flips), ``test=ahb``
      - fixed in the RTL and the specification; no run sweeps the write
        across every cycle offset

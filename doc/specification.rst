@@ -568,8 +568,9 @@ background acquisition reads, then AHB accesses, which wait with
 A track rereads when a ``TRK_CTRL`` write changes its bank request or a
 length, or when an AHB write goes to a stagger slot of the track in a bank
 that it is reading (the bank of its current slot, of a stored interval or of
-its next read). The reread takes effect in the cycle after the port executes
-the write. It keeps the first stored interval, after a match or catch-up of
+its next read). The reread takes effect in the cycle after a ``TRK_CTRL``
+write, and in the second cycle after the port executes a stagger write, so
+that every read granted before the write is dropped. It keeps the first stored interval, after a match or catch-up of
 the same cycle, drops the others, the reads in flight and the judge result,
 and reads again from the slot after the kept interval (from the slot after
 the current one when none is kept). A new length, bank request or interval
