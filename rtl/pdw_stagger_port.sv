@@ -138,9 +138,15 @@ module pdw_stagger_port #(
   // The SRAM output is captured every cycle with no enable, because it has only 1.5 ns left. The
   // tracks get a capture register of their own, so their store inputs do not load the one that
   // feeds the acquisition compare.
+  (* keep *) logic [31:0] engine_capture;
+  (* keep *) logic [31:0] refill_capture;
+
   always_ff @(posedge clk) begin
-    stagger_data <= ram_read_data;
-    refill_data <= ram_read_data;
+    engine_capture <= ram_read_data;
+    refill_capture <= ram_read_data;
   end
+
+  assign stagger_data = engine_capture;
+  assign refill_data = refill_capture;
 
 endmodule

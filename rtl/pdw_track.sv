@@ -394,7 +394,9 @@ module pdw_track (
   end
 
   // STORE UPDATE
-  // Taking from the front, the refill landing behind it and a reread are applied in that order
+  // Taking from the front, the refill landing behind it and a reread are applied in that order.
+  // The words are placed without regard to a drop, which only the count sees, so the bus decode
+  // behind a restart does not reach the store's data.
   logic [2:0]       taken;
   logic [2:0]       kept;
   logic [DEPTH-1:0][31:0] shifted_interval;
@@ -416,7 +418,7 @@ module pdw_track (
           shifted_location[index] = stored_location[index + offset];
         end
       end
-      if (push && int'(kept) == index) begin
+      if (fresh_valid && int'(kept) == index) begin
         shifted_interval[index] = stagger_data;
         shifted_location[index] = fresh_location;
       end
