@@ -47,9 +47,11 @@ chain-timing-fault: place
 
 # LAYOUT PICTURE
 PDW_IMAGE_DB ?= $(FLOW_RESULTS)/6_final.odb
+PDW_IMAGE_FILE ?= runs/layout.png
 
 picture:
-	QT_QPA_PLATFORM=offscreen PDW_IMAGE_DB=$(PDW_IMAGE_DB) openroad -no_init -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PDW_IMAGE_DB=$(PDW_IMAGE_DB) PDW_IMAGE_FILE=$(PDW_IMAGE_FILE) \
+	  openroad -no_init -exit scripts/layout_image.tcl
 
 # CONTINUOUS INTEGRATION
 test: ci

@@ -275,6 +275,11 @@ worst-paths: $(FLOW_STAMPS)/final_extract.done
 	cd $(FLOW_REPORTS) && cat $(foreach mode,func capture shift,$(foreach corner,slow fast,worst_paths_$(mode)_$(corner).txt)) \
 	  > worst_paths.txt
 
+# The same on the global route, setup in func at the slow corner
+worst-paths-grt: $(FLOW_STAMPS)/global_route.done
+	$(ORFS) run RUN_SCRIPT=scripts/worst_paths.tcl RUN_LOG_NAME_STEM=5_1_worst_paths_slow_func \
+	  CORNERS=slow PDW_PATH_MODE=func PDW_REPORT_STAGE=5_1_grt
+
 # HAND-OFF VIEWS
 include flow/views.mk
 

@@ -13,4 +13,6 @@ gui::set_display_controls "Layers/Metal5" visible false
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 
-save_image -resolution 3 [file normalize runs/layout.png]
+set image_file runs/layout.png
+if {[info exists ::env(PDW_IMAGE_FILE)] && $::env(PDW_IMAGE_FILE) ne ""} { set image_file $::env(PDW_IMAGE_FILE) }
+save_image -resolution 3 [file normalize $image_file]

@@ -1,24 +1,34 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# One mode and one corner a session, on the extraction that matches sign-off's
+# One mode and one corner a session, on the extraction that matches sign-off's,
+# or on the global route with the flow's calibrated values (PDW_REPORT_STAGE=5_1_grt)
 set corner $::env(CORNERS)
 set mode $::env(PDW_PATH_MODE)
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage [expr {[info exists ::env(PDW_REPORT_STAGE)] ? $::env(PDW_REPORT_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 # Port budgets count from the built tree, as at sign-off
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/6_final_rcx_$corner.spef
-if {![file exists $spef]} {
-  utl::error FLW 1004 "No parasitics at $spef."
+if {$stage eq "6_final"} {
+  set spef $::env(RESULTS_DIR)/6_final_rcx_$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 1004 "No parasitics at $spef."
+  }
+  read_spef $spef
+} elseif {$stage eq "5_1_grt"} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -global_routing
+} else {
+  utl::error FLW 1006 "No parasitics for the stage $stage."
 }
-read_spef $spef
+set prefix [expr {$stage eq "6_final" ? "" : "${stage}_"}]
 
 # WORST PATHS
 # Ten endpoints a check, each with the stage that takes the most delay: the
 # cell, its size and the load it drives.
-set table [open $::env(REPORTS_DIR)/worst_paths_${mode}_$corner.txt w]
+set table [open $::env(REPORTS_DIR)/${prefix}worst_paths_${mode}_$corner.txt w]
 foreach {check delay} {setup max hold min} {
   puts $table "$mode $corner $check"
   set paths [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
