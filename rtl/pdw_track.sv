@@ -165,24 +165,38 @@ module pdw_track (
   logic [3:1]       ready_valid;
 
   // COMPARE
-  // The window is kept as its end D, and the difference D - probe serves the deadline. The window
-  // test (D - probe) mod 2^40 <= 2h is decided from one three-operand sum D - probe - 2h - 1 + 2^41
-  // and the borrow of D - probe, so no compare follows a carry chain.
-  logic [39:0] probe;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [40:0] window_offset;
-  logic [41:0] window_excess;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [24:0] window_width;
+  // The window is kept as its end D. The window test (D - t) mod 2^40 <= 2h is decided from one
+  // three-operand sum D - t - 2h - 1 + 2^41 and the borrow of D - t, so no compare follows a carry
+  // chain. The select's vectors are formed against the head copy alone, because they are used only
+  // with a head. The judge and the open pulse use the probe, which picks the watermark without one,
+  // so the probe's select does not lie on the compare path.
+  function automatic logic within_window(input logic [39:0] window_end, input logic [39:0] point,
+                                  input logic [24:0] width);
+    logic [40:0] offset;
+    logic [41:0] excess;
+    offset = {1'b0, window_end} - {1'b0, point};
+    excess = {2'd0, window_end} + {2'd0, ~point} + {2'd0, 15'h7FFF, ~width} + 42'd1;
+    return offset[40] ? excess[41:40] == 2'd0 : !excess[41];
+  endfunction
 
-  logic probe_is_now;
+  // A deadline is behind a time when their modular difference is negative; the low bits of the
+  // difference are zero exactly when those of the operands are equal
+  function automatic logic behind(input logic [39:0] window_end, input logic [39:0] point);
+    logic [39:0] difference;
+    difference = window_end - point;
+    return difference[39] && window_end[38:0] != point[38:0];
+  endfunction
+
+  logic [39:0] probe;
+  logic [24:0] window_width;
+  logic        probe_is_now;
+  logic        probe_inside;
 
   assign probe_is_now = probe_may_use_now && blocked_valid && !blocked;
   assign probe = probe_is_now ? probe_now : probe_time;
   assign window_width = {tolerance, 1'b0};
-  assign window_offset = {1'b0, deadline} - {1'b0, probe};
-  assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
-  assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
+  assign in_window = within_window(deadline, head_time, window_width);
+  assign probe_inside = within_window(deadline, probe, window_width);
 
   assign limits_met = probe_width >= width_min
                    && probe_width <= width_max
@@ -190,14 +204,7 @@ module pdw_track (
                    && $signed(probe_frequency) <= $signed(frequency_max);
 
   // JUDGE
-  // A deadline is behind the probe when their modular difference is negative; the low bits of the
-  // difference are zero exactly when those of the operands are equal
-  function automatic logic behind(input logic [39:0] window_end, input logic [39:0] watermark);
-    logic [39:0] difference;
-    difference = window_end - watermark;
-    return difference[39] && window_end[38:0] != watermark[38:0];
-  endfunction
-
+  logic       judge_passed;
   logic [3:1] ready_behind;
   logic [4:1] last_pass;       // the pass of this number returns the track to ACQUIRE
   logic [2:0] pass_count;
@@ -206,8 +213,9 @@ module pdw_track (
   // The open pulse can only hold back a track whose window and width limit it can still meet
   logic open_pulse_fits;
 
-  assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
-  assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
+  assign open_pulse_fits = probe_inside && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
+  assign deadline_passed = judge && locked && behind(deadline, head_time);
+  assign judge_passed = judge && locked && behind(deadline, probe);
 
   always_comb begin
     for (int index = 1; index <= 3; index++) begin
@@ -231,7 +239,7 @@ module pdw_track (
   // may hold that pulse.
   always_comb begin
     pass_count = 3'd0;
-    if (deadline_passed && (ready_valid[1] || last_pass[1])) begin
+    if (judge_passed && (ready_valid[1] || last_pass[1])) begin
       pass_count = 3'd1;
       if (!probe_is_now && !last_pass[1] && ready_behind[1] && (ready_valid[2] || last_pass[2])) begin
         pass_count = 3'd2;
