@@ -200,16 +200,17 @@ module pdw_queue #(
 
   // HEAD COPIES
   // Each copy is loaded exactly as the head, so the compare fields reach every track pair from a
-  // register placed beside it
+  // register placed beside it. Synthesis merges identical registers unless their processes are
+  // kept, so the copies and the head are.
   function automatic logic [75:0] compare_fields(input logic [127:0] descriptor);
     return {descriptor[107:92], descriptor[59:40], descriptor[39:0]};
   endfunction
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    (* keep *) logic        valid_copy;
-    (* keep *) logic [75:0] fields_copy;
+    logic        valid_copy;
+    logic [75:0] fields_copy;
 
-    always_ff @(posedge clk_pri or negedge pri_rst_n) begin
+    (* keep *) always_ff @(posedge clk_pri or negedge pri_rst_n) begin
       if (!pri_rst_n) begin
         valid_copy <= 1'b0;
         fields_copy <= '0;
@@ -231,7 +232,7 @@ module pdw_queue #(
   end
 
   // HEAD AND STAGE
-  always_ff @(posedge clk_pri or negedge pri_rst_n) begin
+  (* keep *) always_ff @(posedge clk_pri or negedge pri_rst_n) begin
     if (!pri_rst_n) begin
       head_valid <= 1'b0;
       head_data <= '0;

@@ -138,11 +138,15 @@ module pdw_stagger_port #(
   // The SRAM output is captured every cycle with no enable, because it has only 1.5 ns left. The
   // tracks get a capture register of their own, so their store inputs do not load the one that
   // feeds the acquisition compare.
-  (* keep *) logic [31:0] engine_capture;
-  (* keep *) logic [31:0] refill_capture;
+  // Kept processes, because synthesis merges identical registers
+  logic [31:0] engine_capture;
+  logic [31:0] refill_capture;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     engine_capture <= ram_read_data;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     refill_capture <= ram_read_data;
   end
 

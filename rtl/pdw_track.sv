@@ -64,6 +64,26 @@ module pdw_track (
   output logic [4:0]  interval_index
 );
 
+  // CONFIGURATION STAGE
+  // A write is applied a cycle after the bus offers it, so the bus decode ends in these registers
+  // and not in the track's state. The bus holds its address and data for the whole access.
+  logic        held_write;
+  logic [3:0]  held_offset;
+  logic [31:0] held_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_write <= 1'b0;
+    end else begin
+      held_write <= config_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_offset <= config_offset;
+    held_data <= config_data;
+  end
+
   localparam logic [1:0] DISABLED = 2'd0;
   localparam logic [1:0] ACQUIRE = 2'd1;
   localparam logic [1:0] LOCKED = 2'd2;
@@ -82,9 +102,9 @@ module pdw_track (
   logic clear_misses;
   logic clear_matches;
 
-  assign write_control = config_write && config_offset == 4'd0;
-  assign clear_misses = config_write && config_offset == 4'd6;
-  assign clear_matches = config_write && config_offset == 4'd7;
+  assign write_control = held_write && held_offset == 4'd0;
+  assign clear_misses = held_write && held_offset == 4'd6;
+  assign clear_matches = held_write && held_offset == 4'd7;
 
   // WIDTH CEILING
   // The width limit is clamped when it is written, so the compare reads width_max alone
@@ -114,20 +134,20 @@ module pdw_track (
       width_max <= 20'hFFFFF;
       frequency_min <= 16'h8000;
       frequency_max <= 16'h7FFF;
-    end else if (config_write) begin
-      case (config_offset)
+    end else if (held_write) begin
+      case (held_offset)
         4'd0: begin
-          enable <= config_data[0];
-          bank_request <= config_data[1];
-          length0 <= config_data[6:4];
-          length1 <= config_data[10:8];
+          enable <= held_data[0];
+          bank_request <= held_data[1];
+          length0 <= held_data[6:4];
+          length1 <= held_data[10:8];
         end
-        4'd1: tolerance <= config_data[23:0];
-        4'd2: width_min <= config_data[19:0];
+        4'd1: tolerance <= held_data[23:0];
+        4'd2: width_min <= held_data[19:0];
         4'd3: width_max <= bound_below_ceiling ? width_bound : width_ceiling;
         4'd4: begin
-          frequency_min <= config_data[15:0];
-          frequency_max <= config_data[31:16];
+          frequency_min <= held_data[15:0];
+          frequency_max <= held_data[31:16];
         end
         default: ;
       endcase
@@ -167,9 +187,10 @@ module pdw_track (
   // COMPARE
   // The window is kept as its end D. The window test (D - t) mod 2^40 <= 2h is decided from one
   // three-operand sum D - t - 2h - 1 + 2^41 and the borrow of D - t, so no compare follows a carry
-  // chain. The select's vectors are formed against the head copy alone, because they are used only
-  // with a head. The judge and the open pulse use the probe, which picks the watermark without one,
-  // so the probe's select does not lie on the compare path.
+  // chain. The select's vectors and the open pulse's window are formed against the pair's probe
+  // time, the head copy or without a head the watermark, whose select is a register. Only the judge
+  // uses the probe that may also pick the current time, so that select does not lie on the compare
+  // path.
   function automatic logic within_window(input logic [39:0] window_end, input logic [39:0] point,
                                   input logic [24:0] width);
     logic [40:0] offset;
@@ -190,13 +211,11 @@ module pdw_track (
   logic [39:0] probe;
   logic [24:0] window_width;
   logic        probe_is_now;
-  logic        probe_inside;
 
   assign probe_is_now = probe_may_use_now && blocked_valid && !blocked;
   assign probe = probe_is_now ? probe_now : probe_time;
   assign window_width = {tolerance, 1'b0};
-  assign in_window = within_window(deadline, head_time, window_width);
-  assign probe_inside = within_window(deadline, probe, window_width);
+  assign in_window = within_window(deadline, probe_time, window_width);
 
   assign limits_met = probe_width >= width_min
                    && probe_width <= width_max
@@ -213,8 +232,8 @@ module pdw_track (
   // The open pulse can only hold back a track whose window and width limit it can still meet
   logic open_pulse_fits;
 
-  assign open_pulse_fits = probe_inside && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
-  assign deadline_passed = judge && locked && behind(deadline, head_time);
+  assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
+  assign deadline_passed = judge && locked && behind(deadline, probe_time);
   assign judge_passed = judge && locked && behind(deadline, probe);
 
   always_comb begin
@@ -314,8 +333,8 @@ module pdw_track (
   logic [7:0] next_history;
   logic [7:0] full_mask;
 
-  assign enable_on = write_control && config_data[0] && !enable;
-  assign enable_off = write_control && !config_data[0] && enable;
+  assign enable_on = write_control && held_data[0] && !enable;
+  assign enable_off = write_control && !held_data[0] && enable;
   assign bank_flip = !locked && bank_in_use != bank_request;
   assign restart = (env_in_reset && enable) || enable_on || enable_off || bank_flip;
   assign lock_now = engine_done && engine_lock;
@@ -327,8 +346,8 @@ module pdw_track (
   logic bank_read;
   logic reread_next;
 
-  assign control_change = write_control && (config_data[1] != bank_request || config_data[6:4] != length0
-                                            || config_data[10:8] != length1);
+  assign control_change = write_control && (held_data[1] != bank_request || held_data[6:4] != length0
+                                            || held_data[10:8] != length1);
 
   always_comb begin
     bank_read = slot_bank == interval_bank || bank_in_use == interval_bank;
@@ -502,7 +521,7 @@ module pdw_track (
         if (enable || enable_on) begin
           state <= ACQUIRE;
         end
-        bank_in_use <= enable_on ? config_data[1] : bank_request;
+        bank_in_use <= enable_on ? held_data[1] : bank_request;
         hit_history <= 8'd0;
         candidate_mask <= 8'd0;
         pending <= 1'b0;
