@@ -64,6 +64,26 @@ module pdw_track (
   output logic [4:0]  interval_index
 );
 
+  // CONFIGURATION STAGE
+  // A write is applied a cycle after the bus offers it, so the bus decode ends in these registers
+  // and not in the track's state. The bus holds its address and data for the whole access.
+  logic        held_write;
+  logic [3:0]  held_offset;
+  logic [31:0] held_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_write <= 1'b0;
+    end else begin
+      held_write <= config_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_offset <= config_offset;
+    held_data <= config_data;
+  end
+
   localparam logic [1:0] DISABLED = 2'd0;
   localparam logic [1:0] ACQUIRE = 2'd1;
   localparam logic [1:0] LOCKED = 2'd2;
@@ -82,9 +102,9 @@ module pdw_track (
   logic clear_misses;
   logic clear_matches;
 
-  assign write_control = config_write && config_offset == 4'd0;
-  assign clear_misses = config_write && config_offset == 4'd6;
-  assign clear_matches = config_write && config_offset == 4'd7;
+  assign write_control = held_write && held_offset == 4'd0;
+  assign clear_misses = held_write && held_offset == 4'd6;
+  assign clear_matches = held_write && held_offset == 4'd7;
 
   // WIDTH CEILING
   // The width limit is clamped when it is written, so the compare reads width_max alone
@@ -114,20 +134,20 @@ module pdw_track (
       width_max <= 20'hFFFFF;
       frequency_min <= 16'h8000;
       frequency_max <= 16'h7FFF;
-    end else if (config_write) begin
-      case (config_offset)
+    end else if (held_write) begin
+      case (held_offset)
         4'd0: begin
-          enable <= config_data[0];
-          bank_request <= config_data[1];
-          length0 <= config_data[6:4];
-          length1 <= config_data[10:8];
+          enable <= held_data[0];
+          bank_request <= held_data[1];
+          length0 <= held_data[6:4];
+          length1 <= held_data[10:8];
         end
-        4'd1: tolerance <= config_data[23:0];
-        4'd2: width_min <= config_data[19:0];
+        4'd1: tolerance <= held_data[23:0];
+        4'd2: width_min <= held_data[19:0];
         4'd3: width_max <= bound_below_ceiling ? width_bound : width_ceiling;
         4'd4: begin
-          frequency_min <= config_data[15:0];
-          frequency_max <= config_data[31:16];
+          frequency_min <= held_data[15:0];
+          frequency_max <= held_data[31:16];
         end
         default: ;
       endcase
@@ -165,24 +185,37 @@ module pdw_track (
   logic [3:1]       ready_valid;
 
   // COMPARE
-  // The window is kept as its end D, and the difference D - probe serves the deadline. The window
-  // test (D - probe) mod 2^40 <= 2h is decided from one three-operand sum D - probe - 2h - 1 + 2^41
-  // and the borrow of D - probe, so no compare follows a carry chain.
-  logic [39:0] probe;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [40:0] window_offset;
-  logic [41:0] window_excess;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [24:0] window_width;
+  // The window is kept as its end D. The window test (D - t) mod 2^40 <= 2h is decided from one
+  // three-operand sum D - t - 2h - 1 + 2^41 and the borrow of D - t, so no compare follows a carry
+  // chain. The select's vectors and the open pulse's window are formed against the pair's probe
+  // time, the head copy or without a head the watermark, whose select is a register. Only the judge
+  // uses the probe that may also pick the current time, so that select does not lie on the compare
+  // path.
+  function automatic logic within_window(input logic [39:0] window_end, input logic [39:0] point,
+                                  input logic [24:0] width);
+    logic [40:0] offset;
+    logic [41:0] excess;
+    offset = {1'b0, window_end} - {1'b0, point};
+    excess = {2'd0, window_end} + {2'd0, ~point} + {2'd0, 15'h7FFF, ~width} + 42'd1;
+    return offset[40] ? excess[41:40] == 2'd0 : !excess[41];
+  endfunction
 
-  logic probe_is_now;
+  // A deadline is behind a time when their modular difference is negative; the low bits of the
+  // difference are zero exactly when those of the operands are equal
+  function automatic logic behind(input logic [39:0] window_end, input logic [39:0] point);
+    logic [39:0] difference;
+    difference = window_end - point;
+    return difference[39] && window_end[38:0] != point[38:0];
+  endfunction
+
+  logic [39:0] probe;
+  logic [24:0] window_width;
+  logic        probe_is_now;
 
   assign probe_is_now = probe_may_use_now && blocked_valid && !blocked;
   assign probe = probe_is_now ? probe_now : probe_time;
   assign window_width = {tolerance, 1'b0};
-  assign window_offset = {1'b0, deadline} - {1'b0, probe};
-  assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
-  assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
+  assign in_window = within_window(deadline, probe_time, window_width);
 
   assign limits_met = probe_width >= width_min
                    && probe_width <= width_max
@@ -190,14 +223,7 @@ module pdw_track (
                    && $signed(probe_frequency) <= $signed(frequency_max);
 
   // JUDGE
-  // A deadline is behind the probe when their modular difference is negative; the low bits of the
-  // difference are zero exactly when those of the operands are equal
-  function automatic logic behind(input logic [39:0] window_end, input logic [39:0] watermark);
-    logic [39:0] difference;
-    difference = window_end - watermark;
-    return difference[39] && window_end[38:0] != watermark[38:0];
-  endfunction
-
+  logic       judge_passed;
   logic [3:1] ready_behind;
   logic [4:1] last_pass;       // the pass of this number returns the track to ACQUIRE
   logic [2:0] pass_count;
@@ -207,7 +233,8 @@ module pdw_track (
   logic open_pulse_fits;
 
   assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
-  assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
+  assign deadline_passed = judge && locked && behind(deadline, probe_time);
+  assign judge_passed = judge && locked && behind(deadline, probe);
 
   always_comb begin
     for (int index = 1; index <= 3; index++) begin
@@ -231,7 +258,7 @@ module pdw_track (
   // may hold that pulse.
   always_comb begin
     pass_count = 3'd0;
-    if (deadline_passed && (ready_valid[1] || last_pass[1])) begin
+    if (judge_passed && (ready_valid[1] || last_pass[1])) begin
       pass_count = 3'd1;
       if (!probe_is_now && !last_pass[1] && ready_behind[1] && (ready_valid[2] || last_pass[2])) begin
         pass_count = 3'd2;
@@ -306,8 +333,8 @@ module pdw_track (
   logic [7:0] next_history;
   logic [7:0] full_mask;
 
-  assign enable_on = write_control && config_data[0] && !enable;
-  assign enable_off = write_control && !config_data[0] && enable;
+  assign enable_on = write_control && held_data[0] && !enable;
+  assign enable_off = write_control && !held_data[0] && enable;
   assign bank_flip = !locked && bank_in_use != bank_request;
   assign restart = (env_in_reset && enable) || enable_on || enable_off || bank_flip;
   assign lock_now = engine_done && engine_lock;
@@ -319,8 +346,8 @@ module pdw_track (
   logic bank_read;
   logic reread_next;
 
-  assign control_change = write_control && (config_data[1] != bank_request || config_data[6:4] != length0
-                                            || config_data[10:8] != length1);
+  assign control_change = write_control && (held_data[1] != bank_request || held_data[6:4] != length0
+                                            || held_data[10:8] != length1);
 
   always_comb begin
     bank_read = slot_bank == interval_bank || bank_in_use == interval_bank;
@@ -494,7 +521,7 @@ module pdw_track (
         if (enable || enable_on) begin
           state <= ACQUIRE;
         end
-        bank_in_use <= enable_on ? config_data[1] : bank_request;
+        bank_in_use <= enable_on ? held_data[1] : bank_request;
         hit_history <= 8'd0;
         candidate_mask <= 8'd0;
         pending <= 1'b0;
