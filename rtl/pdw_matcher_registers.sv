@@ -211,6 +211,16 @@ module pdw_matcher_registers #(
     end
   end
 
+  // SNAPSHOT WORD
+  // The word that a register read returns is selected into a register while the access starts, so
+  // only these 32 bits and the word-0 path leave the history SRAMs' channel, not all 128. The
+  // address is held from the request, a cycle before the access.
+  logic [31:0] snapshot_word;
+
+  always_ff @(posedge clk) begin
+    snapshot_word <= snapshot[32*bus_address[3:2] +: 32];
+  end
+
   always_comb begin
     case (region)
       REGION_MATCHER: register_word = bus_address[2] ? history_count : {16'd0, stream_lost};
@@ -223,7 +233,7 @@ module pdw_matcher_registers #(
           register_word = {24'd0, window_low[39:32]};
         end
       end
-      default: register_word = snapshot[32*bus_address[3:2] +: 32];
+      default: register_word = snapshot_word;
     endcase
   end
 
