@@ -63,8 +63,8 @@ utl::info FLW 941 "Held $registers SRAM read registers and [expr {[llength $::pi
 
 # REGISTERS BEHIND THE QUEUE AND HISTORY READS
 # The registers that take a queue or history read register's output through at
-# most two gates (the queue's stage, head and head copies, the history's
-# snapshot word) are held at the west mouth of that channel. Placed by wire
+# most four gates (the queue's stage, head and head copies, whose load mux
+# synthesis shares, and the history's snapshot word) are held at the west mouth of that channel. Placed by wire
 # length alone they stood behind the SRAM column, at the tracks, and their
 # data crossed the SRAMs with no vertical routing track left (runs record,
 # catch-up at global route). From the mouth their outputs run west of the
@@ -100,7 +100,7 @@ foreach sram [$block getInsts] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set chain [capture_chain $iterm 2]
     if {![llength $chain]} continue
-    foreach cell [reached_registers [lindex $chain end] 2] {
+    foreach cell [reached_registers [lindex $chain end] 4] {
       if {[dict exists $held [$cell getName]]} continue
       dict set held [$cell getName] 1
       dict lappend mouth_groups [list [$box xMin] $channel_y] $cell
