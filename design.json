@@ -95,9 +95,7 @@
       "+test=ahb",
       "+test=resets",
       "+test=time_wrap",
-      "+test=width_limit",
-      "+test=width_limit_window_end +owed=2 +owed_last=4",
-      "+test=width_limit_window_end +owed=5 +owed_last=7"
+      "+test=width_limit"
     ]
   },
   "spec": "doc/specification.rst",

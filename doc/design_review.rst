@@ -247,11 +247,15 @@ Second review
 Catch-up review
 ---------------
 
-The catch-up matcher of the next release (specification, Catch-up pipeline
-and Limits and known bounds) was reviewed from the specification and the
-plan of the change alone, with concrete cases worked cycle by cycle. The
-first RTL of the change was written while the review ran, and the fixes
-below were made in the specification and the RTL before either landed.
+The catch-up matcher planned for the next release was reviewed from its
+specification and the plan of the change alone, with concrete cases worked
+cycle by cycle. The first RTL of the change was written while the review
+ran, and the fixes below were made in that specification and RTL. Neither is
+in main's RTL and specification: the change did not route on its outline in
+three attempts, and main's RTL stays that of release 1.1 (runs record,
+catch-up at global route). The specification text reviewed here is that of
+commit ``73ef6bf``, and the RTL with every fix that of commit ``c33746f``;
+both stay in the history.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +280,7 @@ below were made in the specification and the RTL before either landed.
        the first, and the latency text gives 6 after a match and 3 per
        further round.
      - bench window-end runs, ``test=width_limit``
-     - open until the bench runs of the next release pass
+     - fixed in the catch-up RTL; its bench runs passed at ``7ca0363``
    * - 2
      - A catch-up or match can wait for a refill. Two matches on track 0 at
        consecutive heads, then a head owing three deadlines: 9 cycles with
@@ -301,7 +305,7 @@ below were made in the specification and the RTL before either landed.
        request counts the reads in flight.
      - bench window-end runs (three passes on stored intervals),
        ``test=workload``
-     - fixed in the RTL and the specification
+     - fixed in the catch-up RTL and its specification
    * - 4
      - A track judged against ``now`` past an open pulse passes ``D`` and
        ``D1``, and the window of ``D1`` holds the open pulse: a false miss
@@ -310,7 +314,7 @@ below were made in the specification and the RTL before either landed.
      - A track judged against ``now`` passes one deadline at a time, so the
        next judge decides the window that may hold the pulse.
      - bench ``test=missing`` (carrier), ``test=width_limit``
-     - fixed in the RTL and the specification; no run places a missing
+     - fixed in the catch-up RTL and its specification; no run places a missing
        pulse before a long pulse behind a backlog
    * - 5
      - Refills served before acquisition reads and AHB accesses hold a
@@ -332,7 +336,7 @@ below were made in the specification and the RTL before either landed.
        effect in the cycle after a control write and in the second cycle
        after the port executes a stagger write.
      - bench ``test=acquire`` (bank flips), ``test=ahb``
-     - fixed in the RTL and the specification; no run sweeps the write
+     - fixed in the catch-up RTL and its specification; no run sweeps the write
        across every cycle offset
    * - 7
      - Every ``TRK_CTRL`` write and every write to the inactive bank empties
@@ -343,7 +347,7 @@ below were made in the specification and the RTL before either landed.
        a length, and a stagger write only when it goes to a bank that the
        track is reading.
      - bench ``test=acquire``
-     - fixed in the RTL and the specification
+     - fixed in the catch-up RTL and its specification
    * - 8
      - Stored intervals carried no bank, so ``TRK_STATUS``, the slot after
        a catch-up across a wrap and the slot of a reread were undefined
@@ -354,7 +358,7 @@ below were made in the specification and the RTL before either landed.
        bank of the next interval, and software waits for the new bank there
        before it writes the old one.
      - bench ``test=acquire`` (bank flips on a locked track)
-     - fixed in the RTL and the specification
+     - fixed in the catch-up RTL and its specification
    * - 9
      - A track that leaves LOCKED keeps its store and uses a stale interval
        after it locks again. ``D4`` does not exist. A restart in a catch-up
@@ -364,7 +368,7 @@ below were made in the specification and the RTL before either landed.
        pass that returns a track to ACQUIRE needs no interval. A restart
        takes precedence over a catch-up, whose misses are then not counted.
      - bench ``test=resets``, ``test=acquire``
-     - fixed in the RTL and the specification
+     - fixed in the catch-up RTL and its specification
    * - 10
      - Each catch-up holds the head two cycles, so a sustained stream at one
        descriptor every two cycles with many missed pulses falls about 10%
@@ -382,7 +386,7 @@ below were made in the specification and the RTL before either landed.
      - The derivation counts 257 heads with ``TRACKS`` as a parameter and
        gives 7 at the built value of 8 (8 at 12, 9 at 16).
      - the window-end runs at every owed count up to 7
-     - fixed in the specification
+     - fixed in the catch-up specification
    * - 12
      - ``hresetn`` or ``rst_pri_n`` while a stagger write waits at the port.
      - minor

@@ -349,7 +349,7 @@ Track table (clk_pri), track i at 0x2400 + 0x40 i
      - TRK_STATUS
      - RO
      - 00000000
-     - [1:0] state (0 DISABLED, 1 ACQUIRE, 2 LOCKED), [2] bank of the next interval,
+     - [1:0] state (0 DISABLED, 1 ACQUIRE, 2 LOCKED), [2] bank in use,
        [6:4] slot, [15:8] candidate mask, [23:16] hit history (bit 16
        newest), [28:24] interval history index
    * - 0x18

@@ -43,9 +43,8 @@ Units
        overflow counter
    * - PRI matcher
      - clk_pri
-     - ``TRACKS`` track slices with interval stores, compare and select,
-       stagger refill, acquisition, deadline catch-up, triggers, stream FIFO,
-       history writer
+     - ``TRACKS`` track slices, compare and select, stagger prefetch,
+       acquisition, deadline scan, triggers, stream FIFO, history writer
    * - AHB-Lite slave
      - hclk
      - address decode, request and acknowledge crossings into both domains
@@ -320,21 +319,9 @@ list of one to eight intervals, stored in the stagger SRAM at track, bank and
 slot. An interval is a 32-bit time difference in 1/32 sample.
 
 A locked track holds its slot ``j``, its window ``[L, L + 2h]`` with ``h`` the
-half-width, the time of its last match, an 8-bit hit history and an interval
-store. The window end ``D = L + 2h`` is the track's deadline.
-
-The interval store holds up to five intervals read ahead in pattern order,
-``I[(j+1) mod N]`` first, each with its bank and slot. From the store the
-track keeps its next three deadlines ready, ``D1 = D + I1``, ``D2 = D1 + I2``
-and ``D3 = D2 + I3``, where ``I1`` to ``I3`` are the first three stored
-intervals. They are registers. Any change of ``D`` or of the store's front (a
-match, a catch-up, a lock, a restart or a reread) marks them invalid at the
-end of its cycle, they are formed again from the new ``D`` and store in the
-next cycle, and each is valid from the cycle after that while the intervals
-it needs are stored. The track reads ahead whenever its store and its reads
-in flight hold fewer than five intervals (see Stagger SRAM). A track that
-leaves LOCKED empties its store and drops its reads in flight, and a lock
-starts with an empty store.
+half-width, the time of its last match, the prefetched next interval
+``I[(j+1) mod N]`` with a valid bit, and an 8-bit hit history. The window
+end ``D = L + 2h`` is the track's deadline.
 
 A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
 
@@ -352,16 +339,16 @@ The matcher takes one descriptor every two ``clk_pri`` cycles:
 
 * Cycle 1 compares the head descriptor against every track in parallel and
   registers the match, window and limit vectors.
-* Cycle 2 selects the lowest-index matching track and writes its new window
-  from the time of arrival plus the first stored interval.
+* Cycle 2 selects the lowest-index matching track, writes its new window from
+  the time of arrival plus the prefetched interval, and issues the stagger
+  SRAM read for the interval after that.
 
 The stagger SRAM is outside the compare, select and update loop, which closes
-in two cycles. A match on a track whose store is empty holds the head for one
-more cycle pair.
+in two cycles. A match on a track whose prefetch has not returned holds the
+head for one more cycle pair.
 
-A match sets ``L = t + I1 - h``, takes ``I1`` out of the store, advances the
-slot, shifts a 1 into the hit history, counts in ``TRK_MATCHES`` and writes
-the interval
+A match sets ``L = t + I_prefetched - h``, advances the slot, shifts a 1 into
+the hit history, counts in ``TRK_MATCHES`` and writes the interval
 ``t - t_last`` (saturated at 0xFFFFFFFF) into the interval history. When no
 locked track matches, the descriptor goes to the lowest-index track in
 ACQUIRE whose limits it meets, if any.
@@ -415,91 +402,14 @@ acknowledge handshake whose request passes three synchronizer stages, one
 more than the write pointer, so the watermark is never seen ahead of a
 descriptor written before it.
 
-A locked track's deadline has passed when ``W`` is later than ``D``. Every
-cycle each locked track judges ``D``, ``D1``, ``D2`` and ``D3`` against ``W``
-at once and registers how many deadlines it passes in a row: ``D`` alone, or
-``D`` and the valid ready deadlines after it that ``W`` is also later than.
-In the next cycle, the catch-up cycle, a track that passes ``m`` deadlines
-(1 to 4):
-
-* takes ``D = Dm`` and the first ``m`` intervals out of the store,
-* takes the bank and slot of the last interval taken,
-* shifts ``m`` zeros into the hit history,
-* counts ``m`` in ``TRK_MISSES``,
-* returns to ACQUIRE when the hit history then holds four or more zeros.
-
-A track can pass a deadline only when the deadline after it is ready, except
-for a pass that returns the track to ACQUIRE. That pass needs no interval,
-and the track keeps the window and slot that the pass before it left (for a
-single pass, those it had). A track passes at most four deadlines in one
-catch-up, since the fourth zero always returns it to ACQUIRE, and it needs
-at most three stored intervals for them. All tracks catch up in the same
-cycle. A track with more deadlines owed than it has ready deadlines catches
-up again three cycles later, once its ready deadlines are valid again. A
-descriptor is compared only after every deadline up to its time of arrival
-is passed.
-
-A track judged against ``now`` because an open pulse does not fit its
-current window passes one deadline at a time. The window after it may hold
-the open pulse, and the next judge decides that window with the pulse in
-place. A restart (``ENABLE`` written, a bank flip outside LOCKED or
-``rst_env_n``) in a catch-up cycle takes precedence, and that catch-up's
-misses are not counted.
-
-Catch-up pipeline
-~~~~~~~~~~~~~~~~~
-
-Every path of the catch-up starts and ends in a register of the track or of
-the stagger port. The head's time of arrival, width and frequency are kept
-in one copy of the head register beside each pair of tracks, loaded with the
-queue's own head register, so the compare and judge inputs of a track come
-from a register next to it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Registered at its end
-   * - judge
-     - number of deadlines in a row that each track passes (0 to 4), from
-       ``W`` against ``D`` and the ready deadlines that are valid in this
-       cycle
-   * - catch-up
-     - ``D``, store, slot, hit history, ``TRK_MISSES`` and state of each
-       passing track; the earliest of the passed deadlines ``D`` enters the
-       trigger's earliest-deadline tree
-   * - next
-     - ready deadlines from the new ``D`` and store, not yet valid; the head
-       is compared against the new windows in this cycle
-
-A judge result is dropped when the track's window or store front changes in
-the same cycle (a match, a catch-up, a lock, a restart or a reread), and the
-track judges again from its new state. Refills are pipelined the same way:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Step
-   * - grant
-     - the port picks, among the tracks that ask, the one that holds the
-       fewest intervals (stored and in flight), the lowest-numbered among
-       equals, and registers the track number and the stagger address
-   * - read
-     - the SRAM is read at the registered address; the track moves its read
-       slot and bank at the end of this cycle, and does not ask in it
-   * - capture
-     - the SRAM output enters the port's capture register
-   * - fresh
-     - the captured word enters the track's store
-   * - next
-     - the ready deadlines that use the word are formed
-
-A track therefore asks at most every other cycle, and each grant reads the
-slot after the one before it. Its request counts its reads in flight, so it
-never asks for more than its free store places. A read in flight when its
-track rereads or leaves LOCKED is dropped at the fresh step, and a grant
-made in that cycle is dropped when its read leaves.
+A locked track's deadline has passed when ``W`` is later than ``D``. The track
+then advances by one interval using its prefetched interval
+(``L = L + I_prefetched``), advances the slot, shifts a 0 into the hit
+history, counts in ``TRK_MISSES``, and issues the read for the next interval.
+All tracks whose deadlines pass in one cycle advance together. A second
+advance of the same track waits for its prefetch. A track whose hit history
+holds four or more zeros returns to ACQUIRE. A descriptor is compared only
+after every advance up to its time of arrival is done.
 
 Triggers
 ~~~~~~~~
@@ -520,9 +430,9 @@ left yet is merged with a newer one, keeping the earlier deadline. The number
 of missing-pulse strobes therefore depends on how the watermark steps, while
 the miss counters do not.
 
-With no deadline owed, an anomaly leaves at the pins exactly three
-``clk_pri`` cycles after its descriptor becomes the head. A catch-up adds two
-cycles (see Limits).
+With no deadline advance pending, an anomaly leaves at the pins exactly three
+``clk_pri`` cycles after its descriptor becomes the head (at most eight in all
+cases the specification covers, see Limits).
 
 Stream and history
 ~~~~~~~~~~~~~~~~~~
@@ -547,40 +457,16 @@ Stagger SRAM
 ~~~~~~~~~~~~
 
 The 256x32 stagger SRAM is addressed by track (4 bits), bank (1 bit) and slot
-(3 bits). Each bank holds up to eight intervals, and every stored interval
-took exactly one read. Software writes the inactive bank and then flips the
-track's bank bit.
+(3 bits). Each bank holds up to eight intervals, and a match needs exactly one
+read. Software writes the inactive bank and then flips the track's bank bit.
 
 * On a LOCKED track the flip takes effect at the next pattern wrap: the read of
   slot 0 that follows the flip uses the new bank and its length.
 * On a track in ACQUIRE or DISABLED the flip takes effect at once and restarts
   acquisition, so a track that has lost its emitter can acquire a new one.
 
-A locked track refills its store in the background through the port's
-registered grant (see Catch-up pipeline). The port serves refills, then
-background acquisition reads, then AHB accesses, which wait with
-``HREADYOUT`` low, with two exceptions:
-
-* while both refills and acquisition reads wait, they take turns,
-* an AHB access that has waited four cycles takes the next free cycle of the
-  port, so it waits at most six.
-
-A track rereads when a ``TRK_CTRL`` write changes its bank request or a
-length, or when an AHB write goes to a stagger slot of the track in a bank
-that it is reading (the bank of its current slot, of a stored interval or of
-its next read). The reread takes effect in the cycle after a ``TRK_CTRL``
-write, and in the second cycle after the port executes a stagger write, so
-that every read granted before the write is dropped. It keeps the first stored interval, after a match or catch-up of
-the same cycle, drops the others, the reads in flight and the judge result,
-and reads again from the slot after the kept interval (from the slot after
-the current one when none is kept). A new length, bank request or interval
-thus takes effect from the second interval after the track's current slot.
-Writes to a bank that the track is not reading, the normal way to program
-the next pattern, do not disturb it.
-
-``TRK_STATUS`` gives the bank of the next interval that the track will use.
-After a flip, software waits until it shows the new bank before it writes
-the old one.
+Matcher reads come first, then background acquisition reads, then AHB
+accesses, which wait with ``HREADYOUT`` low.
 
 AHB-Lite slave
 --------------
@@ -704,57 +590,31 @@ Limits and known bounds
 
 * Front-end latency: a descriptor is written 14 ``clk_env`` cycles after its
   trailing sample reaches the pin register (limit 16).
-* Matcher latency: an anomaly leaves at the pins three ``clk_pri`` cycles
-  after its descriptor becomes the head when no track owes a deadline, and
-  five when the tracks that owe pass their deadlines in one catch-up. It is
-  six when the head comes in the cycle after a match or catch-up on a track
-  that owes, since that track's ready deadlines are formed again first, and
-  each further catch-up round adds three. The limit is 8 cycles.
-* Width limit: a track held back by an open pulse owes a second deadline
-  when the watermark jumps, once the pulse's descriptor has been compared,
-  by more than one interval: by the pulse's width and the time the watermark
-  trails its trailing edge (the 14-cycle front-end latency, 56 samples, and
-  the crossings into ``clk_pri``, well within 128 samples). The register
-  block keeps every track's ``WMAX`` 4,097 units (128 samples) below the
-  shortest interval written to it (interface, track table), so a pulse's
+* Matcher latency: three ``clk_pri`` cycles from the head to a trigger at the
+  pins when no advance is pending. Each track that must advance twice before
+  the head can be compared adds the time for its prefetch to return, up to
+  one cycle per pending read. A track held back by an open pulse owes a
+  second deadline when the watermark jumps, once the pulse's descriptor has
+  been compared, by more than one interval: by the pulse's width and the time
+  the watermark trails its trailing edge (the 14-cycle front-end latency, 56
+  samples, and the crossings into ``clk_pri``, well within 128 samples). The
+  register block keeps every track's ``WMAX`` 4,097 units (128 samples) below
+  the shortest interval written to it (interface, track table), so a pulse's
   own width never leaves a track owing a second deadline.
-* Deadlines owed behind a backlog: the latency bound is given for locked
-  tracks whose intervals are all at least 16,384 units (512 samples,
-  0.93 us). Shorter intervals are matched, but the owed count below does not
-  hold for them. Let A be a head and B the next descriptor. When B becomes
-  the head, the tracks have been judged up to A's time of arrival ``tA``, so
-  each owes at most ``floor((tB - tA) / 16,384) + 1`` deadlines. B is waiting
-  in the queue only if the queue has not run empty since 14 ``clk_env``
-  cycles after A's leading edge, because an empty queue hands the tracks to
-  the front-end watermark. In that time the matcher takes A and at most 256
-  descriptors ahead of it, and B's leading edge lies at least 14 ``clk_env``
-  cycles before its write. Each descriptor takes 2 cycles, a head at which
-  some track owes takes at most 3 more, and the queue's read side adds at
-  most 8 cycles. Each track has at most ``G / 16,384 + 1`` deadlines in a
-  span ``G``, so at most ``TRACKS (G / 16,384 + 1)`` heads take the extra
-  cycles. At 120 MHz a cycle is 146.7 units, and the span obeys
-  ``G <= 146.7 (2 x 257 + 3 TRACKS (G / 16,384 + 1) + 8)``. With ``TRACKS``
-  at 8 this gives ``G <= 102,000`` units, and a track owes at most **7**
-  deadlines when a descriptor becomes the head (8 at 12 tracks, 9 at 16).
-  The count takes every owing track to hold the intervals that its catch-up
-  needs. A head that waits for a refill (below) lengthens the span and the
-  latency, and is not in this bound.
-* Interval store depth: a track passes at most four of its owed deadlines,
-  because the fourth zero in its hit history returns it to ACQUIRE, and the
-  passes before the last need three stored intervals. Two more cover matches
-  on the track at the two heads just before, whose refills are still in
-  flight, since a track refills at most one interval every other cycle. A
-  pass adds a zero as it takes an interval, so a track that has just passed
-  deadlines needs fewer intervals for its next catch-up. After catch-ups on
-  every track the stores refill at one read a cycle, the emptiest first,
-  within ``3 TRACKS + 6`` cycles (30 at 8 tracks). A head at which a track
-  must pass a deadline whose next deadline is not yet ready waits for that
-  refill, and a head that is a candidate for a track whose scan is running
-  waits for the scan, whose reads alternate with refills.
+* A queue backlog longer than an interval still can. The head then waits for
+  every track to catch up: a track advances at most once every two cycles,
+  and each advance after the first waits for its prefetch read, which the
+  tracks take in turn on the one stagger port, lowest number first. The bound
+  is then 3 + 2k cycles for k deadlines owed, plus the reads that queue on
+  the port. With seven tracks owing two, three and four deadlines the bench
+  measures 20, 29 and 32 cycles, against the limit of 8 (verification notes,
+  width limit and matcher latency). No configuration rule bounds this, since
+  the backlog depends on the traffic, and the miss is open. A catch-up
+  matcher that passes up to four owed deadlines of every track in one step
+  meets the limit on the bench, but it has not been routed on its outline,
+  so it is not part of this RTL (runs record, catch-up at global route).
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
-  not empty, no track owes a deadline and no matching track's store is
-  empty. A catch-up holds the head for two cycles however many deadlines the
-  tracks pass in it.
+  not empty and no locked match waits for a prefetch.
 
 RTL structure
 -------------

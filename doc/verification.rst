@@ -47,9 +47,8 @@ counts a full queue while ``clk_pri`` is stopped.
   how the watermark steps. Every strobe must carry a deadline that the model
   passed, each deadline is used at most once, at least one strobe follows
   any miss, and ``TRK_MISSES`` must equal the model's count. Where one step
-  is certain (twelve deadlines behind one long pulse, and the catch-up of a
-  head behind a backlog) the bench asks for exactly one strobe with the
-  earliest deadline, and no strobe for the later deadlines of that catch-up.
+  is certain (twelve deadlines behind one long pulse) the bench asks for
+  exactly one strobe with the earliest deadline.
 * ``trg_time`` must be 0 without a strobe, and never do both strobes fire in
   one cycle.
 * Every AHB transfer must show ``HREADYOUT`` low in its first data-phase
@@ -92,26 +91,6 @@ stimulus clear of them, or checks the rule instead of the value.
   ``WMAX``. When that release would come less than 8,192 units (64
   ``clk_env`` cycles) before the pulse closes, the outcome depends on the
   handshake, and the model flags the stimulus as undetermined.
-
-Catch-up in the model
----------------------
-
-The model keeps each locked track's interval store as the specification
-describes it: four intervals read ahead in pattern order, each with its slot
-and bank, refilled at once after every change because the model has no
-clock. A ``TRK_CTRL`` write or a stagger write to a slot of the track keeps
-the first stored interval and reads the rest again. A catch-up passes the
-deadline and the ready deadlines after it that the watermark is later than.
-The pass that brings the fourth zero into the hit history returns the track
-to ACQUIRE, needs no ready deadline and leaves the window, slot and store as
-the pass before it left them. Passing the owed deadlines one at a time gives
-the same miss counts, so the model does not need to know how the watermark
-stepped. It records, for each head, how many deadlines each track owed.
-
-``TRK_STATUS`` shows the bank of the first stored interval for a locked
-track, which is the interval that the single prefetch held before the store.
-The interface specification calls the field the bank in use and does not
-say more.
 
 Runs
 ----
@@ -166,7 +145,7 @@ Runs
        while ``dsc_ready`` is held low and the stream FIFO overflows
        (trigger within 8 ``clk_pri`` cycles, lost copies counted and flagged),
        and three queue backlogs built while ``clk_pri`` is stopped, in which
-       an acquisition lock read, the catch-ups of two tracks and an anomaly
+       an acquisition lock read, the advances of two tracks and an anomaly
        meet in the matcher (lock and window read back, one missing-pulse
        strobe with the earlier deadline, the anomaly timed from a misfit
        queued just before it)
@@ -207,10 +186,8 @@ Runs
        into ``clk_pri`` (the next transfer returns its own data), each domain
        reset falling on the edge of an address phase (ERROR, the write not
        taken). An access on each port in the first cycle after each reset
-       ends. Each reset alone asserted in the catch-up of a head that owes
-       three deadlines on seven tracks (see below). Capture mode with AHB
-       transfers on ``tck`` and one capture request to each clock controller
-       (see below).
+       ends. Capture mode with AHB transfers on ``tck`` and one capture
+       request to each clock controller (see below).
      - first review, finding 10; second review, case 3
    * - ``time_wrap``
      - time counter loaded 300,000 units before the wrap, a track locked
@@ -229,16 +206,6 @@ Runs
        points from the last unit of the windows back to 4,095 units before
        it, and one that follows a misfit the limit releases (see below).
      - width limit rule, matcher latency bound
-   * - ``width_limit_window_end`` with ``+owed=2 +owed_last=4``
-     - the catch-up of a head behind a backlog at two, three and four owed
-       deadlines on seven tracks, at two and three owed after two and one
-       earlier misses, and three deadlines of a four-interval stagger passed
-       in one catch-up (see below)
-     - matcher latency bound, deadlines owed behind a backlog
-   * - ``width_limit_window_end`` with ``+owed=5 +owed_last=7``
-     - the same at five, six and seven owed deadlines, and at five after
-       one earlier miss
-     - matcher latency bound, deadlines owed behind a backlog
 
 The front end is reset with ``FE_CTRL.ENABLE`` at 0, so the samples of the
 first cycle after ``rst_env_n`` cannot open a pulse. That cycle is checked
@@ -304,8 +271,7 @@ Figures
 
 The workload run prints four figures. The bench sees only the pins, so each
 is either measured there or bounded from pin events and the latencies that
-the specification states. Every other run that times an anomaly from its
-queue head also prints ``pri_latency_cycles``.
+the specification states.
 
 ``pri_cycles_per_descriptor``
    With ``clk_pri`` stopped, 256 pulses fill the queue for one locked track.
@@ -344,7 +310,7 @@ queue head also prints ``pri_latency_cycles``.
    about four. The ``anomaly`` and ``missing`` runs fail any anomaly whose
    bound exceeds 8, except the backlog cases of the ``anomaly`` run.
 
-   In the backlog cases a catch-up is pending when the anomaly becomes the
+   In the backlog cases an advance is pending when the anomaly becomes the
    head, and the bound from the queue write reaches 10 while the latency is
    within the limit. These anomalies are timed from a second anomaly instead.
    A misfit (a pulse inside track 0's window with the wrong frequency) is
@@ -353,47 +319,10 @@ queue head also prints ``pri_latency_cycles``.
    specification states. The matcher takes at most one descriptor every two
    cycles, so the anomaly becomes the head at least two cycles after the
    misfit did. Its latency is therefore at most its strobe edge less the
-   misfit's strobe edge plus one, and the run fails when that exceeds 8. On
-   commit ``99f8557`` (``signoff run signoff/pdw.toml --only
-   lock,design,bench``) the three cases gave 5, 6 and 5 cycles. The bound
-   rests on the misfit taking exactly its three cycles. A misfit that left
-   late would shorten the anomaly's bound by the same amount, and the pins
-   cannot show this.
-
-   Each run prints the worst count it measured under this name: the bound
-   from the queue write where the run checks it against 8 (``workload``,
-   ``missing`` and the first part of ``anomaly``), and the bound from a
-   misfit's strobe in the backlog, width limit, window-end and reset cases.
-   The sign-off command takes ``bench_pri_latency_cycles`` from the workload
-   run alone and reports the largest value over all runs as
-   ``bench_max_pri_latency_cycles``. The locked goal judges the first, so
-   ``signoff/pdw.toml`` adds a goal of at most 8 cycles on the second.
-
-   .. list-table::
-      :header-rows: 1
-
-      * - Run
-        - ``pri_latency_cycles``
-      * - ``workload``
-        - 7
-      * - ``missing``
-        - 7
-      * - ``anomaly``
-        - 7
-      * - ``resets``
-        - 5
-      * - ``width_limit``
-        - 5
-      * - both ``width_limit_window_end`` runs
-        - 5
-
-   These come from commit ``99f8557`` with ``signoff run signoff/pdw.toml
-   --only lock,design,bench -j 6``, which gave
-   ``bench_pri_latency_cycles`` 7 and ``bench_max_pri_latency_cycles`` 7.
-   The three runs at 7 report the bound from the queue write, which is about
-   four cycles above the latency. ``signoff run signoff/pdw.toml --only
-   lock,design,bench,goals`` on the same commit passes the added goal (7, at
-   most 8). Its other goals need the layout, which that run does not build.
+   misfit's strobe edge plus one, and the run fails when that exceeds 8. The
+   last run gave 5, 6 and 5 cycles. The bound rests on the misfit taking
+   exactly its three cycles. A misfit that left late would shorten the
+   anomaly's bound by the same amount, and the pins cannot show this.
 
 Width limit and matcher latency
 -------------------------------
@@ -437,167 +366,59 @@ unit.
 ``fc98904`` (``signoff run --only lock,design,bench``). A misfit as wide as
 the limit ends at least 4,097 units before the next deadline wherever it
 starts, so the short misfit behind it comes before that deadline and each
-track owes one deadline, which all seven pass in one catch-up. The 17-unit
-start is the case that gave 20 cycles under the earlier rule (limit one below
-the interval), where the misfit was 9,704 units wide and the short one
-started past the next deadline. The catch-up RTL gives the same 5 cycles on
-commit ``99f8557``.
-
-Deadlines owed behind a backlog
--------------------------------
+track owes one advance, which all seven make together on their prefetched
+intervals. The 17-unit start is the case that gave 20 cycles under the
+earlier rule (limit one below the interval), where the misfit was 9,704 units
+wide and the short one started past the next deadline.
 
 The limit bounds a pulse's width, but not the distance between two queued
-descriptors. The specification gives the head-to-trigger bound for locked
-tracks whose intervals are all at least 16,384 units and derives that such a
-track owes at most 7 deadlines when a descriptor becomes the head. The
-``width_limit_window_end`` runs build every owed count from 2 to 7 on tracks
-of that kind.
-
-Tracks 1 to 7 are locked at 17,001 units, so their limit in force is 12,904
-units, the width of a 400-sample pulse. As in the width limit cases, the
-later a track locks, the narrower its window, so all seven share one
-deadline. Track 0 is locked at 93,504 units with a half-width of 57,344, a
-window that holds both misfits at every owed count. A 400-sample misfit
-starts 17 units before the shared deadline, and an 8-sample misfit follows
-it just past the shared deadline plus ``N - 1`` intervals. ``clk_pri`` is
-stopped while both are written, so the second becomes the head two cycles
-after the first, and each track then owes N deadlines. The model checks
-that every track owes exactly N and passes N of them, or four when N is
-four or more, since the fourth zero returns the track to ACQUIRE.
-
-The run fails when any of these does not hold:
-
-* The second misfit leaves within 8 cycles of becoming the head, timed from
-  the first misfit's strobe as in the backlog cases.
-* Exactly one missing-pulse strobe follows the catch-up, with the shared
-  deadline, and none carries a later deadline that the same catch-up
-  passed.
-* ``TRK_MISSES``, the slot of ``TRK_STATUS`` and ``TRK_WINDOW_LO`` of track 1,
-  read right after the catch-up and before the track's next deadline, equal
-  the model's. A track that returned to ACQUIRE keeps the window of the
-  pass before.
-* Once the tracks still locked have passed their remaining deadlines, every
-  track's ``TRK_MISSES`` and ``TRK_STATUS`` equal the model's.
-
-Each run also repeats a count with earlier misses, so that the pass that
-returns the tracks to ACQUIRE falls inside the catch-up: two owed after two
-misses (the second pass returns), three owed after one miss and five owed
-after one miss (the third pass returns).
-
-The first run then locks tracks 1 to 7 on the stagger 17,001, 20,001, 23,001
-and 26,001 units (half-width 1,000) at slot 1, matches two pulses on each,
-and queues a misfit past three deadlines of every track while ``clk_pri`` is
-stopped. The tracks pass slots 0, 1 and 2 in one catch-up and then match
-three more pulses, each at the window that the model forms from the stored
-intervals, so a store that holds an interval in the wrong place shows as a
-pulse that does not match. A pattern of one or three intervals hides such a
-fault, because the misplaced interval then has the value of the right one, a
-pattern period later.
+descriptors. ``+test=width_limit_window_end`` keeps the same 5,608-unit misfit
+17 units before the deadline and queues the next misfit just past the shared
+deadline plus ``N - 1`` intervals, where ``+owed=N`` sets N to 2, 3 or 4 and
+N is 2 without it. Every track then owes N deadlines when that misfit becomes
+the head, and each advance after the first waits for its own prefetch read.
+The model checks that tracks 1 to 7 each owe exactly N, and the run fails
+when the bound exceeds 8 cycles. The fourth miss returns a track to ACQUIRE.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Plusargs
      - Deadlines owed per track
-     - Passed in the catch-up
      - Figure
      - Bound (cycles)
-   * - ``+owed=2 +owed_last=4``
-     - 2
+   * - ``+test=width_limit_window_end``
      - 2
      - ``window_end_latency_cycles``
-     - 5
-   * - ``+owed=2 +owed_last=4``
-     - 3
+     - 20
+   * - ``+test=width_limit_window_end +owed=3``
      - 3
      - ``window_end_latency_cycles_owed_3``
-     - 5
-   * - ``+owed=2 +owed_last=4``
+     - 29
+   * - ``+test=width_limit_window_end +owed=4``
      - 4
-     - 4, to ACQUIRE
      - ``window_end_latency_cycles_owed_4``
-     - 5
-   * - ``+owed=2 +owed_last=4``
-     - 2 after two misses
-     - 2, to ACQUIRE
-     - none
-     - 5
-   * - ``+owed=2 +owed_last=4``
-     - 3 after one miss
-     - 3, to ACQUIRE
-     - none
-     - 5
-   * - ``+owed=5 +owed_last=7``
-     - 5
-     - 4, to ACQUIRE
-     - ``window_end_latency_cycles_owed_5``
-     - 5
-   * - ``+owed=5 +owed_last=7``
-     - 6
-     - 4, to ACQUIRE
-     - ``window_end_latency_cycles_owed_6``
-     - 5
-   * - ``+owed=5 +owed_last=7``
-     - 7
-     - 4, to ACQUIRE
-     - ``window_end_latency_cycles_owed_7``
-     - 5
-   * - ``+owed=5 +owed_last=7``
-     - 5 after one miss
-     - 3, to ACQUIRE
-     - none
-     - 5
+     - 32
 
-The figures come from commit ``99f8557`` with ``signoff run signoff/pdw.toml
---only lock,design,bench -j 6``, in which both runs pass. Each run repeats
-its owed counts one after another in one simulation, because the bench has at
-most twelve runs. ``+owed=N`` alone runs the single count N.
+The figures come from commit ``bbf4188``, each from one run of the bench that
+``signoff run --only lock,design,bench`` built at that commit, with the
+plusargs above and ``+period_ns=7.273``. The 20 cycles repeat the figure of
+commit ``fc98904``. All three runs fail against the limit of 8 cycles and stay
+listed misses.
 
-The released matcher gave 20, 29 and 32 cycles at two, three and four owed
-deadlines (commit ``bbf4188``, on tracks at 9,705 units), because each pass
-after the first waited for its own prefetch read. The catch-up matcher passes
-up to four deadlines in one catch-up from its three ready deadlines and
-gives the specification's 5 cycles at every count.
+A temporary variant with an 8-sample first misfit gave the same 20 cycles, so
+the width plays no part. Earlier temporary variants with fewer tracks gave 8,
+9 and 14 cycles with one, two and four tracks owing two deadlines.
 
-Resets in a catch-up
---------------------
-
-The ``resets`` run repeats the window-end case at three owed deadlines three
-times and asserts one reset alone in the catch-up of the second misfit. The
-bench asserts it in the ``clk_pri`` cycle in which the first misfit's
-anomaly reaches the pins, which is the catch-up cycle of the second head
-within a cycle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Checked
-   * - ``hresetn``
-     - A window read of track 1 waits to cross while ``clk_pri`` is stopped
-       and is cut by the reset. A read whose address phase follows the rise
-       must return its own data. The catch-up and the anomaly are as without
-       the reset.
-   * - ``rst_pri_n``
-     - No strobe while in reset and no anomaly for the second misfit after
-       it. A ``TRK_TOL`` write in the first ``hclk`` cycle after the release
-       may get either response, and the read-back must agree with it. The
-       track table, ``TRK_MISSES`` and ``PRI_HIST_COUNT`` are at reset, the
-       width limit is back at 0xFFFFF and the stagger SRAM is kept.
-   * - ``rst_env_n``
-     - The queue is emptied, so the second misfit may or may not be
-       compared, but never before its deadlines are passed. ``TRK_MISSES``
-       of track 1 shows either no pass or all three, and a missing-pulse
-       strobe with the shared deadline comes exactly when it shows them.
-       Every enabled track is in ACQUIRE with hit history and candidate mask
-       at 0. An ``FE_HIGH_OFFSET`` write in the first ``hclk`` cycle after the
-       release may get either response, and the read-back must agree.
-
-On commit ``99f8557`` the deadlines were passed and the head was discarded
-under ``rst_env_n``, and both first-cycle writes got ERROR, as the
-synchronizers allow. Under ``hresetn`` the read of track 1's registers right
-after the catch-up came after the track's next deadline, so only the
-counters read after the case are compared there.
+In operation, with ``clk_pri`` running, two queued descriptors lie an interval
+apart only behind a backlog at least that long, which at the shortest interval
+that the limit allows takes about 115 pulses at the highest rate. The queue
+absorbs bursts of 256 pulses, and pulses can arrive faster than the matcher
+takes them, so a backlog can span more than one interval and leave three or
+four deadlines owed. No run builds such a backlog, so the miss is shown only
+with ``clk_pri`` stopped. It is a listed miss in the pending list and is not
+one of the sign-off runs, because a run that fails in every build would also
+stop the mutant and netlist checks.
 
 hrdata after hclk writes
 ------------------------
@@ -617,26 +438,18 @@ The earlier reading stays in the bench behind ``+hrdata_last_read`` and is a
 listed miss. It is not one of the sign-off runs. With it, ``test=ahb`` ends
 with ``BENCH FAIL 4 errors``.
 
-Mutants and coverage
---------------------
+Mutants
+-------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-On commit ``99f8557``, ``signoff run signoff/pdw.toml --only
-lock,design,bench,mutants,coverage -j 8`` caught 30 of 30 and 18 of 20, and
-coverage reached 99.8% of lines (1,404 of 1,407) and 99.0% of branches (610
-of 616).
+Its last run on this bench (``signoff run --only lock,design,bench,mutants``)
+caught 30 of 30 and 18 of 20. Mutants 104 and 110 are caught by the
+``stream`` run, in the case of queue writes while ``clk_pri`` is stopped.
+Both let the matcher judge a deadline while the queue holds a descriptor that
+is not yet the head, 104 for every track and 110 for track 6 alone.
 
-The first draw on the catch-up RTL (the same command on commit ``1a0d51e``)
-also left mutant 101 alive: the comparison that places a refill behind the
-kept intervals of track 2's store, inverted, so that the refill lands in
-every place but its own. With a pattern of one interval every place holds
-the same value, and with three intervals a store of four holds the newest
-interval where the oldest should be, which is the same slot one period
-later. The four-interval case of the first window-end run catches it, as a
-pulse of track 2 that no longer matches.
-
-The two survivors below change nothing that the specifications make visible
-at the pins.
+Two mutants survive. Neither changes anything that the specifications make
+visible at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +458,7 @@ at the pins.
    * - Mutant
      - Change
      - Why no test can catch it
-   * - 98
+   * - 96
      - ``snapshot_load`` in ``pdw_history`` stuck at 1
      - The snapshot register then copies the descriptor history SRAM's output
        in every cycle instead of only in the cycle after a word 0 read. That
@@ -655,7 +468,7 @@ at the pins.
        on, the snapshot is the same in every cycle. Before it, the snapshot is
        unknown in both designs, and the specifications give no value for
        words 1 to 3 then.
-   * - 100
+   * - 99
      - ``lock_slot`` in ``pdw_acquisition`` loaded in every state except
        DECIDE, instead of in DECIDE alone
      - ``lock_slot`` is the slot of the single bit of the scan's new
@@ -665,11 +478,6 @@ at the pins.
        cycle in which no read result is taken, so the mask does not change
        in that cycle or in DECIDE, and every use sees the same slot. The
        mutant is equivalent, and the check's proof did not settle it.
-
-The lines and branches left are in ``pdw_track``. Lines 508 to 510 take a
-``TRK_CTRL`` or stagger write in the cycle in which a match or a pass takes
-the last stored interval, which no run times. Line 554 is the saturation of
-``TRK_MISSES`` by a catch-up, and no run counts 65,535 misses.
 
 Open points
 -----------
@@ -690,22 +498,6 @@ Open points
   snapshot of the last word 0 read, whatever entry its address names, as the
   block specification states for the snapshot.
 * Scan shift (``scan_en`` 1) is not run, because the RTL has no chains.
-* The window-end tracks have one-interval patterns, so the slot read back
-  right after a catch-up is always 0. The four-interval case checks the
-  slot only through later matches and ``TRK_STATUS`` read when no deadline
-  is near. No run flips a bank while deadlines are owed.
-* No run builds a head that waits for a refill (a track owing a deadline
-  whose next deadline is not ready), nor writes ``TRK_CTRL`` or a stagger
-  slot of an owing track during a catch-up. The refill, acquisition and AHB
-  priority on the stagger port is not timed, and only the completion of AHB
-  stagger accesses is checked.
-* The 6-cycle case of the specification (a head right after a match on an
-  owing track) is met only in the ``anomaly`` backlog cases, which give 6.
-* Under ``rst_env_n`` in the catch-up, only the outcome with the deadlines
-  passed and the head discarded has been seen. The outcomes in which the
-  reset reaches ``clk_pri`` before the catch-up, or after the compare, are
-  accepted by the bench but were not produced.
-* The gate-level runs (``gatesim``) were not run on the catch-up RTL.
 * The width limit follows the intervals written since the last
   ``rst_pri_n``, and the ``width_limit`` run checks that this reset clears
   them. The track configuration is kept through ``rst_env_n``, so the

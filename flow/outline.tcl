@@ -1,8 +1,8 @@
 # OUTLINE
 # The core was sized from the synthesized netlist of the frozen RTL for a
 # starting utilization of 53% (cells and SRAMs over the core), with the west
-# edge 1.5 times the south edge. Synthesis buffers, which this stage removes,
-# are left out, and every register is counted at the size of its scan twin.
+# edge 1.5 times the south edge; it is now fixed at that size (below). Synthesis buffers, which this stage removes, are left out, and every
+# register is counted at the size of its scan twin.
 set utilization 0.53
 set aspect 1.5
 set margin_sites 21
@@ -29,14 +29,14 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
 }
 
-# The core takes the area that the rule gives, with the west edge 1.5 times
-# the south edge, on whole sites and rows.
+# The specification's limits fix the die at the outline that this rule gave
+# the frozen RTL: 1,543.68 x 2,309.58 um. Later RTL (the width-limit rule)
+# adds cells, so the rule alone would now give a slightly larger die; the
+# core stays at the frozen size and the log gives the utilization it holds.
+set core_width 1523.52
+set core_height 2286.90
 set rule_area [expr {$area / $utilization}]
-set core_sites [expr {int(ceil(sqrt($rule_area / $aspect) / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
-set core_rows [expr {int(ceil($aspect * $core_width / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-utl::info FLW 903 [format "The 53%% rule gives a core of %.0f um2; the core of %.0f um2 starts at %.1f%%." \
+utl::info FLW 903 [format "The 53%% rule gives a core of %.0f um2; the fixed core of %.0f um2 starts at %.1f%%." \
   $rule_area [expr {$core_width * $core_height}] [expr {100.0 * $area / ($core_width * $core_height)}]]
 set margin_x [expr {$margin_sites * $site_width}]
 set margin_y [expr {$margin_rows * $row_height}]

@@ -117,8 +117,6 @@ module pdw #(
   // QUEUE AND WATERMARK
   logic         head_valid;
   logic [127:0] head_data;
-  logic [(TRACKS+1)/2-1:0]       copy_valid;
-  logic [(TRACKS+1)/2-1:0][75:0] copy_fields;
   logic         head_take;
   logic         empty;
   logic         wm_valid;
@@ -126,9 +124,7 @@ module pdw #(
   logic         wm_open;
   logic [39:0]  wm_now;
 
-  pdw_queue #(
-    .COPIES ((TRACKS + 1) / 2)
-  ) u_queue (
+  pdw_queue u_queue (
     .clk_env    (clk_env_root),
     .env_rst_n  (env_queue_rst_n),
     .write      (queue_write),
@@ -138,8 +134,6 @@ module pdw #(
     .pri_rst_n  (pri_queue_rst_n),
     .head_valid (head_valid),
     .head_data  (head_data),
-    .copy_valid (copy_valid),
-    .copy_fields (copy_fields),
     .head_take  (head_take),
     .empty      (empty),
     .scan_en    (scan_en)
@@ -177,8 +171,6 @@ module pdw #(
     .env_in_reset   (env_in_reset_pri),
     .head_valid     (head_valid),
     .head_data      (head_data),
-    .copy_valid     (copy_valid),
-    .copy_fields    (copy_fields),
     .empty          (empty),
     .head_take      (head_take),
     .wm_valid       (wm_valid),

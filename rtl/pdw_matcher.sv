@@ -13,8 +13,6 @@ module pdw_matcher #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] head_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [(TRACKS+1)/2-1:0]       copy_valid,
-  input  logic [(TRACKS+1)/2-1:0][75:0] copy_fields,
   input  logic         empty,
   output logic         head_take,
 
@@ -45,12 +43,14 @@ module pdw_matcher #(
   output logic [31:0]  bus_read_data
 );
 
-  localparam int PAIRS = (TRACKS + 1) / 2;
-
   // HEAD FIELDS
   logic [39:0] head_time;
+  logic [19:0] head_width;
+  logic [15:0] head_frequency;
 
   assign head_time = head_data[39:0];
+  assign head_width = head_data[59:40];
+  assign head_frequency = head_data[107:92];
 
   // WATERMARK
   // With the open pulse alone in flight, cycles alternate between finding the tracks it can
@@ -61,7 +61,10 @@ module pdw_matcher #(
   logic [39:0] watermark_now;
   logic        open_mode;
   logic        open_check;
+  logic        probe_open;
+  logic [39:0] probe_time;
   logic [39:0] open_span;
+  logic        judge;
 
   assign open_mode = !head_valid && empty && watermark_open;
 
@@ -87,27 +90,12 @@ module pdw_matcher #(
     end
   end
 
-  // PROBE PER TRACK PAIR
   // The open pulse is probed without the queue's empty flag, which is late. Without a head a
   // non-empty queue clears judge, so the probe chosen then never reaches a register that is used.
-  logic [PAIRS-1:0]       probe_open;
-  logic [PAIRS-1:0][39:0] probe_time;
-  logic [PAIRS-1:0][39:0] pair_head_time;
-  logic [PAIRS-1:0][19:0] pair_head_width;
-  logic [PAIRS-1:0][15:0] pair_head_frequency;
-  logic [PAIRS-1:0]       judge;
-
+  assign probe_open = !head_valid && watermark_open && !open_check;
+  assign probe_time = head_valid ? head_time : watermark_time;
   assign open_span = watermark_now - watermark_time;
-
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    assign pair_head_time[pair] = copy_fields[pair][39:0];
-    assign pair_head_width[pair] = copy_fields[pair][59:40];
-    assign pair_head_frequency[pair] = copy_fields[pair][75:60];
-    assign probe_open[pair] = !copy_valid[pair] && watermark_open && !open_check;
-    assign probe_time[pair] = copy_valid[pair] ? pair_head_time[pair] : watermark_time;
-    assign judge[pair] = watermark_valid && !env_in_reset
-                      && (copy_valid[pair] || (empty && !(open_mode && open_check)));
-  end
+  assign judge = watermark_valid && !env_in_reset && (head_valid || (empty && !(open_mode && open_check)));
 
   // TRACK SIGNALS
   logic [TRACKS-1:0]       track_write;
@@ -116,8 +104,6 @@ module pdw_matcher #(
   logic [31:0]             track_data;
   logic [TRACKS-1:0][31:0] track_read_data;
   logic [TRACKS-1:0]       track_interval_write;
-  logic                    track_interval_bank;
-  logic [TRACKS-1:0][2:0]  reads_held;
   logic [19:0]             track_width_bound;
   logic [TRACKS-1:0]       in_window;
   logic [TRACKS-1:0]       limits_met;
@@ -135,16 +121,16 @@ module pdw_matcher #(
   logic [39:0]             engine_time;
   logic [39:0]             engine_window;
   logic [TRACKS-1:0]       read_issue;
+  logic [TRACKS-1:0]       prefetch_load;
   logic [31:0]             stagger_read_data;
   logic [31:0]             stagger_data;
-  logic [31:0]             refill_data;
   logic [TRACKS-1:0]       need_read;
   logic [TRACKS-1:0][3:0]  read_location;
   logic [TRACKS-1:0]       locked;
   logic [TRACKS-1:0]       acquiring;
   logic [TRACKS-1:0]       restart;
   logic [TRACKS-1:0]       pending;
-  logic [TRACKS-1:0]       interval_ready;
+  logic [TRACKS-1:0]       prefetch_valid;
   logic [TRACKS-1:0][23:0] tolerance;
   logic [TRACKS-1:0][39:0] last_time;
   logic [TRACKS-1:0][7:0]  candidate_mask;
@@ -164,18 +150,17 @@ module pdw_matcher #(
       .read_offset     (track_read_offset),
       .read_data       (track_read_data[track]),
       .interval_write  (track_interval_write[track]),
-      .interval_bank   (track_interval_bank),
       .width_bound     (track_width_bound),
-      .probe_time      (probe_time[track/2]),
+      .probe_time      (probe_time),
       .probe_now       (watermark_now),
-      .probe_may_use_now (probe_open[track/2]),
+      .probe_may_use_now (probe_open),
       .open_check      (open_mode && open_check),
-      .probe_width     (pair_head_width[track/2]),
-      .probe_frequency (pair_head_frequency[track/2]),
+      .probe_width     (head_width),
+      .probe_frequency (head_frequency),
       .open_span       (open_span),
       .in_window       (in_window[track]),
       .limits_met      (limits_met[track]),
-      .judge           (judge[track/2]),
+      .judge           (judge),
       .deadline_passed (deadline_passed[track]),
       .passed          (passed[track]),
       .advance         (advance[track]),
@@ -186,19 +171,19 @@ module pdw_matcher #(
       .engine_lock     (engine_lock),
       .engine_mask     (engine_mask),
       .engine_slot     (engine_slot),
-      .head_time       (pair_head_time[track/2]),
+      .head_time       (head_time),
       .engine_time     (engine_time),
       .engine_window   (engine_window),
       .read_issue      (read_issue[track]),
-      .stagger_data    (refill_data),
+      .prefetch_load   (prefetch_load[track]),
+      .stagger_data    (stagger_data),
       .need_read       (need_read[track]),
-      .reads_held      (reads_held[track]),
       .read_location   (read_location[track]),
       .locked          (locked[track]),
       .acquiring       (acquiring[track]),
       .restart         (restart[track]),
       .pending         (pending[track]),
-      .interval_ready  (interval_ready[track]),
+      .prefetch_valid  (prefetch_valid[track]),
       .tolerance       (tolerance[track]),
       .last_time       (last_time[track]),
       .candidate_mask  (candidate_mask[track]),
@@ -231,6 +216,8 @@ module pdw_matcher #(
   end
 
   // COMPARE AND SELECT
+  logic         match_read;
+  logic [7:0]   match_address;
   logic         retire;
   logic         engine_retire;
   logic [7:0]   retire_track;
@@ -256,14 +243,17 @@ module pdw_matcher #(
     .deadline_passed  (deadline_passed),
     .passed           (passed),
     .pending          (pending),
-    .interval_ready   (interval_ready),
+    .prefetch_valid   (prefetch_valid),
     .interval_index     (interval_index),
+    .read_location      (read_location),
     .match_first        (match_first),
     .selected_last_time (selected_last_time),
     .engine_done        (engine_done_any),
     .select_phase       (select_phase),
     .match_take         (match_take),
     .candidate_take     (candidate_take),
+    .match_read       (match_read),
+    .match_address    (match_address),
     .retire           (retire),
     .engine_retire    (engine_retire),
     .retire_track     (retire_track),
@@ -323,10 +313,11 @@ module pdw_matcher #(
   ) u_stagger_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .match_read     (match_read),
+    .match_take     (match_take),
+    .match_address  (match_address),
     .need_read      (need_read),
-    .reads_held     (reads_held),
     .read_location  (read_location),
-    .read_issue     (read_issue),
     .engine_request (engine_request),
     .engine_address (engine_address),
     .engine_grant   (engine_grant),
@@ -335,8 +326,9 @@ module pdw_matcher #(
     .bus_address    (stagger_bus_address),
     .bus_write_data (bus_write_data),
     .bus_grant      (stagger_bus_grant),
+    .read_issue     (read_issue),
+    .prefetch_load  (prefetch_load),
     .stagger_data   (stagger_data),
-    .refill_data    (refill_data),
     .ram_enable     (stagger_enable),
     .ram_write      (stagger_write),
     .ram_address    (stagger_address),
@@ -518,7 +510,6 @@ module pdw_matcher #(
     .track_data         (track_data),
     .track_read_data    (track_read_data),
     .track_interval_write (track_interval_write),
-    .track_interval_bank  (track_interval_bank),
     .track_width_bound  (track_width_bound),
     .stream_lost        (stream_lost),
     .stream_lost_clear  (stream_lost_clear),

@@ -21,7 +21,6 @@ module pdw_matcher_registers #(
   output logic [31:0]              track_data,
   input  logic [TRACKS-1:0][31:0]  track_read_data,
   output logic [TRACKS-1:0]        track_interval_write,
-  output logic                     track_interval_bank,  // held address, bank bit of that write
   output logic [19:0]              track_width_bound,  // TRK_WMAX data, or a stagger interval less one
 
   // MATCHER REGISTERS
@@ -211,16 +210,6 @@ module pdw_matcher_registers #(
     end
   end
 
-  // SNAPSHOT WORD
-  // The word that a register read returns is selected into a register while the access starts, so
-  // only these 32 bits and the word-0 path leave the history SRAMs' channel, not all 128. The
-  // address is held from the request, a cycle before the access.
-  logic [31:0] snapshot_word;
-
-  always_ff @(posedge clk) begin
-    snapshot_word <= snapshot[32*bus_address[3:2] +: 32];
-  end
-
   always_comb begin
     case (region)
       REGION_MATCHER: register_word = bus_address[2] ? history_count : {16'd0, stream_lost};
@@ -233,7 +222,7 @@ module pdw_matcher_registers #(
           register_word = {24'd0, window_low[39:32]};
         end
       end
-      default: register_word = snapshot_word;
+      default: register_word = snapshot[32*bus_address[3:2] +: 32];
     endcase
   end
 
@@ -293,7 +282,6 @@ module pdw_matcher_registers #(
   end
 
   assign track_interval_write = stagger_written ? track_select : '0;
-  assign track_interval_bank = bus_address[5];
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,5 @@
 // Descriptor queue from clk_env to clk_pri on four two-port SRAMs.
-module pdw_queue #(
-  parameter int COPIES = 4
-) (
+module pdw_queue (
   input  logic         clk_env,
   input  logic         env_rst_n,
   input  logic         write,
@@ -13,8 +11,6 @@ module pdw_queue #(
   input  logic         pri_rst_n,
   output logic         head_valid,
   output logic [127:0] head_data,
-  output logic [COPIES-1:0]       copy_valid,   // head copies beside the track pairs
-  output logic [COPIES-1:0][75:0] copy_fields,  // {frequency, width, time}
   input  logic         head_take,
   output logic         empty,
   input  logic         scan_en
@@ -198,41 +194,8 @@ module pdw_queue #(
     end
   end
 
-  // HEAD COPIES
-  // Each copy is loaded exactly as the head, so the compare fields reach every track pair from a
-  // register placed beside it. Synthesis merges identical registers unless their processes are
-  // kept, so the copies and the head are.
-  function automatic logic [75:0] compare_fields(input logic [127:0] descriptor);
-    return {descriptor[107:92], descriptor[59:40], descriptor[39:0]};
-  endfunction
-
-  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    logic        valid_copy;
-    logic [75:0] fields_copy;
-
-    (* keep *) always_ff @(posedge clk_pri or negedge pri_rst_n) begin
-      if (!pri_rst_n) begin
-        valid_copy <= 1'b0;
-        fields_copy <= '0;
-      end else if (head_free) begin
-        if (stage_valid) begin
-          valid_copy <= 1'b1;
-          fields_copy <= compare_fields(stage_data);
-        end else begin
-          valid_copy <= capture_valid;
-          if (capture_valid) begin
-            fields_copy <= compare_fields(capture_data);
-          end
-        end
-      end
-    end
-
-    assign copy_valid[copy] = valid_copy;
-    assign copy_fields[copy] = fields_copy;
-  end
-
   // HEAD AND STAGE
-  (* keep *) always_ff @(posedge clk_pri or negedge pri_rst_n) begin
+  always_ff @(posedge clk_pri or negedge pri_rst_n) begin
     if (!pri_rst_n) begin
       head_valid <= 1'b0;
       head_data <= '0;

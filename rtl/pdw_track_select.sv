@@ -19,8 +19,9 @@ module pdw_track_select #(
   input  logic [TRACKS-1:0]        deadline_passed,
   input  logic [TRACKS-1:0]        passed,
   input  logic [TRACKS-1:0]        pending,
-  input  logic [TRACKS-1:0]        interval_ready,
+  input  logic [TRACKS-1:0]        prefetch_valid,
   input  logic [TRACKS-1:0][4:0]   interval_index,
+  input  logic [TRACKS-1:0][3:0]   read_location,
   output logic [TRACKS-1:0]        match_first,
   input  logic [39:0]              selected_last_time,
 
@@ -31,6 +32,8 @@ module pdw_track_select #(
   output logic                     select_phase,
   output logic [TRACKS-1:0]        match_take,
   output logic [TRACKS-1:0]        candidate_take,
+  output logic                     match_read,
+  output logic [7:0]               match_address,
 
   // RETIRE
   output logic                     retire,
@@ -96,12 +99,15 @@ module pdw_track_select #(
 
   // SELECTED TRACK FIELDS
   logic [4:0]  selected_interval_index;
+  logic [3:0]  selected_location;
 
   always_comb begin
     selected_interval_index = 5'd0;
+    selected_location = 4'd0;
     for (int track = 0; track < TRACKS; track++) begin
       if (match_first[track]) begin
         selected_interval_index = selected_interval_index | interval_index[track];
+        selected_location = selected_location | read_location[track];
       end
     end
   end
@@ -110,18 +116,17 @@ module pdw_track_select #(
   // Each track's take is formed from its own bits and the flags, not from the global retire,
   // which fans out across the queue, the stream and the histories
   logic select_go;
-  logic interval_held;
-  logic match_done;
+  logic prefetch_ready;
   logic candidate_busy;
   logic hold;
 
   assign select_go = select_phase && head_valid && !env_in_reset;
-  assign match_take = select_go ? match_first & interval_ready : '0;
+  assign match_take = select_go ? match_first & prefetch_valid : '0;
   assign candidate_take = (select_go && !any_match) ? candidate_first & ~pending : '0;
 
-  assign interval_held = (match_first & interval_ready) != '0;
+  assign prefetch_ready = (match_first & prefetch_valid) != '0;
   assign candidate_busy = (candidate_first & pending) != '0;
-  assign hold = any_match ? !interval_held : (any_candidate && candidate_busy);
+  assign hold = any_match ? !prefetch_ready : (any_candidate && candidate_busy);
   assign retire = select_go && !hold;
   assign head_take = retire;
 
@@ -130,7 +135,8 @@ module pdw_track_select #(
   assign engine_retire = match_take != '0 || candidate_take != '0
                       || (select_go && !any_match && !any_candidate);
 
-  assign match_done = select_go && interval_held;
+  assign match_read = select_go && prefetch_ready;
+  assign match_address = {match_index, selected_location};
 
   always_comb begin
     if (any_match) begin
@@ -157,7 +163,7 @@ module pdw_track_select #(
       interval_write <= 1'b0;
     end else begin
       anomaly <= retire && !any_match && (window_vector & locked) != '0;
-      interval_write <= match_done;
+      interval_write <= match_read;
     end
   end
 
@@ -165,7 +171,7 @@ module pdw_track_select #(
     if (retire) begin
       anomaly_time <= head_time;
     end
-    if (match_done) begin
+    if (match_read) begin
       interval_address <= {match_index, selected_interval_index};
       interval_last <= selected_last_time;
     end

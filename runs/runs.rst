@@ -308,3 +308,21 @@ router's total at the end of its rounds.
      - 0
      - 0 after the detailed route in all three
      - ``make grt-correlation``: short nets read up to 1.88 times their routed capacitance on the global route
+   * - catch-up of the next release, placement (catch-up-grt)
+     - ``609259e`` to ``c33746f``, kept apart from main's RTL
+     - placement
+     - -0.063 / -1.518 (``609259e``) to +0.591 / -0.500 (``c33746f``)
+     - -796.1 to -61.7
+     -
+     - probe: 6,588 routing cells after three rounds (release 1.1: 3,243)
+     - not routed
+     - 93,584 cells, core 1,691.52 x 2,540.16 um at 52.9%
+   * - catch-up, tree and global route (catch-up-grt)
+     - ``65c55ce``, ``c33746f``, ``c4276b8``
+     - tree stage; stopped in its trial global route (first two), placement (third)
+     - third: clk_pri -1.452 at placement
+     - third: -232.9
+     - not read
+     - still removing overflow after 43 and over 40 minutes; probe of the third 6,455 cells
+     - not routed
+     - registers behind the reads and tie cells held at the channel mouths in the third

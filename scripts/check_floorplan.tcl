@@ -1,5 +1,5 @@
 # TARGETS
-set outline_die_um {DIE_WIDTH DIE_HEIGHT}
+set outline_die_um {1543.68 2309.58}
 set aspect_range {1.49 1.51}
 set utilization_range {50.0 58.0}
 set halo_um 10.0

@@ -150,11 +150,3 @@ built = "build/views/pdw.lef"
 [[rebuilt]]
 committed = "views/pdw_pins.tsv"
 built = "build/views/pdw_pins.tsv"
-
-# LATENCY OVER ALL RUNS
-# bench_pri_latency_cycles is the workload run's own figure. Every run that times
-# an anomaly from the queue head prints pri_latency_cycles, and the largest over
-# the runs is held to the specification's limit of 8 clk_pri cycles here.
-[[goal]]
-figure = "bench_max_pri_latency_cycles"
-max = 8

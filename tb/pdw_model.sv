@@ -518,13 +518,8 @@ package pdw_model_pkg;
     bit              has_first [16];
     int unsigned     mask [16];
     longint unsigned candidate_time [16];
-    longint unsigned prefetch [16];   // first stored interval
-    longint unsigned store_interval [16][4];
-    int              store_slot [16][4];
-    bit              store_bank [16][4];
-    int              store_count [16];
-    int              read_slot [16];   // slot of the last read; bank[] is the bank of that read
-    int              owed_at_head [16];
+    longint unsigned prefetch [16];
+    int              prefetch_slot [16];
     int unsigned     miss_count [16];
     int unsigned     match_count [16];
     int unsigned     interval_index [16];
@@ -581,9 +576,7 @@ package pdw_model_pkg;
         mask[i] = 0;
         candidate_time[i] = 0;
         prefetch[i] = 0;
-        store_count[i] = 0;
-        read_slot[i] = 0;
-        owed_at_head[i] = 0;
+        prefetch_slot[i] = 0;
         miss_count[i] = 0;
         match_count[i] = 0;
         interval_index[i] = 0;
@@ -599,7 +592,6 @@ package pdw_model_pkg;
           has_first[i] = 0;
           mask[i] = 0;
           hits[i] = 0;
-          store_count[i] = 0;
         end
       end
     endfunction
@@ -637,7 +629,6 @@ package pdw_model_pkg;
           end
           if (state[i] == 0) bank[i] = new_bank;
           enable[i] = new_enable;
-          if (state[i] == 2) discard_store(i);
         end
         'h04: half_width[i] = value & 24'hFF_FFFF;
         'h08: width_min[i] = value & 20'hF_FFFF;
@@ -661,7 +652,6 @@ package pdw_model_pkg;
       longint unsigned limit;
       i = word >> 4;
       stagger[word] = value;
-      if (state[i] == 2) discard_store(i);
       limit = (value <= INTERVAL_MARGIN) ? 0 : longint'(value) - INTERVAL_MARGIN;
       if (limit < width_ceiling[i]) width_ceiling[i] = int'(limit);
       if (width_max[i] > limit) width_max[i] = int'(limit);
@@ -679,49 +669,13 @@ package pdw_model_pkg;
       return w >= width_min[i] && w <= width_max[i] && f >= frequency_min[i] && f <= frequency_max[i];
     endfunction
 
-    // INTERVAL STORE
-    // Reads run ahead of the slot in pattern order. The bank switches at a read of slot 0.
-    function void read_ahead(int i);
-      while (store_count[i] < 4) begin
-        int next;
-        next = (read_slot[i] + 1) % pattern_length(i, bank[i]);
-        if (next == 0 && bank[i] != bank_request[i]) bank[i] = bank_request[i];
-        store_interval[i][store_count[i]] = interval(i, bank[i], next);
-        store_slot[i][store_count[i]] = next;
-        store_bank[i][store_count[i]] = bank[i];
-        store_count[i]++;
-        read_slot[i] = next;
-      end
-      prefetch[i] = store_interval[i][0];
-    endfunction
-
-    function void fill_store(int i);
-      store_count[i] = 0;
-      read_slot[i] = slot[i];
-      read_ahead(i);
-    endfunction
-
-    // TRK_CTRL and stagger writes keep the first stored interval and read again after it.
-    function void discard_store(int i);
-      if (store_count[i] == 0) return;
-      store_count[i] = 1;
-      read_slot[i] = store_slot[i][0];
-      bank[i] = store_bank[i][0];
-      read_ahead(i);
-    endfunction
-
-    // the first stored interval, taken by a match or a pass, without the refill
-    function longint unsigned take_interval(int i);
-      longint unsigned value;
-      value = store_interval[i][0];
-      slot[i] = store_slot[i][0];
-      for (int k = 0; k < 3; k++) begin
-        store_interval[i][k] = store_interval[i][k + 1];
-        store_slot[i][k] = store_slot[i][k + 1];
-        store_bank[i][k] = store_bank[i][k + 1];
-      end
-      store_count[i]--;
-      return value;
+    // read of the interval for the slot after 'slot', with the bank switch at the pattern wrap
+    function void issue_prefetch(int i);
+      int next;
+      next = (slot[i] + 1) % pattern_length(i, bank[i]);
+      if (next == 0 && bank[i] != bank_request[i]) bank[i] = bank_request[i];
+      prefetch[i] = interval(i, bank[i], next);
+      prefetch_slot[i] = next;
     endfunction
 
     function int zero_count(int unsigned history_bits);
@@ -731,64 +685,25 @@ package pdw_model_pkg;
       return count;
     endfunction
 
-    // Deadlines of a locked track before the watermark, up to eight, from the deadline and the
-    // intervals that follow it in pattern order.
-    function int owed(int i, longint unsigned watermark);
-      longint unsigned d;
-      int count;
-      int position;
-      bit which;
-      if (state[i] != 2) return 0;
-      d = deadline(i);
-      count = 0;
-      position = read_slot[i];
-      which = bank[i];
-      while (count < 8 && time_later(watermark, d)) begin
-        count++;
-        if (count <= store_count[i]) begin
-          d = time_wrap(d + store_interval[i][count - 1]);
-        end else begin
-          position = (position + 1) % pattern_length(i, which);
-          if (position == 0) which = bank_request[i];
-          d = time_wrap(d + interval(i, which, position));
-        end
+    function void miss(int i);
+      missed.push_back('{deadline: deadline(i), track: i});
+      low_edge[i] = time_wrap(low_edge[i] + prefetch[i]);
+      slot[i] = prefetch_slot[i];
+      hits[i] = (hits[i] << 1) & 'hFF;
+      if (miss_count[i] < 'hFFFF) miss_count[i]++;
+      issue_prefetch(i);
+      if (zero_count(hits[i]) >= 4) begin
+        state[i] = 1;
+        has_first[i] = 0;
+        mask[i] = 0;
       end
-      return count;
-    endfunction
-
-    // One catch-up passes D and the deadlines after it that the watermark is later than, each
-    // only while the next one is ready. The pass that brings the fourth zero into the hit history
-    // returns the track to ACQUIRE, needs no ready deadline and leaves window, slot and store as
-    // they were. Passes of one deadline at a time give the same counts, so how the watermark
-    // steps shows only in the strobes.
-    function void catch_up(int i, longint unsigned watermark);
-      for (int p = 0; p < 4; p++) begin
-        int unsigned history;
-        bit returns;
-        if (!time_later(watermark, deadline(i))) break;
-        history = (hits[i] << 1) & 'hFF;
-        returns = zero_count(history) >= 4;
-        if (!returns && store_count[i] == 0) break;
-        missed.push_back('{deadline: deadline(i), track: i});
-        hits[i] = history;
-        if (miss_count[i] < 'hFFFF) miss_count[i]++;
-        if (returns) begin
-          state[i] = 1;
-          has_first[i] = 0;
-          mask[i] = 0;
-          store_count[i] = 0;
-          return;
-        end
-        low_edge[i] = time_wrap(low_edge[i] + take_interval(i));
-      end
-      read_ahead(i);
     endfunction
 
     function void advance_track(int i, longint unsigned watermark);
       int guard;
       guard = 0;
-      while (state[i] == 2 && store_count[i] > 0 && time_later(watermark, deadline(i)) && guard < 100000) begin
-        catch_up(i, watermark);
+      while (state[i] == 2 && time_later(watermark, deadline(i)) && guard < 100000) begin
+        miss(i);
         guard++;
       end
     endfunction
@@ -803,7 +718,7 @@ package pdw_model_pkg;
       low_edge[i] = time_wrap(t + interval(i, bank[i], position) - half_width[i]);
       hits[i] = 'hFF;
       last_match[i] = t;
-      fill_store(i);
+      issue_prefetch(i);
     endfunction
 
     function void candidate(int i, longint unsigned t);
@@ -853,10 +768,11 @@ package pdw_model_pkg;
       interval_history[address] = spacing;
       interval_index[i] = (interval_index[i] + 1) & 31;
       last_match[i] = t;
-      low_edge[i] = time_wrap(t + take_interval(i) - half_width[i]);
+      low_edge[i] = time_wrap(t + prefetch[i] - half_width[i]);
+      slot[i] = prefetch_slot[i];
       hits[i] = ((hits[i] << 1) | 1) & 'hFF;
       if (match_count[i] < 'hFFFF) match_count[i]++;
-      read_ahead(i);
+      issue_prefetch(i);
     endfunction
 
     // a descriptor taken from the queue
@@ -875,7 +791,6 @@ package pdw_model_pkg;
 
       // Deadlines before the leading edge pass first. While the pulse was the only one
       // open, a track that it can no longer match was judged against 'now' instead.
-      for (int i = 0; i < tracks; i++) owed_at_head[i] = owed(i, t);
       advance_to(t);
       if (d.open_rule) begin
         for (int i = 0; i < tracks; i++) begin
@@ -935,12 +850,10 @@ package pdw_model_pkg;
       retired.push_back(r);
     endfunction
 
-    // A locked track shows the bank of its first stored interval, the interval that the single
-    // prefetch held before the store.
     function int unsigned status_value(int i);
       int unsigned value;
       value = state[i] & 3;
-      value |= int'((state[i] == 2 && store_count[i] > 0) ? store_bank[i][0] : bank[i]) << 2;
+      value |= int'(bank[i]) << 2;
       value |= (slot[i] & 7) << 4;
       value |= (mask[i] & 'hFF) << 8;
       value |= (hits[i] & 'hFF) << 16;

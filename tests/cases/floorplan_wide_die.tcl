@@ -3,4 +3,6 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set grow [expr {100 * [$block getDbUnitsPerMicron]}]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $grow}] [$die yMax]]
+set wide_die [odb::Rect]
+$wide_die init [$die xMin] [$die yMin] [expr {[$die xMax] + $grow}] [$die yMax]
+$block setDieArea $wide_die

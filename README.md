@@ -21,6 +21,24 @@ eight SRAMs in facing pairs on the east edge, three pairs from the south and
 the history pair against the north edge, with the read registers in the
 channels and the logic field on the west and between the pairs.*
 
+## Releases
+
+Release 1.1 is the route of commit `f8cf2a1`, released at commit `1ef99d9`
+with the same flow inputs (runs record, release). To rebuild it, check out
+`1ef99d9` in a clean clone, point `build/` at an empty folder and run
+`make release`, which builds the flow to GDS, the views and the own checks
+and ends with `signoff run --release`. The views in `views/` are those of release 1.1. Release 1.0 was the
+route of `b096942`.
+
+Main holds the next release in progress. Its RTL is still that of release
+1.1: the catch-up matcher planned for it (specification and review at
+`3bf98c3` to `73ef6bf`, RTL `66fb103` to `c4276b8`) meets the head to
+trigger bound on its bench, but did not reach the end of global route on its
+own outline in three attempts, so it stays in the history and out of main's
+RTL (runs record, catch-up at global route). What changed on main since
+release 1.1 are records, the floorplan check's outline, the flow's reports
+and CI's order, none of which changes the design.
+
 ## Status
 
 The current route is that of commit `f8cf2a1` (runs record, clock tree at
@@ -103,7 +121,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `f8cf2a1` | met |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency) |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
 | Bench | every run passes | 16 of 16 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `f8cf2a1` | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines and branches | whole `signoff run`, `f8cf2a1` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `f8cf2a1` | met |
@@ -127,12 +145,15 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   Each track advances at most once every two cycles and the refills share one
   stagger port, so no configuration rule or small change bounds it. A
   catch-up matcher that holds three intervals per locked track gives 6, 7
-  and 8 cycles in these runs on the bench (commit `a0188cd`, kept apart from
-  the released design), but it placed at clk_pri -1.22 ns and its global
-  route did not converge on the locked outline. With partial blockages at
-  the history channel's mouth the overflow fell to 48, and timing, limited
-  by the refill priority and the deadline update, stayed over 1 ns short
-  (runs record, matcher catch-up).
+  and 8 cycles in these runs on the bench (commit `a0188cd`, not in the
+  history), but it placed at clk_pri -1.22 ns and its global route did not
+  converge on the locked outline (runs record, matcher catch-up). A second
+  catch-up, specified and reviewed first, with five intervals and three
+  ready deadlines per track, gives 5 cycles at every owed count from 2 to 7
+  and placed at -0.500 ns on the outline that the 53% rule gives its 93,584
+  cells, but its global route overflowed twice as many routing cells over
+  the SRAM column as release 1.1's and was still removing them when stopped
+  in three attempts (runs record, catch-up at global route).
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
@@ -221,16 +242,17 @@ minutes while the model check's fault target ran beside it, over the
 | `make route-probe` | three rounds of global routing on the placed design, to judge a floorplan |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | clock trees, global route with its repair, detailed route with the antenna rounds and fill, the repair after routing on parasitics extracted and scaled per corner as sign-off does, in the rounds of `flow/eco.mk` (a round whose hash of inputs is unchanged is kept), then the GDS |
 | `make grt-correlation`, `make grt-correlation-fault` | after `make eco`, the global route's estimate against the first extraction of the detailed route, net by net (by length and on the worst clk_env and clk_pri paths) and endpoint by endpoint, with two fits of layer capacitance on the estimate's own lengths that the flow does not read; the fault target gives each script a damaged input that must stop it |
+| `make worst-paths-grt` | the ten worst setup and hold endpoints on the global route, func mode, slow corner |
 | `make final-extract`, `make clock-report` | the final route extracted as sign-off extracts it, with a copy per corner; insertion and skew per domain and corner on that extraction |
 | `make -j4 views` | hand-off views in `build/views`: a Liberty model for each mode at the slow, typical and fast corners, a boundary SDC per mode, the abstract LEF, the pin table, and copies of the GDS, netlist and SPEF; `VIEWS_RESULTS=folder VIEWS_COMMIT=commit` reads another run's results |
 | `make pin-order`, `make model-check`, `make views-update` | the pin table held to the specification's order; each model in a wrapper against the flat design's port slacks; the text views copied into `views/`; the first two with a `-fault` target that must fail |
 | `make release-record` | SHA-256 and size of the GDS, netlist and SPEF files in `build/views` |
-| `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database, and the bad cases that must fail |
+| `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database (the outline, utilization, keep-outs, pin sides, macro column, chains), and the bad cases that must fail |
 | `make check-input-nets`, `make check-input-nets-fault` | every input port's net, from the pin to its buffer, within 40 um on the placed database (`INPUT_NETS_DB` names a later one), and a buffer moved 300 um away that must fail it |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
 | `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` and `make pulse-sim-gates-fault` that must fail |
-| `make picture` | `runs/layout.png` from the routed database |
+| `make picture` | `runs/layout.png` from the routed database, or `PDW_IMAGE_FILE` from the database in `PDW_IMAGE_DB` |
 | `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, the timed pulse check, then the whole sign-off run, then the model check |
 | `make release` | the same steps with the release bars (`signoff run --release`, into `build/signoff/release`), the model check and `make release-record` |
 
