@@ -36,8 +36,8 @@ Main holds the next release in progress. Its RTL is still that of release
 trigger bound on its bench, but did not reach the end of global route on its
 own outline in three attempts, so it stays in the history and out of main's
 RTL (runs record, catch-up at global route). What changed on main since
-release 1.1 are records, the floorplan check's outline, the flow's reports
-and CI's order, none of which changes the design.
+release 1.1 are records and design notes, the floorplan check's outline,
+the flow's reports and CI's order, none of which changes the design.
 
 ## Status
 
