@@ -94,9 +94,10 @@ Global route
        the non-default rules of two clock root nets; stopped
    * - 2
      - ``c33746f``
-     - the same trial route was still removing overflow after more than 40
-       minutes, with three root nets' rules dropped; stopped (runs of 00:10
-       and 00:55)
+     - the same trial route ended its 30 congestion rounds with overflow
+       (GRT-0115, "Global routing finished with congestion") after about 50
+       minutes, having dropped the non-default rules of three root nets; the
+       stage went on to its repair with the route congested
    * - 3
      - ``c4276b8``: the registers that take a queue or history read
        register's output through at most four gates held at the channel's
@@ -146,8 +147,8 @@ What this leaves
   cells double the routing demand across the SRAM column, and the floorplan
   of release 1.1 gives it no vertical path there. Repair buffers placed on
   straight lines over the column add to it.
-* Not run: the clock tree's repair, the global route stage, the detailed
-  route and sign-off on any catch-up build, so no setup or hold figure after
-  the tree and no ten worst paths at global route exist.
+* Not run to its end: the global route stage on any catch-up build, so no
+  setup or hold figure at global route and no ten worst paths there exist.
+  The detailed route and sign-off were not run.
 * Placement figures of ``609259e`` come from a build folder that later
   builds reused, and its cell count was not kept.

@@ -319,10 +319,10 @@ router's total at the end of its rounds.
      - 93,584 cells, core 1,691.52 x 2,540.16 um at 52.9%
    * - catch-up, tree and global route (catch-up-grt)
      - ``65c55ce``, ``c33746f``, ``c4276b8``
-     - tree stage; stopped in its trial global route (first two), placement (third)
+     - tree stage (first two; the first stopped in its trial global route), placement (third)
      - third: clk_pri -1.452 at placement
      - third: -232.9
      - not read
-     - still removing overflow after 43 and over 40 minutes; probe of the third 6,455 cells
+     - first: still removing overflow after 43 minutes; second: trial route ended its 30 rounds congested; probe of the third 6,455 cells
      - not routed
      - registers behind the reads and tie cells held at the channel mouths in the third
