@@ -152,8 +152,8 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   ready deadlines per track, gives 5 cycles at every owed count from 2 to 7
   and placed at -0.500 ns on the outline that the 53% rule gives its 93,584
   cells, but its global route overflowed twice as many routing cells over
-  the SRAM column as release 1.1's and was still removing them when stopped
-  in three attempts (runs record, catch-up at global route).
+  the SRAM column as release 1.1's, and in three attempts no global route
+  ended without overflow (runs record, catch-up at global route).
 - Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
   20 caught).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
