@@ -96,8 +96,12 @@ Global route
      - ``c33746f``
      - the same trial route ended its 30 congestion rounds with overflow
        (GRT-0115, "Global routing finished with congestion") after about 50
-       minutes, having dropped the non-default rules of three root nets; the
-       stage went on to its repair with the route congested
+       minutes, having dropped the non-default rules of three root nets. On
+       that congested route the tree stage's repair reached clk_pri
+       -0.127 ns (3 endpoints) and clk_env +0.206 ns, with hold met. The
+       global route stage then ran all 30 extra iterations without removing
+       the overflow, dropped another root net's rule and began 30 more; it
+       was stopped in those after 14 minutes
    * - 3
      - ``c4276b8``: the registers that take a queue or history read
        register's output through at most four gates held at the channel's
@@ -147,6 +151,9 @@ What this leaves
   cells double the routing demand across the SRAM column, and the floorplan
   of release 1.1 gives it no vertical path there. Repair buffers placed on
   straight lines over the column add to it.
+* Timing is not what stops the catch-up: after the tree stage's repair
+  clk_pri stood at -0.127 ns on a congested trial route. The overflow over
+  the SRAM column is.
 * Not run to its end: the global route stage on any catch-up build, so no
   setup or hold figure at global route and no ten worst paths there exist.
   The detailed route and sign-off were not run.

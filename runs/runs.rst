@@ -320,9 +320,9 @@ router's total at the end of its rounds.
    * - catch-up, tree and global route (catch-up-grt)
      - ``65c55ce``, ``c33746f``, ``c4276b8``
      - tree stage (first two; the first stopped in its trial global route), placement (third)
-     - third: clk_pri -1.452 at placement
-     - third: -232.9
-     - not read
-     - first: still removing overflow after 43 minutes; second: trial route ended its 30 rounds congested; probe of the third 6,455 cells
+     - second: clk_pri -0.127, clk_env +0.206 after the tree's repair on its congested trial route; third: clk_pri -1.452 at placement
+     - second: -0.257; third: -232.9
+     - met after the tree (second)
+     - first: still removing overflow after 43 minutes; second: trial route ended its 30 rounds congested, and the global route stage's first 30 extra iterations did not remove its overflow; probe of the third 6,455 cells
      - not routed
      - registers behind the reads and tie cells held at the channel mouths in the third
