@@ -86,7 +86,7 @@ load_ff = 15.0
 # FIGURE lines printed by the bench's workload run.
 
 [[goal]]
-figure = "bench_pri_cycles_per_descriptor"   # clk_pri cycles per descriptor with the queue never empty
+figure = "bench_pri_cycles_per_descriptor"   # worst clk_pri cycles per descriptor with the queue never empty, acquisition candidates included
 max = 2.0
 
 [[goal]]
