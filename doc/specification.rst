@@ -190,7 +190,8 @@ the hold-off bridges the dip and the pulse keeps its first leading edge. At
 most one leading edge and one trailing edge are accepted per cycle, and two
 pulses are at least four samples apart.
 
-A pulse that is still open at the end of cycle ``c_L + 8191``, where ``c_L`` is
+A pulse that is still open (ACTIVE or HOLD) at the end of cycle
+``c_L + 8191``, where ``c_L`` is
 the cycle of its leading edge, is closed there: its descriptor is written with
 the width saturated and its trailing window taken from the last 16 samples of
 that cycle and the three before it. The state machine keeps its state and sets
@@ -229,7 +230,8 @@ time offset, modulo 2^40.
      - the largest ``s(n)`` with ``r(n) = 1`` from the leading edge up to the
        close
    * - short flag
-     - ``n_T - n_L < 16``, where ``n_L`` and ``n_T`` are the rise and fall samples
+     - ``n_T - n_L < 16``, where ``n_L`` and ``n_T`` are the rise and fall samples.
+       A forced close gives 0.
    * - width saturated flag
      - the width field is 0xFFFFF
 
@@ -284,7 +286,8 @@ Descriptor
    * - 125
      - width saturated
    * - 126
-     - the queue lost at least one descriptor before this one
+     - the queue lost at least one descriptor before this one. A reset of
+       either domain clears the flag.
    * - 127
      - the stream lost at least one descriptor before this one
 
