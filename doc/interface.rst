@@ -349,9 +349,10 @@ Track table (clk_pri), track i at 0x2400 + 0x40 i
      - TRK_STATUS
      - RO
      - 00000000
-     - [1:0] state (0 DISABLED, 1 ACQUIRE, 2 LOCKED), [2] bank in use,
-       [6:4] slot, [15:8] candidate mask, [23:16] hit history (bit 16
-       newest), [28:24] interval history index
+     - [1:0] state (0 DISABLED, 1 ACQUIRE, 2 LOCKED), [2] bank in use
+       (see below), [6:4] slot, [15:8] candidate mask, [23:16] hit history
+       (bit 16 newest), [28:24] entry of the interval history that the next
+       interval goes to
    * - 0x18
      - TRK_MISSES
      - RO, write clears
@@ -376,6 +377,11 @@ Track table (clk_pri), track i at 0x2400 + 0x40 i
 Writing ``TRK_CTRL.ENABLE`` from 0 to 1 puts the track in ACQUIRE, and from 1
 to 0 in DISABLED. Other configuration writes take effect at the next compare
 and do not change the state.
+
+On a LOCKED track, ``TRK_STATUS`` bit 2 is the bank of the last interval read
+for the track. After a flip it changes when the read of slot 0 from the new
+bank is issued, after which the old bank is not read again. On a track in
+ACQUIRE or DISABLED it follows ``TRK_CTRL.BANK`` at once.
 
 ``TRK_WMAX`` is held at least 4,097 (128 samples and one unit) below the
 shortest interval written to any slot of the track, in either bank, since the
@@ -443,7 +449,9 @@ as follows.
        the same cycle leave the count at 0 (the clear wins).
    * - Bank flip against a running pattern
      - A LOCKED track switches at the next read of slot 0. A track in
-       ACQUIRE or DISABLED switches at once and restarts acquisition.
+       ACQUIRE or DISABLED switches at once and restarts acquisition. A flip
+       still pending when a LOCKED track returns to ACQUIRE takes effect then
+       and restarts acquisition.
    * - Anomaly and missing pulse in one cycle
      - The anomaly leaves, and the missing-pulse strobe leaves in the next
        cycle.

@@ -321,9 +321,16 @@ frequency limits) and a state (DISABLED, ACQUIRE or LOCKED). A pattern is a
 list of one to eight intervals, stored in the stagger SRAM at track, bank and
 slot. An interval is a 32-bit time difference in 1/32 sample.
 
+With ``N`` the pattern length of the bank in use, the slot after ``j`` is
+``j + 1``, or 0 when ``j + 1`` is ``N`` or more. A length written for the bank
+in use applies to the candidates, candidate scans and stagger reads of the
+track that follow the write. The candidate mask keeps its bits, and each of
+them is still scanned. For example, once the length is written to 3, the
+slot after slot 4 is 0.
+
 A locked track holds its slot ``j``, its window ``[L, L + 2h]`` with ``h`` the
-half-width, the time of its last match, the prefetched next interval
-``I[(j+1) mod N]`` with a valid bit, and an 8-bit hit history. The window
+half-width, the time of its last match, the prefetched interval of the slot
+after ``j`` with a valid bit, and an 8-bit hit history. The window
 end ``D = L + 2h`` is the track's deadline.
 
 A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
@@ -352,7 +359,9 @@ head for one more cycle pair.
 
 A match sets ``L = t + I_prefetched - h``, advances the slot, shifts a 1 into
 the hit history, counts in ``TRK_MATCHES`` and writes the interval
-``t - t_last`` (saturated at 0xFFFFFFFF) into the interval history. When no
+``t - t_last`` (saturated at 0xFFFFFFFF) into the interval history. For the
+first interval after a lock, the locking candidate counts as the last match.
+When no
 locked track matches, the descriptor goes to the lowest-index track in
 ACQUIRE whose limits it meets, if any.
 
@@ -365,12 +374,12 @@ interval may be ``I[j]``). For a new candidate pulse at time ``t``:
 
 * With no earlier candidate, the pulse becomes the first, and the mask has
   bits ``0 .. N-1`` set.
-* Otherwise, with spacing ``s = t - t_last``, the new mask has bit
-  ``(j+1) mod N`` set for every set bit j with ``|s - I[j]| <= h``.
+* Otherwise, with spacing ``s = t - t_last``, the new mask has the bit of
+  the slot after j set for every set bit j with ``|s - I[j]| <= h``.
 * An empty new mask restarts acquisition with this pulse as the first.
 * A new mask with exactly one bit k locks the track: ``L = t + I[k] - h``,
-  slot k, hit history all ones, and the prefetch of ``I[(k+1) mod N]`` is
-  issued.
+  slot k, hit history all ones, and the prefetch of the interval of the slot
+  after k is issued.
 * Otherwise the mask is kept and the pulse becomes the last candidate.
 
 A track therefore stays in ACQUIRE until the spacings it has seen fit one
@@ -379,6 +388,8 @@ because a pattern that repeats itself (for example 100, 100) leaves several
 candidates forever and never locks. The candidate scan reads the set slots
 from the stagger SRAM one per free cycle in the background. While it runs,
 the head descriptor waits only if it is a candidate for the same track.
+A candidate's effect on ``TRK_STATUS`` (mask, state and slot) shows once its
+scan has ended, and that of a first candidate at once.
 
 Watermark and missing pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,7 +475,9 @@ The 256x32 stagger SRAM is addressed by track (4 bits), bank (1 bit) and slot
 read. Software writes the inactive bank and then flips the track's bank bit.
 
 * On a LOCKED track the flip takes effect at the next pattern wrap: the read of
-  slot 0 that follows the flip uses the new bank and its length.
+  slot 0 that follows the flip uses the new bank and its length. A flip still
+  pending when a LOCKED track returns to ACQUIRE takes effect then and
+  restarts acquisition.
 * On a track in ACQUIRE or DISABLED the flip takes effect at once and restarts
   acquisition, so a track that has lost its emitter can acquire a new one.
 
