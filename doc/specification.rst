@@ -458,10 +458,13 @@ interval history.
 * The matcher and the triggers never wait for the stream. An 8-entry stream
   FIFO buffers short stalls. When it is full the stream copy is dropped and
   counted in ``PRI_STREAM_LOST``, and the next streamed descriptor has bit 127
-  set.
+  set. With the output register, nine copies wait during a ``dsc_ready``
+  stall before the next copy is dropped.
 * The stream's output registers sit at the pins. ``dsc_ready`` is used
   directly from its pin to advance them, so a transfer happens in every cycle
-  in which ``dsc_valid`` and ``dsc_ready`` are both high.
+  in which ``dsc_valid`` and ``dsc_ready`` are both high. ``dsc_valid`` stays
+  high while the stream FIFO holds a copy, so held copies leave one per cycle
+  while ``dsc_ready`` is high.
 * The descriptor history holds the last 512 retired descriptors (bits 126:0
   as taken from the queue, bit 127 as 0) in two 512x64 SRAMs.
 * The interval history holds the last 32 measured intervals of each track in a
@@ -583,7 +586,8 @@ No port accepts a transfer while the logic behind it is in reset.
        pulses in flight are lost. In ``clk_pri`` every enabled track returns
        to ACQUIRE with its deadline, candidates and hit history cleared, and
        no deadline is judged until a new watermark arrives. The track
-       configuration, the stagger patterns and the histories are kept. Time
+       configuration, ``TRK_MISSES``, ``TRK_MATCHES``, the stagger patterns
+       and the histories are kept. Time
        restarts at 0 when the reset ends. AHB transfers to the ``clk_env``
        registers get an ERROR response.
    * - rst_pri_n
@@ -621,14 +625,36 @@ Limits and known bounds
   every track to catch up: a track advances at most once every two cycles,
   and each advance after the first waits for its prefetch read, which the
   tracks take in turn on the one stagger port, lowest number first. The bound
-  is then 3 + 2k cycles for k deadlines owed, plus the reads that queue on
-  the port. With seven tracks owing two, three and four deadlines the bench
-  measures 20, 29 and 32 cycles, against the limit of 8 (verification notes,
-  width limit and matcher latency). No configuration rule bounds this, since
+  is then ``3 + 2k + kn`` cycles when ``n`` tracks owe at most ``k``
+  deadlines each. Every owing track takes one read per deadline (the last
+  one refills its prefetch), the port serves one read per cycle, and each
+  deadline adds two cycles to judge and advance. Counting the port's order
+  cycle by cycle gives 34 and 49 cycles for fifteen tracks owing two and
+  three deadlines (``TRACKS`` = 16), and 20 and 29 cycles for seven tracks.
+  The bench measures 20, 29 and 32 cycles for seven tracks owing two, three
+  and four deadlines at commit ``bbf4188``, against the limit of 8
+  (verification notes, width limit and matcher latency).
+  No configuration rule bounds this, since
   the backlog depends on the traffic, and the miss is open. A catch-up
   matcher that passes up to four owed deadlines of every track in one step
   meets the limit on the bench, but it has not been routed on its outline,
   so it is not part of this RTL (runs record, catch-up at global route).
+* Missing-pulse latency from the front end: with the queue empty and no
+  pulse in flight, a missing-pulse strobe reaches the pins at most 26
+  ``clk_env`` cycles plus 11 ``clk_pri`` cycles after the edge at which the
+  pin register captures the first sample later than the deadline. The
+  watermark passes the deadline with the cycle after the one that holds that
+  sample, and the front end's watermark register shows this 12 edges after
+  the capture. The handshake samples that register once per round trip,
+  which takes at most 14 ``clk_env`` edges, because each direction passes
+  four ``clk_pri`` edges (ending within five ``clk_env`` edges) and two more
+  ``clk_env`` edges. A sampled watermark reaches the pins 11 ``clk_pri``
+  edges later, through three synchronizer stages, the handshake register,
+  the matcher's watermark and deadline registers and five trigger stages.
+  The earliest strobe comes 13 ``clk_env`` cycles plus 10 ``clk_pri`` cycles
+  after the capture, so at the nominal periods the strobe comes 24.5 to 38.6
+  ``clk_env`` cycles after that edge. The capture memory's pre-trigger depth
+  depends on this figure as it does on the two latencies above.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty and no locked match waits for a prefetch.
 
