@@ -190,7 +190,8 @@ the hold-off bridges the dip and the pulse keeps its first leading edge. At
 most one leading edge and one trailing edge are accepted per cycle, and two
 pulses are at least four samples apart.
 
-A pulse that is still open at the end of cycle ``c_L + 8191``, where ``c_L`` is
+A pulse that is still open (ACTIVE or HOLD) at the end of cycle
+``c_L + 8191``, where ``c_L`` is
 the cycle of its leading edge, is closed there: its descriptor is written with
 the width saturated and its trailing window taken from the last 16 samples of
 that cycle and the three before it. The state machine keeps its state and sets
@@ -229,7 +230,8 @@ time offset, modulo 2^40.
      - the largest ``s(n)`` with ``r(n) = 1`` from the leading edge up to the
        close
    * - short flag
-     - ``n_T - n_L < 16``, where ``n_L`` and ``n_T`` are the rise and fall samples
+     - ``n_T - n_L < 16``, where ``n_L`` and ``n_T`` are the rise and fall samples.
+       A forced close gives 0.
    * - width saturated flag
      - the width field is 0xFFFFF
 
@@ -284,7 +286,8 @@ Descriptor
    * - 125
      - width saturated
    * - 126
-     - the queue lost at least one descriptor before this one
+     - the queue lost at least one descriptor before this one. A reset of
+       either domain clears the flag.
    * - 127
      - the stream lost at least one descriptor before this one
 
@@ -318,9 +321,16 @@ frequency limits) and a state (DISABLED, ACQUIRE or LOCKED). A pattern is a
 list of one to eight intervals, stored in the stagger SRAM at track, bank and
 slot. An interval is a 32-bit time difference in 1/32 sample.
 
+With ``N`` the pattern length of the bank in use, the slot after ``j`` is
+``j + 1``, or 0 when ``j + 1`` is ``N`` or more. A length written for the bank
+in use applies to the candidates, candidate scans and stagger reads of the
+track that follow the write. The candidate mask keeps its bits, and each of
+them is still scanned. For example, once the length is written to 3, the
+slot after slot 4 is 0.
+
 A locked track holds its slot ``j``, its window ``[L, L + 2h]`` with ``h`` the
-half-width, the time of its last match, the prefetched next interval
-``I[(j+1) mod N]`` with a valid bit, and an 8-bit hit history. The window
+half-width, the time of its last match, the prefetched interval of the slot
+after ``j`` with a valid bit, and an 8-bit hit history. The window
 end ``D = L + 2h`` is the track's deadline.
 
 A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
@@ -349,7 +359,9 @@ head for one more cycle pair.
 
 A match sets ``L = t + I_prefetched - h``, advances the slot, shifts a 1 into
 the hit history, counts in ``TRK_MATCHES`` and writes the interval
-``t - t_last`` (saturated at 0xFFFFFFFF) into the interval history. When no
+``t - t_last`` (saturated at 0xFFFFFFFF) into the interval history. For the
+first interval after a lock, the locking candidate counts as the last match.
+When no
 locked track matches, the descriptor goes to the lowest-index track in
 ACQUIRE whose limits it meets, if any.
 
@@ -362,12 +374,12 @@ interval may be ``I[j]``). For a new candidate pulse at time ``t``:
 
 * With no earlier candidate, the pulse becomes the first, and the mask has
   bits ``0 .. N-1`` set.
-* Otherwise, with spacing ``s = t - t_last``, the new mask has bit
-  ``(j+1) mod N`` set for every set bit j with ``|s - I[j]| <= h``.
+* Otherwise, with spacing ``s = t - t_last``, the new mask has the bit of
+  the slot after j set for every set bit j with ``|s - I[j]| <= h``.
 * An empty new mask restarts acquisition with this pulse as the first.
 * A new mask with exactly one bit k locks the track: ``L = t + I[k] - h``,
-  slot k, hit history all ones, and the prefetch of ``I[(k+1) mod N]`` is
-  issued.
+  slot k, hit history all ones, and the prefetch of the interval of the slot
+  after k is issued.
 * Otherwise the mask is kept and the pulse becomes the last candidate.
 
 A track therefore stays in ACQUIRE until the spacings it has seen fit one
@@ -376,6 +388,8 @@ because a pattern that repeats itself (for example 100, 100) leaves several
 candidates forever and never locks. The candidate scan reads the set slots
 from the stagger SRAM one per free cycle in the background. While it runs,
 the head descriptor waits only if it is a candidate for the same track.
+A candidate's effect on ``TRK_STATUS`` (mask, state and slot) shows once its
+scan has ended, and that of a first candidate at once.
 
 Watermark and missing pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,10 +458,13 @@ interval history.
 * The matcher and the triggers never wait for the stream. An 8-entry stream
   FIFO buffers short stalls. When it is full the stream copy is dropped and
   counted in ``PRI_STREAM_LOST``, and the next streamed descriptor has bit 127
-  set.
+  set. With the output register, nine copies wait during a ``dsc_ready``
+  stall before the next copy is dropped.
 * The stream's output registers sit at the pins. ``dsc_ready`` is used
   directly from its pin to advance them, so a transfer happens in every cycle
-  in which ``dsc_valid`` and ``dsc_ready`` are both high.
+  in which ``dsc_valid`` and ``dsc_ready`` are both high. ``dsc_valid`` stays
+  high while the stream FIFO holds a copy, so held copies leave one per cycle
+  while ``dsc_ready`` is high.
 * The descriptor history holds the last 512 retired descriptors (bits 126:0
   as taken from the queue, bit 127 as 0) in two 512x64 SRAMs.
 * The interval history holds the last 32 measured intervals of each track in a
@@ -461,7 +478,9 @@ The 256x32 stagger SRAM is addressed by track (4 bits), bank (1 bit) and slot
 read. Software writes the inactive bank and then flips the track's bank bit.
 
 * On a LOCKED track the flip takes effect at the next pattern wrap: the read of
-  slot 0 that follows the flip uses the new bank and its length.
+  slot 0 that follows the flip uses the new bank and its length. A flip still
+  pending when a LOCKED track returns to ACQUIRE takes effect then and
+  restarts acquisition.
 * On a track in ACQUIRE or DISABLED the flip takes effect at once and restarts
   acquisition, so a track that has lost its emitter can acquire a new one.
 
@@ -567,7 +586,8 @@ No port accepts a transfer while the logic behind it is in reset.
        pulses in flight are lost. In ``clk_pri`` every enabled track returns
        to ACQUIRE with its deadline, candidates and hit history cleared, and
        no deadline is judged until a new watermark arrives. The track
-       configuration, the stagger patterns and the histories are kept. Time
+       configuration, ``TRK_MISSES``, ``TRK_MATCHES``, the stagger patterns
+       and the histories are kept. Time
        restarts at 0 when the reset ends. AHB transfers to the ``clk_env``
        registers get an ERROR response.
    * - rst_pri_n
@@ -605,14 +625,36 @@ Limits and known bounds
   every track to catch up: a track advances at most once every two cycles,
   and each advance after the first waits for its prefetch read, which the
   tracks take in turn on the one stagger port, lowest number first. The bound
-  is then 3 + 2k cycles for k deadlines owed, plus the reads that queue on
-  the port. With seven tracks owing two, three and four deadlines the bench
-  measures 20, 29 and 32 cycles, against the limit of 8 (verification notes,
-  width limit and matcher latency). No configuration rule bounds this, since
+  is then ``3 + 2k + kn`` cycles when ``n`` tracks owe at most ``k``
+  deadlines each. Every owing track takes one read per deadline (the last
+  one refills its prefetch), the port serves one read per cycle, and each
+  deadline adds two cycles to judge and advance. Counting the port's order
+  cycle by cycle gives 34 and 49 cycles for fifteen tracks owing two and
+  three deadlines (``TRACKS`` = 16), and 20 and 29 cycles for seven tracks.
+  The bench measures 20, 29 and 32 cycles for seven tracks owing two, three
+  and four deadlines at commit ``bbf4188``, against the limit of 8
+  (verification notes, width limit and matcher latency).
+  No configuration rule bounds this, since
   the backlog depends on the traffic, and the miss is open. A catch-up
   matcher that passes up to four owed deadlines of every track in one step
   meets the limit on the bench, but it has not been routed on its outline,
   so it is not part of this RTL (runs record, catch-up at global route).
+* Missing-pulse latency from the front end: with the queue empty and no
+  pulse in flight, a missing-pulse strobe reaches the pins at most 26
+  ``clk_env`` cycles plus 11 ``clk_pri`` cycles after the edge at which the
+  pin register captures the first sample later than the deadline. The
+  watermark passes the deadline with the cycle after the one that holds that
+  sample, and the front end's watermark register shows this 12 edges after
+  the capture. The handshake samples that register once per round trip,
+  which takes at most 14 ``clk_env`` edges, because each direction passes
+  four ``clk_pri`` edges (ending within five ``clk_env`` edges) and two more
+  ``clk_env`` edges. A sampled watermark reaches the pins 11 ``clk_pri``
+  edges later, through three synchronizer stages, the handshake register,
+  the matcher's watermark and deadline registers and five trigger stages.
+  The earliest strobe comes 13 ``clk_env`` cycles plus 10 ``clk_pri`` cycles
+  after the capture, so at the nominal periods the strobe comes 24.5 to 38.6
+  ``clk_env`` cycles after that edge. The capture memory's pre-trigger depth
+  depends on this figure as it does on the two latencies above.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty and no locked match waits for a prefetch.
 
