@@ -548,7 +548,10 @@ Resets
 ~~~~~~
 
 Each domain has its own active-low reset. ``rst_env_n`` and ``rst_pri_n`` are
-asserted asynchronously and released through a two-flop synchronizer.
+asserted asynchronously and released through a two-flop synchronizer. Each
+must stay low for at least three ``hclk`` cycles (50 ns). The other domains
+then see it through their level synchronizers, and an AHB transfer that was
+crossing into the domain has ended before the domain restarts.
 ``hresetn`` is released on an ``hclk`` edge by the AHB rule, so it reaches the
 ``hclk`` registers directly, and only its copies in the other domains are
 synchronized. In ``test_mode`` each synchronizer is bypassed by a mux from its
@@ -574,8 +577,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Matcher, track table, stream and trigger registers return to their
        reset values, ``dsc_valid`` and both trigger strobes are low, and the
        queue is emptied. The front end keeps running and its descriptors are
-       discarded, without counting, until the reset ends. AHB transfers to
-       the ``clk_pri`` registers and memories get an ERROR response.
+       discarded, without counting, while the queue's write side is held.
+       AHB transfers to the ``clk_pri`` registers and memories get an ERROR
+       response.
    * - hresetn
      - The AHB slave returns to idle with ``HREADYOUT`` high and ``HRESP``
        OKAY. A transfer that was crossing may or may not take effect in its
@@ -584,6 +588,46 @@ No port accepts a transfer while the logic behind it is in reset.
 
 The first AHB transfer whose address phase follows the rise of ``hresetn`` is
 served normally.
+
+Queue reset
+~~~~~~~~~~~
+
+The queue has a write side on ``clk_env`` and a read side on ``clk_pri``, and
+either domain's reset empties it. Each side is cleared at once by its own
+domain's reset. The other domain's reset reaches it only as a level
+synchronized into the side's own clock, which holds the side in reset and also
+stops the logic that uses the side, on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Held by
+     - Also stopped by the same level
+   * - write (``clk_env``)
+     - ``pri_in_reset_env``, the synchronized ``clk_pri`` reset
+     - queue writes and the count of dropped descriptors in ``FE_QUEUE_LOST``
+   * - read (``clk_pri``)
+     - ``env_in_reset_pri``, the synchronized ``clk_env`` reset
+     - compare and select, retire, anomaly, deadline judging and the
+       watermark, which is cleared
+
+The hold is set on the second or third edge of the side's clock after the
+other domain's reset pin falls. It is cleared on the second or third edge
+after that domain's own release, which comes on the second or third edge of
+that domain's clock after its pin rises. A reset of the side's own domain
+also restarts the level at 1, so the side stays held for two more edges after
+its own release.
+
+Up to and including the edge that sets the hold, the side works normally,
+and a descriptor retired on that edge leaves as usual. After that edge
+nothing more is retired, judged, stored or counted, so nothing from the
+cleared side reaches the stream, the histories, the stagger SRAM, the
+triggers or a counter. A drop registered on that edge is not counted. The
+pointer synchronizers are held with the side that they feed, so both sides
+restart from an empty queue. While the read side has a descriptor in flight
+from the SRAMs the queue is not reported empty, so deadlines are never judged
+ahead of it.
 
 Limits and known bounds
 -----------------------

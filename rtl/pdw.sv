@@ -53,6 +53,7 @@ module pdw #(
   logic env_queue_rst_n;
   logic pri_queue_rst_n;
   logic env_in_reset_pri;
+  logic pri_in_reset_env;
   logic env_in_reset_h;
   logic pri_in_reset_h;
 
@@ -75,6 +76,7 @@ module pdw #(
     .env_queue_rst_n  (env_queue_rst_n),
     .pri_queue_rst_n  (pri_queue_rst_n),
     .env_in_reset_pri (env_in_reset_pri),
+    .pri_in_reset_env (pri_in_reset_env),
     .env_in_reset_h   (env_in_reset_h),
     .pri_in_reset_h   (pri_in_reset_h)
   );
@@ -125,18 +127,19 @@ module pdw #(
   logic [39:0]  wm_now;
 
   pdw_queue u_queue (
-    .clk_env    (clk_env_root),
-    .env_rst_n  (env_queue_rst_n),
-    .write      (queue_write),
-    .write_data (queue_data),
-    .drop       (queue_drop),
-    .clk_pri    (clk_pri_root),
-    .pri_rst_n  (pri_queue_rst_n),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_take  (head_take),
-    .empty      (empty),
-    .scan_en    (scan_en)
+    .clk_env      (clk_env_root),
+    .env_rst_n    (env_queue_rst_n),
+    .write        (queue_write),
+    .write_data   (queue_data),
+    .drop         (queue_drop),
+    .pri_in_reset (pri_in_reset_env),
+    .clk_pri      (clk_pri_root),
+    .pri_rst_n    (pri_queue_rst_n),
+    .head_valid   (head_valid),
+    .head_data    (head_data),
+    .head_take    (head_take),
+    .empty        (empty),
+    .scan_en      (scan_en)
   );
 
   pdw_watermark_sync u_wm_sync (

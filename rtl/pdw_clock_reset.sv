@@ -18,6 +18,7 @@ module pdw_clock_reset (
   output logic env_queue_rst_n,  // env reset, also held while clk_pri is in reset
   output logic pri_queue_rst_n,  // pri reset, also held while clk_env is in reset
   output logic env_in_reset_pri,
+  output logic pri_in_reset_env,
   output logic env_in_reset_h,
   output logic pri_in_reset_h
 );
@@ -64,9 +65,9 @@ module pdw_clock_reset (
   );
 
   // RESET LEVELS FOR LOGIC
-  // Asserted and released through two stages, because the matcher and the AHB slave use them
-  // as data. The hclk copies have no reset of their own, so the first transfer after hresetn
-  // already sees the true level.
+  // Asserted and released through two stages, because the matcher, the queue and the AHB slave
+  // use them as data. The hclk copies have no reset of their own, so the first transfer after
+  // hresetn already sees the true level.
   pdw_synchronizer #(
     .WIDTH       (1),
     .STAGES      (2),
@@ -76,6 +77,17 @@ module pdw_clock_reset (
     .rst_n    (pri_rst_n),
     .data_in  (~env_rst_n),
     .data_out (env_in_reset_pri)
+  );
+
+  pdw_synchronizer #(
+    .WIDTH       (1),
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_sync_pri_in_reset_env (
+    .clk      (clk_env_root),
+    .rst_n    (env_rst_n),
+    .data_in  (~pri_rst_n),
+    .data_out (pri_in_reset_env)
   );
 
   pdw_synchronizer #(
@@ -99,34 +111,13 @@ module pdw_clock_reset (
   );
 
   // QUEUE RESETS
-  // Either domain's reset empties the queue, so each side is also held while the other domain
-  // is in reset. The hold is set at once from the other reset pin and cleared through two stages.
-  logic env_queue_hold;
-  logic pri_queue_hold;
-
-  pdw_synchronizer #(
-    .WIDTH       (1),
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
-  ) u_sync_env_queue_hold (
-    .clk      (clk_env_root),
-    .rst_n    (rst_pri_n),
-    .data_in  (~pri_rst_n),
-    .data_out (env_queue_hold)
-  );
-
-  pdw_synchronizer #(
-    .WIDTH       (1),
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
-  ) u_sync_pri_queue_hold (
-    .clk      (clk_pri_root),
-    .rst_n    (rst_env_n),
-    .data_in  (~env_rst_n),
-    .data_out (pri_queue_hold)
-  );
-
-  assign env_queue_rst_n = test_mode ? rst_env_n : env_rst_n & ~env_queue_hold;
-  assign pri_queue_rst_n = test_mode ? rst_pri_n : pri_rst_n & ~pri_queue_hold;
+  // Either domain's reset empties the queue, so each side is also held while the other domain is
+  // in reset. The hold is the in-reset level itself, so it sets and clears on an edge of the side's
+  // own clock, and the logic that reads that side is stopped by the same register on the same edge.
+  // The other side's Gray pointer jumps to 0 and may reach its synchronizer a cycle before the hold.
+  // That cycle can only issue a read or flag a drop, which the hold clears or masks, and the queue
+  // keeps its empty flag low while a fetched descriptor waits.
+  assign env_queue_rst_n = test_mode ? rst_env_n : env_rst_n & ~pri_in_reset_env;
+  assign pri_queue_rst_n = test_mode ? rst_pri_n : pri_rst_n & ~env_in_reset_pri;
 
 endmodule

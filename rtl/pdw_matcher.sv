@@ -68,11 +68,13 @@ module pdw_matcher #(
 
   assign open_mode = !head_valid && empty && watermark_open;
 
+  // env_in_reset clears the queue's read side on the edge that sets it, so the head, the empty
+  // flag and the watermark bundle are not read from that edge on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_check <= 1'b0;
     end else begin
-      open_check <= open_mode && !open_check;
+      open_check <= open_mode && !open_check && !env_in_reset;
     end
   end
 
@@ -82,8 +84,11 @@ module pdw_matcher #(
       watermark_open <= 1'b0;
       watermark_time <= 40'd0;
       watermark_now <= 40'd0;
+    end else if (env_in_reset) begin
+      watermark_valid <= 1'b0;
+      watermark_open <= 1'b0;
     end else if (!(open_mode && open_check)) begin
-      watermark_valid <= wm_valid && !env_in_reset;
+      watermark_valid <= wm_valid;
       watermark_open <= wm_open;
       watermark_time <= wm_time;
       watermark_now <= wm_now;

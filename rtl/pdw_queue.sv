@@ -7,6 +7,7 @@ module pdw_queue (
   input  logic [127:0] write_data,      // bit 126 is replaced by the queue-lost flag
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         drop,
+  input  logic         pri_in_reset,
   input  logic         clk_pri,
   input  logic         pri_rst_n,
   output logic         head_valid,
@@ -29,6 +30,7 @@ module pdw_queue (
   logic [8:0]   pop_gray_env;
   logic         full;
   logic         write_accepted;
+  logic         write_dropped;
   logic         queue_lost;
   logic [127:0] stored_data;
 
@@ -43,7 +45,11 @@ module pdw_queue (
   );
 
   assign full = write_gray == {~pop_gray_env[8:7], pop_gray_env[6:0]};
-  assign write_accepted = write & ~full;
+  // The clk_pri side is cleared by its own reset at once, but this side only on the edge that sets
+  // pri_in_reset. From that edge the write and the drop count are masked by the level itself, since
+  // the registers behind them are still being cleared and the pop pointer seen here may be torn.
+  assign write_accepted = write & ~full & ~pri_in_reset;
+  assign drop = write_dropped & ~pri_in_reset;
   assign stored_data = {write_data[127], queue_lost, write_data[125:0]};
 
   always_ff @(posedge clk_env or negedge env_rst_n) begin
@@ -51,9 +57,9 @@ module pdw_queue (
       write_pointer <= '0;
       write_gray <= '0;
       queue_lost <= 1'b0;
-      drop <= 1'b0;
+      write_dropped <= 1'b0;
     end else begin
-      drop <= write & full;
+      write_dropped <= write & full;
       if (write_accepted) begin
         write_pointer <= write_pointer + 9'd1;
         write_gray <= to_gray(write_pointer + 9'd1);
@@ -144,8 +150,12 @@ module pdw_queue (
   );
 
   assign available = fetch_gray != write_gray_pri;
-  assign empty = pop_gray == write_gray_pri;
   assign pop = head_take & head_valid;
+
+  // A fetched descriptor keeps the queue from reading empty. Otherwise a write pointer torn by a
+  // clk_env reset, seen a cycle before the hold, could show an empty queue and let the matcher
+  // judge deadlines past a descriptor that is on its way to the head.
+  assign empty = pop_gray == write_gray_pri && !(stage_valid | capture_valid | read | read_arriving);
 
   // Reads are issued ahead into three slots (head, stage and capture) counting those in flight.
   // The pop of this cycle frees a slot at once, so a take every second cycle keeps head_valid.

@@ -72,7 +72,7 @@ reason = "four-phase request and acknowledge levels of the AHB crossings and the
 scheme = "reset"
 from = ["rst_env_n", "rst_pri_n"]
 modes = ["func"]
-reason = "domain reset pins, asserted asynchronously and released through the reset synchronizers; each also holds the other side of the queue"
+reason = "domain reset pins, asserted asynchronously and released through the reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -107,7 +107,7 @@ reason = "scan_out carries the ends of the scan chains, which the test controlle
 [[crossing]]
 scheme = "reset"
 from = ["rst_env_n", "rst_pri_n"]
-to = ["u_clk.u_env_reset.u_sync_reset.sync_stage", "u_clk.u_pri_reset.u_sync_reset.sync_stage", "u_clk.u_sync_env_queue_hold.sync_stage", "u_clk.u_sync_pri_queue_hold.sync_stage", "u_clk.u_sync_env_in_reset_h.sync_stage", "u_clk.u_sync_pri_in_reset_h.sync_stage", "u_clk.u_sync_env_in_reset_pri.sync_stage"]
+to = ["u_clk.u_env_reset.u_sync_reset.sync_stage", "u_clk.u_pri_reset.u_sync_reset.sync_stage", "u_clk.u_sync_pri_in_reset_env.sync_stage", "u_clk.u_sync_env_in_reset_h.sync_stage", "u_clk.u_sync_pri_in_reset_h.sync_stage", "u_clk.u_sync_env_in_reset_pri.sync_stage"]
 modes = ["capture"]
 reason = "test_mode passes the reset pins straight to the domains, and the level synchronizers see them raw; the tester holds them inactive while it captures"
 
