@@ -194,6 +194,13 @@ protocol requires. A transfer gets ERROR when:
 A write to a read-only register in a writable region is ignored with OKAY,
 except where the register says that a write clears it.
 
+A transfer to the ``clk_env`` or ``clk_pri`` regions that is crossing when
+that domain's reset is asserted ends with ERROR if the domain has not yet
+completed the access. If the domain has completed it, the transfer ends
+either with ERROR or with OKAY, depending on which of the acknowledge and the
+in-reset level reaches ``hclk`` first. With OKAY a read returns the value
+read before the reset, and a write has taken effect before the reset.
+
 ``hrdata`` is valid in the last data-phase cycle of a read. After a write it
 is 0 for a transfer to the ``clk_env`` or ``clk_pri`` regions. A write to the
 ``hclk`` registers leaves it unchanged, so it holds the data of the last read,

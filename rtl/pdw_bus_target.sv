@@ -45,8 +45,6 @@ module pdw_bus_target (
       state <= IDLE;
       request_dropped <= 1'b0;
       acknowledge <= 1'b0;
-      acknowledge_read_data <= '0;
-      acknowledge_error <= 1'b0;
       bus_request <= 1'b0;
       bus_write <= 1'b0;
       bus_address <= '0;
@@ -69,8 +67,6 @@ module pdw_bus_target (
             request_dropped <= 1'b1;
           end
           if (bus_done) begin
-            acknowledge_read_data <= bus_read_data;
-            acknowledge_error <= bus_error;
             if (request_seen && !request_dropped) begin
               state <= ACKNOWLEDGED;
               acknowledge <= 1'b1;
@@ -86,6 +82,16 @@ module pdw_bus_target (
           end
         end
       endcase
+    end
+  end
+
+  // RESPONSE
+  // Not reset, so a response whose acknowledge the hclk side has already seen survives a reset of
+  // this domain until it is taken. It is loaded only while the acknowledge is low.
+  always_ff @(posedge clk) begin
+    if (state == BUSY && bus_done) begin
+      acknowledge_read_data <= bus_read_data;
+      acknowledge_error <= bus_error;
     end
   end
 
