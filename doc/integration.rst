@@ -377,6 +377,9 @@ What the chip must observe:
 
 * ``rst_env_n`` and ``rst_pri_n`` are released by their domain's clock, so
   that clock must run for the release to reach the domain.
+* ``rst_env_n`` and ``rst_pri_n`` must each stay low for the minimum time
+  given in the specification (Resets), because the other domains and the
+  queue's other side learn of them only through synchronizers.
 * ``hresetn`` must be released on a rising edge of ``hclk`` within its 8.3 ns
   input budget, as AHB-Lite requires. The first AHB transfer whose address
   phase follows its rise is served.
