@@ -697,7 +697,9 @@ Limits and known bounds
   the matcher's watermark and deadline registers and five trigger stages.
   The earliest strobe comes 13 ``clk_env`` cycles plus 10 ``clk_pri`` cycles
   after the capture, so at the nominal periods the strobe comes 24.5 to 38.6
-  ``clk_env`` cycles after that edge. The capture memory's pre-trigger depth
+  ``clk_env`` cycles after that edge, and a receiver that samples it on the
+  next ``clk_pri`` edge has it 25.7 to 39.7 cycles after that edge. The
+  capture memory's pre-trigger depth
   depends on this figure as it does on the two latencies above.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty and no locked match waits for a prefetch.
