@@ -536,11 +536,7 @@ package pdw_model_pkg;
     miss_t    missed [$];
     longint unsigned anomalies [$];
     longint   retired_count;
-    string    undetermined;               // set when the outcome depends on the watermark crossing
 
-    // The open-pulse watermark reaches clk_pri through a handshake, so an advance that 'now'
-    // allows only shortly before the pulse closes may or may not precede the compare.
-    localparam longint CROSSING_MARGIN = 8192;
     localparam longint unsigned INTERVAL_MARGIN = 4097;  // width limit below the shortest interval
 
     function new(int track_count);
@@ -549,7 +545,6 @@ package pdw_model_pkg;
       foreach (interval_history[k]) interval_history[k] = 0;
       foreach (history[k]) history[k] = '0;
       retired_count = 0;
-      undetermined = "";
       domain_reset();
     endfunction
 
@@ -790,8 +785,11 @@ package pdw_model_pkg;
       f = d.frequency;
 
       // Deadlines before the leading edge pass first. While the pulse was the only one
-      // open, a track that it can no longer match was judged against 'now' instead.
+      // open, a track that it can no longer match was judged against 'now' instead. Such a
+      // track still judges the pulse for an anomaly in the window that held its leading edge.
       advance_to(t);
+      windowed = 0;
+      for (int i = 0; i < tracks; i++) if (state[i] == 2 && in_window(i, t)) windowed = 1;
       if (d.open_rule) begin
         for (int i = 0; i < tracks; i++) begin
           if (state[i] != 2) continue;
@@ -800,24 +798,15 @@ package pdw_model_pkg;
           end else begin
             longint unsigned release_time;
             release_time = time_max(time_wrap(t + width_max[i]), deadline(i));
-            if (time_later(d.open_now, release_time)) begin
-              if (((d.open_now - release_time) & TIME_MASK) < CROSSING_MARGIN)
-                undetermined = $sformatf("pulse %010h in track %0d's window stops being ACTIVE %0d units after its early release",
-                                         t, i, (d.open_now - release_time) & TIME_MASK);
-              advance_track(i, d.open_now);
-            end
+            if (time_later(d.open_now, release_time)) advance_track(i, d.open_now);
           end
         end
       end
 
       // compare and select
       selected = -1;
-      windowed = 0;
       for (int i = 0; i < tracks; i++) begin
-        if (state[i] == 2 && in_window(i, t)) begin
-          windowed = 1;
-          if (selected < 0 && meets_limits(i, w, f)) selected = i;
-        end
+        if (state[i] == 2 && in_window(i, t) && selected < 0 && meets_limits(i, w, f)) selected = i;
       end
 
       bits = pack_descriptor(d);
