@@ -94,6 +94,7 @@
       "+test=stream",
       "+test=ahb",
       "+test=resets",
+      "+test=meetings",
       "+test=time_wrap",
       "+test=width_limit"
     ]

@@ -625,7 +625,13 @@ package pdw_model_pkg;
           if (state[i] == 0) bank[i] = new_bank;
           enable[i] = new_enable;
         end
-        'h04: half_width[i] = value & 24'hFF_FFFF;
+        'h04: begin
+          // a LOCKED track keeps its window centred on the expected arrival
+          longint new_half_width;
+          new_half_width = value & 24'hFF_FFFF;
+          if (state[i] == 2) low_edge[i] = time_wrap(low_edge[i] + half_width[i] - new_half_width);
+          half_width[i] = new_half_width;
+        end
         'h08: width_min[i] = value & 20'hF_FFFF;
         'h0C: begin
           width_max[i] = value & 20'hF_FFFF;

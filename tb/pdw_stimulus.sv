@@ -162,7 +162,7 @@ package pdw_bench_pkg;
   endclass
 
   // AHB
-  typedef enum int {AHB_READ, AHB_WRITE, AHB_CHECK, AHB_ERROR_READ, AHB_ERROR_WRITE, AHB_WRITE_ANY} ahb_kind_e;
+  typedef enum int {AHB_READ, AHB_WRITE, AHB_CHECK, AHB_ERROR_READ, AHB_ERROR_WRITE, AHB_WRITE_ANY, AHB_READ_ANY} ahb_kind_e;
 
   typedef struct {
     ahb_kind_e   kind;

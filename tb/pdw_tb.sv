@@ -158,6 +158,7 @@ module pdw_tb;
   } commit_t;
 
   commit_t        commit_queue [$];
+  bit             model_bypass = 0;      // the matcher model waits while a run checks by rule
   fe_descriptor_t blocked [$];          // written before the time offset was known
   bit             pri_paused = 0;
   int             paused_occupancy = 0;
@@ -209,6 +210,11 @@ module pdw_tb;
   function automatic void queue_write(fe_descriptor_t d);
     if (!rst_pri_n) begin
       discarded_count++;
+      return;
+    end
+    if (model_bypass) begin
+      committed_count++;
+      last_commit_edge = pri_edges;
       return;
     end
     if (pri_paused) begin
@@ -273,6 +279,13 @@ module pdw_tb;
   longint      pri_latency_worst = -1;
   bit          latency_strict = 0;
 
+  typedef struct {
+    logic [127:0] bits;
+    logic [7:0]   tag;
+  } transfer_t;
+
+  transfer_t   bypass_stream [$];            // transfers while the matcher model waits
+
   function automatic string describe(logic [127:0] bits, logic [7:0] tag);
     return $sformatf("toa=%010h width=%05h peak=%04h mean=%04h freq=%04h chirp=%04h flags=%b tag=%02h",
                      bits[39:0], bits[59:40], bits[75:60], bits[91:76], bits[107:92], bits[123:108], bits[127:124], tag);
@@ -283,6 +296,10 @@ module pdw_tb;
     stream_received++;
     if (record_transfers) transfer_edge.push_back(pri_edges + 1);
     last_transfer_edge = pri_edges + 1;
+    if (model_bypass) begin
+      bypass_stream.push_back('{bits: bits, tag: tag});
+      return;
+    end
 
     // the first descriptor after a time load fixes the load cycle
     if (blocked.size() > 0) begin
@@ -483,7 +500,7 @@ module pdw_tb;
         AHB_ERROR_READ, AHB_ERROR_WRITE:
           if (!error) fail($sformatf("AHB %s %h size %0d: OKAY where ERROR was due",
                                      write ? "write" : "read", request.address, request.size));
-        AHB_WRITE_ANY: ;
+        AHB_WRITE_ANY, AHB_READ_ANY: ;
         default:
           if (error) fail($sformatf("AHB %s %h got ERROR", write ? "write" : "read", request.address));
       endcase
@@ -1390,6 +1407,61 @@ module pdw_tb;
     end
   endtask
 
+  // TRK_TOL written to a LOCKED track between two on-time pulses
+  task automatic tolerance_step(int i, int unsigned tolerance, int pulses);
+    longint unsigned expected;
+    logic [31:0] low_word;
+    longint misses_before;
+    longint old_tolerance;
+    expected = time_wrap(mm.low_edge[i] + mm.half_width[i]);
+    old_tolerance = mm.half_width[i];
+    misses_before = mm.miss_count[i];
+    ahb_write(track_address(i, 'h04), tolerance);
+    ahb_read(track_address(i, 'h20), low_word);
+    if (low_word !== 32'(expected - tolerance))
+      fail($sformatf("TRK_TOL %0d to %0d on a LOCKED track: TRK_WINDOW_LO %08h, expected %08h (expected arrival %010h less the new half-width)",
+                     old_tolerance, tolerance, low_word, 32'(expected - tolerance), expected));
+    for (int p = 0; p < pulses; p++) begin
+      longint unsigned on_time;
+      int unsigned matches_before;
+      on_time = time_wrap(mm.low_edge[i] + mm.half_width[i]);
+      matches_before = mm.match_count[i];
+      pulse_for_track(i, 16, 4000);
+      drain();
+      if (mm.match_count[i] != matches_before + 1) fail($sformatf("model: on-time pulse at %010h did not match track %0d", on_time, i));
+    end
+    if (mm.miss_count[i] != misses_before) fail($sformatf("model: track %0d missed after the TRK_TOL write", i));
+    check_status(i);
+  endtask
+
+  // half-width 1,000 cut to 300 on track 0, and 300 to 250 on track 1
+  task automatic test_tolerance_change();
+    int unsigned old_tolerance [2] = '{1000, 300};
+    int unsigned new_tolerance [2] = '{300, 250};
+    for (int i = 0; i < 2; i++) begin
+      longint strobes_before;
+      bit settled;
+      setup_track(i, '{20000}, old_tolerance[i], 0, 'hFFFFF, 3500, 4500);
+      begin
+        longint at;
+        at = next_sample() + 64;
+        pulse_at(at, 16, 'h4000, 4000);
+        pulse_at(at + 625, 16, 'h4000, 4000);
+      end
+      drain();
+      expect_state(i, 2);
+      pulse_for_track(i, 16, 4000);
+      drain();
+      strobes_before = missing_seen.size();
+      tolerance_step(i, new_tolerance[i], 3);
+      if (missing_seen.size() != strobes_before)
+        fail($sformatf("%0d missing-pulse triggers after TRK_TOL %0d to %0d on LOCKED track %0d, whose pulses all came on time",
+                       missing_seen.size() - strobes_before, old_tolerance[i], new_tolerance[i], i));
+      settle_track(i, settled);
+      ahb_write(track_address(i, 'h00), 32'h0);
+    end
+  endtask
+
   task automatic test_anomaly();
     longint unsigned centre;
     longint base;
@@ -2256,6 +2328,230 @@ module pdw_tb;
     ahb_check(word, kept);
   endtask
 
+  // MEETINGS
+  // The first fault of a sweep is reported in full and the rest are counted.
+  function automatic void sweep_fault(ref int faults, input string message);
+    if (faults == 0) fail(message);
+    else note(message);
+    faults++;
+  endfunction
+
+  // A domain reset asserted at each 3 ns step across a read of one of its registers. The read
+  // must end OKAY with the value written before the reset, or ERROR.
+  task automatic reset_read_sweep(bit pri_domain);
+    logic [31:0] address;
+    logic [31:0] written;
+    string name;
+    int completed;
+    int errors_seen;
+    int okay_seen;
+    int faults;
+
+    address = pri_domain ? track_address(0, 'h10) : 32'h1000;
+    written = pri_domain ? 32'h0123_F456 : 32'h0000_0803;
+    name = pri_domain ? "TRK_FREQ with rst_pri_n" : "FE_CTRL with rst_env_n";
+    completed = 0;
+    errors_seen = 0;
+    okay_seen = 0;
+    faults = 0;
+    for (int point = 0; point < 100 && completed < 3; point++) begin
+      logic [31:0] data;
+      bit error;
+      bit read_done;
+      realtime delay;
+      longint ticket;
+
+      ahb_write(address, written);
+      delay = 3.0 * point;
+      read_done = 0;
+      @(negedge hclk);
+      drive_address_phase(address, 0);
+      ticket = ahbq.issue(AHB_READ_ANY, address, 0, 32'hFFFF_FFFF, 3'd2, 1);
+      fork
+        begin
+          wait (ahb_done >= ticket);
+          read_done = 1;
+        end
+        begin
+          #(delay);
+          if (read_done) completed++;
+          if (pri_domain) pri_reset_apply();
+          else env_reset_apply();
+        end
+      join
+      data = ahb_result_data;
+      error = ahb_result_error;
+
+      if (pri_domain) begin
+        wait_pri(30);
+        pri_reset_release();
+      end else begin
+        wait_env(30);
+        env_reset_release();
+      end
+      wait_domain_released(pri_domain);
+
+      if (error) errors_seen++;
+      else okay_seen++;
+      if (!error && data !== written)
+        sweep_fault(faults, $sformatf("%s asserted %0.0f ns after the address phase of the read: OKAY with %08h, which the register never held (%08h written before the reset)",
+                       name, delay, data, written));
+    end
+    note($sformatf("%s: %0d reads ended ERROR, %0d OKAY", name, errors_seen, okay_seen));
+    if (faults > 1) fail($sformatf("%s: %0d of %0d reads ended OKAY with a value the register never held", name, faults, errors_seen + okay_seen));
+    if (errors_seen == 0 || completed == 0) fail($sformatf("%s: the sweep did not cross the whole read", name));
+  endtask
+
+  // Waits for 'count' transfers after 'first' while the matcher model waits.
+  task automatic wait_bypass_stream(int first, int count);
+    int polls;
+    polls = 0;
+    while (bypass_stream.size() < first + count && polls < 400) begin
+      @(posedge clk_pri);
+      polls++;
+    end
+    if (bypass_stream.size() < first + count)
+      fail($sformatf("%0d of %0d descriptors streamed", bypass_stream.size() - first, count));
+  endtask
+
+  // Track 0 locks on two pulses 9,000 units apart (8,992 at the sample grid). A third pulse
+  // then matches, or its window passes empty, while TRK_CTRL is written with 0 at a swept
+  // moment, or rst_env_n is asserted. Each outcome must come whole: a tag with its count,
+  // status index and interval history entry, a strobe with its miss count and hit history.
+  typedef enum int {MEET_MATCH, MEET_MISS, MEET_ENV_RESET} meeting_e;
+
+  task automatic meeting_sweep(meeting_e kind, int points, realtime first_delay, realtime step);
+    int outcomes [2] = '{0, 0};
+    int unsigned count_before;
+    int faults;
+    string label;
+    label = (kind == MEET_MATCH) ? "TRK_CTRL disable across a match" :
+            (kind == MEET_MISS) ? "TRK_CTRL disable across a deadline advance" : "rst_env_n across a deadline advance";
+    setup_frontend(32'h0000_0803);
+    ahb_write(track_address(0, 'h18), 32'h0);
+    ahb_write(track_address(0, 'h1C), 32'h0);
+    setup_track(0, '{9000}, 300);
+    count_before = 0;
+    faults = 0;
+    for (int point = 0; point < points; point++) begin
+      longint base;
+      int first;
+      longint strobes_before;
+      logic [31:0] status;
+      logic [31:0] value;
+      int index_before;
+      longint unsigned second_time;
+      longint unsigned deadline;
+      realtime delay;
+      bit happened;
+      string with_strobe;
+
+      if (point > 0) begin
+        if (kind == MEET_ENV_RESET) setup_frontend(32'h0000_0803);
+        else ahb_write(track_address(0, 'h00), 32'h1);
+      end
+      idle_cycles(2);
+      first = bypass_stream.size();
+      base = next_sample() + 16;
+      pulse_at(base, 16, 'h4000, 1000);
+      pulse_at(base + 281, 16, 'h4000, 1000);
+      wait_bypass_stream(first, 2);
+      ahb_read(track_address(0, 'h14), status);
+      if (status[1:0] != 2'd2) begin
+        fail($sformatf("%s: track 0 not locked by two pulses 8,992 units apart (TRK_STATUS %08h)", label, status));
+        continue;
+      end
+      index_before = int'(status[28:24]);
+      second_time = bypass_stream[first + 1].bits[39:0];
+      deadline = time_wrap(second_time + 9000 + 300);
+      strobes_before = missing_seen.size();
+
+      delay = first_delay + step * point;
+      if (kind == MEET_MATCH) begin
+        pulse_at(base + 562, 16, 'h4000, 1000);
+        wait_sample(base + 562 + 24);
+      end else begin
+        wait_sample(sample_for_time(deadline));
+      end
+      #(delay);
+      if (kind == MEET_ENV_RESET) begin
+        env_reset_apply();
+        wait_env(30);
+        env_reset_release();
+        wait_domain_released(0);
+      end else begin
+        ahb_write(track_address(0, 'h00), 32'h0);
+      end
+      wait_env(40);
+
+      if (kind == MEET_MATCH) begin
+        logic [7:0] tag;
+        wait_bypass_stream(first, 3);
+        if (bypass_stream.size() < first + 3) continue;
+        tag = bypass_stream[first + 2].tag;
+        happened = tag == 8'h00;
+        if (tag != 8'h00 && tag != 8'hFF) sweep_fault(faults, $sformatf("%s: tag %02h", label, tag));
+        ahb_read(track_address(0, 'h1C), value);
+        if (value != count_before + happened)
+          sweep_fault(faults, $sformatf("%s at %0.1f ns: tag %02h with TRK_MATCHES %0d, expected %0d", label, delay, tag, value, count_before + happened));
+        count_before = value;
+        ahb_read(track_address(0, 'h14), status);
+        if (int'(status[28:24]) != ((index_before + happened) & 31))
+          sweep_fault(faults, $sformatf("%s at %0.1f ns: tag %02h with the interval history index at %0d, expected %0d",
+                         label, delay, tag, status[28:24], (index_before + happened) & 31));
+        if (happened) begin
+          ahb_read(32'h8000 + 4 * index_before, value);
+          if (value != 32'(bypass_stream[first + 2].bits[39:0] - second_time))
+            sweep_fault(faults, $sformatf("%s at %0.1f ns: interval history entry %0d %0d, expected %0d", label, delay, index_before,
+                           value, 32'(bypass_stream[first + 2].bits[39:0] - second_time)));
+        end
+      end else begin
+        happened = 0;
+        for (longint k = strobes_before; k < missing_seen.size(); k++)
+          if (missing_seen[k].time_value == deadline) happened = 1;
+        with_strobe = happened ? "with" : "without";
+        ahb_read(track_address(0, 'h18), value);
+        if (value != count_before + happened)
+          sweep_fault(faults, $sformatf("%s at %0.1f ns: %s the missing-pulse trigger for %010h, TRK_MISSES %0d, expected %0d",
+                         label, delay, with_strobe, deadline, value, count_before + happened));
+        count_before = value;
+        if (kind == MEET_MISS) begin
+          ahb_read(track_address(0, 'h14), status);
+          if (status[23:16] != (happened ? 8'hFE : 8'hFF))
+            sweep_fault(faults, $sformatf("%s at %0.1f ns: %s the missing-pulse trigger, hit history %02h", label, delay, with_strobe, status[23:16]));
+        end
+      end
+      outcomes[happened]++;
+      if (kind != MEET_ENV_RESET) ahb_write(track_address(0, 'h00), 32'h0);
+    end
+    note($sformatf("%s: %0d points before, %0d after", label, outcomes[0], outcomes[1]));
+    if (faults > 1) fail($sformatf("%s: %0d faults over %0d points", label, faults, points));
+    if (outcomes[0] == 0 || outcomes[1] == 0) fail($sformatf("%s: the sweep did not cross the event", label));
+    ahb_write(track_address(0, 'h00), 32'h0);
+  endtask
+
+  task automatic test_meetings();
+    longint strobes_first;
+
+    setup_frontend(32'h0000_0803);
+    reset_read_sweep(0);
+    reset_read_sweep(1);
+
+    // The matcher model waits, so every outcome is checked by rule, and a clk_pri reset puts
+    // the model and the matcher back in step.
+    strobes_first = missing_seen.size();
+    model_bypass = 1;
+    meeting_sweep(MEET_MATCH, 32, 50.0, 1.0);
+    meeting_sweep(MEET_MISS, 32, 90.0, 2.0);
+    meeting_sweep(MEET_ENV_RESET, 32, 160.0, 1.0);
+    while (missing_seen.size() > strobes_first) void'(missing_seen.pop_back());
+    pri_reset_assert();
+    wait_pri(10);
+    model_bypass = 0;
+    pri_reset_release();
+    wait_domain_released(1);
+  endtask
+
   // Both raw clocks stop low and test_mode changes while hclk and tck are low, so no
   // domain sees a clipped pulse.
   task automatic set_test_mode(bit value);
@@ -2813,6 +3109,7 @@ module pdw_tb;
     wait (bench_ready);
     if (test_name == "acquire") begin
       test_acquire();
+      test_tolerance_change();
       test_done = 1;
     end
   end
@@ -2864,6 +3161,14 @@ module pdw_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "meetings") begin
+      test_meetings();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     if (test_name == "time_wrap") begin
       test_time_wrap();
       test_done = 1;
@@ -2892,7 +3197,7 @@ module pdw_tb;
   initial begin
     wait (bench_ready);
     case (test_name)
-      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "time_wrap", "width_limit",
+      "workload", "frontend", "missing", "acquire", "anomaly", "stream", "ahb", "resets", "meetings", "time_wrap", "width_limit",
       "width_limit_window_end": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
