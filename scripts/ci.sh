@@ -11,7 +11,7 @@ function_job=$!
 # The checks on the placed database are independent, so they run four at a time.
 { make --no-print-directory place &&
   make --no-print-directory -j4 --output-sync=target check-floorplan check-floorplan-cases check-input-nets \
-    check-input-nets-fault chain-timing chain-timing-fault early scan-shift occ-pulses xcheck; } > build/ci/flow.log 2>&1
+    check-input-nets-fault chain-timing chain-timing-fault early scan-shift occ-pulses xcheck queue-reset queue-reset-fault; } > build/ci/flow.log 2>&1
 flow_status=$?
 
 wait $function_job

@@ -14,7 +14,7 @@ TEST_MODELS = $(TESTS_WORK)/sg13g2_stdcell.v $(STDCELL_VERILOG)/sg13g2_udp.v \
 IVERILOG = iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: own-checks own-checks-fault scan-shift scan-shift-fault occ-pulses occ-pulses-fault \
-  xcheck xcheck-netlist xcheck-fault
+  xcheck xcheck-netlist xcheck-fault queue-reset queue-reset-fault
 
 own-checks: scan-shift occ-pulses xcheck xcheck-netlist
 
@@ -130,6 +130,33 @@ xcheck-fault: tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(TEST_MODELS)
 	@if grep -q '^XCHECK FAIL' $(TESTS_WORK)/fault/xcheck.log; \
 	  then echo "XCHECK FAULT PASS: the lost reset was found"; \
 	  else echo "XCHECK FAULT FAIL: the lost reset was not found"; exit 1; fi
+
+# QUEUE RESETS
+QUEUE_RESET_RTL = rtl/pdw_synchronizer.sv rtl/pdw_reset_synchronizer.sv rtl/pdw_clock_gate.sv \
+  rtl/pdw_controller_gate.sv rtl/pdw_clock_mux.sv rtl/pdw_clock_controller.sv
+
+# The output pri_in_reset_env is connected only where the module has it. Without it the
+# test reports rule (d) as failed.
+queue-reset: tests/resets/queue_reset_tb.sv rtl/pdw_clock_reset.sv $(QUEUE_RESET_RTL) $(TEST_MODELS)
+	@mkdir -p $(TESTS_WORK)
+	$(IVERILOG) $$(grep -q 'output *logic *pri_in_reset_env' rtl/pdw_clock_reset.sv && echo -DQUEUE_RESET_PRI_IN_RESET_ENV) \
+	  -s queue_reset_tb -o $(TESTS_WORK)/queue_reset.vvp tests/resets/queue_reset_tb.sv rtl/pdw_clock_reset.sv \
+	  $(QUEUE_RESET_RTL) $(TEST_MODELS)
+	vvp -n $(TESTS_WORK)/queue_reset.vvp | tee $(TESTS_WORK)/queue_reset.log
+	@grep -q '^QUEUE RESET PASS' $(TESTS_WORK)/queue_reset.log
+
+# Runs the test on a copy of the module whose queue holds are asserted straight from the
+# reset pins (tests/cases/queue_reset_async_hold.sv).
+queue-reset-fault: tests/resets/queue_reset_tb.sv tests/cases/queue_reset_async_hold.sv $(QUEUE_RESET_RTL) $(TEST_MODELS)
+	@mkdir -p $(TESTS_WORK)/fault
+	$(IVERILOG) -DQUEUE_RESET_MODULE=pdw_clock_reset_async_hold -s queue_reset_tb -o $(TESTS_WORK)/fault/queue_reset.vvp \
+	  tests/resets/queue_reset_tb.sv tests/cases/queue_reset_async_hold.sv $(QUEUE_RESET_RTL) $(TEST_MODELS)
+	vvp -n $(TESTS_WORK)/fault/queue_reset.vvp > $(TESTS_WORK)/fault/queue_reset.log
+	@grep '^rule' $(TESTS_WORK)/fault/queue_reset.log || true
+	@if grep -q '^QUEUE RESET FAIL' $(TESTS_WORK)/fault/queue_reset.log && grep -q '^rule (a)' $(TESTS_WORK)/fault/queue_reset.log \
+	  && grep -q '^rule (c)' $(TESTS_WORK)/fault/queue_reset.log; \
+	  then echo "QUEUE RESET FAULT PASS: the asynchronous queue holds were found"; \
+	  else echo "QUEUE RESET FAULT FAIL: the asynchronous queue holds were not found"; exit 1; fi
 
 # TIMED CONTROLLER PULSES
 # The routed netlist with delays from its extraction at the slow and fast
