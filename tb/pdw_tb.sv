@@ -954,8 +954,8 @@ module pdw_tb;
     end else begin
       per_descriptor = real'(transfer_edge[255] - transfer_edge[0]) / 255.0;
     end
-    $display("FIGURE pri_cycles_per_descriptor %0.3f", per_descriptor);
-    if (per_descriptor > 2.0) fail($sformatf("%0.3f clk_pri cycles per descriptor", per_descriptor));
+    note($sformatf("locked track: %0.3f clk_pri cycles per descriptor", per_descriptor));
+    if (per_descriptor > 2.0) fail($sformatf("%0.3f clk_pri cycles per descriptor for a locked track", per_descriptor));
 
     // 256-pulse burst at the highest pulse rate
     ahb_write(32'h1018, 32'h0);
@@ -964,6 +964,34 @@ module pdw_tb;
     ahb_read(32'h1018, value);
     $display("FIGURE burst_lost %0d", value[15:0]);
     ahb_write(track_address(4, 'h00), 32'h0);
+
+    // The same measurement with 256 acquisition candidates of track 5, whose 256-unit spacing
+    // fits none of its eight intervals, so every candidate scans all eight slots. The figure
+    // is the worst of both, and the specification's limit is judged on it by sign-off.
+    setup_track(5, '{50000, 51000, 52000, 53000, 54000, 55000, 56000, 57000}, 10);
+    idle_cycles(8);
+    drain();
+    pri_pause();
+    stim.burst_pulses(256, 2500);
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(30);
+    if (paused_occupancy != 256 || queue_lost_model != 0) fail($sformatf("queue holds %0d candidates before the drain", paused_occupancy));
+    transfer_edge.delete();
+    record_transfers = 1;
+    pri_resume();
+    drain();
+    record_transfers = 0;
+    if (transfer_edge.size() < 256) begin
+      fail($sformatf("only %0d of 256 queued candidates streamed", transfer_edge.size()));
+    end else begin
+      real per_candidate;
+      per_candidate = real'(transfer_edge[255] - transfer_edge[0]) / 255.0;
+      note($sformatf("acquisition candidates: %0.3f clk_pri cycles per descriptor", per_candidate));
+      if (per_candidate > per_descriptor) per_descriptor = per_candidate;
+    end
+    if (mm.state[5] != 1 || mm.retired[$].tag != 8'h45) fail("model: the burst was not taken as candidates of track 5");
+    ahb_write(track_address(5, 'h00), 32'h0);
+    $display("FIGURE pri_cycles_per_descriptor %0.3f", per_descriptor);
 
     // mixed emitters over a tracked noise floor, with random stream stalls
     setup_frontend(32'h0000_0401);
