@@ -88,9 +88,12 @@ stimulus clear of them, or checks the rule instead of the value.
   counter is read. Counters are read only when no deadline of that track
   lies within that lag or within the time the reads take.
 * An open pulse releases a track early once it exceeds the track's
-  ``WMAX``. When that release would come less than 8,192 units (64
-  ``clk_env`` cycles) before the pulse closes, the outcome depends on the
-  handshake, and the model flags the stimulus as undetermined.
+  ``WMAX``, and the release may come before or after the pulse is compared.
+  The model judges the pulse for an anomaly against the window that held its
+  leading edge, which gives the same outcome either way.
+* The order in which a ``TRK_CTRL`` write or a domain reset meets a match, a
+  deadline advance or a register read is free. The ``meetings`` run checks
+  that every outcome is whole rather than which one comes (see below).
 
 Runs
 ----
@@ -107,7 +110,8 @@ Runs
        then drained, a 256-pulse burst at the highest pulse rate, four
        emitters (stagger, repeated-interval and plain patterns, misfits and
        random pulses) over a tracked noise floor with random ``dsc_ready``,
-       front-end latency by stopping ``clk_env``. Prints all four figures and
+       front-end latency by stopping ``clk_env``, 256 queued acquisition
+       candidates that each scan eight slots. Prints all four figures and
        gives the activity for power.
      - first review, findings 3, 4 and 5
    * - ``frontend``
@@ -129,7 +133,8 @@ Runs
        the same with deadlines one to ten units apart (one strobe with the
        earliest, which is on track 5), 1 us pulses whose leading edge falls
        on the first and on the last unit of a window, hit history and slot
-       after the misses
+       after the misses, pulses wider than the width limit and a forced-close
+       carrier that start inside a locked window (see below)
      - first review, findings 1 and 9; second review, case 1
    * - ``acquire``
      - a three-interval stagger acquired from every start position, the
@@ -137,7 +142,8 @@ Runs
        the true slot only, a bank flip taking effect at once in ACQUIRE and
        at the pattern wrap when LOCKED, spacings that fit the tolerance
        exactly at either end or miss it by one unit, measured from a leading
-       edge whose nine low time bits are set
+       edge whose nine low time bits are set, ``TRK_TOL`` written to a LOCKED
+       track (see below)
      - first review, finding 2; second review, cases 4 and 6
    * - ``anomaly``
      - a pulse of one track inside another track's window (no anomaly), a
@@ -148,7 +154,8 @@ Runs
        an acquisition lock read, the advances of two tracks and an anomaly
        meet in the matcher (lock and window read back, one missing-pulse
        strobe with the earlier deadline, the anomaly timed from a misfit
-       queued just before it)
+       queued just before it), and an anomaly behind a backlog of another
+       track's acquisition scans (see below)
      - first review, finding 3; second review, case 5
    * - ``stream``
      - full queue with ``clk_pri`` stopped (four descriptors dropped,
@@ -189,6 +196,11 @@ Runs
        ends. Capture mode with AHB transfers on ``tck`` and one capture
        request to each clock controller (see below).
      - first review, finding 10; second review, case 3
+   * - ``meetings``
+     - domain resets swept across register reads, ``TRK_CTRL`` disables
+       swept across a match and a deadline advance, ``rst_env_n`` swept
+       across an advance (see below)
+     - interface, AHB-Lite and shared resources
    * - ``time_wrap``
      - time counter loaded 300,000 units before the wrap, a track locked
        across it, deadlines and window registers across it, a later front-end
@@ -266,6 +278,125 @@ pins do not show which half a pulse met, so the case relies on the number of
 pulses. A temporary probe on the matcher, not part of the bench, showed six
 of the twelve pulses meeting it in our last run.
 
+Pulses wider than the width limit
+---------------------------------
+
+Track 0 has one interval of 20,000 units, ``TRK_TOL`` 300 and ``TRK_WMAX``
+400 and is locked by two pulses of 6 samples at magnitude 6,000 (about 330
+units wide). The ``missing`` run then places 13 wide pulses inside its
+windows: one of 2,047 units 150 units after the low edge, and pulses of
+2,047, 3,295 and 4,607 units starting 40, 150, 330 and 560 units after the
+low edge of a 600-unit window. Two on-time pulses follow each wide one, so
+the misses never return the track to ACQUIRE. Each wide pulse must give an
+anomaly trigger with its time of arrival and the missing-pulse strobe of its
+window. Track 1 (interval 400,000) then takes a carrier that starts inside a
+window and is closed by force. Its three deadlines under the carrier pass
+without returning it to ACQUIRE, and its one descriptor must give an anomaly
+trigger.
+
+Anomalies behind a scan backlog
+-------------------------------
+
+With the high and low offsets at 200 and 100, track 0 has one interval of
+4,400 units, ``TRK_TOL`` 200 and frequency limits 0 to 200, and track 4 has
+eight intervals of 50,000 to 57,000 units, ``TRK_TOL`` 10 and frequency
+limits -15,000 to -13,000. Pulses of one ``clk_env`` cycle come as a0 at
+cycle c (frequency 100), ten candidates of track 4 at c + 8 to c + 26 every
+two cycles (frequency -14,000, spacings that fit no interval), c0 at c + 34
+(frequency 100, locking track 0) and p at c + 68 (frequency 1,000). p lies in
+the window that c0 locked and fails track 0's limits, so it must give an
+anomaly trigger. The ``anomaly`` run repeats this in four rounds, moving c by
+one cycle each time.
+
+TRK_TOL on a LOCKED track
+-------------------------
+
+The ``acquire`` run locks track 0 at an interval of 20,000 units with
+``TRK_TOL`` 1,000 and track 1 with 300, and after a match writes 300 and 250.
+``TRK_WINDOW_LO`` must read the expected arrival less the new half-width, the
+next three pulses, exactly on time, must match, and no missing-pulse trigger
+may come.
+
+Meetings
+--------
+
+The ``meetings`` run checks requests that meet without a fixed order.
+
+* ``FE_CTRL`` is written with 0x0000_0803 and read, and ``rst_env_n`` is
+  asserted 0, 3, 6 ns and so on after the read's address phase and held for
+  30 ``clk_env`` cycles. The same is done for ``TRK_FREQ`` of track 0
+  (0x0123_F456) with ``rst_pri_n``. Every read must end with OKAY and the
+  written value, or with ERROR. The sweep ends three points after the read
+  completes before the reset, and it must see both outcomes.
+* Track 0 (interval 9,000 units, ``TRK_TOL`` 300) is locked by two pulses and
+  a ``TRK_CTRL`` write of 0 is issued 50 to 81 ns after a third, matching
+  pulse has been driven, in 1 ns steps. When the descriptor leaves with tag
+  0x00, ``TRK_MATCHES`` and the interval history index must have counted it
+  and the index's entry must hold its interval. With tag 0xFF neither may
+  change.
+* The same write is issued 90 to 152 ns after the sample of the deadline has
+  been driven, in 2 ns steps, with no third pulse. A missing-pulse trigger
+  with that deadline must come with ``TRK_MISSES`` counted and a 0 in the
+  hit history, and without it neither may change.
+* ``rst_env_n`` is asserted 160 to 191 ns after that sample, in 1 ns steps. A
+  missing-pulse trigger must come with ``TRK_MISSES`` counted.
+
+Each disable and reset sweep must see both outcomes. While they run, the
+matcher model waits and the stream is only recorded. A ``clk_pri`` reset then
+brings the matcher and the model back to the same state.
+
+Results on the current RTL
+--------------------------
+
+The new checks fail on the RTL of this branch, each for the defect it
+targets. The lines below come from ``signoff run --only lock,design,bench``
+at commit ``99d014b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Check
+     - Run
+     - Result
+   * - wide pulses and carrier in a window
+     - ``missing``
+     - fails, no anomaly trigger for any of the 13 wide pulses or the
+       carrier (for example 2,047 units at 0x32c92b in
+       [0x32c89f, 0x32caf7])
+   * - anomaly behind a scan backlog
+     - ``anomaly``
+     - fails, no anomaly trigger for p in all four rounds
+   * - ``TRK_TOL`` on a LOCKED track
+     - ``acquire``
+     - fails, ``TRK_WINDOW_LO`` 400 units above the expected arrival less
+       300 and 50 units above it less 250, on-time pulses tagged 0xFF, three
+       missing-pulse triggers
+   * - reset across a register read
+     - ``meetings``
+     - fails, 10 of 44 ``FE_CTRL`` reads and 11 of 48 ``TRK_FREQ`` reads
+       end OKAY with 0
+   * - disable across a match
+     - ``meetings``
+     - fails, 10 of 32 points give tag 0x00 with ``TRK_MATCHES`` and the
+       interval history index unchanged
+   * - disable across an advance
+     - ``meetings``
+     - fails, 6 of 32 points give the strobe with ``TRK_MISSES`` and the
+       hit history unchanged
+   * - ``rst_env_n`` across an advance
+     - ``meetings``
+     - passes (17 points before the advance, 15 after), so an uncounted
+       strobe has not been produced at the ports
+   * - rate with acquisition candidates
+     - ``workload``
+     - 15.945 ``clk_pri`` cycles per descriptor against the specification's
+       limit of 2 (locked track 2.000). The run passes and sign-off judges
+       the figure.
+
+Any of these checks that still fails on a repaired RTL stays in the bench and
+is listed here as a miss.
+
 Figures
 -------
 
@@ -277,10 +408,14 @@ the specification states.
    With ``clk_pri`` stopped, 256 pulses fill the queue for one locked track.
    They are 127 units wide and 4,352 units apart, because an interval of
    4,097 units or less leaves a track no width to match. ``clk_pri`` then restarts with ``dsc_ready`` high,
-   and the figure is the number of ``clk_pri`` edges between the first and
+   and the rate is the number of ``clk_pri`` edges between the first and
    the 256th stream transfer, divided by 255. The queue is never empty
    during that stretch, and with ``dsc_ready`` high the stream passes one
-   copy per retired descriptor, so this is the matcher's rate.
+   copy per retired descriptor, so this is the matcher's rate. The same is
+   measured with 256 acquisition candidates of track 5 (eight intervals of
+   50,000 to 57,000 units, ``TRK_TOL`` 10, limits open, one pulse every two
+   ``clk_env`` cycles), whose spacings fit no interval. The figure is the
+   worse of the two. The run fails only when the locked track exceeds 2.
 
 ``burst_lost``
    ``FE_QUEUE_LOST`` read after a 256-pulse burst at the highest pulse rate
@@ -483,6 +618,10 @@ Open points
 -----------
 
 * With ``TRACKS`` at 8, the twelve-deadline case runs with eight tracks.
+* The pins do not show in which clk_pri cycle a ``TRK_CTRL`` write or a
+  domain reset lands. The ``meetings`` sweeps rely on their step and on the
+  drift of ``clk_env`` against ``clk_pri``, and a sweep that misses the
+  cycle of the event passes.
 * The carrier case holds missing-pulse triggers to 48 ``clk_pri`` cycles
   after the deadline's sample reaches the pins. This is the bench's limit,
   since the specification gives no number, and it covers the watermark
