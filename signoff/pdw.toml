@@ -71,14 +71,16 @@ reason = "four-phase request and acknowledge levels of the AHB crossings and the
 [[crossing]]
 scheme = "reset"
 from = ["rst_env_n", "rst_pri_n"]
+to = ["u_clk.u_env_reset.u_sync_reset.sync_stage", "u_clk.u_pri_reset.u_sync_reset.sync_stage"]
 modes = ["func"]
-reason = "domain reset pins, asserted asynchronously and released through the reset synchronizers"
+reason = "domain reset pins, asserted asynchronously and released through each domain's own reset synchronizer, which is all that they reach"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clk.u_env_reset.u_sync_reset.data_out", "u_clk.u_pri_reset.u_sync_reset.data_out"]
+to = ["u_clk.u_sync_env_in_reset_pri.sync_stage", "u_clk.u_sync_env_in_reset_h.sync_stage", "u_clk.u_sync_pri_in_reset_env.sync_stage", "u_clk.u_sync_pri_in_reset_h.sync_stage"]
 modes = ["func"]
-reason = "synchronized domain resets, read in the other domains only through two-stage level synchronizers"
+reason = "synchronized domain resets, read in the other domains only as data of two-stage level synchronizers; the queue side in the other domain is held by the synchronized level"
 
 [[crossing]]
 scheme = "qualified"
@@ -94,9 +96,15 @@ reason = "AHB transfer held while the request is up and taken on the synchronize
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_env_target.acknowledge_error", "u_pri_target.acknowledge_error", "u_env_target.acknowledge_read_data", "u_pri_target.acknowledge_read_data"]
+from = ["u_env_target.acknowledge_error", "u_pri_target.acknowledge_error"]
 to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.state"]
-reason = "response held while the acknowledge is up and taken on the synchronized acknowledge"
+reason = "error flag of the response, loaded before the acknowledge rises and never reset, so it holds through a reset of the target's domain until hclk takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_env_target.acknowledge_read_data", "u_pri_target.acknowledge_read_data"]
+to = ["u_ahb.hrdata"]
+reason = "read data of the response, loaded before the acknowledge rises and never reset, so it holds through a reset of the target's domain until hclk takes it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"
