@@ -332,6 +332,16 @@ A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
   table),
 * matches track i when the track is LOCKED and both hold.
 
+A restart puts an enabled track in ACQUIRE with its hit history, candidates
+and pending scan cleared, and a write of 0 to ``TRK_CTRL.ENABLE`` puts it in
+DISABLED. The restarts are the writes of ``TRK_CTRL.ENABLE``, a bank flip on
+a track that is not LOCKED, and ``rst_env_n``. A match or a passed deadline of
+the track in the cycle of a restart completes before it. The match keeps its
+tag, its ``TRK_MATCHES`` count, its interval history entry and the index
+step, and the miss keeps its strobe and its ``TRK_MISSES`` count. The restart
+then applies, so a track disabled this way shows the slot, hit history and
+index of that match or miss in ``TRK_STATUS``.
+
 Compare and select
 ~~~~~~~~~~~~~~~~~~
 

@@ -255,38 +255,24 @@ module pdw_track (
       prefetch_valid <= 1'b0;
       interval_index <= 5'd0;
     end else begin
-      if (enable_off) begin
-        state <= DISABLED;
-        candidate_mask <= 8'd0;
-        pending <= 1'b0;
+      if (match_take) begin
+        deadline <= match_window;
+        slot <= read_slot;
+        hit_history <= next_history;
+        interval_index <= interval_index + 5'd1;
         prefetch_valid <= 1'b0;
-      end else if (restart) begin
-        if (enable || enable_on) begin
+      end else if (advance) begin
+        deadline <= deadline + {8'd0, prefetch};
+        slot <= read_slot;
+        hit_history <= next_history;
+        prefetch_valid <= 1'b0;
+        if (zero_count >= 4'd4) begin
           state <= ACQUIRE;
+          candidate_mask <= 8'd0;
+          pending <= 1'b0;
         end
-        bank_in_use <= enable_on ? config_data[1] : bank_request;
-        hit_history <= 8'd0;
-        candidate_mask <= 8'd0;
-        pending <= 1'b0;
-        prefetch_valid <= 1'b0;
-      end else begin
-        if (match_take) begin
-          deadline <= match_window;
-          slot <= read_slot;
-          hit_history <= next_history;
-          interval_index <= interval_index + 5'd1;
-          prefetch_valid <= 1'b0;
-        end else if (advance) begin
-          deadline <= deadline + {8'd0, prefetch};
-          slot <= read_slot;
-          hit_history <= next_history;
-          prefetch_valid <= 1'b0;
-          if (zero_count >= 4'd4) begin
-            state <= ACQUIRE;
-            candidate_mask <= 8'd0;
-            pending <= 1'b0;
-          end
-        end else if (candidate_take) begin
+      end else if (!restart) begin
+        if (candidate_take) begin
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
           end else begin
@@ -307,11 +293,30 @@ module pdw_track (
         end else if (prefetch_load) begin
           prefetch_valid <= 1'b1;
         end
+      end
 
-        if (read_issue) begin
-          read_slot <= next_read_slot;
-          bank_in_use <= next_read_bank;
+      if (read_issue && !restart) begin
+        read_slot <= next_read_slot;
+        bank_in_use <= next_read_bank;
+      end
+
+      // RESTART
+      // A match or an advance in the cycle of a restart completes first, with its count, history
+      // and index, because the select and the trigger have already emitted it
+      if (enable_off) begin
+        state <= DISABLED;
+        candidate_mask <= 8'd0;
+        pending <= 1'b0;
+        prefetch_valid <= 1'b0;
+      end else if (restart) begin
+        if (enable || enable_on) begin
+          state <= ACQUIRE;
         end
+        bank_in_use <= enable_on ? config_data[1] : bank_request;
+        hit_history <= 8'd0;
+        candidate_mask <= 8'd0;
+        pending <= 1'b0;
+        prefetch_valid <= 1'b0;
       end
     end
   end
@@ -362,12 +367,12 @@ module pdw_track (
     end else begin
       if (clear_misses) begin
         miss_count <= 16'd0;
-      end else if (advance && !restart && miss_count != 16'hFFFF) begin
+      end else if (advance && miss_count != 16'hFFFF) begin
         miss_count <= miss_count + 16'd1;
       end
       if (clear_matches) begin
         match_count <= 16'd0;
-      end else if (match_take && !restart && match_count != 16'hFFFF) begin
+      end else if (match_take && match_count != 16'hFFFF) begin
         match_count <= match_count + 16'd1;
       end
     end
