@@ -375,7 +375,9 @@ Track table (clk_pri), track i at 0x2400 + 0x40 i
 
 Writing ``TRK_CTRL.ENABLE`` from 0 to 1 puts the track in ACQUIRE, and from 1
 to 0 in DISABLED. Other configuration writes take effect at the next compare
-and do not change the state.
+and do not change the state. A ``TRK_TOL`` write to a LOCKED track changes the
+window about its centre, the expected arrival, so ``TRK_WINDOW_LO`` moves by
+the old ``h`` less the new one (specification, Compare and select).
 
 ``TRK_WMAX`` is held at least 4,097 (128 samples and one unit) below the
 shortest interval written to any slot of the track, in either bank, since the

@@ -363,6 +363,14 @@ the hit history, counts in ``TRK_MATCHES`` and writes the interval
 locked track matches, the descriptor goes to the lowest-index track in
 ACQUIRE whose limits it meets, if any.
 
+The window of a LOCKED track stays centred on the expected arrival
+``E = L + h`` when ``TRK_TOL`` changes. A window formed with another ``h`` than
+the one in ``TRK_TOL`` (a write after the match or the lock, in the cycle of
+the match, or during the scan that locked the track) becomes
+``[E - h, E + h]`` with the new ``h`` in the second cycle after the write
+reaches the track. An advance moves ``E`` by one interval and keeps this
+rule.
+
 Acquisition
 ~~~~~~~~~~~
 

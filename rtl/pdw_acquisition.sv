@@ -34,7 +34,8 @@ module pdw_acquisition #(
   output logic [7:0]               result_mask,
   output logic [2:0]               result_slot,
   output logic [39:0]              result_time,
-  output logic [39:0]              result_window
+  output logic [39:0]              result_window,
+  output logic [23:0]              result_tolerance
 );
 
   typedef enum logic [2:0] {
@@ -250,6 +251,7 @@ module pdw_acquisition #(
   assign done_any = finish && !cancel;
   assign done = done_any ? track_onehot : '0;
   assign result_slot = lock_slot;
+  assign result_tolerance = tolerance_held;
   assign result_mask = (new_count == 4'd0) ? full_mask : new_mask;
 
 endmodule

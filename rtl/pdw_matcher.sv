@@ -120,6 +120,7 @@ module pdw_matcher #(
   logic [2:0]              engine_slot;
   logic [39:0]             engine_time;
   logic [39:0]             engine_window;
+  logic [23:0]             engine_tolerance;
   logic [TRACKS-1:0]       read_issue;
   logic [TRACKS-1:0]       prefetch_load;
   logic [31:0]             stagger_read_data;
@@ -174,6 +175,7 @@ module pdw_matcher #(
       .head_time       (head_time),
       .engine_time     (engine_time),
       .engine_window   (engine_window),
+      .engine_tolerance (engine_tolerance),
       .read_issue      (read_issue[track]),
       .prefetch_load   (prefetch_load[track]),
       .stagger_data    (stagger_data),
@@ -296,7 +298,8 @@ module pdw_matcher #(
     .result_mask    (engine_mask),
     .result_slot    (engine_slot),
     .result_time    (engine_time),
-    .result_window  (engine_window)
+    .result_window  (engine_window),
+    .result_tolerance (engine_tolerance)
   );
 
   // STAGGER SRAM

@@ -41,6 +41,7 @@ module pdw_track (
   input  logic [39:0] head_time,
   input  logic [39:0] engine_time,
   input  logic [39:0] engine_window,
+  input  logic [23:0] engine_tolerance,
 
   // STAGGER READS
   input  logic        read_issue,
@@ -148,6 +149,7 @@ module pdw_track (
   logic       load_pending;
   logic       blocked;
   logic       blocked_valid;
+  logic [23:0] window_half;  // half-width that the window end was formed with
 
   assign locked = state == LOCKED;
   assign acquiring = state == ACQUIRE;
@@ -156,7 +158,8 @@ module pdw_track (
   // COMPARE
   // The window is kept as its end D, and the difference D - probe serves the deadline. The window
   // test (D - probe) mod 2^40 <= 2h is decided from one three-operand sum D - probe - 2h - 1 + 2^41
-  // and the borrow of D - probe, so no compare follows a carry chain.
+  // and the borrow of D - probe, so no compare follows a carry chain. The test uses the half-width
+  // that D was formed with, and a new TRK_TOL reaches it only when the window is recentred.
   logic [39:0] probe;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] window_offset;
@@ -165,7 +168,7 @@ module pdw_track (
   logic [24:0] window_width;
 
   assign probe = (probe_may_use_now && blocked_valid && !blocked) ? probe_now : probe_time;
-  assign window_width = {tolerance, 1'b0};
+  assign window_width = {window_half, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
   assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
@@ -236,10 +239,21 @@ module pdw_track (
 
   assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
 
+  // RECENTRE AND ADVANCE
+  // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
+  // on the expected arrival. One sum serves this and the advance by the prefetched interval.
+  logic        recentre;
+  logic [31:0] advance_interval;
+  logic [39:0] step_window;
+
+  assign recentre = locked && window_half != tolerance;
+  assign advance_interval = advance ? prefetch : 32'd0;
+  assign step_window = deadline + {8'd0, advance_interval} + {16'd0, tolerance} - {16'd0, window_half};
+
   // TRACK STATE
   logic window_update;
 
-  assign window_update = match_take || advance || (candidate_take && candidate_mask != 8'd0)
+  assign window_update = match_take || advance || recentre || (candidate_take && candidate_mask != 8'd0)
                       || (engine_done && engine_lock);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -254,15 +268,18 @@ module pdw_track (
       pending <= 1'b0;
       prefetch_valid <= 1'b0;
       interval_index <= 5'd0;
+      window_half <= 24'd0;
     end else begin
       if (match_take) begin
         deadline <= match_window;
+        window_half <= tolerance;
         slot <= read_slot;
         hit_history <= next_history;
         interval_index <= interval_index + 5'd1;
         prefetch_valid <= 1'b0;
       end else if (advance) begin
-        deadline <= deadline + {8'd0, prefetch};
+        deadline <= step_window;
+        window_half <= tolerance;
         slot <= read_slot;
         hit_history <= next_history;
         prefetch_valid <= 1'b0;
@@ -272,6 +289,11 @@ module pdw_track (
           pending <= 1'b0;
         end
       end else if (!restart) begin
+        if (recentre) begin
+          deadline <= step_window;
+          window_half <= tolerance;
+        end
+
         if (candidate_take) begin
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
@@ -285,6 +307,7 @@ module pdw_track (
           if (engine_lock) begin
             state <= LOCKED;
             deadline <= engine_window;
+            window_half <= engine_tolerance;
             slot <= engine_slot;
             read_slot <= engine_slot;
             hit_history <= 8'hFF;
