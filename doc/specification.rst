@@ -415,6 +415,14 @@ descriptor can arrive:
   count as open here, because its trailing edge may already lie before
   ``now``.
 
+A track whose window contains ``t_open`` but whose ``WMAX`` is below
+``now - t_open`` can pass that window's deadline while the pulse is still
+open. The deadline counts as a miss with its strobe, and the passed window is
+kept for the open pulse's own compare. The pulse is then inside a locked
+window of that track, even if the track has since returned to ACQUIRE, so it
+gives an anomaly unless another track matches it. A restart of the track
+drops the kept window.
+
 The front end's watermark crosses into ``clk_pri`` through a request and
 acknowledge handshake whose request passes three synchronizer stages, one
 more than the write pointer, so the watermark is never seen ahead of a

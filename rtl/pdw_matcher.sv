@@ -106,6 +106,8 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       track_interval_write;
   logic [19:0]             track_width_bound;
   logic [TRACKS-1:0]       in_window;
+  logic [TRACKS-1:0]       window_held;
+  logic                    retire;
   logic [TRACKS-1:0]       limits_met;
   logic [TRACKS-1:0]       deadline_passed;
   logic [TRACKS-1:0]       passed;
@@ -166,6 +168,8 @@ module pdw_matcher #(
       .passed          (passed[track]),
       .advance         (advance[track]),
       .deadline        (deadline[track]),
+      .window_held     (window_held[track]),
+      .retire          (retire),
       .match_take      (match_take[track]),
       .candidate_take  (candidate_take[track]),
       .engine_done     (engine_done[track]),
@@ -220,7 +224,6 @@ module pdw_matcher #(
   // COMPARE AND SELECT
   logic         match_read;
   logic [7:0]   match_address;
-  logic         retire;
   logic         engine_retire;
   logic [7:0]   retire_track;
   logic         anomaly;
@@ -239,6 +242,7 @@ module pdw_matcher #(
     .head_time        (head_time),
     .head_take        (head_take),
     .in_window        (in_window),
+    .window_held      (window_held),
     .limits_met       (limits_met),
     .locked           (locked),
     .acquiring        (acquiring),

@@ -30,8 +30,10 @@ module pdw_track (
   output logic        passed,
   output logic        advance,
   output logic [39:0] deadline,        // window end, or candidate time in ACQUIRE
+  output logic        window_held,     // the next head is an open pulse that a passed window held
 
   // MATCH, CANDIDATE AND ACQUISITION RESULT
+  input  logic        retire,
   input  logic        match_take,
   input  logic        candidate_take,
   input  logic        engine_done,
@@ -150,6 +152,8 @@ module pdw_track (
   logic       blocked;
   logic       blocked_valid;
   logic [23:0] window_half;  // half-width that the window end was formed with
+  logic       open_inside;     // the open pulse lay in the window at the last check
+  logic       open_released;   // the last judgement used now in place of the open pulse
 
   assign locked = state == LOCKED;
   assign acquiring = state == ACQUIRE;
@@ -161,13 +165,15 @@ module pdw_track (
   // and the borrow of D - probe, so no compare follows a carry chain. The test uses the half-width
   // that D was formed with, and a new TRK_TOL reaches it only when the window is recentred.
   logic [39:0] probe;
+  logic        use_now;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] window_offset;
   logic [41:0] window_excess;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] window_width;
 
-  assign probe = (probe_may_use_now && blocked_valid && !blocked) ? probe_now : probe_time;
+  assign use_now = probe_may_use_now && blocked_valid && !blocked;
+  assign probe = use_now ? probe_now : probe_time;
   assign window_width = {window_half, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
@@ -373,12 +379,29 @@ module pdw_track (
       passed <= 1'b0;
       blocked <= 1'b1;
       blocked_valid <= 1'b0;
+      open_inside <= 1'b0;
+      open_released <= 1'b0;
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
       passed <= deadline_passed && !window_update && !restart;
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
+      open_inside <= in_window;
+      open_released <= use_now && open_inside;
+    end
+  end
+
+  // HELD WINDOW
+  // A window that held t_open and passed while the open pulse was judged by now is kept for that
+  // pulse's compare. The open pulse is then alone in flight, so its descriptor is the next retire.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_held <= 1'b0;
+    end else if (restart || retire) begin
+      window_held <= 1'b0;
+    end else if (advance && open_released) begin
+      window_held <= 1'b1;
     end
   end
 

@@ -13,6 +13,7 @@ module pdw_track_select #(
 
   // TRACK VECTORS
   input  logic [TRACKS-1:0]        in_window,
+  input  logic [TRACKS-1:0]        window_held,
   input  logic [TRACKS-1:0]        limits_met,
   input  logic [TRACKS-1:0]        locked,
   input  logic [TRACKS-1:0]        acquiring,
@@ -64,7 +65,7 @@ module pdw_track_select #(
     end else begin
       select_phase <= compare_ok;
       match_vector <= in_window & limits_met & locked;
-      window_vector <= in_window & locked;
+      window_vector <= (in_window & locked) | window_held;
       candidate_vector <= limits_met & acquiring;
     end
   end
@@ -162,7 +163,7 @@ module pdw_track_select #(
       anomaly <= 1'b0;
       interval_write <= 1'b0;
     end else begin
-      anomaly <= retire && !any_match && (window_vector & locked) != '0;
+      anomaly <= retire && !any_match && (window_vector & (locked | window_held)) != '0;
       interval_write <= match_read;
     end
   end
