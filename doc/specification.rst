@@ -392,8 +392,21 @@ A track therefore stays in ACQUIRE until the spacings it has seen fit one
 pattern position only. A pattern must be programmed at its shortest period,
 because a pattern that repeats itself (for example 100, 100) leaves several
 candidates forever and never locks. The candidate scan reads the set slots
-from the stagger SRAM one per free cycle in the background. While it runs,
-the head descriptor waits only if it is a candidate for the same track.
+from the stagger SRAM one per free cycle in the background.
+
+A scan is pending from its candidate's take until its result is applied, and
+scans of several tracks run one after another, lowest track first. Later
+descriptors are matched in order of arrival, as if the scan had ended at
+once. While a track's scan is pending, the head descriptor waits for it if
+the head is a candidate for the same track, or if its time of arrival is at
+or after the hold time ``t_c + B - h``. Here ``t_c`` is the candidate's time
+of arrival and ``h`` the track's half-width at the take. ``B`` is the
+shortest interval written to the track since the last ``rst_pri_n``, taken
+as 0 when that interval is 4,097 or less and as 1,052,672 when it is longer.
+No window that the scan can lock starts before the hold time, so an earlier
+head has the same outcome either way and passes without waiting. A
+``TRK_TOL`` write to a track with a pending scan makes every head compared
+from the second cycle after the write wait for that scan.
 
 Watermark and missing pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,8 +652,11 @@ Limits and known bounds
   matcher that passes up to four owed deadlines of every track in one step
   meets the limit on the bench, but it has not been routed on its outline,
   so it is not part of this RTL (runs record, catch-up at global route).
+* A head that waits for a pending scan adds the time of that scan and of the
+  scans queued ahead of it on the stagger port.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
-  not empty and no locked match waits for a prefetch.
+  not empty, no locked match waits for a prefetch and no head waits for a
+  scan.
 
 RTL structure
 -------------

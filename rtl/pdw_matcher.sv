@@ -136,6 +136,7 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       prefetch_valid;
   logic [TRACKS-1:0][23:0] tolerance;
   logic [TRACKS-1:0][39:0] last_time;
+  logic [TRACKS-1:0][39:0] candidate_time;
   logic [TRACKS-1:0][7:0]  candidate_mask;
   logic [TRACKS-1:0][2:0]  length;
   logic [TRACKS-1:0]       bank_in_use;
@@ -192,6 +193,7 @@ module pdw_matcher #(
       .prefetch_valid  (prefetch_valid[track]),
       .tolerance       (tolerance[track]),
       .last_time       (last_time[track]),
+      .candidate_time  (candidate_time[track]),
       .candidate_mask  (candidate_mask[track]),
       .length          (length[track]),
       .bank_in_use     (bank_in_use[track]),
@@ -283,7 +285,7 @@ module pdw_matcher #(
     .pending        (pending),
     .acquiring      (acquiring),
     .restart            (restart),
-    .candidate_time     (deadline),
+    .candidate_time     (candidate_time),
     .candidate_mask     (candidate_mask),
     .length             (length),
     .bank_in_use        (bank_in_use),

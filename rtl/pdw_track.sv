@@ -29,7 +29,7 @@ module pdw_track (
   output logic        deadline_passed,
   output logic        passed,
   output logic        advance,
-  output logic [39:0] deadline,        // window end, or candidate time in ACQUIRE
+  output logic [39:0] deadline,        // window end, or the scan's hold time in ACQUIRE
   output logic        window_held,     // the next head is an open pulse that a passed window held
 
   // MATCH, CANDIDATE AND ACQUISITION RESULT
@@ -60,6 +60,7 @@ module pdw_track (
   output logic        prefetch_valid,
   output logic [23:0] tolerance,
   output logic [39:0] last_time,
+  output logic [39:0] candidate_time,
   output logic [7:0]  candidate_mask,
   output logic [2:0]  length,
   output logic        bank_in_use,
@@ -185,12 +186,13 @@ module pdw_track (
                    && $signed(probe_frequency) <= $signed(frequency_max);
 
   // DEADLINE
-  // The open pulse can only hold back a track whose window and width limit it can still meet
+  // The open pulse can only hold back a track whose window and width limit it can still meet.
+  // A pending scan is judged like a deadline at its hold time, so the compare waits for it.
   logic open_pulse_fits;
 
   assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
   // The low bits of the difference are zero exactly when those of the operands are equal
-  assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
+  assign deadline_passed = judge && (locked || pending) && window_offset[39] && deadline[38:0] != probe[38:0];
 
   assign advance = passed && locked && prefetch_valid;
 
@@ -235,15 +237,23 @@ module pdw_track (
   // MATCH WINDOW
   // The head does not change from the compare cycle to the select cycle, so a copy taken every
   // cycle next to the track serves all loads of the select cycle. Every track forms the window it
-  // would take on a match, so the select cycle only picks its load.
+  // would take on a match, so the select cycle only picks its load. Outside LOCKED the same sum
+  // forms the hold time of a candidate's scan, the candidate's time plus the shortest interval
+  // written to the track less h and one. No window of the scan's lock can start before it.
   logic [39:0] select_time;
+  logic [20:0] shortest_interval;
+  logic [39:0] take_interval;
+  logic [39:0] take_tolerance;
   logic [39:0] match_window;
 
   always_ff @(posedge clk) begin
     select_time <= head_time;
   end
 
-  assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
+  assign shortest_interval = (width_ceiling == 20'd0) ? 21'd0 : {1'b0, width_ceiling} + 21'd4097;
+  assign take_interval = locked ? {8'd0, prefetch} : {19'd0, shortest_interval};
+  assign take_tolerance = locked ? {16'd0, tolerance} : {16'hFFFF, ~tolerance};
+  assign match_window = select_time + take_interval + take_tolerance;
 
   // RECENTRE AND ADVANCE
   // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
@@ -304,7 +314,8 @@ module pdw_track (
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
           end else begin
-            deadline <= select_time;
+            deadline <= match_window;
+            window_half <= tolerance;
             pending <= 1'b1;
           end
         end else if (engine_done) begin
@@ -357,6 +368,9 @@ module pdw_track (
     end else if (engine_done) begin
       last_time <= engine_time;
     end
+    if (candidate_take && candidate_mask != 8'd0) begin
+      candidate_time <= select_time;
+    end
   end
 
   // PREFETCH
@@ -384,7 +398,7 @@ module pdw_track (
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
-      passed <= deadline_passed && !window_update && !restart;
+      passed <= (deadline_passed && !window_update && !restart) || (pending && window_half != tolerance);
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
       open_inside <= in_window;
