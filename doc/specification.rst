@@ -364,12 +364,12 @@ locked track matches, the descriptor goes to the lowest-index track in
 ACQUIRE whose limits it meets, if any.
 
 The window of a LOCKED track stays centred on the expected arrival
-``E = L + h`` when ``TRK_TOL`` changes. A window formed with another ``h`` than
-the one in ``TRK_TOL`` (a write after the match or the lock, in the cycle of
-the match, or during the scan that locked the track) becomes
-``[E - h, E + h]`` with the new ``h`` in the second cycle after the write
-reaches the track. An advance moves ``E`` by one interval and keeps this
-rule.
+``E = L + h`` when ``TRK_TOL`` changes. A write of a new ``h`` moves ``L`` down
+and ``D`` up by the new ``h`` less the old in the cycle in which it reaches the
+track, so the next compare sees ``[E - h, E + h]``. A deadline advance of
+that track waits for the following cycle. Track register writes are not
+applied in a select cycle or while a scan result waits to be applied, and a
+lock forms its window with the ``h`` in force when it is applied.
 
 Acquisition
 ~~~~~~~~~~~

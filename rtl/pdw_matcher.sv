@@ -122,7 +122,7 @@ module pdw_matcher #(
   logic [2:0]              engine_slot;
   logic [39:0]             engine_time;
   logic [39:0]             engine_window;
-  logic [23:0]             engine_tolerance;
+  logic                    engine_waiting;
   logic [TRACKS-1:0]       read_issue;
   logic [TRACKS-1:0]       prefetch_load;
   logic [31:0]             stagger_read_data;
@@ -180,7 +180,6 @@ module pdw_matcher #(
       .head_time       (head_time),
       .engine_time     (engine_time),
       .engine_window   (engine_window),
-      .engine_tolerance (engine_tolerance),
       .read_issue      (read_issue[track]),
       .prefetch_load   (prefetch_load[track]),
       .stagger_data    (stagger_data),
@@ -305,7 +304,8 @@ module pdw_matcher #(
     .result_slot    (engine_slot),
     .result_time    (engine_time),
     .result_window  (engine_window),
-    .result_tolerance (engine_tolerance)
+    .result_waiting (engine_waiting),
+    .tolerance      (tolerance)
   );
 
   // STAGGER SRAM
@@ -513,6 +513,7 @@ module pdw_matcher #(
     .bus_done           (bus_done),
     .bus_error          (bus_error),
     .bus_read_data      (bus_read_data),
+    .track_hold         (select_phase || engine_waiting),
     .track_write        (track_write),
     .track_offset       (track_offset),
     .track_read_offset  (track_read_offset),
