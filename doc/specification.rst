@@ -469,9 +469,9 @@ left yet is merged with a newer one, keeping the earlier deadline. The number
 of missing-pulse strobes therefore depends on how the watermark steps, while
 the miss counters do not.
 
-With no deadline advance pending, an anomaly leaves at the pins exactly three
-``clk_pri`` cycles after its descriptor becomes the head (at most eight in all
-cases the specification covers, see Limits).
+With no deadline advance and no scan to wait for, an anomaly leaves at the
+pins exactly three ``clk_pri`` cycles after its descriptor becomes the head
+(at most eight in all cases the specification covers, see Limits).
 
 Stream and history
 ~~~~~~~~~~~~~~~~~~
