@@ -448,8 +448,9 @@ as follows.
      - The miss completes first, with its strobe and its count, and the
        restart follows (specification, Tracks).
    * - Track register write against a match
-     - The write waits for the cycle after the select, so the match uses the
-       configuration from before the write.
+     - The write is applied outside the select cycle. A compare already made
+       keeps its result, and the match forms its window with the
+       ``TRK_TOL`` in force in the select cycle.
    * - Bank flip against a running pattern
      - A LOCKED track switches at the next read of slot 0. A track in
        ACQUIRE or DISABLED switches at once and restarts acquisition.
