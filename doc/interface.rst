@@ -383,7 +383,9 @@ Track table (clk_pri), track i at 0x2400 + 0x40 i
 
 Writing ``TRK_CTRL.ENABLE`` from 0 to 1 puts the track in ACQUIRE, and from 1
 to 0 in DISABLED. Other configuration writes take effect at the next compare
-and do not change the state.
+and do not change the state. A ``TRK_TOL`` write to a LOCKED track changes the
+window about its centre, the expected arrival, so ``TRK_WINDOW_LO`` moves by
+the old ``h`` less the new one (specification, Compare and select).
 
 On a LOCKED track, ``TRK_STATUS`` bit 2 is the bank of the last interval read
 for the track. After a flip it changes when the read of slot 0 from the new
@@ -454,6 +456,14 @@ as follows.
      - Configuration registers are written only by the AHB. Status and
        counters are written by the matcher; a clearing write and a count in
        the same cycle leave the count at 0 (the clear wins).
+   * - ``TRK_CTRL.ENABLE`` write or ``rst_env_n`` against a passed
+       deadline of the same track
+     - The miss completes first, with its strobe and its count, and the
+       restart follows (specification, Tracks).
+   * - Track register write against a match
+     - The write is applied outside the select cycle. A compare already made
+       keeps its result, and the match forms its window with the
+       ``TRK_TOL`` in force in the select cycle.
    * - Bank flip against a running pattern
      - A LOCKED track switches at the next read of slot 0. A track in
        ACQUIRE or DISABLED switches at once and restarts acquisition. A flip

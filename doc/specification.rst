@@ -342,6 +342,17 @@ A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
   table),
 * matches track i when the track is LOCKED and both hold.
 
+A restart puts an enabled track in ACQUIRE with its hit history, candidates
+and pending scan cleared, and a write of 0 to ``TRK_CTRL.ENABLE`` puts it in
+DISABLED. The restarts are the writes of ``TRK_CTRL.ENABLE``, a bank flip on
+a track that is not LOCKED, and ``rst_env_n``. A passed deadline of the track
+in the cycle of a restart completes before it, with its strobe, its
+``TRK_MISSES`` count, the slot step and the 0 in the hit history. The restart
+then applies, so a track disabled this way shows that slot and hit history in
+``TRK_STATUS``. A match can't meet a restart, because track register writes
+are not applied in a select cycle and the matcher takes no descriptor while
+``rst_env_n`` is asserted.
+
 Compare and select
 ~~~~~~~~~~~~~~~~~~
 
@@ -365,6 +376,14 @@ When no
 locked track matches, the descriptor goes to the lowest-index track in
 ACQUIRE whose limits it meets, if any.
 
+The window of a LOCKED track stays centred on the expected arrival
+``E = L + h`` when ``TRK_TOL`` changes. A write of a new ``h`` moves ``L`` down
+and ``D`` up by the new ``h`` less the old in the cycle in which it reaches the
+track, so the next compare sees ``[E - h, E + h]``. A deadline advance of
+that track waits for the following cycle. Track register writes are not
+applied in a select cycle or while a scan result waits to be applied, and a
+lock forms its window with the ``h`` in force when it is applied.
+
 Acquisition
 ~~~~~~~~~~~
 
@@ -386,8 +405,21 @@ A track therefore stays in ACQUIRE until the spacings it has seen fit one
 pattern position only. A pattern must be programmed at its shortest period,
 because a pattern that repeats itself (for example 100, 100) leaves several
 candidates forever and never locks. The candidate scan reads the set slots
-from the stagger SRAM one per free cycle in the background. While it runs,
-the head descriptor waits only if it is a candidate for the same track.
+from the stagger SRAM one per free cycle in the background.
+
+A scan is pending from its candidate's take until its result is applied, and
+scans of several tracks run one after another, lowest track first. Later
+descriptors are matched in order of arrival, as if the scan had ended at
+once. While a track's scan is pending, the head descriptor waits for it if
+the head is a candidate for the same track, or if its time of arrival is at
+or after the hold time ``t_c + B - h``. Here ``t_c`` is the candidate's time
+of arrival and ``h`` the track's half-width at the take. ``B`` is the
+shortest interval written to the track since the last ``rst_pri_n``, capped
+at 1,052,672 and taken as 0 when that interval is 4,097 or less.
+No window that the scan can lock starts before the hold time, so an earlier
+head has the same outcome either way and passes without waiting. A
+``TRK_TOL`` write to a track with a pending scan makes every head compared
+from the second cycle after the write wait for that scan.
 A candidate's effect on ``TRK_STATUS`` (mask, state and slot) shows once its
 scan has ended, and that of a first candidate at once.
 
@@ -410,6 +442,14 @@ descriptor can arrive:
   back only the tracks that it could still match. A pulse in HOLD does not
   count as open here, because its trailing edge may already lie before
   ``now``.
+
+A track whose window contains ``t_open`` but whose ``WMAX`` is below
+``now - t_open`` can pass that window's deadline while the pulse is still
+open. The deadline counts as a miss with its strobe, and the passed window is
+kept for the open pulse's own compare. The pulse is then inside a locked
+window of that track, even if the track has since returned to ACQUIRE, so it
+gives an anomaly unless another track matches it. A restart of the track
+drops the kept window.
 
 The front end's watermark crosses into ``clk_pri`` through a request and
 acknowledge handshake whose request passes three synchronizer stages, one
@@ -444,9 +484,9 @@ left yet is merged with a newer one, keeping the earlier deadline. The number
 of missing-pulse strobes therefore depends on how the watermark steps, while
 the miss counters do not.
 
-With no deadline advance pending, an anomaly leaves at the pins exactly three
-``clk_pri`` cycles after its descriptor becomes the head (at most eight in all
-cases the specification covers, see Limits).
+With no deadline advance and no scan to wait for, an anomaly leaves at the
+pins exactly three ``clk_pri`` cycles after its descriptor becomes the head
+(at most eight in all cases the specification covers, see Limits).
 
 Stream and history
 ~~~~~~~~~~~~~~~~~~
@@ -701,8 +741,11 @@ Limits and known bounds
   next ``clk_pri`` edge has it 25.7 to 39.7 cycles after that edge. The
   capture memory's pre-trigger depth
   depends on this figure as it does on the two latencies above.
+* A head that waits for a pending scan adds the time of that scan and of the
+  scans queued ahead of it on the stagger port.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
-  not empty and no locked match waits for a prefetch.
+  not empty, no locked match waits for a prefetch and no head waits for a
+  scan.
 
 RTL structure
 -------------

@@ -111,6 +111,8 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       track_interval_write;
   logic [19:0]             track_width_bound;
   logic [TRACKS-1:0]       in_window;
+  logic [TRACKS-1:0]       window_held;
+  logic                    retire;
   logic [TRACKS-1:0]       limits_met;
   logic [TRACKS-1:0]       deadline_passed;
   logic [TRACKS-1:0]       passed;
@@ -125,6 +127,7 @@ module pdw_matcher #(
   logic [2:0]              engine_slot;
   logic [39:0]             engine_time;
   logic [39:0]             engine_window;
+  logic                    engine_waiting;
   logic [TRACKS-1:0]       read_issue;
   logic [TRACKS-1:0]       prefetch_load;
   logic [31:0]             stagger_read_data;
@@ -138,6 +141,7 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       prefetch_valid;
   logic [TRACKS-1:0][23:0] tolerance;
   logic [TRACKS-1:0][39:0] last_time;
+  logic [TRACKS-1:0][39:0] candidate_time;
   logic [TRACKS-1:0][7:0]  candidate_mask;
   logic [TRACKS-1:0][2:0]  length;
   logic [TRACKS-1:0]       bank_in_use;
@@ -170,6 +174,8 @@ module pdw_matcher #(
       .passed          (passed[track]),
       .advance         (advance[track]),
       .deadline        (deadline[track]),
+      .window_held     (window_held[track]),
+      .retire          (retire),
       .match_take      (match_take[track]),
       .candidate_take  (candidate_take[track]),
       .engine_done     (engine_done[track]),
@@ -191,6 +197,7 @@ module pdw_matcher #(
       .prefetch_valid  (prefetch_valid[track]),
       .tolerance       (tolerance[track]),
       .last_time       (last_time[track]),
+      .candidate_time  (candidate_time[track]),
       .candidate_mask  (candidate_mask[track]),
       .length          (length[track]),
       .bank_in_use     (bank_in_use[track]),
@@ -223,7 +230,6 @@ module pdw_matcher #(
   // COMPARE AND SELECT
   logic         match_read;
   logic [7:0]   match_address;
-  logic         retire;
   logic         engine_retire;
   logic [7:0]   retire_track;
   logic         anomaly;
@@ -242,6 +248,7 @@ module pdw_matcher #(
     .head_time        (head_time),
     .head_take        (head_take),
     .in_window        (in_window),
+    .window_held      (window_held),
     .limits_met       (limits_met),
     .locked           (locked),
     .acquiring        (acquiring),
@@ -282,7 +289,7 @@ module pdw_matcher #(
     .pending        (pending),
     .acquiring      (acquiring),
     .restart            (restart),
-    .candidate_time     (deadline),
+    .candidate_time     (candidate_time),
     .candidate_mask     (candidate_mask),
     .length             (length),
     .bank_in_use        (bank_in_use),
@@ -301,7 +308,9 @@ module pdw_matcher #(
     .result_mask    (engine_mask),
     .result_slot    (engine_slot),
     .result_time    (engine_time),
-    .result_window  (engine_window)
+    .result_window  (engine_window),
+    .result_waiting (engine_waiting),
+    .tolerance      (tolerance)
   );
 
   // STAGGER SRAM
@@ -509,6 +518,7 @@ module pdw_matcher #(
     .bus_done           (bus_done),
     .bus_error          (bus_error),
     .bus_read_data      (bus_read_data),
+    .track_hold         (select_phase || engine_waiting),
     .track_write        (track_write),
     .track_offset       (track_offset),
     .track_read_offset  (track_read_offset),

@@ -29,9 +29,11 @@ module pdw_track (
   output logic        deadline_passed,
   output logic        passed,
   output logic        advance,
-  output logic [39:0] deadline,        // window end, or candidate time in ACQUIRE
+  output logic [39:0] deadline,        // window end, or the scan's hold time in ACQUIRE
+  output logic        window_held,     // the next head is an open pulse that a passed window held
 
   // MATCH, CANDIDATE AND ACQUISITION RESULT
+  input  logic        retire,
   input  logic        match_take,
   input  logic        candidate_take,
   input  logic        engine_done,
@@ -57,6 +59,7 @@ module pdw_track (
   output logic        prefetch_valid,
   output logic [23:0] tolerance,
   output logic [39:0] last_time,
+  output logic [39:0] candidate_time,
   output logic [7:0]  candidate_mask,
   output logic [2:0]  length,
   output logic        bank_in_use,
@@ -80,8 +83,10 @@ module pdw_track (
   logic write_control;
   logic clear_misses;
   logic clear_matches;
+  logic write_tolerance;
 
   assign write_control = config_write && config_offset == 4'd0;
+  assign write_tolerance = config_write && config_offset == 4'd1;
   assign clear_misses = config_write && config_offset == 4'd6;
   assign clear_matches = config_write && config_offset == 4'd7;
 
@@ -148,6 +153,9 @@ module pdw_track (
   logic       load_pending;
   logic       blocked;
   logic       blocked_valid;
+  logic       scan_retuned;    // TRK_TOL was written while the scan was pending
+  logic       open_inside;     // the open pulse lay in the window at the last check
+  logic       open_released;   // the last judgement used now in place of the open pulse
 
   assign locked = state == LOCKED;
   assign acquiring = state == ACQUIRE;
@@ -158,13 +166,15 @@ module pdw_track (
   // test (D - probe) mod 2^40 <= 2h is decided from one three-operand sum D - probe - 2h - 1 + 2^41
   // and the borrow of D - probe, so no compare follows a carry chain.
   logic [39:0] probe;
+  logic        use_now;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] window_offset;
   logic [41:0] window_excess;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] window_width;
 
-  assign probe = (probe_may_use_now && blocked_valid && !blocked) ? probe_now : probe_time;
+  assign use_now = probe_may_use_now && blocked_valid && !blocked;
+  assign probe = use_now ? probe_now : probe_time;
   assign window_width = {tolerance, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
@@ -176,14 +186,16 @@ module pdw_track (
                    && $signed(probe_frequency) <= $signed(frequency_max);
 
   // DEADLINE
-  // The open pulse can only hold back a track whose window and width limit it can still meet
+  // The open pulse can only hold back a track whose window and width limit it can still meet.
+  // A pending scan is judged like a deadline at its hold time, so the compare waits for it.
   logic open_pulse_fits;
 
   assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
   // The low bits of the difference are zero exactly when those of the operands are equal
-  assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
+  assign deadline_passed = judge && (locked || pending) && window_offset[39] && deadline[38:0] != probe[38:0];
 
-  assign advance = passed && locked && prefetch_valid;
+  // An advance waits out a TRK_TOL write, which moves D in the same cycle
+  assign advance = passed && locked && prefetch_valid && !write_tolerance;
 
   // NEXT STAGGER READ
   logic [2:0] next_read_slot;
@@ -226,20 +238,45 @@ module pdw_track (
   // MATCH WINDOW
   // The head does not change from the compare cycle to the select cycle, so a copy taken every
   // cycle next to the track serves all loads of the select cycle. Every track forms the window it
-  // would take on a match, so the select cycle only picks its load.
+  // would take on a match, so the select cycle only picks its load. The same sum serves two more
+  // loads:
+  //  - outside LOCKED, the hold time of a candidate's scan, the candidate's time plus the shortest
+  //    interval written to the track less h and one, before which no window of the lock starts;
+  //  - on a TRK_TOL write to a LOCKED track, D plus the new h less the old, which keeps the window
+  //    centred. Track writes wait out the select cycle, so the sum is free then.
+  logic        retune;
   logic [39:0] select_time;
+  logic [20:0] shortest_interval;
+  logic [39:0] take_base;
+  logic [39:0] take_interval;
+  logic [39:0] take_tolerance;
   logic [39:0] match_window;
 
   always_ff @(posedge clk) begin
     select_time <= head_time;
   end
 
-  assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
+  assign retune = write_tolerance && locked;
+  assign shortest_interval = (width_ceiling == 20'd0) ? 21'd0 : {1'b0, width_ceiling} + 21'd4097;
+  assign take_base = retune ? deadline : select_time;
+
+  always_comb begin
+    if (retune) begin
+      take_interval = {16'd0, config_data[23:0]};
+    end else if (locked) begin
+      take_interval = {8'd0, prefetch};
+    end else begin
+      take_interval = {19'd0, shortest_interval};
+    end
+  end
+
+  assign take_tolerance = locked && !retune ? {16'd0, tolerance} : {16'hFFFF, ~tolerance};
+  assign match_window = take_base + take_interval + take_tolerance + {39'd0, retune};
 
   // TRACK STATE
   logic window_update;
 
-  assign window_update = match_take || advance || (candidate_take && candidate_mask != 8'd0)
+  assign window_update = match_take || advance || retune || (candidate_take && candidate_mask != 8'd0)
                       || (engine_done && engine_lock);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,42 +292,32 @@ module pdw_track (
       prefetch_valid <= 1'b0;
       interval_index <= 5'd0;
     end else begin
-      if (enable_off) begin
-        state <= DISABLED;
-        candidate_mask <= 8'd0;
-        pending <= 1'b0;
+      if (retune) begin
+        deadline <= match_window;
+      end
+
+      if (match_take) begin
+        deadline <= match_window;
+        slot <= read_slot;
+        hit_history <= next_history;
+        interval_index <= interval_index + 5'd1;
         prefetch_valid <= 1'b0;
-      end else if (restart) begin
-        if (enable || enable_on) begin
+      end else if (advance) begin
+        deadline <= deadline + {8'd0, prefetch};
+        slot <= read_slot;
+        hit_history <= next_history;
+        prefetch_valid <= 1'b0;
+        if (zero_count >= 4'd4) begin
           state <= ACQUIRE;
+          candidate_mask <= 8'd0;
+          pending <= 1'b0;
         end
-        bank_in_use <= enable_on ? config_data[1] : bank_request;
-        hit_history <= 8'd0;
-        candidate_mask <= 8'd0;
-        pending <= 1'b0;
-        prefetch_valid <= 1'b0;
-      end else begin
-        if (match_take) begin
-          deadline <= match_window;
-          slot <= read_slot;
-          hit_history <= next_history;
-          interval_index <= interval_index + 5'd1;
-          prefetch_valid <= 1'b0;
-        end else if (advance) begin
-          deadline <= deadline + {8'd0, prefetch};
-          slot <= read_slot;
-          hit_history <= next_history;
-          prefetch_valid <= 1'b0;
-          if (zero_count >= 4'd4) begin
-            state <= ACQUIRE;
-            candidate_mask <= 8'd0;
-            pending <= 1'b0;
-          end
-        end else if (candidate_take) begin
+      end else if (!restart) begin
+        if (candidate_take) begin
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
           end else begin
-            deadline <= select_time;
+            deadline <= match_window;
             pending <= 1'b1;
           end
         end else if (engine_done) begin
@@ -307,11 +334,30 @@ module pdw_track (
         end else if (prefetch_load) begin
           prefetch_valid <= 1'b1;
         end
+      end
 
-        if (read_issue) begin
-          read_slot <= next_read_slot;
-          bank_in_use <= next_read_bank;
+      if (read_issue && !restart) begin
+        read_slot <= next_read_slot;
+        bank_in_use <= next_read_bank;
+      end
+
+      // RESTART
+      // A match or an advance in the cycle of a restart completes first, with its count, history
+      // and index, because the select and the trigger have already emitted it
+      if (enable_off) begin
+        state <= DISABLED;
+        candidate_mask <= 8'd0;
+        pending <= 1'b0;
+        prefetch_valid <= 1'b0;
+      end else if (restart) begin
+        if (enable || enable_on) begin
+          state <= ACQUIRE;
         end
+        bank_in_use <= enable_on ? config_data[1] : bank_request;
+        hit_history <= 8'd0;
+        candidate_mask <= 8'd0;
+        pending <= 1'b0;
+        prefetch_valid <= 1'b0;
       end
     end
   end
@@ -322,6 +368,9 @@ module pdw_track (
       last_time <= select_time;
     end else if (engine_done) begin
       last_time <= engine_time;
+    end
+    if (candidate_take && candidate_mask != 8'd0) begin
+      candidate_time <= select_time;
     end
   end
 
@@ -345,12 +394,31 @@ module pdw_track (
       passed <= 1'b0;
       blocked <= 1'b1;
       blocked_valid <= 1'b0;
+      open_inside <= 1'b0;
+      open_released <= 1'b0;
+      scan_retuned <= 1'b0;
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
-      passed <= deadline_passed && !window_update && !restart;
+      passed <= (deadline_passed && !window_update && !restart) || (pending && scan_retuned);
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
+      open_inside <= in_window;
+      open_released <= use_now && open_inside;
+      scan_retuned <= pending && (scan_retuned || write_tolerance);
+    end
+  end
+
+  // HELD WINDOW
+  // A window that held t_open and passed while the open pulse was judged by now is kept for that
+  // pulse's compare. The open pulse is then alone in flight, so its descriptor is the next retire.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_held <= 1'b0;
+    end else if (restart || retire) begin
+      window_held <= 1'b0;
+    end else if (advance && open_released) begin
+      window_held <= 1'b1;
     end
   end
 
@@ -362,12 +430,12 @@ module pdw_track (
     end else begin
       if (clear_misses) begin
         miss_count <= 16'd0;
-      end else if (advance && !restart && miss_count != 16'hFFFF) begin
+      end else if (advance && miss_count != 16'hFFFF) begin
         miss_count <= miss_count + 16'd1;
       end
       if (clear_matches) begin
         match_count <= 16'd0;
-      end else if (match_take && !restart && match_count != 16'hFFFF) begin
+      end else if (match_take && match_count != 16'hFFFF) begin
         match_count <= match_count + 16'd1;
       end
     end
