@@ -356,7 +356,9 @@ are not applied in a select cycle and the matcher takes no descriptor while
 Compare and select
 ~~~~~~~~~~~~~~~~~~
 
-The matcher takes one descriptor every two ``clk_pri`` cycles:
+The matcher takes one descriptor every two ``clk_pri`` cycles, except for a
+head that waits for a candidate scan (Acquisition, and the throughput miss in
+Limits and known bounds):
 
 * Cycle 1 compares the head descriptor against every track in parallel and
   registers the match, window and limit vectors.
@@ -745,7 +747,14 @@ Limits and known bounds
   scans queued ahead of it on the stagger port.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty, no locked match waits for a prefetch and no head waits for a
-  scan.
+  scan. The requirement gives the rate of one descriptor every two ``clk_pri`` cycles
+  without that exception, so acquisition candidates miss it. A head that is
+  a candidate of a track whose scan is pending waits for the scan, which
+  reads each set slot of the mask from the one stagger port. A burst of 256
+  candidates of one track with eight intervals, whose spacings fit none,
+  takes 15.945 ``clk_pri`` cycles per descriptor (bench workload run, commit
+  ``ba01c67``) against the limit of 2. Meeting the rate would need a
+  candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure
 -------------
