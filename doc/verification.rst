@@ -345,57 +345,74 @@ Each disable and reset sweep must see both outcomes. While they run, the
 matcher model waits and the stream is only recorded. A ``clk_pri`` reset then
 brings the matcher and the model back to the same state.
 
-Results on the current RTL
---------------------------
+Results before and after the repairs
+------------------------------------
 
-The new checks fail on the RTL of this branch, each for the defect it
-targets. The lines below come from ``signoff run --only lock,design,bench``
-at commit ``99d014b``.
+Each new check was run on the RTL of release 1.1 (``signoff run --only
+lock,design,bench`` with the bench of commit ``99d014b``, and ``make
+queue-reset`` at ``415d661``) and on the repaired RTL (the same commands at
+commit ``ba01c67``, 17 of 17 bench runs passing).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 20 12 44 24
 
    * - Check
      - Run
-     - Result
+     - Release 1.1 RTL
+     - Repaired RTL
    * - wide pulses and carrier in a window
      - ``missing``
      - fails, no anomaly trigger for any of the 13 wide pulses or the
        carrier (for example 2,047 units at 0x32c92b in
        [0x32c89f, 0x32caf7])
+     - passes
    * - anomaly behind a scan backlog
      - ``anomaly``
      - fails, no anomaly trigger for p in all four rounds
+     - passes
    * - ``TRK_TOL`` on a LOCKED track
      - ``acquire``
      - fails, ``TRK_WINDOW_LO`` 400 units above the expected arrival less
        300 and 50 units above it less 250, on-time pulses tagged 0xFF, three
        missing-pulse triggers
+     - passes
    * - reset across a register read
      - ``meetings``
      - fails, 10 of 44 ``FE_CTRL`` reads and 11 of 48 ``TRK_FREQ`` reads
        end OKAY with 0
+     - passes
    * - disable across a match
      - ``meetings``
      - fails, 10 of 32 points give tag 0x00 with ``TRK_MATCHES`` and the
        interval history index unchanged
+     - passes
    * - disable across an advance
      - ``meetings``
      - fails, 6 of 32 points give the strobe with ``TRK_MISSES`` and the
        hit history unchanged
+     - passes
    * - ``rst_env_n`` across an advance
      - ``meetings``
-     - passes (17 points before the advance, 15 after), so an uncounted
-       strobe has not been produced at the ports
+     - passes (17 points before the advance, 15 after)
+     - passes
+   * - queue sides held on their own clock edges
+     - ``make queue-reset``
+     - fails, 278 falls of ``pri_queue_rst_n`` off the ``clk_pri`` edge
+       (rule a), and rules b to d
+     - passes
    * - rate with acquisition candidates
      - ``workload``
-     - 15.945 ``clk_pri`` cycles per descriptor against the specification's
-       limit of 2 (locked track 2.000). The run passes and sign-off judges
-       the figure.
+     - 15.945 ``clk_pri`` cycles per descriptor (locked track 2.000)
+     - 15.945, a listed miss against the limit of 2 (pending list)
 
-Any of these checks that still fails on a repaired RTL stays in the bench and
-is listed here as a miss.
+The ``rst_env_n`` sweep across an advance passes on both RTLs, so the
+uncounted strobe that a restart from ``rst_env_n`` could give in the cycle of
+an advance has not been produced at the pins. That case rests on the RTL's
+rule that a match or passed deadline completes before any restart, and has
+no test that fails without it. The sweeps cannot show at the pins which
+``clk_pri`` cycle a write or reset lands in, so each one is only required to
+see both outcomes.
 
 Figures
 -------
