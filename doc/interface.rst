@@ -456,14 +456,11 @@ as follows.
      - Configuration registers are written only by the AHB. Status and
        counters are written by the matcher; a clearing write and a count in
        the same cycle leave the count at 0 (the clear wins).
-   * - ``TRK_CTRL.ENABLE`` write or ``rst_env_n`` against a passed
-       deadline of the same track
-     - The miss completes first, with its strobe and its count, and the
-       restart follows (specification, Tracks).
-   * - Track register write against a match
-     - The write is applied outside the select cycle. A compare already made
-       keeps its result, and the match forms its window with the
-       ``TRK_TOL`` in force in the select cycle.
+   * - ``TRK_CTRL.ENABLE`` write, bank flip or ``rst_env_n`` against a
+       match or passed deadline of the same track
+     - The match or miss completes first, with its tag, interval history
+       entry or strobe and its count, and the restart follows
+       (specification, Tracks).
    * - Bank flip against a running pattern
      - A LOCKED track switches at the next read of slot 0. A track in
        ACQUIRE or DISABLED switches at once and restarts acquisition. A flip

@@ -345,13 +345,12 @@ A descriptor with time of arrival ``t``, width ``w`` and frequency ``f``:
 A restart puts an enabled track in ACQUIRE with its hit history, candidates
 and pending scan cleared, and a write of 0 to ``TRK_CTRL.ENABLE`` puts it in
 DISABLED. The restarts are the writes of ``TRK_CTRL.ENABLE``, a bank flip on
-a track that is not LOCKED, and ``rst_env_n``. A passed deadline of the track
-in the cycle of a restart completes before it, with its strobe, its
-``TRK_MISSES`` count, the slot step and the 0 in the hit history. The restart
-then applies, so a track disabled this way shows that slot and hit history in
-``TRK_STATUS``. A match can't meet a restart, because track register writes
-are not applied in a select cycle and the matcher takes no descriptor while
-``rst_env_n`` is asserted.
+a track that is not LOCKED, and ``rst_env_n``. A match or a passed deadline of
+the track in the cycle of a restart completes before it. The match keeps its
+tag, its ``TRK_MATCHES`` count, its interval history entry and the index
+step, and the miss keeps its strobe and its ``TRK_MISSES`` count. The restart
+then applies, so a track disabled this way shows the slot, hit history and
+index of that match or miss in ``TRK_STATUS``.
 
 Compare and select
 ~~~~~~~~~~~~~~~~~~
@@ -379,12 +378,12 @@ locked track matches, the descriptor goes to the lowest-index track in
 ACQUIRE whose limits it meets, if any.
 
 The window of a LOCKED track stays centred on the expected arrival
-``E = L + h`` when ``TRK_TOL`` changes. A write of a new ``h`` moves ``L`` down
-and ``D`` up by the new ``h`` less the old in the cycle in which it reaches the
-track, so the next compare sees ``[E - h, E + h]``. A deadline advance of
-that track waits for the following cycle. Track register writes are not
-applied in a select cycle or while a scan result waits to be applied, and a
-lock forms its window with the ``h`` in force when it is applied.
+``E = L + h`` when ``TRK_TOL`` changes. A window formed with another ``h`` than
+the one in ``TRK_TOL`` (a write after the match or the lock, in the cycle of
+the match, or during the scan that locked the track) becomes
+``[E - h, E + h]`` with the new ``h`` in the second cycle after the write
+reaches the track. An advance moves ``E`` by one interval and keeps this
+rule.
 
 Acquisition
 ~~~~~~~~~~~
@@ -416,8 +415,8 @@ once. While a track's scan is pending, the head descriptor waits for it if
 the head is a candidate for the same track, or if its time of arrival is at
 or after the hold time ``t_c + B - h``. Here ``t_c`` is the candidate's time
 of arrival and ``h`` the track's half-width at the take. ``B`` is the
-shortest interval written to the track since the last ``rst_pri_n``, capped
-at 1,052,672 and taken as 0 when that interval is 4,097 or less.
+shortest interval written to the track since the last ``rst_pri_n``, taken
+as 0 when that interval is 4,097 or less and as 1,052,672 when it is longer.
 No window that the scan can lock starts before the hold time, so an earlier
 head has the same outcome either way and passes without waiting. A
 ``TRK_TOL`` write to a track with a pending scan makes every head compared

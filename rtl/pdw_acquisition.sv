@@ -35,8 +35,7 @@ module pdw_acquisition #(
   output logic [2:0]               result_slot,
   output logic [39:0]              result_time,
   output logic [39:0]              result_window,
-  output logic                     result_waiting,   // a result is offered, until the matcher takes it
-  input  logic [TRACKS-1:0][23:0]  tolerance
+  output logic [23:0]              result_tolerance
 );
 
   typedef enum logic [2:0] {
@@ -59,7 +58,6 @@ module pdw_acquisition #(
   logic [2:0]  length_held;
   logic        bank_held;
   logic [2:0]  lock_slot;
-  logic [39:0] result_centre;   // the candidate's time plus the locking interval
   logic        issued;          // read data on the SRAM output
   logic        captured;        // read data in stagger_data
   logic [2:0]  issued_slot;
@@ -178,7 +176,7 @@ module pdw_acquisition #(
       captured_slot <= 3'd0;
       lock_slot <= 3'd0;
       lock <= 1'b0;
-      result_centre <= 40'd0;
+      result_window <= 40'd0;
     end else begin
       issued <= read_request && read_grant;
       issued_slot <= read_address[2:0];
@@ -226,7 +224,7 @@ module pdw_acquisition #(
             if (captured) begin
               state <= DONE;
               lock <= 1'b1;
-              result_centre <= result_time + {8'd0, stagger_data};
+              result_window <= result_time + {8'd0, stagger_data} + {16'd0, tolerance_held};
             end
           end
           default: ;
@@ -250,24 +248,10 @@ module pdw_acquisition #(
   end
 
   // RESULT
-  // The lock's window end takes the track's half-width in force when the lock is applied, not the
-  // one the scan started with. Track writes wait while a result is offered, so it holds still.
-  logic [23:0] track_tolerance;
-
-  always_comb begin
-    track_tolerance = 24'd0;
-    for (int index = 0; index < TRACKS; index++) begin
-      if (track_onehot[index]) begin
-        track_tolerance = track_tolerance | tolerance[index];
-      end
-    end
-  end
-
-  assign result_window = result_centre + {16'd0, track_tolerance};
   assign done_any = finish && !cancel;
   assign done = done_any ? track_onehot : '0;
   assign result_slot = lock_slot;
-  assign result_waiting = state == DONE;
+  assign result_tolerance = tolerance_held;
   assign result_mask = (new_count == 4'd0) ? full_mask : new_mask;
 
 endmodule

@@ -127,7 +127,7 @@ module pdw_matcher #(
   logic [2:0]              engine_slot;
   logic [39:0]             engine_time;
   logic [39:0]             engine_window;
-  logic                    engine_waiting;
+  logic [23:0]             engine_tolerance;
   logic [TRACKS-1:0]       read_issue;
   logic [TRACKS-1:0]       prefetch_load;
   logic [31:0]             stagger_read_data;
@@ -185,6 +185,7 @@ module pdw_matcher #(
       .head_time       (head_time),
       .engine_time     (engine_time),
       .engine_window   (engine_window),
+      .engine_tolerance (engine_tolerance),
       .read_issue      (read_issue[track]),
       .prefetch_load   (prefetch_load[track]),
       .stagger_data    (stagger_data),
@@ -309,8 +310,7 @@ module pdw_matcher #(
     .result_slot    (engine_slot),
     .result_time    (engine_time),
     .result_window  (engine_window),
-    .result_waiting (engine_waiting),
-    .tolerance      (tolerance)
+    .result_tolerance (engine_tolerance)
   );
 
   // STAGGER SRAM
@@ -518,7 +518,6 @@ module pdw_matcher #(
     .bus_done           (bus_done),
     .bus_error          (bus_error),
     .bus_read_data      (bus_read_data),
-    .track_hold         (select_phase || engine_waiting),
     .track_write        (track_write),
     .track_offset       (track_offset),
     .track_read_offset  (track_read_offset),

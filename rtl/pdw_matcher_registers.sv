@@ -15,7 +15,6 @@ module pdw_matcher_registers #(
   output logic [31:0]              bus_read_data,
 
   // TRACK TABLE
-  input  logic                     track_hold,       // track writes wait in this cycle
   output logic [TRACKS-1:0]        track_write,
   output logic [3:0]               track_offset,
   output logic [3:0]               track_read_offset,
@@ -140,12 +139,9 @@ module pdw_matcher_registers #(
   logic [31:0]       track_word;
   logic [31:0]       register_word;
 
-  // A track write waits out the select cycle and an offered scan result, because a TRK_TOL write
-  // moves the window end through the sum that they use
   assign register_access = state == ACCESS && !error
                         && (region == REGION_MATCHER || region == REGION_TRACK
-                            || (region == REGION_DESCRIPTOR && bus_address[3:2] != 2'd0))
-                        && !(region == REGION_TRACK && bus_write && track_hold);
+                            || (region == REGION_DESCRIPTOR && bus_address[3:2] != 2'd0));
   assign memory_access = state == ACCESS && !error && !register_access;
   assign window_read = region == REGION_TRACK && !bus_write && (track_offset == 4'd8 || track_offset == 4'd9);
   assign register_finish = register_access && (!window_read || window_step == 2'd3);

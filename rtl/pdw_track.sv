@@ -43,6 +43,7 @@ module pdw_track (
   input  logic [39:0] head_time,
   input  logic [39:0] engine_time,
   input  logic [39:0] engine_window,
+  input  logic [23:0] engine_tolerance,
 
   // STAGGER READS
   input  logic        read_issue,
@@ -83,10 +84,8 @@ module pdw_track (
   logic write_control;
   logic clear_misses;
   logic clear_matches;
-  logic write_tolerance;
 
   assign write_control = config_write && config_offset == 4'd0;
-  assign write_tolerance = config_write && config_offset == 4'd1;
   assign clear_misses = config_write && config_offset == 4'd6;
   assign clear_matches = config_write && config_offset == 4'd7;
 
@@ -153,7 +152,7 @@ module pdw_track (
   logic       load_pending;
   logic       blocked;
   logic       blocked_valid;
-  logic       scan_retuned;    // TRK_TOL was written while the scan was pending
+  logic [23:0] window_half;  // half-width that the window end was formed with
   logic       open_inside;     // the open pulse lay in the window at the last check
   logic       open_released;   // the last judgement used now in place of the open pulse
 
@@ -164,7 +163,8 @@ module pdw_track (
   // COMPARE
   // The window is kept as its end D, and the difference D - probe serves the deadline. The window
   // test (D - probe) mod 2^40 <= 2h is decided from one three-operand sum D - probe - 2h - 1 + 2^41
-  // and the borrow of D - probe, so no compare follows a carry chain.
+  // and the borrow of D - probe, so no compare follows a carry chain. The test uses the half-width
+  // that D was formed with, and a new TRK_TOL reaches it only when the window is recentred.
   logic [39:0] probe;
   logic        use_now;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -175,7 +175,7 @@ module pdw_track (
 
   assign use_now = probe_may_use_now && blocked_valid && !blocked;
   assign probe = use_now ? probe_now : probe_time;
-  assign window_width = {tolerance, 1'b0};
+  assign window_width = {window_half, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
   assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
@@ -194,8 +194,7 @@ module pdw_track (
   // The low bits of the difference are zero exactly when those of the operands are equal
   assign deadline_passed = judge && (locked || pending) && window_offset[39] && deadline[38:0] != probe[38:0];
 
-  // An advance waits out a TRK_TOL write, which moves D in the same cycle
-  assign advance = passed && locked && prefetch_valid && !write_tolerance;
+  assign advance = passed && locked && prefetch_valid;
 
   // NEXT STAGGER READ
   logic [2:0] next_read_slot;
@@ -238,16 +237,11 @@ module pdw_track (
   // MATCH WINDOW
   // The head does not change from the compare cycle to the select cycle, so a copy taken every
   // cycle next to the track serves all loads of the select cycle. Every track forms the window it
-  // would take on a match, so the select cycle only picks its load. The same sum serves two more
-  // loads:
-  //  - outside LOCKED, the hold time of a candidate's scan, the candidate's time plus the shortest
-  //    interval written to the track less h and one, before which no window of the lock starts;
-  //  - on a TRK_TOL write to a LOCKED track, D plus the new h less the old, which keeps the window
-  //    centred. Track writes wait out the select cycle, so the sum is free then.
-  logic        retune;
+  // would take on a match, so the select cycle only picks its load. Outside LOCKED the same sum
+  // forms the hold time of a candidate's scan, the candidate's time plus the shortest interval
+  // written to the track less h and one. No window of the scan's lock can start before it.
   logic [39:0] select_time;
   logic [20:0] shortest_interval;
-  logic [39:0] take_base;
   logic [39:0] take_interval;
   logic [39:0] take_tolerance;
   logic [39:0] match_window;
@@ -256,27 +250,26 @@ module pdw_track (
     select_time <= head_time;
   end
 
-  assign retune = write_tolerance && locked;
   assign shortest_interval = (width_ceiling == 20'd0) ? 21'd0 : {1'b0, width_ceiling} + 21'd4097;
-  assign take_base = retune ? deadline : select_time;
+  assign take_interval = locked ? {8'd0, prefetch} : {19'd0, shortest_interval};
+  assign take_tolerance = locked ? {16'd0, tolerance} : {16'hFFFF, ~tolerance};
+  assign match_window = select_time + take_interval + take_tolerance;
 
-  always_comb begin
-    if (retune) begin
-      take_interval = {16'd0, config_data[23:0]};
-    end else if (locked) begin
-      take_interval = {8'd0, prefetch};
-    end else begin
-      take_interval = {19'd0, shortest_interval};
-    end
-  end
+  // RECENTRE AND ADVANCE
+  // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
+  // on the expected arrival. One sum serves this and the advance by the prefetched interval.
+  logic        recentre;
+  logic [31:0] advance_interval;
+  logic [39:0] step_window;
 
-  assign take_tolerance = locked && !retune ? {16'd0, tolerance} : {16'hFFFF, ~tolerance};
-  assign match_window = take_base + take_interval + take_tolerance + {39'd0, retune};
+  assign recentre = locked && window_half != tolerance;
+  assign advance_interval = advance ? prefetch : 32'd0;
+  assign step_window = deadline + {8'd0, advance_interval} + {16'd0, tolerance} - {16'd0, window_half};
 
   // TRACK STATE
   logic window_update;
 
-  assign window_update = match_take || advance || retune || (candidate_take && candidate_mask != 8'd0)
+  assign window_update = match_take || advance || recentre || (candidate_take && candidate_mask != 8'd0)
                       || (engine_done && engine_lock);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,19 +284,18 @@ module pdw_track (
       pending <= 1'b0;
       prefetch_valid <= 1'b0;
       interval_index <= 5'd0;
+      window_half <= 24'd0;
     end else begin
-      if (retune) begin
-        deadline <= match_window;
-      end
-
       if (match_take) begin
         deadline <= match_window;
+        window_half <= tolerance;
         slot <= read_slot;
         hit_history <= next_history;
         interval_index <= interval_index + 5'd1;
         prefetch_valid <= 1'b0;
       end else if (advance) begin
-        deadline <= deadline + {8'd0, prefetch};
+        deadline <= step_window;
+        window_half <= tolerance;
         slot <= read_slot;
         hit_history <= next_history;
         prefetch_valid <= 1'b0;
@@ -313,11 +305,17 @@ module pdw_track (
           pending <= 1'b0;
         end
       end else if (!restart) begin
+        if (recentre) begin
+          deadline <= step_window;
+          window_half <= tolerance;
+        end
+
         if (candidate_take) begin
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
           end else begin
             deadline <= match_window;
+            window_half <= tolerance;
             pending <= 1'b1;
           end
         end else if (engine_done) begin
@@ -326,6 +324,7 @@ module pdw_track (
           if (engine_lock) begin
             state <= LOCKED;
             deadline <= engine_window;
+            window_half <= engine_tolerance;
             slot <= engine_slot;
             read_slot <= engine_slot;
             hit_history <= 8'hFF;
@@ -396,16 +395,14 @@ module pdw_track (
       blocked_valid <= 1'b0;
       open_inside <= 1'b0;
       open_released <= 1'b0;
-      scan_retuned <= 1'b0;
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
-      passed <= (deadline_passed && !window_update && !restart) || (pending && scan_retuned);
+      passed <= (deadline_passed && !window_update && !restart) || (pending && window_half != tolerance);
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
       open_inside <= in_window;
       open_released <= use_now && open_inside;
-      scan_retuned <= pending && (scan_retuned || write_tolerance);
     end
   end
 
