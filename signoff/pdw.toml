@@ -71,7 +71,7 @@ reason = "four-phase request and acknowledge levels of the AHB crossings and the
 [[crossing]]
 scheme = "reset"
 from = ["rst_env_n", "rst_pri_n"]
-to = ["u_clk.u_env_reset.u_sync_reset.sync_stage", "u_clk.u_pri_reset.u_sync_reset.sync_stage"]
+to = ["u_clk.u_env_reset.u_sync_reset.sync_stage", "u_clk.u_env_reset.u_sync_reset.data_out", "u_clk.u_pri_reset.u_sync_reset.sync_stage", "u_clk.u_pri_reset.u_sync_reset.data_out"]
 modes = ["func"]
 reason = "domain reset pins, asserted asynchronously and released through each domain's own reset synchronizer, which is all that they reach"
 
