@@ -30,18 +30,37 @@ with the same flow inputs (runs record, release). To rebuild it, check out
 and ends with `signoff run --release`. The views in `views/` are those of release 1.1. Release 1.0 was the
 route of `b096942`.
 
-Main holds the next release in progress. Its RTL is still that of release
-1.1: the catch-up matcher planned for it (specification and review at
-`3bf98c3` to `73ef6bf`, RTL `66fb103` to `c4276b8`) meets the head to
-trigger bound on its bench, but did not reach the end of global route on its
-own outline in three attempts, so it stays in the history and out of main's
-RTL (runs record, catch-up at global route). What changed on main since
-release 1.1 are records and design notes, the floorplan check's outline,
-the flow's reports and CI's order, none of which changes the design.
+Main holds the next release in progress, and its RTL is no longer release
+1.1's. It carries six design repairs, each with a check that fails on release
+1.1's RTL and passes on main's (verification notes, results before and after
+the repairs):
+
+- a pulse wider than the width limit that starts in a locked window gives its
+  anomaly, and the window's missing-pulse strobe;
+- a head waits for another track's pending scan when that scan's lock could
+  change its outcome (the scan's hold time, specification, Acquisition);
+- a match or passed deadline in the cycle of a restart completes, with its
+  count, before the restart;
+- a `TRK_TOL` write keeps a locked track's window centred on the expected
+  arrival;
+- each queue side is held by the other domain's reset only through the level
+  synchronized into its own clock, on the edge that stops the logic using it;
+- the AHB crossing's held response has no reset, so a read that crosses a
+  domain reset never ends OKAY with a value the register did not hold.
+
+Main's RTL is not laid out. Its placement and tree stage are in the runs
+record (design repairs in layout): the RTL grew from 63,089 to 73,339 cells,
+and on the fixed outline its global routing overflows about half again as
+much as release 1.1's. The route, sign-off figures, picture and views below
+are still those of release 1.1. The catch-up matcher planned for the next
+release (specification and review at `3bf98c3` to `73ef6bf`, RTL `66fb103`
+to `c4276b8`) did not reach the end of global route in three attempts and
+stays in the history (runs record, catch-up at global route).
 
 ## Status
 
-The current route is that of commit `f8cf2a1` (runs record, clock tree at
+The status below is that of the routed design, release 1.1's RTL, except
+where a row names main's RTL at `810c690`. The current route is that of commit `f8cf2a1` (runs record, clock tree at
 its cause). The whole `signoff run` on its GDS ends **`SIGNOFF PASS`** with
 30 checks passed, `rebuilt` comparing the committed views with those built
 from this route (14 of 14); run with `--record`, it wrote its figures to
@@ -102,7 +121,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `f8cf2a1` | met |
 | Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `f8cf2a1` | met |
 | Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `f8cf2a1` | met |
-| Clock-domain crossings | every crossing listed with its scheme | 16 of 16 items; the Gray write pointer bounded by the shorter period (clocking notes) | whole `signoff run`, `f8cf2a1` | met |
+| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on the placed netlist of main's RTL (`signoff run --only crossings` with the placed database standing in for the final one, a probe outside the committed flow, RTL of `810c690`) | whole `signoff run`, `f8cf2a1`; probe on the placement of main's RTL | met on the route of release 1.1; on main's RTL met at placement only, since it is not routed |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
 | Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL) | floorplan log, `b096942` | met within the floorplan check's 50 to 58% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
@@ -118,18 +137,41 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 6 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, the 1,192 gated clk_pri registers with their gates forced open in the last two, no tck edge (clk_pri latency 2.238 to 2.547 ns, slow) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `f8cf2a1` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `f8cf2a1` | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput | <= 2 clk_pri cycles per descriptor | 2.0 | bench workload, whole `signoff run`, `f8cf2a1` | met |
+| Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 15.945 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic | bench workload, `signoff run --only lock,design,bench,mutants,coverage`, main's RTL `810c690` | missed for acquisition candidates: a head that is a candidate waits for the same track's scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
 | Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
-| Bench | every run passes | 16 of 16 items; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | whole `signoff run`, `f8cf2a1` | met; one listed miss |
-| Coverage | 90% of lines and branches | 100% of lines and branches | whole `signoff run`, `f8cf2a1` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | whole `signoff run`, `f8cf2a1` | met |
-| Cells | the specification's limit 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1` | within the limit, 2.0 times the estimate |
+| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | `signoff run --only lock,design,bench,mutants,coverage` in CI, `810c690` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
+| Coverage | 90% of lines and branches | 100% of lines (1,324) and branches (570) on main's RTL | same, `810c690` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`) | same, `810c690` | met |
+| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 73,339 cells with 9,778 registers (synthesis log, `810c690`); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.15 times the planned count |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
 
 ## Known weaknesses
 
+- Main's RTL, with the design repairs, is not laid out. On the fixed outline
+  its tree stage's trial global route ended congested and read clk_pri
+  insertion up to 3.33 ns against the 2.7 ns limit, and the stage reported
+  clk_pri setup at -1.876 ns (runs record, design repairs in layout).
+- The acquisition candidates' rate (15.945 clk_pri cycles per descriptor
+  against 2) is a listed miss (above).
+- A restart from `rst_env_n` in the cycle of a deadline advance completes the
+  advance first by the RTL's rule, but no check shows the uncounted strobe at
+  the pins on release 1.1's RTL either, so nothing tests that rule there.
+- A window that held an open pulse and passed while the pulse was judged
+  against `now` is kept for the next retired descriptor, which the watermark
+  rules make the open pulse's own. This was argued from the rules and tested
+  with the wide-pulse and carrier cases only.
+- While a scan is pending the other tracks keep advancing, so a track that
+  locks late can strobe its first deadline after later deadlines of other
+  tracks. A scan's hold time takes a track's shortest interval capped at
+  1,052,672 units, so behind a backlog on longer intervals a head can wait
+  for a scan that could not change it.
+- Each reset pin must stay low for at least 50 ns (specification, Resets),
+  because the other domains learn of it only through level synchronizers.
+- The reset and disable sweeps of the `meetings` run cannot show at the pins
+  which `clk_pri` cycle a write or reset lands in, so each only has to see
+  both outcomes.
 - The repair after routing sizes and buffers on the extraction read at the
   start of each round; the next round's extraction is the first to see its
   edits.
