@@ -29,9 +29,11 @@ module pdw_track (
   output logic        deadline_passed,
   output logic        passed,
   output logic        advance,
-  output logic [39:0] deadline,        // window end, or candidate time in ACQUIRE
+  output logic [39:0] deadline,        // window end, or the scan's hold time in ACQUIRE
+  output logic        window_held,     // the next head is an open pulse that a passed window held
 
   // MATCH, CANDIDATE AND ACQUISITION RESULT
+  input  logic        retire,
   input  logic        match_take,
   input  logic        candidate_take,
   input  logic        engine_done,
@@ -41,6 +43,7 @@ module pdw_track (
   input  logic [39:0] head_time,
   input  logic [39:0] engine_time,
   input  logic [39:0] engine_window,
+  input  logic [23:0] engine_tolerance,
 
   // STAGGER READS
   input  logic        read_issue,
@@ -57,6 +60,7 @@ module pdw_track (
   output logic        prefetch_valid,
   output logic [23:0] tolerance,
   output logic [39:0] last_time,
+  output logic [39:0] candidate_time,
   output logic [7:0]  candidate_mask,
   output logic [2:0]  length,
   output logic        bank_in_use,
@@ -148,6 +152,9 @@ module pdw_track (
   logic       load_pending;
   logic       blocked;
   logic       blocked_valid;
+  logic [23:0] window_half;  // half-width that the window end was formed with
+  logic       open_inside;     // the open pulse lay in the window at the last check
+  logic       open_released;   // the last judgement used now in place of the open pulse
 
   assign locked = state == LOCKED;
   assign acquiring = state == ACQUIRE;
@@ -156,16 +163,19 @@ module pdw_track (
   // COMPARE
   // The window is kept as its end D, and the difference D - probe serves the deadline. The window
   // test (D - probe) mod 2^40 <= 2h is decided from one three-operand sum D - probe - 2h - 1 + 2^41
-  // and the borrow of D - probe, so no compare follows a carry chain.
+  // and the borrow of D - probe, so no compare follows a carry chain. The test uses the half-width
+  // that D was formed with, and a new TRK_TOL reaches it only when the window is recentred.
   logic [39:0] probe;
+  logic        use_now;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] window_offset;
   logic [41:0] window_excess;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] window_width;
 
-  assign probe = (probe_may_use_now && blocked_valid && !blocked) ? probe_now : probe_time;
-  assign window_width = {tolerance, 1'b0};
+  assign use_now = probe_may_use_now && blocked_valid && !blocked;
+  assign probe = use_now ? probe_now : probe_time;
+  assign window_width = {window_half, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
   assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
@@ -176,12 +186,13 @@ module pdw_track (
                    && $signed(probe_frequency) <= $signed(frequency_max);
 
   // DEADLINE
-  // The open pulse can only hold back a track whose window and width limit it can still meet
+  // The open pulse can only hold back a track whose window and width limit it can still meet.
+  // A pending scan is judged like a deadline at its hold time, so the compare waits for it.
   logic open_pulse_fits;
 
   assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
   // The low bits of the difference are zero exactly when those of the operands are equal
-  assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
+  assign deadline_passed = judge && (locked || pending) && window_offset[39] && deadline[38:0] != probe[38:0];
 
   assign advance = passed && locked && prefetch_valid;
 
@@ -226,20 +237,39 @@ module pdw_track (
   // MATCH WINDOW
   // The head does not change from the compare cycle to the select cycle, so a copy taken every
   // cycle next to the track serves all loads of the select cycle. Every track forms the window it
-  // would take on a match, so the select cycle only picks its load.
+  // would take on a match, so the select cycle only picks its load. Outside LOCKED the same sum
+  // forms the hold time of a candidate's scan, the candidate's time plus the shortest interval
+  // written to the track less h and one. No window of the scan's lock can start before it.
   logic [39:0] select_time;
+  logic [20:0] shortest_interval;
+  logic [39:0] take_interval;
+  logic [39:0] take_tolerance;
   logic [39:0] match_window;
 
   always_ff @(posedge clk) begin
     select_time <= head_time;
   end
 
-  assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
+  assign shortest_interval = (width_ceiling == 20'd0) ? 21'd0 : {1'b0, width_ceiling} + 21'd4097;
+  assign take_interval = locked ? {8'd0, prefetch} : {19'd0, shortest_interval};
+  assign take_tolerance = locked ? {16'd0, tolerance} : {16'hFFFF, ~tolerance};
+  assign match_window = select_time + take_interval + take_tolerance;
+
+  // RECENTRE AND ADVANCE
+  // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
+  // on the expected arrival. One sum serves this and the advance by the prefetched interval.
+  logic        recentre;
+  logic [31:0] advance_interval;
+  logic [39:0] step_window;
+
+  assign recentre = locked && window_half != tolerance;
+  assign advance_interval = advance ? prefetch : 32'd0;
+  assign step_window = deadline + {8'd0, advance_interval} + {16'd0, tolerance} - {16'd0, window_half};
 
   // TRACK STATE
   logic window_update;
 
-  assign window_update = match_take || advance || (candidate_take && candidate_mask != 8'd0)
+  assign window_update = match_take || advance || recentre || (candidate_take && candidate_mask != 8'd0)
                       || (engine_done && engine_lock);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -254,7 +284,65 @@ module pdw_track (
       pending <= 1'b0;
       prefetch_valid <= 1'b0;
       interval_index <= 5'd0;
+      window_half <= 24'd0;
     end else begin
+      if (match_take) begin
+        deadline <= match_window;
+        window_half <= tolerance;
+        slot <= read_slot;
+        hit_history <= next_history;
+        interval_index <= interval_index + 5'd1;
+        prefetch_valid <= 1'b0;
+      end else if (advance) begin
+        deadline <= step_window;
+        window_half <= tolerance;
+        slot <= read_slot;
+        hit_history <= next_history;
+        prefetch_valid <= 1'b0;
+        if (zero_count >= 4'd4) begin
+          state <= ACQUIRE;
+          candidate_mask <= 8'd0;
+          pending <= 1'b0;
+        end
+      end else if (!restart) begin
+        if (recentre) begin
+          deadline <= step_window;
+          window_half <= tolerance;
+        end
+
+        if (candidate_take) begin
+          if (candidate_mask == 8'd0) begin
+            candidate_mask <= full_mask;
+          end else begin
+            deadline <= match_window;
+            window_half <= tolerance;
+            pending <= 1'b1;
+          end
+        end else if (engine_done) begin
+          pending <= 1'b0;
+          candidate_mask <= engine_mask;
+          if (engine_lock) begin
+            state <= LOCKED;
+            deadline <= engine_window;
+            window_half <= engine_tolerance;
+            slot <= engine_slot;
+            read_slot <= engine_slot;
+            hit_history <= 8'hFF;
+            prefetch_valid <= 1'b0;
+          end
+        end else if (prefetch_load) begin
+          prefetch_valid <= 1'b1;
+        end
+      end
+
+      if (read_issue && !restart) begin
+        read_slot <= next_read_slot;
+        bank_in_use <= next_read_bank;
+      end
+
+      // RESTART
+      // A match or an advance in the cycle of a restart completes first, with its count, history
+      // and index, because the select and the trigger have already emitted it
       if (enable_off) begin
         state <= DISABLED;
         candidate_mask <= 8'd0;
@@ -269,49 +357,6 @@ module pdw_track (
         candidate_mask <= 8'd0;
         pending <= 1'b0;
         prefetch_valid <= 1'b0;
-      end else begin
-        if (match_take) begin
-          deadline <= match_window;
-          slot <= read_slot;
-          hit_history <= next_history;
-          interval_index <= interval_index + 5'd1;
-          prefetch_valid <= 1'b0;
-        end else if (advance) begin
-          deadline <= deadline + {8'd0, prefetch};
-          slot <= read_slot;
-          hit_history <= next_history;
-          prefetch_valid <= 1'b0;
-          if (zero_count >= 4'd4) begin
-            state <= ACQUIRE;
-            candidate_mask <= 8'd0;
-            pending <= 1'b0;
-          end
-        end else if (candidate_take) begin
-          if (candidate_mask == 8'd0) begin
-            candidate_mask <= full_mask;
-          end else begin
-            deadline <= select_time;
-            pending <= 1'b1;
-          end
-        end else if (engine_done) begin
-          pending <= 1'b0;
-          candidate_mask <= engine_mask;
-          if (engine_lock) begin
-            state <= LOCKED;
-            deadline <= engine_window;
-            slot <= engine_slot;
-            read_slot <= engine_slot;
-            hit_history <= 8'hFF;
-            prefetch_valid <= 1'b0;
-          end
-        end else if (prefetch_load) begin
-          prefetch_valid <= 1'b1;
-        end
-
-        if (read_issue) begin
-          read_slot <= next_read_slot;
-          bank_in_use <= next_read_bank;
-        end
       end
     end
   end
@@ -322,6 +367,9 @@ module pdw_track (
       last_time <= select_time;
     end else if (engine_done) begin
       last_time <= engine_time;
+    end
+    if (candidate_take && candidate_mask != 8'd0) begin
+      candidate_time <= select_time;
     end
   end
 
@@ -345,12 +393,29 @@ module pdw_track (
       passed <= 1'b0;
       blocked <= 1'b1;
       blocked_valid <= 1'b0;
+      open_inside <= 1'b0;
+      open_released <= 1'b0;
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
-      passed <= deadline_passed && !window_update && !restart;
+      passed <= (deadline_passed && !window_update && !restart) || (pending && window_half != tolerance);
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
+      open_inside <= in_window;
+      open_released <= use_now && open_inside;
+    end
+  end
+
+  // HELD WINDOW
+  // A window that held t_open and passed while the open pulse was judged by now is kept for that
+  // pulse's compare. The open pulse is then alone in flight, so its descriptor is the next retire.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_held <= 1'b0;
+    end else if (restart || retire) begin
+      window_held <= 1'b0;
+    end else if (advance && open_released) begin
+      window_held <= 1'b1;
     end
   end
 
@@ -362,12 +427,12 @@ module pdw_track (
     end else begin
       if (clear_misses) begin
         miss_count <= 16'd0;
-      end else if (advance && !restart && miss_count != 16'hFFFF) begin
+      end else if (advance && miss_count != 16'hFFFF) begin
         miss_count <= miss_count + 16'd1;
       end
       if (clear_matches) begin
         match_count <= 16'd0;
-      end else if (match_take && !restart && match_count != 16'hFFFF) begin
+      end else if (match_take && match_count != 16'hFFFF) begin
         match_count <= match_count + 16'd1;
       end
     end
