@@ -355,7 +355,9 @@ index of that match or miss in ``TRK_STATUS``.
 Compare and select
 ~~~~~~~~~~~~~~~~~~
 
-The matcher takes one descriptor every two ``clk_pri`` cycles:
+The matcher takes one descriptor every two ``clk_pri`` cycles, except for a
+head that waits for a candidate scan (Acquisition, and the throughput miss in
+Limits and known bounds):
 
 * Cycle 1 compares the head descriptor against every track in parallel and
   registers the match, window and limit vectors.
@@ -483,9 +485,9 @@ left yet is merged with a newer one, keeping the earlier deadline. The number
 of missing-pulse strobes therefore depends on how the watermark steps, while
 the miss counters do not.
 
-With no deadline advance pending, an anomaly leaves at the pins exactly three
-``clk_pri`` cycles after its descriptor becomes the head (at most eight in all
-cases the specification covers, see Limits).
+With no deadline advance and no scan to wait for, an anomaly leaves at the
+pins exactly three ``clk_pri`` cycles after its descriptor becomes the head
+(at most eight in all cases the specification covers, see Limits).
 
 Stream and history
 ~~~~~~~~~~~~~~~~~~
@@ -744,7 +746,14 @@ Limits and known bounds
   scans queued ahead of it on the stagger port.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty, no locked match waits for a prefetch and no head waits for a
-  scan.
+  scan. The requirement gives the rate of one descriptor every two ``clk_pri`` cycles
+  without that exception, so acquisition candidates miss it. A head that is
+  a candidate of a track whose scan is pending waits for the scan, which
+  reads each set slot of the mask from the one stagger port. A burst of 256
+  candidates of one track with eight intervals, whose spacings fit none,
+  takes 15.945 ``clk_pri`` cycles per descriptor (bench workload run, commit
+  ``ba01c67``) against the limit of 2. Meeting the rate would need a
+  candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure
 -------------
