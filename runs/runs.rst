@@ -326,3 +326,12 @@ router's total at the end of its rounds.
      - first: still removing overflow after 43 minutes; second: trial route ended its 30 rounds congested, and the global route stage's first 30 extra iterations did not remove its overflow; probe of the third 6,455 cells
      - not routed
      - registers behind the reads and tie cells held at the channel mouths in the third
+   * - design repairs in layout (repairs-layout)
+     - ``43e7850`` (placement), ``9caa1e1`` (tree and global route), RTL of ``810c690``
+     - global route, stopped before detailed routing
+     - placement +0.417 / -0.821; after the tree's repair -0.052 / -1.876
+     - placement -27.902; after the tree -4.111
+     - met after the tree (+0.030, fast)
+     - probe 4,929 routing cells after three rounds (release 1.1: 3,243); global route 533 after its second pass of 30 extra iterations
+     - not routed
+     - 73,339 cells after synthesis on release 1.1's outline
