@@ -1131,6 +1131,19 @@ module pdw_tb;
       repeat (4 * 20) stim.push_sample('h100);
       stim.flush_wave();
     end
+
+    // cycle minimum in lane 3 alone
+    // A ramp slower than the high offset brings the floor to 0x1000 without a pulse. Smoothed
+    // lanes 0x1000, 0x1000, 0x1000, 0x0C00 then put it at 0x0C00, so the 0x1600 level three
+    // cycles later crosses the high threshold. From a floor of 0x1000 it would cross a cycle later.
+    stim.idle_cycles(2);
+    for (int level = 'h100; level <= 'h1000; level += 'h100) repeat (4) stim.push_sample(level);
+    repeat (4 * 8) stim.push_sample('h1000);
+    repeat (3) stim.push_sample('h1000);
+    stim.push_sample('h0000);
+    repeat (4 * 5) stim.push_sample('h1600);
+    repeat (4 * 20) stim.push_sample('h0000);
+    stim.flush_wave();
     idle_cycles(20);
     drain();
 
