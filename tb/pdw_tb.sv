@@ -2160,6 +2160,33 @@ module pdw_tb;
       pulse_for_track(0, 12, 1000);
       drain(20);
     end
+
+    // reset with one pulse open alone in flight
+    // The pulse is open for 60 cycles before the reset, so the watermark that marks it open
+    // has reached clk_pri.
+    reset_sample = quiet_sample(next_sample() + 300, 24000);
+    pulse_at(reset_sample - 240, 400, 'h4000, 1000);
+    wait_sample(reset_sample);
+    mm.advance_to(time_wrap(now_time() - 4096));
+    env_reset_assert();
+    wait_env(20);
+    env_reset_release();
+    wait_env(40);
+    ahb_check(track_address(0, 'h14), 32'h1, 32'h00FF_0003);
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 2000, 12, 'h4000, 1000);
+    end
+    drain();
+    expect_state(0, 2);
+    for (int p = 0; p < 3; p++) begin
+      pulse_for_track(0, 12, 1000);
+      drain(20);
+    end
     ahb_write(track_address(0, 'h00), 32'h0);
     ahb_write(track_address(1, 'h00), 32'h0);
   endtask
