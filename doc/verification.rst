@@ -116,8 +116,9 @@ Runs
      - first review, findings 3, 4 and 5
    * - ``frontend``
      - thresholds from ``F_(c-3)`` (a floor step one to six cycles ahead of
-       a pulse), floor readback, 32 pulses of every length, lane and
-       amplitude over noise, chirp saturation at both ends, ``smp_valid``
+       a pulse, and a cycle whose smallest smoothed sample lies in lane 3
+       alone three cycles ahead of one), floor readback, 32 pulses of every
+       length, lane and amplitude over noise, chirp saturation at both ends, ``smp_valid``
        low inside a pulse, ``FE_STATUS``, one-sample dips mid-pulse, at the low
        threshold, just above it and at the leading edge (thresholds 120 and
        100), each giving one descriptor, the front end disabled
@@ -185,7 +186,9 @@ Runs
      - each reset alone in mid-traffic: ``rst_env_n`` with one pulse open
        and one waiting for its queue write (tracks back to ACQUIRE, no false
        trigger, time restarting at 0, ``clk_env`` registers at reset and
-       answering ERROR, configuration kept), ``rst_pri_n`` with copies
+       answering ERROR, configuration kept), ``rst_env_n`` with one pulse
+       open alone in flight on a locked track (back to ACQUIRE, no trigger,
+       locks again), ``rst_pri_n`` with copies
        waiting in the stream FIFO (``dsc_valid`` and strobes low, descriptors
        discarded without counting, track table at reset, SRAMs and front end
        kept), ``hresetn`` during a crossing write and with an address phase
@@ -594,14 +597,21 @@ Mutants
 -------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-Its last run on this bench (``signoff run --only lock,design,bench,mutants``)
-caught 30 of 30 and 18 of 20. Mutants 104 and 110 are caught by the
-``stream`` run, in the case of queue writes while ``clk_pri`` is stopped.
-Both let the matcher judge a deadline while the queue holds a descriptor that
-is not yet the head, 104 for every track and 110 for track 6 alone.
+Its last run on this bench (``signoff run --only lock,design,bench,mutants``
+at commit ``241650d``) caught 30 of 30 and 17 of 20. The same check at
+commit ``810c690`` caught 29 of 30 and 17 of 20, with mutant 32 surviving.
 
-Two mutants survive. Neither changes anything that the specifications make
-visible at the pins.
+Mutant 32 takes lane 0 as the smallest smoothed sample of a cycle whenever
+lanes 1 and 2 are not below it, even when lane 3 is. The ``frontend`` run
+catches it with FLOOR_SHIFT 0 and the floor at 0x1000. One cycle then has
+smoothed samples of 0x1000, 0x1000, 0x1000 and 0x0C00, which must bring the
+floor to 0x0C00, so a level of 0x1600 three cycles later crosses the high
+threshold (offset 0x800). The mutant keeps the floor at 0x1000, and the
+pulse starts a cycle late (time of arrival 0x12860 against 0x127E0 in the
+``frontend`` run with the mutant at commit ``e7770e6``).
+
+Three mutants survive. None of them changes anything that the
+specifications make visible at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -610,6 +620,22 @@ visible at the pins.
    * - Mutant
      - Change
      - Why no test can catch it
+   * - 95
+     - ``watermark_open`` in ``pdw_matcher`` set to 1 instead of 0 while
+       ``env_in_reset`` is high
+     - While the level is high nothing is judged, every enabled track
+       restarts in every cycle, and the watermark crossing is held in reset
+       with the queue's read side. The bit only shifts by one cycle the
+       alternation between probing an open pulse and judging deadlines in
+       the first cycles after the level falls. No track is LOCKED or has a
+       pending scan then, because a lock needs descriptors that pass through
+       the emptied queue, so no compare, deadline or strobe depends on that
+       phase. The ``resets`` run reaches the case (an open pulse alone in
+       flight and a locked track when ``rst_env_n`` is asserted). At commit
+       ``241650d`` a temporary probe, not part of the bench, showed the open
+       bit at 1 when the level rose, and the stream, trigger and AHB outputs
+       of that run, sampled at every ``clk_pri`` edge, were the same with
+       and without the mutant.
    * - 96
      - ``snapshot_load`` in ``pdw_history`` stuck at 1
      - The snapshot register then copies the descriptor history SRAM's output
@@ -620,7 +646,7 @@ visible at the pins.
        on, the snapshot is the same in every cycle. Before it, the snapshot is
        unknown in both designs, and the specifications give no value for
        words 1 to 3 then.
-   * - 99
+   * - 100
      - ``lock_slot`` in ``pdw_acquisition`` loaded in every state except
        DECIDE, instead of in DECIDE alone
      - ``lock_slot`` is the slot of the single bit of the scan's new
