@@ -1131,6 +1131,19 @@ module pdw_tb;
       repeat (4 * 20) stim.push_sample('h100);
       stim.flush_wave();
     end
+
+    // cycle minimum in lane 3 alone
+    // A ramp slower than the high offset brings the floor to 0x1000 without a pulse. Smoothed
+    // lanes 0x1000, 0x1000, 0x1000, 0x0C00 then put it at 0x0C00, so the 0x1600 level three
+    // cycles later crosses the high threshold. From a floor of 0x1000 it would cross a cycle later.
+    stim.idle_cycles(2);
+    for (int level = 'h100; level <= 'h1000; level += 'h100) repeat (4) stim.push_sample(level);
+    repeat (4 * 8) stim.push_sample('h1000);
+    repeat (3) stim.push_sample('h1000);
+    stim.push_sample('h0000);
+    repeat (4 * 5) stim.push_sample('h1600);
+    repeat (4 * 20) stim.push_sample('h0000);
+    stim.flush_wave();
     idle_cycles(20);
     drain();
 
@@ -2133,6 +2146,33 @@ module pdw_tb;
     ahb_check(32'h4000, 32'(64000));
 
     // acquire again on the restarted time base
+    setup_frontend(32'h0000_0803);
+    idle_cycles(8);
+    begin
+      longint base;
+      base = next_sample() + 64;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 2000, 12, 'h4000, 1000);
+    end
+    drain();
+    expect_state(0, 2);
+    for (int p = 0; p < 3; p++) begin
+      pulse_for_track(0, 12, 1000);
+      drain(20);
+    end
+
+    // reset with one pulse open alone in flight
+    // The pulse is open for 60 cycles before the reset, so the watermark that marks it open
+    // has reached clk_pri.
+    reset_sample = quiet_sample(next_sample() + 300, 24000);
+    pulse_at(reset_sample - 240, 400, 'h4000, 1000);
+    wait_sample(reset_sample);
+    mm.advance_to(time_wrap(now_time() - 4096));
+    env_reset_assert();
+    wait_env(20);
+    env_reset_release();
+    wait_env(40);
+    ahb_check(track_address(0, 'h14), 32'h1, 32'h00FF_0003);
     setup_frontend(32'h0000_0803);
     idle_cycles(8);
     begin
