@@ -143,7 +143,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
 | Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | `signoff run --only lock,design,bench,mutants,coverage` in CI, `810c690` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines (1,324) and branches (570) on main's RTL | same, `810c690` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`) | same, `810c690` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`) | `signoff run --only lock,design,bench,mutants` on the bench of `0253ca2` | met |
 | Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 73,339 cells with 9,778 registers (synthesis log, `810c690`); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.15 times the planned count |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
 
@@ -196,8 +196,9 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   cells, but its global route overflowed twice as many routing cells over
   the SRAM column as release 1.1's, and in three attempts no global route
   ended without overflow (runs record, catch-up at global route).
-- Mutants 96 and 99 of the control draw survive (`mutants` passes with 18 of
-  20 caught).
+- Mutants 95, 96 and 100 of the control draw survive on main's RTL (`mutants`
+  passes with 30 of 30 and 17 of 20 caught); no check at the pins was found
+  that sees them (verification notes, mutants).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
 - Setup passes sign-off by 0.0055 ns and hold by 0.0074 ns (shift, fast, at
   `scan_in[5]`; +0.031 ns in func and capture). The limiting setup path still
