@@ -128,10 +128,13 @@ pass ended with congestion left::
    Metal5          705717        219223           31.06%             3 /  0 / 207
    Total          2205966       1151545           52.20%             5 /  4 / 533
 
-Release 1.1's global route ended with no overflow. With overflow left and
-clk_pri at -1.876 ns after the tree, the run was stopped before detailed
-routing, since its detailed route, repair rounds and sign-off (about three
-hours for release 1.1) could not end within the session.
+Release 1.1's global route ended with no overflow. On this congested route
+the stage's setup repair started from clk_pri -3.907 ns at 1,803 endpoints
+(worst ``u_select.match_vector[6]``), and the run was stopped during that
+repair, before detailed routing. Its detailed route, repair rounds and
+sign-off (about three hours for release 1.1) could not have ended within the
+session, and detailed routing is started only without overflow and with
+timing nearly met.
 
 What was not done
 -----------------

@@ -329,7 +329,7 @@ router's total at the end of its rounds.
    * - design repairs in layout (repairs-layout)
      - ``43e7850`` (placement), ``9caa1e1`` (tree and global route), RTL of ``810c690``
      - global route, stopped before detailed routing
-     - placement +0.417 / -0.821; after the tree's repair -0.052 / -1.876
+     - placement +0.417 / -0.821; after the tree's repair -0.052 / -1.876; global route before its repair clk_pri -3.907
      - placement -27.902; after the tree -4.111
      - met after the tree (+0.030, fast)
      - probe 4,929 routing cells after three rounds (release 1.1: 3,243); global route 533 after its second pass of 30 extra iterations

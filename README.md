@@ -152,7 +152,9 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - Main's RTL, with the design repairs, is not laid out. On the fixed outline
   its tree stage's trial global route ended congested and read clk_pri
   insertion up to 3.33 ns against the 2.7 ns limit, and the stage reported
-  clk_pri setup at -1.876 ns (runs record, design repairs in layout).
+  clk_pri setup at -1.876 ns. Its global route ended with 533 overflow and
+  started its repair at clk_pri -3.907 ns (runs record, design repairs in
+  layout).
 - The acquisition candidates' rate (15.945 clk_pri cycles per descriptor
   against 2) is a listed miss (above).
 - A restart from `rst_env_n` in the cycle of a deadline advance completes the
