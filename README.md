@@ -272,11 +272,9 @@ sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
 check, the input net check with its bad case, the early sign-off on the
 placed database and the own checks. A clean-clone run of `.ci/run` on
-commit `19d0a12`, with an empty environment but `PATH`, an empty `HOME`,
-`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, passed (2 passed, 0 failed) in 21
-minutes while the model check's fault target ran beside it, over the
-20-minute aim (19 minutes on `e1545c4` beside a route, 17 minutes on
-`dba9c64` with the machine otherwise idle).
+commit `810c690`, with an empty environment but `PATH`, an empty `HOME`,
+`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, passed (2 passed, 0 failed) in 16
+minutes with a tree stage running beside it.
 
 | Target | What it does |
 |---|---|
