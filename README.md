@@ -252,7 +252,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | floorplan check, layout picture, CI driver |
-| `tests/` | own checks (scan shift, clock controller pulses, unknowns) and bad inputs in `tests/cases/` |
+| `tests/` | own checks (scan shift, clock controller pulses, unknowns, queue resets) and bad inputs in `tests/cases/` |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, floorplan, integration and verification notes |
 | `runs/` | runs table, run records and the layout picture |
@@ -293,7 +293,7 @@ minutes with a tree stage running beside it.
 | `make check-floorplan`, `make check-floorplan-cases` | floorplan and scan targets on the placed database (the outline, utilization, keep-outs, pin sides, macro column, chains), and the bad cases that must fail |
 | `make check-input-nets`, `make check-input-nets-fault` | every input port's net, from the pin to its buffer, within 40 um on the placed database (`INPUT_NETS_DB` names a later one), and a buffer moved 300 um away that must fail it |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan-shift`, `make occ-pulses`, `make xcheck` | own checks, each with a `-fault` target that must fail |
+| `make scan-shift`, `make occ-pulses`, `make xcheck`, `make queue-reset` | own checks, each with a `-fault` target that must fail; `queue-reset` holds the reset module to its queue-side contract (each side held on its own clock's edge by the other domain's synchronized level) |
 | `make pulse-sim`, `make pulse-sdf`, `make pulse-picture` | the controller pulse check on the routed netlist with SDF delays of its extraction at the slow and fast corners, with `make pulse-sim-fault` and `make pulse-sim-gates-fault` that must fail |
 | `make picture` | `runs/layout.png` from the routed database, or `PDW_IMAGE_FILE` from the database in `PDW_IMAGE_DB` |
 | `make signoff` | the routed design, the floorplan check, clock report, pin order, views and own checks on the final netlist, the timed pulse check, then the whole sign-off run, then the model check |
