@@ -257,14 +257,35 @@ module pdw_track (
 
   // RECENTRE AND ADVANCE
   // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
-  // on the expected arrival. One sum serves this and the advance by the prefetched interval.
+  // on the expected arrival. The difference is registered first and added in a cycle of its own,
+  // after any match or advance that takes the sum, which keeps the step sum to two operands and
+  // the bus registers off the deadline. An advance leaves the half-width as it is.
+  logic        tolerance_write;
+  logic        half_load;
+  logic        recentre_ready;
+  logic [24:0] recentre_step;  // TRK_TOL less window_half, one cycle old
   logic        recentre;
-  logic [31:0] advance_interval;
+  logic [39:0] step_amount;
   logic [39:0] step_window;
 
-  assign recentre = locked && window_half != tolerance;
-  assign advance_interval = advance ? prefetch : 32'd0;
-  assign step_window = deadline + {8'd0, advance_interval} + {16'd0, tolerance} - {16'd0, window_half};
+  assign tolerance_write = config_write && config_offset == 4'd1;
+  assign recentre = locked && recentre_ready;
+  assign half_load = match_take || (recentre && !advance) || candidate_take || engine_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recentre_ready <= 1'b0;
+    end else begin
+      recentre_ready <= window_half != tolerance && !tolerance_write && !half_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recentre_step <= {1'b0, tolerance} - {1'b0, window_half};
+  end
+
+  assign step_amount = advance ? {8'd0, prefetch} : {{15{recentre_step[24]}}, recentre_step};
+  assign step_window = deadline + step_amount;
 
   // TRACK STATE
   logic window_update;
@@ -295,7 +316,6 @@ module pdw_track (
         prefetch_valid <= 1'b0;
       end else if (advance) begin
         deadline <= step_window;
-        window_half <= tolerance;
         slot <= read_slot;
         hit_history <= next_history;
         prefetch_valid <= 1'b0;
