@@ -257,31 +257,33 @@ module pdw_track (
 
   // RECENTRE AND ADVANCE
   // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
-  // on the expected arrival. The difference is registered first and added in a cycle of its own,
-  // after any match or advance that takes the sum, which keeps the step sum to two operands and
-  // the bus registers off the deadline. An advance leaves the half-width as it is.
+  // on the expected arrival. The difference is registered and added in a cycle that no match or
+  // advance takes, to keep the step sum at two operands and the bus decode off the deadline. An
+  // advance keeps the half-width, and the window stays consistent until it is recentred.
   logic        tolerance_write;
   logic        half_load;
   logic        recentre_ready;
-  logic [24:0] recentre_step;  // TRK_TOL less window_half, one cycle old
+  logic [24:0] half_change;
+  logic [24:0] recentre_step;  // half_change, one cycle old
   logic        recentre;
   logic [39:0] step_amount;
   logic [39:0] step_window;
 
+  assign half_change = {1'b0, tolerance} - {1'b0, window_half};
   assign tolerance_write = config_write && config_offset == 4'd1;
-  assign recentre = locked && recentre_ready;
+  assign recentre = (locked || window_held) && recentre_ready;
   assign half_load = match_take || (recentre && !advance) || candidate_take || engine_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recentre_ready <= 1'b0;
     end else begin
-      recentre_ready <= window_half != tolerance && !tolerance_write && !half_load;
+      recentre_ready <= half_change != 25'd0 && !tolerance_write && !half_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    recentre_step <= {1'b0, tolerance} - {1'b0, window_half};
+    recentre_step <= half_change;
   end
 
   assign step_amount = advance ? {8'd0, prefetch} : {{15{recentre_step[24]}}, recentre_step};
@@ -418,7 +420,7 @@ module pdw_track (
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
-      passed <= (deadline_passed && !window_update && !restart) || (pending && window_half != tolerance);
+      passed <= (deadline_passed && !window_update && !restart) || (pending && half_change != 25'd0);
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
       open_inside <= in_window;
