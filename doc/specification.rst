@@ -383,8 +383,8 @@ the one in ``TRK_TOL`` (a write after the match or the lock, in the cycle of
 the match, or during the scan that locked the track) becomes
 ``[E - h, E + h]`` with the new ``h`` in the third cycle after the write
 reaches the track or the lock is applied, whichever is later, and one cycle
-later when the track advances in the second. An advance moves ``E`` by one interval and keeps this
-rule.
+later when the track advances in the second. An advance moves ``E`` by one
+interval and keeps this rule.
 
 Acquisition
 ~~~~~~~~~~~
