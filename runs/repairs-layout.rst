@@ -147,6 +147,11 @@ What was not done
 - ``signoff run --only crossings`` passed 17 of 17 items on the placed
   netlist, with the placed database standing in for the final one (a probe,
   not sign-off).
-- Fewer cells per track (a two-operand window step, with the recentring in a
-  cycle of its own), a smaller history channel demand and a new outline were
+- A trial with a two-operand window step, the recentring in a cycle of its
+  own (commits ``4e665a9`` to ``4a148a6``, kept out of main's RTL), passed the
+  bench's 17 runs and gave 4,089 generic gates per track and 72,328 cells
+  after synthesis, 1.4% fewer than main's RTL, while it moved the
+  ``TRK_TOL`` rule a cycle later. It was judged at synthesis only and not
+  placed, since that saving cannot bring the overflow to release 1.1's.
+- A smaller demand in front of the history channel and a new outline were
   not tried.
