@@ -147,6 +147,28 @@ foreach entry $placed {
   $channel_blockage setMaxDensity $channel_density
 }
 
+# HISTORY CHANNEL MOUTH
+# The nets that leave the history channel turn west and south at its mouth.
+# Filled there with general logic, the mouth pushed those nets across the
+# history SRAMs, where the SRAMs leave no vertical capacity (runs record,
+# design repairs in layout). Partial blockages west of the pair and below the
+# lower SRAM's west end hold the field there to 40% in global placement; like
+# the channel blockages they are lifted after it.
+set mouth_um 150.0
+set mouth_density 40.0
+set mouth [expr {round($mouth_um * $micron)}]
+lassign [lindex $placed end] history_lower history_upper
+set lower_box [$history_lower getBBox]
+set upper_box [$history_upper getBBox]
+set mouth_ux [expr {min([$lower_box xMin], [$upper_box xMin]) - $halo}]
+set mouth_lx [expr {max([$core xMin], $mouth_ux - $mouth)}]
+set mouth_ly [expr {[$lower_box yMin] - $halo}]
+set west_blockage [odb::dbBlockage_create $block $mouth_lx $mouth_ly $mouth_ux $core_uy]
+$west_blockage setMaxDensity $mouth_density
+set south_blockage [odb::dbBlockage_create $block $mouth_lx [expr {max($core_ly, $mouth_ly - $mouth)}] \
+  [expr {[$lower_box xMin] + $mouth}] $mouth_ly]
+$south_blockage setMaxDensity $mouth_density
+
 # PINS AND SCAN
 source flow/pins.tcl
 source flow/scan_replace.tcl
