@@ -61,6 +61,43 @@ foreach sram [$block getInsts] {
 }
 utl::info FLW 941 "Held $registers SRAM read registers and [expr {[llength $::pin_registers] - $registers}] gates before them in the channels for global placement."
 
+# TIE CELLS AT SRAM PINS
+# A tie cell that drives SRAM pins alone stands in front of its first pin,
+# held there through global placement and released with the read registers.
+# Placed by wire length alone against the channels' density, 43 of the
+# interval SRAM's ties stood over 300 um from their pins and queue SRAM 3's
+# ties as far as the stagger channel, and their nets crossed the SRAMs where
+# the global route left its last overflow (runs record, design repairs in
+# layout).
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach sink [[$output getNet] getITerms] {
+      if {$sink ne $output} { lappend pins $sink }
+    }
+  }
+  if {![llength $pins]} continue
+  set sram_pins 1
+  foreach pin $pins {
+    if {![[[$pin getInst] getMaster] isBlock]} { set sram_pins 0 }
+  }
+  if {!$sram_pins} continue
+  set sram [[lindex $pins 0] getInst]
+  set box [$sram getBBox]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set faces_north [expr {[$sram getOrient] eq "MX"}]
+  set y [expr {$faces_north ? [$box yMax] + $inset + 3 * $row_height : [$box yMin] - $inset - 4 * $row_height}]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {max([$box xMin], min($pin_x - $width / 2, [$core xMax] - $width))}] $y
+  $inst setPlacementStatus FIRM
+  lappend ::pin_registers $inst
+  incr ties
+}
+utl::info FLW 944 "Held $ties tie cells in front of their SRAM pins."
+
 # FRONT-END CHAIN
 # The plan holds the hysteresis chain, from the compare registers and the
 # chain state to the pulse state machine's registers, to 3 ns at the slow
