@@ -124,11 +124,23 @@ Keep-outs
   that it takes the tie cells and registers at the SRAM pins but no general
   logic. The detailed placer treats any blockage as hard, so these are removed
   after global placement and before legalization.
+* During global placement two partial blockages of 40% also stand at the
+  mouth of the history channel: one 150 um wide west of the history pair,
+  from the lower SRAM's halo to the north core edge, and one 150 um deep
+  below the lower SRAM's halo, from 150 um west of its west edge to 150 um
+  east of it. The nets that leave the history channel turn west and south
+  there. With the field there at 54% and 51% of its area in cells, the
+  global route pushed them across the history SRAMs, where the SRAMs leave
+  no vertical track (runs record, design repairs in layout). They are
+  removed with the channel blockages.
 
 The channels also hold the registers that capture SRAM read data, with the
 gates of their enable muxes. These are placed in front of their pins before
 global placement and held there, and the detailed placer legalizes them
-where they stand.
+where they stand. Each tie cell that drives SRAM pins alone is held the
+same way in front of its first pin, four rows into the channel: placed by
+wire length, some stood over 300 um from their pins, and their nets crossed
+the SRAMs (runs record, design repairs in layout).
 
 Pins
 ----
