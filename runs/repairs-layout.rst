@@ -3,16 +3,21 @@ Design repairs in layout
 
 Main's RTL carries six design repairs over release 1.1 (verification notes,
 results before and after the repairs). This record takes the repaired RTL
-into the flow on release 1.1's fixed outline. It did not get through global
-route in this attempt, so the route, views and sign-off figures of the README
-stay those of release 1.1.
+into the flow on release 1.1's fixed outline, in two attempts. The first
+did not get through global route. The second, with partial blockages at the
+history channel's mouth and the SRAM tie cells held at their pins, got
+through global route with 37 overflow, but with clk_pri setup at -2.683 ns
+there; its detailed route ended with 3 shorts, and the run was stopped in
+the first antenna round. Neither reached sign-off, so the route, views and sign-off
+figures of the README stay those of release 1.1.
 
 Setup figures are at the slow corner in func mode, with placement parasitics
-and ideal clocks (``flow/report_timing.tcl``) unless marked. Every build
-started from an empty build folder at the thread counts of ``flow/flow.mk``.
+and ideal clocks (``flow/report_timing.tcl``) unless marked. The builds of
+the first attempt started from an empty build folder at the thread counts of
+``flow/flow.mk``.
 
-Synthesis and placement
------------------------
+First attempt: synthesis and placement
+--------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +60,8 @@ match and hold-time sum, the 40-bit candidate time and the held half-width.
 .. image:: repairs-place.png
    :width: 50%
 
-Global routing
---------------
+First attempt: global routing
+-----------------------------
 
 ``make route-probe`` (three rounds) on the placement of ``43e7850``:
 
@@ -136,22 +141,180 @@ sign-off (about three hours for release 1.1) could not have ended within the
 session, and detailed routing is started only without overflow and with
 timing nearly met.
 
+Second attempt: the history channel's mouth and the tie cells
+-------------------------------------------------------------
+
+The builds of this attempt took the synthesis of the first attempt's build
+(the same RTL and synthesis inputs, kept through the stage hashes) and
+reran the flow from the floorplan. Densities and net counts below come from
+probes on the placed databases (cell area over box area, and nets with pins
+on both sides of a box edge), scripts outside the repository.
+
+On the placement of ``43e7850`` the field west of the history pair
+(x 590 to 739 um, y 1,800 to 2,293 um) held 53.7% of its area in cells and
+the field below the lower history SRAM's west end (x 590 to 900 um,
+y 1,650 to 1,801 um) 50.6%. The 3-round probe had counted overflow over the
+history SRAMs, where they leave no vertical track.
+
+``f4ef0ef`` puts partial blockages of 40% on those two fields for global
+placement (floorplan notes, keep-outs). The fields fell to 21.4% and 22.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - clk_pri WNS / TNS (ns), failing endpoints
+     - clk_env WNS (ns)
+     - Global route of the placed design, 30 rounds: overflowed cells (total) after 5, 10, 15, 20, 25 rounds
+     - Total overflow at the end
+   * - ``f4ef0ef``, mouth blockages
+     - -0.480 / -3.846, 25
+     - +0.663
+     - 3,294 (3,866), 626 (749), 107 (122), 65 (71), 55 (60)
+     - 76
+   * - ``b1f0a4c``, and tie cells held at their pins
+     - -0.891 / -20.084, 71
+     - +0.826
+     - 2,991 (3,562), 711 (795), 135 (161), 25 (31), 18 (18)
+     - 43, one track at most in a routing cell
+
+The 30-round global routes are ``flow/global_route.tcl`` with
+``global_route -congestion_iterations 30`` on ``3_place.odb``, a probe
+outside the committed flow; ``make route-probe`` stops after three rounds,
+and at that point it counted 5,135 overflowed cells on the placement of
+``f4ef0ef`` (5,017 of them with no capacity, over the SRAMs), more than on
+``43e7850``, so three rounds did not judge this change.
+
+The tree stage of ``f4ef0ef`` took 38.8 minutes. Its trial global route
+dropped the non-default rule of ``clk_pri_root_channel_1``, the tree of the
+registers in the second queue channel, and read the tree as built::
+
+   clk_env: 3629 sinks, earliest 1.999 ns, latest 2.950 ns, skew 0.951 ns.
+   clk_pri: 6032 sinks, earliest 2.415 ns, latest 3.130 ns, skew 0.715 ns.
+
+with the second queue channel's leaves the latest. The balance added 3,064
+buffers (clk_pri 2.660 to 3.130 ns, clk_env 2.481 to 3.126 ns), and the
+stage's repair ended at clk_pri -0.383 ns (TNS -1.436 ns, 14 endpoints),
+clk_env +0.110 ns, with hold met. The global route stage's first pass of 30
+rounds counted 3,449, 1,441, 604, 209 and 258 overflowed cells after 5 to 25
+rounds, and its second pass 3,327, 440, 176, 160 and 522; the run was
+stopped there. Of the 258 cells after 25 rounds of the first pass, 222 lay at
+the mouth of the second queue channel and the corners of queue SRAMs 2 and
+3 (x 790 to 1,000 um, y 390 to 700 um), 188 of them with no capacity. Among
+the nets there were tie nets of queue SRAM 3, whose tie cells stood at
+x 1,028 to 1,086 um, y 782 to 937 um, by the stagger channel. On that tree
+database 59 of the interval SRAM's 111 tie nets were longer than 100 um (43
+over 300 um) and 58 of queue SRAM 3's 257. ``b1f0a4c`` holds each tie cell
+that drives SRAM pins alone in front of its first pin through global
+placement (1,661 tie cells).
+
+Two other changes were tried on the placement of ``f4ef0ef`` as uncommitted
+changes to ``flow/floorplan.tcl`` and dropped:
+
+* a third blockage of 40%, 150 um deep, below the rest of the lower history
+  SRAM: clk_pri -0.776 ns (TNS -126.864 ns, 668 endpoints) at placement,
+  and the 3-round probe still counted 4,644 overflowed cells;
+* blockages of 40%, 100 um deep, at the mouths of the three south channels,
+  where the field stood at 50 to 76%: clk_pri -0.751 ns (TNS -54.939 ns,
+  279 endpoints), and the 30-round global route ended at 101.
+
+Tree and global route of ``b1f0a4c``
+------------------------------------
+
+The flow then ran from the tree stage on the placement of ``b1f0a4c``
+(``make finish`` from a build that held its placement). The tree stage took
+20 minutes. Its trial global route kept every non-default rule and read::
+
+   clk_env: 3629 sinks, earliest 2.351 ns, latest 2.840 ns, skew 0.488 ns.
+   clk_pri: 6032 sinks, earliest 2.324 ns, latest 3.253 ns, skew 0.930 ns.
+
+The latest clk_pri leaves are those of the snapshot gate in the history
+channel (3.251 and 3.253 ns). The balance added 2,645 buffers (clk_pri
+2.773 to 3.253 ns, skew 0.481 ns; clk_env 2.376 to 2.840 ns), and the
+stage's repair ended at clk_pri -0.460 ns (TNS -2.252 ns, 40 endpoints),
+clk_env +0.352 ns, with hold met (+0.023 ns, fast).
+
+The global route stage took 46 minutes. Its first pass of 30 extra
+iterations counted 2,961 (3,777), 1,321 (1,501), 1,191 (1,261), 229 (418),
+95 (99) and 39 (40) overflowed routing cells (total overflow) after 5 to 30
+rounds, and ended without a second pass::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total          2205966       1132146           51.32%             2 /  2 / 37
+
+Of the 37 cells, 22 are one Metal3 or Metal5 track over at the history
+channel's mouth (x 705 to 742 um, y 1,742 to 2,095 um), 11 one Metal2 or
+Metal4 track over at the west edge beside the AHB pins (x 0 to 80 um,
+y 1,742 to 1,807 um), and the rest at the second queue channel's mouth and
+beside the interval SRAM.
+
+Timing did not follow. The stage's slew and load repair found 297 slew and
+166 load violations on the global route and inserted 477 buffers. Its setup
+repair started at clk_pri -2.659 ns with 1,809 failing endpoints (the first
+attempt's started at -3.907 ns with 1,803) and ended after 1,400 moves at
+-1.810 ns with 1,259; the stage's own report read::
+
+   clock    corner check     wns_ns     tns_ns  failing
+   clk_env  slow   setup     -0.263     -1.264       10
+   clk_pri  slow   setup     -2.683   -723.526     1539
+   clk_pri  fast   hold      -0.114     -0.183        2
+
+The fast hold misses are on the scan input of
+``u_matcher.g_track[1].u_track.frequency_min[9]``. The ten worst setup
+endpoints on the global route (``scripts/worst_paths.tcl`` with
+``PDW_REPORT_STAGE=5_1_grt``) all run from track 2's ``width_ceiling[2]``
+through the shortest-interval sum and the window sum into the track's
+``deadline``, -2.683 to -2.344 ns, each with one ``sg13g2_nand2_1`` stage of
+1.289 ns on a long net. Release 1.1's global route read clk_pri at
+-0.008 ns. The failing endpoints are mostly per-track registers (in a
+probe that routed the tree database globally and repaired nothing, 320 each for
+``last_time`` and ``deadline``, 189 ``window_half``, 127 each for the
+queue's ``stage_data`` and ``head_data``, 91 ``candidate_time``), so the
+matcher's tracks, now 16% larger, are the limit once the wires are routed.
+
+.. image:: repairs-place-mouth.png
+   :width: 50%
+
+``runs/repairs-place-mouth.png`` shows the placement of ``b1f0a4c``
+(``make picture`` with ``PDW_IMAGE_DB`` on its ``3_place.odb``); the field
+west of the history pair is the lighter one.
+
+Detailed routing
+----------------
+
+The route stage's detailed route on the global route of ``b1f0a4c`` took
+4,893 seconds. Its first iterations counted 57,229, 24,141 and 22,574
+violations, and the last ones 4 and 3; it ended with 3, each a Metal5 short
+between a signal net and a strap of the Metal5 grid over the west end of
+history SRAM 0 (x 801 to 838 um, y 1,814 to 1,826 um, ``5_route_drc.rpt``).
+The first antenna
+round then found 440 nets (486 pins) over the ratio, and its reroute was at
+102 violations when the run was stopped, before the route stage wrote its
+database. With clk_pri at -2.683 ns on the global route, the repair after
+routing (four rounds) was not expected to close setup, and sign-off was not
+run.
+
 What was not done
 -----------------
 
-- No global route ended, so there are no figures at global route, after
-  detailed routing or at sign-off for this RTL, no views and no layout
-  picture of a route. ``runs/repairs-place.png`` shows the placement of
-  ``43e7850`` (``make picture`` with ``PDW_IMAGE_DB`` on its
-  ``3_place.odb``).
+- The first attempt's global route did not end; ``runs/repairs-place.png``
+  shows its placement, that of ``43e7850``.
+- The second attempt has no repair after routing, no final database, no
+  extraction, no views and no sign-off run. Its figures after placement come
+  from the flow's own stage reports, ``make check-floorplan`` and the probes
+  named above.
 - ``signoff run --only crossings`` passed 17 of 17 items on the placed
-  netlist, with the placed database standing in for the final one (a probe,
-  not sign-off).
+  netlist of ``43e7850``, with the placed database standing in for the final
+  one (a probe, not sign-off); it was not run on the second attempt.
 - A trial with a two-operand window step, the recentring in a cycle of its
   own (commits ``4e665a9`` to ``4a148a6``, kept out of main's RTL), passed the
   bench's 17 runs and gave 4,089 generic gates per track and 72,328 cells
   after synthesis, 1.4% fewer than main's RTL, while it moved the
   ``TRK_TOL`` rule a cycle later. It was judged at synthesis only and not
-  placed, since that saving cannot bring the overflow to release 1.1's.
-- A smaller demand in front of the history channel and a new outline were
-  not tried.
+  placed.
+- Not tried: a register for each track's shortest interval, or another
+  pipeline step in the window sum, which would move the cycle in which an
+  interval write reaches a scan's hold time, or a ``TRK_TOL`` write the
+  window, and so needs the specification and the bench first; and a larger outline, which the die
+  area goal does not allow (the die is 3,565,252 um2 of the 3,566,000 um2
+  goal).

@@ -335,3 +335,12 @@ router's total at the end of its rounds.
      - probe 4,929 routing cells after three rounds (release 1.1: 3,243); global route 533 after its second pass of 30 extra iterations
      - not routed
      - 73,339 cells after synthesis on release 1.1's outline
+   * - design repairs, history mouth and SRAM ties (repairs-layout)
+     - ``f4ef0ef`` (placement, tree), ``b1f0a4c`` (placement, tree, global route), RTL of ``810c690``
+     - detailed route (``b1f0a4c``), stopped in its first antenna round
+     - placement +0.663 / -0.480 (``f4ef0ef``), +0.826 / -0.891 (``b1f0a4c``); ``b1f0a4c`` after the tree's repair +0.352 / -0.460, after the global route's repair -0.263 / -2.683
+     - ``b1f0a4c``: placement -20.084; after the tree -2.252; global route -723.526 (1,539 endpoints)
+     - met after the tree (+0.023, fast); global route -0.114 (fast, 2 scan inputs)
+     - 30-round probe of the placed design 76 (``f4ef0ef``) and 43 (``b1f0a4c``); global route of ``b1f0a4c`` 37, one track at most
+     - 3 Metal5 shorts after the detailed route; 440 antenna nets before the first round
+     - main's RTL at 57.7% starting utilization

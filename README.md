@@ -48,19 +48,27 @@ the repairs):
 - the AHB crossing's held response has no reset, so a read that crosses a
   domain reset never ends OKAY with a value the register did not hold.
 
-Main's RTL is not laid out. Its placement and tree stage are in the runs
-record (design repairs in layout): the RTL grew from 63,089 to 73,339 cells,
-and on the fixed outline its global routing overflows about half again as
-much as release 1.1's. The route, sign-off figures, picture and views below
-are still those of release 1.1. The catch-up matcher planned for the next
-release (specification and review at `3bf98c3` to `73ef6bf`, RTL `66fb103`
-to `c4276b8`) did not reach the end of global route in three attempts and
-stays in the history (runs record, catch-up at global route).
+Main's RTL is not signed off in layout. It grew from 63,089 to 73,339 cells.
+With partial blockages at the history channel's mouth and the SRAM tie cells
+held at their pins during global placement (`f4ef0ef`, `b1f0a4c`), its
+global route on the fixed outline ends with 37 overflow, one track at most
+in a routing cell, where the first attempt ended with 533. Timing did not
+follow: the global route stage's repair left clk_pri setup at -2.683 ns at
+1,539 endpoints (release 1.1's global route read -0.008 ns), on paths
+through the tracks' window sums. Its detailed route ended with 3 shorts to
+the grid over history SRAM 0, and the run was stopped in the first antenna
+round, before the repair after routing, so there is no final database. The
+route, sign-off figures, picture and views below are still those of release
+1.1 (runs record, design repairs in layout). The catch-up matcher planned
+for the next release (specification and review at `3bf98c3` to `73ef6bf`,
+RTL `66fb103` to `c4276b8`) did not reach the end of global route in three
+attempts and stays in the history (runs record, catch-up at global route).
+
 
 ## Status
 
 The status below is that of the routed design, release 1.1's RTL, except
-where a row names main's RTL at `810c690`. The current route is that of commit `f8cf2a1` (runs record, clock tree at
+where a row names main's RTL (that of `810c690`). The current route is that of commit `f8cf2a1` (runs record, clock tree at
 its cause). The whole `signoff run` on its GDS ends **`SIGNOFF PASS`** with
 30 checks passed, `rebuilt` comparing the committed views with those built
 from this route (14 of 14); run with `--record`, it wrote its figures to
@@ -123,7 +131,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `f8cf2a1` | met |
 | Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on the placed netlist of main's RTL (`signoff run --only crossings` with the placed database standing in for the final one, a probe outside the committed flow, RTL of `810c690`) | whole `signoff run`, `f8cf2a1`; probe on the placement of main's RTL | met on the route of release 1.1; on main's RTL met at placement only, since it is not routed |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
-| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL) | floorplan log, `b096942` | met within the floorplan check's 50 to 58% |
+| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL); main's RTL 57.7% on the same core | floorplan log, `b096942`; `make check-floorplan` on the placement of `b1f0a4c` | met within the floorplan check's 50 to 58%; main's RTL within that range, 4.7 points over the 53% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `f8cf2a1` | met |
 | Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim, from the global route's stubs on short nets; listed in `signoff/pending` after three attempts (runs record, global route estimate against the extraction; `make grt-correlation` on the rebuild at `fdd3070`) |
@@ -149,12 +157,16 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 
 ## Known weaknesses
 
-- Main's RTL, with the design repairs, is not laid out. On the fixed outline
-  its tree stage's trial global route ended congested and read clk_pri
-  insertion up to 3.33 ns against the 2.7 ns limit, and the stage reported
-  clk_pri setup at -1.876 ns. Its global route ended with 533 overflow and
-  started its repair at clk_pri -3.907 ns (runs record, design repairs in
-  layout).
+- Main's RTL, with the design repairs, is not signed off in layout. On the
+  fixed outline its global route now ends with 37 overflow, but clk_pri
+  setup reads -2.683 ns at 1,539 endpoints there, against -0.008 ns for
+  release 1.1, on the tracks' window sums, and its tree reads clk_pri
+  insertion up to 3.253 ns on the tree stage's trial route against the 2.7
+  ns limit (runs record, design repairs in layout). Its detailed route took
+  82 minutes and ended with 3 Metal5 shorts to the SRAM grid at the west end
+  of history SRAM 0; the run was stopped in the first antenna round (440
+  nets over the ratio).
+
 - The acquisition candidates' rate (15.945 clk_pri cycles per descriptor
   against 2) is a listed miss (above).
 - A restart from `rst_env_n` in the cycle of a deadline advance completes the
@@ -272,9 +284,9 @@ sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
 check, the input net check with its bad case, the early sign-off on the
 placed database and the own checks. A clean-clone run of `.ci/run` on
-commit `810c690`, with an empty environment but `PATH`, an empty `HOME`,
-`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, passed (2 passed, 0 failed) in 16
-minutes with a tree stage running beside it.
+commit `fb75b1b`, with an empty environment but `PATH`, an empty `HOME`,
+`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, passed (2 passed, 0 failed) in 19
+minutes with a detailed route running beside it.
 
 | Target | What it does |
 |---|---|
