@@ -214,6 +214,12 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   passes with 30 of 30 and 17 of 20 caught); no check at the pins was found
   that sees them (verification notes, mutants).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
+- `scripts/worst_paths.tcl` with `PDW_REPORT_STAGE=5_1_grt` writes its
+  table under the stage's prefix and then stops with an error, because its
+  last line prints the table of the final stage's name; on the global route
+  of `b1f0a4c` it also named the table after the fast corner although it was
+  given the slow one (its slacks equal the global route stage's slow-corner
+  report).
 - Setup passes sign-off by 0.0055 ns and hold by 0.0074 ns (shift, fast, at
   `scan_in[5]`; +0.031 ns in func and capture). The limiting setup path still
   runs from the queue head register to `u_select`, now over the broadcast
