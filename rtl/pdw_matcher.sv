@@ -112,6 +112,11 @@ module pdw_matcher #(
   logic [19:0]             track_width_bound;
   logic [TRACKS-1:0]       in_window;
   logic [TRACKS-1:0]       window_held;
+  logic [TRACKS-1:0]       hold_set;
+  logic                    hold_renew;
+  logic [39:0]             hold_time;
+  logic [TRACKS-1:0]       scan_armed;
+  logic                    decide;
   logic                    retire;
   logic [TRACKS-1:0]       limits_met;
   logic [TRACKS-1:0]       deadline_passed;
@@ -175,7 +180,9 @@ module pdw_matcher #(
       .advance         (advance[track]),
       .deadline        (deadline[track]),
       .window_held     (window_held[track]),
-      .retire          (retire),
+      .hold_set        (hold_set[track]),
+      .hold_renew      (hold_renew),
+      .decide          (decide),
       .match_take      (match_take[track]),
       .candidate_take  (candidate_take[track]),
       .engine_done     (engine_done[track]),
@@ -204,6 +211,13 @@ module pdw_matcher #(
       .bank_in_use     (bank_in_use[track]),
       .interval_index  (interval_index[track])
     );
+    assign scan_armed[track] = candidate_mask[track] != 8'd0;
+  end
+
+  // The open pulse's t_open of a judgement, in the cycle in which that judgement's advances keep
+  // their windows
+  always_ff @(posedge clk) begin
+    hold_time <= watermark_time;
   end
 
   // SHARED OPERANDS
@@ -250,12 +264,16 @@ module pdw_matcher #(
     .head_take        (head_take),
     .in_window        (in_window),
     .window_held      (window_held),
+    .hold_set         (hold_set),
+    .hold_time        (hold_time),
+    .hold_renew       (hold_renew),
     .limits_met       (limits_met),
     .locked           (locked),
     .acquiring        (acquiring),
     .deadline_passed  (deadline_passed),
     .passed           (passed),
     .pending          (pending),
+    .scan_armed       (scan_armed),
     .prefetch_valid   (prefetch_valid),
     .interval_index     (interval_index),
     .read_location      (read_location),
@@ -267,6 +285,7 @@ module pdw_matcher #(
     .candidate_take     (candidate_take),
     .match_read       (match_read),
     .match_address    (match_address),
+    .decide           (decide),
     .retire           (retire),
     .engine_retire    (engine_retire),
     .retire_track     (retire_track),
@@ -440,7 +459,7 @@ module pdw_matcher #(
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .select_phase           (select_phase),
-    .retire                 (retire),
+    .retire                 (decide),
     .retire_data            (head_data[126:0]),
     .interval_write         (interval_write),
     .interval_address       (interval_address),

@@ -29,11 +29,13 @@ module pdw_track (
   output logic        deadline_passed,
   output logic        passed,
   output logic        advance,
-  output logic [39:0] deadline,        // window end, or the scan's hold time in ACQUIRE
-  output logic        window_held,     // the next head is an open pulse that a passed window held
+  output logic [39:0] deadline,        // window end
+  output logic        window_held,     // a passed window is kept for the open pulse's compare
+  output logic        hold_set,        // this cycle keeps a passed window for the open pulse
+  input  logic        hold_renew,      // a window is kept for another open pulse than before
 
   // MATCH, CANDIDATE AND ACQUISITION RESULT
-  input  logic        retire,
+  input  logic        decide,          // the head's compare has ended in a select
   input  logic        match_take,
   input  logic        candidate_take,
   input  logic        engine_done,
@@ -187,12 +189,11 @@ module pdw_track (
 
   // DEADLINE
   // The open pulse can only hold back a track whose window and width limit it can still meet.
-  // A pending scan is judged like a deadline at its hold time, so the compare waits for it.
   logic open_pulse_fits;
 
   assign open_pulse_fits = in_window && open_span[39:20] == 20'd0 && open_span[19:0] <= width_max;
   // The low bits of the difference are zero exactly when those of the operands are equal
-  assign deadline_passed = judge && (locked || pending) && window_offset[39] && deadline[38:0] != probe[38:0];
+  assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
 
   assign advance = passed && locked && prefetch_valid;
 
@@ -237,23 +238,15 @@ module pdw_track (
   // MATCH WINDOW
   // The head does not change from the compare cycle to the select cycle, so a copy taken every
   // cycle next to the track serves all loads of the select cycle. Every track forms the window it
-  // would take on a match, so the select cycle only picks its load. Outside LOCKED the same sum
-  // forms the hold time of a candidate's scan, the candidate's time plus the shortest interval
-  // written to the track less h and one. No window of the scan's lock can start before it.
+  // would take on a match, so the select cycle only picks its load.
   logic [39:0] select_time;
-  logic [20:0] shortest_interval;
-  logic [39:0] take_interval;
-  logic [39:0] take_tolerance;
   logic [39:0] match_window;
 
   always_ff @(posedge clk) begin
     select_time <= head_time;
   end
 
-  assign shortest_interval = (width_ceiling == 20'd0) ? 21'd0 : {1'b0, width_ceiling} + 21'd4097;
-  assign take_interval = locked ? {8'd0, prefetch} : {19'd0, shortest_interval};
-  assign take_tolerance = locked ? {16'd0, tolerance} : {16'hFFFF, ~tolerance};
-  assign match_window = select_time + take_interval + take_tolerance;
+  assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
 
   // RECENTRE AND ADVANCE
   // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
@@ -314,8 +307,6 @@ module pdw_track (
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
           end else begin
-            deadline <= match_window;
-            window_half <= tolerance;
             pending <= 1'b1;
           end
         end else if (engine_done) begin
@@ -398,7 +389,7 @@ module pdw_track (
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
-      passed <= (deadline_passed && !window_update && !restart) || (pending && window_half != tolerance);
+      passed <= deadline_passed && !window_update && !restart;
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
       open_inside <= in_window;
@@ -408,14 +399,20 @@ module pdw_track (
 
   // HELD WINDOW
   // A window that held t_open and passed while the open pulse was judged by now is kept for that
-  // pulse's compare. The open pulse is then alone in flight, so its descriptor is the next retire.
+  // pulse's compare. The select keeps t_open with it and counts the kept window only for the head
+  // with that time of arrival. Any compare ends the keeping, and so does a window kept for another
+  // open pulse, since that pulse can be open only once the first one's descriptor has been compared.
+  assign hold_set = advance && open_released;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_held <= 1'b0;
-    end else if (restart || retire) begin
+    end else if (restart || decide) begin
       window_held <= 1'b0;
-    end else if (advance && open_released) begin
+    end else if (hold_set) begin
       window_held <= 1'b1;
+    end else if (hold_renew) begin
+      window_held <= 1'b0;
     end
   end
 

@@ -14,12 +14,16 @@ module pdw_track_select #(
   // TRACK VECTORS
   input  logic [TRACKS-1:0]        in_window,
   input  logic [TRACKS-1:0]        window_held,
+  input  logic [TRACKS-1:0]        hold_set,
+  input  logic [39:0]              hold_time,   // t_open of the judgement that sets hold_set
+  output logic                     hold_renew,
   input  logic [TRACKS-1:0]        limits_met,
   input  logic [TRACKS-1:0]        locked,
   input  logic [TRACKS-1:0]        acquiring,
   input  logic [TRACKS-1:0]        deadline_passed,
   input  logic [TRACKS-1:0]        passed,
   input  logic [TRACKS-1:0]        pending,
+  input  logic [TRACKS-1:0]        scan_armed,  // a candidate take starts a scan of the track
   input  logic [TRACKS-1:0]        prefetch_valid,
   input  logic [TRACKS-1:0][4:0]   interval_index,
   input  logic [TRACKS-1:0][3:0]   read_location,
@@ -36,7 +40,8 @@ module pdw_track_select #(
   output logic                     match_read,
   output logic [7:0]               match_address,
 
-  // RETIRE
+  // DECISION AND RETIRE
+  output logic                     decide,
   output logic                     retire,
   output logic                     engine_retire,
   output logic [7:0]               retire_track,
@@ -47,13 +52,33 @@ module pdw_track_select #(
   output logic [31:0]              interval_data
 );
 
+  // KEPT WINDOWS
+  // The windows kept for an open pulse count only for the head whose time of arrival is that
+  // pulse's t_open, which is kept here
+  logic [39:0] held_time;
+
+  assign hold_renew = hold_set != '0 && hold_time != held_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_time <= 40'd0;
+    end else if (hold_set != '0) begin
+      held_time <= hold_time;
+    end
+  end
+
   // COMPARE STAGE
+  // A candidate whose take starts a scan stays the head until the scan has ended, so no later
+  // descriptor is compared before the scan's result is applied
   logic              compare_ok;
+  logic              scan_wait;
   logic [TRACKS-1:0] match_vector;
   logic [TRACKS-1:0] window_vector;
+  logic [TRACKS-1:0] held_vector;
+  logic              held_owner;
   logic [TRACKS-1:0] candidate_vector;
 
-  assign compare_ok = !select_phase && head_valid && !env_in_reset && !engine_done
+  assign compare_ok = !select_phase && !scan_wait && head_valid && !env_in_reset && !engine_done
                    && deadline_passed == '0 && passed == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,11 +86,15 @@ module pdw_track_select #(
       select_phase <= 1'b0;
       match_vector <= '0;
       window_vector <= '0;
+      held_vector <= '0;
+      held_owner <= 1'b0;
       candidate_vector <= '0;
     end else begin
       select_phase <= compare_ok;
       match_vector <= in_window & limits_met & locked;
-      window_vector <= (in_window & locked) | window_held;
+      window_vector <= in_window & locked;
+      held_vector <= window_held;
+      held_owner <= head_time == held_time;
       candidate_vector <= limits_met & acquiring;
     end
   end
@@ -113,23 +142,44 @@ module pdw_track_select #(
     end
   end
 
-  // RETIRE DECISION
-  // Each track's take is formed from its own bits and the flags, not from the global retire,
-  // which fans out across the queue, the stream and the histories
+  // DECISION AND RETIRE
+  // Each track's take is formed from its own bits and the flags, not from the global decision,
+  // which fans out across the queue, the stream and the histories. A decided head retires to the
+  // stream and leaves the queue at once, or when the scan that its take started has ended.
   logic select_go;
   logic prefetch_ready;
-  logic candidate_busy;
   logic hold;
+  logic scan_start;
+  logic scan_end;
+  logic [7:0] decided_track;
+  logic [7:0] scan_track;
 
   assign select_go = select_phase && head_valid && !env_in_reset;
   assign match_take = select_go ? match_first & prefetch_valid : '0;
-  assign candidate_take = (select_go && !any_match) ? candidate_first & ~pending : '0;
+  assign candidate_take = (select_go && !any_match) ? candidate_first : '0;
 
   assign prefetch_ready = (match_first & prefetch_valid) != '0;
-  assign candidate_busy = (candidate_first & pending) != '0;
-  assign hold = any_match ? !prefetch_ready : (any_candidate && candidate_busy);
-  assign retire = select_go && !hold;
+  assign hold = any_match && !prefetch_ready;
+  assign decide = select_go && !hold;
+  assign scan_start = select_go && !any_match && (candidate_first & scan_armed) != '0;
+  assign scan_end = scan_wait && pending == '0 && !env_in_reset;
+  assign retire = (decide && !scan_start) || scan_end;
   assign head_take = retire;
+  assign retire_track = scan_wait ? scan_track : decided_track;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_wait <= 1'b0;
+      scan_track <= 8'd0;
+    end else begin
+      if (scan_start) begin
+        scan_wait <= 1'b1;
+        scan_track <= decided_track;
+      end else if (scan_end || env_in_reset) begin
+        scan_wait <= 1'b0;
+      end
+    end
+  end
 
   // The same decision formed again from the takes, so the engine's finish does not wait behind
   // the buffer tree of the global retire
@@ -141,11 +191,11 @@ module pdw_track_select #(
 
   always_comb begin
     if (any_match) begin
-      retire_track = {4'b0000, match_index};
+      decided_track = {4'b0000, match_index};
     end else if (any_candidate) begin
-      retire_track = {4'b0100, candidate_index};
+      decided_track = {4'b0100, candidate_index};
     end else begin
-      retire_track = 8'hFF;
+      decided_track = 8'hFF;
     end
   end
 
@@ -163,13 +213,13 @@ module pdw_track_select #(
       anomaly <= 1'b0;
       interval_write <= 1'b0;
     end else begin
-      anomaly <= retire && !any_match && (window_vector & (locked | window_held)) != '0;
+      anomaly <= decide && !any_match && ((window_vector & locked) != '0 || (held_vector != '0 && held_owner));
       interval_write <= match_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (retire) begin
+    if (decide) begin
       anomaly_time <= head_time;
     end
     if (match_read) begin

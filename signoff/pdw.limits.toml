@@ -98,7 +98,7 @@ figure = "bench_env_latency_cycles"          # worst clk_env cycles, trailing-ed
 max = 16
 
 [[goal]]
-figure = "bench_pri_latency_cycles"          # worst clk_pri cycles, queue head to trigger strobe
+figure = "bench_pri_latency_cycles"          # worst clk_pri cycles, queue head to trigger strobe, heads queued behind acquisition scans included
 max = 8
 
 [[goal]]
