@@ -356,8 +356,8 @@ Compare and select
 ~~~~~~~~~~~~~~~~~~
 
 The matcher takes one descriptor every two ``clk_pri`` cycles, except for a
-head that waits for a candidate scan (Acquisition, and the throughput miss in
-Limits and known bounds):
+candidate that starts a scan (Acquisition, and the throughput miss in Limits
+and known bounds):
 
 * Cycle 1 compares the head descriptor against every track in parallel and
   registers the match, window and limit vectors.
@@ -408,19 +408,13 @@ because a pattern that repeats itself (for example 100, 100) leaves several
 candidates forever and never locks. The candidate scan reads the set slots
 from the stagger SRAM one per free cycle in the background.
 
-A scan is pending from its candidate's take until its result is applied, and
-scans of several tracks run one after another, lowest track first. Later
-descriptors are matched in order of arrival, as if the scan had ended at
-once. While a track's scan is pending, the head descriptor waits for it if
-the head is a candidate for the same track, or if its time of arrival is at
-or after the hold time ``t_c + B - h``. Here ``t_c`` is the candidate's time
-of arrival and ``h`` the track's half-width at the take. ``B`` is the
-shortest interval written to the track since the last ``rst_pri_n``, taken
-as 0 when that interval is 4,097 or less and as 1,052,672 when it is longer.
-No window that the scan can lock starts before the hold time, so an earlier
-head has the same outcome either way and passes without waiting. A
-``TRK_TOL`` write to a track with a pending scan makes every head compared
-from the second cycle after the write wait for that scan.
+A scan is pending from its candidate's take until its result is applied or a
+restart of the track ends it. The candidate that starts a scan stays at the
+queue head while the scan is pending, so the next descriptor is compared with
+the scan's result in force, in order of arrival, and no two scans are ever
+pending together. Its own outcome is settled in its select cycle, which gives
+its anomaly strobe, if any, and its descriptor history entry. Its descriptor
+goes to the stream when it leaves the queue, as the scan ends.
 A candidate's effect on ``TRK_STATUS`` (mask, state and slot) shows once its
 scan has ended, and that of a first candidate at once.
 
@@ -447,10 +441,13 @@ descriptor can arrive:
 A track whose window contains ``t_open`` but whose ``WMAX`` is below
 ``now - t_open`` can pass that window's deadline while the pulse is still
 open. The deadline counts as a miss with its strobe, and the passed window is
-kept for the open pulse's own compare. The pulse is then inside a locked
-window of that track, even if the track has since returned to ACQUIRE, so it
-gives an anomaly unless another track matches it. A restart of the track
-drops the kept window.
+kept, with ``t_open``, for the open pulse's own compare. A descriptor whose
+time of arrival is ``t_open`` is then inside a locked window of that track,
+even if the track has since returned to ACQUIRE, so it gives an anomaly unless
+another track matches it. The next compare of any descriptor drops the kept
+window, as do a window kept for another open pulse and a restart of the
+track. The watermark can show a pulse as open after its descriptor has been
+compared, so a window kept then serves no descriptor.
 
 The front end's watermark crosses into ``clk_pri`` through a request and
 acknowledge handshake whose request passes three synchronizer stages, one
@@ -485,7 +482,7 @@ left yet is merged with a newer one, keeping the earlier deadline. The number
 of missing-pulse strobes therefore depends on how the watermark steps, while
 the miss counters do not.
 
-With no deadline advance and no scan to wait for, an anomaly leaves at the
+With no deadline advance to wait for, an anomaly leaves at the
 pins exactly three ``clk_pri`` cycles after its descriptor becomes the head
 (at most eight in all cases the specification covers, see Limits).
 
@@ -742,17 +739,18 @@ Limits and known bounds
   next ``clk_pri`` edge has it 25.7 to 39.7 cycles after that edge. The
   capture memory's pre-trigger depth
   depends on this figure as it does on the two latencies above.
-* A head that waits for a pending scan adds the time of that scan and of the
-  scans queued ahead of it on the stagger port.
+* A descriptor behind a candidate that starts a scan becomes the head only
+  when that scan has ended (Acquisition), so the limit above holds for it.
+  The scan's time counts as time in the queue.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
-  not empty, no locked match waits for a prefetch and no head waits for a
-  scan. The requirement gives the rate of one descriptor every two ``clk_pri`` cycles
-  without that exception, so acquisition candidates miss it. A head that is
-  a candidate of a track whose scan is pending waits for the scan, which
-  reads each set slot of the mask from the one stagger port. A burst of 256
+  not empty, no locked match waits for a prefetch and no candidate starts a
+  scan. The requirement gives the rate of one descriptor every two
+  ``clk_pri`` cycles without that exception, so acquisition candidates miss
+  it. A candidate that starts a scan holds the head while the scan reads
+  each set slot of the mask from the one stagger port. A burst of 256
   candidates of one track with eight intervals, whose spacings fit none,
-  takes 15.945 ``clk_pri`` cycles per descriptor (bench workload run, commit
-  ``ba01c67``) against the limit of 2. Meeting the rate would need a
+  takes 17.000 ``clk_pri`` cycles per descriptor (bench workload run, commit
+  ``620f1b8``) against the limit of 2. Meeting the rate would need a
   candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure
