@@ -120,6 +120,8 @@ module pdw #(
   logic         head_valid;
   logic [127:0] head_data;
   logic         head_take;
+  logic         next_valid;
+  logic [127:0] next_data;
   logic         empty;
   logic         wm_valid;
   logic [39:0]  wm_time;
@@ -138,6 +140,8 @@ module pdw #(
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_take    (head_take),
+    .next_valid   (next_valid),
+    .next_data    (next_data),
     .empty        (empty),
     .scan_en      (scan_en)
   );
@@ -176,6 +180,8 @@ module pdw #(
     .head_data      (head_data),
     .empty          (empty),
     .head_take      (head_take),
+    .next_valid     (next_valid),
+    .next_data      (next_data),
     .wm_valid       (wm_valid),
     .wm_time        (wm_time),
     .wm_open        (wm_open),

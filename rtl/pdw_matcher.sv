@@ -15,6 +15,11 @@ module pdw_matcher #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         empty,
   output logic         head_take,
+  input  logic         next_valid,
+  // Of the next descriptor only the time, width and frequency are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] next_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // WATERMARK
   input  logic         wm_valid,
@@ -116,6 +121,7 @@ module pdw_matcher #(
   logic                    hold_renew;
   logic [39:0]             hold_time;
   logic [TRACKS-1:0]       scan_armed;
+  logic [TRACKS-1:0]       holds_next;
   logic                    decide;
   logic                    retire;
   logic [TRACKS-1:0]       limits_met;
@@ -174,6 +180,10 @@ module pdw_matcher #(
       .open_span       (open_span),
       .in_window       (in_window[track]),
       .limits_met      (limits_met[track]),
+      .next_time       (next_data[39:0]),
+      .next_width      (next_data[59:40]),
+      .next_frequency  (next_data[107:92]),
+      .holds_next      (holds_next[track]),
       .judge           (judge),
       .deadline_passed (deadline_passed[track]),
       .passed          (passed[track]),
@@ -274,6 +284,8 @@ module pdw_matcher #(
     .passed           (passed),
     .pending          (pending),
     .scan_armed       (scan_armed),
+    .next_valid       (next_valid),
+    .holds_next       (holds_next),
     .prefetch_valid   (prefetch_valid),
     .interval_index     (interval_index),
     .read_location      (read_location),

@@ -13,6 +13,8 @@ module pdw_queue (
   output logic         head_valid,
   output logic [127:0] head_data,
   input  logic         head_take,
+  output logic         next_valid,      // the descriptor that the head's pop brings up
+  output logic [127:0] next_data,
   output logic         empty,
   input  logic         scan_en
 );
@@ -163,6 +165,8 @@ module pdw_queue (
   assign fetch = available & (slots_used - 3'(pop) < 3'd3);
   assign head_free = ~head_valid | pop;
   assign capture_move = capture_valid & (head_free | ~stage_valid);
+  assign next_valid = stage_valid | capture_valid;
+  assign next_data = stage_valid ? stage_data : capture_data;
 
   always_ff @(posedge clk_pri or negedge pri_rst_n) begin
     if (!pri_rst_n) begin

@@ -24,6 +24,8 @@ module pdw_track_select #(
   input  logic [TRACKS-1:0]        passed,
   input  logic [TRACKS-1:0]        pending,
   input  logic [TRACKS-1:0]        scan_armed,  // a candidate take starts a scan of the track
+  input  logic                     next_valid,  // the queue holds a descriptor behind the head
+  input  logic [TRACKS-1:0]        holds_next,
   input  logic [TRACKS-1:0]        prefetch_valid,
   input  logic [TRACKS-1:0][4:0]   interval_index,
   input  logic [TRACKS-1:0][3:0]   read_location,
@@ -68,17 +70,18 @@ module pdw_track_select #(
   end
 
   // COMPARE STAGE
-  // A candidate whose take starts a scan stays the head until the scan has ended, so no later
-  // descriptor is compared before the scan's result is applied
+  // A decided head stays in the queue while a pending scan could change the outcome of the
+  // descriptor behind it, so that descriptor waits for the scan before it becomes the head
   logic              compare_ok;
-  logic              scan_wait;
+  logic              head_spent;
+  logic              next_clear;
   logic [TRACKS-1:0] match_vector;
   logic [TRACKS-1:0] window_vector;
   logic [TRACKS-1:0] held_vector;
   logic              held_owner;
   logic [TRACKS-1:0] candidate_vector;
 
-  assign compare_ok = !select_phase && !scan_wait && head_valid && !env_in_reset && !engine_done
+  assign compare_ok = !select_phase && !head_spent && head_valid && !env_in_reset && !engine_done
                    && deadline_passed == '0 && passed == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +98,7 @@ module pdw_track_select #(
       window_vector <= in_window & locked;
       held_vector <= window_held;
       held_owner <= head_time == held_time;
-      candidate_vector <= limits_met & acquiring;
+      candidate_vector <= limits_met & acquiring & ~pending;
     end
   end
 
@@ -145,14 +148,15 @@ module pdw_track_select #(
   // DECISION AND RETIRE
   // Each track's take is formed from its own bits and the flags, not from the global decision,
   // which fans out across the queue, the stream and the histories. A decided head retires to the
-  // stream and leaves the queue at once, or when the scan that its take started has ended.
+  // stream and leaves the queue at once, unless a scan is pending or starts with it. It then
+  // stays until no scan is pending or the next descriptor is clear of every pending scan.
   logic select_go;
   logic prefetch_ready;
   logic hold;
   logic scan_start;
-  logic scan_end;
+  logic leave;
   logic [7:0] decided_track;
-  logic [7:0] scan_track;
+  logic [7:0] spent_track;
 
   assign select_go = select_phase && head_valid && !env_in_reset;
   assign match_take = select_go ? match_first & prefetch_valid : '0;
@@ -162,21 +166,26 @@ module pdw_track_select #(
   assign hold = any_match && !prefetch_ready;
   assign decide = select_go && !hold;
   assign scan_start = select_go && !any_match && (candidate_first & scan_armed) != '0;
-  assign scan_end = scan_wait && pending == '0 && !env_in_reset;
-  assign retire = (decide && !scan_start) || scan_end;
+  assign leave = (pending == '0 || next_clear) && !env_in_reset;
+  assign retire = (decide && !scan_start && leave) || (head_spent && leave);
   assign head_take = retire;
-  assign retire_track = scan_wait ? scan_track : decided_track;
+  assign retire_track = head_spent ? spent_track : decided_track;
 
+  // The next descriptor and the pending set are both steady from a compare to its select, so the
+  // check of the compare cycle serves the select. None is taken from the cycle of a scan start,
+  // whose pending bit it could not see.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_wait <= 1'b0;
-      scan_track <= 8'd0;
+      head_spent <= 1'b0;
+      spent_track <= 8'd0;
+      next_clear <= 1'b0;
     end else begin
-      if (scan_start) begin
-        scan_wait <= 1'b1;
-        scan_track <= decided_track;
-      end else if (scan_end || env_in_reset) begin
-        scan_wait <= 1'b0;
+      next_clear <= next_valid && holds_next == '0 && !scan_start;
+      if (decide && !retire) begin
+        head_spent <= 1'b1;
+        spent_track <= decided_track;
+      end else if (retire || env_in_reset) begin
+        head_spent <= 1'b0;
       end
     end
   end
