@@ -356,8 +356,8 @@ Compare and select
 ~~~~~~~~~~~~~~~~~~
 
 The matcher takes one descriptor every two ``clk_pri`` cycles, except for a
-candidate that starts a scan (Acquisition, and the throughput miss in Limits
-and known bounds):
+descriptor that waits for a candidate scan (Acquisition, and the throughput
+miss in Limits and known bounds):
 
 * Cycle 1 compares the head descriptor against every track in parallel and
   registers the match, window and limit vectors.
@@ -409,12 +409,27 @@ candidates forever and never locks. The candidate scan reads the set slots
 from the stagger SRAM one per free cycle in the background.
 
 A scan is pending from its candidate's take until its result is applied or a
-restart of the track ends it. The candidate that starts a scan stays at the
-queue head while the scan is pending, so the next descriptor is compared with
-the scan's result in force, in order of arrival, and no two scans are ever
-pending together. Its own outcome is settled in its select cycle, which gives
-its anomaly strobe, if any, and its descriptor history entry. Its descriptor
-goes to the stream when it leaves the queue, as the scan ends.
+restart of the track ends it, and scans of several tracks run one after
+another, lowest track first. Later descriptors are matched in order of
+arrival, as if the scan had ended at once. While a track's scan is pending, a
+descriptor that the scan could change does not become the head. That is one
+whose time of arrival is at or after the hold time ``t_c + B - h``, or one
+that meets the track's width and frequency limits. Here ``t_c`` is the
+candidate's time of arrival and ``h`` the track's half-width at the take.
+``B`` is the shortest interval written to the track since the last
+``rst_pri_n``, taken as 0 when that interval is 4,097 or less and as
+1,052,672 when it is longer than 1,052,672. No window that the scan can lock
+starts before the hold time, and a descriptor that fails the track's limits
+can't be its candidate, so every other descriptor has the same outcome either
+way and passes without waiting.
+
+A decided head therefore leaves the queue at once unless a scan is pending or
+starts with its own take. It then stays in the queue until no scan is pending
+or the descriptor behind it is clear of every pending scan. Its anomaly strobe
+and its descriptor history entry come from its select cycle, and its
+descriptor goes to the stream as it leaves the queue. A ``TRK_TOL`` write to a
+track with a pending scan holds every descriptor behind the head until that
+scan ends, and also the head in place from the second cycle after the write.
 A candidate's effect on ``TRK_STATUS`` (mask, state and slot) shows once its
 scan has ended, and that of a first candidate at once.
 
@@ -739,18 +754,20 @@ Limits and known bounds
   next ``clk_pri`` edge has it 25.7 to 39.7 cycles after that edge. The
   capture memory's pre-trigger depth
   depends on this figure as it does on the two latencies above.
-* A descriptor behind a candidate that starts a scan becomes the head only
-  when that scan has ended (Acquisition), so the limit above holds for it.
-  The scan's time counts as time in the queue.
+* A descriptor that waits for a pending scan becomes the head only when that
+  scan has ended (Acquisition), so the limit above holds for it, and the
+  scan's time counts as time in the queue. A ``TRK_TOL`` write to a track
+  with a pending scan can hold the head itself for that scan, beyond the
+  limit.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
-  not empty, no locked match waits for a prefetch and no candidate starts a
-  scan. The requirement gives the rate of one descriptor every two
+  not empty, no locked match waits for a prefetch and no descriptor waits
+  for a scan. The requirement gives the rate of one descriptor every two
   ``clk_pri`` cycles without that exception, so acquisition candidates miss
-  it. A candidate that starts a scan holds the head while the scan reads
-  each set slot of the mask from the one stagger port. A burst of 256
+  it. A candidate of a track whose scan is pending waits for the scan, which
+  reads each set slot of the mask from the one stagger port. A burst of 256
   candidates of one track with eight intervals, whose spacings fit none,
   takes 17.000 ``clk_pri`` cycles per descriptor (bench workload run, commit
-  ``620f1b8``) against the limit of 2. Meeting the rate would need a
+  ``c7c9411``) against the limit of 2. Meeting the rate would need a
   candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure
