@@ -737,7 +737,8 @@ Limits and known bounds
   meets the limit on the bench, but it has not been routed on its outline,
   so it is not part of this RTL (runs record, catch-up at global route).
 * Missing-pulse latency from the front end: with the queue empty and no
-  pulse in flight, a missing-pulse strobe reaches the pins at most 26
+  pulse in flight (a decided head that stays in the queue for a pending scan
+  keeps it from being empty, Acquisition), a missing-pulse strobe reaches the pins at most 26
   ``clk_env`` cycles plus 11 ``clk_pri`` cycles after the edge at which the
   pin register captures the first sample later than the deadline. The
   watermark passes the deadline with the cycle after the one that holds that
