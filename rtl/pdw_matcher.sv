@@ -122,6 +122,9 @@ module pdw_matcher #(
   logic [39:0]             hold_time;
   logic [TRACKS-1:0]       scan_armed;
   logic [TRACKS-1:0]       holds_next;
+  logic [TRACKS-1:0]       hold_load;
+  logic [39:0]             hold_bus;
+  logic [TRACKS-1:0][19:0] width_ceiling;
   logic                    decide;
   logic                    retire;
   logic [TRACKS-1:0]       limits_met;
@@ -203,6 +206,8 @@ module pdw_matcher #(
       .engine_time     (engine_time),
       .engine_window   (engine_window),
       .engine_tolerance (engine_tolerance),
+      .hold_load       (hold_load[track]),
+      .hold_bus        (hold_bus),
       .read_issue      (read_issue[track]),
       .prefetch_load   (prefetch_load[track]),
       .stagger_data    (stagger_data),
@@ -214,6 +219,7 @@ module pdw_matcher #(
       .pending         (pending[track]),
       .prefetch_valid  (prefetch_valid[track]),
       .tolerance       (tolerance[track]),
+      .width_ceiling   (width_ceiling[track]),
       .last_time       (last_time[track]),
       .candidate_time  (candidate_time[track]),
       .candidate_mask  (candidate_mask[track]),
@@ -286,6 +292,7 @@ module pdw_matcher #(
     .scan_armed       (scan_armed),
     .next_valid       (next_valid),
     .holds_next       (holds_next),
+    .hold_load        (hold_load),
     .prefetch_valid   (prefetch_valid),
     .interval_index     (interval_index),
     .read_location      (read_location),
@@ -307,6 +314,28 @@ module pdw_matcher #(
     .interval_address (interval_address),
     .interval_data    (interval_data)
   );
+
+  // HOLD TIME
+  // The cycle after a take that starts a scan forms its hold time, the candidate's time plus the
+  // shortest interval written to the track less h and one. No window of the scan's lock can start
+  // before it. An interval of 4,097 or less counts as 0.
+  logic [19:0] hold_ceiling;
+  logic [23:0] hold_tolerance;
+  logic [20:0] hold_interval;
+
+  always_comb begin
+    hold_ceiling = 20'd0;
+    hold_tolerance = 24'd0;
+    for (int track = 0; track < TRACKS; track++) begin
+      if (hold_load[track]) begin
+        hold_ceiling = hold_ceiling | width_ceiling[track];
+        hold_tolerance = hold_tolerance | tolerance[track];
+      end
+    end
+  end
+
+  assign hold_interval = (hold_ceiling == 20'd0) ? 21'd0 : {1'b0, hold_ceiling} + 21'd4097;
+  assign hold_bus = anomaly_time + {19'd0, hold_interval} + {16'hFFFF, ~hold_tolerance};
 
   // ACQUISITION
   logic       engine_request;

@@ -23,7 +23,7 @@ module pdw_track (
   input  logic [39:0] open_span,       // wm_now - wm_time of the probed bundle
   output logic        in_window,
   output logic        limits_met,
-  input  logic [39:0] next_time,       // the queue's next descriptor, probed while pending
+  input  logic [39:0] next_time,       // the descriptor behind the head
   input  logic [19:0] next_width,
   input  logic [15:0] next_frequency,
   output logic        holds_next,      // the pending scan can change the next descriptor's outcome
@@ -50,6 +50,8 @@ module pdw_track (
   input  logic [39:0] engine_time,
   input  logic [39:0] engine_window,
   input  logic [23:0] engine_tolerance,
+  input  logic        hold_load,       // the scan's hold time is on hold_bus
+  input  logic [39:0] hold_bus,
 
   // STAGGER READS
   input  logic        read_issue,
@@ -65,6 +67,7 @@ module pdw_track (
   output logic        pending,
   output logic        prefetch_valid,
   output logic [23:0] tolerance,
+  output logic [19:0] width_ceiling,   // shortest interval written less 4,097, or 0
   output logic [39:0] last_time,
   output logic [39:0] candidate_time,
   output logic [7:0]  candidate_mask,
@@ -97,8 +100,6 @@ module pdw_track (
 
   // WIDTH CEILING
   // The width limit is clamped when it is written, so the compare reads width_max alone
-  logic [19:0] width_ceiling;  // shortest interval written less one
-  logic [20:0] shortest_interval;  // taken as 0 up to 4,097
   logic        bound_below_ceiling;
   logic        bound_below_width;
 
@@ -108,10 +109,8 @@ module pdw_track (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       width_ceiling <= 20'hFFFFF;
-      shortest_interval <= 21'd1052672;
     end else if (interval_write && bound_below_ceiling) begin
       width_ceiling <= width_bound;
-      shortest_interval <= (width_bound == 20'd0) ? 21'd0 : {1'b0, width_bound} + 21'd4097;
     end
   end
 
@@ -182,24 +181,17 @@ module pdw_track (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] window_width;
 
-  // A pending track takes part in no compare, so its comparators judge the queue's next
-  // descriptor instead
-  logic [19:0] compare_width;
-  logic [15:0] compare_frequency;
-
   assign use_now = probe_may_use_now && blocked_valid && !blocked;
-  assign probe = pending ? next_time : (use_now ? probe_now : probe_time);
-  assign compare_width = pending ? next_width : probe_width;
-  assign compare_frequency = pending ? next_frequency : probe_frequency;
+  assign probe = use_now ? probe_now : probe_time;
   assign window_width = {window_half, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
   assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
 
-  assign limits_met = compare_width >= width_min
-                   && compare_width <= width_max
-                   && $signed(compare_frequency) >= $signed(frequency_min)
-                   && $signed(compare_frequency) <= $signed(frequency_max);
+  assign limits_met = probe_width >= width_min
+                   && probe_width <= width_max
+                   && $signed(probe_frequency) >= $signed(frequency_min)
+                   && $signed(probe_frequency) <= $signed(frequency_max);
 
   // DEADLINE
   // The open pulse can only hold back a track whose window and width limit it can still meet.
@@ -213,8 +205,19 @@ module pdw_track (
   // No window that the scan can lock starts before its hold time, and a descriptor before it that
   // fails the track's limits is no candidate of it, so only other descriptors wait for the scan.
   // A TRK_TOL write moves the windows that the scan can lock, so it holds every one.
-  assign holds_next = pending && ((window_offset[39] && deadline[38:0] != probe[38:0]) || limits_met
-                                  || window_half != tolerance);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [40:0] next_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        next_late;
+  logic        next_limits;
+
+  assign next_offset = {1'b0, deadline} - {1'b0, next_time};
+  assign next_late = next_offset[39] && deadline[38:0] != next_time[38:0];
+  assign next_limits = next_width >= width_min
+                    && next_width <= width_max
+                    && $signed(next_frequency) >= $signed(frequency_min)
+                    && $signed(next_frequency) <= $signed(frequency_max);
+  assign holds_next = pending && (next_late || next_limits || window_half != tolerance);
 
   assign advance = passed && locked && prefetch_valid;
 
@@ -259,19 +262,15 @@ module pdw_track (
   // MATCH WINDOW
   // The head does not change from the compare cycle to the select cycle, so a copy taken every
   // cycle next to the track serves all loads of the select cycle. Every track forms the window it
-  // would take on a match, so the select cycle only picks its load. A candidate that starts a
-  // scan sets the hold time, its time plus the shortest interval written to the track less h and
-  // one. No window of the scan's lock can start before it.
+  // would take on a match, so the select cycle only picks its load.
   logic [39:0] select_time;
   logic [39:0] match_window;
-  logic [39:0] hold_window;
 
   always_ff @(posedge clk) begin
     select_time <= head_time;
   end
 
   assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
-  assign hold_window = select_time + {19'd0, shortest_interval} + {16'hFFFF, ~tolerance};
 
   // RECENTRE AND ADVANCE
   // A half-width that differs from TRK_TOL moves D by the difference, so the window stays centred
@@ -332,7 +331,6 @@ module pdw_track (
           if (candidate_mask == 8'd0) begin
             candidate_mask <= full_mask;
           end else begin
-            deadline <= hold_window;
             window_half <= tolerance;
             pending <= 1'b1;
           end
@@ -350,6 +348,12 @@ module pdw_track (
           end
         end else if (prefetch_load) begin
           prefetch_valid <= 1'b1;
+        end
+
+        // The hold time comes in the cycle after the take, from the one adder that all tracks share
+        if (hold_load) begin
+          deadline <= hold_bus;
+          window_half <= tolerance;
         end
       end
 

@@ -26,6 +26,7 @@ module pdw_track_select #(
   input  logic [TRACKS-1:0]        scan_armed,  // a candidate take starts a scan of the track
   input  logic                     next_valid,  // the queue holds a descriptor behind the head
   input  logic [TRACKS-1:0]        holds_next,
+  output logic [TRACKS-1:0]        hold_load,   // the track whose take started a scan, a cycle on
   input  logic [TRACKS-1:0]        prefetch_valid,
   input  logic [TRACKS-1:0][4:0]   interval_index,
   input  logic [TRACKS-1:0][3:0]   read_location,
@@ -172,15 +173,17 @@ module pdw_track_select #(
   assign retire_track = head_spent ? spent_track : decided_track;
 
   // The next descriptor and the pending set are both steady from a compare to its select, so the
-  // check of the compare cycle serves the select. None is taken from the cycle of a scan start,
-  // whose pending bit it could not see.
+  // check of the compare cycle serves the select. None is taken from the cycle of a scan start or
+  // the next one, before the new scan's hold time has reached its track.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_spent <= 1'b0;
       spent_track <= 8'd0;
       next_clear <= 1'b0;
+      hold_load <= '0;
     end else begin
-      next_clear <= next_valid && holds_next == '0 && !scan_start;
+      hold_load <= candidate_take & scan_armed;
+      next_clear <= next_valid && holds_next == '0 && !scan_start && hold_load == '0;
       if (decide && !retire) begin
         head_spent <= 1'b1;
         spent_track <= decided_track;
