@@ -425,7 +425,10 @@ way and passes without waiting.
 
 A decided head therefore leaves the queue at once unless a scan is pending or
 starts with its own take. It then stays in the queue until no scan is pending
-or the descriptor behind it is clear of every pending scan. Its anomaly strobe
+or the descriptor behind it is clear of every pending scan. The hold time of a
+new scan is formed in the cycle after its take, so the descriptor behind that
+candidate is judged against it two cycles later than it would become the head
+otherwise. Its anomaly strobe
 and its descriptor history entry come from its select cycle, and its
 descriptor goes to the stream as it leaves the queue. A ``TRK_TOL`` write to a
 track with a pending scan holds every descriptor behind the head until that
@@ -761,14 +764,14 @@ Limits and known bounds
   with a pending scan can hold the head itself for that scan, beyond the
   limit.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
-  not empty, no locked match waits for a prefetch and no descriptor waits
-  for a scan. The requirement gives the rate of one descriptor every two
+  not empty, no locked match waits for a prefetch, no descriptor waits for a
+  scan and no take starts one (two more cycles each). The requirement gives the rate of one descriptor every two
   ``clk_pri`` cycles without that exception, so acquisition candidates miss
   it. A candidate of a track whose scan is pending waits for the scan, which
   reads each set slot of the mask from the one stagger port. A burst of 256
   candidates of one track with eight intervals, whose spacings fit none,
   takes 17.000 ``clk_pri`` cycles per descriptor (bench workload run, commit
-  ``c7c9411``) against the limit of 2. Meeting the rate would need a
+  ``f8cb788``) against the limit of 2. Meeting the rate would need a
   candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure
