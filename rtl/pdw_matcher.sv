@@ -123,7 +123,7 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       scan_armed;
   logic [TRACKS-1:0]       holds_next;
   logic [TRACKS-1:0]       hold_load;
-  logic [39:0]             hold_bus;
+  logic                    next_held;
   logic [TRACKS-1:0][19:0] width_ceiling;
   logic                    decide;
   logic                    retire;
@@ -183,7 +183,6 @@ module pdw_matcher #(
       .open_span       (open_span),
       .in_window       (in_window[track]),
       .limits_met      (limits_met[track]),
-      .next_time       (next_data[39:0]),
       .next_width      (next_data[59:40]),
       .next_frequency  (next_data[107:92]),
       .holds_next      (holds_next[track]),
@@ -206,8 +205,6 @@ module pdw_matcher #(
       .engine_time     (engine_time),
       .engine_window   (engine_window),
       .engine_tolerance (engine_tolerance),
-      .hold_load       (hold_load[track]),
-      .hold_bus        (hold_bus),
       .read_issue      (read_issue[track]),
       .prefetch_load   (prefetch_load[track]),
       .stagger_data    (stagger_data),
@@ -291,7 +288,7 @@ module pdw_matcher #(
     .pending          (pending),
     .scan_armed       (scan_armed),
     .next_valid       (next_valid),
-    .holds_next       (holds_next),
+    .next_held        (next_held),
     .hold_load        (hold_load),
     .prefetch_valid   (prefetch_valid),
     .interval_index     (interval_index),
@@ -318,10 +315,18 @@ module pdw_matcher #(
   // HOLD TIME
   // The cycle after a take that starts a scan forms its hold time, the candidate's time plus the
   // shortest interval written to the track less h and one. No window of the scan's lock can start
-  // before it. An interval of 4,097 or less counts as 0.
+  // before it. An interval of 4,097 or less counts as 0. One register keeps the earliest hold time
+  // of the scans pending since none was, so a descriptor past it waits for all of them.
   logic [19:0] hold_ceiling;
   logic [23:0] hold_tolerance;
   logic [20:0] hold_interval;
+  logic [39:0] hold_new;
+  logic [39:0] hold_earliest;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [40:0] hold_order;
+  logic [40:0] next_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        next_late;
 
   always_comb begin
     hold_ceiling = 20'd0;
@@ -335,7 +340,21 @@ module pdw_matcher #(
   end
 
   assign hold_interval = (hold_ceiling == 20'd0) ? 21'd0 : {1'b0, hold_ceiling} + 21'd4097;
-  assign hold_bus = anomaly_time + {19'd0, hold_interval} + {16'hFFFF, ~hold_tolerance};
+  assign hold_new = anomaly_time + {19'd0, hold_interval} + {16'hFFFF, ~hold_tolerance};
+  assign hold_order = {1'b0, hold_new} - {1'b0, hold_earliest};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_earliest <= 40'd0;
+    end else if (hold_load != '0 && ((pending & ~hold_load) == '0 || hold_order[39])) begin
+      hold_earliest <= hold_new;
+    end
+  end
+
+  // The low bits of the difference are zero exactly when those of the operands are equal
+  assign next_offset = {1'b0, hold_earliest} - {1'b0, next_data[39:0]};
+  assign next_late = next_offset[39] && hold_earliest[38:0] != next_data[38:0];
+  assign next_held = holds_next != '0 || (pending != '0 && next_late);
 
   // ACQUISITION
   logic       engine_request;

@@ -23,17 +23,16 @@ module pdw_track (
   input  logic [39:0] open_span,       // wm_now - wm_time of the probed bundle
   output logic        in_window,
   output logic        limits_met,
-  input  logic [39:0] next_time,       // the descriptor behind the head
-  input  logic [19:0] next_width,
+  input  logic [19:0] next_width,      // the descriptor behind the head
   input  logic [15:0] next_frequency,
-  output logic        holds_next,      // the pending scan can change the next descriptor's outcome
+  output logic        holds_next,      // the next descriptor may be a candidate of the pending scan
 
   // DEADLINE
   input  logic        judge,
   output logic        deadline_passed,
   output logic        passed,
   output logic        advance,
-  output logic [39:0] deadline,        // window end, or the scan's hold time while pending
+  output logic [39:0] deadline,        // window end
   output logic        window_held,     // a passed window is kept for the open pulse's compare
   output logic        hold_set,        // this cycle keeps a passed window for the open pulse
   input  logic        hold_renew,      // a window is kept for another open pulse than before
@@ -50,8 +49,6 @@ module pdw_track (
   input  logic [39:0] engine_time,
   input  logic [39:0] engine_window,
   input  logic [23:0] engine_tolerance,
-  input  logic        hold_load,       // the scan's hold time is on hold_bus
-  input  logic [39:0] hold_bus,
 
   // STAGGER READS
   input  logic        read_issue,
@@ -181,17 +178,24 @@ module pdw_track (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] window_width;
 
+  // A pending track takes part in no compare, so its limit comparators judge the next
+  // descriptor instead
+  logic [19:0] compare_width;
+  logic [15:0] compare_frequency;
+
   assign use_now = probe_may_use_now && blocked_valid && !blocked;
   assign probe = use_now ? probe_now : probe_time;
+  assign compare_width = pending ? next_width : probe_width;
+  assign compare_frequency = pending ? next_frequency : probe_frequency;
   assign window_width = {window_half, 1'b0};
   assign window_offset = {1'b0, deadline} - {1'b0, probe};
   assign window_excess = {2'd0, deadline} + {2'd0, ~probe} + {2'd0, 15'h7FFF, ~window_width} + 42'd1;
   assign in_window = window_offset[40] ? window_excess[41:40] == 2'd0 : !window_excess[41];
 
-  assign limits_met = probe_width >= width_min
-                   && probe_width <= width_max
-                   && $signed(probe_frequency) >= $signed(frequency_min)
-                   && $signed(probe_frequency) <= $signed(frequency_max);
+  assign limits_met = compare_width >= width_min
+                   && compare_width <= width_max
+                   && $signed(compare_frequency) >= $signed(frequency_min)
+                   && $signed(compare_frequency) <= $signed(frequency_max);
 
   // DEADLINE
   // The open pulse can only hold back a track whose window and width limit it can still meet.
@@ -202,22 +206,9 @@ module pdw_track (
   assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
 
   // HELD NEXT DESCRIPTOR
-  // No window that the scan can lock starts before its hold time, and a descriptor before it that
-  // fails the track's limits is no candidate of it, so only other descriptors wait for the scan.
-  // A TRK_TOL write moves the windows that the scan can lock, so it holds every one.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [40:0] next_offset;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        next_late;
-  logic        next_limits;
-
-  assign next_offset = {1'b0, deadline} - {1'b0, next_time};
-  assign next_late = next_offset[39] && deadline[38:0] != next_time[38:0];
-  assign next_limits = next_width >= width_min
-                    && next_width <= width_max
-                    && $signed(next_frequency) >= $signed(frequency_min)
-                    && $signed(next_frequency) <= $signed(frequency_max);
-  assign holds_next = pending && (next_late || next_limits || window_half != tolerance);
+  // A descriptor that fails the track's limits is no candidate of it. A TRK_TOL write moves the
+  // windows that the scan can lock, so it holds every descriptor.
+  assign holds_next = pending && (limits_met || window_half != tolerance);
 
   assign advance = passed && locked && prefetch_valid;
 
@@ -348,12 +339,6 @@ module pdw_track (
           end
         end else if (prefetch_load) begin
           prefetch_valid <= 1'b1;
-        end
-
-        // The hold time comes in the cycle after the take, from the one adder that all tracks share
-        if (hold_load) begin
-          deadline <= hold_bus;
-          window_half <= tolerance;
         end
       end
 

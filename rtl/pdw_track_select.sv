@@ -25,7 +25,7 @@ module pdw_track_select #(
   input  logic [TRACKS-1:0]        pending,
   input  logic [TRACKS-1:0]        scan_armed,  // a candidate take starts a scan of the track
   input  logic                     next_valid,  // the queue holds a descriptor behind the head
-  input  logic [TRACKS-1:0]        holds_next,
+  input  logic                     next_held,   // a pending scan can change the next descriptor
   output logic [TRACKS-1:0]        hold_load,   // the track whose take started a scan, a cycle on
   input  logic [TRACKS-1:0]        prefetch_valid,
   input  logic [TRACKS-1:0][4:0]   interval_index,
@@ -183,7 +183,7 @@ module pdw_track_select #(
       hold_load <= '0;
     end else begin
       hold_load <= candidate_take & scan_armed;
-      next_clear <= next_valid && holds_next == '0 && !scan_start && hold_load == '0;
+      next_clear <= next_valid && !next_held && !scan_start && hold_load == '0;
       if (decide && !retire) begin
         head_spent <= 1'b1;
         spent_track <= decided_track;
