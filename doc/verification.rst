@@ -485,9 +485,15 @@ Width limit and matcher latency
 The ``width_limit`` run times an anomaly that follows a long misfit. Seven
 tracks (tracks 1 to 7) are locked at an interval of 9,705 units, so their
 limit in force is 5,608 whatever was written to ``TRK_WMAX``. A pulse of 172
-samples is exactly that wide. The later a track locks, the narrower its
+samples is exactly that wide. Each track locks one interval before its last
+window and then matches, and the later a track matches, the narrower its
 window, so every window ends at the same deadline, and the narrowest window
-is still 4,096 units wide. Track 0 has a wide window over both misfits below.
+is still 4,096 units wide. A locking candidate holds the queue head for its
+scan, and the seven scans take about one interval, so a lock in the last
+window would still be scanning when the misfits arrive. The run fails when a
+lock descriptor has not reached the stream by the time ``clk_pri`` is
+stopped, and it places the misfits from the model's deadline as soon as the
+last lock pulse is written. Track 0 has a wide window over both misfits below.
 A long misfit starts inside every window, and a short misfit follows it as
 early as the hold-off allows. ``clk_pri`` is stopped while both are written,
 so the short one becomes the head two cycles after the long one, with every

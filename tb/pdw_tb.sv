@@ -2975,7 +2975,7 @@ module pdw_tb;
     int used;
     int shift;
 
-    // The later a track locks, the narrower its window, so that all windows end together. The
+    // The later a track matches, the narrower its window, so that all windows end together. The
     // narrowest still holds a misfit 4,095 units before the deadline. Leading edges lie 16 units
     // before a sample, so the half-widths move by up to 31 units to put the deadline exactly
     // before_deadline units after the long misfit's leading edge.
@@ -2987,12 +2987,19 @@ module pdw_tb;
       setup_track(j, '{interval}, 5200 + shift - 512 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
 
     // lock pulses 16 samples apart, from a cycle boundary so that the hold-off separates them
+    // Tracks 1 and up lock one interval early and take their last window from a match. Each
+    // locking candidate holds the queue head for its scan, and the seven scans take about an
+    // interval, so a lock in the last window would still be scanning when clk_pri stops.
     base = (next_sample() + 64 + 3) & ~longint'(3);
     pulse_at(base, 8, 'h4000, 17000);
     pulse_at(base + 2048, 8, 'h4000, 17000);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 - 304 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 304 + 16 * (j - 1), 8, 'h4000, 2000 * j);
-    drain();
+
+    // The plan needs only the model, which has every window once the last pulse is written. A
+    // drain would also wait for the stream, whose end depends on the matcher's timing.
+    while (stim.cycle_queue.size() > 0 || commit_queue.size() > 0) @(posedge clk_env);
     deadline_shared = mm.deadline(1);
     for (int j = 0; j <= used; j++) if (mm.state[j] != 2) fail($sformatf("model: track %0d not locked", j));
     for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
@@ -3012,6 +3019,8 @@ module pdw_tb;
     pulse_at(first_sample, length, 'h4000, 20000);
     pulse_at(second_sample, 8, 'h4000, 20000);
     while (commit_queue.size() == 0) @(negedge clk_env);
+    if (stream_pointer != retired_before)
+      fail($sformatf("stimulus: %0d lock descriptors still in the matcher when clk_pri stops", retired_before - stream_pointer));
     pri_pause();
     while (mm.retired.size() < retired_before + 1) @(posedge clk_env);
     if (at_limit && mm.source[retired_before].width != mm.width_max[1])
