@@ -1806,6 +1806,53 @@ module pdw_tb;
     if (!strobed) fail($sformatf("%s at %010h: no missing-pulse trigger for the deadline %010h", label, toa, deadline));
   endtask
 
+  // A wide pulse P from inside a window of track 0, then a short pulse Q that lies in no window.
+  // The watermark can still show P open after P has been compared, and the window that passes
+  // then is kept with P's time of arrival. Q must not take it for an anomaly. A strobe for Q is
+  // counted and removed from the record, so the later anomalies are still compared in order.
+  task automatic kept_window_case(longint start_offset, int length, ref int faults);
+    longint unsigned low_edge;
+    longint unsigned deadline;
+    longint unsigned first_time;
+    longint unsigned second_time;
+    longint anomalies_before;
+    longint strobes_before;
+    bit strobed;
+
+    low_edge = mm.low_edge[0];
+    deadline = mm.deadline(0);
+    anomalies_before = anomaly_seen.size();
+    strobes_before = missing_seen.size();
+    pulse_6000_at_time(time_wrap(low_edge + start_offset), length);
+    pulse_6000_at_time(time_wrap(low_edge + start_offset + 32 * length + 5875), 6);
+    pulse_6000_at_time(time_wrap(low_edge + mm.prefetch[0] + mm.half_width[0]), 6);
+    drain();
+    first_time = mm.source[$ - 2].toa;
+    second_time = mm.source[$ - 1].toa;
+    if (mm.retired[$ - 2].anomaly != 1 || mm.retired[$ - 1].anomaly != 0 || mm.retired[$].tag != 8'h00)
+      fail($sformatf("model: P at %010h, Q at %010h and the next pulse not an anomaly, a pulse outside the windows and a match",
+                     first_time, second_time));
+
+    if (anomaly_seen.size() == anomalies_before || anomaly_seen[anomalies_before].time_value != first_time)
+      fail($sformatf("P %0d units wide at %010h in [%010h, %010h]: no anomaly trigger with its time",
+                     mm.source[$ - 2].width, first_time, low_edge, deadline));
+    for (longint k = anomalies_before; k < anomaly_seen.size(); k++) begin
+      if (anomaly_seen[k].time_value != second_time) continue;
+      sweep_fault(faults, $sformatf("Q at %010h, in no window, gave an anomaly trigger after P %0d units wide at %010h in [%010h, %010h]",
+                                    second_time, mm.source[$ - 2].width, first_time, low_edge, deadline));
+      if (k >= anomaly_checked) anomaly_seen.delete(k);
+      break;
+    end
+    strobed = 0;
+    for (longint k = strobes_before; k < missing_seen.size(); k++)
+      if (missing_seen[k].time_value == deadline) strobed = 1;
+    if (!strobed) fail($sformatf("P at %010h: no missing-pulse trigger for the deadline %010h", first_time, deadline));
+
+    // a second match, so the misses never return the track to ACQUIRE
+    pulse_6000_at_time(time_wrap(mm.low_edge[0] + mm.half_width[0]), 6);
+    drain();
+  endtask
+
   task automatic test_wide_in_window();
     int lengths [3] = '{62, 101, 142};
     longint offsets [4] = '{40, 150, 330, 560};
@@ -1837,6 +1884,19 @@ module pdw_tb;
         end
         wide_probe(0, offsets[k], lengths[w], "wide pulse");
       end
+    end
+
+    // P from 500 to 3,000 units wide at 40 starts across the window
+    begin
+      int faults;
+      faults = 0;
+      for (int m = 0; m < 2; m++) begin
+        pulse_6000_at_time(time_wrap(mm.low_edge[0] + mm.half_width[0]), 6);
+        drain();
+      end
+      for (int k = 0; k < 40; k++) kept_window_case(32 + 14 * k, 14 + 2 * ((23 * k) % 40), faults);
+      note($sformatf("kept window: %0d of 40 pulses outside the windows gave an anomaly trigger", faults));
+      if (faults > 1) fail($sformatf("kept window: %0d of 40 pulses outside the windows gave an anomaly trigger", faults));
     end
     if (mm.state[0] != 2) fail("model: track 0 lost its lock during the wide pulses");
     check_status(0);
