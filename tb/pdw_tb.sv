@@ -266,6 +266,10 @@ module pdw_tb;
   logic [7:0]  last_track = '0;
   longint      transfer_edge [$];            // clk_pri edge of every transfer, for throughput
   bit          record_transfers = 0;
+  longint      ready_low_edge = 0;           // last clk_pri edge with dsc_ready low
+  bit          last_transfer_clean = 0;
+  bit          stream_offset_known = 0;
+  longint      stream_offset = 0;            // transfer edge less the earliest next head cycle
 
   typedef struct {
     longint unsigned time_value;
@@ -291,10 +295,37 @@ module pdw_tb;
                      bits[39:0], bits[59:40], bits[75:60], bits[91:76], bits[107:92], bits[123:108], bits[127:124], tag);
   endfunction
 
+  // EARLIEST HEAD CYCLE
+  // A descriptor becomes the head no earlier than two clk_pri edges after its queue write and two
+  // cycles after the previous head (queue_write). Behind a candidate that holds the head for its
+  // scan the next head comes later, and only the stream shows when, because the candidate's copy
+  // goes to the stream as it leaves the queue. A copy that waits behind no other copy reaches the
+  // pins a fixed number of cycles after its descriptor leaves, so the next head comes no earlier
+  // than the transfer less that offset. A held copy leaves in the cycle after the one before it,
+  // so a transfer two or more edges after the previous one, with dsc_ready high at every edge in
+  // between, waited behind nothing. The offset is measured on a misfit alone in the queue with no
+  // advance pending (calibrate_stream_offset). Its anomaly leaves exactly three cycles after it
+  // becomes the head and the next head can come two cycles after it, which gives the largest
+  // offset that the pins allow, so every bound stays at or before the true head cycle. Like the
+  // backlog cases, this rests on the misfit taking exactly its three cycles.
+  function automatic void raise_head_bounds(longint entry, longint earliest);
+    longint bound;
+    bound = earliest;
+    for (longint k = entry + 1; k < mm.retired.size(); k++) begin
+      longint unsigned toa;
+      toa = mm.retired[k].data[39:0];
+      if (!head_bound.exists(toa) || head_bound[toa] >= bound) return;
+      head_bound[toa] = bound;
+      bound += 2;
+    end
+    if (bound - 2 > last_head_bound) last_head_bound = bound - 2;
+  endfunction
+
   function automatic void stream_receive(logic [127:0] bits, logic [7:0] tag);
     longint found;
     stream_received++;
     if (record_transfers) transfer_edge.push_back(pri_edges + 1);
+    last_transfer_clean = ready_low_edge < last_transfer_edge && pri_edges + 1 >= last_transfer_edge + 2;
     last_transfer_edge = pri_edges + 1;
     if (model_bypass) begin
       bypass_stream.push_back('{bits: bits, tag: tag});
@@ -332,6 +363,7 @@ module pdw_tb;
     stream_lost_pending = 0;
     stream_skipped += found - stream_pointer;
     stream_pointer = found + 1;
+    if (last_transfer_clean && stream_offset_known) raise_head_bounds(found, last_transfer_edge - stream_offset);
   endfunction
 
   // Under a capture request the pins change only on the controller's pulses, so each
@@ -381,6 +413,7 @@ module pdw_tb;
         1: dsc_ready = ($urandom_range(99, 0) < ready_percent);
         default: dsc_ready = 1'b0;
       endcase
+      if (!dsc_ready) ready_low_edge = pri_edges + 1;
 
       transfer = checks_on && rst_pri_n && dsc_valid === 1'b1 && dsc_ready;
       if (transfer) stream_receive(dsc_data, dsc_track);
@@ -921,6 +954,102 @@ module pdw_tb;
     else ahb_check(track_address(i, 'h14), state | ((slot < 0 ? 0 : slot) << 4), slot < 0 ? 32'h3 : 32'h73);
   endtask
 
+  // The offset between a stream transfer and the earliest head cycle after its descriptor, from
+  // a misfit whose transfer is the last one and which was alone in the queue with no advance
+  // pending (see EARLIEST HEAD CYCLE)
+  function automatic void calibrate_stream_offset(longint unsigned toa);
+    longint strobe;
+    strobe = -1;
+    foreach (anomaly_seen[k]) if (anomaly_seen[k].time_value == toa) strobe = anomaly_seen[k].edge_index;
+    if (strobe < 0 || stream_pointer != mm.retired.size() || mm.retired[$].data[39:0] != toa || !last_transfer_clean) begin
+      fail($sformatf("stream offset: the misfit at %010h did not leave alone on a free stream with its anomaly", toa));
+      return;
+    end
+    stream_offset = last_transfer_edge - (strobe - 3 + 2);
+    stream_offset_known = 1;
+    note($sformatf("stream transfer %0d clk_pri cycles after the earliest next head", stream_offset));
+  endfunction
+
+  // Seven locked tracks whose windows end within 3,072 units of each other, and track 7 in
+  // ACQUIRE with eight intervals. Candidates of track 7 every two cycles, each with an eight-read
+  // scan, queue up ahead of the windows. Behind them come a misfit P as wide as the limit in
+  // force, in the windows' last 4,095 units, and a narrow misfit d 12 samples after P's end, in
+  // the next windows. d must leave within 8 cycles of becoming the head.
+  task automatic test_scan_backlog();
+    longint unsigned intervals [$] = '{50000, 51000, 52000, 53000, 54000, 55000, 56000, 57000};
+    longint unsigned misfit_time;
+    longint unsigned wide_time;
+    longint unsigned narrow_time;
+    longint lock_cycle;
+    longint first_candidate;
+    longint wide_cycle;
+    longint last_candidate_entry;
+    longint wide_entry;
+
+    setup_frontend(32'h0000_0803, 200, 100);
+    for (int i = 0; i < 7; i++) setup_track(i, '{100000}, 9000, 0, 'hFFFFF, 1000 * i, 1000 * i + 200);
+    setup_track(7, intervals, 10, 0, 'hFFFFF, -21000, -19000);
+    idle_cycles(8);
+
+    // locks 781 cycles apart, and a misfit alone in the first windows to measure the stream
+    lock_cycle = (next_sample() + 64) / 4;
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 7; i++) short_pulse_in_cycle(lock_cycle + 781 * p + 4 * i, 1000 * i + 100);
+    lock_cycle += 781;
+    short_pulse_in_cycle(lock_cycle + 787, 30000);
+    drain();
+    misfit_time = mm.source[$].toa;
+    for (int i = 0; i < 7; i++)
+      if (mm.state[i] != 2 || !mm.in_window(i, misfit_time)) fail($sformatf("model: track %0d not locked around the first misfit", i));
+    if (mm.anomalies.size() == 0 || mm.anomalies[$] != misfit_time) fail("model: the first misfit gave no anomaly");
+    calibrate_stream_offset(misfit_time);
+
+    // 150 candidates that end 200 cycles before the second windows open
+    first_candidate = lock_cycle + 1492 - 200 - 2 * 149;
+    for (int k = 0; k < 150; k++) short_pulse_in_cycle(first_candidate + 2 * k, -20000);
+
+    // P starts 803, 403: rise with fraction 0, 2,994 samples of 403, fall with fraction 31
+    wide_cycle = lock_cycle + 1625;
+    stim.pad_to(4 * wide_cycle - 1);
+    stim.push_sample(803);
+    stim.phase_step = 30000;
+    repeat (2994) stim.push_sample(403);
+    stim.flush_wave();
+    short_pulse_in_cycle(wide_cycle + 752, 30000);
+
+    last_candidate_entry = mm.retired.size() + 149;
+    wide_entry = last_candidate_entry + 1;
+    while (mm.retired.size() <= wide_entry) @(posedge clk_env);
+    wide_time = mm.source[wide_entry].toa;
+    if (mm.retired[last_candidate_entry].tag != 8'h47 || mm.source[wide_entry].width != mm.width_max[0])
+      fail($sformatf("stimulus: P %0d units wide behind tag %02h, planned %0d behind a candidate of track 7",
+                     mm.source[wide_entry].width, mm.retired[last_candidate_entry].tag, mm.width_max[0]));
+    for (int i = 0; i < 7; i++)
+      if (!mm.in_window(i, wide_time) || time_later(time_wrap(mm.deadline(i) - 4095), wide_time))
+        fail($sformatf("stimulus: P at %010h not in the last 4,095 units of track %0d's window", wide_time, i));
+
+    // the backlog must still hold candidates when d is written
+    while (mm.retired.size() <= wide_entry + 1) @(posedge clk_env);
+    narrow_time = mm.source[wide_entry + 1].toa;
+    if (stream_pointer > last_candidate_entry) fail("stimulus: the candidate backlog was gone when d was written");
+    drain();
+
+    for (int i = 0; i < 7; i++)
+      if (mm.state[i] == 2 && !mm.in_window(i, narrow_time)) fail($sformatf("model: d outside track %0d's window", i));
+    if (mm.anomalies.size() < 2 || mm.anomalies[$ - 1] != wide_time || mm.anomalies[$] != narrow_time)
+      fail("model: P and d did not both give anomalies");
+    foreach (anomaly_seen[k]) begin
+      longint bound;
+      if (anomaly_seen[k].time_value != wide_time && anomaly_seen[k].time_value != narrow_time) continue;
+      bound = anomaly_seen[k].edge_index - head_bound[anomaly_seen[k].time_value];
+      note($sformatf("%s at %010h behind %0d candidates: anomaly at most %0d clk_pri cycles after it became the head",
+                     (anomaly_seen[k].time_value == wide_time) ? "P" : "d", anomaly_seen[k].time_value, 150, bound));
+      if (anomaly_seen[k].time_value == narrow_time && bound > 8)
+        fail($sformatf("anomaly %010h behind a candidate scan left up to %0d clk_pri cycles after it became the head", narrow_time, bound));
+    end
+    for (int i = 0; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   task automatic test_workload();
     logic [31:0] value;
     real per_descriptor;
@@ -928,6 +1057,8 @@ module pdw_tb;
     planned_t plan [$];
     longint horizon;
     longint position;
+
+    test_scan_backlog();
 
     // Throughput with 256 queued descriptors of one locked track. The pulses are 127 units wide
     // and come 4,352 units apart, an interval whose width limit of 255 still holds them. The
@@ -1635,11 +1766,12 @@ module pdw_tb;
 
   // With the high offset at 200 and the low offset at 100, samples of 803 and 403 in lane 3 and
   // lane 0 rise at lane 0 of the given cycle and fall in its lane 3, so the next pulse can
-  // start two cycles later.
+  // start two cycles later. The phase step changes at lane 0, so a pulse four cycles later
+  // leaves this one's leading window, and its frequency, alone.
   function automatic void short_pulse_in_cycle(longint cycle, int step);
     stim.pad_to(4 * cycle - 1);
-    stim.phase_step = step;
     stim.push_sample(803);
+    stim.phase_step = step;
     stim.push_sample(403);
     stim.flush_wave();
   endfunction
