@@ -90,7 +90,8 @@ stimulus clear of them, or checks the rule instead of the value.
 * An open pulse releases a track early once it exceeds the track's
   ``WMAX``, and the release may come before or after the pulse is compared.
   The model judges the pulse for an anomaly against the window that held its
-  leading edge, which gives the same outcome either way.
+  leading edge, which gives the same outcome either way. That window counts
+  for no other descriptor.
 * The order in which a ``TRK_CTRL`` write or a domain reset meets a match, a
   deadline advance or a register read is free. The ``meetings`` run checks
   that every outcome is whole rather than which one comes (see below).
@@ -106,7 +107,8 @@ Runs
      - What it covers
      - Answers
    * - ``workload``
-     - 256 same-track descriptors queued while ``clk_pri`` is stopped and
+     - anomalies queued behind a backlog of acquisition scans (see below),
+       256 same-track descriptors queued while ``clk_pri`` is stopped and
        then drained, a 256-pulse burst at the highest pulse rate, four
        emitters (stagger, repeated-interval and plain patterns, misfits and
        random pulses) over a tracked noise floor with random ``dsc_ready``,
@@ -135,7 +137,8 @@ Runs
        earliest, which is on track 5), 1 us pulses whose leading edge falls
        on the first and on the last unit of a window, hit history and slot
        after the misses, pulses wider than the width limit and a forced-close
-       carrier that start inside a locked window (see below)
+       carrier that start inside a locked window, and a pulse outside every
+       window after each of 40 such pulses (see below)
      - first review, findings 1 and 9; second review, case 1
    * - ``acquire``
      - a three-interval stagger acquired from every start position, the
@@ -297,6 +300,53 @@ window and is closed by force. Its three deadlines under the carrier pass
 without returning it to ACQUIRE, and its one descriptor must give an anomaly
 trigger.
 
+A window kept for an open pulse serves only that pulse's descriptor. The
+``missing`` run then sweeps a wide pulse P over track 0's window, at 40 starts
+from 32 to 578 units after the low edge, 511 to 2,943 units wide. A pulse Q of
+6 samples follows 5,875 units after P's end and lies in no window, and an
+on-time pulse in the next window comes after Q. P must give its anomaly
+trigger and the missing-pulse strobe of its window, and Q no anomaly. The
+watermark can show P open after P has been compared, so the window that
+passes then is kept while no descriptor can use it. Which of the 40 cases
+meets this depends on the phase of the watermark handshake, and the sweep
+counts them. A strobe for Q is reported and taken out of the record, so the
+later anomalies are still compared in order.
+
+Building the same case with Q compared before the window passes is not
+possible. The watermark that shows P open has a ``now`` before P's trailing
+edge, so every deadline that it passes lies before Q's time of arrival, and
+Q as the head passes it first.
+
+Anomalies behind acquisition scans
+----------------------------------
+
+A candidate whose take starts a scan holds the queue head until the scan
+ends, so a descriptor queued behind it becomes the head later than one
+descriptor every two cycles. The ``workload`` run starts with the front end
+at high and low offsets of 200 and 100. Tracks 0 to 6 have one interval of
+100,000 units, ``TRK_TOL`` 9,000 and frequency limits 1,000 i to
+1,000 i + 200, and are locked by two pulses 781 cycles apart, four cycles
+apart from track to track, so their windows end within 3,072 units of each
+other. Track 7 has eight intervals of 50,000 to 57,000 units, ``TRK_TOL`` 10
+and frequency limits -21,000 to -19,000, and stays in ACQUIRE.
+
+* A misfit of one cycle at frequency 30,000 lies in the first windows and is
+  alone in the queue. It sets the stream offset for the latency figure (see
+  Figures).
+* 150 pulses at frequency -20,000, one every two ``clk_env`` cycles, end 200
+  cycles before the second windows open. Each is a candidate of track 7 whose
+  spacing fits no interval, so each scans eight slots, and they build a
+  backlog of about 2,550 ``clk_pri`` cycles.
+* A misfit P of 95,903 units, the limit in force, at frequency 30,000 starts
+  1,000 units before track 0's deadline and 4,072 units before track 6's.
+* A misfit d of one cycle follows 12 samples after P's end and lies in the
+  next windows, so every track owes one deadline when d becomes the head.
+
+The run checks from the model that P and d were written while candidates
+were still queued, that P is as wide as the limit and lies in the last 4,095
+units of every window, and that both are anomalies. It fails when d's
+anomaly leaves more than 8 cycles after d became the head.
+
 Anomalies behind a scan backlog
 -------------------------------
 
@@ -417,6 +467,43 @@ no test that fails without it. The sweeps cannot show at the pins which
 ``clk_pri`` cycle a write or reset lands in, so each one is only required to
 see both outcomes.
 
+The matcher change of commit ``620f1b8`` (a candidate that starts a scan
+holds the queue head, and a kept window serves only the descriptor with the
+kept ``t_open``) was checked the same way. The bench of commit ``7b3076c``
+was run with ``signoff run --only lock,design,bench`` on the RTL of
+``bb70469`` and on that of ``620f1b8``. On ``620f1b8`` all 17 bench runs
+pass. On ``bb70469`` the ``workload`` and ``missing`` runs fail and the other
+15 pass (the lock check also fails there, because the limits file changed
+with the RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 40 28
+
+   * - Check
+     - Run
+     - RTL of ``bb70469``
+     - RTL of ``620f1b8``
+   * - pulse outside every window after a kept window
+     - ``missing``
+     - fails, 8 of 40 such pulses give an anomaly trigger (for example Q at
+       0x3fb86b after P of 1,983 units at 0x3f9a0b in [0x3f99df, 0x3f9c37])
+     - passes, none does
+   * - anomaly behind acquisition scans
+     - ``workload``
+     - fails, d leaves 23 cycles after it became the head (P 3),
+       ``pri_latency_cycles`` 23
+     - passes, d 5 cycles and P 3, ``pri_latency_cycles`` 7
+   * - misfit as wide as the limit
+     - ``width_limit``
+     - passes, 5 cycles at every start
+     - passes, 5 cycles at every start; with the bench of ``d97272a`` the
+       run failed because the lock drain ended past the planned start
+   * - rate with acquisition candidates
+     - ``workload``
+     - 15.945 ``clk_pri`` cycles per descriptor
+     - 17.000, a listed miss against the limit of 2
+
 Figures
 -------
 
@@ -464,6 +551,24 @@ the specification states.
    The true latency is smaller by the unknown read and head-register cycles,
    about four. The ``anomaly`` and ``missing`` runs fail any anomaly whose
    bound exceeds 8, except the backlog cases of the ``anomaly`` run.
+
+   Behind a candidate that holds the head for its scan, the next head comes
+   later than this, and only the stream shows when. A copy goes to the stream
+   as its descriptor leaves the queue. When it waits behind no other copy, it
+   reaches the pins a fixed number of cycles after that, and the next head
+   comes no earlier than its transfer less that offset. A held copy leaves
+   in the cycle after the one before it, so a transfer two or more edges
+   after the previous one, with ``dsc_ready`` high at every edge in between,
+   waited behind nothing. The ``workload`` run measures the offset on a
+   misfit alone in the queue with no advance pending. Its anomaly leaves
+   exactly three cycles after it becomes the head, and the next head can
+   come two cycles after that, which gives the largest offset that the pins
+   allow (2 cycles on commit ``7b3076c``). From then on every such transfer
+   raises the earliest head cycle of the descriptors behind it. This rests on
+   the misfit taking exactly its three cycles, like the backlog cases below.
+   A temporary probe on the matcher's head register, not part of the bench,
+   showed the raised bound equal to the true head cycle for P and d on both
+   RTLs.
 
    In the backlog cases an advance is pending when the anomaly becomes the
    head, and the bound from the queue write reaches 10 while the latency is
@@ -524,7 +629,8 @@ unit.
      - 3
 
 ``width_limit_latency_cycles`` is the largest, 5 cycles, on commit
-``fc98904`` (``signoff run --only lock,design,bench``). A misfit as wide as
+``fc98904`` (``signoff run --only lock,design,bench``), and again with the
+bench of commit ``7b3076c`` on the RTL of ``620f1b8``. A misfit as wide as
 the limit ends at least 4,097 units before the next deadline wherever it
 starts, so the short misfit behind it comes before that deadline and each
 track owes one advance, which all seven make together on their prefetched
@@ -564,7 +670,9 @@ when the bound exceeds 8 cycles. The fourth miss returns a track to ACQUIRE.
 The figures come from commit ``bbf4188``, each from one run of the bench that
 ``signoff run --only lock,design,bench`` built at that commit, with the
 plusargs above and ``+period_ns=7.273``. The 20 cycles repeat the figure of
-commit ``fc98904``. All three runs fail against the limit of 8 cycles and stay
+commit ``fc98904``. The bench of commit ``7b3076c`` gives the same three
+figures on the RTL of ``bb70469`` and of ``620f1b8``, because a candidate's
+scan plays no part in them. All three runs fail against the limit of 8 cycles and stay
 listed misses.
 
 A temporary variant with an 8-sample first misfit gave the same 20 cycles, so
