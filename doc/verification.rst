@@ -714,6 +714,9 @@ The mutant check draws 30 mutants over all modules and 20 in control logic.
 Its last run on this bench (``signoff run --only lock,design,bench,mutants``
 at commit ``241650d``) caught 30 of 30 and 17 of 20. The same check at
 commit ``810c690`` caught 29 of 30 and 17 of 20, with mutant 32 surviving.
+On the RTL of ``620f1b8`` with the bench of ``7b3076c`` (``make function``)
+it caught 30 of 30 and 17 of 20 with the same three survivors, and coverage
+reached 99.9% of lines and 99.5% of branches.
 
 Mutant 32 takes lane 0 as the smallest smoothed sample of a cycle whenever
 lanes 1 and 2 are not below it, even when lane 3 is. The ``frontend`` run
