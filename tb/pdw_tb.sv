@@ -266,6 +266,10 @@ module pdw_tb;
   logic [7:0]  last_track = '0;
   longint      transfer_edge [$];            // clk_pri edge of every transfer, for throughput
   bit          record_transfers = 0;
+  longint      ready_low_edge = 0;           // last clk_pri edge with dsc_ready low
+  bit          last_transfer_clean = 0;
+  bit          stream_offset_known = 0;
+  longint      stream_offset = 0;            // transfer edge less the earliest next head cycle
 
   typedef struct {
     longint unsigned time_value;
@@ -291,10 +295,37 @@ module pdw_tb;
                      bits[39:0], bits[59:40], bits[75:60], bits[91:76], bits[107:92], bits[123:108], bits[127:124], tag);
   endfunction
 
+  // EARLIEST HEAD CYCLE
+  // A descriptor becomes the head no earlier than two clk_pri edges after its queue write and two
+  // cycles after the previous head (queue_write). Behind a candidate that holds the head for its
+  // scan the next head comes later, and only the stream shows when, because the candidate's copy
+  // goes to the stream as it leaves the queue. A copy that waits behind no other copy reaches the
+  // pins a fixed number of cycles after its descriptor leaves, so the next head comes no earlier
+  // than the transfer less that offset. A held copy leaves in the cycle after the one before it,
+  // so a transfer two or more edges after the previous one, with dsc_ready high at every edge in
+  // between, waited behind nothing. The offset is measured on a misfit alone in the queue with no
+  // advance pending (calibrate_stream_offset). Its anomaly leaves exactly three cycles after it
+  // becomes the head and the next head can come two cycles after it, which gives the largest
+  // offset that the pins allow, so every bound stays at or before the true head cycle. Like the
+  // backlog cases, this rests on the misfit taking exactly its three cycles.
+  function automatic void raise_head_bounds(longint entry, longint earliest);
+    longint bound;
+    bound = earliest;
+    for (longint k = entry + 1; k < mm.retired.size(); k++) begin
+      longint unsigned toa;
+      toa = mm.retired[k].data[39:0];
+      if (!head_bound.exists(toa) || head_bound[toa] >= bound) return;
+      head_bound[toa] = bound;
+      bound += 2;
+    end
+    if (bound - 2 > last_head_bound) last_head_bound = bound - 2;
+  endfunction
+
   function automatic void stream_receive(logic [127:0] bits, logic [7:0] tag);
     longint found;
     stream_received++;
     if (record_transfers) transfer_edge.push_back(pri_edges + 1);
+    last_transfer_clean = ready_low_edge < last_transfer_edge && pri_edges + 1 >= last_transfer_edge + 2;
     last_transfer_edge = pri_edges + 1;
     if (model_bypass) begin
       bypass_stream.push_back('{bits: bits, tag: tag});
@@ -332,6 +363,7 @@ module pdw_tb;
     stream_lost_pending = 0;
     stream_skipped += found - stream_pointer;
     stream_pointer = found + 1;
+    if (last_transfer_clean && stream_offset_known) raise_head_bounds(found, last_transfer_edge - stream_offset);
   endfunction
 
   // Under a capture request the pins change only on the controller's pulses, so each
@@ -381,6 +413,7 @@ module pdw_tb;
         1: dsc_ready = ($urandom_range(99, 0) < ready_percent);
         default: dsc_ready = 1'b0;
       endcase
+      if (!dsc_ready) ready_low_edge = pri_edges + 1;
 
       transfer = checks_on && rst_pri_n && dsc_valid === 1'b1 && dsc_ready;
       if (transfer) stream_receive(dsc_data, dsc_track);
@@ -921,6 +954,102 @@ module pdw_tb;
     else ahb_check(track_address(i, 'h14), state | ((slot < 0 ? 0 : slot) << 4), slot < 0 ? 32'h3 : 32'h73);
   endtask
 
+  // The offset between a stream transfer and the earliest head cycle after its descriptor, from
+  // a misfit whose transfer is the last one and which was alone in the queue with no advance
+  // pending (see EARLIEST HEAD CYCLE)
+  function automatic void calibrate_stream_offset(longint unsigned toa);
+    longint strobe;
+    strobe = -1;
+    foreach (anomaly_seen[k]) if (anomaly_seen[k].time_value == toa) strobe = anomaly_seen[k].edge_index;
+    if (strobe < 0 || stream_pointer != mm.retired.size() || mm.retired[$].data[39:0] != toa || !last_transfer_clean) begin
+      fail($sformatf("stream offset: the misfit at %010h did not leave alone on a free stream with its anomaly", toa));
+      return;
+    end
+    stream_offset = last_transfer_edge - (strobe - 3 + 2);
+    stream_offset_known = 1;
+    note($sformatf("stream transfer %0d clk_pri cycles after the earliest next head", stream_offset));
+  endfunction
+
+  // Seven locked tracks whose windows end within 3,072 units of each other, and track 7 in
+  // ACQUIRE with eight intervals. Candidates of track 7 every two cycles, each with an eight-read
+  // scan, queue up ahead of the windows. Behind them come a misfit P as wide as the limit in
+  // force, in the windows' last 4,095 units, and a narrow misfit d 12 samples after P's end, in
+  // the next windows. d must leave within 8 cycles of becoming the head.
+  task automatic test_scan_backlog();
+    longint unsigned intervals [$] = '{50000, 51000, 52000, 53000, 54000, 55000, 56000, 57000};
+    longint unsigned misfit_time;
+    longint unsigned wide_time;
+    longint unsigned narrow_time;
+    longint lock_cycle;
+    longint first_candidate;
+    longint wide_cycle;
+    longint last_candidate_entry;
+    longint wide_entry;
+
+    setup_frontend(32'h0000_0803, 200, 100);
+    for (int i = 0; i < 7; i++) setup_track(i, '{100000}, 9000, 0, 'hFFFFF, 1000 * i, 1000 * i + 200);
+    setup_track(7, intervals, 10, 0, 'hFFFFF, -21000, -19000);
+    idle_cycles(8);
+
+    // locks 781 cycles apart, and a misfit alone in the first windows to measure the stream
+    lock_cycle = (next_sample() + 64) / 4;
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 7; i++) short_pulse_in_cycle(lock_cycle + 781 * p + 4 * i, 1000 * i + 100);
+    lock_cycle += 781;
+    short_pulse_in_cycle(lock_cycle + 787, 30000);
+    drain();
+    misfit_time = mm.source[$].toa;
+    for (int i = 0; i < 7; i++)
+      if (mm.state[i] != 2 || !mm.in_window(i, misfit_time)) fail($sformatf("model: track %0d not locked around the first misfit", i));
+    if (mm.anomalies.size() == 0 || mm.anomalies[$] != misfit_time) fail("model: the first misfit gave no anomaly");
+    calibrate_stream_offset(misfit_time);
+
+    // 150 candidates that end 200 cycles before the second windows open
+    first_candidate = lock_cycle + 1492 - 200 - 2 * 149;
+    for (int k = 0; k < 150; k++) short_pulse_in_cycle(first_candidate + 2 * k, -20000);
+
+    // P starts 803, 403: rise with fraction 0, 2,994 samples of 403, fall with fraction 31
+    wide_cycle = lock_cycle + 1625;
+    stim.pad_to(4 * wide_cycle - 1);
+    stim.push_sample(803);
+    stim.phase_step = 30000;
+    repeat (2994) stim.push_sample(403);
+    stim.flush_wave();
+    short_pulse_in_cycle(wide_cycle + 752, 30000);
+
+    last_candidate_entry = mm.retired.size() + 149;
+    wide_entry = last_candidate_entry + 1;
+    while (mm.retired.size() <= wide_entry) @(posedge clk_env);
+    wide_time = mm.source[wide_entry].toa;
+    if (mm.retired[last_candidate_entry].tag != 8'h47 || mm.source[wide_entry].width != mm.width_max[0])
+      fail($sformatf("stimulus: P %0d units wide behind tag %02h, planned %0d behind a candidate of track 7",
+                     mm.source[wide_entry].width, mm.retired[last_candidate_entry].tag, mm.width_max[0]));
+    for (int i = 0; i < 7; i++)
+      if (!mm.in_window(i, wide_time) || time_later(time_wrap(mm.deadline(i) - 4095), wide_time))
+        fail($sformatf("stimulus: P at %010h not in the last 4,095 units of track %0d's window", wide_time, i));
+
+    // the backlog must still hold candidates when d is written
+    while (mm.retired.size() <= wide_entry + 1) @(posedge clk_env);
+    narrow_time = mm.source[wide_entry + 1].toa;
+    if (stream_pointer > last_candidate_entry) fail("stimulus: the candidate backlog was gone when d was written");
+    drain();
+
+    for (int i = 0; i < 7; i++)
+      if (mm.state[i] == 2 && !mm.in_window(i, narrow_time)) fail($sformatf("model: d outside track %0d's window", i));
+    if (mm.anomalies.size() < 2 || mm.anomalies[$ - 1] != wide_time || mm.anomalies[$] != narrow_time)
+      fail("model: P and d did not both give anomalies");
+    foreach (anomaly_seen[k]) begin
+      longint bound;
+      if (anomaly_seen[k].time_value != wide_time && anomaly_seen[k].time_value != narrow_time) continue;
+      bound = anomaly_seen[k].edge_index - head_bound[anomaly_seen[k].time_value];
+      note($sformatf("%s at %010h behind %0d candidates: anomaly at most %0d clk_pri cycles after it became the head",
+                     (anomaly_seen[k].time_value == wide_time) ? "P" : "d", anomaly_seen[k].time_value, 150, bound));
+      if (anomaly_seen[k].time_value == narrow_time && bound > 8)
+        fail($sformatf("anomaly %010h behind a candidate scan left up to %0d clk_pri cycles after it became the head", narrow_time, bound));
+    end
+    for (int i = 0; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   task automatic test_workload();
     logic [31:0] value;
     real per_descriptor;
@@ -928,6 +1057,8 @@ module pdw_tb;
     planned_t plan [$];
     longint horizon;
     longint position;
+
+    test_scan_backlog();
 
     // Throughput with 256 queued descriptors of one locked track. The pulses are 127 units wide
     // and come 4,352 units apart, an interval whose width limit of 255 still holds them. The
@@ -1635,11 +1766,12 @@ module pdw_tb;
 
   // With the high offset at 200 and the low offset at 100, samples of 803 and 403 in lane 3 and
   // lane 0 rise at lane 0 of the given cycle and fall in its lane 3, so the next pulse can
-  // start two cycles later.
+  // start two cycles later. The phase step changes at lane 0, so a pulse four cycles later
+  // leaves this one's leading window, and its frequency, alone.
   function automatic void short_pulse_in_cycle(longint cycle, int step);
     stim.pad_to(4 * cycle - 1);
-    stim.phase_step = step;
     stim.push_sample(803);
+    stim.phase_step = step;
     stim.push_sample(403);
     stim.flush_wave();
   endfunction
@@ -1806,6 +1938,53 @@ module pdw_tb;
     if (!strobed) fail($sformatf("%s at %010h: no missing-pulse trigger for the deadline %010h", label, toa, deadline));
   endtask
 
+  // A wide pulse P from inside a window of track 0, then a short pulse Q that lies in no window.
+  // The watermark can still show P open after P has been compared, and the window that passes
+  // then is kept with P's time of arrival. Q must not take it for an anomaly. A strobe for Q is
+  // counted and removed from the record, so the later anomalies are still compared in order.
+  task automatic kept_window_case(longint start_offset, int length, ref int faults);
+    longint unsigned low_edge;
+    longint unsigned deadline;
+    longint unsigned first_time;
+    longint unsigned second_time;
+    longint anomalies_before;
+    longint strobes_before;
+    bit strobed;
+
+    low_edge = mm.low_edge[0];
+    deadline = mm.deadline(0);
+    anomalies_before = anomaly_seen.size();
+    strobes_before = missing_seen.size();
+    pulse_6000_at_time(time_wrap(low_edge + start_offset), length);
+    pulse_6000_at_time(time_wrap(low_edge + start_offset + 32 * length + 5875), 6);
+    pulse_6000_at_time(time_wrap(low_edge + mm.prefetch[0] + mm.half_width[0]), 6);
+    drain();
+    first_time = mm.source[$ - 2].toa;
+    second_time = mm.source[$ - 1].toa;
+    if (mm.retired[$ - 2].anomaly != 1 || mm.retired[$ - 1].anomaly != 0 || mm.retired[$].tag != 8'h00)
+      fail($sformatf("model: P at %010h, Q at %010h and the next pulse not an anomaly, a pulse outside the windows and a match",
+                     first_time, second_time));
+
+    if (anomaly_seen.size() == anomalies_before || anomaly_seen[anomalies_before].time_value != first_time)
+      fail($sformatf("P %0d units wide at %010h in [%010h, %010h]: no anomaly trigger with its time",
+                     mm.source[$ - 2].width, first_time, low_edge, deadline));
+    for (longint k = anomalies_before; k < anomaly_seen.size(); k++) begin
+      if (anomaly_seen[k].time_value != second_time) continue;
+      sweep_fault(faults, $sformatf("Q at %010h, in no window, gave an anomaly trigger after P %0d units wide at %010h in [%010h, %010h]",
+                                    second_time, mm.source[$ - 2].width, first_time, low_edge, deadline));
+      if (k >= anomaly_checked) anomaly_seen.delete(k);
+      break;
+    end
+    strobed = 0;
+    for (longint k = strobes_before; k < missing_seen.size(); k++)
+      if (missing_seen[k].time_value == deadline) strobed = 1;
+    if (!strobed) fail($sformatf("P at %010h: no missing-pulse trigger for the deadline %010h", first_time, deadline));
+
+    // a second match, so the misses never return the track to ACQUIRE
+    pulse_6000_at_time(time_wrap(mm.low_edge[0] + mm.half_width[0]), 6);
+    drain();
+  endtask
+
   task automatic test_wide_in_window();
     int lengths [3] = '{62, 101, 142};
     longint offsets [4] = '{40, 150, 330, 560};
@@ -1837,6 +2016,19 @@ module pdw_tb;
         end
         wide_probe(0, offsets[k], lengths[w], "wide pulse");
       end
+    end
+
+    // P from 500 to 3,000 units wide at 40 starts across the window
+    begin
+      int faults;
+      faults = 0;
+      for (int m = 0; m < 2; m++) begin
+        pulse_6000_at_time(time_wrap(mm.low_edge[0] + mm.half_width[0]), 6);
+        drain();
+      end
+      for (int k = 0; k < 40; k++) kept_window_case(32 + 14 * k, 14 + 2 * ((23 * k) % 40), faults);
+      note($sformatf("kept window: %0d of 40 pulses outside the windows gave an anomaly trigger", faults));
+      if (faults > 1) fail($sformatf("kept window: %0d of 40 pulses outside the windows gave an anomaly trigger", faults));
     end
     if (mm.state[0] != 2) fail("model: track 0 lost its lock during the wide pulses");
     check_status(0);
@@ -2975,7 +3167,7 @@ module pdw_tb;
     int used;
     int shift;
 
-    // The later a track locks, the narrower its window, so that all windows end together. The
+    // The later a track matches, the narrower its window, so that all windows end together. The
     // narrowest still holds a misfit 4,095 units before the deadline. Leading edges lie 16 units
     // before a sample, so the half-widths move by up to 31 units to put the deadline exactly
     // before_deadline units after the long misfit's leading edge.
@@ -2987,12 +3179,19 @@ module pdw_tb;
       setup_track(j, '{interval}, 5200 + shift - 512 * (j - 1), 0, 'hFFFFF, 2000 * j - 500, 2000 * j + 500);
 
     // lock pulses 16 samples apart, from a cycle boundary so that the hold-off separates them
+    // Tracks 1 and up lock one interval early and take their last window from a match. Each
+    // locking candidate holds the queue head for its scan, and the seven scans take about an
+    // interval, so a lock in the last window would still be scanning when clk_pri stops.
     base = (next_sample() + 64 + 3) & ~longint'(3);
     pulse_at(base, 8, 'h4000, 17000);
     pulse_at(base + 2048, 8, 'h4000, 17000);
+    for (int j = 1; j <= used; j++) pulse_at(base + 2700 - 304 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 16 * (j - 1), 8, 'h4000, 2000 * j);
     for (int j = 1; j <= used; j++) pulse_at(base + 2700 + 304 + 16 * (j - 1), 8, 'h4000, 2000 * j);
-    drain();
+
+    // The plan needs only the model, which has every window once the last pulse is written. A
+    // drain would also wait for the stream, whose end depends on the matcher's timing.
+    while (stim.cycle_queue.size() > 0 || commit_queue.size() > 0) @(posedge clk_env);
     deadline_shared = mm.deadline(1);
     for (int j = 0; j <= used; j++) if (mm.state[j] != 2) fail($sformatf("model: track %0d not locked", j));
     for (int j = 1; j <= used; j++) if (mm.deadline(j) != deadline_shared) fail($sformatf("stimulus: track %0d deadline apart", j));
@@ -3012,6 +3211,8 @@ module pdw_tb;
     pulse_at(first_sample, length, 'h4000, 20000);
     pulse_at(second_sample, 8, 'h4000, 20000);
     while (commit_queue.size() == 0) @(negedge clk_env);
+    if (stream_pointer != retired_before)
+      fail($sformatf("stimulus: %0d lock descriptors still in the matcher when clk_pri stops", retired_before - stream_pointer));
     pri_pause();
     while (mm.retired.size() < retired_before + 1) @(posedge clk_env);
     if (at_limit && mm.source[retired_before].width != mm.width_max[1])
