@@ -421,18 +421,21 @@ candidate's time of arrival and ``h`` the track's half-width at the take.
 1,052,672 when it is longer than 1,052,672. No window that the scan can lock
 starts before the hold time, and a descriptor that fails the track's limits
 can't be its candidate, so every other descriptor has the same outcome either
-way and passes without waiting.
+way and passes without waiting. The matcher keeps the earliest hold time of
+the scans pending since the last moment none was, so a descriptor at or after
+it waits until every pending scan has ended. A ``TRK_TOL`` write to a track
+with a pending scan holds every descriptor until that scan ends.
 
-A decided head therefore leaves the queue at once unless a scan is pending or
-starts with its own take. It then stays in the queue until no scan is pending
-or the descriptor behind it is clear of every pending scan. The hold time of a
-new scan is formed in the cycle after its take, so the descriptor behind that
-candidate is judged against it two cycles later than it would become the head
-otherwise. Its anomaly strobe
-and its descriptor history entry come from its select cycle, and its
+The descriptor that waits stays behind the head. A decided head leaves the
+queue at once unless a scan is pending or starts with its own take. It then
+stays in the queue until no scan is pending or the descriptor behind it is
+clear of every pending scan, which is known two cycles after a take that
+starts a scan, once the new hold time is in place. The decided head's anomaly
+strobe and descriptor history entry come from its select cycle, and its
 descriptor goes to the stream as it leaves the queue. A ``TRK_TOL`` write to a
-track with a pending scan holds every descriptor behind the head until that
-scan ends, and also the head in place from the second cycle after the write.
+track with a pending scan also holds a head already in place from the second
+cycle after the write.
+
 A candidate's effect on ``TRK_STATUS`` (mask, state and slot) shows once its
 scan has ended, and that of a first candidate at once.
 
@@ -771,7 +774,7 @@ Limits and known bounds
   reads each set slot of the mask from the one stagger port. A burst of 256
   candidates of one track with eight intervals, whose spacings fit none,
   takes 17.000 ``clk_pri`` cycles per descriptor (bench workload run, commit
-  ``f8cb788``) against the limit of 2. Meeting the rate would need a
+  ``614aad1``) against the limit of 2. Meeting the rate would need a
   candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure
