@@ -29,7 +29,6 @@ module pdw_acquisition #(
 
   // RESULT
   output logic [TRACKS-1:0]        done,
-  output logic                     done_any,
   output logic                     lock,
   output logic [7:0]               result_mask,
   output logic [2:0]               result_slot,
@@ -248,8 +247,7 @@ module pdw_acquisition #(
   end
 
   // RESULT
-  assign done_any = finish && !cancel;
-  assign done = done_any ? track_onehot : '0;
+  assign done = (finish && !cancel) ? track_onehot : '0;
   assign result_slot = lock_slot;
   assign result_tolerance = tolerance_held;
   assign result_mask = (new_count == 4'd0) ? full_mask : new_mask;

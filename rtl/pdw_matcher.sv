@@ -135,7 +135,6 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       match_take;
   logic [TRACKS-1:0]       candidate_take;
   logic [TRACKS-1:0]       engine_done;
-  logic                    engine_done_any;
   logic                    engine_lock;
   logic [7:0]              engine_mask;
   logic [2:0]              engine_slot;
@@ -289,13 +288,13 @@ module pdw_matcher #(
     .scan_armed       (scan_armed),
     .next_valid       (next_valid),
     .next_held        (next_held),
+    .hold_next_late   (hold_next_late),
     .hold_load        (hold_load),
     .prefetch_valid   (prefetch_valid),
     .interval_index     (interval_index),
     .read_location      (read_location),
     .match_first        (match_first),
     .selected_last_time (selected_last_time),
-    .engine_done        (engine_done_any),
     .select_phase       (select_phase),
     .match_take         (match_take),
     .candidate_take     (candidate_take),
@@ -313,48 +312,60 @@ module pdw_matcher #(
   );
 
   // HOLD TIME
-  // The cycle after a take that starts a scan forms its hold time, the candidate's time plus the
-  // shortest interval written to the track less h and one. No window of the scan's lock can start
-  // before it. An interval of 4,097 or less counts as 0. One register keeps the earliest hold time
-  // of the scans pending since none was, so a descriptor past it waits for all of them.
-  logic [19:0] hold_ceiling;
-  logic [23:0] hold_tolerance;
+  // A take that starts a scan forms its hold time, the candidate's time plus the shortest interval
+  // written to the track less h and one, in the next cycle. No window of the scan's lock can start
+  // before it. An interval of 4,097 or less counts as 0. The taking track's operands are picked in
+  // the select cycle. One register keeps the earliest hold time of the scans pending since none
+  // was, so a descriptor past it waits for all of them.
+  logic [19:0] take_ceiling;
+  logic [23:0] take_tolerance;
   logic [20:0] hold_interval;
+  logic [23:0] hold_tolerance;
   logic [39:0] hold_new;
   logic [39:0] hold_earliest;
+  logic        hold_next_late;
+  logic        hold_other;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] hold_order;
+  logic [40:0] new_offset;
   logic [40:0] next_offset;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        next_late;
 
   always_comb begin
-    hold_ceiling = 20'd0;
-    hold_tolerance = 24'd0;
+    take_ceiling = 20'd0;
+    take_tolerance = 24'd0;
     for (int track = 0; track < TRACKS; track++) begin
-      if (hold_load[track]) begin
-        hold_ceiling = hold_ceiling | width_ceiling[track];
-        hold_tolerance = hold_tolerance | tolerance[track];
+      if (candidate_take[track]) begin
+        take_ceiling = take_ceiling | width_ceiling[track];
+        take_tolerance = take_tolerance | tolerance[track];
       end
     end
   end
 
-  assign hold_interval = (hold_ceiling == 20'd0) ? 21'd0 : {1'b0, hold_ceiling} + 21'd4097;
+  always_ff @(posedge clk) begin
+    hold_interval <= (take_ceiling == 20'd0) ? 21'd0 : {1'b0, take_ceiling} + 21'd4097;
+    hold_tolerance <= take_tolerance;
+  end
+
   assign hold_new = anomaly_time + {19'd0, hold_interval} + {16'hFFFF, ~hold_tolerance};
   assign hold_order = {1'b0, hold_new} - {1'b0, hold_earliest};
+  assign hold_other = (pending & ~hold_load) != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_earliest <= 40'd0;
-    end else if (hold_load != '0 && ((pending & ~hold_load) == '0 || hold_order[39])) begin
+    end else if (hold_load != '0 && (!hold_other || hold_order[39])) begin
       hold_earliest <= hold_new;
     end
   end
 
-  // The low bits of the difference are zero exactly when those of the operands are equal
+  // The low bits of a difference are zero exactly when those of the operands are equal
+  assign new_offset = {1'b0, hold_new} - {1'b0, next_data[39:0]};
+  assign hold_next_late = new_offset[39] && hold_new[38:0] != next_data[38:0];
   assign next_offset = {1'b0, hold_earliest} - {1'b0, next_data[39:0]};
   assign next_late = next_offset[39] && hold_earliest[38:0] != next_data[38:0];
-  assign next_held = holds_next != '0 || (pending != '0 && next_late);
+  assign next_held = holds_next != '0 || (hold_other && next_late);
 
   // ACQUISITION
   logic       engine_request;
@@ -383,7 +394,6 @@ module pdw_matcher #(
     .read_grant     (engine_grant),
     .stagger_data   (stagger_data),
     .done           (engine_done),
-    .done_any       (engine_done_any),
     .lock           (engine_lock),
     .result_mask    (engine_mask),
     .result_slot    (engine_slot),

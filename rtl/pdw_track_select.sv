@@ -27,6 +27,7 @@ module pdw_track_select #(
   input  logic                     next_valid,  // the queue holds a descriptor behind the head
   input  logic                     next_held,   // a pending scan can change the next descriptor
   output logic [TRACKS-1:0]        hold_load,   // the track whose take started a scan, a cycle on
+  input  logic                     hold_next_late, // the next descriptor is at or after the new hold time
   input  logic [TRACKS-1:0]        prefetch_valid,
   input  logic [TRACKS-1:0][4:0]   interval_index,
   input  logic [TRACKS-1:0][3:0]   read_location,
@@ -34,7 +35,6 @@ module pdw_track_select #(
   input  logic [39:0]              selected_last_time,
 
   // ACQUISITION RESULT
-  input  logic                     engine_done,
 
   // UPDATE
   output logic                     select_phase,
@@ -82,7 +82,7 @@ module pdw_track_select #(
   logic              held_owner;
   logic [TRACKS-1:0] candidate_vector;
 
-  assign compare_ok = !select_phase && !head_spent && head_valid && !env_in_reset && !engine_done
+  assign compare_ok = !select_phase && !head_spent && head_valid && !env_in_reset
                    && deadline_passed == '0 && passed == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,8 +173,8 @@ module pdw_track_select #(
   assign retire_track = head_spent ? spent_track : decided_track;
 
   // The next descriptor and the pending set are both steady from a compare to its select, so the
-  // check of the compare cycle serves the select. None is taken from the cycle of a scan start or
-  // the next one, before the new scan's hold time has reached its track.
+  // check of the compare cycle serves the select. None is taken from the cycle of a scan start,
+  // and the next cycle checks the new scan's hold time as it is formed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_spent <= 1'b0;
@@ -183,7 +183,7 @@ module pdw_track_select #(
       hold_load <= '0;
     end else begin
       hold_load <= candidate_take & scan_armed;
-      next_clear <= next_valid && !next_held && !scan_start && hold_load == '0;
+      next_clear <= next_valid && !next_held && !scan_start && !(hold_load != '0 && hold_next_late);
       if (decide && !retire) begin
         head_spent <= 1'b1;
         spent_track <= decided_track;
