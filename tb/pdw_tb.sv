@@ -265,6 +265,7 @@ module pdw_tb;
   logic [127:0] last_data = '0;
   logic [7:0]  last_track = '0;
   longint      transfer_edge [$];            // clk_pri edge of every transfer, for throughput
+  logic [7:0]  transfer_tag [$];
   bit          record_transfers = 0;
   longint      ready_low_edge = 0;           // last clk_pri edge with dsc_ready low
   bit          last_transfer_clean = 0;
@@ -324,7 +325,10 @@ module pdw_tb;
   function automatic void stream_receive(logic [127:0] bits, logic [7:0] tag);
     longint found;
     stream_received++;
-    if (record_transfers) transfer_edge.push_back(pri_edges + 1);
+    if (record_transfers) begin
+      transfer_edge.push_back(pri_edges + 1);
+      transfer_tag.push_back(tag);
+    end
     last_transfer_clean = ready_low_edge < last_transfer_edge && pri_edges + 1 >= last_transfer_edge + 2;
     last_transfer_edge = pri_edges + 1;
     if (model_bypass) begin
@@ -1050,6 +1054,145 @@ module pdw_tb;
     for (int i = 0; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h0);
   endtask
 
+  // Track 4 locked at 4,352 units with a descriptor in every window, and after every twelfth a
+  // candidate of track 6 whose spacing fits none of its eight intervals, all queued while clk_pri
+  // is stopped. The locked descriptors lie before each scan's hold time and outside track 6's
+  // limits, so only the takes that start scans may slow them. A match takes the stagger port in
+  // its select cycle only, which leaves a scan 12 of the 24 cycles of twelve matches for its
+  // eight reads, so each scan ends before the next candidate comes up.
+  // The fill ends with a candidate e of track 6 right behind another one, inside track 4's window
+  // and outside its limits. e waits behind the head for that scan and must then leave its anomaly
+  // within 8 cycles of becoming the head.
+  task automatic test_interleaved_scans(output real per_locked);
+    localparam int LOCKED = 4;
+    localparam int SCANNING = 6;
+    localparam int GROUPS = 6;
+    localparam int RUN = 12;
+    localparam int PERIOD = 34;       // 4,352 units in clk_env cycles
+    localparam logic [7:0] CANDIDATE_TAG = 8'h40 | 8'(SCANNING);
+    longint unsigned intervals [$] = '{100000, 101000, 102000, 103000, 104000, 105000, 106000, 107000};
+    longint base;
+    longint lock_entry;
+    longint fill_entry;
+    longint fill_count;
+    longint late_entry;
+    longint unsigned late_time;
+    longint unsigned hold_interval;
+    longint unsigned hold_time;
+    int start;
+    int finish;
+    int candidates;
+    longint bound;
+
+    per_locked = 0.0;
+    setup_track(LOCKED, '{4352}, 1024, 0, 'hFFFFF, 10000, 10200);
+    setup_track(SCANNING, intervals, 10, 0, 'hFFFFF, -21000, -19000);
+    idle_cycles(8);
+
+    // lock, first candidate, then the fill
+    base = (next_sample() + 64) / 4;
+    short_pulse_in_cycle(base, 10100);
+    short_pulse_in_cycle(base + PERIOD / 2, -20000);
+    short_pulse_in_cycle(base + PERIOD, 10100);
+    lock_entry = mm.retired.size() + 2;
+    fill_count = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      longint window;
+      window = base + PERIOD * (2 + RUN * group);
+      short_pulse_in_cycle(window, 10100);
+      short_pulse_in_cycle(window + PERIOD / 2, -20000);
+      fill_count += 2;
+      for (int k = 1; k < RUN; k++) begin
+        short_pulse_in_cycle(window + PERIOD * k, 10100);
+        fill_count++;
+      end
+    end
+    begin
+      longint window;
+      window = base + PERIOD * (2 + RUN * GROUPS);
+      short_pulse_in_cycle(window, 10100);
+      short_pulse_in_cycle(window + PERIOD / 2, -20000);
+      short_pulse_in_cycle(window + PERIOD - 4, -20000);
+      for (int k = 1; k < 3; k++) short_pulse_in_cycle(window + PERIOD * k, 10100);
+      fill_count += 5;
+    end
+
+    // clk_pri stops once track 4 has locked
+    while (stream_pointer <= lock_entry) @(posedge clk_pri);
+    fill_entry = lock_entry + 1;
+    if (mm.retired.size() != fill_entry) fail("stimulus: the fill reached the queue before clk_pri stopped");
+    pri_pause();
+    while (stim.cycle_queue.size() > 0) @(posedge clk_env);
+    wait_env(30);
+    while (commit_queue.size() > 0) @(posedge clk_env);
+    if (paused_occupancy != fill_count) fail($sformatf("queue holds %0d of %0d descriptors before the drain", paused_occupancy, fill_count));
+
+    // every locked descriptor before the hold time of the scan ahead of it and outside its limits
+    hold_interval = (mm.width_ceiling[SCANNING] == 0) ? 0 : mm.width_ceiling[SCANNING] + mm.INTERVAL_MARGIN;
+    hold_time = 0;
+    for (longint k = fill_entry; k < mm.retired.size() - 5; k++) begin
+      fe_descriptor_t d;
+      d = mm.source[k];
+      if (mm.retired[k].tag == CANDIDATE_TAG) begin
+        hold_time = time_wrap(d.toa + hold_interval - mm.half_width[SCANNING]);
+      end else if (mm.retired[k].tag != 8'(LOCKED)) begin
+        fail($sformatf("model: fill entry %0d has tag %02h", k - fill_entry, mm.retired[k].tag));
+      end else if (mm.meets_limits(SCANNING, d.width, d.frequency) || (hold_time != 0 && !time_later(hold_time, d.toa))) begin
+        fail($sformatf("stimulus: locked descriptor at %010h can wait for a scan", d.toa));
+      end
+    end
+    late_entry = mm.retired.size() - 3;
+    late_time = mm.source[late_entry].toa;
+    if (mm.retired[late_entry - 1].tag != CANDIDATE_TAG || mm.retired[late_entry].tag != CANDIDATE_TAG
+        || mm.anomalies.size() == 0 || mm.anomalies[$] != late_time)
+      fail("model: e is not an anomaly and a candidate right behind another candidate");
+
+    transfer_edge.delete();
+    transfer_tag.delete();
+    record_transfers = 1;
+    pri_resume();
+    drain();
+    record_transfers = 0;
+    expect_state(SCANNING, 1);
+
+    // From the first locked transfer to the last one before the two candidates at the end. The
+    // rule gives two cycles a descriptor and two more for each take that starts a scan.
+    start = -1;
+    finish = -1;
+    candidates = 0;
+    foreach (transfer_tag[k]) begin
+      if (transfer_tag[k] == CANDIDATE_TAG) begin
+        if (candidates == GROUPS) break;
+        if (start >= 0) candidates++;
+      end else if (transfer_tag[k] == 8'(LOCKED)) begin
+        if (start < 0) start = k;
+        finish = k;
+      end
+    end
+    if (start < 0 || candidates != GROUPS || finish - start != (RUN + 1) * GROUPS) begin
+      fail($sformatf("interleaved scans: %0d transfers, %0d candidates between the locked ones", transfer_tag.size(), candidates));
+    end else begin
+      bound = 2 * (finish - start) + 2 * candidates;
+      per_locked = real'(transfer_edge[finish] - transfer_edge[start]) / real'(finish - start - candidates);
+      note($sformatf("locked track between scans: %0d clk_pri cycles for %0d descriptors and %0d scan starts (rule %0d), %0.3f per locked descriptor",
+                     transfer_edge[finish] - transfer_edge[start], finish - start, candidates, bound, per_locked));
+      if (transfer_edge[finish] - transfer_edge[start] > bound)
+        fail($sformatf("locked descriptors between scans took %0d clk_pri cycles, the rule allows %0d",
+                       transfer_edge[finish] - transfer_edge[start], bound));
+    end
+
+    bound = -1;
+    foreach (anomaly_seen[k]) begin
+      if (anomaly_seen[k].time_value != late_time) continue;
+      bound = anomaly_seen[k].edge_index - head_bound[late_time];
+      note($sformatf("e at %010h behind a candidate: anomaly at most %0d clk_pri cycles after it became the head", late_time, bound));
+      if (bound > 8) fail($sformatf("anomaly %010h of a candidate behind a scan left up to %0d clk_pri cycles after it became the head", late_time, bound));
+    end
+    if (bound < 0) fail($sformatf("no anomaly trigger for e at %010h", late_time));
+    ahb_write(track_address(LOCKED, 'h00), 32'h0);
+    ahb_write(track_address(SCANNING, 'h00), 32'h0);
+  endtask
+
   task automatic test_workload();
     logic [31:0] value;
     real per_descriptor;
@@ -1057,8 +1200,10 @@ module pdw_tb;
     planned_t plan [$];
     longint horizon;
     longint position;
+    real per_interleaved;
 
     test_scan_backlog();
+    test_interleaved_scans(per_interleaved);
 
     // Throughput with 256 queued descriptors of one locked track. The pulses are 127 units wide
     // and come 4,352 units apart, an interval whose width limit of 255 still holds them. The
@@ -1120,6 +1265,7 @@ module pdw_tb;
       note($sformatf("acquisition candidates: %0.3f clk_pri cycles per descriptor", per_candidate));
       if (per_candidate > per_descriptor) per_descriptor = per_candidate;
     end
+    if (per_interleaved > per_descriptor) per_descriptor = per_interleaved;
     if (mm.state[5] != 1 || mm.retired[$].tag != 8'h45) fail("model: the burst was not taken as candidates of track 5");
     ahb_write(track_address(5, 'h00), 32'h0);
     $display("FIGURE pri_cycles_per_descriptor %0.3f", per_descriptor);
