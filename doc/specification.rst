@@ -429,8 +429,9 @@ with a pending scan holds every descriptor until that scan ends.
 The descriptor that waits stays behind the head. A decided head leaves the
 queue at once unless a scan is pending or starts with its own take. It then
 stays in the queue until no scan is pending or the descriptor behind it is
-clear of every pending scan, which is known two cycles after a take that
-starts a scan, once the new hold time is in place. The decided head's anomaly
+clear of every pending scan. The hold time of a new scan is formed in the
+cycle after its take, so a candidate that starts a scan leaves the queue two
+cycles later than another head would. The decided head's anomaly
 strobe and descriptor history entry come from its select cycle, and its
 descriptor goes to the stream as it leaves the queue. A ``TRK_TOL`` write to a
 track with a pending scan also holds a head already in place from the second
@@ -774,7 +775,7 @@ Limits and known bounds
   reads each set slot of the mask from the one stagger port. A burst of 256
   candidates of one track with eight intervals, whose spacings fit none,
   takes 17.000 ``clk_pri`` cycles per descriptor (bench workload run, commit
-  ``614aad1``) against the limit of 2. Meeting the rate would need a
+  ``43e9bf7``) against the limit of 2. Meeting the rate would need a
   candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure
