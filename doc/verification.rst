@@ -467,42 +467,73 @@ no test that fails without it. The sweeps cannot show at the pins which
 ``clk_pri`` cycle a write or reset lands in, so each one is only required to
 see both outcomes.
 
-The matcher change of commit ``620f1b8`` (a candidate that starts a scan
-holds the queue head, and a kept window serves only the descriptor with the
-kept ``t_open``) was checked the same way. The bench of commit ``7b3076c``
-was run with ``signoff run --only lock,design,bench`` on the RTL of
-``bb70469`` and on that of ``620f1b8``. On ``620f1b8`` all 17 bench runs
-pass. On ``bb70469`` the ``workload`` and ``missing`` runs fail and the other
-15 pass (the lock check also fails there, because the limits file changed
-with the RTL).
+The matcher repairs of commits ``620f1b8`` to ``43e9bf7`` were checked the
+same way. In the RTL of ``43e9bf7`` a window kept for an open pulse serves
+only the descriptor with the kept ``t_open``, and a descriptor that a pending
+scan could change waits behind the queue head until the scan ends, while
+every other descriptor passes (specification, Acquisition). The bench of
+commit ``77700d6`` was run with ``signoff run --only lock,design,bench`` on
+the RTL of ``43e9bf7``, where all 17 runs pass. The ``workload``,
+``missing`` and ``width_limit`` runs of the bench of ``eaa38a0`` (the same
+checks) were also built against the RTL of ``bb70469`` (before the repairs),
+``620f1b8`` (a candidate that starts a scan holds the head until the scan
+ends) and ``614aad1`` (the rule of ``43e9bf7``, with three cycles lost at each
+scan start and one at each scan end).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 40 28
+   :widths: 22 10 17 17 17 17
 
    * - Check
      - Run
-     - RTL of ``bb70469``
-     - RTL of ``620f1b8``
-   * - pulse outside every window after a kept window
+     - ``bb70469``
+     - ``620f1b8``
+     - ``614aad1``
+     - ``43e9bf7``
+   * - pulse outside every window after a kept window (40 wide pulses)
      - ``missing``
-     - fails, 8 of 40 such pulses give an anomaly trigger (for example Q at
-       0x3fb86b after P of 1,983 units at 0x3f9a0b in [0x3f99df, 0x3f9c37])
-     - passes, none does
-   * - anomaly behind acquisition scans
+     - fails, 8 give an anomaly
+     - passes
+     - passes
+     - passes
+   * - anomaly d behind 150 acquisition candidates
      - ``workload``
-     - fails, d leaves 23 cycles after it became the head (P 3),
-       ``pri_latency_cycles`` 23
-     - passes, d 5 cycles and P 3, ``pri_latency_cycles`` 7
+     - fails, 23 cycles
+     - passes, 5
+     - passes, 5
+     - passes, 5
+   * - anomaly of a candidate e that waits behind another scan
+     - ``workload``
+     - fails, 17 cycles
+     - passes, 3
+     - passes, 3
+     - passes, 3
+   * - locked-track descriptors between six scans, bound 168 cycles
+     - ``workload``
+     - passes, 162
+     - fails, 246
+     - fails, 180
+     - passes, 168
    * - misfit as wide as the limit
      - ``width_limit``
-     - passes, 5 cycles at every start
-     - passes, 5 cycles at every start; with the bench of ``d97272a`` the
-       run failed because the lock drain ended past the planned start
+     - passes, 5
+     - passes, 5
+     - passes, 5
+     - passes, 5
    * - rate with acquisition candidates
      - ``workload``
-     - 15.945 ``clk_pri`` cycles per descriptor
+     - 15.945
+     - 17.000
+     - 17.000
      - 17.000, a listed miss against the limit of 2
+
+The bound of 168 cycles is the specification's rule for the 78 locked-track
+descriptors between the first and last of them, two cycles each, with two
+more for each of the six takes that start a scan. The latencies count from
+the earliest head cycle, which the stream raises (Figures). ``bb70469``
+passes the rate check because it holds no descriptor that no scan can
+change. The descriptors that it does hold wait at the head, which the latency
+checks catch.
 
 Figures
 -------
