@@ -477,7 +477,7 @@ the RTL of ``43e9bf7``, where all 17 runs pass. The ``workload``,
 ``missing`` and ``width_limit`` runs of the bench of ``eaa38a0`` (the same
 checks) were also built against the RTL of ``bb70469`` (before the repairs),
 ``620f1b8`` (a candidate that starts a scan holds the head until the scan
-ends) and ``614aad1`` (the rule of ``43e9bf7``, with three cycles lost at each
+ends) and ``614aad1`` (the rule of ``43e9bf7``, with one more cycle at each
 scan start and one at each scan end).
 
 .. list-table::
