@@ -151,10 +151,10 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 17.000 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic | bench workload, `make bench`, main's RTL `43e9bf7` | missed for acquisition candidates: a candidate of a track whose scan is pending waits for that scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
-| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails | `signoff run --only lock,design,bench,mutants,coverage` in CI, `810c690` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
-| Coverage | 90% of lines and branches | 100% of lines (1,324) and branches (570) on main's RTL | same, `810c690` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`) | `signoff run --only lock,design,bench,mutants` on the bench of `0253ca2` | met |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; on main's RTL 7 in the workload, with 5 for an anomaly queued behind 150 acquisition candidates and 3 for a candidate that waits behind another track's scan (bench of `77700d6`, RTL `43e9bf7`); after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
+| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs take 28 to 40 s together (`rtl_simulation_s`, 40.1 with the machine loaded) against the 40 s that sign-off asks for | `make function` on the bench of `77700d6`, RTL `43e9bf7` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
+| Coverage | 90% of lines and branches | 100% of lines (1,365) and 99.7% of branches (584 of 586) on main's RTL; a lock read that waits for the stagger port and a missing strobe merged in the cycle of an anomaly are no longer reached | same | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`); the survivor among the 30 is the lost reset of the queue's stage register, whose value reaches nothing before it is written | same | met |
 | Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 73,339 cells with 9,778 registers (synthesis log, `810c690`); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.15 times the planned count |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
 
