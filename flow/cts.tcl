@@ -184,7 +184,9 @@ foreach {clock prefix} $controllers {
       lappend members $iterm
       if {![[[$iterm getInst] getMaster] isBlock]} { incr registers }
     }
-    if {!$registers} continue
+    # The tree builder skips a net with one sink, which would leave the channel's
+    # SRAMs no leaf to hang on, so a lone register stays in the domain's tree.
+    if {$registers < 2} continue
     set name "[$root_net getName]_channel_[llength $::branch_roots]"
     set mouth_x [expr {$x_low - 15 * $micron}]
     set mouth_y [expr {($y_low + $y_high) / 2}]
