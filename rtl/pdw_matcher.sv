@@ -124,6 +124,7 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       holds_next;
   logic [TRACKS-1:0]       hold_load;
   logic                    next_held;
+  logic                    hold_next_late;
   logic [TRACKS-1:0][19:0] width_ceiling;
   logic                    decide;
   logic                    retire;
@@ -323,7 +324,6 @@ module pdw_matcher #(
   logic [23:0] hold_tolerance;
   logic [39:0] hold_new;
   logic [39:0] hold_earliest;
-  logic        hold_next_late;
   logic        hold_other;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] hold_order;
