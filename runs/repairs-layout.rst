@@ -294,11 +294,109 @@ database. With clk_pri at -2.683 ns on the global route, the repair after
 routing (four rounds) was not expected to close setup, and sign-off was not
 run.
 
+Third attempt: the matcher repairs of ``43e9bf7``
+-------------------------------------------------
+
+The RTL then changed for two defects in the repairs: a window kept for an
+open pulse was counted for whatever descriptor retired next, and a head at or
+after a pending scan's hold time waited for that scan at the head, 23
+``clk_pri`` cycles from the head to its anomaly. Four forms of the second
+repair were synthesized and placed on the same floorplan and flow inputs
+(``make place``, ``make check-floorplan`` and a timing report of the placed
+database with the platform's RC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Rule
+     - Cells after synthesis
+     - Starting utilization
+     - Placed clk_pri WNS (ns)
+   * - ``620f1b8``
+     - a candidate that starts a scan holds the head until the scan ends
+     - 69,795
+     - 57.0%
+     - -0.546 (93 endpoints)
+   * - ``c7c9411``
+     - the descriptor behind the head waits, judged on the pending tracks'
+       own comparators through a mux
+     - 76,721
+     - 59.0%, outside 50 to 58%
+     - -0.865
+   * - ``f8cb788``
+     - the same, judged on comparators of its own in each track
+     - 75,462
+     - 58.5%, outside 50 to 58%
+     - -2.023
+   * - ``43e9bf7``
+     - the same, one register for the earliest hold time and the pending
+       tracks' limit comparators for the width and frequency
+     - 72,698
+     - 58.0%
+     - -1.719 (39 endpoints, TNS -11.9 ns)
+
+``620f1b8`` went on through the tree stage, which ended at clk_pri +0.002 ns
+and clk_env +0.202 ns with hold met, and a trial route that read clk_pri
+insertion 2.186 to 2.565 ns and clk_env 1.942 to 2.114 ns, uncongested. It was
+stopped in its global route when the bench showed that its rule slowed
+descriptors that no scan can change (246 cycles against 168 for 78 of them
+between six scans, verification notes). ``43e9bf7`` is main's RTL, and its
+run (``make finish`` at ``d3d1a10``) is the one recorded here.
+
+The tree stage first stopped with ``FLW-0976``: one clk_pri register had been
+placed in the history channel, its branch kept one sink once the SRAM pins
+came off, the tree builder skipped it, and the history SRAMs found no leaf.
+Commit ``d3d1a10`` keeps a lone register in the domain's tree. The stage then
+took 919 s. Its trial global route ended congested and read::
+
+   clk_env: 3629 sinks, earliest 2.677 ns, latest 4.138 ns, skew 1.461 ns.
+   clk_pri: 6221 sinks, earliest 2.579 ns, latest 3.155 ns, skew 0.576 ns.
+
+Its repair ended at clk_pri -0.397 ns (2 endpoints) and clk_env -0.086 ns
+(2 endpoints), with hold met.
+
+The global route stage took 2,239 s. Its 30 extra iterations counted 5,510,
+1,186, 192, 144, 120 and 81 overflowed routing cells after 5 to 30 rounds::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total          2205966       1071945           48.59%             4 /  3 / 81
+
+Of the 76 cells in the stage's last congestion report, 27 lie at x 1,000 to
+1,200 um and y 1,100 to 1,300 um, in the matcher's logic between the
+controllers and the stagger and interval SRAMs, 35 at the history channel's
+west mouth (x 700 to 800 um, y 1,700 to 2,200 um) and 13 at the second south
+channel's mouth (x 800 to 900 um, y 500 to 700 um). The stage's repair started at clk_pri
+-3.146 ns at 791 endpoints and its report ended at::
+
+   clk_env  slow   setup     -0.085     -0.206        7
+   clk_pri  slow   setup     -1.252    -15.352       62
+   clk_env  fast   hold       0.032      0.000        0
+   clk_pri  fast   hold       0.033      0.000        0
+
+The worst path runs from the queue's capture register through the next
+descriptor's width into the pending tracks' limit comparators and the hold
+check (``u_select.next_clear``), 7.9 ns of logic and repeaters from the
+queue's SRAM pins to the matcher. The next are the stream's output registers
+to the ``dsc_data`` pins (-0.94 ns) and the interval history's data pins
+(-0.65 ns). ``make clock-report-grt`` read, at the slow corner in func::
+
+   clk_env  registers    3625   2.922   3.093   4.142   1.220
+   clk_pri  registers    6213   2.705   2.800   3.212   0.507
+
+so both domains are over the 2.7 ns insertion limit and clk_env over the
+0.6 ns skew limit on the global route. The run was stopped there, since the
+route has overflow and setup is 1.25 ns short; detailed routing, the repair
+after routing, the views and sign-off were not run. ``runs/repairs-place-43e9bf7.png``
+shows its placement.
+
 What was not done
 -----------------
 
 - The first attempt's global route did not end; ``runs/repairs-place.png``
   shows its placement, that of ``43e7850``.
+- The third attempt stopped after its global route, with no detailed route,
+  no views and no sign-off run.
 - The second attempt has no repair after routing, no final database, no
   extraction, no views and no sign-off run. Its figures after placement come
   from the flow's own stage reports, ``make check-floorplan`` and the probes
@@ -312,9 +410,12 @@ What was not done
   after synthesis, 1.4% fewer than main's RTL, while it moved the
   ``TRK_TOL`` rule a cycle later. It was judged at synthesis only and not
   placed.
-- Not tried: a register for each track's shortest interval, or another
-  pipeline step in the window sum, which would move the cycle in which an
-  interval write reaches a scan's hold time, or a ``TRK_TOL`` write the
-  window, and so needs the specification and the bench first; and a larger outline, which the die
+- Not tried: judging each queued descriptor against every track's limits as
+  it enters the queue's capture register and carrying the result with it, so
+  that the hold check behind the head reads one bit per track; one shared
+  copy of the head's time in place of the copy beside each track (about 280
+  registers); another pipeline step in the window sum, which would move the
+  cycle in which a ``TRK_TOL`` write reaches the window, and so needs the
+  specification and the bench first; and a larger outline, which the die
   area goal does not allow (the die is 3,565,252 um2 of the 3,566,000 um2
   goal).

@@ -344,3 +344,12 @@ router's total at the end of its rounds.
      - 30-round probe of the placed design 76 (``f4ef0ef``) and 43 (``b1f0a4c``); global route of ``b1f0a4c`` 37, one track at most
      - 3 Metal5 shorts after the detailed route; 440 antenna nets before the first round
      - main's RTL at 57.7% starting utilization
+   * - matcher repairs behind the head (repairs-layout)
+     - ``d3d1a10``, RTL of ``43e9bf7``; placements of ``620f1b8``, ``c7c9411`` and ``f8cb788``
+     - global route, stopped before detailed routing
+     - placement clk_pri -1.719 (``620f1b8`` -0.546); after the tree's repair -0.086 / -0.397 (``620f1b8`` +0.202 / +0.002); after the global route's repair -0.085 / -1.252
+     - placement -11.874; after the tree -0.439; global route -15.352 (62 endpoints)
+     - met after the tree (+0.081, slow) and after the global route (+0.032, fast)
+     - global route 81 after 30 extra iterations
+     - not routed
+     - 72,698 cells after synthesis, 58.0% starting utilization (``c7c9411`` 59.0%, ``f8cb788`` 58.5%, ``620f1b8`` 57.0%)
