@@ -300,7 +300,7 @@ Third attempt: the matcher repairs of ``43e9bf7``
 The RTL then changed for two defects in the repairs: a window kept for an
 open pulse was counted for whatever descriptor retired next, and a head at or
 after a pending scan's hold time waited for that scan at the head, 23
-``clk_pri`` cycles from the head to its anomaly. Four forms of the second
+``clk_pri`` cycles from the head to its anomaly. Five forms of the second
 repair were synthesized and placed on the same floorplan and flow inputs
 (``make place``, ``make check-floorplan`` and a timing report of the placed
 database with the platform's RC):
@@ -329,9 +329,16 @@ database with the platform's RC):
      - 75,462
      - 58.5%, outside 50 to 58%
      - -2.023
-   * - ``43e9bf7``
+   * - ``614aad1``
      - the same, one register for the earliest hold time and the pending
        tracks' limit comparators for the width and frequency
+     - 71,259
+     - 57.6%
+     - -1.754 (41 endpoints), from the hold time's operand mux into the
+       earliest hold time
+   * - ``43e9bf7``
+     - as ``614aad1``, with the hold time's operands picked in the select
+       cycle and a compare that no longer waits out a scan's end
      - 72,698
      - 58.0%
      - -1.719 (39 endpoints, TNS -11.9 ns)
