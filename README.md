@@ -51,16 +51,16 @@ the repairs):
 - the AHB crossing's held response has no reset, so a read that crosses a
   domain reset never ends OKAY with a value the register did not hold.
 
-Main's RTL is not signed off in layout. It grew from 63,089 to 73,339 cells.
-With partial blockages at the history channel's mouth and the SRAM tie cells
-held at their pins during global placement (`f4ef0ef`, `b1f0a4c`), its
-global route on the fixed outline ends with 37 overflow, one track at most
-in a routing cell, where the first attempt ended with 533. Timing did not
-follow: the global route stage's repair left clk_pri setup at -2.683 ns at
-1,539 endpoints (release 1.1's global route read -0.008 ns), on paths
-through the tracks' window sums. Its detailed route ended with 3 shorts to
-the grid over history SRAM 0, and the run was stopped in the first antenna
-round, before the repair after routing, so there is no final database. The
+Main's RTL is not signed off in layout. With the repairs it synthesizes to
+72,698 cells (release 1.1: 63,089) and starts at 58.0% utilization on the
+fixed core, the floorplan check's upper bound. Its last run (`make finish` at
+`d3d1a10`, RTL `43e9bf7`) was stopped after the global route, which ended
+with 81 overflow and clk_pri setup at -1.252 ns at 62 endpoints, on the
+hold check of the descriptor behind the queue head, with clk_env and clk_pri
+insertion over 2.7 ns. An earlier form of the repair (`620f1b8`, 57.0%)
+placed and built its tree uncongested and met setup after the tree, but
+slowed descriptors that no scan can change, so it is not main's RTL. There is
+no detailed route, final database or sign-off run of main's RTL, and the
 route, sign-off figures, picture and views below are still those of release
 1.1 (runs record, design repairs in layout). The catch-up matcher planned
 for the next release (specification and review at `3bf98c3` to `73ef6bf`,
@@ -134,7 +134,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `f8cf2a1` | met |
 | Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on the placed netlist of main's RTL (`signoff run --only crossings` with the placed database standing in for the final one, a probe outside the committed flow, RTL of `810c690`) | whole `signoff run`, `f8cf2a1`; probe on the placement of main's RTL | met on the route of release 1.1; on main's RTL met at placement only, since it is not routed |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
-| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL); main's RTL 57.7% on the same core | floorplan log, `b096942`; `make check-floorplan` on the placement of `b1f0a4c` | met within the floorplan check's 50 to 58%; main's RTL within that range, 4.7 points over the 53% |
+| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL); main's RTL 58.0% on the same core | floorplan log, `b096942`; `make check-floorplan` on the placement of `d3d1a10` (RTL `43e9bf7`) | met within the floorplan check's 50 to 58%; main's RTL at the check's bound, 5.0 points over the 53% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `f8cf2a1` | met |
 | Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim, from the global route's stubs on short nets; listed in `signoff/pending` after three attempts (runs record, global route estimate against the extraction; `make grt-correlation` on the rebuild at `fdd3070`) |
@@ -155,20 +155,21 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs take 28 to 40 s together (`rtl_simulation_s`, 40.1 with the machine loaded) against the 40 s that sign-off asks for | `make function` on the bench of `77700d6`, RTL `43e9bf7` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines (1,365) and 99.7% of branches (584 of 586) on main's RTL; a lock read that waits for the stagger port and a missing strobe merged in the cycle of an anomaly are no longer reached | same | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`); the survivor among the 30 is the lost reset of the queue's stage register, whose value reaches nothing before it is written | same | met |
-| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 73,339 cells with 9,778 registers (synthesis log, `810c690`); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.15 times the planned count |
+| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 72,698 cells with 9,978 registers (synthesis log of the run of `d3d1a10`, RTL `43e9bf7`); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.14 times the planned count |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
 
 ## Known weaknesses
 
-- Main's RTL, with the design repairs, is not signed off in layout. On the
-  fixed outline its global route now ends with 37 overflow, but clk_pri
-  setup reads -2.683 ns at 1,539 endpoints there, against -0.008 ns for
-  release 1.1, on the tracks' window sums, and its tree reads clk_pri
-  insertion up to 3.253 ns on the tree stage's trial route against the 2.7
-  ns limit (runs record, design repairs in layout). Its detailed route took
-  82 minutes and ended with 3 Metal5 shorts to the SRAM grid at the west end
-  of history SRAM 0; the run was stopped in the first antenna round (440
-  nets over the ratio).
+- Main's RTL, with the design repairs, is not signed off in layout. Its last
+  global route (`d3d1a10`) ended with 81 overflow, at the matcher's logic
+  between the controllers and the stagger and interval SRAMs, at the history
+  channel's mouth and at the second south channel's mouth, and read clk_pri
+  setup at -1.252 ns from the queue's capture register through the pending
+  tracks' limit comparators into the hold check, 7.9 ns of logic and
+  repeaters (runs record, design repairs in layout). The tree read clk_env
+  insertion up to 4.142 ns with 1.220 ns of skew and clk_pri up to 3.212 ns
+  on that route, against 2.7 and 0.6 ns. The starting utilization (58.0%) is
+  at the floorplan check's bound.
 
 - The acquisition candidates' rate (17.000 clk_pri cycles per descriptor
   against 2) is a listed miss (above).
