@@ -71,7 +71,7 @@ attempts and stays in the history (runs record, catch-up at global route).
 ## Status
 
 The status below is that of the routed design, release 1.1's RTL, except
-where a row names main's RTL (that of `810c690`). The current route is that of commit `f8cf2a1` (runs record, clock tree at
+where a row names main's RTL (that of `43e9bf7`). The current route is that of commit `f8cf2a1` (runs record, clock tree at
 its cause). The whole `signoff run` on its GDS ends **`SIGNOFF PASS`** with
 30 checks passed, `rebuilt` comparing the committed views with those built
 from this route (14 of 14); run with `--record`, it wrote its figures to
