@@ -132,7 +132,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `f8cf2a1` | met |
 | Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `f8cf2a1` | met |
 | Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `f8cf2a1` | met |
-| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on the placed netlist of main's RTL (`signoff run --only crossings` with the placed database standing in for the final one, a probe outside the committed flow, RTL of `810c690`) | whole `signoff run`, `f8cf2a1`; probe on the placement of main's RTL | met on the route of release 1.1; on main's RTL met at placement only, since it is not routed |
+| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on main's RTL, on the database of the global route of `d3d1a10` (RTL `43e9bf7`) standing in for the final one (`signoff run --only crossings`, a probe outside the committed flow) | whole `signoff run`, `f8cf2a1`; probe on the global route of main's RTL | met on the route of release 1.1; on main's RTL met on its global route only, since it is not routed |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
 | Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL); main's RTL 58.0% on the same core | floorplan log, `b096942`; `make check-floorplan` on the placement of `d3d1a10` (RTL `43e9bf7`) | met within the floorplan check's 50 to 58%; main's RTL at the check's bound, 5.0 points over the 53% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
