@@ -161,14 +161,6 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       bank_in_use;
   logic [TRACKS-1:0][4:0]  interval_index;
 
-  // The head does not change from the compare cycle to the select cycle, so one copy taken every
-  // cycle serves all loads of the select cycle
-  logic [39:0] select_time;
-
-  always_ff @(posedge clk) begin
-    select_time <= head_time;
-  end
-
   // TRACK SLICES
   for (genvar track = 0; track < TRACKS; track++) begin : g_track
     pdw_track u_track (
@@ -209,7 +201,7 @@ module pdw_matcher #(
       .engine_lock     (engine_lock),
       .engine_mask     (engine_mask),
       .engine_slot     (engine_slot),
-      .select_time     (select_time),
+      .head_time       (head_time),
       .engine_time     (engine_time),
       .engine_window   (engine_window),
       .engine_tolerance (engine_tolerance),
