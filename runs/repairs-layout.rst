@@ -404,6 +404,9 @@ What was not done
   shows its placement, that of ``43e7850``.
 - The third attempt stopped after its global route, with no detailed route,
   no views and no sign-off run.
+- One copy of the head's time in place of the copy beside each track
+  (``7e19c99``, reverted) changed nothing: synthesis already merges the eight
+  identical registers, and the placement read 72,595 cells and 58.0%.
 - The second attempt has no repair after routing, no final database, no
   extraction, no views and no sign-off run. Its figures after placement come
   from the flow's own stage reports, ``make check-floorplan`` and the probes
@@ -419,9 +422,8 @@ What was not done
   placed.
 - Not tried: judging each queued descriptor against every track's limits as
   it enters the queue's capture register and carrying the result with it, so
-  that the hold check behind the head reads one bit per track; one shared
-  copy of the head's time in place of the copy beside each track (about 280
-  registers); another pipeline step in the window sum, which would move the
+  that the hold check behind the head reads one bit per track; another
+  pipeline step in the window sum, which would move the
   cycle in which a ``TRK_TOL`` write reaches the window, and so needs the
   specification and the bench first; and a larger outline, which the die
   area goal does not allow (the die is 3,565,252 um2 of the 3,566,000 um2
