@@ -404,6 +404,14 @@ What was not done
   shows its placement, that of ``43e7850``.
 - The third attempt stopped after its global route, with no detailed route,
   no views and no sign-off run.
+- A copy of the next descriptor's time, width and frequency beside the
+  tracks, read by the hold check in the select cycle itself (``54eb954`` on
+  a branch outside main) passed the bench's 17 runs, with 168 cycles of 168
+  between scans, but placed at 58.1% starting utilization, outside the
+  floorplan check, and moved the worst placed path to the head's frequency
+  through the pending tracks' limit comparators into the queue's pop
+  (-1.441 ns): the comparators that the head and the hold check share put
+  the head's data on the pop's path. It is not in main's RTL.
 - One copy of the head's time in place of the copy beside each track
   (``7e19c99``, reverted) changed nothing: synthesis already merges the eight
   identical registers, and the placement read 72,595 cells and 58.0%.
