@@ -124,7 +124,6 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       holds_next;
   logic [TRACKS-1:0]       hold_load;
   logic                    next_held;
-  logic                    hold_next_late;
   logic [TRACKS-1:0][19:0] width_ceiling;
   logic                    decide;
   logic                    retire;
@@ -161,6 +160,28 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       bank_in_use;
   logic [TRACKS-1:0][4:0]  interval_index;
 
+  // NEXT DESCRIPTOR
+  // A copy beside the tracks of the descriptor behind the head, taken every cycle. It holds the
+  // current one unless the head left in the cycle before.
+  logic        next_known;
+  logic [39:0] next_time;
+  logic [19:0] next_width;
+  logic [15:0] next_frequency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_known <= 1'b0;
+    end else begin
+      next_known <= next_valid && !head_take && !env_in_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_time <= next_data[39:0];
+    next_width <= next_data[59:40];
+    next_frequency <= next_data[107:92];
+  end
+
   // TRACK SLICES
   for (genvar track = 0; track < TRACKS; track++) begin : g_track
     pdw_track u_track (
@@ -183,8 +204,8 @@ module pdw_matcher #(
       .open_span       (open_span),
       .in_window       (in_window[track]),
       .limits_met      (limits_met[track]),
-      .next_width      (next_data[59:40]),
-      .next_frequency  (next_data[107:92]),
+      .next_width      (next_width),
+      .next_frequency  (next_frequency),
       .holds_next      (holds_next[track]),
       .judge           (judge),
       .deadline_passed (deadline_passed[track]),
@@ -287,9 +308,8 @@ module pdw_matcher #(
     .passed           (passed),
     .pending          (pending),
     .scan_armed       (scan_armed),
-    .next_valid       (next_valid),
+    .next_known       (next_known),
     .next_held        (next_held),
-    .hold_next_late   (hold_next_late),
     .hold_load        (hold_load),
     .prefetch_valid   (prefetch_valid),
     .interval_index     (interval_index),
@@ -327,7 +347,6 @@ module pdw_matcher #(
   logic        hold_other;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] hold_order;
-  logic [40:0] new_offset;
   logic [40:0] next_offset;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        next_late;
@@ -361,10 +380,8 @@ module pdw_matcher #(
   end
 
   // The low bits of a difference are zero exactly when those of the operands are equal
-  assign new_offset = {1'b0, hold_new} - {1'b0, next_data[39:0]};
-  assign hold_next_late = new_offset[39] && hold_new[38:0] != next_data[38:0];
-  assign next_offset = {1'b0, hold_earliest} - {1'b0, next_data[39:0]};
-  assign next_late = next_offset[39] && hold_earliest[38:0] != next_data[38:0];
+  assign next_offset = {1'b0, hold_earliest} - {1'b0, next_time};
+  assign next_late = next_offset[39] && hold_earliest[38:0] != next_time[38:0];
   assign next_held = holds_next != '0 || (hold_other && next_late);
 
   // ACQUISITION

@@ -24,10 +24,9 @@ module pdw_track_select #(
   input  logic [TRACKS-1:0]        passed,
   input  logic [TRACKS-1:0]        pending,
   input  logic [TRACKS-1:0]        scan_armed,  // a candidate take starts a scan of the track
-  input  logic                     next_valid,  // the queue holds a descriptor behind the head
+  input  logic                     next_known,  // the copy of the descriptor behind the head is current
   input  logic                     next_held,   // a pending scan can change the next descriptor
   output logic [TRACKS-1:0]        hold_load,   // the track whose take started a scan, a cycle on
-  input  logic                     hold_next_late, // the next descriptor is at or after the new hold time
   input  logic [TRACKS-1:0]        prefetch_valid,
   input  logic [TRACKS-1:0][4:0]   interval_index,
   input  logic [TRACKS-1:0][3:0]   read_location,
@@ -75,7 +74,6 @@ module pdw_track_select #(
   // descriptor behind it, so that descriptor waits for the scan before it becomes the head
   logic              compare_ok;
   logic              head_spent;
-  logic              next_clear;
   logic [TRACKS-1:0] match_vector;
   logic [TRACKS-1:0] window_vector;
   logic [TRACKS-1:0] held_vector;
@@ -167,23 +165,19 @@ module pdw_track_select #(
   assign hold = any_match && !prefetch_ready;
   assign decide = select_go && !hold;
   assign scan_start = select_go && !any_match && (candidate_first & scan_armed) != '0;
-  assign leave = (pending == '0 || next_clear) && !env_in_reset;
+  // The new scan's hold time is in place from the second cycle after its take
+  assign leave = (pending == '0 || (hold_load == '0 && next_known && !next_held)) && !env_in_reset;
   assign retire = (decide && !scan_start && leave) || (head_spent && leave);
   assign head_take = retire;
   assign retire_track = head_spent ? spent_track : decided_track;
 
-  // The next descriptor and the pending set are both steady from a compare to its select, so the
-  // check of the compare cycle serves the select. None is taken from the cycle of a scan start,
-  // and the next cycle checks the new scan's hold time as it is formed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_spent <= 1'b0;
       spent_track <= 8'd0;
-      next_clear <= 1'b0;
       hold_load <= '0;
     end else begin
       hold_load <= candidate_take & scan_armed;
-      next_clear <= next_valid && !next_held && !scan_start && !(hold_load != '0 && hold_next_late);
       if (decide && !retire) begin
         head_spent <= 1'b1;
         spent_track <= decided_track;
