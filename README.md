@@ -206,8 +206,28 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   the SRAM column as release 1.1's, and in three attempts no global route
   ended without overflow (runs record, catch-up at global route).
 - Mutants 95, 96 and 100 of the control draw survive on main's RTL (`mutants`
-  passes with 30 of 30 and 17 of 20 caught); no check at the pins was found
-  that sees them (verification notes, mutants).
+  passes with 29 of 30 and 17 of 20 caught); no check at the pins was found
+  that sees them (verification notes, mutants). Mutant 17 of the first draw,
+  the lost reset of the queue's stage register, survives too. By reading the
+  RTL its value is used only once the register has been written, so no test
+  can see it, but no proof of that was run.
+- While scans are pending, one register keeps the earliest of their hold
+  times, so a descriptor at or after it waits until every pending scan has
+  ended, also when the scan that could change it has already ended. Only
+  traffic with two scans pending at once meets this, and no bench run
+  measures it.
+- A decided head that stays in the queue for a pending scan holds the
+  watermark at its own time, so a missing-pulse strobe for a deadline after
+  it can come as much as that scan's time later than the front end's latency
+  figure gives (specification, Limits and known bounds).
+- A `TRK_TOL` write to a track whose scan is pending holds the head in place
+  until the scan ends, beyond the 8-cycle limit (specification, Acquisition).
+- Branch coverage of main's RTL is 584 of 586: no run now makes the lock read
+  wait for the stagger port or merges a missing strobe in the cycle of an
+  anomaly, which the bench reached before the matcher repairs.
+- The bench's 17 runs take 28 to 41 s together (`rtl_simulation_s` of the
+  runs at `77700d6` and later, more with the machine loaded), around the 40 s
+  that sign-off asks for, above which gate simulation and mutants slow down.
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
 - `scripts/worst_paths.tcl` with `PDW_REPORT_STAGE=5_1_grt` writes its
   table under the stage's prefix and then stops with an error, because its
