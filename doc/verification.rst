@@ -747,7 +747,11 @@ at commit ``241650d``) caught 30 of 30 and 17 of 20. The same check at
 commit ``810c690`` caught 29 of 30 and 17 of 20, with mutant 32 surviving.
 On the RTL of ``620f1b8`` with the bench of ``7b3076c`` (``make function``)
 it caught 30 of 30 and 17 of 20 with the same three survivors, and coverage
-reached 99.9% of lines and 99.5% of branches.
+reached 99.9% of lines and 99.5% of branches. On main's RTL (``43e9bf7``,
+bench of ``77700d6``, ``make function``, repeated on the same RTL at
+``7e19c99``) it caught 29 of 30 and 17 of 20, with mutant 17 of the first
+draw surviving besides the three below, and coverage reached 100% of lines
+(1,365) and 584 of 586 branches.
 
 Mutant 32 takes lane 0 as the smallest smoothed sample of a cycle whenever
 lanes 1 and 2 are not below it, even when lane 3 is. The ``frontend`` run
@@ -758,8 +762,9 @@ threshold (offset 0x800). The mutant keeps the floor at 0x1000, and the
 pulse starts a cycle late (time of arrival 0x12860 against 0x127E0 in the
 ``frontend`` run with the mutant at commit ``e7770e6``).
 
-Three mutants survive. None of them changes anything that the
-specifications make visible at the pins.
+Four mutants survive on main's RTL. None of them changes anything that
+the specifications make visible at the pins. Mutant 17 was drawn only once
+the queue's stage register came to feed the hold check behind the head.
 
 .. list-table::
    :header-rows: 1
@@ -768,6 +773,13 @@ specifications make visible at the pins.
    * - Mutant
      - Change
      - Why no test can catch it
+   * - 17
+     - ``stage_data`` in ``pdw_queue`` without its reset
+     - The register is read only while ``stage_valid`` is set, by the head
+       load and by the hold check's choice between it and the capture
+       register, and ``stage_valid`` is set only in the cycle that writes
+       the register. Its reset value therefore reaches no output. This was
+       read from the RTL, and the check's proof did not settle it.
    * - 95
      - ``watermark_open`` in ``pdw_matcher`` set to 1 instead of 0 while
        ``env_in_reset`` is high
