@@ -397,6 +397,19 @@ route has overflow and setup is 1.25 ns short; detailed routing, the repair
 after routing, the views and sign-off were not run. ``runs/repairs-place-43e9bf7.png``
 shows its placement.
 
+Where the area goes
+-------------------
+
+A hierarchical synthesis of main's RTL (the flow's synthesis with
+``SYNTH_HIERARCHICAL=1``, outside the committed flow, at ``7eff3c1``) gives
+61,376 um2 of cells for each of the eight tracks (491,000 um2 of about
+1,030,000 um2 of logic), 68,808 um2 for the stream FIFO, 39,927 um2 for the
+matcher's own logic (the hold time, the kept windows and the selects),
+39,708 um2 for the triggers and 36,095 um2 for the acquisition engine. The
+starting utilization sits at the floorplan check's bound, so a next attempt
+needs area back in the tracks before it can add anything, for example the
+two-operand window step of ``4e665a9`` (1.4% fewer cells when it was tried).
+
 What was not done
 -----------------
 
