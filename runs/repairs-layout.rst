@@ -403,7 +403,7 @@ Where the area goes
 A hierarchical synthesis of main's RTL (the flow's synthesis with
 ``SYNTH_HIERARCHICAL=1``, outside the committed flow, at ``7eff3c1``) gives
 61,376 um2 of cells for each of the eight tracks (491,000 um2 of about
-1,030,000 um2 of logic), 68,808 um2 for the stream FIFO, 39,927 um2 for the
+1,150,000 um2 of logic), 68,808 um2 for the stream FIFO, 39,927 um2 for the
 matcher's own logic (the hold time, the kept windows and the selects),
 39,708 um2 for the triggers and 36,095 um2 for the acquisition engine. The
 starting utilization sits at the floorplan check's bound, so a next attempt
