@@ -123,6 +123,7 @@ module pdw #(
   logic         next_valid;
   logic [127:0] next_data;
   logic         empty;
+  logic         rest_empty;
   logic         wm_valid;
   logic [39:0]  wm_time;
   logic         wm_open;
@@ -143,6 +144,7 @@ module pdw #(
     .next_valid   (next_valid),
     .next_data    (next_data),
     .empty        (empty),
+    .rest_empty   (rest_empty),
     .scan_en      (scan_en)
   );
 
@@ -179,6 +181,7 @@ module pdw #(
     .head_valid     (head_valid),
     .head_data      (head_data),
     .empty          (empty),
+    .rest_empty     (rest_empty),
     .head_take      (head_take),
     .next_valid     (next_valid),
     .next_data      (next_data),

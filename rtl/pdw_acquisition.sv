@@ -29,6 +29,7 @@ module pdw_acquisition #(
 
   // RESULT
   output logic [TRACKS-1:0]        done,
+  output logic [TRACKS-1:0]        ending,      // the scan's track, in the last cycle of the scan
   output logic                     lock,
   output logic [7:0]               result_mask,
   output logic [2:0]               result_slot,
@@ -40,7 +41,6 @@ module pdw_acquisition #(
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
-    DECIDE,
     LOCK_READ,
     LOCK_WAIT,
     DONE
@@ -202,17 +202,10 @@ module pdw_acquisition #(
               new_mask[following_slot] <= 1'b1;
             end
             if (remaining == 8'd0 && !issued && !captured) begin
-              state <= DECIDE;
+              state <= (new_count == 4'd1) ? LOCK_READ : DONE;
+              lock <= 1'b0;
+              lock_slot <= single_slot;
             end
-          end
-          DECIDE: begin
-            if (new_count == 4'd1) begin
-              state <= LOCK_READ;
-            end else begin
-              state <= DONE;
-            end
-            lock <= 1'b0;
-            lock_slot <= single_slot;
           end
           LOCK_READ: begin
             if (read_grant) begin
@@ -248,6 +241,7 @@ module pdw_acquisition #(
 
   // RESULT
   assign done = (finish && !cancel) ? track_onehot : '0;
+  assign ending = (state == DONE) ? track_onehot : '0;
   assign result_slot = lock_slot;
   assign result_tolerance = tolerance_held;
   assign result_mask = (new_count == 4'd0) ? full_mask : new_mask;

@@ -14,6 +14,7 @@ module pdw_matcher #(
   input  logic [127:0] head_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         empty,
+  input  logic         rest_empty,
   output logic         head_take,
   input  logic         next_valid,
   // Of the next descriptor only the time, width and frequency are read
@@ -73,6 +74,31 @@ module pdw_matcher #(
 
   assign open_mode = !head_valid && empty && watermark_open;
 
+  // A decided head that waits in the queue is judged past. Deadlines are judged against the
+  // descriptor behind it, or against the watermark when nothing is queued behind it. The copy of
+  // the next descriptor is a cycle old, which is safe because the next one only changes on a pop,
+  // and a pop ends the wait.
+  logic        head_spent;
+  logic        next_seen;
+  logic [39:0] next_seen_time;
+  logic        spent_next;
+  logic        spent_alone;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_seen <= 1'b0;
+    end else begin
+      next_seen <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_seen_time <= next_data[39:0];
+  end
+
+  assign spent_next = head_spent && next_seen;
+  assign spent_alone = head_spent && !next_seen && rest_empty;
+
   // env_in_reset clears the queue's read side on the edge that sets it, so the head, the empty
   // flag and the watermark bundle are not read from that edge on.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,7 +129,7 @@ module pdw_matcher #(
   // The open pulse is probed without the queue's empty flag, which is late. Without a head a
   // non-empty queue clears judge, so the probe chosen then never reaches a register that is used.
   assign probe_open = !head_valid && watermark_open && !open_check;
-  assign probe_time = head_valid ? head_time : watermark_time;
+  assign probe_time = spent_next ? next_seen_time : (head_valid && !spent_alone) ? head_time : watermark_time;
   assign open_span = watermark_now - watermark_time;
   assign judge = watermark_valid && !env_in_reset && (head_valid || (empty && !(open_mode && open_check)));
 
@@ -152,6 +178,8 @@ module pdw_matcher #(
   logic [TRACKS-1:0]       acquiring;
   logic [TRACKS-1:0]       restart;
   logic [TRACKS-1:0]       pending;
+  logic [TRACKS-1:0]       scan_ending;
+  logic [TRACKS-1:0][23:0] window_half;
   logic [TRACKS-1:0]       prefetch_valid;
   logic [TRACKS-1:0][23:0] tolerance;
   logic [TRACKS-1:0][39:0] last_time;
@@ -216,6 +244,7 @@ module pdw_matcher #(
       .pending         (pending[track]),
       .prefetch_valid  (prefetch_valid[track]),
       .tolerance       (tolerance[track]),
+      .window_half     (window_half[track]),
       .width_ceiling   (width_ceiling[track]),
       .last_time       (last_time[track]),
       .candidate_time  (candidate_time[track]),
@@ -234,7 +263,8 @@ module pdw_matcher #(
   end
 
   // SHARED OPERANDS
-  // The select cycle and the start of a candidate scan never coincide, so they share these muxes
+  // The select cycle and the start of a candidate scan never coincide, so they share these muxes.
+  // A pending track's half-width is the TRK_TOL of its take, with which the scan judges and locks.
   logic              select_phase;
   logic [TRACKS-1:0] match_first;
   logic [TRACKS-1:0] pending_first;
@@ -249,7 +279,7 @@ module pdw_matcher #(
     selected_last_time = 40'd0;
     for (int track = 0; track < TRACKS; track++) begin
       if (operand_select[track]) begin
-        selected_tolerance = selected_tolerance | tolerance[track];
+        selected_tolerance = selected_tolerance | window_half[track];
         selected_last_time = selected_last_time | last_time[track];
       end
     end
@@ -259,7 +289,7 @@ module pdw_matcher #(
   logic         match_read;
   logic [7:0]   match_address;
   logic         engine_retire;
-  logic [7:0]   retire_track;
+  logic [7:0]   decided_track;
   logic         anomaly;
   logic [39:0]  anomaly_time;
   logic         interval_write;
@@ -286,6 +316,7 @@ module pdw_matcher #(
     .deadline_passed  (deadline_passed),
     .passed           (passed),
     .pending          (pending),
+    .scan_ending      (scan_ending),
     .scan_armed       (scan_armed),
     .next_valid       (next_valid),
     .next_held        (next_held),
@@ -303,8 +334,9 @@ module pdw_matcher #(
     .match_address    (match_address),
     .decide           (decide),
     .retire           (retire),
+    .head_spent       (head_spent),
     .engine_retire    (engine_retire),
-    .retire_track     (retire_track),
+    .decided_track    (decided_track),
     .anomaly          (anomaly),
     .anomaly_time     (anomaly_time),
     .interval_write   (interval_write),
@@ -394,6 +426,7 @@ module pdw_matcher #(
     .read_grant     (engine_grant),
     .stagger_data   (stagger_data),
     .done           (engine_done),
+    .ending         (scan_ending),
     .lock           (engine_lock),
     .result_mask    (engine_mask),
     .result_slot    (engine_slot),
@@ -479,9 +512,10 @@ module pdw_matcher #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (retire),
+    .push       (decide),
+    .commit     (retire || env_in_reset),
     .push_data  (head_data[126:0]),
-    .push_track (retire_track),
+    .push_track (decided_track),
     .pop        (fifo_pop),
     .not_empty  (fifo_not_empty),
     .head_data  (fifo_data),

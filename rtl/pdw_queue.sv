@@ -16,6 +16,7 @@ module pdw_queue (
   output logic         next_valid,      // the descriptor that the head's pop brings up
   output logic [127:0] next_data,
   output logic         empty,
+  output logic         rest_empty,      // nothing is queued or in flight behind the head
   input  logic         scan_en
 );
 
@@ -158,6 +159,7 @@ module pdw_queue (
   // clk_env reset, seen a cycle before the hold, could show an empty queue and let the matcher
   // judge deadlines past a descriptor that is on its way to the head.
   assign empty = pop_gray == write_gray_pri && !(stage_valid | capture_valid | read | read_arriving);
+  assign rest_empty = !available && !(stage_valid | capture_valid | read | read_arriving);
 
   // Reads are issued ahead into three slots (head, stage and capture) counting those in flight.
   // The pop of this cycle frees a slot at once, so a take every second cycle keeps head_valid.

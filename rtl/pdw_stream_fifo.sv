@@ -6,6 +6,7 @@ module pdw_stream_fifo (
 
   // WRITE SIDE
   input  logic         push,
+  input  logic         commit,          // the pushed copy may leave, on its push or later
   input  logic [126:0] push_data,
   input  logic [7:0]   push_track,
 
@@ -27,11 +28,16 @@ module pdw_stream_fifo (
   logic [3:0] count;
   logic       full;
   logic       accept;
+  logic       staged;          // an accepted copy waits for its commit
+  logic       store;
   logic       lost;            // a copy was dropped since the last stored one
 
+  // A copy is written at its push and counted at its commit. No push comes between the two, and
+  // pops alone can't reach the entry that waits, so it needs no other guard.
   assign full = count == 4'(ENTRIES);
   assign not_empty = count != 4'd0;
   assign accept = push && !full;
+  assign store = commit && (accept || staged);
 
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -39,15 +45,17 @@ module pdw_stream_fifo (
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       count <= 4'd0;
+      staged <= 1'b0;
       lost <= 1'b0;
     end else begin
-      if (accept) begin
+      staged <= (accept || staged) && !commit;
+      if (store) begin
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      count <= count + {3'd0, accept} - {3'd0, pop};
+      count <= count + {3'd0, store} - {3'd0, pop};
       if (push) begin
         lost <= full;
       end

@@ -64,6 +64,7 @@ module pdw_track (
   output logic        pending,
   output logic        prefetch_valid,
   output logic [23:0] tolerance,
+  output logic [23:0] window_half,     // half-width of the window end, TRK_TOL of the take while a scan is pending
   output logic [19:0] width_ceiling,   // shortest interval written less 4,097, or 0
   output logic [39:0] last_time,
   output logic [39:0] candidate_time,
@@ -157,7 +158,6 @@ module pdw_track (
   logic       load_pending;
   logic       blocked;
   logic       blocked_valid;
-  logic [23:0] window_half;  // half-width that the window end was formed with
   logic       open_inside;     // the open pulse lay in the window at the last check
   logic       open_released;   // the last judgement used now in place of the open pulse
 
@@ -206,9 +206,9 @@ module pdw_track (
   assign deadline_passed = judge && locked && window_offset[39] && deadline[38:0] != probe[38:0];
 
   // HELD NEXT DESCRIPTOR
-  // A descriptor that fails the track's limits is no candidate of it. A TRK_TOL write moves the
-  // windows that the scan can lock, so it holds every descriptor.
-  assign holds_next = pending && (limits_met || window_half != tolerance);
+  // A descriptor that fails the track's limits is no candidate of it. The scan locks with the
+  // TRK_TOL of its take, so a later write moves no window before the scan ends.
+  assign holds_next = pending && limits_met;
 
   assign advance = passed && locked && prefetch_valid;
 
@@ -405,7 +405,7 @@ module pdw_track (
     end else begin
       load_pending <= read_issue;
       prefetch_fresh <= prefetch_load;
-      passed <= (deadline_passed && !window_update && !restart) || (pending && window_half != tolerance);
+      passed <= deadline_passed && !window_update && !restart;
       blocked <= open_pulse_fits;
       blocked_valid <= open_check && !window_update;
       open_inside <= in_window;

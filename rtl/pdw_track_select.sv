@@ -23,6 +23,7 @@ module pdw_track_select #(
   input  logic [TRACKS-1:0]        deadline_passed,
   input  logic [TRACKS-1:0]        passed,
   input  logic [TRACKS-1:0]        pending,
+  input  logic [TRACKS-1:0]        scan_ending, // the track of a scan in its last cycle
   input  logic [TRACKS-1:0]        scan_armed,  // a candidate take starts a scan of the track
   input  logic                     next_valid,  // the queue holds a descriptor behind the head
   input  logic                     next_held,   // a pending scan can change the next descriptor
@@ -46,8 +47,9 @@ module pdw_track_select #(
   // DECISION AND RETIRE
   output logic                     decide,
   output logic                     retire,
+  output logic                     head_spent,  // the head is decided and waits in the queue
   output logic                     engine_retire,
-  output logic [7:0]               retire_track,
+  output logic [7:0]               decided_track,
   output logic                     anomaly,
   output logic [39:0]              anomaly_time,
   output logic                     interval_write,
@@ -74,7 +76,6 @@ module pdw_track_select #(
   // A decided head stays in the queue while a pending scan could change the outcome of the
   // descriptor behind it, so that descriptor waits for the scan before it becomes the head
   logic              compare_ok;
-  logic              head_spent;
   logic              next_clear;
   logic [TRACKS-1:0] match_vector;
   logic [TRACKS-1:0] window_vector;
@@ -148,16 +149,16 @@ module pdw_track_select #(
 
   // DECISION AND RETIRE
   // Each track's take is formed from its own bits and the flags, not from the global decision,
-  // which fans out across the queue, the stream and the histories. A decided head retires to the
-  // stream and leaves the queue at once, unless a scan is pending or starts with it. It then
-  // stays until no scan is pending or the next descriptor is clear of every pending scan.
+  // which fans out across the queue, the stream and the histories. A decided head leaves the
+  // queue at once, unless a scan is pending or starts with it. It then stays until the last
+  // cycle of the last pending scan, or until the next descriptor is clear of every pending scan.
+  // A scan's last cycle counts only outside the select cycle, in which a take can delay it.
   logic select_go;
   logic prefetch_ready;
   logic hold;
   logic scan_start;
   logic leave;
-  logic [7:0] decided_track;
-  logic [7:0] spent_track;
+  logic [TRACKS-1:0] pending_after;
 
   assign select_go = select_phase && head_valid && !env_in_reset;
   assign match_take = select_go ? match_first & prefetch_valid : '0;
@@ -167,10 +168,10 @@ module pdw_track_select #(
   assign hold = any_match && !prefetch_ready;
   assign decide = select_go && !hold;
   assign scan_start = select_go && !any_match && (candidate_first & scan_armed) != '0;
-  assign leave = (pending == '0 || next_clear) && !env_in_reset;
+  assign pending_after = select_phase ? pending : pending & ~scan_ending;
+  assign leave = (pending_after == '0 || next_clear) && !env_in_reset;
   assign retire = (decide && !scan_start && leave) || (head_spent && leave);
   assign head_take = retire;
-  assign retire_track = head_spent ? spent_track : decided_track;
 
   // The next descriptor and the pending set are both steady from a compare to its select, so the
   // check of the compare cycle serves the select. None is taken from the cycle of a scan start,
@@ -178,7 +179,6 @@ module pdw_track_select #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_spent <= 1'b0;
-      spent_track <= 8'd0;
       next_clear <= 1'b0;
       hold_load <= '0;
     end else begin
@@ -186,7 +186,6 @@ module pdw_track_select #(
       next_clear <= next_valid && !next_held && !scan_start && !(hold_load != '0 && hold_next_late);
       if (decide && !retire) begin
         head_spent <= 1'b1;
-        spent_track <= decided_track;
       end else if (retire || env_in_reset) begin
         head_spent <= 1'b0;
       end
