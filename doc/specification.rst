@@ -379,11 +379,12 @@ ACQUIRE whose limits it meets, if any.
 
 The window of a LOCKED track stays centred on the expected arrival
 ``E = L + h`` when ``TRK_TOL`` changes. A window formed with another ``h`` than
-the one in ``TRK_TOL`` (a write after the match or the lock, in the cycle of
-the match, or during the scan that locked the track) becomes
-``[E - h, E + h]`` with the new ``h`` in the second cycle after the write
-reaches the track. An advance moves ``E`` by one interval and keeps this
-rule.
+the one in ``TRK_TOL`` (a write after the match or the lock, or in the cycle
+of the match) becomes ``[E - h, E + h]`` with the new ``h`` in the second
+cycle after the write reaches the track. A track locked by a scan has the
+``h`` of the scan's take, so a write during the scan moves its window in the
+second cycle after the lock. An advance moves ``E`` by one interval and keeps
+this rule.
 
 Acquisition
 ~~~~~~~~~~~
@@ -406,7 +407,9 @@ A track therefore stays in ACQUIRE until the spacings it has seen fit one
 pattern position only. A pattern must be programmed at its shortest period,
 because a pattern that repeats itself (for example 100, 100) leaves several
 candidates forever and never locks. The candidate scan reads the set slots
-from the stagger SRAM one per free cycle in the background.
+from the stagger SRAM one per free cycle in the background. A scan compares
+the spacings and forms the locked window with the ``TRK_TOL`` in force at its
+candidate's take.
 
 A scan is pending from its candidate's take until its result is applied or a
 restart of the track ends it, and scans of several tracks run one after
@@ -423,19 +426,21 @@ starts before the hold time, and a descriptor that fails the track's limits
 can't be its candidate, so every other descriptor has the same outcome either
 way and passes without waiting. The matcher keeps the earliest hold time of
 the scans pending since the last moment none was, so a descriptor at or after
-it waits until every pending scan has ended. A ``TRK_TOL`` write to a track
-with a pending scan holds every descriptor until that scan ends.
+it waits until every pending scan has ended. A ``TRK_TOL`` write during a
+scan changes no window before the scan ends, so it holds no descriptor.
 
 The descriptor that waits stays behind the head. A decided head leaves the
 queue at once unless a scan is pending or starts with its own take. It then
-stays in the queue until no scan is pending or the descriptor behind it is
-clear of every pending scan. The hold time of a new scan is formed in the
-cycle after its take, so a candidate that starts a scan leaves the queue two
-cycles later than another head would. The decided head's anomaly
-strobe and descriptor history entry come from its select cycle, and its
-descriptor goes to the stream as it leaves the queue. A ``TRK_TOL`` write to a
-track with a pending scan also holds a head already in place from the second
-cycle after the write.
+stays in the queue until the last cycle of the last pending scan, or until
+the descriptor behind it is clear of every pending scan. The hold time of a
+new scan is formed in the cycle after its take, so a candidate that starts a
+scan leaves the queue two cycles later than another head would. Everything
+that the decision gives is made in the select cycle: the anomaly strobe, the
+counts, the descriptor and interval history entries and the stream copy. The
+stream copy is held in the stream FIFO until the head leaves the queue, or
+until the queue reset stops the read side, and then leaves as usual. While
+the decided head stays, deadlines are judged past it (Watermark and missing
+pulses).
 
 A candidate's effect on ``TRK_STATUS`` (mask, state and slot) shows once its
 scan has ended, and that of a first candidate at once.
@@ -447,6 +452,9 @@ A deadline is judged against a watermark ``W``, a time before which no further
 descriptor can arrive:
 
 * While the queue holds a descriptor, ``W`` is the head's time of arrival.
+  A decided head that stays in the queue for a scan does not count, so ``W``
+  is the time of arrival of the descriptor behind it, or comes from the front
+  end when nothing is queued behind it.
 * Otherwise ``W`` comes from the front end. The front end keeps the leading
   edges of its pulses in flight in a small FIFO beside its pipeline. Its
   watermark is the leading edge of the oldest pulse whose descriptor has not
@@ -700,7 +708,9 @@ also restarts the level at 1, so the side stays held for two more edges after
 its own release.
 
 Up to and including the edge that sets the hold, the side works normally,
-and a descriptor retired on that edge leaves as usual. After that edge
+and a descriptor retired on that edge leaves as usual. A decided head that
+still stays in the queue for a scan at that edge goes to the stream as well,
+since its counts and history entries are already made. After that edge
 nothing more is retired, judged, stored or counted, so nothing from the
 cleared side reaches the stream, the histories, the stagger SRAM, the
 triggers or a counter. A drop registered on that edge is not counted. The
@@ -744,8 +754,9 @@ Limits and known bounds
   meets the limit on the bench, but it has not been routed on its outline,
   so it is not part of this RTL (runs record, catch-up at global route).
 * Missing-pulse latency from the front end: with the queue empty and no
-  pulse in flight (a decided head that stays in the queue for a pending scan
-  keeps it from being empty, Acquisition), a missing-pulse strobe reaches the pins at most 26
+  pulse in flight (a decided head that stays in the queue for a scan counts
+  as gone, Watermark and missing pulses), a missing-pulse strobe reaches the
+  pins at most 26
   ``clk_env`` cycles plus 11 ``clk_pri`` cycles after the edge at which the
   pin register captures the first sample later than the deadline. The
   watermark passes the deadline with the cycle after the one that holds that
@@ -764,9 +775,7 @@ Limits and known bounds
   depends on this figure as it does on the two latencies above.
 * A descriptor that waits for a pending scan becomes the head only when that
   scan has ended (Acquisition), so the limit above holds for it, and the
-  scan's time counts as time in the queue. A ``TRK_TOL`` write to a track
-  with a pending scan can hold the head itself for that scan, beyond the
-  limit.
+  scan's time counts as time in the queue.
 * Throughput: one descriptor every two ``clk_pri`` cycles while the queue is
   not empty, no locked match waits for a prefetch, no descriptor waits for a
   scan and no take starts one (two more cycles each). The requirement gives the rate of one descriptor every two
@@ -774,8 +783,8 @@ Limits and known bounds
   it. A candidate of a track whose scan is pending waits for the scan, which
   reads each set slot of the mask from the one stagger port. A burst of 256
   candidates of one track with eight intervals, whose spacings fit none,
-  takes 17.000 ``clk_pri`` cycles per descriptor (bench workload run, commit
-  ``43e9bf7``) against the limit of 2. Meeting the rate would need a
+  takes 15.000 ``clk_pri`` cycles per descriptor (bench workload run, commit
+  ``c89da2b``) against the limit of 2. Meeting the rate would need a
   candidate's whole pattern compared in one cycle pair, so the miss is open.
 
 RTL structure

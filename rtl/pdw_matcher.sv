@@ -74,27 +74,31 @@ module pdw_matcher #(
 
   assign open_mode = !head_valid && empty && watermark_open;
 
-  // A decided head that waits in the queue is judged past. Deadlines are judged against the
-  // descriptor behind it, or against the watermark when nothing is queued behind it. The copy of
-  // the next descriptor is a cycle old, which is safe because the next one only changes on a pop,
-  // and a pop ends the wait.
+  // SELECT TIME
+  // The head does not change from the compare cycle to the select cycle, so one copy taken every
+  // cycle serves all loads of the select cycle. A decided head that waits in the queue has no
+  // select cycle, and the copy then holds the time of the descriptor behind it.
   logic        head_spent;
+  logic [39:0] select_time;
   logic        next_seen;
-  logic [39:0] next_seen_time;
-  logic        spent_next;
-  logic        spent_alone;
+
+  always_ff @(posedge clk) begin
+    select_time <= head_spent ? next_data[39:0] : head_time;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_seen <= 1'b0;
     end else begin
-      next_seen <= next_valid;
+      next_seen <= head_spent && next_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    next_seen_time <= next_data[39:0];
-  end
+  // A waiting decided head is judged past. Deadlines are judged against the descriptor behind it,
+  // a cycle old, which is safe because the next descriptor only changes on a pop, and a pop ends
+  // the wait. With nothing queued behind it they are judged against the watermark.
+  logic        spent_next;
+  logic        spent_alone;
 
   assign spent_next = head_spent && next_seen;
   assign spent_alone = head_spent && !next_seen && rest_empty;
@@ -129,7 +133,7 @@ module pdw_matcher #(
   // The open pulse is probed without the queue's empty flag, which is late. Without a head a
   // non-empty queue clears judge, so the probe chosen then never reaches a register that is used.
   assign probe_open = !head_valid && watermark_open && !open_check;
-  assign probe_time = spent_next ? next_seen_time : (head_valid && !spent_alone) ? head_time : watermark_time;
+  assign probe_time = spent_next ? select_time : (head_valid && !spent_alone) ? head_time : watermark_time;
   assign open_span = watermark_now - watermark_time;
   assign judge = watermark_valid && !env_in_reset && (head_valid || (empty && !(open_mode && open_check)));
 
@@ -229,7 +233,7 @@ module pdw_matcher #(
       .engine_lock     (engine_lock),
       .engine_mask     (engine_mask),
       .engine_slot     (engine_slot),
-      .head_time       (head_time),
+      .select_time     (select_time),
       .engine_time     (engine_time),
       .engine_window   (engine_window),
       .engine_tolerance (engine_tolerance),

@@ -216,12 +216,6 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   ended, also when the scan that could change it has already ended. Only
   traffic with two scans pending at once meets this, and no bench run
   measures it.
-- A decided head that stays in the queue for a pending scan holds the
-  watermark at its own time, so a missing-pulse strobe for a deadline after
-  it can come as much as that scan's time later than the front end's latency
-  figure gives (specification, Limits and known bounds).
-- A `TRK_TOL` write to a track whose scan is pending holds the head in place
-  until the scan ends, beyond the 8-cycle limit (specification, Acquisition).
 - Branch coverage of main's RTL is 584 of 586: no run now makes the lock read
   wait for the stagger port or merges a missing strobe in the cycle of an
   anomaly, which the bench reached before the matcher repairs.
