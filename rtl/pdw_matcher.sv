@@ -74,34 +74,25 @@ module pdw_matcher #(
 
   assign open_mode = !head_valid && empty && watermark_open;
 
-  // SELECT TIME
-  // The head does not change from the compare cycle to the select cycle, so one copy taken every
-  // cycle serves all loads of the select cycle. A decided head that waits in the queue has no
-  // select cycle, and the copy then holds the time of the descriptor behind it.
+  // A decided head that waits in the queue is judged past from its second cycle of waiting. The
+  // watermark register then holds, from the cycle before, the time of the descriptor behind it,
+  // or the front end's watermark when nothing is queued or in flight behind it, or else the
+  // head's own time. The next descriptor only changes on a pop, which ends the wait.
   logic        head_spent;
-  logic [39:0] select_time;
-  logic        next_seen;
+  logic        spent_seen;
+  logic        probe_head;
+  logic [39:0] spent_time;
 
-  always_ff @(posedge clk) begin
-    select_time <= head_spent ? next_data[39:0] : head_time;
-  end
+  assign spent_time = next_valid ? next_data[39:0] : rest_empty ? wm_time : head_time;
+  assign probe_head = head_valid && !(head_spent && spent_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_seen <= 1'b0;
+      spent_seen <= 1'b0;
     end else begin
-      next_seen <= head_spent && next_valid;
+      spent_seen <= head_spent;
     end
   end
-
-  // A waiting decided head is judged past. Deadlines are judged against the descriptor behind it,
-  // a cycle old, which is safe because the next descriptor only changes on a pop, and a pop ends
-  // the wait. With nothing queued behind it they are judged against the watermark.
-  logic        spent_next;
-  logic        spent_alone;
-
-  assign spent_next = head_spent && next_seen;
-  assign spent_alone = head_spent && !next_seen && rest_empty;
 
   // env_in_reset clears the queue's read side on the edge that sets it, so the head, the empty
   // flag and the watermark bundle are not read from that edge on.
@@ -125,7 +116,7 @@ module pdw_matcher #(
     end else if (!(open_mode && open_check)) begin
       watermark_valid <= wm_valid;
       watermark_open <= wm_open;
-      watermark_time <= wm_time;
+      watermark_time <= head_spent ? spent_time : wm_time;
       watermark_now <= wm_now;
     end
   end
@@ -133,7 +124,7 @@ module pdw_matcher #(
   // The open pulse is probed without the queue's empty flag, which is late. Without a head a
   // non-empty queue clears judge, so the probe chosen then never reaches a register that is used.
   assign probe_open = !head_valid && watermark_open && !open_check;
-  assign probe_time = spent_next ? select_time : (head_valid && !spent_alone) ? head_time : watermark_time;
+  assign probe_time = probe_head ? head_time : watermark_time;
   assign open_span = watermark_now - watermark_time;
   assign judge = watermark_valid && !env_in_reset && (head_valid || (empty && !(open_mode && open_check)));
 
@@ -233,7 +224,7 @@ module pdw_matcher #(
       .engine_lock     (engine_lock),
       .engine_mask     (engine_mask),
       .engine_slot     (engine_slot),
-      .select_time     (select_time),
+      .head_time       (head_time),
       .engine_time     (engine_time),
       .engine_window   (engine_window),
       .engine_tolerance (engine_tolerance),

@@ -45,7 +45,7 @@ module pdw_track (
   input  logic        engine_lock,
   input  logic [7:0]  engine_mask,
   input  logic [2:0]  engine_slot,
-  input  logic [39:0] select_time,     // head time of arrival, taken in the compare cycle
+  input  logic [39:0] head_time,
   input  logic [39:0] engine_time,
   input  logic [39:0] engine_window,
   input  logic [23:0] engine_tolerance,
@@ -251,8 +251,15 @@ module pdw_track (
   end
 
   // MATCH WINDOW
-  // Every track forms the window it would take on a match, so the select cycle only picks its load
+  // The head does not change from the compare cycle to the select cycle, so a copy taken every
+  // cycle next to the track serves all loads of the select cycle. Every track forms the window it
+  // would take on a match, so the select cycle only picks its load.
+  logic [39:0] select_time;
   logic [39:0] match_window;
+
+  always_ff @(posedge clk) begin
+    select_time <= head_time;
+  end
 
   assign match_window = select_time + {8'd0, prefetch} + {16'd0, tolerance};
 
