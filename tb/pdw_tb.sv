@@ -1263,6 +1263,7 @@ module pdw_tb;
       real per_candidate;
       per_candidate = real'(transfer_edge[255] - transfer_edge[0]) / 255.0;
       note($sformatf("acquisition candidates: %0.3f clk_pri cycles per descriptor", per_candidate));
+      if (per_candidate > 15.945) fail($sformatf("%0.3f clk_pri cycles per acquisition candidate over the burst, above 15.945", per_candidate));
       if (per_candidate > per_descriptor) per_descriptor = per_candidate;
     end
     if (per_interleaved > per_descriptor) per_descriptor = per_interleaved;
