@@ -1960,6 +1960,107 @@ module pdw_tb;
     end
   endtask
 
+  // Track 0 has a window over every pulse below, and tracks 6 and 7 are in ACQUIRE with eight
+  // intervals. Queued in this order: a first candidate of track 7, 30 candidates of track 6 that
+  // each scan eight slots, a second candidate of track 7 whose take starts a scan, and misfits
+  // before that scan's hold time. TRK_TOL of track 7 is written while its scan is pending, and
+  // the moment of the write moves from point to point. Every anomaly must leave within 8 cycles
+  // of becoming the head, and the head cycles come from the stream.
+  task automatic test_tolerance_during_scan(int points, realtime first_delay, realtime step);
+    localparam int BACKLOG = 30;
+    localparam int MISFITS = 24;
+    longint unsigned stagger [$] = '{50000, 51000, 52000, 53000, 54000, 55000, 56000, 57000};
+    longint unsigned misfit_time;
+    longint base;
+    int late;
+    int worst;
+
+    setup_frontend(32'h0000_0803, 200, 100);
+    setup_track(0, '{20000}, 'h80_0000, 0, 'hFFFFF, 0, 200);
+    idle_cycles(8);
+    base = (next_sample() + 64) / 4;
+    short_pulse_in_cycle(base, 100);
+    short_pulse_in_cycle(base + 156, 100);
+    short_pulse_in_cycle(base + 200, 30000);
+    drain();
+    expect_state(0, 2);
+    misfit_time = mm.source[$].toa;
+    if (mm.anomalies.size() == 0 || mm.anomalies[$] != misfit_time) fail("model: the misfit alone in track 0's window gave no anomaly");
+    calibrate_stream_offset(misfit_time);
+
+    late = 0;
+    worst = 0;
+    for (int point = 0; point < points; point++) begin
+      longint first_entry;
+      longint second_entry;
+      longint anomalies_before;
+      longint unsigned hold_interval;
+      longint unsigned hold_time;
+      realtime delay;
+      int point_worst;
+
+      // both tracks restart with TRK_TOL 10
+      if (point == 0) begin
+        setup_track(6, stagger, 10, 0, 'hFFFFF, -11000, -9000);
+        setup_track(7, stagger, 10, 0, 'hFFFFF, -21000, -19000);
+      end else begin
+        for (int i = 6; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h0);
+        ahb_write(track_address(7, 'h04), 10);
+        for (int i = 6; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h71);
+      end
+      idle_cycles(8);
+      first_entry = mm.retired.size();
+      second_entry = first_entry + BACKLOG + 1;
+      anomalies_before = anomaly_seen.size();
+      base = (next_sample() + 64) / 4;
+      short_pulse_in_cycle(base, -20000);
+      for (int k = 0; k < BACKLOG; k++) short_pulse_in_cycle(base + 4 + 2 * k, -10000);
+      short_pulse_in_cycle(base + 2 * BACKLOG + 6, -20000);
+      for (int k = 0; k < MISFITS; k++) short_pulse_in_cycle(base + 2 * BACKLOG + 10 + 2 * k, 30000);
+
+      // write issued after the stream copy of the last candidate of track 6
+      while (stream_pointer < second_entry) @(negedge clk_pri);
+      delay = first_delay + step * point;
+      #(delay);
+      ahb_write(track_address(7, 'h04), 32'h17);
+      drain();
+
+      // the plan from the model
+      if (mm.retired.size() != second_entry + MISFITS + 1 || mm.retired[first_entry].tag != 8'h47
+          || mm.retired[second_entry].tag != 8'h47 || mm.retired[second_entry - 1].tag != 8'h46) begin
+        fail("stimulus: the candidates of tracks 6 and 7 did not queue as planned");
+        continue;
+      end
+      hold_interval = (mm.width_ceiling[7] == 0) ? 0 : mm.width_ceiling[7] + mm.INTERVAL_MARGIN;
+      hold_time = time_wrap(mm.source[second_entry].toa + hold_interval - 10);
+      if (!time_later(hold_time, mm.source[$].toa)) fail("stimulus: the last misfit is not before the hold time of track 7's scan");
+      for (longint k = first_entry; k < mm.retired.size(); k++)
+        if (!mm.retired[k].anomaly) fail($sformatf("model: %010h is not an anomaly", mm.source[k].toa));
+      if (anomaly_seen.size() - anomalies_before != BACKLOG + MISFITS + 2)
+        fail($sformatf("%0d anomaly triggers with TRK_TOL written during a scan, expected %0d", anomaly_seen.size() - anomalies_before, BACKLOG + MISFITS + 2));
+
+      // every anomaly from its earliest head cycle
+      point_worst = 0;
+      for (longint k = anomalies_before; k < anomaly_seen.size(); k++) begin
+        longint bound;
+        longint unsigned toa;
+        toa = anomaly_seen[k].time_value;
+        if (!head_bound.exists(toa)) continue;
+        bound = anomaly_seen[k].edge_index - head_bound[toa];
+        if (bound > point_worst) point_worst = bound;
+        if (bound > 8)
+          sweep_fault(late, $sformatf("TRK_TOL of track 7 issued %0.0f ns after the last candidate of track 6 streamed: anomaly %010h left up to %0d clk_pri cycles after it became the head",
+                                      delay, toa, bound));
+      end
+      note($sformatf("TRK_TOL of track 7 issued %0.0f ns after the last candidate of track 6 streamed: anomalies at most %0d clk_pri cycles after their head cycles",
+                     delay, point_worst));
+      if (point_worst > worst) worst = point_worst;
+    end
+    note($sformatf("TRK_TOL written during a scan: anomalies at most %0d clk_pri cycles after their head cycles over %0d points", worst, points));
+    if (late > 1) fail($sformatf("%0d anomalies later than 8 clk_pri cycles over %0d TRK_TOL writes during a scan", late, points));
+    for (int i = 0; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   // twelve deadlines passing in one watermark step
   task automatic test_twelve_deadlines();
     longint strobes_before;
@@ -3541,6 +3642,7 @@ module pdw_tb;
       test_backlog_meetings(2, 4);
       test_backlog_meetings(3, 3);
       test_backlog_order(4);
+      test_tolerance_during_scan(8, 0.0, 12.0);
       test_done = 1;
     end
   end
