@@ -3038,8 +3038,99 @@ module pdw_tb;
     ahb_write(track_address(0, 'h00), 32'h0);
   endtask
 
+  // Track 1 locks at 30,000 units, and track 0 (eight intervals, TRK_TOL 200) is locked by B,
+  // whose take starts a scan. B lies in track 1's window and fails its limits. M, a match of
+  // track 1, follows B by 1,600 units and is decided while B's scan is pending, with nothing
+  // behind it. Without M, B itself waits for its scan. rst_env_n falls at a swept moment after
+  // B's anomaly. The stream, PRI_HIST_COUNT, TRK_MATCHES and the interval history index of
+  // track 1 must agree on every descriptor.
+  task automatic reset_waiting_head_sweep(bit with_match, int points, realtime first_delay, realtime step);
+    longint unsigned stagger [$] = '{20000, 21000, 22000, 23000, 24000, 25000, 26000, 27000};
+    string label;
+    int faults;
+    int kept;
+
+    label = with_match ? "rst_env_n while M waits for B's scan" : "rst_env_n while B waits for its scan";
+    setup_track(1, '{30000}, 2000, 0, 'hFFFFF, 900, 1100);
+    setup_track(0, stagger, 200, 0, 'hFFFFF, -100, 100);
+    faults = 0;
+    kept = 0;
+    for (int point = 0; point < points; point++) begin
+      logic [31:0] history_before;
+      logic [31:0] matches_before;
+      logic [31:0] history_after;
+      logic [31:0] matches_after;
+      logic [31:0] status;
+      int index_before;
+      int first;
+      int streamed;
+      int matched;
+      longint anomalies_before;
+      longint base;
+      int polls;
+      realtime delay;
+
+      setup_frontend(32'h0000_0803);
+      ahb_read(32'h2004, history_before);
+      ahb_read(track_address(1, 'h1C), matches_before);
+      ahb_read(track_address(1, 'h14), status);
+      index_before = int'(status[28:24]);
+      idle_cycles(2);
+      first = bypass_stream.size();
+      anomalies_before = anomaly_seen.size();
+
+      // T, T + 30,016, A, B at T + 58,400 and M at T + 60,000
+      base = next_sample() + 16;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 938, 12, 'h4000, 1000);
+      pulse_at(base + 1200, 12, 'h4000, 0);
+      pulse_at(base + 1825, 12, 'h4000, 0);
+      if (with_match) pulse_at(base + 1875, 12, 'h4000, 1000);
+
+      // B's anomaly, then rst_env_n for 188 ns
+      polls = 0;
+      while (anomaly_seen.size() == anomalies_before && polls < 2000) begin
+        @(negedge clk_pri);
+        polls++;
+      end
+      if (anomaly_seen.size() == anomalies_before) begin
+        fail($sformatf("%s: no anomaly trigger for B", label));
+        break;
+      end
+      delay = first_delay + step * point;
+      #(delay);
+      env_reset_apply();
+      #(188.0);
+      env_reset_release();
+      wait_domain_released(0);
+      wait_pri(64);
+
+      // the stream against the history count, TRK_MATCHES and the interval history index
+      streamed = bypass_stream.size() - first;
+      matched = 0;
+      for (int k = first; k < bypass_stream.size(); k++) if (bypass_stream[k].tag == 8'h01) matched++;
+      ahb_read(32'h2004, history_after);
+      ahb_read(track_address(1, 'h1C), matches_after);
+      ahb_read(track_address(1, 'h14), status);
+      if (history_after - history_before != streamed)
+        sweep_fault(faults, $sformatf("%s, %0.0f ns after B's anomaly: PRI_HIST_COUNT rose by %0d, the stream showed %0d descriptors",
+                                      label, delay, history_after - history_before, streamed));
+      if (matches_after - matches_before != matched)
+        sweep_fault(faults, $sformatf("%s, %0.0f ns after B's anomaly: TRK_MATCHES of track 1 rose by %0d, the stream showed %0d matches",
+                                      label, delay, matches_after - matches_before, matched));
+      if (int'(status[28:24]) != ((index_before + matched) & 31))
+        sweep_fault(faults, $sformatf("%s, %0.0f ns after B's anomaly: interval history index of track 1 at %0d, expected %0d",
+                                      label, delay, status[28:24], (index_before + matched) & 31));
+      if (streamed == (with_match ? 5 : 4)) kept++;
+    end
+    note($sformatf("%s: %0d of %0d points with every descriptor on the stream", label, kept, points));
+    if (faults > 1) fail($sformatf("%s: %0d faults over %0d points", label, faults, points));
+    for (int i = 0; i < 2; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   task automatic test_meetings();
     longint strobes_first;
+    longint anomalies_first;
 
     setup_frontend(32'h0000_0803);
     reset_read_sweep(0);
@@ -3048,10 +3139,14 @@ module pdw_tb;
     // The matcher model waits, so every outcome is checked by rule, and a clk_pri reset puts
     // the model and the matcher back in step.
     strobes_first = missing_seen.size();
+    anomalies_first = anomaly_seen.size();
     model_bypass = 1;
     meeting_sweep(MEET_MATCH, 32, 50.0, 1.0);
     meeting_sweep(MEET_MISS, 32, 90.0, 2.0);
     meeting_sweep(MEET_ENV_RESET, 32, 160.0, 1.0);
+    reset_waiting_head_sweep(1, 6, 55.0, 10.0);
+    reset_waiting_head_sweep(0, 3, 0.0, 25.0);
+    while (anomaly_seen.size() > anomalies_first) void'(anomaly_seen.pop_back());
     while (missing_seen.size() > strobes_first) void'(missing_seen.pop_back());
     pri_reset_assert();
     wait_pri(10);
