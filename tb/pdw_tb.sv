@@ -2302,6 +2302,102 @@ module pdw_tb;
     ahb_write(track_address(1, 'h00), 32'h0);
   endtask
 
+  // Track 0 (one interval of 14,000 units, TRK_TOL 200) is locked, and tracks 1 to 6 (eight
+  // intervals, TRK_TOL 10) each take a first candidate and, about 31,000 units later, a second
+  // one whose take starts a scan of eight slots. The last one lies 2,410 units or more before
+  // track 0's deadline, and no pulse follows. The strobe for that deadline must leave within
+  // 26 clk_env plus 11 clk_pri cycles of the capture of the first sample past it.
+  task automatic test_missing_after_scans(int points, int step);
+    longint unsigned stagger [$] = '{50000, 51000, 52000, 53000, 54000, 55000, 56000, 57000};
+    longint first_offset [6] = '{0, 1600, 3200, 4800, 6400, 8000};
+    longint second_offset [6] = '{31034, 32366, 33746, 35107, 36412, 37790};
+    longint unsigned deadline;
+    realtime limit;
+    realtime worst;
+    int late;
+
+    limit = 26.0 * env_period + 11.0 * PRI_PERIOD;
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{14000}, 200, 0, 'hFFFFF, -100, 100);
+    for (int i = 1; i <= 6; i++) setup_track(i, stagger, 10, 0, 'hFFFFF, -21000 + 2000 * i, -20000 + 2000 * i);
+    idle_cycles(8);
+    deadline = 0;
+    worst = 0.0;
+    late = 0;
+    for (int point = 0; point < points; point++) begin
+      longint unsigned first_time;
+      longint unsigned lock_time;
+      longint first_past;
+      longint strobes_before;
+      longint retired_before;
+      longint base;
+      int found;
+      realtime lag;
+
+      // Tracks 1 to 6 restart, and the next point starts after track 0's fourth miss, which
+      // returns it to ACQUIRE.
+      if (point > 0) begin
+        for (int i = 1; i <= 6; i++) begin
+          ahb_write(track_address(i, 'h00), 32'h0);
+          ahb_write(track_address(i, 'h00), 32'h71);
+        end
+      end
+      base = next_sample() + 64;
+      if (point > 0 && base < sample_for_time(time_wrap(deadline + 43000))) base = sample_for_time(time_wrap(deadline + 43000));
+      strobes_before = missing_seen.size();
+      retired_before = mm.retired.size();
+
+      // first candidates, lock of track 0, second candidates
+      first_time = time_wrap(fe.sample_time(base) - 16);
+      for (int i = 1; i <= 6; i++) pulse_at_time(time_wrap(first_time + first_offset[i - 1]), 4, -20500 + 2000 * i);
+      pulse_at_time(time_wrap(first_time + 12000), 4, 0);
+      lock_time = time_wrap(fe.sample_time(sample_for_time(time_wrap(first_time + 26000))) - 16);
+      pulse_at_time(lock_time, 4, 0);
+      deadline = time_wrap(lock_time + 14000 + 200);
+      for (int i = 1; i <= 6; i++)
+        pulse_at_time(time_wrap(deadline - 40200 - step * point + second_offset[i - 1]), 4, -20500 + 2000 * i);
+      drain();
+      if (mm.state[0] != 2 || mm.deadline(0) != deadline) fail($sformatf("model: track 0 not locked with the deadline %010h", deadline));
+      wait_sample(sample_for_time(time_wrap(deadline + 14000)));
+      wait_pri(100);
+
+      // the plan from the model
+      first_past = longint'(((deadline - fe.offset) & TIME_MASK) / 32) + 1;
+      if (mm.retired.size() != retired_before + 14) begin
+        fail("stimulus: track 0 and the candidates of tracks 1 to 6 did not go as planned");
+        continue;
+      end
+      for (int k = 0; k < 6; k++) begin
+        fe_descriptor_t d;
+        d = mm.source[retired_before + 8 + k];
+        if (mm.retired[retired_before + 8 + k].tag != 8'h41 + k || d.trailing_cycle + 14 >= first_past / 4)
+          fail($sformatf("stimulus: second candidate of track %0d at %010h is not written before the capture of the first sample past %010h",
+                         k + 1, d.toa, deadline));
+      end
+
+      // The bench samples the strobe half a clk_pri period after the edge that launches it.
+      found = -1;
+      for (longint k = strobes_before; k < missing_seen.size(); k++) if (missing_seen[k].time_value == deadline) found = k;
+      if (found < 0 || !cycle_capture_time.exists(first_past / 4)) begin
+        fail($sformatf("no missing-pulse trigger for %010h behind the scans of tracks 1 to 6", deadline));
+        continue;
+      end
+      lag = missing_seen[found].at - PRI_PERIOD / 2.0 - cycle_capture_time[first_past / 4];
+      note($sformatf("missing-pulse trigger for %010h behind six scans %0.1f clk_env cycles after the capture of the first sample past it",
+                     deadline, lag / env_period));
+      if (lag > worst) worst = lag;
+      if (lag > limit + 0.01)
+        sweep_fault(late, $sformatf("missing-pulse trigger for %010h left %0.0f ns after the capture of the first sample past it, bound %0.0f ns (26 clk_env plus 11 clk_pri cycles)",
+                                    deadline, lag, limit));
+    end
+    note($sformatf("missing-pulse triggers behind six scans: worst %0.1f clk_env cycles after the capture, bound %0.1f", worst / env_period, limit / env_period));
+    if (late > 1) fail($sformatf("%0d of %0d missing-pulse triggers behind scans later than 26 clk_env plus 11 clk_pri cycles", late, points));
+
+    // track 0 back in ACQUIRE before it is disabled
+    wait_sample(sample_for_time(time_wrap(deadline + 42000 + 16384 + 4096)));
+    for (int i = 0; i <= 6; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     int last;
@@ -3652,7 +3748,7 @@ module pdw_tb;
     int watchdog_us;
     if ($value$plusargs("period_ns=%f", period)) env_period = period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    watchdog_us = 600;
+    watchdog_us = 700;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -3713,6 +3809,7 @@ module pdw_tb;
       test_twelve_deadlines();
       test_close_deadlines();
       test_wide_in_window();
+      test_missing_after_scans(6, 64);
       test_done = 1;
     end
   end
