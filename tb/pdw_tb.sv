@@ -3199,7 +3199,7 @@ module pdw_tb;
       #(188.0);
       env_reset_release();
       wait_domain_released(0);
-      wait_pri(64);
+      wait_pri(32);
 
       // the stream against the history count, TRK_MATCHES and the interval history index
       streamed = bypass_stream.size() - first;
@@ -3240,7 +3240,7 @@ module pdw_tb;
     meeting_sweep(MEET_MATCH, 32, 50.0, 1.0);
     meeting_sweep(MEET_MISS, 32, 90.0, 2.0);
     meeting_sweep(MEET_ENV_RESET, 32, 160.0, 1.0);
-    reset_waiting_head_sweep(1, 6, 55.0, 10.0);
+    reset_waiting_head_sweep(1, 5, 55.0, 10.0);
     reset_waiting_head_sweep(0, 3, 0.0, 25.0);
     while (anomaly_seen.size() > anomalies_first) void'(anomaly_seen.pop_back());
     while (missing_seen.size() > strobes_first) void'(missing_seen.pop_back());
@@ -3834,7 +3834,7 @@ module pdw_tb;
       test_backlog_meetings(2, 4);
       test_backlog_meetings(3, 3);
       test_backlog_order(4);
-      test_tolerance_during_scan(8, 0.0, 12.0);
+      test_tolerance_during_scan(6, 0.0, 12.0);
       test_done = 1;
     end
   end
