@@ -113,8 +113,9 @@ Runs
        emitters (stagger, repeated-interval and plain patterns, misfits and
        random pulses) over a tracked noise floor with random ``dsc_ready``,
        front-end latency by stopping ``clk_env``, 256 queued acquisition
-       candidates that each scan eight slots. Prints all four figures and
-       gives the activity for power.
+       candidates that each scan eight slots (at most 15.945 ``clk_pri``
+       cycles per descriptor). Prints all four figures and gives the
+       activity for power.
      - first review, findings 3, 4 and 5
    * - ``frontend``
      - thresholds from ``F_(c-3)`` (a floor step one to six cycles ahead of
@@ -137,8 +138,9 @@ Runs
        earliest, which is on track 5), 1 us pulses whose leading edge falls
        on the first and on the last unit of a window, hit history and slot
        after the misses, pulses wider than the width limit and a forced-close
-       carrier that start inside a locked window, and a pulse outside every
-       window after each of 40 such pulses (see below)
+       carrier that start inside a locked window, a pulse outside every
+       window after each of 40 such pulses, and a missing-pulse strobe
+       behind six pending acquisition scans (see below)
      - first review, findings 1 and 9; second review, case 1
    * - ``acquire``
      - a three-interval stagger acquired from every start position, the
@@ -158,8 +160,9 @@ Runs
        an acquisition lock read, the advances of two tracks and an anomaly
        meet in the matcher (lock and window read back, one missing-pulse
        strobe with the earlier deadline, the anomaly timed from a misfit
-       queued just before it), and an anomaly behind a backlog of another
-       track's acquisition scans (see below)
+       queued just before it), an anomaly behind a backlog of another
+       track's acquisition scans, and misfits queued behind a scan whose
+       track takes a ``TRK_TOL`` write (see below)
      - first review, finding 3; second review, case 5
    * - ``stream``
      - full queue with ``clk_pri`` stopped (four descriptors dropped,
@@ -205,7 +208,8 @@ Runs
    * - ``meetings``
      - domain resets swept across register reads, ``TRK_CTRL`` disables
        swept across a match and a deadline advance, ``rst_env_n`` swept
-       across an advance (see below)
+       across an advance and across a decided head that waits in the queue
+       for a scan (see below)
      - interface, AHB-Lite and shared resources
    * - ``time_wrap``
      - time counter loaded 300,000 units before the wrap, a track locked
@@ -317,6 +321,29 @@ possible. The watermark that shows P open has a ``now`` before P's trailing
 edge, so every deadline that it passes lies before Q's time of arrival, and
 Q as the head passes it first.
 
+Missing-pulse strobes behind scans
+----------------------------------
+
+At the end of the ``missing`` run, track 0 has one interval of 14,000 units,
+``TRK_TOL`` 200 and frequency limits -100 to 100. Tracks 1 to 6 have eight
+intervals of 50,000 to 57,000 units and ``TRK_TOL`` 10, with frequency limits
+from -19,000 to -18,000 on track 1 up to -9,000 to -8,000 on track 6, in steps
+of 2,000. Each of tracks 1 to 6 takes a first candidate, track 0 is locked by
+two pulses 13,984 units apart, and each of tracks 1 to 6 then takes a second
+candidate about 31,000 units after its first. Its spacing fits no interval,
+so its take starts a scan of eight slots. No pulse follows. The last
+candidate starts 2,410 units before track 0's deadline, and 64 units earlier
+at each of the next five points. The bench checks from the model that every
+candidate is written to the queue before the capture of the first sample
+later than the deadline.
+
+The missing-pulse strobe for that deadline must then leave within 26
+``clk_env`` plus 11 ``clk_pri`` cycles (280.8 ns) of that capture, the bound
+in Limits and known bounds of the block specification. The bench samples the
+strobe half a ``clk_pri`` period after the edge that launches it and judges
+the launch edge. Track 0 returns to ACQUIRE after its fourth miss, and the
+next point locks it again.
+
 Anomalies behind acquisition scans
 ----------------------------------
 
@@ -370,6 +397,37 @@ The ``acquire`` run locks track 0 at an interval of 20,000 units with
 next three pulses, exactly on time, must match, and no missing-pulse trigger
 may come.
 
+TRK_TOL during a scan
+---------------------
+
+In the ``anomaly`` run, track 0 has one interval of 20,000 units, ``TRK_TOL``
+8,388,608 and frequency limits 0 to 200, so once locked its window covers
+every pulse that follows. Tracks 6 and 7 have eight intervals of 50,000 to
+57,000 units, ``TRK_TOL`` 10 and frequency limits -11,000 to -9,000 and
+-21,000 to -19,000, and stay in ACQUIRE. The front end runs with high and
+low offsets of 200 and 100. The queue then takes, one pulse every two
+``clk_env`` cycles and four where the frequency changes:
+
+* a first candidate of track 7,
+* 30 candidates of track 6, each of which scans eight slots,
+* a second candidate of track 7, whose spacing fits no interval, so its take
+  starts a scan,
+* 24 misfits at frequency 30,000, before the hold time of that scan.
+
+Every one of these pulses is an anomaly. While track 7's scan is pending,
+``TRK_TOL`` of track 7 is written with 0x17. The write is issued 0 to 60 ns
+after the stream copy of the last candidate of track 6, in 12 ns steps, with
+one backlog for each point, and both tracks restart with ``TRK_TOL`` 10
+between points. The second candidate misses every interval by more than
+0x17, so the model's outcome does not depend on the cycle in which the write
+lands.
+
+A misfit alone in track 0's window sets the stream offset first, and each
+anomaly is then timed from its earliest head cycle, which the stream raises
+as in the ``workload`` run (Figures). The run fails when an anomaly leaves
+more than 8 cycles after it. The anomalies are also compared with the model
+in order.
+
 Meetings
 --------
 
@@ -393,9 +451,22 @@ The ``meetings`` run checks requests that meet without a fixed order.
   hit history, and without it neither may change.
 * ``rst_env_n`` is asserted 160 to 191 ns after that sample, in 1 ns steps. A
   missing-pulse trigger must come with ``TRK_MISSES`` counted.
+* Track 1 (one interval of 30,000 units, ``TRK_TOL`` 2,000, frequency limits
+  900 to 1,100) is locked by pulses at T and T + 30,016. Track 0 (intervals
+  of 20,000 to 27,000 units, ``TRK_TOL`` 200, frequency limits -100 to 100)
+  takes A at T + 38,400 and B at T + 58,400, whose take starts the scan that
+  locks it. B lies in track 1's window and fails its limits. M, a match of
+  track 1 at T + 60,000, is decided while that scan is pending, with nothing
+  behind it. ``rst_env_n`` is asserted for at least 188 ns, 55 to 95 ns after
+  B's anomaly in 10 ns steps, and without M at 0, 25 and 50 ns, while B waits
+  for its own scan. The descriptors on the stream must equal the rise of
+  ``PRI_HIST_COUNT``, and ``TRK_MATCHES`` and the interval history index of
+  track 1 must count the matches on the stream. This sweep checks every
+  point alike and does not ask for both outcomes.
 
-Each disable and reset sweep must see both outcomes. While they run, the
-matcher model waits and the stream is only recorded. A ``clk_pri`` reset then
+The other disable and reset sweeps must each see both outcomes. While the
+sweeps run, the matcher model waits, the stream is only recorded, and the
+strobes are taken out of the record afterwards. A ``clk_pri`` reset then
 brings the matcher and the model back to the same state.
 
 Results before and after the repairs
@@ -535,6 +606,40 @@ passes the rate check because it holds no descriptor that no scan can
 change. The descriptors that it does hold wait at the head, which the latency
 checks catch.
 
+The checks of the TRK_TOL write during a scan, the reset of a decided head
+that waits, the missing-pulse strobe behind scans and the candidate rate
+were run on main's RTL at ``2246f64`` and on the repaired RTL of ``c89da2b``
+and ``6ec335a``, with the same bench, built and run by ``signoff run --only
+design,bench``. Both repaired RTLs give the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - Check
+     - Run
+     - ``2246f64``
+     - ``c89da2b`` and ``6ec335a``
+   * - ``TRK_TOL`` written during a scan, 6 points
+     - ``anomaly``
+     - fails at every point, one anomaly 10 to 18 cycles after its head
+       cycle, held until the scan ends
+     - passes, 7 cycles at most
+   * - ``rst_env_n`` while a decided head waits for a scan, 8 points
+     - ``meetings``
+     - fails at every point, ``PRI_HIST_COUNT`` one above the stream, and
+       with M, ``TRK_MATCHES`` and the interval history index counting a
+       match that never streamed
+     - passes, every descriptor on the stream
+   * - missing-pulse strobe behind six scans, 6 deadlines
+     - ``missing``
+     - fails, 54.6 to 58.3 ``clk_env`` cycles after the capture
+     - passes, 24.7 to 37.4 against 38.6
+   * - candidate burst
+     - ``workload``
+     - fails, 17.000 ``clk_pri`` cycles per descriptor
+     - passes, 15.000
+
 Figures
 -------
 
@@ -553,7 +658,8 @@ the specification states.
    measured with 256 acquisition candidates of track 5 (eight intervals of
    50,000 to 57,000 units, ``TRK_TOL`` 10, limits open, one pulse every two
    ``clk_env`` cycles), whose spacings fit no interval. The figure is the
-   worse of the two. The run fails only when the locked track exceeds 2.
+   worse of the two. The run fails when the locked track exceeds 2 or the
+   candidates exceed 15.945.
 
 ``burst_lost``
    ``FE_QUEUE_LOST`` read after a 256-pulse burst at the highest pulse rate
@@ -825,6 +931,13 @@ Open points
   domain reset lands. The ``meetings`` sweeps rely on their step and on the
   drift of ``clk_env`` against ``clk_pri``, and a sweep that misses the
   cycle of the event passes.
+* Likewise, the pins do not show in which cycle the ``TRK_TOL`` write of the
+  ``anomaly`` run reaches track 7, or whether M has been decided when
+  ``rst_env_n`` reaches ``clk_pri`` in the ``meetings`` run. A temporary
+  probe on the matcher, not part of the bench, showed every write reaching
+  track 7 while its scan was pending, and every reset reaching ``clk_pri``
+  while B's scan was pending, with M decided at every point that has M, on
+  the RTL of ``2246f64``, ``c89da2b`` and ``6ec335a``.
 * The carrier case holds missing-pulse triggers to 48 ``clk_pri`` cycles
   after the deadline's sample reaches the pins. This is the bench's limit,
   since the specification gives no number, and it covers the watermark
