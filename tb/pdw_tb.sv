@@ -1263,6 +1263,7 @@ module pdw_tb;
       real per_candidate;
       per_candidate = real'(transfer_edge[255] - transfer_edge[0]) / 255.0;
       note($sformatf("acquisition candidates: %0.3f clk_pri cycles per descriptor", per_candidate));
+      if (per_candidate > 15.945) fail($sformatf("%0.3f clk_pri cycles per acquisition candidate over the burst, above 15.945", per_candidate));
       if (per_candidate > per_descriptor) per_descriptor = per_candidate;
     end
     if (per_interleaved > per_descriptor) per_descriptor = per_interleaved;
@@ -1959,6 +1960,107 @@ module pdw_tb;
     end
   endtask
 
+  // Track 0 has a window over every pulse below, and tracks 6 and 7 are in ACQUIRE with eight
+  // intervals. Queued in this order: a first candidate of track 7, 30 candidates of track 6 that
+  // each scan eight slots, a second candidate of track 7 whose take starts a scan, and misfits
+  // before that scan's hold time. TRK_TOL of track 7 is written while its scan is pending, and
+  // the moment of the write moves from point to point. Every anomaly must leave within 8 cycles
+  // of becoming the head, and the head cycles come from the stream.
+  task automatic test_tolerance_during_scan(int points, realtime first_delay, realtime step);
+    localparam int BACKLOG = 30;
+    localparam int MISFITS = 24;
+    longint unsigned stagger [$] = '{50000, 51000, 52000, 53000, 54000, 55000, 56000, 57000};
+    longint unsigned misfit_time;
+    longint base;
+    int late;
+    int worst;
+
+    setup_frontend(32'h0000_0803, 200, 100);
+    setup_track(0, '{20000}, 'h80_0000, 0, 'hFFFFF, 0, 200);
+    idle_cycles(8);
+    base = (next_sample() + 64) / 4;
+    short_pulse_in_cycle(base, 100);
+    short_pulse_in_cycle(base + 156, 100);
+    short_pulse_in_cycle(base + 200, 30000);
+    drain();
+    expect_state(0, 2);
+    misfit_time = mm.source[$].toa;
+    if (mm.anomalies.size() == 0 || mm.anomalies[$] != misfit_time) fail("model: the misfit alone in track 0's window gave no anomaly");
+    calibrate_stream_offset(misfit_time);
+
+    late = 0;
+    worst = 0;
+    for (int point = 0; point < points; point++) begin
+      longint first_entry;
+      longint second_entry;
+      longint anomalies_before;
+      longint unsigned hold_interval;
+      longint unsigned hold_time;
+      realtime delay;
+      int point_worst;
+
+      // both tracks restart with TRK_TOL 10
+      if (point == 0) begin
+        setup_track(6, stagger, 10, 0, 'hFFFFF, -11000, -9000);
+        setup_track(7, stagger, 10, 0, 'hFFFFF, -21000, -19000);
+      end else begin
+        for (int i = 6; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h0);
+        ahb_write(track_address(7, 'h04), 10);
+        for (int i = 6; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h71);
+      end
+      idle_cycles(8);
+      first_entry = mm.retired.size();
+      second_entry = first_entry + BACKLOG + 1;
+      anomalies_before = anomaly_seen.size();
+      base = (next_sample() + 64) / 4;
+      short_pulse_in_cycle(base, -20000);
+      for (int k = 0; k < BACKLOG; k++) short_pulse_in_cycle(base + 4 + 2 * k, -10000);
+      short_pulse_in_cycle(base + 2 * BACKLOG + 6, -20000);
+      for (int k = 0; k < MISFITS; k++) short_pulse_in_cycle(base + 2 * BACKLOG + 10 + 2 * k, 30000);
+
+      // write issued after the stream copy of the last candidate of track 6
+      while (stream_pointer < second_entry) @(negedge clk_pri);
+      delay = first_delay + step * point;
+      #(delay);
+      ahb_write(track_address(7, 'h04), 32'h17);
+      drain();
+
+      // the plan from the model
+      if (mm.retired.size() != second_entry + MISFITS + 1 || mm.retired[first_entry].tag != 8'h47
+          || mm.retired[second_entry].tag != 8'h47 || mm.retired[second_entry - 1].tag != 8'h46) begin
+        fail("stimulus: the candidates of tracks 6 and 7 did not queue as planned");
+        continue;
+      end
+      hold_interval = (mm.width_ceiling[7] == 0) ? 0 : mm.width_ceiling[7] + mm.INTERVAL_MARGIN;
+      hold_time = time_wrap(mm.source[second_entry].toa + hold_interval - 10);
+      if (!time_later(hold_time, mm.source[$].toa)) fail("stimulus: the last misfit is not before the hold time of track 7's scan");
+      for (longint k = first_entry; k < mm.retired.size(); k++)
+        if (!mm.retired[k].anomaly) fail($sformatf("model: %010h is not an anomaly", mm.source[k].toa));
+      if (anomaly_seen.size() - anomalies_before != BACKLOG + MISFITS + 2)
+        fail($sformatf("%0d anomaly triggers with TRK_TOL written during a scan, expected %0d", anomaly_seen.size() - anomalies_before, BACKLOG + MISFITS + 2));
+
+      // every anomaly from its earliest head cycle
+      point_worst = 0;
+      for (longint k = anomalies_before; k < anomaly_seen.size(); k++) begin
+        longint bound;
+        longint unsigned toa;
+        toa = anomaly_seen[k].time_value;
+        if (!head_bound.exists(toa)) continue;
+        bound = anomaly_seen[k].edge_index - head_bound[toa];
+        if (bound > point_worst) point_worst = bound;
+        if (bound > 8)
+          sweep_fault(late, $sformatf("TRK_TOL of track 7 issued %0.0f ns after the last candidate of track 6 streamed: anomaly %010h left up to %0d clk_pri cycles after it became the head",
+                                      delay, toa, bound));
+      end
+      note($sformatf("TRK_TOL of track 7 issued %0.0f ns after the last candidate of track 6 streamed: anomalies at most %0d clk_pri cycles after their head cycles",
+                     delay, point_worst));
+      if (point_worst > worst) worst = point_worst;
+    end
+    note($sformatf("TRK_TOL written during a scan: anomalies at most %0d clk_pri cycles after their head cycles over %0d points", worst, points));
+    if (late > 1) fail($sformatf("%0d anomalies later than 8 clk_pri cycles over %0d TRK_TOL writes during a scan", late, points));
+    for (int i = 0; i < 8; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   // twelve deadlines passing in one watermark step
   task automatic test_twelve_deadlines();
     longint strobes_before;
@@ -2198,6 +2300,102 @@ module pdw_tb;
       fail($sformatf("model: carrier left track 1 in state %0d after %0d misses", mm.state[1], mm.miss_count[1] - misses_before));
     settle_track(1, settled);
     ahb_write(track_address(1, 'h00), 32'h0);
+  endtask
+
+  // Track 0 (one interval of 14,000 units, TRK_TOL 200) is locked, and tracks 1 to 6 (eight
+  // intervals, TRK_TOL 10) each take a first candidate and, about 31,000 units later, a second
+  // one whose take starts a scan of eight slots. The last one lies 2,410 units or more before
+  // track 0's deadline, and no pulse follows. The strobe for that deadline must leave within
+  // 26 clk_env plus 11 clk_pri cycles of the capture of the first sample past it.
+  task automatic test_missing_after_scans(int points, int step);
+    longint unsigned stagger [$] = '{50000, 51000, 52000, 53000, 54000, 55000, 56000, 57000};
+    longint first_offset [6] = '{0, 1600, 3200, 4800, 6400, 8000};
+    longint second_offset [6] = '{31034, 32366, 33746, 35107, 36412, 37790};
+    longint unsigned deadline;
+    realtime limit;
+    realtime worst;
+    int late;
+
+    limit = 26.0 * env_period + 11.0 * PRI_PERIOD;
+    setup_frontend(32'h0000_0803);
+    setup_track(0, '{14000}, 200, 0, 'hFFFFF, -100, 100);
+    for (int i = 1; i <= 6; i++) setup_track(i, stagger, 10, 0, 'hFFFFF, -21000 + 2000 * i, -20000 + 2000 * i);
+    idle_cycles(8);
+    deadline = 0;
+    worst = 0.0;
+    late = 0;
+    for (int point = 0; point < points; point++) begin
+      longint unsigned first_time;
+      longint unsigned lock_time;
+      longint first_past;
+      longint strobes_before;
+      longint retired_before;
+      longint base;
+      int found;
+      realtime lag;
+
+      // Tracks 1 to 6 restart, and the next point starts after track 0's fourth miss, which
+      // returns it to ACQUIRE.
+      if (point > 0) begin
+        for (int i = 1; i <= 6; i++) begin
+          ahb_write(track_address(i, 'h00), 32'h0);
+          ahb_write(track_address(i, 'h00), 32'h71);
+        end
+      end
+      base = next_sample() + 64;
+      if (point > 0 && base < sample_for_time(time_wrap(deadline + 43000))) base = sample_for_time(time_wrap(deadline + 43000));
+      strobes_before = missing_seen.size();
+      retired_before = mm.retired.size();
+
+      // first candidates, lock of track 0, second candidates
+      first_time = time_wrap(fe.sample_time(base) - 16);
+      for (int i = 1; i <= 6; i++) pulse_at_time(time_wrap(first_time + first_offset[i - 1]), 4, -20500 + 2000 * i);
+      pulse_at_time(time_wrap(first_time + 12000), 4, 0);
+      lock_time = time_wrap(fe.sample_time(sample_for_time(time_wrap(first_time + 26000))) - 16);
+      pulse_at_time(lock_time, 4, 0);
+      deadline = time_wrap(lock_time + 14000 + 200);
+      for (int i = 1; i <= 6; i++)
+        pulse_at_time(time_wrap(deadline - 40200 - step * point + second_offset[i - 1]), 4, -20500 + 2000 * i);
+      drain();
+      if (mm.state[0] != 2 || mm.deadline(0) != deadline) fail($sformatf("model: track 0 not locked with the deadline %010h", deadline));
+      wait_sample(sample_for_time(time_wrap(deadline + 14000)));
+      wait_pri(100);
+
+      // the plan from the model
+      first_past = longint'(((deadline - fe.offset) & TIME_MASK) / 32) + 1;
+      if (mm.retired.size() != retired_before + 14) begin
+        fail("stimulus: track 0 and the candidates of tracks 1 to 6 did not go as planned");
+        continue;
+      end
+      for (int k = 0; k < 6; k++) begin
+        fe_descriptor_t d;
+        d = mm.source[retired_before + 8 + k];
+        if (mm.retired[retired_before + 8 + k].tag != 8'h41 + k || d.trailing_cycle + 14 >= first_past / 4)
+          fail($sformatf("stimulus: second candidate of track %0d at %010h is not written before the capture of the first sample past %010h",
+                         k + 1, d.toa, deadline));
+      end
+
+      // The bench samples the strobe half a clk_pri period after the edge that launches it.
+      found = -1;
+      for (longint k = strobes_before; k < missing_seen.size(); k++) if (missing_seen[k].time_value == deadline) found = k;
+      if (found < 0 || !cycle_capture_time.exists(first_past / 4)) begin
+        fail($sformatf("no missing-pulse trigger for %010h behind the scans of tracks 1 to 6", deadline));
+        continue;
+      end
+      lag = missing_seen[found].at - PRI_PERIOD / 2.0 - cycle_capture_time[first_past / 4];
+      note($sformatf("missing-pulse trigger for %010h behind six scans %0.1f clk_env cycles after the capture of the first sample past it",
+                     deadline, lag / env_period));
+      if (lag > worst) worst = lag;
+      if (lag > limit + 0.01)
+        sweep_fault(late, $sformatf("missing-pulse trigger for %010h left %0.0f ns after the capture of the first sample past it, bound %0.0f ns (26 clk_env plus 11 clk_pri cycles)",
+                                    deadline, lag, limit));
+    end
+    note($sformatf("missing-pulse triggers behind six scans: worst %0.1f clk_env cycles after the capture, bound %0.1f", worst / env_period, limit / env_period));
+    if (late > 1) fail($sformatf("%0d of %0d missing-pulse triggers behind scans later than 26 clk_env plus 11 clk_pri cycles", late, points));
+
+    // track 0 back in ACQUIRE before it is disabled
+    wait_sample(sample_for_time(time_wrap(deadline + 42000 + 16384 + 4096)));
+    for (int i = 0; i <= 6; i++) ahb_write(track_address(i, 'h00), 32'h0);
   endtask
 
   task automatic test_ahb();
@@ -2936,8 +3134,99 @@ module pdw_tb;
     ahb_write(track_address(0, 'h00), 32'h0);
   endtask
 
+  // Track 1 locks at 30,000 units, and track 0 (eight intervals, TRK_TOL 200) is locked by B,
+  // whose take starts a scan. B lies in track 1's window and fails its limits. M, a match of
+  // track 1, follows B by 1,600 units and is decided while B's scan is pending, with nothing
+  // behind it. Without M, B itself waits for its scan. rst_env_n falls at a swept moment after
+  // B's anomaly. The stream, PRI_HIST_COUNT, TRK_MATCHES and the interval history index of
+  // track 1 must agree on every descriptor.
+  task automatic reset_waiting_head_sweep(bit with_match, int points, realtime first_delay, realtime step);
+    longint unsigned stagger [$] = '{20000, 21000, 22000, 23000, 24000, 25000, 26000, 27000};
+    string label;
+    int faults;
+    int kept;
+
+    label = with_match ? "rst_env_n while M waits for B's scan" : "rst_env_n while B waits for its scan";
+    setup_track(1, '{30000}, 2000, 0, 'hFFFFF, 900, 1100);
+    setup_track(0, stagger, 200, 0, 'hFFFFF, -100, 100);
+    faults = 0;
+    kept = 0;
+    for (int point = 0; point < points; point++) begin
+      logic [31:0] history_before;
+      logic [31:0] matches_before;
+      logic [31:0] history_after;
+      logic [31:0] matches_after;
+      logic [31:0] status;
+      int index_before;
+      int first;
+      int streamed;
+      int matched;
+      longint anomalies_before;
+      longint base;
+      int polls;
+      realtime delay;
+
+      setup_frontend(32'h0000_0803);
+      ahb_read(32'h2004, history_before);
+      ahb_read(track_address(1, 'h1C), matches_before);
+      ahb_read(track_address(1, 'h14), status);
+      index_before = int'(status[28:24]);
+      idle_cycles(2);
+      first = bypass_stream.size();
+      anomalies_before = anomaly_seen.size();
+
+      // T, T + 30,016, A, B at T + 58,400 and M at T + 60,000
+      base = next_sample() + 16;
+      pulse_at(base, 12, 'h4000, 1000);
+      pulse_at(base + 938, 12, 'h4000, 1000);
+      pulse_at(base + 1200, 12, 'h4000, 0);
+      pulse_at(base + 1825, 12, 'h4000, 0);
+      if (with_match) pulse_at(base + 1875, 12, 'h4000, 1000);
+
+      // B's anomaly, then rst_env_n for 188 ns
+      polls = 0;
+      while (anomaly_seen.size() == anomalies_before && polls < 2000) begin
+        @(negedge clk_pri);
+        polls++;
+      end
+      if (anomaly_seen.size() == anomalies_before) begin
+        fail($sformatf("%s: no anomaly trigger for B", label));
+        break;
+      end
+      delay = first_delay + step * point;
+      #(delay);
+      env_reset_apply();
+      #(188.0);
+      env_reset_release();
+      wait_domain_released(0);
+      wait_pri(32);
+
+      // the stream against the history count, TRK_MATCHES and the interval history index
+      streamed = bypass_stream.size() - first;
+      matched = 0;
+      for (int k = first; k < bypass_stream.size(); k++) if (bypass_stream[k].tag == 8'h01) matched++;
+      ahb_read(32'h2004, history_after);
+      ahb_read(track_address(1, 'h1C), matches_after);
+      ahb_read(track_address(1, 'h14), status);
+      if (history_after - history_before != streamed)
+        sweep_fault(faults, $sformatf("%s, %0.0f ns after B's anomaly: PRI_HIST_COUNT rose by %0d, the stream showed %0d descriptors",
+                                      label, delay, history_after - history_before, streamed));
+      if (matches_after - matches_before != matched)
+        sweep_fault(faults, $sformatf("%s, %0.0f ns after B's anomaly: TRK_MATCHES of track 1 rose by %0d, the stream showed %0d matches",
+                                      label, delay, matches_after - matches_before, matched));
+      if (int'(status[28:24]) != ((index_before + matched) & 31))
+        sweep_fault(faults, $sformatf("%s, %0.0f ns after B's anomaly: interval history index of track 1 at %0d, expected %0d",
+                                      label, delay, status[28:24], (index_before + matched) & 31));
+      if (streamed == (with_match ? 5 : 4)) kept++;
+    end
+    note($sformatf("%s: %0d of %0d points with every descriptor on the stream", label, kept, points));
+    if (faults > 1) fail($sformatf("%s: %0d faults over %0d points", label, faults, points));
+    for (int i = 0; i < 2; i++) ahb_write(track_address(i, 'h00), 32'h0);
+  endtask
+
   task automatic test_meetings();
     longint strobes_first;
+    longint anomalies_first;
 
     setup_frontend(32'h0000_0803);
     reset_read_sweep(0);
@@ -2946,10 +3235,14 @@ module pdw_tb;
     // The matcher model waits, so every outcome is checked by rule, and a clk_pri reset puts
     // the model and the matcher back in step.
     strobes_first = missing_seen.size();
+    anomalies_first = anomaly_seen.size();
     model_bypass = 1;
     meeting_sweep(MEET_MATCH, 32, 50.0, 1.0);
     meeting_sweep(MEET_MISS, 32, 90.0, 2.0);
     meeting_sweep(MEET_ENV_RESET, 32, 160.0, 1.0);
+    reset_waiting_head_sweep(1, 5, 55.0, 10.0);
+    reset_waiting_head_sweep(0, 3, 0.0, 25.0);
+    while (anomaly_seen.size() > anomalies_first) void'(anomaly_seen.pop_back());
     while (missing_seen.size() > strobes_first) void'(missing_seen.pop_back());
     pri_reset_assert();
     wait_pri(10);
@@ -3455,7 +3748,7 @@ module pdw_tb;
     int watchdog_us;
     if ($value$plusargs("period_ns=%f", period)) env_period = period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    watchdog_us = 600;
+    watchdog_us = 700;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -3516,6 +3809,7 @@ module pdw_tb;
       test_twelve_deadlines();
       test_close_deadlines();
       test_wide_in_window();
+      test_missing_after_scans(6, 64);
       test_done = 1;
     end
   end
@@ -3540,6 +3834,7 @@ module pdw_tb;
       test_backlog_meetings(2, 4);
       test_backlog_meetings(3, 3);
       test_backlog_order(4);
+      test_tolerance_during_scan(6, 0.0, 12.0);
       test_done = 1;
     end
   end
