@@ -172,3 +172,6 @@ $south_blockage setMaxDensity $mouth_density
 # PINS AND SCAN
 source flow/pins.tcl
 source flow/scan_replace.tcl
+
+# TIE CELLS
+source flow/ties.tcl

@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # STAGE INPUTS
 SYNTH_INPUTS = flow/config.mk flow/synth.tcl flow/rc.tcl $(PDW_FILE_LIST) $(shell cat $(PDW_FILE_LIST) 2>/dev/null) \
   constraints/flow.sdc $(wildcard constraints/*.tcl)
-FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/ties.tcl flow/pdn.tcl \
   flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/place.mk flow/pin_registers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CHECK_SDCS = constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
