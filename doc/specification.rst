@@ -452,9 +452,10 @@ A deadline is judged against a watermark ``W``, a time before which no further
 descriptor can arrive:
 
 * While the queue holds a descriptor, ``W`` is the head's time of arrival.
-  A decided head that stays in the queue for a scan does not count, so ``W``
-  is the time of arrival of the descriptor behind it, or comes from the front
-  end when nothing is queued behind it.
+  From the second cycle of its wait, a decided head that stays in the queue
+  for a scan does not count. ``W`` is then the time of arrival of the
+  descriptor behind it, or comes from the front end when nothing is queued or
+  in flight behind it.
 * Otherwise ``W`` comes from the front end. The front end keeps the leading
   edges of its pulses in flight in a small FIFO beside its pipeline. Its
   watermark is the leading edge of the oldest pulse whose descriptor has not

@@ -608,9 +608,11 @@ checks catch.
 
 The checks of the TRK_TOL write during a scan, the reset of a decided head
 that waits, the missing-pulse strobe behind scans and the candidate rate
-were run on main's RTL at ``2246f64`` and on the repaired RTL of ``c89da2b``
-and ``6ec335a``, with the same bench, built and run by ``signoff run --only
-design,bench``. Both repaired RTLs give the same figures.
+were run on the RTL of ``2246f64`` and on the repaired RTL of ``c89da2b``,
+``6ec335a`` and ``bd40736`` (main's RTL), with the same bench, built and run
+by ``signoff run --only design,bench``, and for ``bd40736`` by ``make
+function`` on the merged bench at ``bb91080``. The three repaired RTLs give
+the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +621,7 @@ design,bench``. Both repaired RTLs give the same figures.
    * - Check
      - Run
      - ``2246f64``
-     - ``c89da2b`` and ``6ec335a``
+     - ``c89da2b``, ``6ec335a`` and ``bd40736``
    * - ``TRK_TOL`` written during a scan, 6 points
      - ``anomaly``
      - fails at every point, one anomaly 10 to 18 cycles after its head
@@ -856,8 +858,11 @@ it caught 30 of 30 and 17 of 20 with the same three survivors, and coverage
 reached 99.9% of lines and 99.5% of branches. On main's RTL (``43e9bf7``,
 bench of ``77700d6``, ``make function``, repeated on the same RTL at
 ``7e19c99``) it caught 29 of 30 and 17 of 20, with mutant 17 of the first
-draw surviving besides the three below, and coverage reached 100% of lines
-(1,365) and 584 of 586 branches.
+draw surviving besides three others, and coverage reached 100% of lines
+(1,365) and 584 of 586 branches. On main's RTL (``bd40736``, bench of
+``bb91080``, ``make function``) it caught 29 of 30 and 18 of 20, with the
+three survivors below, and coverage reached 100% of lines (1,367) and 593 of
+595 branches.
 
 Mutant 32 takes lane 0 as the smallest smoothed sample of a cycle whenever
 lanes 1 and 2 are not below it, even when lane 3 is. The ``frontend`` run
@@ -868,9 +873,11 @@ threshold (offset 0x800). The mutant keeps the floor at 0x1000, and the
 pulse starts a cycle late (time of arrival 0x12860 against 0x127E0 in the
 ``frontend`` run with the mutant at commit ``e7770e6``).
 
-Four mutants survive on main's RTL. None of them changes anything that
+Three mutants survive on main's RTL. None of them changes anything that
 the specifications make visible at the pins. Mutant 17 was drawn only once
 the queue's stage register came to feed the hold check behind the head.
+Mutants 96 and 97 are the changes that were drawn as 95 and 96 on the RTL of
+``43e9bf7``, and their rows below were written then.
 
 .. list-table::
    :header-rows: 1
@@ -886,7 +893,7 @@ the queue's stage register came to feed the hold check behind the head.
        register, and ``stage_valid`` is set only in the cycle that writes
        the register. Its reset value therefore reaches no output. This was
        read from the RTL, and the check's proof did not settle it.
-   * - 95
+   * - 96
      - ``watermark_open`` in ``pdw_matcher`` set to 1 instead of 0 while
        ``env_in_reset`` is high
      - While the level is high nothing is judged, every enabled track
@@ -902,7 +909,7 @@ the queue's stage register came to feed the hold check behind the head.
        bit at 1 when the level rose, and the stream, trigger and AHB outputs
        of that run, sampled at every ``clk_pri`` edge, were the same with
        and without the mutant.
-   * - 96
+   * - 97
      - ``snapshot_load`` in ``pdw_history`` stuck at 1
      - The snapshot register then copies the descriptor history SRAM's output
        in every cycle instead of only in the cycle after a word 0 read. That
@@ -912,16 +919,6 @@ the queue's stage register came to feed the hold check behind the head.
        on, the snapshot is the same in every cycle. Before it, the snapshot is
        unknown in both designs, and the specifications give no value for
        words 1 to 3 then.
-   * - 100
-     - ``lock_slot`` in ``pdw_acquisition`` loaded in every state except
-       DECIDE, instead of in DECIDE alone
-     - ``lock_slot`` is the slot of the single bit of the scan's new
-       candidate mask, and it is used in LOCK_READ and when the scan ends.
-       The mutant loads it from the same mask in the last SCAN cycle and
-       again in every state after DECIDE. The scan leaves SCAN only in a
-       cycle in which no read result is taken, so the mask does not change
-       in that cycle or in DECIDE, and every use sees the same slot. The
-       mutant is equivalent, and the check's proof did not settle it.
 
 Open points
 -----------
@@ -937,7 +934,8 @@ Open points
   probe on the matcher, not part of the bench, showed every write reaching
   track 7 while its scan was pending, and every reset reaching ``clk_pri``
   while B's scan was pending, with M decided at every point that has M, on
-  the RTL of ``2246f64``, ``c89da2b`` and ``6ec335a``.
+  the RTL of ``2246f64``, ``c89da2b`` and ``6ec335a``; it was not run on
+  ``bd40736``.
 * The carrier case holds missing-pulse triggers to 48 ``clk_pri`` cycles
   after the deadline's sample reaches the pins. This is the bench's limit,
   since the specification gives no number, and it covers the watermark

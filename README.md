@@ -42,6 +42,11 @@ the repairs):
 - a descriptor that a pending scan could change waits for the scan behind the
   queue head, so it is compared with the scan's result in force, in order of
   arrival, while every other descriptor passes (specification, Acquisition);
+  deadlines are judged past the decided head that it waits behind, that
+  head's stream copy leaves even when `rst_env_n` comes during the wait, a
+  `TRK_TOL` write during a scan holds nothing, and a scan's end lets the next
+  candidate be compared at once (checks that fail on the RTL of `2246f64`,
+  verification notes, results before and after the repairs);
 - a match or passed deadline in the cycle of a restart completes, with its
   count, before the restart;
 - a `TRK_TOL` write keeps a locked track's window centred on the expected
@@ -148,13 +153,13 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 6 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, the 1,192 gated clk_pri registers with their gates forced open in the last two, no tck edge (clk_pri latency 2.238 to 2.547 ns, slow) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `f8cf2a1` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `f8cf2a1` | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 17.000 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic | bench workload, `make bench`, main's RTL `43e9bf7` | missed for acquisition candidates: a candidate of a track whose scan is pending waits for that scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
+| Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 15.000 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic, and 168 cycles of the rule's 168 for locked-track descriptors queued between six scan starts | bench workload, `make function` at `bb91080`, main's RTL `bd40736` | missed for acquisition candidates: a candidate of a track whose scan is pending waits for that scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; on main's RTL 7 in the workload, with 5 for an anomaly queued behind 150 acquisition candidates and 3 for a candidate that waits behind another track's scan (bench of `77700d6`, RTL `43e9bf7`); after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
-| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs take 28 to 40 s together (`rtl_simulation_s`, 40.1 with the machine loaded) against the 40 s that sign-off asks for | `make function` on the bench of `77700d6`, RTL `43e9bf7` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
-| Coverage | 90% of lines and branches | 100% of lines (1,365) and 99.7% of branches (584 of 586) on main's RTL; a lock read that waits for the stagger port and a missing strobe merged in the cycle of an anomaly are no longer reached | same | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`); the survivor among the 30 is the lost reset of the queue's stage register, whose value reaches nothing before it is written | same | met |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; on main's RTL 7 in the workload, with 3 for an anomaly queued behind 150 acquisition candidates and 3 for a candidate that waits behind another track's scan, and 7 at most for misfits queued behind a scan whose track takes a `TRK_TOL` write (bench of `bb91080`, RTL `bd40736`); after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
+| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs take 44 s together (`rtl_simulation_s` at `bb91080`, machine loaded) against the 40 s that sign-off asks for | `make function` on the bench of `bb91080`, RTL `bd40736` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
+| Coverage | 90% of lines and branches | 100% of lines (1,367) and 99.7% of branches (593 of 595) on main's RTL; a lock read that waits for the stagger port and a missing strobe merged in the cycle of an anomaly are no longer reached | same | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`); the three survivors change nothing at the pins by reading of the RTL (verification notes, mutants) | same | met |
 | Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 72,698 cells with 9,978 registers (synthesis log of the run of `d3d1a10`, RTL `43e9bf7`); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.14 times the planned count |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
 
@@ -171,7 +176,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   on that route, against 2.7 and 0.6 ns. The starting utilization (58.0%) is
   at the floorplan check's bound.
 
-- The acquisition candidates' rate (17.000 clk_pri cycles per descriptor
+- The acquisition candidates' rate (15.000 clk_pri cycles per descriptor
   against 2) is a listed miss (above).
 - A restart from `rst_env_n` in the cycle of a deadline advance completes the
   advance first by the RTL's rule, but no check shows the uncounted strobe at
@@ -205,12 +210,13 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   cells, but its global route overflowed twice as many routing cells over
   the SRAM column as release 1.1's, and in three attempts no global route
   ended without overflow (runs record, catch-up at global route).
-- Mutants 95, 96 and 100 of the control draw survive on main's RTL (`mutants`
-  passes with 29 of 30 and 17 of 20 caught); no check at the pins was found
-  that sees them (verification notes, mutants). Mutant 17 of the first draw,
-  the lost reset of the queue's stage register, survives too. By reading the
-  RTL its value is used only once the register has been written, so no test
-  can see it, but no proof of that was run.
+- Mutants 96 and 97 of the control draw survive on main's RTL (`mutants`
+  passes with 29 of 30 and 18 of 20 caught); by reading of the RTL they
+  change nothing at the pins, and no check at the pins was found that sees
+  them (verification notes, mutants). Mutant 17 of the first draw, the lost
+  reset of the queue's stage register, survives too. By reading the RTL its
+  value is used only once the register has been written, so no test can see
+  it. No proof was run for any of the three.
 - While scans are pending, one register keeps the earliest of their hold
   times, so a descriptor at or after it waits until every pending scan has
   ended, also when the scan that could change it has already ended. Only
@@ -219,9 +225,19 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - Branch coverage of main's RTL is 584 of 586: no run now makes the lock read
   wait for the stagger port or merges a missing strobe in the cycle of an
   anomaly, which the bench reached before the matcher repairs.
-- The bench's 17 runs take 28 to 41 s together (`rtl_simulation_s` of the
-  runs at `77700d6` and later, more with the machine loaded), around the 40 s
-  that sign-off asks for, above which gate simulation and mutants slow down.
+- The bench's 17 runs take 44 s together at `bb91080` with the machine
+  loaded (`rtl_simulation_s`; 36 to 47 s in other runs of the repaired RTL),
+  around the 40 s that sign-off asks for, above which gate simulation and
+  mutants slow down.
+- The checks of the `TRK_TOL` write during a scan and of `rst_env_n` across
+  a waiting decided head rest on their sweeps reaching the pending scan, which
+  the pins do not show; a temporary probe on the matcher, not part of the
+  bench, showed that every point does on the RTL of `2246f64`, `c89da2b` and
+  `6ec335a` (verification notes, open points). The reset check asks only
+  that the stream, the history count and the track counters agree, which a
+  design that dropped the decided head from all of them would also pass.
+- The missing-pulse strobe behind six pending scans came 37.4 clk_env cycles
+  after the capture at worst, against a bound of 38.6 (bench of `bb91080`).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
 - `scripts/worst_paths.tcl` with `PDW_REPORT_STAGE=5_1_grt` writes its
   table under the stage's prefix and then stops with an error, because its
