@@ -202,7 +202,7 @@ module pdw_acquisition #(
               new_mask[following_slot] <= 1'b1;
             end
             if (remaining == 8'd0 && !issued && !captured) begin
-              state <= (new_count == 4'd1) ? LOCK_READ : DONE;
+              state <= engine_state_t'((new_count == 4'd1) ? LOCK_READ : DONE);
               lock <= 1'b0;
               lock_slot <= single_slot;
             end
