@@ -397,18 +397,162 @@ route has overflow and setup is 1.25 ns short; detailed routing, the repair
 after routing, the views and sign-off were not run. ``runs/repairs-place-43e9bf7.png``
 shows its placement.
 
+Fourth attempt: the wait behind a decided head repaired
+-------------------------------------------------------
+
+The RTL then changed for four defects in the wait behind a decided head: a
+``TRK_TOL`` write held the head for a pending scan, ``rst_env_n`` lost the
+stream copy of a waiting decided head, deadlines waited for pending scans,
+and a scan-starting candidate left the queue a cycle late. The first repaired
+form, ``c89da2b``, synthesized to 73,993 cells and 1,856,553 um2 against
+72,698 cells and 1,842,300 um2 for ``2246f64``, and its floorplan started at
+58.39%, outside the floorplan check's 50 to 58%. A generic synthesis
+(``synth -flatten``, no mapping) of the two gave 60,135 and 60,086 cells, so
+almost all of the growth came from the mapping. Equivalent forms of the same
+repairs, synthesized by the flow (``make synth`` in build folders of their
+own), spread over about 13,000 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Area after synthesis (um2)
+   * - ``2246f64``, before the repairs
+     - 1,842,300
+   * - ``c89da2b``, next time copied into registers of its own
+     - 1,856,553
+   * - ``6ec335a``, next time in the select-time copy
+     - 1,857,359
+   * - ``6ec335a`` with the probe of ``2246f64`` (not a repair, area only)
+     - 1,844,668
+   * - ``6ec335a`` with the ``TRK_TOL`` terms of ``2246f64`` (area only)
+     - 1,850,981
+   * - a two-operand window step, 208 more registers (not committed)
+     - 1,858,385
+   * - ``bd40736``, next time through the watermark register
+     - 1,850,257
+
+The flow's ABC script maps with choices and sizes for its own delay
+estimate, and the spread between forms that differ by a few gates was as
+large as the whole repair. The floorplan then gave every constant pin a tie
+cell of its own: 4,623 cells and 33,500 um2 on the floorplan of
+``c89da2b``, 2,948 of them on the reset pins of registers without a reset.
+``60dbcb4`` lets the bits of one register, the one-bit registers of one
+instance and neighbouring pins of one SRAM edge share a tie cell, up to eight
+pins to a cell (``flow/ties.tcl``). That removed 4,020 tie cells on the
+floorplan of ``c89da2b`` (58.39% to 57.55%, a probe of its floorplan
+database) and 3,985 on that of ``60dbcb4``, which starts at 57.35%.
+
+Two runs were built. ``c89da2b`` without the shared ties (58.39%, so not a
+candidate for sign-off) went to its global route to see the new RTL's tree
+and route, and ``60dbcb4`` (RTL ``bd40736``) is the candidate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``c89da2b``
+     - ``60dbcb4``
+   * - tree, clk_pri / clk_env setup (ns)
+     - -0.001 (1) / +0.144
+     - -0.513 (53) / +0.356
+   * - tree, insertion clk_pri / clk_env (ns)
+     - 2.273 to 2.698 / 1.928 to 2.308
+     - 2.276 to 2.696 / 2.075 to 2.539
+   * - global route, overflow
+     - 0 (usage 43.5%)
+     - 11 (usage 43.8%)
+   * - global route, clk_pri / clk_env setup (ns)
+     - -0.039 (4) / +0.016
+     - -0.456 (4) / +0.003
+   * - global route, hold (ns)
+     - clk_pri -0.298 at three history SRAM data pins fed straight from the
+       queue head
+     - met
+
+Of the 11 overflowed routing cells of ``60dbcb4``, 10 lay at the history
+channel's west mouth (x 727 to 785 um, y 1,994 to 2,102 um), 7 of them on
+Metal5, and one at the stagger channel's mouth. Its worst setup paths each
+had one weak gate on a long wire that the stage's repair left: the next
+descriptor's width bit through the queue's stage/capture mux
+(``sg13g2_o21ai_1``, 1.05 ns into 0.087 pF) into the hold check behind the
+head (``u_select.next_clear``, -0.456 ns), and the hold time's interval sum
+(``sg13g2_xnor2_1``, 1.70 ns into 0.170 pF) into ``hold_interval`` (-0.166
+ns).
+
+Two changes to the channels' routing resources followed. ``13d4850`` widened
+the Metal3 region adjustment of the SRAM channels to 40 um west of each
+mouth and 10 um past each SRAM corner and added Metal5 at 0.05. Its global
+route read the layers' resources as::
+
+   Metal3     Horizontal     889200      48149180          -5314.89%
+   Metal5     Horizontal     861217      43689021          -4972.94%
+
+since the region reached over the SRAMs, and it was stopped. A resource
+analysis of the tree stage's database of ``c89da2b`` (``global_route
+-congestion_iterations 0``, a probe outside the flow) then showed what the
+region adjustment does: 568,896 Metal3 resources with the 20 um region of
+the committed flow, 568,399 with the 40 um region and 583,206 with none, and
+705,717 Metal5 resources without the Metal5 region against 694,867 with it.
+The adjustment takes its fraction off what the layer adjustment leaves, so
+the channels had been given fewer tracks, not more. ``8a77a45`` removes the
+region adjustments.
+
+The run went on from its tree stage with ``8a77a45`` (``60dbcb4`` with the
+global route's region adjustments removed), since the global route script is
+also an input of the tree stage. The tree stage's trial route read::
+
+   clk_env: 3629 sinks, earliest 1.978 ns, latest 2.446 ns, skew 0.468 ns.
+   clk_pri: 6218 sinks, earliest 2.546 ns, latest 3.016 ns, skew 0.469 ns.
+
+with the leaves of the history snapshot's clock gate the latest clk_pri
+sinks (3.016 ns) and the rest of the domain balanced up to them; with the
+region adjustments the same stage had read clk_pri 2.188 to 2.655 ns. Its
+repair ended at clk_pri -0.641 ns (39 endpoints) and clk_env +0.330 ns with
+hold met. The global route then ended its rounds with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total          2220276        960649           43.27%             0 /  0 /  0
+
+and the stage's report read::
+
+   clk_env  slow   setup      0.002      0.000        0
+   clk_pri  slow   setup     -1.125     -2.208       11
+   clk_pri  fast   hold       0.021      0.000        0
+
+``make clock-report-grt`` read clk_pri 2.453 to 2.932 ns (skew 0.479 ns),
+over the 2.7 ns insertion limit, and clk_env 1.962 to 2.411 ns (0.450 ns).
+The worst paths are the two of the first route, each longer: the hold check
+behind the head (-1.125 ns, the ``sg13g2_o21ai_1`` of the stage/capture mux
+now 1.30 ns) and the hold time's interval (-0.764 ns, the ``sg13g2_xnor2_1``
+1.88 ns). The kit has no stronger size of either cell, and the stage's repair
+left both drivers on their long wires. The stage/capture mux is shared by the
+queue head's register input and the next descriptor's width and frequency
+into every track. ``runs/repairs-grt-8a77a45.png`` shows this route's
+placement.
+
+The run was stopped there: setup was 1.1 ns short and the clk_pri tree over
+its insertion limit, so detailed routing, the repair after routing, the
+views and sign-off were not run, and there is still no layout of main's RTL.
+Main's RTL at ``ceba379`` casts the scan's next state on the line that
+Icarus rejected; its synthesis gives the netlist of ``60dbcb4`` byte for
+byte (``1_2_yosys.v`` of ``make synth`` on both), so these runs stand for it.
+
 Where the area goes
 -------------------
 
-A hierarchical synthesis of main's RTL (the flow's synthesis with
-``SYNTH_HIERARCHICAL=1``, outside the committed flow, at ``7eff3c1``) gives
+A hierarchical synthesis of the RTL of ``7eff3c1`` (the flow's synthesis with
+``SYNTH_HIERARCHICAL=1``, outside the committed flow) gives
 61,376 um2 of cells for each of the eight tracks (491,000 um2 of about
 1,150,000 um2 of logic), 68,808 um2 for the stream FIFO, 39,927 um2 for the
 matcher's own logic (the hold time, the kept windows and the selects),
 39,708 um2 for the triggers and 36,095 um2 for the acquisition engine. The
-starting utilization sits at the floorplan check's bound, so a next attempt
-needs area back in the tracks before it can add anything, for example the
-two-operand window step of ``4e665a9`` (1.4% fewer cells when it was tried).
+same synthesis of ``c89da2b`` differed from it by up to 1,000 um2 a module
+in modules whose RTL had not changed, so it locates the area but does not
+weigh a change. With shared tie cells main's RTL starts at 57.35%. The
+two-operand window step of ``4e665a9``, tried again on the repaired RTL,
+needs a registered difference in every track and gave more area, not less
+(above).
 
 What was not done
 -----------------
@@ -417,6 +561,11 @@ What was not done
   shows its placement, that of ``43e7850``.
 - The third attempt stopped after its global route, with no detailed route,
   no views and no sign-off run.
+- The fourth attempt stopped after its global route, with no detailed route,
+  no views and no sign-off run. The run of ``c89da2b`` was not a candidate,
+  since its floorplan lies outside the floorplan check. No buffer at the two
+  weak drivers, no separate mux for the next descriptor and no change to the
+  snapshot gate's tree were tried.
 - A copy of the next descriptor's time, width and frequency beside the
   tracks, read by the hold check in the select cycle itself (``54eb954`` on
   a branch outside main) passed the bench's 17 runs, with 168 cycles of 168

@@ -353,3 +353,12 @@ router's total at the end of its rounds.
      - global route 81 after 30 extra iterations
      - not routed
      - 72,698 cells after synthesis, 58.0% starting utilization (``c7c9411`` 59.0%, ``f8cb788`` 58.5%, ``620f1b8`` 57.0%)
+   * - wait behind a decided head repaired (repairs-layout)
+     - ``c89da2b`` (not a candidate, 58.39%); ``60dbcb4`` (RTL of ``bd40736``, shared tie cells) to its first global route; ``8a77a45`` (no channel region adjustment) from the tree
+     - global route, stopped before detailed routing
+     - ``c89da2b``: after the tree's repair +0.144 / -0.001, after the global route's repair +0.016 / -0.039; ``60dbcb4``: tree +0.356 / -0.513, global route +0.003 / -0.456; ``8a77a45``: tree +0.330 / -0.641, global route +0.002 / -1.125
+     - ``60dbcb4``: tree -2.831; ``8a77a45``: tree -2.514, global route -2.208 (11 endpoints)
+     - met after the trees; global route of ``c89da2b`` -0.298 (fast, three history SRAM data pins), of ``60dbcb4`` and ``8a77a45`` met
+     - ``c89da2b`` 0; ``60dbcb4`` 11 (10 at the history mouth); ``13d4850`` stopped (region adjustment over the SRAMs); ``8a77a45`` 0
+     - not routed
+     - 73,996 cells after synthesis, 57.35% starting utilization (``c89da2b`` 73,993 cells, 58.39%); clk_pri insertion on the global route of ``8a77a45`` up to 2.932 ns

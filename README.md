@@ -57,17 +57,16 @@ the repairs):
   domain reset never ends OKAY with a value the register did not hold.
 
 Main's RTL is not signed off in layout. With the repairs it synthesizes to
-72,698 cells (release 1.1: 63,089) and starts at 58.0% utilization on the
-fixed core, the floorplan check's upper bound. Its last run (`make finish` at
-`d3d1a10`, RTL `43e9bf7`) was stopped after the global route, which ended
-with 81 overflow and clk_pri setup at -1.252 ns at 62 endpoints, on the
-hold check of the descriptor behind the queue head, with clk_env and clk_pri
-insertion over 2.7 ns. An earlier form of the repair (`620f1b8`, 57.0%)
-placed and built its tree uncongested and met setup after the tree, but
-slowed descriptors that no scan can change, so it is not main's RTL. There is
-no detailed route, final database or sign-off run of main's RTL, and the
-route, sign-off figures, picture and views below are still those of release
-1.1 (runs record, design repairs in layout). The catch-up matcher planned
+73,996 cells (release 1.1: 63,089) and, with tie cells shared by up to eight
+pins, starts at 57.35% utilization on the fixed core, inside the floorplan
+check's 50 to 58%. Its last run (`make global-route` at `8a77a45`, whose RTL
+synthesizes to main's netlist byte for byte) ended its global route with no
+overflow, but with clk_pri setup at -1.125 ns at 11 endpoints, on the hold
+check of the descriptor behind the queue head and on the hold time's
+interval, and with clk_pri insertion up to 2.932 ns against 2.7 ns. It was
+stopped there. There is no detailed route, final database or sign-off run of
+main's RTL, and the route, sign-off figures, picture and views below are
+still those of release 1.1 (runs record, design repairs in layout). The catch-up matcher planned
 for the next release (specification and review at `3bf98c3` to `73ef6bf`,
 RTL `66fb103` to `c4276b8`) did not reach the end of global route in three
 attempts and stays in the history (runs record, catch-up at global route).
@@ -76,7 +75,7 @@ attempts and stays in the history (runs record, catch-up at global route).
 ## Status
 
 The status below is that of the routed design, release 1.1's RTL, except
-where a row names main's RTL (that of `43e9bf7`). The current route is that of commit `f8cf2a1` (runs record, clock tree at
+where a row names main's RTL (that of `ceba379`). The current route is that of commit `f8cf2a1` (runs record, clock tree at
 its cause). The whole `signoff run` on its GDS ends **`SIGNOFF PASS`** with
 30 checks passed, `rebuilt` comparing the committed views with those built
 from this route (14 of 14); run with `--record`, it wrote its figures to
@@ -137,9 +136,9 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `f8cf2a1` | met |
 | Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `f8cf2a1` | met |
 | Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `f8cf2a1` | met |
-| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on main's RTL, on the database of the global route of `d3d1a10` (RTL `43e9bf7`) standing in for the final one (`signoff run --only crossings`, a probe outside the committed flow) | whole `signoff run`, `f8cf2a1`; probe on the global route of main's RTL | met on the route of release 1.1; on main's RTL met on its global route only, since it is not routed |
+| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on the RTL of `43e9bf7`, on the database of the global route of `d3d1a10` standing in for the final one (`signoff run --only crossings`, a probe outside the committed flow); not run on main's RTL of `ceba379` | whole `signoff run`, `f8cf2a1`; probe on the global route of `d3d1a10` | met on the route of release 1.1; not judged on main's RTL, which is not routed |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
-| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL); main's RTL 58.0% on the same core | floorplan log, `b096942`; `make check-floorplan` on the placement of `d3d1a10` (RTL `43e9bf7`) | met within the floorplan check's 50 to 58%; main's RTL at the check's bound, 5.0 points over the 53% |
+| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL); main's RTL 57.4% on the same core, with tie cells shared by up to eight pins | floorplan log, `b096942`; `make check-floorplan` on the placement of `60dbcb4` (main's netlist) | met within the floorplan check's 50 to 58%; main's RTL 4.4 points over the 53% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `f8cf2a1` | met |
 | Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim, from the global route's stubs on short nets; listed in `signoff/pending` after three attempts (runs record, global route estimate against the extraction; `make grt-correlation` on the rebuild at `fdd3070`) |
@@ -160,21 +159,23 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 | Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs take 44 s together (`rtl_simulation_s` at `bb91080`, machine loaded) against the 40 s that sign-off asks for | `make function` on the bench of `bb91080`, RTL `bd40736` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines (1,367) and 99.7% of branches (593 of 595) on main's RTL; a lock read that waits for the stagger port and a missing strobe merged in the cycle of an anomaly are no longer reached | same | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`); the three survivors change nothing at the pins by reading of the RTL (verification notes, mutants) | same | met |
-| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 72,698 cells with 9,978 registers (synthesis log of the run of `d3d1a10`, RTL `43e9bf7`); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.14 times the planned count |
+| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 73,996 cells with 9,964 registers (synthesis of the run of `60dbcb4`, main's netlist); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.16 times the planned count |
 | GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
 
 ## Known weaknesses
 
 - Main's RTL, with the design repairs, is not signed off in layout. Its last
-  global route (`d3d1a10`) ended with 81 overflow, at the matcher's logic
-  between the controllers and the stagger and interval SRAMs, at the history
-  channel's mouth and at the second south channel's mouth, and read clk_pri
-  setup at -1.252 ns from the queue's capture register through the pending
-  tracks' limit comparators into the hold check, 7.9 ns of logic and
-  repeaters (runs record, design repairs in layout). The tree read clk_env
-  insertion up to 4.142 ns with 1.220 ns of skew and clk_pri up to 3.212 ns
-  on that route, against 2.7 and 0.6 ns. The starting utilization (58.0%) is
-  at the floorplan check's bound.
+  global route (`8a77a45`) ended without overflow but read clk_pri setup at
+  -1.125 ns from the queue's stage/capture mux, an `sg13g2_o21ai_1` on a
+  long wire, through the pending tracks' limit comparators into the hold
+  check behind the head, and -0.764 ns into the hold time's interval through
+  an `sg13g2_xnor2_1` on a long wire; the kit has no larger size of either
+  cell, and the global route's repair left both. The history snapshot's
+  clock gate branch was the latest clk_pri branch of the tree, and the
+  domain was balanced up to 2.932 ns against the 2.7 ns limit (runs record,
+  design repairs in layout). The synthesized area of main's RTL moved by up
+  to 13,000 um2 between equivalent forms of the same repair, as the mapping
+  chose differently, which is 0.4 points of starting utilization.
 
 - The acquisition candidates' rate (15.000 clk_pri cycles per descriptor
   against 2) is a listed miss (above).
