@@ -11,14 +11,16 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # SRAM CHANNELS
 # Every net of a channel leaves it west on Metal3 and Metal5, and the channels
 # hold few cell pins, so Metal3 and Metal5 keep more of their tracks there and
-# in the mouth, 40 um west of it and 10 um past each SRAM corner. With Metal3
-# alone and 20 um, the route of 60dbcb4 ended with 11 overflow, 10 of them at
-# the history channel's mouth (7 on Metal5) and one at the stagger channel's.
+# for 40 um beyond the mouth. With Metal3 alone and 20 um, the route of
+# 60dbcb4 ended with 11 overflow, 10 of them at the history channel's mouth
+# (7 on Metal5) and one at the stagger channel's. The region stops at the
+# SRAM edges: reaching 10 um over them, where the layers have no capacity,
+# turned the adjustment into a capacity of millions of tracks on Metal3 and
+# Metal5 (global route of 13d4850).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core_ux [[$block getCoreArea] xMax]
 set mouth [expr {round(40 * $micron)}]
-set corner [expr {round(10 * $micron)}]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach lower $macros {
   if {[$lower getOrient] ne "MX"} continue
@@ -31,8 +33,7 @@ foreach lower $macros {
   }
   if {$upper_box eq ""} continue
   set x0 [expr {max([$lower_box xMin], [$upper_box xMin]) - $mouth}]
-  set channel [lmap value [list $x0 [expr {[$lower_box yMax] - $corner}] $core_ux [expr {[$upper_box yMin] + $corner}]] \
-    {expr {double($value) / $micron}}]
+  set channel [lmap value [list $x0 [$lower_box yMax] $core_ux [$upper_box yMin]] {expr {double($value) / $micron}}]
   set_global_routing_region_adjustment $channel -layer Metal3 -adjustment 0.15
   set_global_routing_region_adjustment $channel -layer Metal5 -adjustment 0.05
 }
