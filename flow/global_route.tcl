@@ -9,34 +9,15 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # SRAM CHANNELS
-# Every net of a channel leaves it west on Metal3 and Metal5, and the channels
-# hold few cell pins, so Metal3 and Metal5 keep more of their tracks there and
-# for 40 um beyond the mouth. With Metal3 alone and 20 um, the route of
-# 60dbcb4 ended with 11 overflow, 10 of them at the history channel's mouth
-# (7 on Metal5) and one at the stagger channel's. The region stops at the
-# SRAM edges: reaching 10 um over them, where the layers have no capacity,
-# turned the adjustment into a capacity of millions of tracks on Metal3 and
-# Metal5 (global route of 13d4850).
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-set core_ux [[$block getCoreArea] xMax]
-set mouth [expr {round(40 * $micron)}]
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-foreach lower $macros {
-  if {[$lower getOrient] ne "MX"} continue
-  set lower_box [$lower getBBox]
-  set upper_box ""
-  foreach upper $macros {
-    set box [$upper getBBox]
-    if {[$upper getOrient] ne "R0" || [$box yMin] < [$lower_box yMax]} continue
-    if {$upper_box eq "" || [$box yMin] < [$upper_box yMin]} { set upper_box $box }
-  }
-  if {$upper_box eq ""} continue
-  set x0 [expr {max([$lower_box xMin], [$upper_box xMin]) - $mouth}]
-  set channel [lmap value [list $x0 [$lower_box yMax] $core_ux [$upper_box yMin]] {expr {double($value) / $micron}}]
-  set_global_routing_region_adjustment $channel -layer Metal3 -adjustment 0.15
-  set_global_routing_region_adjustment $channel -layer Metal5 -adjustment 0.05
-}
+# The channels between facing SRAMs get the layer adjustments above and no
+# region adjustment of their own. set_global_routing_region_adjustment takes
+# its fraction off the capacity that the layer adjustment leaves, so the
+# Metal3 adjustment of 0.15 over the channels, meant to keep more tracks
+# there, kept fewer: the tree stage's database of c89da2b had 568,896
+# Metal3 resources with it and 583,206 without it. Widened to 40 um west of
+# each mouth with Metal5 at 0.05 as well, it left 568,399 and 694,867 (705,717
+# without), and with the region 10 um over the SRAMs the global route of
+# 13d4850 read millions of tracks on both layers and was stopped.
 
 # ROUNDS
 # The allowance keeps a route that ends with cells over, for the detailed
