@@ -18,7 +18,10 @@ if {$stage eq "6_final"} {
   }
   read_spef $spef
 } elseif {$stage eq "5_1_grt"} {
+  # The calibrated values' file loops over the corners in a variable of the
+  # same name, so the corner is read again after it.
   source $::env(LAYER_PARASITICS_FILE)
+  set corner $::env(CORNERS)
   estimate_parasitics -global_routing
 } else {
   utl::error FLW 1006 "No parasitics for the stage $stage."
@@ -59,4 +62,4 @@ foreach {check delay} {setup max hold min} {
   }
 }
 close $table
-puts [exec cat $::env(REPORTS_DIR)/worst_paths_${mode}_$corner.txt]
+puts [exec cat $::env(REPORTS_DIR)/${prefix}worst_paths_${mode}_$corner.txt]
