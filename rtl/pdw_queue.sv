@@ -168,7 +168,14 @@ module pdw_queue (
   assign head_free = ~head_valid | pop;
   assign capture_move = capture_valid & (head_free | ~stage_valid);
   assign next_valid = stage_valid | capture_valid;
-  assign next_data = stage_valid ? stage_data : capture_data;
+
+  // The next descriptor's mux selects on its own condition, so that synthesis does not share it
+  // with the head's input mux. That one stands by the head register, and its output reached
+  // every track over one weak gate.
+  logic next_from_capture;
+
+  assign next_from_capture = capture_valid & ~stage_valid;
+  assign next_data = next_from_capture ? capture_data : stage_data;
 
   always_ff @(posedge clk_pri or negedge pri_rst_n) begin
     if (!pri_rst_n) begin
