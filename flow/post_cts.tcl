@@ -462,6 +462,62 @@ source $::env(PDW_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# WEAK DRIVERS ON LONG NETS
+# Some kit cells come in one size only (o21ai, xnor2, xor2, nand3, nand4,
+# a22oi, a221oi, mux4 and others), so timing repair can only buffer their
+# loads, and at the global route of 8a77a45 it left two of them on long wires:
+# an o21ai_1 of the queue's next-descriptor mux at 1.30 ns and an xnor2_1 of
+# the hold time's interval at 1.88 ns, the two worst clk_pri paths. Every
+# signal net driven by such a cell and spanning more than the length below
+# gets a buffer beside its driver, which then drives only that buffer. Timing
+# repair may still resize or remove these buffers.
+set weak_span_um 200.0
+set weak_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(sg13g2_.*)_([0-9]+)$} [$master getName] -> base size]} { dict lappend sizes $base $size }
+  }
+}
+set weak_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+  set master_name [[[$driver getInst] getMaster] getName]
+  if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master_name -> base size]} continue
+  if {[string match sg13g2_*lgcp* $master_name] || [string match sg13g2_buf_* $master_name]} continue
+  if {[llength [dict get $sizes $base]] > 1} continue
+  lassign [$driver getAvgXY] found x_low y_low
+  lassign [list $x_low $y_low] x_high y_high
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  if {($x_high - $x_low) + ($y_high - $y_low) <= $weak_span_um * $micron} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set buffer [odb::dbInst_create $block $weak_buffer_master "weak_driver_buffer_$weak_buffers"]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  set driver_net [odb::dbNet_create $block "weak_driver_net_$weak_buffers"]
+  $driver disconnect
+  $driver connect $driver_net
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  incr weak_buffers
+}
+utl::info FLW 1496 "Buffered $weak_buffers long nets of single-size drivers."
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Slew and load are repaired first. Clock gates sit near the roots of their
 # trees, and after the tree one stream FIFO gate was fed by a 0.1 pF wire from
