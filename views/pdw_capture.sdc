@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {clk_env {2.0421 1.8467} clk_pri {2.5017 2.2630} tck {1.2921 1.1679}}
-  typ {clk_env {1.3177 1.1914} clk_pri {1.6165 1.4623} tck {0.8621 0.7784}}
-  fast {clk_env {0.9108 0.8234} clk_pri {1.1114 1.0053} tck {0.6095 0.5504}}
+  slow {clk_env {2.2596 2.0430} clk_pri {2.5640 2.3194} tck {1.4990 1.3556}}
+  typ {clk_env {1.4806 1.3389} clk_pri {1.6620 1.5035} tck {0.9735 0.8797}}
+  fast {clk_env {1.0295 0.9307} clk_pri {1.1456 1.0363} tck {0.6678 0.6034}}
 } $::pdw_corner]
 
 # CLOCKS

@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {clk_env {2.0421 1.8467} clk_pri {2.5017 2.2630} hclk {0.8945 0.8082}}
-  typ {clk_env {1.3177 1.1914} clk_pri {1.6165 1.4623} hclk {0.5857 0.5291}}
-  fast {clk_env {0.9108 0.8234} clk_pri {1.1114 1.0053} hclk {0.4058 0.3666}}
+  slow {clk_env {2.2596 2.0430} clk_pri {2.5640 2.3194} hclk {0.9051 0.8183}}
+  typ {clk_env {1.4806 1.3389} clk_pri {1.6620 1.5035} hclk {0.5774 0.5218}}
+  fast {clk_env {1.0295 0.9307} clk_pri {1.1456 1.0363} hclk {0.3863 0.3490}}
 } $::pdw_corner]
 
 # CLOCKS

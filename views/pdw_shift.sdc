@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {tck {2.1903 1.9808}}
-  typ {tck {1.4380 1.2997}}
-  fast {tck {0.9825 0.8887}}
+  slow {tck {2.3540 2.1294}}
+  typ {tck {1.5325 1.3863}}
+  fast {tck {1.0579 0.9569}}
 } $::pdw_corner]
 
 # CLOCKS
