@@ -326,6 +326,16 @@ domain's latest (114 buffers). The global route stage then reads clk_pri at
 no leaf in any round. The latest clk_pri sinks are the history snapshot
 registers behind their clock gate at the far end of the history channel.
 
+On the run of commit ``cbe8b03`` (main's RTL; runs record, design repairs
+in layout), read the same way, clk_pri reads 2.728 ns of insertion and
+0.521 ns of skew at the slow corner, 0.028 ns over the insertion limit,
+and clk_env 2.550 ns and 0.580 ns. The latest sinks are again the history
+snapshot registers (2.713 to 2.728 ns); the next latest branch ends at
+2.570 ns. The snapshot gate's feed crosses the logic west of history SRAM
+0, where Metal4 was full, and its repeater net there was routed west to
+x = 216 um and back: 0.293 pF, where 472 um lie between its ends, and
+0.42 ns for that stage.
+
 Crossing bounds
 ---------------
 

@@ -3,13 +3,15 @@ Design repairs in layout
 
 Main's RTL carries six design repairs over release 1.1 (verification notes,
 results before and after the repairs). This record takes the repaired RTL
-into the flow on release 1.1's fixed outline, in two attempts. The first
+into the flow on release 1.1's fixed outline, in five attempts. The first
 did not get through global route. The second, with partial blockages at the
 history channel's mouth and the SRAM tie cells held at their pins, got
 through global route with 37 overflow, but with clk_pri setup at -2.683 ns
 there; its detailed route ended with 3 shorts, and the run was stopped in
-the first antenna round. Neither reached sign-off, so the route, views and sign-off
-figures of the README stay those of release 1.1.
+the first antenna round. The third and fourth, on later repairs of the
+RTL, were stopped after their global routes. The fifth (``cbe8b03``)
+buffered the single-size drivers of long nets and went through detailed
+routing, the repair rounds and the whole sign-off run.
 
 Setup figures are at the slow corner in func mode, with placement parasitics
 and ideal clocks (``flow/report_timing.tcl``) unless marked. The builds of
@@ -538,6 +540,152 @@ Main's RTL at ``ceba379`` casts the scan's next state on the line that
 Icarus rejected; its synthesis gives the netlist of ``60dbcb4`` byte for
 byte (``1_2_yosys.v`` of ``make synth`` on both), so these runs stand for it.
 
+Fifth attempt: single-size drivers buffered, the channel region adjustment back
+-------------------------------------------------------------------------------
+
+The fourth attempt's worst global-route paths each ran through a kit cell
+that comes in one size only (``sg13g2_o21ai_1``, ``sg13g2_xnor2_1``) on a
+long wire, and its tree was balanced up to a late history snapshot branch.
+``cbe8b03`` changes two inputs of the tree stage and none before it:
+
+- after the tree and before timing repair, every signal net whose driver
+  comes in one size only in the kit (``o21ai``, ``xnor2``, ``xor2``,
+  ``nand3``, ``nand3b``, ``nand4``, ``a22oi``, ``a221oi``, ``mux4`` and
+  others) and whose pins span more than 200 um gets a ``sg13g2_buf_4``
+  beside its driver (``flow/post_cts.tcl``, FLW 1496). A count on the
+  placement of main's RTL (a probe outside the flow) found 392 such nets
+  over 200 um, 108 over 300 um and 6 over 500 um;
+- the global route gets the 20 um Metal3 region adjustment of the SRAM
+  channels back, since the tree and the global route of ``60dbcb4`` read
+  better with it than ``8a77a45`` without it, although it leaves fewer
+  Metal3 tracks in the channels. Its global route logs 50 warnings
+  ``GRT-0113 Underflow in reduce: cap, reducedCap: 0, 65524``: where a
+  gcell at a channel's edge has no Metal3 capacity, the adjustment wraps
+  round to 65,524 tracks. The run was not repeated without those gcells.
+
+Two builds started from empty build folders at the pinned thread counts:
+``cbe8b03`` on main's RTL, and ``428b21b``, the same flow on the RTL of
+``a058b50``, where the queue's next-descriptor mux selects on a signal of
+its own (``capture_valid & ~stage_valid``), so that synthesis cannot share
+it with the head register's input mux. ``a058b50`` passed ``make function``
+(bench 17 of 17, 100% of 1,367 lines, 593 of 595 branches, mutants 29 of
+30 and 18 of 20 with main's survivors) and synthesized to 1,845,180 um2
+against 1,850,257 um2. ``cbe8b03`` synthesized main's netlist again
+(73,996 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``cbe8b03`` (main's RTL)
+     - ``428b21b`` (RTL of ``a058b50``)
+   * - nets buffered at single-size drivers
+     - 392
+     - 275
+   * - tree as built, trial global route, clk_pri / clk_env (ns)
+     - 2.116 to 2.696 / 1.616 to 2.543
+     - 2.149 to 3.121 / 1.686 to 2.689
+   * - tree after balance, clk_pri / clk_env (ns)
+     - 2.276 to 2.696 / 2.075 to 2.539 (66 buffers)
+     - 2.602 to 3.042 / 2.146 to 2.781
+   * - tree stage's repair, clk_pri / clk_env setup (ns)
+     - -0.172 (56 endpoints) / +0.340, hold met
+     - not reached: stopped in the repair
+   * - global route
+     - 12 cells of overflow (usage 43.82%), 10 of them at the history
+       channel's mouth; clk_pri -0.396 ns (2) / clk_env -0.011 ns (1);
+       hold -0.073 ns (fast, 1)
+     - not run
+
+``428b21b``'s tree stage ran its trial global route for 19 minutes (the
+whole stage of ``cbe8b03`` took 10), and its tree came out over the
+insertion limit as built, with a stream FIFO gate's leaves latest, so it
+was stopped in the tree stage's repair and is not a candidate. Its RTL is
+not in main.
+
+The worst global-route path of ``cbe8b03`` ran from ``u_queue.stage_valid``
+through the select of the queue's next-descriptor mux (an
+``sg13g2_a21o_2``, 0.930 ns) into ``u_select.next_clear`` (-0.396 ns); the
+two single-size drivers of the fourth attempt were off the list. The hold
+miss was the scan data pin of ``u_history.snapshot[69]`` from a track's
+miss count. The global route's clock report (``scripts/clock_report.tcl`` on
+``5_1_grt.odb``, func mode, slow and fast, the sessions of ``make
+clock-report-grt`` for that mode) read clk_pri 2.273 to 2.853 ns at the
+slow corner, over 2.7 ns only at the 128 sinks of the history snapshot
+gate (2.836 to 2.853 ns). That gate's feed from the clk_pri controller
+crosses the logic west of history SRAM 0, where Metal4 was full: the
+repeater net that should run 472 um from (735, 1623) um to the channel's
+mouth at (694, 2054) um was routed west to x = 216 um and back, 0.299 pF,
+and its stage took 0.62 ns.
+
+With 12 cells of overflow left to the detailed router, which is not bound by
+the cell capacities, and setup within 0.4 ns at two endpoints, the run went
+on from its global route (``make route``, then ``make finish``,
+which runs the four repair rounds of ``make eco``). The detailed route ended
+with no violation, and its three antenna rounds found 425, 39 and 2 nets
+and left none. The repair rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - clk_pri / clk_env setup (ns)
+     - hold (ns)
+     - edits of the round that follows
+   * - detailed route
+     - -0.359 (6) / +0.562
+     - tck strobes -0.273 (32, slow), -0.187 (36, fast); clk_env -0.021, clk_pri -0.003 (fast)
+     - 2 clock pins, 46 slew and load buffers, 18 setup buffers, 40 delay cells; 241 nets routed again
+   * - round 1
+     - +0.005 / +0.558
+     - -0.280 (clk_env and tck, slow, 1); -0.104 (tck, fast, 24)
+     - 1 buffer, 27 delay cells; 56 nets
+   * - round 2
+     - met
+     - met
+     - 1 delay cell; 2 nets
+   * - round 3
+     - met
+     - met
+     - none
+   * - round 4
+     - +0.004 / +0.557
+     - +0.031 at worst
+     -
+
+The late clock leaf section acted in no round: the history snapshot gate's
+leaves were the latest, but every source above them in their gated tree is
+as late. ``make check-floorplan`` on the final database passed, at 57.4%
+starting utilization and 61.5% placed. ``make clock-report`` read clk_pri
+2.208 to 2.728 ns at the slow corner (skew 0.521 ns), with the snapshot
+gate's 128 sinks at 2.713 to 2.728 ns, 0.028 ns over the 2.7 ns insertion
+limit, and the next latest branch at 2.570 ns. On the final extraction the
+gate's feed net still ran west and back (0.293 pF, 0.42 ns for its stage).
+An incremental global route of that net alone on the final database, with
+its wire taken off and its last pin joined again (a probe outside the
+flow), kept the same route, so no repair of it was tried.
+
+After ``make final-extract``, ``make check-floorplan``, ``make
+clock-report``, ``make views``, ``make own-checks`` on the final database and
+``make pulse-sim`` (all passing), the views were committed (``71aa16b``,
+generated at ``e1762b8``, whose flow inputs are those of ``cbe8b03``) and
+the whole ``signoff run --record`` on the GDS ended::
+
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail bench_pri_cycles_per_descriptor: 15 (at most 2) [open: ...]
+   SIGNOFF OPEN pdw (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+with setup +0.004468 ns (func and capture, slow, ``track_read_offset[1]``
+to ``bus_read_data[1]``), hold +0.030771 ns (func and capture, slow, at
+``u_hist_ram1`` ``A_DIN[52]``), ``crossings`` 17 of 17, ``electrical`` 28
+of 28, ``clocks`` 27 of 27, DRC (590 rules of the kit's main decks) and LVS
+(13 of 13) clean, IR drop 0.071% and the bench 17 of 17 (48 s). The one
+open item is the acquisition candidates' rate, listed in
+``signoff/pending``; so the route is not signed off. ``make -j4 model-check``
+then passed in every mode and corner, within 15.8 ps of the flat port
+slacks (``dsc_data[88]``) against the 25 ps tolerance.
+``runs/layout.png`` shows the final database.
+
 Where the area goes
 -------------------
 
@@ -557,15 +705,27 @@ needs a registered difference in every track and gave more area, not less
 What was not done
 -----------------
 
+- The fifth attempt's route is not signed off: its whole sign-off run ended
+  ``SIGNOFF OPEN`` on the acquisition candidates' rate, and no release run
+  (``make release``) was made of it. It was built once; no second build in
+  a clean clone checked that it repeats.
+- In the fifth attempt the history snapshot gate's feed, which decides
+  clk_pri insertion, was not re-laid: no run moved its repeaters, fed the
+  gate from the history channel's own branch, or freed Metal4 west of
+  history SRAM 0. The buffers at single-size drivers were not tried without
+  the Metal3 region adjustment, and the gcells that the adjustment wraps
+  round (``GRT-0113``) were not taken out of it.
+- ``428b21b`` (the separate next-descriptor mux) was stopped in its tree
+  stage, so that change was not judged at global route.
 - The first attempt's global route did not end; ``runs/repairs-place.png``
   shows its placement, that of ``43e7850``.
 - The third attempt stopped after its global route, with no detailed route,
   no views and no sign-off run.
 - The fourth attempt stopped after its global route, with no detailed route,
   no views and no sign-off run. The run of ``c89da2b`` was not a candidate,
-  since its floorplan lies outside the floorplan check. No buffer at the two
-  weak drivers, no separate mux for the next descriptor and no change to the
-  snapshot gate's tree were tried.
+  since its floorplan lies outside the floorplan check. Buffers at the
+  single-size drivers and a separate mux for the next descriptor were tried
+  in the fifth attempt.
 - A copy of the next descriptor's time, width and frequency beside the
   tracks, read by the hold check in the select cycle itself (``54eb954`` on
   a branch outside main) passed the bench's 17 runs, with 168 cycles of 168

@@ -362,3 +362,12 @@ router's total at the end of its rounds.
      - ``c89da2b`` 0; ``60dbcb4`` 11 (10 at the history mouth); ``13d4850`` stopped (region adjustment over the SRAMs); ``8a77a45`` 0
      - not routed
      - 73,996 cells after synthesis, 57.35% starting utilization (``c89da2b`` 73,993 cells, 58.39%); clk_pri insertion on the global route of ``8a77a45`` up to 2.932 ns
+   * - single-size drivers buffered, main's RTL routed (repairs-layout)
+     - ``cbe8b03`` (main's RTL); ``428b21b`` (RTL of ``a058b50``) to its tree stage
+     - ``cbe8b03``: whole sign-off run, ``SIGNOFF OPEN`` (the listed candidate rate); ``428b21b`` stopped in the tree stage's repair, its tree over the insertion limit
+     - ``cbe8b03``: after the tree's repair +0.340 / -0.172; global route -0.011 / -0.396; first extraction of the detailed route +0.562 / -0.359; after four repair rounds +0.557 / +0.004; sign-off +0.0045 (func and capture)
+     - ``cbe8b03``: tree -2.485 (56 endpoints); global route -0.401; first extraction -0.915; after the rounds 0
+     - met after the tree; global route -0.073 (fast, a scan data pin); first extraction -0.273 (tck strobes, slow); sign-off +0.0308
+     - ``cbe8b03`` 12 (10 at the history mouth)
+     - 0 after the detailed route and its three antenna rounds; sign-off DRC and LVS clean
+     - 73,996 cells after synthesis, 57.4% starting and 61.5% placed utilization; clk_pri insertion 2.728 ns on the final route

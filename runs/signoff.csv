@@ -1,19 +1,19 @@
 name,figure,value
 pdw,bench_burst_lost,0
 pdw,bench_env_latency_cycles,14
-pdw,bench_pri_cycles_per_descriptor,2
+pdw,bench_pri_cycles_per_descriptor,15
 pdw,bench_pri_latency_cycles,7
 pdw,bench_width_limit_latency_cycles,5
-pdw,cell_area_um2,1.30882e+06
+pdw,cell_area_um2,1.46424e+06
 pdw,core_area_um2,3.48414e+06
 pdw,die_area_um2,3.56525e+06
-pdw,excepted_endpoints,14742
+pdw,excepted_endpoints,15200
 pdw,exceptions,35
-pdw,hold_slack_ns,0.007412
+pdw,hold_slack_ns,0.030771
 pdw,max_delays_ns,107.879
 pdw,period_ns,7.273
-pdw,power_mw,67.7699
-pdw,setup_slack_ns,0.005543
-pdw,synth_cells,63081
-pdw,timed_endpoints,77192
-pdw,wire_length_um,5.53727e+06
+pdw,power_mw,81.0324
+pdw,setup_slack_ns,0.004468
+pdw,synth_cells,73988
+pdw,timed_endpoints,82260
+pdw,wire_length_um,6.98161e+06

@@ -15,11 +15,12 @@ closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Routed layout](runs/layout.png)
 
-*Routed and repaired database of the run of commit `f8cf2a1` (`make finish`,
-then `make picture`), with fill cells, the Metal1 rails and the straps hidden:
-eight SRAMs in facing pairs on the east edge, three pairs from the south and
-the history pair against the north edge, with the read registers in the
-channels and the logic field on the west and between the pairs.*
+*Routed and repaired database of the run of commit `cbe8b03`, main's RTL
+(`make finish`, then `make picture`), with fill cells, the Metal1 rails and
+the straps hidden: eight SRAMs in facing pairs on the east edge, three pairs
+from the south and the history pair against the north edge, with the read
+registers in the channels and the logic field on the west and between the
+pairs.*
 
 ## Releases
 
@@ -27,8 +28,9 @@ Release 1.1 is the route of commit `f8cf2a1`, released at commit `1ef99d9`
 with the same flow inputs (runs record, release). To rebuild it, check out
 `1ef99d9` in a clean clone, point `build/` at an empty folder and run
 `make release`, which builds the flow to GDS, the views and the own checks
-and ends with `signoff run --release`. The views in `views/` are those of release 1.1. Release 1.0 was the
-route of `b096942`.
+and ends with `signoff run --release`. Release 1.1's views and layout
+picture are those committed at `1ef99d9`; `views/` and `runs/layout.png` now
+hold main's route (below). Release 1.0 was the route of `b096942`.
 
 Main holds the next release in progress, and its RTL is no longer release
 1.1's. It carries six design repairs, each with a check that fails on release
@@ -56,17 +58,16 @@ the repairs):
 - the AHB crossing's held response has no reset, so a read that crosses a
   domain reset never ends OKAY with a value the register did not hold.
 
-Main's RTL is not signed off in layout. With the repairs it synthesizes to
+Main's RTL is routed: the run of commit `cbe8b03` (main's RTL with the
+flow of that commit; views generated at `e1762b8`, whose flow inputs are
+the same) went through detailed routing, four repair rounds and the whole
+`signoff run` (Status, below). With the repairs the RTL synthesizes to
 73,996 cells (release 1.1: 63,089) and, with tie cells shared by up to eight
-pins, starts at 57.35% utilization on the fixed core, inside the floorplan
-check's 50 to 58%. Its last run (`make global-route` at `8a77a45`, whose RTL
-synthesizes to main's netlist byte for byte) ended its global route with no
-overflow, but with clk_pri setup at -1.125 ns at 11 endpoints, on the hold
-check of the descriptor behind the queue head and on the hold time's
-interval, and with clk_pri insertion up to 2.932 ns against 2.7 ns. It was
-stopped there. There is no detailed route, final database or sign-off run of
-main's RTL, and the route, sign-off figures, picture and views below are
-still those of release 1.1 (runs record, design repairs in layout). The catch-up matcher planned
+pins, starts at 57.4% utilization on the fixed core, inside the floorplan
+check's 50 to 58%. That route is not a release: the acquisition candidates'
+rate stays a listed miss, so the sign-off run cannot end `SIGNOFF PASS`,
+and its clk_pri tree misses the 2.7 ns insertion limit by 0.028 ns at the
+history snapshot gate's registers (runs record, design repairs in layout). The catch-up matcher planned
 for the next release (specification and review at `3bf98c3` to `73ef6bf`,
 RTL `66fb103` to `c4276b8`) did not reach the end of global route in three
 attempts and stays in the history (runs record, catch-up at global route).
@@ -74,109 +75,119 @@ attempts and stays in the history (runs record, catch-up at global route).
 
 ## Status
 
-The status below is that of the routed design, release 1.1's RTL, except
-where a row names main's RTL (that of `ceba379`). The current route is that of commit `f8cf2a1` (runs record, clock tree at
-its cause). The whole `signoff run` on its GDS ends **`SIGNOFF PASS`** with
-30 checks passed, `rebuilt` comparing the committed views with those built
-from this route (14 of 14); run with `--record`, it wrote its figures to
-`runs/signoff.csv`, so `record` compared nothing in that run (not
-applicable). A second run of the same commit in a clean clone, from an empty
-build folder at the pinned thread counts, gave the same final database,
-DEF and netlist byte for byte, and a GDS that differs only in its date
-records. Release 1.1 is the route of `f8cf2a1`: in that clean clone,
-`make release` at commit `1ef99d9` (same flow inputs) kept the rebuilt
-database and ended `SIGNOFF PASS` under the release bars, 31 checks passed,
-with the own checks and the model check passing (runs record, release).
-Release 1.0 was the route of `b096942`. Two own targets, which `signoff` does not check, stay open in
-`signoff/pending`, each after three attempts: the queue head to trigger bound
-is missed at 20, 29 and 32 clk_pri cycles when a queue backlog leaves seven
-tracks owing two, three and four deadlines; and global route reads clk_env
-setup 0.593 ns pessimistic against the first extraction of the detailed
-route, outside the 0.15 ns aim (clk_pri is within it). The own model check of the timing models passes in
-every mode and corner, within 5.3 ps of the flat design's port slacks
-against the 25 ps tolerance.
+The status below is that of main's route, the run of commit `cbe8b03` on
+main's RTL (runs record, design repairs in layout), except where a row names
+release 1.1, the route of `f8cf2a1`. The whole `signoff run` on the GDS of `cbe8b03` ends
+**`SIGNOFF OPEN`**: 29 checks pass, and `goals` is open on the one item of
+`signoff/pending` that it fails, the acquisition candidates' rate (15 clk_pri
+cycles per descriptor against 2; a listed miss, below). `rebuilt` compared
+the committed views with those built from this route (14 of 14); run with
+`--record`, the run wrote its figures to `runs/signoff.csv`, so `record`
+compared nothing (not applicable). So main's route is not signed off, and
+is no release. Release 1.1 (`make release` at `1ef99d9`, the route of
+`f8cf2a1`) ended `SIGNOFF PASS` under the release bars, 31 checks passed,
+with the own checks and the model check passing (runs record, release);
+release 1.0 was the route of `b096942`. Own targets that `signoff` does not
+check stay open in `signoff/pending`: clk_pri insertion on main's route
+(2.728 ns against 2.7 ns), the global route's overflow on main's route, the
+queue head to trigger bound (missed at 20, 29 and 32 clk_pri cycles when a
+queue backlog leaves seven tracks owing two, three and four deadlines), and
+the global route's clk_env estimate (0.593 ns pessimistic against the first
+extraction on the route of `f8cf2a1`, outside the 0.15 ns aim). The own
+model check of the timing models of main's route passes in every mode and
+corner, within 15.8 ps of the flat design's port slacks against the 25 ps
+tolerance.
 
-The design is placed on the locked outline, routed to GDS and repaired after
-routing in four rounds on parasitics extracted as sign-off extracts them
-(`make eco`). The global route ends with no overflow and the detailed route
-and antenna rounds with no violation. Global route read clk_pri setup at
--0.008 ns and the first extraction of the detailed route -0.142 ns at 8
-endpoints; the rounds took it to +0.006 ns, fed no clock leaf again and
-buffered no clock pin. The sign-off run reads setup +0.0055 ns (func and
-capture, slow) and hold +0.0074 ns (shift, fast, at `scan_in[5]`), with
+Main's route is placed on the locked outline, routed to GDS and repaired
+after routing in four rounds on parasitics extracted as sign-off extracts
+them (`make eco`). The global route ended with 12 routing cells of overflow,
+10 of them at the history channel's mouth, which the detailed router is left
+to resolve; the detailed route and its three antenna rounds ended with no
+violation. Global route read clk_pri setup at -0.396 ns (2 endpoints) and
+the first extraction of the detailed route -0.359 ns (6); the rounds took it
+to +0.004 ns and fed no clock leaf again. The sign-off run reads setup
++0.0045 ns (func and capture, slow, from `u_registers.track_read_offset[1]`
+to `u_registers.bus_read_data[1]`) and hold +0.0308 ns (func and capture,
+slow, at a history SRAM data pin; +0.0309 ns in shift, fast), with
 `electrical`, DRC (the kit's extra decks left out, below), LVS, routing,
-antenna, IR, clocks, the bench, coverage, mutants, goals and the logic
-checks passing. Every clock meets 2.7 ns of insertion and 0.6 ns of skew in
-every mode and corner (clk_pri 2.546 ns and 0.308 ns, slow). The kit's extra
-DRC decks are left out of sign-off, as the release bars leave them out over
-10,000 cells, because the latch-up deck had not ended in two hours; on the
-GDS of `e053691` the other five extra decks found no error; they were not
-run on this GDS.
+antenna, IR, clocks, crossings, the bench, coverage, mutants and the logic
+checks passing. Every clock meets 0.6 ns of skew in every mode and corner,
+and every clock but clk_pri meets 2.7 ns of insertion; clk_pri reaches
+2.728 ns at the slow corner in func and capture, at the history snapshot
+registers (`make clock-report`). The kit's extra DRC decks are left out of
+sign-off, as the release bars leave them out over 10,000 cells, because the
+latch-up deck had not ended in two hours; on the GDS of `e053691` the other
+five extra decks found no error; they were not run on this GDS.
 
-The RTL last changed at commit `d31902c` (merged at `a9048c8`), where the
-width limit rule was added for the latency report (specification, Limits and
-known bounds). One bench check written from the interface specification
-failed on the RTL (`hrdata` after `hclk` register writes); the sentence was
-made exact to the RTL's held value and the literal reading stays in the bench
-as a listed miss (verification notes, hrdata after hclk writes). `TRACKS` is
-8, the value nearest the cell estimate at the first synthesis (runs record,
-synthesis and tracks).
+Main's RTL last changed at commit `ceba379` (the logic of `bd40736`, with
+the scan's next state cast for Icarus). One bench check written from the
+interface specification failed on the RTL (`hrdata` after `hclk` register
+writes); the sentence was made exact to the RTL's held value and the literal
+reading stays in the bench as a listed miss (verification notes, hrdata
+after hclk writes). `TRACKS` is 8, the value nearest the cell estimate at
+the first synthesis (runs record, synthesis and tracks).
 
 The core is fixed at the size that the 53% rule gave the frozen RTL, from the
 synthesized netlist with every register at its scan twin's size: a core of
 1,523.52 x 2,286.90 um and a die of 1,543.68 x 2,309.58 um (3,565,252 um2,
-within the specification's die-area goal). The width limit logic brings the
-starting utilization of that core to 53.3% (floorplan log of the run of
-`b096942`).
+within the specification's die-area goal). The width limit logic brought
+release 1.1's starting utilization of that core to 53.3% (floorplan log of
+the run of `b096942`); main's RTL starts at 57.4% with tie cells shared by
+up to eight pins (`make check-floorplan` on the final database of
+`cbe8b03`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.0055 ns (func and capture, `u_queue.head_data[8]` to `u_select.select_phase`); shift +4.702 ns | whole `signoff run`, `f8cf2a1` | met |
-| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.031 ns at worst in func and capture (fast); shift +0.0074 ns (fast, `scan_in[5]`) | whole `signoff run`, `f8cf2a1` | met |
-| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `f8cf2a1` | met |
-| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `f8cf2a1` | met |
-| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `f8cf2a1` | met |
-| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 16 of 16 items on the route of `f8cf2a1` under the earlier, wider reset waiver; with the narrowed entries, 17 of 17 on the RTL of `43e9bf7`, on the database of the global route of `d3d1a10` standing in for the final one (`signoff run --only crossings`, a probe outside the committed flow); not run on main's RTL of `ceba379` | whole `signoff run`, `f8cf2a1`; probe on the global route of `d3d1a10` | met on the route of release 1.1; not judged on main's RTL, which is not routed |
+| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.0045 ns (func and capture, `u_registers.track_read_offset[1]` to `u_registers.bus_read_data[1]`); shift +4.131 ns; release 1.1 +0.0055 ns | whole `signoff run`, `cbe8b03` | met |
+| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.0308 ns at worst (func and capture, slow, `u_queue.head_data[116]` to a history SRAM data pin); shift +0.0309 ns (fast) | whole `signoff run`, `cbe8b03` | met |
+| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `cbe8b03` | met |
+| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `cbe8b03` | met |
+| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `cbe8b03` | met |
+| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 17 of 17 items on main's route, with the narrowed reset entries; release 1.1: 16 of 16 under the earlier, wider reset waiver | whole `signoff run`, `cbe8b03` | met |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
-| Starting utilization | 53% | 53.3% on the fixed core (the rule gives 53% to the frozen RTL); main's RTL 57.4% on the same core, with tie cells shared by up to eight pins | floorplan log, `b096942`; `make check-floorplan` on the placement of `60dbcb4` (main's netlist) | met within the floorplan check's 50 to 58%; main's RTL 4.4 points over the 53% |
-| Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run` (`goals`), `f8cf2a1` | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `f8cf2a1` | met |
-| Global routing | no overflow | none; clk_pri setup -0.008 ns at global route against -0.142 ns at the first extraction of the detailed route | global route, `f8cf2a1` | met; clk_env reads +0.014 ns at global route and +0.607 ns at the first extraction, outside the 0.15 ns aim, from the global route's stubs on short nets; listed in `signoff/pending` after three attempts (runs record, global route estimate against the extraction; `make grt-correlation` on the rebuild at `fdd3070`) |
-| Antennas | no violation | `antenna` passes | whole `signoff run`, `f8cf2a1` | met |
-| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 20 of 20, `rtl` 6 of 6 | whole `signoff run`, `f8cf2a1` | met |
-| Skew within each domain | 0.6 ns | clk_env 0.437, clk_pri 0.308, hclk 0.048 ns (slow); 0.270, 0.182, 0.032 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `f8cf2a1` | met in every domain, mode and corner |
-| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.220, clk_pri 2.546, hclk 0.886 ns (func, slow); clk_pri 2.451 ns from `tck` in shift, hclk 1.264 ns from `tck` in capture | same | met in every domain, mode and corner |
-| Static IR drop per rail | 3% | 0.071% (0.86 mV), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `f8cf2a1` | met |
-| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks; the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `f8cf2a1` | met, extra decks not run |
-| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order`, `f8cf2a1` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 6 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, the 1,192 gated clk_pri registers with their gates forced open in the last two, no tck edge (clk_pri latency 2.238 to 2.547 ns, slow) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `f8cf2a1` | met |
-| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,494 shift clocks | `make own-checks` on `6_final.odb`, `f8cf2a1` | met |
+| Starting utilization | 53% | 57.4% on the fixed core for main's RTL, with tie cells shared by up to eight pins, 61.5% placed; release 1.1 53.3% (the rule gives 53% to the frozen RTL) | `make check-floorplan` on the final database of `cbe8b03`; floorplan log, `b096942` | within the floorplan check's 50 to 58%; main's RTL 4.4 points over the 53% |
+| Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run`, `cbe8b03` (`goals`) | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `cbe8b03` | met |
+| Global routing | no overflow | 12 routing cells of overflow (10 at the history channel's mouth), kept for the detailed router, which ended clean; clk_pri setup -0.396 ns at global route against -0.359 ns at the first extraction of the detailed route | global route, `cbe8b03` | missed at global route, listed in `signoff/pending`; the global route's clk_env estimate is 0.593 ns pessimistic on the route of `f8cf2a1` (listed in `signoff/pending` after three attempts; runs record, global route estimate against the extraction) |
+| Antennas | no violation | `antenna` passes; the detailed route's three antenna rounds found 425, 39 and 2 nets and left none | whole `signoff run`, `cbe8b03` | met |
+| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 22 of 22, `rtl` 6 of 6 | whole `signoff run`, `cbe8b03` | met |
+| Skew within each domain | 0.6 ns | clk_env 0.580, clk_pri 0.521, hclk 0.110 ns (slow); 0.358, 0.317, 0.067 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `cbe8b03` | met in every domain, mode and corner |
+| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.550, clk_pri 2.728, hclk 0.921 ns (func and capture, slow); clk_pri 2.656 ns from `tck` in shift, hclk 1.487 ns from `tck` in capture; release 1.1: clk_pri 2.546 ns | same | missed for clk_pri by 0.028 ns at the history snapshot registers (func and capture, slow), listed in `signoff/pending`; met in every other domain, mode and corner |
+| Static IR drop per rail | 3% | 0.071% (0.85 mV, VSS) and 0.060% (0.72 mV, VDD), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `cbe8b03` | met |
+| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks (590 rules); the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `cbe8b03` | met, extra decks not run |
+| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order` (in `make views`), `cbe8b03` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 6 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, the nine functional gates forced open in the last two, no tck edge (clk_pri latency 2.206 to 2.536 ns with the gates closed and up to 2.726 ns with them open, slow) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `cbe8b03` | met |
+| Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,674 shift clocks | same | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 15.000 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic, and 168 cycles of the rule's 168 for locked-track descriptors queued between six scan starts | bench workload, `make function` at `bb91080`, main's RTL `bd40736` | missed for acquisition candidates: a candidate of a track whose scan is pending waits for that scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
+| Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 15.000 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic, and 168 cycles of the rule's 168 for locked-track descriptors queued between six scan starts | bench workload, whole `signoff run`, `cbe8b03` (15; `make function` at `bb91080`, RTL `bd40736`, 15.000) | missed for acquisition candidates: a candidate of a track whose scan is pending waits for that scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; on main's RTL 7 in the workload, with 3 for an anomaly queued behind 150 acquisition candidates and 3 for a candidate that waits behind another track's scan, and 7 at most for misfits queued behind a scan whose track takes a `TRK_TOL` write (bench of `bb91080`, RTL `bd40736`); after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `f8cf2a1`; width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
-| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs take 44 s together (`rtl_simulation_s` at `bb91080`, machine loaded) against the 40 s that sign-off asks for | `make function` on the bench of `bb91080`, RTL `bd40736` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; on main's RTL 7 in the workload, with 3 for an anomaly queued behind 150 acquisition candidates and 3 for a candidate that waits behind another track's scan, and 7 at most for misfits queued behind a scan whose track takes a `TRK_TOL` write (bench of `bb91080`, RTL `bd40736`); after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `cbe8b03` (7 in the workload); width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
+| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs took 48 s together in the sign-off run, against the 40 s that sign-off asks for | whole `signoff run`, `cbe8b03` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines (1,367) and 99.7% of branches (593 of 595) on main's RTL; a lock read that waits for the stagger port and a missing strobe merged in the cycle of an anomaly are no longer reached | same | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`); the three survivors change nothing at the pins by reading of the RTL (verification notes, mutants) | same | met |
-| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | 63,081 cells after synthesis, of which 63,065 logic cells, with 9,244 registers; main's RTL 73,996 cells with 9,964 registers (synthesis of the run of `60dbcb4`, main's netlist); ABC's buffering step is left out of synthesis | whole `signoff run` (`size`), `f8cf2a1`; `make synth` on main's RTL | within the limit; main's RTL 1.16 times the planned count |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`; the model check passes in every mode and corner, within 5.3 ps of the flat port slacks (tolerance 25 ps) | run of `f8cf2a1`, views built at `f008b30` (same flow inputs) | built; model check met |
+| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | main's RTL: 73,996 cells after synthesis with 9,964 registers, 73,972 cells with buffers and ties aside (`size`); release 1.1 63,081 cells with 9,244 registers; ABC's buffering step is left out of synthesis | whole `signoff run`, `cbe8b03` (`size`); synthesis of the same run | within the limit; 1.16 times the planned count |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`, from main's route; the model check passes in every mode and corner, within 15.8 ps of the flat port slacks (tolerance 25 ps; release 1.1: 5.3 ps) | run of `cbe8b03`, views generated at `e1762b8` (same flow inputs) | built; model check met |
 
 ## Known weaknesses
 
-- Main's RTL, with the design repairs, is not signed off in layout. Its last
-  global route (`8a77a45`) ended without overflow but read clk_pri setup at
-  -1.125 ns from the queue's stage/capture mux, an `sg13g2_o21ai_1` on a
-  long wire, through the pending tracks' limit comparators into the hold
-  check behind the head, and -0.764 ns into the hold time's interval through
-  an `sg13g2_xnor2_1` on a long wire; the kit has no larger size of either
-  cell, and the global route's repair left both. The history snapshot's
-  clock gate branch was the latest clk_pri branch of the tree, and the
-  domain was balanced up to 2.932 ns against the 2.7 ns limit (runs record,
-  design repairs in layout). The synthesized area of main's RTL moved by up
-  to 13,000 um2 between equivalent forms of the same repair, as the mapping
-  chose differently, which is 0.4 points of starting utilization.
-
+- The clk_pri tree of main's route misses the 2.7 ns insertion limit by
+  0.028 ns: the history snapshot gate's 128 registers arrive at 2.713 to
+  2.728 ns at the slow corner, and the next latest branch at 2.570 ns
+  (`make clock-report` on the route of `cbe8b03`). The gate's feed from the
+  controller has to cross the logic west of history SRAM 0 to reach the
+  channel's mouth, and with Metal4 full there its repeater net was routed
+  west to x = 216 um and back (0.293 pF where 472 um lie between its
+  ends), 0.42 ns for that stage. The repair after routing cannot move a
+  gated tree's leaves above the gate, and an incremental global route of
+  that net alone kept the same route (runs record, design repairs in
+  layout). The synthesized area of main's RTL moved by up to 13,000 um2
+  between equivalent forms of the same repair, as the mapping chose
+  differently, which is 0.4 points of starting utilization.
+- The global route of the SRAM channels logs 50 warnings `GRT-0113
+  Underflow in reduce` on the route of `cbe8b03`: where a gcell at a
+  channel's edge has no Metal3 capacity, the Metal3 region adjustment wraps
+  round to 65,524 tracks there. The detailed route of that run ended clean.
 - The acquisition candidates' rate (15.000 clk_pri cycles per descriptor
   against 2) is a listed miss (above).
 - A restart from `rst_env_n` in the cycle of a deadline advance completes the
@@ -223,7 +234,7 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   ended, also when the scan that could change it has already ended. Only
   traffic with two scans pending at once meets this, and no bench run
   measures it.
-- Branch coverage of main's RTL is 584 of 586: no run now makes the lock read
+- Branch coverage of main's RTL is 593 of 595: no run now makes the lock read
   wait for the stagger port or merges a missing strobe in the cycle of an
   anomaly, which the bench reached before the matcher repairs.
 - The bench's 17 runs take 44 s together at `bb91080` with the machine
@@ -240,16 +251,12 @@ starting utilization of that core to 53.3% (floorplan log of the run of
 - The missing-pulse strobe behind six pending scans came 37.4 clk_env cycles
   after the capture at worst, against a bound of 38.6 (bench of `bb91080`).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
-- `scripts/worst_paths.tcl` with `PDW_REPORT_STAGE=5_1_grt` writes its
-  table under the stage's prefix and then stops with an error, because its
-  last line prints the table of the final stage's name; on the global route
-  of `b1f0a4c` it also named the table after the fast corner although it was
-  given the slow one (its slacks equal the global route stage's slow-corner
-  report).
-- Setup passes sign-off by 0.0055 ns and hold by 0.0074 ns (shift, fast, at
-  `scan_in[5]`; +0.031 ns in func and capture). The limiting setup path still
-  runs from the queue head register to `u_select`, now over the broadcast
-  tree built at placement; the head register has not been duplicated.
+- Setup passes sign-off on main's route by 0.0045 ns, on the register
+  read path from `u_registers.track_read_offset[1]` to
+  `u_registers.bus_read_data[1]`, and hold by 0.0308 ns (func and capture,
+  slow, at a history SRAM data pin); the repair rounds work to 0 ns of
+  setup margin and 0.03 ns of hold margin. Release 1.1 passed by 0.0055 ns
+  and 0.0074 ns.
 - Global route reads clk_env setup at +0.014 ns where the first extraction
   of the detailed route reads +0.607 ns, outside the 0.15 ns aim
   (pessimistic); for clk_pri it is within it (-0.008 against -0.142 ns).
@@ -264,16 +271,16 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   route, whose routed clk_pri read -0.343 ns) is not adopted; the flow keeps
   the routed-wire calibration (runs record, global route estimate against
   the extraction).
-- The tree stage measures its own tree on a trial global route that reads
-  the snapshot gate's tree 0.23 ns later than the global route stage does
-  (2.804 against 2.574 ns at the slow corner), because one feed net near the
-  corner of history SRAM 0 takes a detour in the trial. Its balance takes
-  its floor from that figure and lifts the early leaves further than needed
-  (routed skew 0.308 ns). The snapshot branch stays the latest in every run
-  and depends on how that net is routed (runs record, clock tree at its
-  cause).
+- The tree stage measures its own tree on a trial global route, and the
+  snapshot gate's branch, the latest in every run, depends on how its feed
+  net near the corner of history SRAM 0 is routed: on the run of `f8cf2a1`
+  the trial read it 0.23 ns later than the global route stage (2.804
+  against 2.574 ns), so the balance lifted the early leaves further than
+  needed; on the run of `cbe8b03` it read it 0.16 ns earlier (2.696 against
+  2.853 ns), and the final route put it over the insertion limit (runs
+  record, clock tree at its cause; design repairs in layout).
 - The late clock leaf section of the repair acted in no round of the runs of
-  `b096942` and `f8cf2a1`; it stays in the flow unused.
+  `b096942`, `f8cf2a1` and `cbe8b03`; it stays in the flow unused.
 - The timed pulse simulation forces the nine functional clock gates open to
   count their 1,192 registers, so the gates' enable latches are timed only
   with the enable high; the SRAMs run at zero delay, and Icarus makes no
@@ -283,7 +290,8 @@ starting utilization of that core to 53.3% (floorplan log of the run of
   through (runs record, release).
 - The timing models hold each pin as one lumped capacitance. Since every
   input's buffer stands beside its pin, the models agree with the flat design
-  within 5.3 ps on the route of `f8cf2a1`; on the route of `b096942` they
+  within 5.3 ps on the route of `f8cf2a1` and within 15.8 ps (`dsc_data[88]`)
+  on the route of `cbe8b03`; on the route of `b096942` they
   missed by up to 37.6 ps on `hwdata[18]`, `hwdata[19]` and `hwdata[25]`,
   whose buffers stood up to 1,078 um from the pin.
 
