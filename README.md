@@ -324,9 +324,9 @@ sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` beside the
 flow through placement, then the floorplan check with its bad cases, the chain
 check, the input net check with its bad case, the early sign-off on the
 placed database and the own checks. A clean-clone run of `.ci/run` on
-commit `fb75b1b`, with an empty environment but `PATH`, an empty `HOME`,
-`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, passed (2 passed, 0 failed) in 19
-minutes with a detailed route running beside it.
+commit `21c7903`, with an empty environment but `PATH`, an empty `HOME`,
+`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE`, passed (2 passed, 0 failed) in 25
+minutes.
 
 | Target | What it does |
 |---|---|
