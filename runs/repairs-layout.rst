@@ -663,7 +663,7 @@ limit, and the next latest branch at 2.570 ns. On the final extraction the
 gate's feed net still ran west and back (0.293 pF, 0.42 ns for its stage).
 An incremental global route of that net alone on the final database, with
 its wire taken off and its last pin joined again (a probe outside the
-flow), kept the same route, so no repair of it was tried.
+flow), left its route guides as they were, so no repair of it was tried.
 
 After ``make final-extract``, ``make check-floorplan``, ``make
 clock-report``, ``make views``, ``make own-checks`` on the final database and

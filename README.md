@@ -180,8 +180,9 @@ up to eight pins (`make check-floorplan` on the final database of
   west to x = 216 um and back (0.293 pF where 472 um lie between its
   ends), 0.42 ns for that stage. The repair after routing cannot move a
   gated tree's leaves above the gate, and an incremental global route of
-  that net alone kept the same route (runs record, design repairs in
-  layout). The synthesized area of main's RTL moved by up to 13,000 um2
+  that net alone left its route guides as they were (runs record, design repairs in
+  layout).
+- The synthesized area of main's RTL moved by up to 13,000 um2
   between equivalent forms of the same repair, as the mapping chose
   differently, which is 0.4 points of starting utilization.
 - The global route of the SRAM channels logs 50 warnings `GRT-0113
