@@ -592,8 +592,8 @@ against 1,850,257 um2. ``cbe8b03`` synthesized main's netlist again
      - -0.172 (56 endpoints) / +0.340, hold met
      - not reached: stopped in the repair
    * - global route
-     - 12 cells of overflow (usage 43.82%), 10 of them at the history
-       channel's mouth; clk_pri -0.396 ns (2) / clk_env -0.011 ns (1);
+     - 12 cells of overflow (usage 43.82%), all in gcells at the
+       history channel's mouth; clk_pri -0.396 ns (2) / clk_env -0.011 ns (1);
        hold -0.073 ns (fast, 1)
      - not run
 

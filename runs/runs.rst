@@ -368,6 +368,6 @@ router's total at the end of its rounds.
      - ``cbe8b03``: after the tree's repair +0.340 / -0.172; global route -0.011 / -0.396; first extraction of the detailed route +0.562 / -0.359; after four repair rounds +0.557 / +0.004; sign-off +0.0045 (func and capture)
      - ``cbe8b03``: tree -2.485 (56 endpoints); global route -0.401; first extraction -0.915; after the rounds 0
      - met after the tree; global route -0.073 (fast, a scan data pin); first extraction -0.273 (tck strobes, slow); sign-off +0.0308
-     - ``cbe8b03`` 12 (10 at the history mouth)
+     - ``cbe8b03`` 12 (all at the history mouth)
      - 0 after the detailed route and its three antenna rounds; sign-off DRC and LVS clean
      - 73,996 cells after synthesis, 57.4% starting and 61.5% placed utilization; clk_pri insertion 2.728 ns on the final route

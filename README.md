@@ -101,7 +101,7 @@ tolerance.
 Main's route is placed on the locked outline, routed to GDS and repaired
 after routing in four rounds on parasitics extracted as sign-off extracts
 them (`make eco`). The global route ended with 12 routing cells of overflow,
-10 of them at the history channel's mouth, which the detailed router is left
+all of them at the history channel's mouth, which the detailed router is left
 to resolve; the detailed route and its three antenna rounds ended with no
 violation. Global route read clk_pri setup at -0.396 ns (2 endpoints) and
 the first extraction of the detailed route -0.359 ns (6); the rounds took it
@@ -148,7 +148,7 @@ up to eight pins (`make check-floorplan` on the final database of
 | Starting utilization | 53% | 57.4% on the fixed core for main's RTL, with tie cells shared by up to eight pins, 61.5% placed; release 1.1 53.3% (the rule gives 53% to the frozen RTL) | `make check-floorplan` on the final database of `cbe8b03`; floorplan log, `b096942` | within the floorplan check's 50 to 58%; main's RTL 4.4 points over the 53% |
 | Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run`, `cbe8b03` (`goals`) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `cbe8b03` | met |
-| Global routing | no overflow | 12 routing cells of overflow (10 at the history channel's mouth), kept for the detailed router, which ended clean; clk_pri setup -0.396 ns at global route against -0.359 ns at the first extraction of the detailed route | global route, `cbe8b03` | missed at global route, listed in `signoff/pending`; the global route's clk_env estimate is 0.593 ns pessimistic on the route of `f8cf2a1` (listed in `signoff/pending` after three attempts; runs record, global route estimate against the extraction) |
+| Global routing | no overflow | 12 routing cells of overflow (all at the history channel's mouth), kept for the detailed router, which ended clean; clk_pri setup -0.396 ns at global route against -0.359 ns at the first extraction of the detailed route | global route, `cbe8b03` | missed at global route, listed in `signoff/pending`; the global route's clk_env estimate is 0.593 ns pessimistic on the route of `f8cf2a1` (listed in `signoff/pending` after three attempts; runs record, global route estimate against the extraction) |
 | Antennas | no violation | `antenna` passes; the detailed route's three antenna rounds found 425, 39 and 2 nets and left none | whole `signoff run`, `cbe8b03` | met |
 | Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 22 of 22, `rtl` 6 of 6 | whole `signoff run`, `cbe8b03` | met |
 | Skew within each domain | 0.6 ns | clk_env 0.580, clk_pri 0.521, hclk 0.110 ns (slow); 0.358, 0.317, 0.067 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `cbe8b03` | met in every domain, mode and corner |
