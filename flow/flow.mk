@@ -130,7 +130,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/pdw/base
 CTS_INPUTS = flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/global_route.tcl flow/timing_table.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/timing_table.tcl
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl flow/post_detail_route.tcl
-ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
+ECO_INPUTS = flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_gated.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
   flow/post_detail_route.tcl flow/timing_table.tcl
 FINISH_INPUTS = flow/finish.tcl flow/timing_table.tcl
 
@@ -185,7 +185,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 include flow/eco.mk
 ECO_RUN = $(ORFS_ROUTE) run
 ECO_RESULTS = $(abspath $(FLOW_RESULTS))
-ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_gated.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
   flow/post_detail_route.tcl flow/timing_table.tcl
 ECO_KEPT = for suffix in .odb _after.spef _after_slow.spef _after_typ.spef _after_fast.spef; do \
 	    test -f $(FLOW_RESULTS)/$$name$$suffix || exit 1; done; \
