@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {clk_env {2.2596 2.0430} clk_pri {2.5640 2.3194} tck {1.4990 1.3556}}
-  typ {clk_env {1.4806 1.3389} clk_pri {1.6620 1.5035} tck {0.9735 0.8797}}
-  fast {clk_env {1.0295 0.9307} clk_pri {1.1456 1.0363} tck {0.6678 0.6034}}
+  slow {clk_env {2.2597 2.0431} clk_pri {2.5614 2.3171} tck {1.4989 1.3555}}
+  typ {clk_env {1.4808 1.3390} clk_pri {1.6603 1.5019} tck {0.9738 0.8800}}
+  fast {clk_env {1.0296 0.9308} clk_pri {1.1444 1.0352} tck {0.6678 0.6034}}
 } $::pdw_corner]
 
 # CLOCKS

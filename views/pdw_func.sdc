@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {clk_env {2.2596 2.0430} clk_pri {2.5640 2.3194} hclk {0.9051 0.8183}}
-  typ {clk_env {1.4806 1.3389} clk_pri {1.6620 1.5035} hclk {0.5774 0.5218}}
-  fast {clk_env {1.0295 0.9307} clk_pri {1.1456 1.0363} hclk {0.3863 0.3490}}
+  slow {clk_env {2.2597 2.0431} clk_pri {2.5614 2.3171} hclk {0.9050 0.8182}}
+  typ {clk_env {1.4808 1.3390} clk_pri {1.6603 1.5019} hclk {0.5777 0.5221}}
+  fast {clk_env {1.0296 0.9308} clk_pri {1.1444 1.0352} hclk {0.3863 0.3490}}
 } $::pdw_corner]
 
 # CLOCKS

@@ -9,9 +9,9 @@ if {![info exists ::pdw_corner]} {
   error "Set pdw_corner to one of slow typ fast before reading this file."
 }
 set ::pdw_arrivals [dict get {
-  slow {tck {2.3540 2.1294}}
-  typ {tck {1.5325 1.3863}}
-  fast {tck {1.0579 0.9569}}
+  slow {tck {2.3533 2.1288}}
+  typ {tck {1.5320 1.3859}}
+  fast {tck {1.0572 0.9563}}
 } $::pdw_corner]
 
 # CLOCKS
