@@ -6,9 +6,9 @@
 # extraction, no derate), the feed from the clock mux to the gate took
 # 0.838 ns: a buffer beside the mux, a repeater 434 um north, and from there
 # to the last repeater, 60 um west of the channel's mouth, a net routed round
-# the full Metal4 west of history SRAM 0 (west to x = 216 um and back, 0.296
-# pF), whose wire took 0.174 ns and left 0.36 ns of slew at the last
-# repeater. An incremental global route of that net alone kept its detour
+# the full Metal4 west of history SRAM 0 (its wire west to x = 263 um and
+# back, 0.293 pF), whose wire took 0.174 ns and left 0.36 ns of slew at the
+# last repeater. An incremental global route of that net alone kept its detour
 # (runs record, design repairs in layout). Below the gate, sg13g2_buf_16
 # cells in three levels (one beside the gate driving eight, each driving four
 # leaves of four registers) took 0.507 ns.
@@ -31,8 +31,9 @@
 #   (sg13g2_slgcp_1, about 4.9 ns/pF at the slow corner against 0.31 for a
 #   sg13g2_buf_16), so it drives two such buffers at most, beside it; a
 #   tree with more sinks keeps its buffers.
-# Trials on that route, each read on the extraction after the first round
-# (runs record, design repairs in layout): the tree built so alone brought
+# Trials on that route with earlier forms of this section, each read on the
+# extraction after the first round (runs record, design repairs in layout),
+# against 2.659 ns with both changes as above: the tree built so alone brought
 # the registers' clock to 2.709 ns; with the gate moved beside the last
 # repeater instead and one buffer beside it driving two at the centres of
 # the leaves' halves, 2.756 ns, since the slew from the detour, not the
