@@ -336,6 +336,18 @@ snapshot registers (2.713 to 2.728 ns); the next latest branch ends at
 x = 216 um and back: 0.293 pF, where 472 um lie between its ends, and
 0.42 ns for that stage.
 
+On the route of commit ``5d69caf`` (the route of ``cbe8b03`` with the
+repair after routing of ``5d69caf``; runs record, design repairs in layout),
+the repair's first round rebuilds that gated tree (``flow/eco_gated.tcl``):
+the repeater that drove the detour moves to the corner where its wire
+turned, so that the detour is split between two repeaters, and the 128
+registers hang on sixteen ``sg13g2_buf_8`` leaves behind two
+``sg13g2_buf_16`` beside the gate, in place of three levels of
+``sg13g2_buf_16``. Read the same way, clk_pri then reads 2.659 ns of
+insertion and 0.453 ns of skew at the slow corner, within both targets,
+with the snapshot registers at 2.623 to 2.659 ns and a stream FIFO gate's
+registers next at 2.613 ns; clk_env reads 2.550 and 0.581 ns.
+
 Crossing bounds
 ---------------
 

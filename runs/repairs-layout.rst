@@ -3,7 +3,7 @@ Design repairs in layout
 
 Main's RTL carries six design repairs over release 1.1 (verification notes,
 results before and after the repairs). This record takes the repaired RTL
-into the flow on release 1.1's fixed outline, in five attempts. The first
+into the flow on release 1.1's fixed outline, in six attempts. The first
 did not get through global route. The second, with partial blockages at the
 history channel's mouth and the SRAM tie cells held at their pins, got
 through global route with 37 overflow, but with clk_pri setup at -2.683 ns
@@ -11,7 +11,10 @@ there; its detailed route ended with 3 shorts, and the run was stopped in
 the first antenna round. The third and fourth, on later repairs of the
 RTL, were stopped after their global routes. The fifth (``cbe8b03``)
 buffered the single-size drivers of long nets and went through detailed
-routing, the repair rounds and the whole sign-off run.
+routing, the repair rounds and the whole sign-off run. The sixth
+(``5d69caf``) repaired the fifth's route after routing again, with the
+history snapshot gate's feed and tree rebuilt in the first round, and
+went through the whole sign-off run.
 
 Setup figures are at the slow corner in func mode, with placement parasitics
 and ideal clocks (``flow/report_timing.tcl``) unless marked. The builds of
@@ -686,6 +689,154 @@ then passed in every mode and corner, within 15.8 ps of the flat port
 slacks (``dsc_data[88]``) against the 25 ps tolerance.
 ``runs/layout.png`` shows the final database.
 
+Sixth attempt: the snapshot gate's feed and tree after routing
+--------------------------------------------------------------
+
+The fifth attempt's route misses the 2.7 ns insertion limit only at the 128
+history snapshot registers (2.728 ns). On its final extraction (slow corner,
+func, no derate; OpenSTA on ``6_final.odb``, a probe outside the flow) their
+clock path runs from the clk_pri mux's output at 1.150 ns through the
+buffer beside the mux (0.214 ns), a repeater 434 um north at (731, 1622) um
+(0.148 ns, driving 0.293 pF), the wire from it round the full Metal4 west of
+history SRAM 0 to the last repeater, 60 um west of the channel's mouth
+(0.174 ns, with 0.361 ns of slew at that repeater's input), that repeater
+(0.241 ns) and about 440 um of wire in the channel to the gate at the middle of its
+registers (0.031 ns), the gate (0.229 ns) and three levels of
+``sg13g2_buf_16`` with their wire (0.507 ns). The gate, an
+``sg13g2_slgcp_1``, comes in one size; its delay at the slow corner rises by
+about 4.9 ns per pF of load, that of an ``sg13g2_buf_16`` by about 0.31 (the
+kit's Liberty tables).
+
+``5d69caf`` adds a section to the repair after routing
+(``flow/eco_gated.tcl``). In the first round, a gated tree whose latest
+buffer output arrives after 2.65 ns (read as the clock report reads it) gets
+the driving buffer of each feed net whose wire reaches more than 100 um
+beyond its pins' box moved to the nearest corner of the wire's box outside
+that box, and the tree below the gate built again: sixteen ``sg13g2_buf_8``
+leaves of eight registers behind two ``sg13g2_buf_16`` beside the gate. That
+round repairs nothing else, since the new nets have no extracted parasitics
+yet, so the repair now has five rounds. Cells that an edit moves are no
+longer locked in the round's legalization. The section ran on the routed
+database of ``cbe8b03`` (``make eco`` in a build folder that held that run's
+stages up to its detailed route, so the extraction and every round ran
+again). Each form of the section below was read on the extraction after the
+first round with the same probe; the first three were earlier states of the
+section, not committed, each stopped in its second round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Snapshot registers' clock (ns)
+     - What set it
+   * - none (fifth attempt, final extraction)
+     - 2.728
+     -
+   * - tree in two levels, two buffers beside the gate, gate in place
+     - 2.709
+     - the gate drove 0.035 pF in 0.330 ns with its input wire (0.229 ns
+       for 0.018 pF before)
+   * - gate moved beside the last repeater, one buffer beside it driving two
+       at the centres of the leaves' halves
+     - 2.756
+     - the last repeater took 0.397 ns with the wire before it while driving
+       0.008 pF (0.418 ns driving 0.099 pF): the detour's slew, not the
+       load, set its delay, and the trunk across the channel (the buffer
+       beside the gate and the two it drove) took 0.446 ns
+   * - tree in two levels, the three feed nets at twice the least width
+       (0.4 um)
+     - 2.856
+     - the detour's extracted resistance rose from 1,232 ohm (first
+       extraction of the detailed route) to 2,565 ohm, over 62 resistor
+       segments against 29, where it should have halved
+   * - tree in two levels, the detour's driver moved to (262.6, 1624.6) um,
+       the south-west corner of its wire's box (``5d69caf``)
+     - 2.659
+     - the moved repeater took 0.266 ns and the last repeater 0.276 ns with
+       the wire before each
+
+With the committed form the rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - clk_pri / clk_env setup (ns)
+     - hold (ns)
+     - edits of the round that follows
+   * - detailed route (that of the fifth attempt)
+     - -0.359 (6) / +0.562
+     - tck strobes -0.273 (32, slow), -0.187 (36, fast); clk_env -0.021, clk_pri -0.003 (fast)
+     - the snapshot gate's tree (41 buffers in three levels for 2 and 16) and one repeater moved; 21 nets routed again
+   * - round 1
+     - -0.359 (6) / +0.562
+     - tck strobes -0.268 (32, slow), -0.182 (35, fast); clk_env -0.020 (fast)
+     - 2 clock pins, 46 slew and load buffers, 18 setup buffers, 42 delay cells; 245 nets
+   * - round 2
+     - +0.021 / +0.558
+     - -0.266 (clk_env and tck, slow, 1); -0.102 (tck, fast, 27)
+     - 29 delay cells; 58 nets
+   * - round 3
+     - +0.021 / +0.558
+     - -0.005 (clk_env and tck, slow, 1); fast met (+0.008)
+     - 3 delay cells; 6 nets
+   * - round 4
+     - +0.021 / +0.558
+     - +0.031 at worst
+     - none
+   * - round 5
+     - +0.021 / +0.558
+     - +0.031 at worst
+     -
+
+From round 2 on, the section found the snapshot tree at 2.656 to 2.657 ns
+and left it as built; the late clock leaf section fed no leaf in any round.
+
+``make check-floorplan`` on the final database passed. ``make
+clock-report`` read clk_pri 2.207 to 2.659 ns at the slow corner in func
+and capture (skew 0.453 ns; 2.135 to 2.588 ns from ``tck`` in shift), with
+the snapshot gate's 128 sinks at 2.623 to 2.659 ns and the next latest
+branch, a stream FIFO gate's, at 2.613 ns; clk_env read 1.968 to 2.550 ns
+(skew 0.581 ns) and hclk 0.811 to 0.921 ns, within both targets in every
+domain, mode and corner.
+
+After ``make final-extract``, ``make clock-report``, ``make
+check-floorplan`` (57.4% starting and 61.5% placed utilization), ``make
+views``, ``make own-checks`` on the final database (8 chains flush in 1,674
+shift clocks) and ``make pulse-sim`` (clk_pri latency 2.208 to 2.537 ns with
+the functional gates closed and up to 2.662 ns with them open, slow), all
+passing, the views were committed (``1398a03``, generated at ``5d69caf``)
+and the whole ``signoff run --record`` on the GDS ended::
+
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail bench_pri_cycles_per_descriptor: 15 (at most 2) [open: ...]
+   SIGNOFF OPEN pdw (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+with setup +0.020554 ns (func and capture, slow, ``track_read_offset[1]``
+to ``bus_read_data[1]``), hold +0.030776 ns (shift and capture, fast, into
+``u_ahb.u_sync_pri_acknowledge.data_out``; +0.030784 ns in func on the same
+path), ``crossings`` 17 of 17, ``electrical`` 28 of 28, ``clocks`` 27 of
+27, DRC (590 rules of the kit's main decks) and LVS (13 of 13) clean, IR
+drop 0.071% and the bench 17 of 17 (96 s). The one open item is the
+acquisition candidates' rate, listed in ``signoff/pending``; so the route
+is not signed off. ``make -j4 model-check`` then passed in
+every mode and corner, within 15.9 ps of the flat port slacks
+(``dsc_data[88]``) against the 25 ps tolerance. The global route under this route is the
+fifth attempt's, with its 12 cells of overflow.
+
+A probe of the global route's overflow, outside the committed flow, took the
+20 um west extension off the Metal3 region adjustment of the SRAM channels,
+so that the adjustment starts at the SRAMs' west edge: five of the 15
+gcells in the congestion report of the fifth attempt's global route lie in
+that strip (x 727 to 734 um), five in the channel (x 778 to 785 um) and five
+at the SRAMs' edges (x 749 to 763 um). It built the tree stage again on the
+fifth attempt's placement. Its trial global route read clk_env 1.602 to
+2.934 ns as built (fifth attempt: 1.616 to 2.543 ns), the balance added 1,617
+buffers in five rounds (66), and clk_env still spread from 2.080 to 2.867 ns
+after them; the stage had run for 43 minutes, against 10 for the fifth
+attempt's whole stage, and was stopped before its repair. The extension
+stays.
+
 Where the area goes
 -------------------
 
@@ -705,16 +856,21 @@ needs a registered difference in every track and gave more area, not less
 What was not done
 -----------------
 
-- The fifth attempt's route is not signed off: its whole sign-off run ended
-  ``SIGNOFF OPEN`` on the acquisition candidates' rate, and no release run
-  (``make release``) was made of it. It was built once; no second build in
-  a clean clone checked that it repeats.
-- In the fifth attempt the history snapshot gate's feed, which decides
-  clk_pri insertion, was not re-laid: no run moved its repeaters, fed the
-  gate from the history channel's own branch, or freed Metal4 west of
-  history SRAM 0. The buffers at single-size drivers were not tried without
-  the Metal3 region adjustment, and the gcells that the adjustment wraps
-  round (``GRT-0113``) were not taken out of it.
+- Neither the fifth nor the sixth attempt's route is signed off: each whole
+  sign-off run ended ``SIGNOFF OPEN`` on the acquisition candidates' rate,
+  and no release run (``make release``) was made of either. The fifth was
+  built once from an empty build folder. The sixth's repair rounds ran in a
+  copy of the fifth's build folder, whose stages up to the detailed route
+  ``5d69caf`` does not change; no build of ``5d69caf`` from an empty folder,
+  and no second build in a clean clone, checked that the route repeats.
+- The tree stage still lays the history snapshot gate's feed across the
+  logic west of history SRAM 0, where the global route takes it round the
+  full Metal4; only the repair after routing moves a repeater of it. No run
+  fed the gate from the history channel's own branch or freed Metal4 there.
+  The buffers at single-size drivers were not tried without the Metal3
+  region adjustment, the gcells that the adjustment wraps round
+  (``GRT-0113``) were not taken out of it, and the adjustment without its
+  strip west of the mouth was judged at the tree stage's trial route only.
 - ``428b21b`` (the separate next-descriptor mux) was stopped in its tree
   stage, so that change was not judged at global route.
 - The first attempt's global route did not end; ``runs/repairs-place.png``

@@ -371,3 +371,12 @@ router's total at the end of its rounds.
      - ``cbe8b03`` 12 (all at the history mouth)
      - 0 after the detailed route and its three antenna rounds; sign-off DRC and LVS clean
      - 73,996 cells after synthesis, 57.4% starting and 61.5% placed utilization; clk_pri insertion 2.728 ns on the final route
+   * - snapshot gate's feed and tree rebuilt after routing (repairs-layout)
+     - ``5d69caf`` (the route of ``cbe8b03``, five repair rounds); a probe from the tree stage without the region adjustment's strip west of the mouth, outside the committed flow
+     - ``5d69caf``: whole sign-off run, ``SIGNOFF OPEN`` (the listed candidate rate); the probe stopped in the tree stage
+     - ``5d69caf``: first extraction +0.562 / -0.359; after five repair rounds +0.558 / +0.021; sign-off +0.0206 (func and capture)
+     - ``5d69caf``: first extraction -0.915; after the rounds 0
+     - first extraction -0.273 (tck strobes, slow); after the rounds +0.031; sign-off +0.0308
+     - ``5d69caf``: the global route of ``cbe8b03`` (12); the probe's tree stage: clk_env 2.080 to 2.867 ns after 1,617 balance buffers
+     - 0 after each round's route and antenna repair; sign-off DRC and LVS clean
+     - 57.4% starting and 61.5% placed utilization; clk_pri insertion 2.659 ns on the final route (2.728 ns before the rounds), skew 0.453 ns

@@ -15,12 +15,12 @@ closed at 137.5 MHz in functional, scan shift and at-speed capture modes.
 
 ![Routed layout](runs/layout.png)
 
-*Routed and repaired database of the run of commit `cbe8b03`, main's RTL
-(`make finish`, then `make picture`), with fill cells, the Metal1 rails and
-the straps hidden: eight SRAMs in facing pairs on the east edge, three pairs
-from the south and the history pair against the north edge, with the read
-registers in the channels and the logic field on the west and between the
-pairs.*
+*Routed database of the run of commit `cbe8b03`, main's RTL, repaired after
+routing by the rounds of commit `5d69caf` (`make finish`, then `make
+picture`), with fill cells, the Metal1 rails and the straps hidden: eight
+SRAMs in facing pairs on the east edge, three pairs from the south and the
+history pair against the north edge, with the read registers in the channels
+and the logic field on the west and between the pairs.*
 
 ## Releases
 
@@ -58,66 +58,73 @@ the repairs):
 - the AHB crossing's held response has no reset, so a read that crosses a
   domain reset never ends OKAY with a value the register did not hold.
 
-Main's RTL is routed: the run of commit `cbe8b03` (main's RTL with the
-flow of that commit; views generated at `e1762b8`, whose flow inputs are
-the same) went through detailed routing, four repair rounds and the whole
-`signoff run` (Status, below). With the repairs the RTL synthesizes to
-73,996 cells (release 1.1: 63,089) and, with tie cells shared by up to eight
-pins, starts at 57.4% utilization on the fixed core, inside the floorplan
-check's 50 to 58%. That route is not a release: the acquisition candidates'
-rate stays a listed miss, so the sign-off run cannot end `SIGNOFF PASS`,
-and its clk_pri tree misses the 2.7 ns insertion limit by 0.028 ns at the
-history snapshot gate's registers (runs record, design repairs in layout). The catch-up matcher planned
-for the next release (specification and review at `3bf98c3` to `73ef6bf`,
-RTL `66fb103` to `c4276b8`) did not reach the end of global route in three
-attempts and stays in the history (runs record, catch-up at global route).
+Main's RTL is routed: the run of commit `cbe8b03` (main's RTL with the flow
+of that commit) to its detailed route, repaired after routing by the five
+rounds of commit `5d69caf`, whose flow inputs before the repair are those of
+`cbe8b03` (the route of `5d69caf` below; views generated at `5d69caf`), went
+through the whole `signoff run` (Status, below). With the repairs the RTL
+synthesizes to 73,996 cells (release 1.1: 63,089) and, with tie cells shared
+by up to eight pins, starts at 57.4% utilization on the fixed core, inside
+the floorplan check's 50 to 58%. That route is not a release: the
+acquisition candidates' rate stays a listed miss, so the sign-off run cannot
+end `SIGNOFF PASS`, and its global route left 12 routing cells of overflow
+for the detailed router (runs record, design repairs in layout). The
+catch-up matcher planned for the next release (specification and review at
+`3bf98c3` to `73ef6bf`, RTL `66fb103` to `c4276b8`) did not reach the end of
+global route in three attempts and stays in the history (runs record,
+catch-up at global route).
 
 
 ## Status
 
-The status below is that of main's route, the run of commit `cbe8b03` on
-main's RTL (runs record, design repairs in layout), except where a row names
-release 1.1, the route of `f8cf2a1`. The whole `signoff run` on the GDS of `cbe8b03` ends
+The status below is that of main's route, the route of `5d69caf` on main's
+RTL (runs record, design repairs in layout), except where a row names
+release 1.1, the route of `f8cf2a1`, or the route of `cbe8b03` before the
+repair of `5d69caf`. The whole `signoff run` on the GDS of `5d69caf` ends
 **`SIGNOFF OPEN`**: 29 checks pass, and `goals` is open on the one item of
-`signoff/pending` that it fails, the acquisition candidates' rate (15 clk_pri
-cycles per descriptor against 2; a listed miss, below). `rebuilt` compared
-the committed views with those built from this route (14 of 14); run with
-`--record`, the run wrote its figures to `runs/signoff.csv`, so `record`
-compared nothing (not applicable). So main's route is not signed off, and
-is no release. Release 1.1 (`make release` at `1ef99d9`, the route of
-`f8cf2a1`) ended `SIGNOFF PASS` under the release bars, 31 checks passed,
+`signoff/pending` that it fails, the acquisition candidates' rate (15
+clk_pri cycles per descriptor against 2; a listed miss, below). `rebuilt`
+compared the committed views with those built from this route (14 of 14);
+run with `--record`, the run wrote its figures to `runs/signoff.csv`, so
+`record` compared nothing (not applicable). So main's route is not signed
+off, and is no release. Release 1.1 (`make release` at `1ef99d9`, the route
+of `f8cf2a1`) ended `SIGNOFF PASS` under the release bars, 31 checks passed,
 with the own checks and the model check passing (runs record, release);
 release 1.0 was the route of `b096942`. Own targets that `signoff` does not
-check stay open in `signoff/pending`: clk_pri insertion on main's route
-(2.728 ns against 2.7 ns), the global route's overflow on main's route, the
-queue head to trigger bound (missed at 20, 29 and 32 clk_pri cycles when a
-queue backlog leaves seven tracks owing two, three and four deadlines), and
-the global route's clk_env estimate (0.593 ns pessimistic against the first
-extraction on the route of `f8cf2a1`, outside the 0.15 ns aim). The own
-model check of the timing models of main's route passes in every mode and
-corner, within 15.8 ps of the flat design's port slacks against the 25 ps
-tolerance.
+check stay open in `signoff/pending`: the global route's overflow on main's
+route, the queue head to trigger bound (missed at 20, 29 and 32 clk_pri
+cycles when a queue backlog leaves seven tracks owing two, three and four
+deadlines), and the global route's clk_env estimate (0.593 ns pessimistic
+against the first extraction on the route of `f8cf2a1`, outside the 0.15 ns
+aim). The own model check of the timing models of main's route passes in
+every mode and corner, within 15.9 ps of the flat design's port slacks
+against the 25 ps tolerance.
 
 Main's route is placed on the locked outline, routed to GDS and repaired
-after routing in four rounds on parasitics extracted as sign-off extracts
-them (`make eco`). The global route ended with 12 routing cells of overflow,
-all of them at the history channel's mouth, which the detailed router is left
-to resolve; the detailed route and its three antenna rounds ended with no
-violation. Global route read clk_pri setup at -0.396 ns (2 endpoints) and
-the first extraction of the detailed route -0.359 ns (6); the rounds took it
-to +0.004 ns and fed no clock leaf again. The sign-off run reads setup
-+0.0045 ns (func and capture, slow, from `u_registers.track_read_offset[1]`
-to `u_registers.bus_read_data[1]`) and hold +0.0308 ns (func and capture,
-slow, at a history SRAM data pin; +0.0309 ns in shift, fast), with
+after routing in five rounds on parasitics extracted as sign-off extracts
+them (`make eco`). The first round rebuilds the history snapshot gate's tree
+and moves the repeater that drove its feed's detour round the full Metal4
+west of history SRAM 0 to the corner where that wire turned
+(`flow/eco_gated.tcl`); the others repair timing. The global route ended
+with 12 routing cells of overflow, all of them at the history channel's
+mouth, which the detailed router is left to resolve; the detailed route and
+its three antenna rounds ended with no violation. Global route read clk_pri
+setup at -0.396 ns (2 endpoints) and the first extraction of the detailed
+route -0.359 ns (6); the rounds took it to +0.021 ns and fed no clock leaf
+again. The sign-off run reads setup +0.0206 ns (func and capture, slow, from
+`u_registers.track_read_offset[1]` to `u_registers.bus_read_data[1]`) and
+hold +0.0308 ns (shift, capture and func, fast, into the last stage of the
+AHB acknowledge synchronizer; +0.108 ns at the slow corner), with
 `electrical`, DRC (the kit's extra decks left out, below), LVS, routing,
 antenna, IR, clocks, crossings, the bench, coverage, mutants and the logic
-checks passing. Every clock meets 0.6 ns of skew in every mode and corner,
-and every clock but clk_pri meets 2.7 ns of insertion; clk_pri reaches
-2.728 ns at the slow corner in func and capture, at the history snapshot
-registers (`make clock-report`). The kit's extra DRC decks are left out of
-sign-off, as the release bars leave them out over 10,000 cells, because the
-latch-up deck had not ended in two hours; on the GDS of `e053691` the other
-five extra decks found no error; they were not run on this GDS.
+checks passing. Every clock meets 0.6 ns of skew and 2.7 ns of insertion in
+every mode and corner; clk_pri reaches 2.659 ns at the slow corner in func
+and capture, at the history snapshot registers (`make clock-report`; 2.728
+ns on the route of `cbe8b03` before the first round). The kit's extra DRC
+decks are left out of sign-off, as the release bars leave them out over
+10,000 cells, because the latch-up deck had not ended in two hours; on the
+GDS of `e053691` the other five extra decks found no error; they were not
+run on this GDS.
 
 Main's RTL last changed at commit `ceba379` (the logic of `bd40736`, with
 the scan's next state cast for Icarus). One bench check written from the
@@ -134,54 +141,43 @@ within the specification's die-area goal). The width limit logic brought
 release 1.1's starting utilization of that core to 53.3% (floorplan log of
 the run of `b096942`); main's RTL starts at 57.4% with tie cells shared by
 up to eight pins (`make check-floorplan` on the final database of
-`cbe8b03`).
+`5d69caf`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.0045 ns (func and capture, `u_registers.track_read_offset[1]` to `u_registers.bus_read_data[1]`); shift +4.131 ns; release 1.1 +0.0055 ns | whole `signoff run`, `cbe8b03` | met |
-| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.0308 ns at worst (func and capture, slow, `u_queue.head_data[116]` to a history SRAM data pin); shift +0.0309 ns (fast) | whole `signoff run`, `cbe8b03` | met |
-| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `cbe8b03` | met |
-| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `cbe8b03` | met |
-| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `cbe8b03` | met |
-| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 17 of 17 items on main's route, with the narrowed reset entries; release 1.1: 16 of 16 under the earlier, wider reset waiver | whole `signoff run`, `cbe8b03` | met |
+| Setup in func, shift and capture, slow corner, extracted parasitics, 5% OCV | slack >= 0 | +0.0206 ns (func and capture, `u_registers.track_read_offset[1]` to `u_registers.bus_read_data[1]`); shift +4.131 ns; release 1.1 +0.0055 ns | whole `signoff run`, `5d69caf` | met |
+| Hold in every mode, slow, typical and fast corners | slack >= 0 | +0.0308 ns at worst (shift, capture and func, fast, `u_ahb.u_sync_pri_acknowledge.sync_stage[1]` to its `data_out`); slow +0.108 ns (func and capture, at a queue SRAM data pin) | whole `signoff run`, `5d69caf` | met |
+| Slew, load and fanout limits | none over | none over (`electrical` 28 of 28 items); every port meets a buffer | whole `signoff run`, `5d69caf` | met |
+| Clocks propagated, sharp edges, port registers near the mean arrival | pass | 27 of 27 items | whole `signoff run`, `5d69caf` | met |
+| Setup uncertainty 3% of period, hold uncertainty 50 ps, 5% derates | in the SDC of every mode | `sdc`, `constrained`, `exceptions` pass in all modes | whole `signoff run`, `5d69caf` | met |
+| Clock-domain crossings | every crossing listed with its scheme, no waiver wider than its reason | 17 of 17 items on main's route, with the narrowed reset entries; release 1.1: 16 of 16 under the earlier, wider reset waiver | whole `signoff run`, `5d69caf` | met |
 | Front-end chain in one clk_env cycle | within 3 ns | 2.199 ns (3.207 ns on the placement of the routed run, before the chain constraint) | `make chain-timing`, `13afbcf` | met |
-| Starting utilization | 53% | 57.4% on the fixed core for main's RTL, with tie cells shared by up to eight pins, 61.5% placed; release 1.1 53.3% (the rule gives 53% to the frozen RTL) | `make check-floorplan` on the final database of `cbe8b03`; floorplan log, `b096942` | within the floorplan check's 50 to 58%; main's RTL 4.4 points over the 53% |
-| Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run`, `cbe8b03` (`goals`) | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `cbe8b03` | met |
-| Global routing | no overflow | 12 routing cells of overflow (all at the history channel's mouth), kept for the detailed router, which ended clean; clk_pri setup -0.396 ns at global route against -0.359 ns at the first extraction of the detailed route | global route, `cbe8b03` | missed at global route, listed in `signoff/pending`; the global route's clk_env estimate is 0.593 ns pessimistic on the route of `f8cf2a1` (listed in `signoff/pending` after three attempts; runs record, global route estimate against the extraction) |
-| Antennas | no violation | `antenna` passes; the detailed route's three antenna rounds found 425, 39 and 2 nets and left none | whole `signoff run`, `cbe8b03` | met |
-| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 22 of 22, `rtl` 6 of 6 | whole `signoff run`, `cbe8b03` | met |
-| Skew within each domain | 0.6 ns | clk_env 0.580, clk_pri 0.521, hclk 0.110 ns (slow); 0.358, 0.317, 0.067 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `cbe8b03` | met in every domain, mode and corner |
-| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.550, clk_pri 2.728, hclk 0.921 ns (func and capture, slow); clk_pri 2.656 ns from `tck` in shift, hclk 1.487 ns from `tck` in capture; release 1.1: clk_pri 2.546 ns | same | missed for clk_pri by 0.028 ns at the history snapshot registers (func and capture, slow), listed in `signoff/pending`; met in every other domain, mode and corner |
-| Static IR drop per rail | 3% | 0.071% (0.85 mV, VSS) and 0.060% (0.72 mV, VDD), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `cbe8b03` | met |
-| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks (590 rules); the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `cbe8b03` | met, extra decks not run |
-| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order` (in `make views`), `cbe8b03` | met |
-| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 6 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, the nine functional gates forced open in the last two, no tck edge (clk_pri latency 2.206 to 2.536 ns with the gates closed and up to 2.726 ns with them open, slow) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `cbe8b03` | met |
+| Starting utilization | 53% | 57.4% on the fixed core for main's RTL, with tie cells shared by up to eight pins, 61.5% placed; release 1.1 53.3% (the rule gives 53% to the frozen RTL) | `make check-floorplan` on the final database of `5d69caf`; floorplan log, `b096942` | within the floorplan check's 50 to 58%; main's RTL 4.4 points over the 53% |
+| Outline 3:2, taller than wide, die area goal | 3,566,000 um2 at most | core 1,523.5 x 2,286.9 um, die 1,543.7 x 2,309.6 um, 3,565,252 um2 | whole `signoff run`, `5d69caf` (`goals`) | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, routing clean | no open, short or rule break | `routing` 6 of 6, `grid` 7 of 7 | whole `signoff run`, `5d69caf` | met |
+| Global routing | no overflow | 12 routing cells of overflow (all at the history channel's mouth), kept for the detailed router, which ended clean; clk_pri setup -0.396 ns at global route against -0.359 ns at the first extraction of the detailed route | global route, `cbe8b03` (the global route of main's route) | missed at global route, listed in `signoff/pending`; the global route's clk_env estimate is 0.593 ns pessimistic on the route of `f8cf2a1` (listed in `signoff/pending` after three attempts; runs record, global route estimate against the extraction) |
+| Antennas | no violation | `antenna` passes; the detailed route's three antenna rounds found 425, 39 and 2 nets and left none (detailed route of `cbe8b03`); the route of the second repair round found 15 and 2 and left none | whole `signoff run`, `5d69caf` | met |
+| Logic checks on the final netlist | pass | `equiv` 6 of 6, `structure` 7 of 7, `size` 2 of 2, `gatesim` 22 of 22, `rtl` 6 of 6 | whole `signoff run`, `5d69caf` | met |
+| Skew within each domain | 0.6 ns | clk_env 0.581, clk_pri 0.453, hclk 0.110 ns (slow); 0.359, 0.294, 0.067 ns (fast); the same in every mode | `make clock-report` on the routed and repaired design, extracted as sign-off extracts it, `5d69caf` | met in every domain, mode and corner |
+| Insertion delay, pin through controller | 2.7 ns | max clk_env 2.550, clk_pri 2.659, hclk 0.921 ns (func and capture, slow); clk_pri 2.588 ns from `tck` in shift, hclk 1.486 ns from `tck` in capture; release 1.1: clk_pri 2.546 ns; the route of `cbe8b03` before its repair rounds: clk_pri 2.728 ns | same | met in every domain, mode and corner; the latest clk_pri sinks are the history snapshot registers (2.623 to 2.659 ns), whose feed and tree the first repair round rebuilds |
+| Static IR drop per rail | 3% | 0.071% (0.85 mV, VSS) and 0.060% (0.72 mV, VDD), static, fed at the 20 TopMetal1 pin shapes of each rail | whole `signoff run`, `5d69caf` | met |
+| DRC and LVS | clean, no waiver | DRC: no error in the kit's main decks (590 rules); the kit's extra decks left out (above); LVS 13 of 13 items (SRAMs as the kit's black boxes) | whole `signoff run`, `5d69caf` | met, extra decks not run |
+| West-edge pin order as built | the plan's order | 425 pins in order in four groups | `make pin-order` (in `make views`), `5d69caf` | met |
+| Two capture pulses per controller at the functional period, no tck edge at a fast-domain flop in capture | exactly 2, none | 2 and 2 over 8 patterns, no tck edge, on the routed and repaired netlist at zero delay; with extracted delays 2 and 2 over 6 patterns at the slow and fast corners, 7.273 and 8.333 ns apart at every register, the nine functional gates forced open in the last two, no tck edge (clk_pri latency 2.208 to 2.537 ns with the gates closed and up to 2.662 ns with them open, slow) | `make own-checks` and `make pulse-sim` on `6_final.odb`, `5d69caf` | met |
 | Scan chains | 8, each in one domain | 8 chains (3 clk_env, 4 clk_pri, 1 hclk) flush on the routed netlist, 1,674 shift clocks | same | met |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | same | met |
-| Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 15.000 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic, and 168 cycles of the rule's 168 for locked-track descriptors queued between six scan starts | bench workload, whole `signoff run`, `cbe8b03` (15; `make function` at `bb91080`, RTL `bd40736`, 15.000) | missed for acquisition candidates: a candidate of a track whose scan is pending waits for that scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
+| Matcher throughput, acquisition candidates included | <= 2 clk_pri cycles per descriptor | 15.000 with a burst of 256 candidates of one eight-interval track whose spacings fit no interval; 2.000 for locked-track traffic, and 168 cycles of the rule's 168 for locked-track descriptors queued between six scan starts | bench workload, whole `signoff run`, `5d69caf` (15; `make function` at `bb91080`, RTL `bd40736`, 15.000) | missed for acquisition candidates: a candidate of a track whose scan is pending waits for that scan, which reads each set slot from the one stagger port; listed in `signoff/pending` (specification, Limits and known bounds) |
 | Burst of 256 pulses at the highest rate | 0 lost | 0 | same | met |
 | Trailing sample to queue write | <= 16 clk_env cycles | 14 (bound at the pins) | same | met |
-| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; on main's RTL 7 in the workload, with 3 for an anomaly queued behind 150 acquisition candidates and 3 for a candidate that waits behind another track's scan, and 7 at most for misfits queued behind a scan whose track takes a `TRK_TOL` write (bench of `bb91080`, RTL `bd40736`); after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `cbe8b03` (7 in the workload); width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
-| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs took 48 s together in the sign-off run, against the 40 s that sign-off asks for | whole `signoff run`, `cbe8b03` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
+| Queue head to trigger | <= 8 clk_pri cycles | 7 (bound at the pins); backlog anomalies 5, 6 and 5; on main's RTL 7 in the workload, with 3 for an anomaly queued behind 150 acquisition candidates and 3 for a candidate that waits behind another track's scan, and 7 at most for misfits queued behind a scan whose track takes a `TRK_TOL` write (bench of `bb91080`, RTL `bd40736`); after a pulse as wide as the width limit (now 4,097 below the interval), 5 at every start from the last unit of seven tracks' windows to 4,095 units before it, with one deadline owed on each; 20, 29 and 32 when the next pulse is queued past the next, second or third deadline and each track owes two, three or four (`+test=width_limit_window_end` with `+owed`, not sign-off runs) | whole `signoff run`, `5d69caf` (7 in the workload); width limit runs, `fc98904`; window-end runs, `bbf4188` | missed when two queued descriptors lie more than an interval apart across the tracks' deadline, shown with clk_pri stopped (verification notes, width limit and matcher latency); the catch-up of the next release gives 5 at every owed count from 2 to 7 on its own bench at `7ca0363`, but is not in main's RTL |
+| Bench | every run passes | 17 of 17 items on main's RTL, with the checks of the design repairs; the literal `hrdata` reading (`+hrdata_last_read`, not a sign-off run) fails; the runs took 96 s together in the sign-off run, against the 40 s that sign-off asks for | whole `signoff run`, `5d69caf` (16 of 16 in the whole run of `f8cf2a1`) | met; one listed miss |
 | Coverage | 90% of lines and branches | 100% of lines (1,367) and 99.7% of branches (593 of 595) on main's RTL; a lock read that waits for the stagger port and a missing strobe merged in the cycle of an anomaly are no longer reached | same | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 on main's RTL (30 of 30 and 18 of 20 on `f8cf2a1`); the three survivors change nothing at the pins by reading of the RTL (verification notes, mutants) | same | met |
-| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | main's RTL: 73,996 cells after synthesis with 9,964 registers, 73,972 cells with buffers and ties aside (`size`); release 1.1 63,081 cells with 9,244 registers; ABC's buffering step is left out of synthesis | whole `signoff run`, `cbe8b03` (`size`); synthesis of the same run | within the limit; 1.16 times the planned count |
-| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`, from main's route; the model check passes in every mode and corner, within 15.8 ps of the flat port slacks (tolerance 25 ps; release 1.1: 5.3 ps) | run of `cbe8b03`, views generated at `e1762b8` (same flow inputs) | built; model check met |
+| Cells | at most 1.5 times the planned 64,000 (estimate 32,000) | main's RTL: 73,996 cells after synthesis with 9,964 registers, 73,972 cells with buffers and ties aside (`size`); release 1.1 63,081 cells with 9,244 registers; ABC's buffering step is left out of synthesis | whole `signoff run`, `5d69caf` (`size`); synthesis of the run of `cbe8b03` | within the limit; 1.16 times the planned count |
+| GDS, abstract, timing models, constraints, pin order, pulse simulation for hand-off | | nine models, three boundary SDC files, abstract and pin table in `views/`, from main's route; the model check passes in every mode and corner, within 15.9 ps of the flat port slacks (tolerance 25 ps; release 1.1: 5.3 ps) | route of `5d69caf`, views generated at `5d69caf` | built; model check met |
 
 ## Known weaknesses
 
-- The clk_pri tree of main's route misses the 2.7 ns insertion limit by
-  0.028 ns: the history snapshot gate's 128 registers arrive at 2.713 to
-  2.728 ns at the slow corner, and the next latest branch at 2.570 ns
-  (`make clock-report` on the route of `cbe8b03`). The gate's feed from the
-  controller has to cross the logic west of history SRAM 0 to reach the
-  channel's mouth, and with Metal4 full there its repeater net was routed
-  west to x = 216 um and back (0.293 pF where 472 um lie between its
-  ends), 0.42 ns for that stage. The repair after routing cannot move a
-  gated tree's leaves above the gate, and an incremental global route of
-  that net alone left its route guides as they were (runs record, design repairs in
-  layout).
 - The synthesized area of main's RTL moved by up to 13,000 um2
   between equivalent forms of the same repair, as the mapping chose
   differently, which is 0.4 points of starting utilization.
@@ -252,11 +248,11 @@ up to eight pins (`make check-floorplan` on the final database of
 - The missing-pulse strobe behind six pending scans came 37.4 clk_env cycles
   after the capture at worst, against a bound of 38.6 (bench of `bb91080`).
 - Message numbers FLW 941, 953, 967, 984 and 991 are each used twice.
-- Setup passes sign-off on main's route by 0.0045 ns, on the register
+- Setup passes sign-off on main's route by 0.0206 ns, on the register
   read path from `u_registers.track_read_offset[1]` to
-  `u_registers.bus_read_data[1]`, and hold by 0.0308 ns (func and capture,
-  slow, at a history SRAM data pin); the repair rounds work to 0 ns of
-  setup margin and 0.03 ns of hold margin. Release 1.1 passed by 0.0055 ns
+  `u_registers.bus_read_data[1]`, and hold by 0.0308 ns (fast, into the
+  last stage of the AHB acknowledge synchronizer); the repair rounds work
+  to 0 ns of setup margin and 0.03 ns of hold margin. Release 1.1 passed by 0.0055 ns
   and 0.0074 ns.
 - Global route reads clk_env setup at +0.014 ns where the first extraction
   of the detailed route reads +0.607 ns, outside the 0.15 ns aim
@@ -278,10 +274,21 @@ up to eight pins (`make check-floorplan` on the final database of
   the trial read it 0.23 ns later than the global route stage (2.804
   against 2.574 ns), so the balance lifted the early leaves further than
   needed; on the run of `cbe8b03` it read it 0.16 ns earlier (2.696 against
-  2.853 ns), and the final route put it over the insertion limit (runs
-  record, clock tree at its cause; design repairs in layout).
+  2.853 ns), and the final route put it over the insertion limit (2.728 ns).
+  The repair after routing of `5d69caf` brings that branch to 2.659 ns by a
+  rule for late gated trees: it moves the repeater that drives a detoured
+  feed net to the corner where the wire turned, and rebuilds the tree
+  below the gate; the tree stage still lays the feed across the full
+  Metal4 (runs record, clock tree at its cause; design repairs in layout).
+- The late gated tree rule (`flow/eco_gated.tcl`) acts on the first
+  round's extraction only and keeps no margin of its own: it takes the
+  corner of the routed wire's box, not a route that it plans, and the
+  incremental global route then chose where the two new wires run. On the
+  route of `5d69caf` it left 0.041 ns under the insertion limit; it has
+  been run on that route alone.
 - The late clock leaf section of the repair acted in no round of the runs of
-  `b096942`, `f8cf2a1` and `cbe8b03`; it stays in the flow unused.
+  `b096942`, `f8cf2a1`, `cbe8b03` and `5d69caf`; it stays in the flow
+  unused.
 - The timed pulse simulation forces the nine functional clock gates open to
   count their 1,192 registers, so the gates' enable latches are timed only
   with the enable high; the SRAMs run at zero delay, and Icarus makes no
@@ -291,8 +298,8 @@ up to eight pins (`make check-floorplan` on the final database of
   through (runs record, release).
 - The timing models hold each pin as one lumped capacitance. Since every
   input's buffer stands beside its pin, the models agree with the flat design
-  within 5.3 ps on the route of `f8cf2a1` and within 15.8 ps (`dsc_data[88]`)
-  on the route of `cbe8b03`; on the route of `b096942` they
+  within 5.3 ps on the route of `f8cf2a1` and within 15.9 ps (`dsc_data[88]`)
+  on the route of `5d69caf` (15.8 ps on that of `cbe8b03`); on the route of `b096942` they
   missed by up to 37.6 ps on `hwdata[18]`, `hwdata[19]` and `hwdata[25]`,
   whose buffers stood up to 1,078 um from the pin.
 
